@@ -447,7 +447,7 @@ Resets
    * - reset
      - effect
    * - core
-     - clears the pipeline, verdict queue, pass-through valid, counters, ``CONTROL``, the straddle directory and MBIST. While in reset and for two cycles after, ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0, and the AHB slave answers every access with ERROR. SRAM contents are kept: the registers that drive SRAM pins are cleared on a clock edge, not at the assertion itself, so a reset never cuts an SRAM access. A write the slave had sent into the core before the reset is either done in full or not at all
+     - clears the pipeline, verdict queue, pass-through valid, counters, ``CONTROL``, the straddle directory and MBIST. While in reset and for two cycles after, ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0. The AHB slave sees the core reset through a synchronizer: an access whose address phase lies between the assertion and 8 ``fabric_clk`` cycles after the release is answered with ERROR, except that an access the core had already taken before the assertion may end with OKAY. Later accesses are served as usual. SRAM contents are kept: the registers that drive SRAM pins are cleared on a clock edge, not at the assertion itself, so a reset never cuts an SRAM access. A write the slave had sent into the core before the reset is either done in full or not at all
    * - fabric
      - clears the AHB slave. While in reset and for two ``fabric_clk`` cycles after, ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0, and transfers are ignored. An access the core had already taken is finished there and its response dropped. The core domain runs on undisturbed
    * - both
@@ -461,7 +461,7 @@ Pass-through
 Memory BIST
 -----------
 
-While ``mbist_en`` is 1 the block runs a March test on all twelve macros through their BIST ports at ``core_clk``, with solid and checkerboard backgrounds and a bit-mask pass. ``mbist_done`` rises when the test has ended and ``mbist_fail`` is then 1 if any macro failed. Both stay until ``mbist_en`` falls, which returns them to 0 and leaves the SRAM contents undefined, so software writes the tables again after a test. The per-macro fail bits stay readable in ``MBIST_FAIL`` until the next test or core reset. The test takes under 40,000 cycles.
+While ``mbist_en`` is 1 the block runs a March test on all twelve macros through their BIST ports at ``core_clk``, with solid and checkerboard backgrounds and a bit-mask pass. ``mbist_done`` rises when the test has ended and ``mbist_fail`` is then 1 if any macro failed. Both stay until ``mbist_en`` falls, which returns them to 0 and leaves the SRAM contents undefined, so software writes the tables again after a test. The per-macro fail bits stay readable in ``MBIST_FAIL`` until the next test or core reset. The test takes under 40,000 cycles. Table accesses over AHB while ``mbist_en`` is 1 have no defined result.
 
 Scan
 ----

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits and errors, mode changes, and the budgets. Each finding below was shown with its failing case, and the plan was fixed. The last column names the run that is meant to cover each one.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A workload of 16-byte segments carrying 52-byte headers. Every segment that resumed an open header read both straddle words, which made 4 reads and 3 writes per header in 6.5 cycles on a single-port macro. The write buffer filled in about 50 cycles, and a resume three segments later read words that were still queued, so its verdict carried a stale opcode, LUN or task tag.
+     - high
+     - The directory keeps the bytes each open header still needs, and only the segment that can complete the header reads its slot. Reads forward from pending writes by slot. The slot was later reduced to one word (S2).
+     - ``+test=workload`` checked field by field against the reference model, ``+test=straddle`` with interleaved sessions, and the pipeline Murphi model
+   * - R2
+     - A one-beat segment wrote its OOO ranges back at A4, the edge at which the next segment, accepted at A2, read them from the same single-port macro, and the pipeline cannot stall. Longer segments meet the same conflict with an idle cycle between them. On the two-port session macro, a read of the word being written on the same edge returns undefined data.
+     - high
+     - OOO and straddle write-backs go through a one-entry holding register that yields to the read and writes on the next edge. The session store forwards every write that lands on or after the read's address edge.
+     - ``+test=pipeline`` and the pipeline Murphi model with one-beat segments
+   * - R3
+     - ``pt_out_valid`` sat behind the clock gate enabled by ``pt_in_valid``. After a single beat it stayed high, and the buffer manager took the same word again on every idle cycle.
+     - high
+     - ``pt_out_valid`` is clocked every cycle and reset low. Only data, check and last are gated.
+     - ``+test=passthrough``
+   * - R4
+     - Straddle slots were indexed by the low six session bits. Sessions 5 and 69, interleaved with a header cut at every segment end, evicted each other and lost every header while 63 slots stayed free.
+     - high
+     - Slots are associative, with 9-bit owner tags in flops matched against both ways' session fields during the way compare. A cut takes any free slot and evicts only when all 64 are open.
+     - ``+test=straddle`` with sessions that share low index bits and with more than 64 open headers
+   * - R5
+     - An eviction met a resume already in flight. The evicted session's segment, past its owner check, completed the header from a word being overwritten, so the header was reported both lost and passed, and its write-back cleared the new owner's flags.
+     - high
+     - The eviction is forwarded by slot to in-flight segments of the evicted session, which report the header lost once. Directory bits are cleared only while they still name the clearing session.
+     - ``+test=straddle`` with the evicted session's next segment 2, 4 and 6 cycles after the evicting one, and the pipeline Murphi model
+   * - R6
+     - An AHB session write waited until no segment of that session was in flight. That never happens while the session streams, and behind one 65,535-byte segment it takes 68 us, so ``ahb_hreadyout`` held the fabric bus. Table accesses during a core reset also waited for the whole reset.
+     - high
+     - A session write takes the next free port-B cycle, is forwarded, and cancels the write-back of the session's segments in flight. While the core is in reset the slave answers with ERROR.
+     - ``+test=ahb`` for the wait bound and the resulting state, and ``+test=resets`` for accesses during a core reset and in the first cycle after it
+   * - R7
+     - Hold was planned at fast only, but SRAM input hold at slow is 0.92 to 1.01 ns. A register driving ``B_ADDR`` directly is about 0.6 ns short at slow, and repair at fast alone leaves the BIST pattern nets short in ``mbist``.
+     - high
+     - Hold is met at slow and fast in every mode. The SRAM clock pins are scheduled about 0.3 ns early, which also helps the read path, and the cell estimate allows for delay cells.
+     - placed timing at slow and fast in ``func``, ``scan_shift`` and ``mbist`` (runs/)
+   * - R8
+     - ``OOO_RANGES`` of 1 or 3 gives 11 or 13 macros. At 3 the rows have no slot for the 13th, and at 1 the 52% core is narrower than a row of three 512x64 macros. Choosing the value by cell count alone could pick 3.
+     - medium
+     - The value is chosen by the placed area of cells and macros, so 2 stands unless the cell area is off by more than one macro. Any other value needs a new row plan.
+     - the first synthesis record in runs/, with cell count, cell area and the chosen value
+   * - R9
+     - About 50 spare groups cannot keep every cell within 150 um. Two rows of 12 just cover a 450 um band, and the far ends of the corridors are about 300 um from the nearest band group.
+     - medium
+     - About 60 groups of about 95 um2, with groups of their own in the corridors.
+     - the spare-group distance script on the final layout (runs/)
+   * - R10
+     - The two-port read-data path keeps about 0.5 ns, not 1 ns, once its 6.86 ns access, OCV and uncertainty are taken, and the forwarding mux was drawn before the read register.
+     - medium
+     - No logic stands before any SRAM read register. The forwarding mux sits after it, in the tracker's cycle.
+     - placed timing at slow and fast in ``func``, ``scan_shift`` and ``mbist`` (runs/), with the worst SRAM-to-register paths listed
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two back-to-back segments of one session. The second looked up the straddle directory at A2, before the first had updated it at its write-back, and resumed with a stale slot and byte count. With two-beat segments the second reads at A4 and the first writes back at A5.
+     - high
+     - The tracker forwards the open header of the segment it has just finished to the next segment of the same session.
+     - ``+test=pipeline``, ``+test=straddle`` and the pipeline Murphi model
+   * - S2
+     - With two words per slot, sessions that cut and resumed headers in phase queued more writes than the single-port macro could take between reads, and the four-entry straddle write buffer overflowed.
+     - high
+     - Each slot keeps its fields in one 64-bit word of the straddle macro plus directory bits in flops. A segment makes at most one slot read and one slot write, so a one-entry holding register is enough.
+     - ``+test=straddle`` with sessions in phase, and ``+test=workload``
+   * - S3
+     - A segment that received software's session write by forwarding also had its own write-back cancelled, so the progress it made from the new state was lost.
+     - high
+     - Only the write-backs of segments that did not receive the write are cancelled.
+     - ``+test=races`` and ``+test=ahb``
+   * - S4
+     - A jump over an out-of-order range lost count of the markers inside it, so ``next_marker`` was wrong after the jump.
+     - medium
+     - Partial. The count is exact for a stretch holding at most one marker. A stretch with two or more markers leaves sync and the marker lattice, and the session waits for software, because counting them needs a division by the programmable interval in the one-cycle state update. Still open.
+     - ``+test=markers`` with stretches holding zero, one and two markers
+   * - S5
+     - Re-initializing a session left its old straddle slot valid, so the next segment could resume an old header in the new stream.
+     - high
+     - A session write frees the slot. A cancelled write-back also cancels its slot allocation and field writes.
+     - ``+test=races`` and ``+test=ahb``
+   * - S6
+     - Asynchronous assertion of the core reset could change the inputs of an SRAM inside its hold time after a clock edge and corrupt the word being written.
+     - high
+     - Registers that drive SRAM pins reset synchronously from the synchronized core reset.
+     - ``+test=resets`` with tables checked after each reset, and placed timing at slow and fast in ``func``, ``scan_shift`` and ``mbist`` (runs/)

@@ -1,0 +1,486 @@
+Congaree-ICE specification
+==========================
+
+Congaree-ICE is the iSCSI PDU classification engine of the four-port 1GbE storage-array front end. It sits between the TCP offload block on its west side and the buffer manager on its east side. For up to 512 sessions it follows the TCP byte stream, finds every iSCSI PDU header in it, and gives the buffer manager one verdict per header with where the header starts, what it carries, and whether to pass or drop the PDU. It takes one 64-bit beat per cycle at 120 MHz (7.7 Gb/s) and starts a new segment lookup every two cycles. Software fills the connection, session and LUN mask tables over a 32-bit AHB-Lite slave on the fabric clock. The block also carries the buffer manager's 146-bit write bus from west to east through one register stage.
+
+The block is hardened in IHP SG13G2 as one flat level, ``congaree_ice``, with about 31,000 standard cells and 12 SRAM macros. Everything that is seen at the ports and registers is defined in the interface specification, and this document does not repeat it. Here we describe how the block is built and why.
+
+Clocks and modes
+----------------
+
+============== ============ ======================= ==========================================
+clock          period       setup uncertainty (3%)  drives
+============== ============ ======================= ==========================================
+``core_clk``   8.333 ns     0.25 ns                 pipeline, tables, counters and MBIST
+``fabric_clk`` 10.0 ns      0.30 ns                 AHB-Lite slave, asynchronous to core
+``test_clk``   40.0 ns      1.2 ns                  every flop in scan shift, through a clock mux per domain
+============== ============ ======================= ==========================================
+
+Hold uncertainty is 50 ps for every clock, and timing uses the kit's corners with 5% OCV. Setup is closed at slow (1.08 V, 125 C). Hold is closed at both slow and fast (1.32 V) in every mode, because the SRAM input hold binds at slow (see Timing budgets). Power is estimated at typical.
+
+Sign-off times three modes. Each is fixed by case analysis on the three test pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - mode
+     - what runs
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - ``func``
+     - core and fabric clocks
+     - 0
+     - 0
+     - 0
+   * - ``scan_shift``
+     - ``test_clk`` on every flop, clock gates forced on, SRAMs disabled
+     - 1
+     - 1
+     - 0
+   * - ``mbist``
+     - core clock at 120 MHz, all macros on their BIST ports
+     - 0
+     - 0
+     - 1
+
+The only paths between the core and fabric domains are the AHB request and acknowledge handshake, with its held address and data, and the copy of the core reset that the slave uses. The request, the acknowledge and the reset copy each enter the other domain through a two-flop synchronizer, and the held fields are sampled only after the request has been synchronized.
+
+Resets
+------
+
+The reset rules, including the 100 ns minimum length, are in the interface specification, section Resets. In outline, ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through a two-flop synchronizer in their own domain, which ``test_mode`` bypasses. Most flops clear at the assertion. Registers that drive SRAM pins clear on the next core edge instead (see Hazards and forwarding).
+
+The 100 ns minimum is 12 core cycles and 10 fabric cycles. It must cover the longest chain of events that has to finish before the reset is released, so that no stale request or acknowledge is seen afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 20 18
+
+   * - chain before release
+     - cycles
+     - time
+   * - Core pipeline. Flops clear at assertion and the SRAM pin registers on the next core edge.
+     - 1 core
+     - 8.3 ns
+   * - Core reset alone. The slave sees the synchronized core reset after two fabric edges and drops its request on the third, so the core synchronizer finds the request low at release.
+     - 3 fabric
+     - 30.0 ns
+   * - Fabric reset alone, with a session write just taken by the core. The core waits for port B (at most 4 cycles), writes (1), raises the acknowledge (1) and lowers it once the synchronized request is low (1).
+     - 7 core
+     - 58.3 ns
+   * - The low acknowledge is set up at the fabric synchronizer before release.
+     - 1 fabric
+     - 10.0 ns
+
+The longest chain is the last two rows together, 68.3 ns, so 100 ns leaves about 30 ns. The release synchronizers add two more cycles in each domain after the pin rises, which only adds margin.
+
+Pipeline
+--------
+
+A segment's first beat is transferred at edge A0. The table gives what is registered at each edge for a segment of n beats.
+
+============ ==========================================================================================
+edge         registered
+============ ==========================================================================================
+A0           beat 0 and its descriptor in the input register, and the bucket address in the four connection SRAMs
+A1           connection read data, next to the macros
+A2           way compare done. The session index goes to the session, OOO and straddle SRAMs, the initiator index to the LUN SRAM, and the straddle slot is found in the directory
+A3           session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro. Beat 0 reaches the tracker stage (input register plus three delay stages)
+A3+k         beat k in the tracker stage, one beat per cycle
+A(3+n)       session write-back on port B, and the OOO and straddle write-backs into their holding registers
+A(4+j)       verdict of a header that completes in beat j, in the verdict output register
+A(5+j)       the verdict is transferred, with ``vrd_ready`` high
+============ ==========================================================================================
+
+The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, each later step would move one edge and a verdict would leave at A(6+j), on the latency bound with nothing spare. As it is, a verdict leaves five cycles after the beat that completes its header. For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1 and its verdict at A6. A header that resumes from a straddle slot and completes in beat 0 also leaves at A5, because its slot word is read at A2 with the session state.
+
+The tracker stage handles one beat per cycle. In that cycle it makes the sequence checks, removes markers, aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (8 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ingress and key hash
+     - input register, hash of the 4-tuple to a 9-bit bucket, beat delay line, ``seg_ready``
+   * - connection lookup
+     - two ways per bucket of 128-bit entries, way compare, session and initiator index
+   * - session store
+     - 128-bit session state, read on port A and written on port B, with forwarding
+   * - PDU boundary tracker
+     - expected sequence, next-PDU offset, fixed-interval markers, out-of-order ranges and sync state. It is the control-heavy unit
+   * - header assembler
+     - marker removal, byte alignment, BHS field extraction, CRC32C header digest at 64 bits per cycle, straddle save and resume
+   * - LUN masking
+     - first-level LUN decode and the 64-bit mask row of the initiator
+   * - verdict queue
+     - 8-entry queue with bypass, reason codes, east output register
+   * - pass-through
+     - the 146-bit register stage on scan flops. ``pt_out_valid`` is clocked every cycle and reset low, and the other 145 bits sit behind a clock gate enabled by ``pt_in_valid``
+   * - AHB slave and crossing
+     - fabric-domain slave, four-phase request and acknowledge into the core domain with held address and data, staging register for wide entries
+   * - registers and counters
+     - control, status, per-reason counters, MBIST result per macro
+   * - MBIST
+     - March controller on the macros' BIST ports, with comparators at each macro's read register
+
+Memories
+--------
+
+Every macro sits behind a wrapper with its ``*_DLY`` pins tied to 1 and its BIST clock pins on the same net as the functional clock. Read data is registered within a few rows of the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 14 28
+
+   * - function
+     - macro
+     - count
+     - words x bits
+     - contents
+   * - connection table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 512 x 64
+     - one macro per way and half. Word b holds bits 63:0 (low macro) or 127:64 (high macro) of the entry of bucket b
+   * - session state
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - 512 x 32
+     - macro k holds bits 32k+31 to 32k of the 128-bit entry of each session
+   * - out-of-order ranges
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``OOO_RANGES`` (2)
+     - 512 x 64
+     - one range per macro. Word s holds ``start`` in bits 31:0 and ``end`` in bits 63:32 for session s
+   * - straddling headers
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 1
+     - 64 of 512 x 64
+     - word i holds the fields of straddle slot i (below)
+   * - LUN masks
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 256 x 64
+     - word i is the mask row of initiator i, bit n for LUN n
+
+Straddle slots
+~~~~~~~~~~~~~~
+
+A header that a segment end cuts parks in one of 64 slots. The running CRC and the count of header bytes taken stay in the session entry, in place of the next-PDU offset, which is implied while a header is open. The fields go into one 64-bit word of the straddle macro, and the rest of the slot is held in directory flops.
+
+============================= ====== ==========================================================
+field                         bits   held in
+============================= ====== ==========================================================
+initiator task tag            32     slot word, bits 31:0
+DataSegmentLength             24     slot word, bits 55:32
+opcode                        6      slot word, bits 61:56
+LUN tail flag                 1      slot word, bit 62, set by a nonzero byte in header bytes 10 to 15
+spare                         1      slot word, bit 63, written 0
+valid                         1      directory flop
+owner session                 9      directory flops
+header bytes still needed     11     directory flops
+LUN (header bytes 8 and 9)    16     directory flops
+============================= ====== ==========================================================
+
+The segment that cuts a header writes the whole word, with the fields it has not yet seen at 0. A later segment that adds fields writes only their bytes, using the macro's bit mask, and the LUN tail flag is only ever set, so no field write needs a read first. Only the segment whose length can complete the header reads the word, which the directory's bytes-still-needed count tells at A2. A segment therefore makes at most one slot read and one slot write. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2. A cut takes any free slot and evicts the oldest open header only when all 64 are open.
+
+Hazards and forwarding
+----------------------
+
+The rules seen at the ports are in the interface specification, section Races. This section lists what the pipeline does to meet them.
+
+Session state. A segment reads its session at A2, and the segment before it writes back at A(3+n) of its timing. That write can land before, on or after the read edge. For example, a one-beat segment writes back at A4 and the next segment, which starts at A2, also reads at A4. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. A three-beat segment writes back at A6 while the segment right behind it reads at A5. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered beside the read data, and the mux sits after the read register, in the tracker's cycle.
+
+Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match.
+
+Out-of-order ranges. The OOO macros have one port each. Their write-backs go into a one-entry holding register that yields to a lookup read and writes on the next edge. That edge is always free, because reads are at least two cycles apart. Reads forward from the holding register when the session matches. The straddle word uses the same kind of holding register, and a read merges any pending write to its slot through the write's bit mask.
+
+AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges and frees its straddle slot, so an old header is never resumed.
+
+Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A slot's directory bits are cleared only while they still name the clearing session, so a late write-back of the evicted session cannot free the new owner's slot.
+
+SRAM pins. Every register that drives an SRAM pin (address, data, mask, enables and the BIST pattern) is reset synchronously from the synchronized core reset. An asynchronous clear would change an SRAM input at an arbitrary time, possibly inside its hold window after an SRAM clock edge, and corrupt the word being written. No logic stands between an SRAM output and its register.
+
+Timing budgets
+--------------
+
+SRAM read paths. The access time at slow is taken with the 5% OCV derate and set against the period less setup uncertainty, 8.333 - 0.25 = 8.083 ns.
+
+============================= ============== ============= ================
+macro                         access, slow   with 5% OCV   left of 8.083 ns
+============================= ============== ============= ================
+1P 512x64                     6.73 ns        7.07 ns       1.02 ns
+2P 512x32                     6.86 ns        7.20 ns       0.88 ns
+1P 256x64                     5.30 ns        5.57 ns       2.52 ns
+============================= ============== ============= ================
+
+The register's setup time, the route from the pins and the clock skew take a few tenths of a nanosecond more, so the two-port path keeps about 0.5 ns. This is why the read register sits within a few rows of the pins and no logic, forwarding mux included, stands before it. These figures come from the Liberty tables and an estimate of the route, and placed timing replaces them.
+
+Clock schedule. The clock tree schedules the SRAM clock pins about 0.3 ns ahead of the registers around them. This adds 0.3 ns to each read path above and helps hold at the SRAM inputs at slow. It costs 0.3 ns of input setup, which has several nanoseconds to spare.
+
+============================================ ================= ==========
+SRAM input hold                              slow              fast
+============================================ ================= ==========
+hold time at the pin                         0.92 to 1.01 ns   0.38 ns
+plus hold uncertainty                        0.97 to 1.06 ns   0.43 ns
+less the early SRAM clock                    0.67 to 0.76 ns   0.13 ns
+============================================ ================= ==========
+
+The last row is the delay that the launching register and its route must provide. A register that drives ``B_ADDR`` directly gives about 0.45 ns at slow, so it is still about 0.3 ns short and gets delay cells, where it would be about 0.6 ns short without the early clock. Hold repair is needed on many register-to-SRAM paths, the BIST pattern nets of ``mbist`` included, and the cell estimate allows for it. Hold at the read registers loses 0.3 ns to the early clock, which the access time covers many times over.
+
+I/O budgets. The budgets outside the block are the interface's. What is left inside is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 44
+
+   * - interface
+     - clock
+     - outside
+     - inside
+     - path inside
+   * - segment stream, in and out
+     - ``core_clk``
+     - 3.3 ns
+     - 4.78 ns
+     - hash from the pins into the connection SRAM addresses, less 0.3 ns for the early SRAM clock, and ``seg_ready`` from its register
+   * - verdict stream, in and out
+     - ``core_clk``
+     - 4.2 ns
+     - 3.88 ns
+     - east output register to the pins, and ``vrd_ready`` into the queue
+   * - pass-through, each half
+     - ``core_clk``
+     - 3.75 ns
+     - 4.33 ns
+     - about 1,300 um of buffered route between the edge and the register
+   * - AHB-Lite, in and out
+     - ``fabric_clk``
+     - 5.0 ns
+     - 4.70 ns
+     - slave decode and response registers
+   * - test and BIST control
+     - own clock
+     - 25%
+     - 75% less uncertainty
+     - static in their modes
+
+In ``scan_shift`` every port is timed against ``test_clk`` with a quarter of its period outside.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long side east-west. At RTL freeze its area is set so that macros plus standard cells (without fill, decap, taps and spares) fill 52% of the core, and it never grows. The standard-cell figure is an estimate until the first synthesis.
+
+=============================================================== =====================
+item                                                            area
+=============================================================== =====================
+7 x 1P 512x64 at 784.48 x 191.34 um                             1,050,700 um2
+4 x 2P 512x32 at 685.49 x 219.77 um                             602,600 um2
+1 x 1P 256x64 at 784.48 x 118.78 um                             93,200 um2
+macros                                                          1,746,500 um2
+standard cells, estimate                                        570,000 um2
+core at 52%, (1,746,500 + 570,000) / 0.52                       about 4.46 mm2
+core at 3:2                                                     about 2,590 x 1,725 um
+=============================================================== =====================
+
+Macro rows. The macros stand in four east-west rows of three, in R0 or MX and not rotated. Their pins are all on one long edge, so each row faces a logic band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 20 18
+
+   * - row, north to south
+     - orientation
+     - west
+     - centre
+     - east
+   * - A, on the north edge
+     - R0, pins south
+     - conn way 0 low
+     - conn way 0 high
+     - OOO 0
+   * - B
+     - MX, pins north
+     - conn way 1 low
+     - conn way 1 high
+     - OOO 1
+   * - C, back to back with B
+     - R0, pins south
+     - session 0
+     - session 1
+     - straddle
+   * - D, on the south edge
+     - MX, pins north
+     - session 2
+     - session 3
+     - LUN
+
+Band N lies between rows A and B, and band S between rows C and D. Each band faces the pins of the two rows beside it. The macro rows take 822 um of the core height, which leaves about 450 um for each band.
+
+====== ==========================================================================
+band   logic
+====== ==========================================================================
+N      ingress, hash, way compare, pass-through, AHB slave, MBIST
+S      delay line, tracker, header assembler, LUN masking, verdict queue
+====== ==========================================================================
+
+Band N carries the lookup and band S the tracking, and in each band the data flows west to east.
+
+Corridors. Two columns of gaps between the macros, about 80 um wide at x of about 800 and 1,670 um, run the full height of the core. They carry the north pins down to the bands and all signals between the bands, mainly the session index and enables going south and the OOO ranges in both directions.
+
+Pins. The pins are grouped by edge and band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - edge
+     - band
+     - pins
+   * - west
+     - N
+     - ``seg_valid``, ``seg_ready``, the 4-tuple, ``pt_in_*``
+   * - west
+     - S
+     - ``seg_data``, ``seg_last``, ``seg_seq``, ``seg_len``
+   * - east
+     - N
+     - ``pt_out_*``
+   * - east
+     - S
+     - ``vrd_*``
+   * - north
+     - west corridor
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+   * - north
+     - east corridor
+     - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+
+The 4-tuple enters in band N because the hash is taken from the pins and feeds rows A and B. Data, sequence and length enter in band S, where the delay line and tracker are. The north edge is covered by row A, so its pins sit at the top of the two corridors. The 96 AHB, fabric clock and reset pins take about 40 um of the 80 um opening at the 0.42 um Metal2 pitch.
+
+Pass-through. The 146-bit bus crosses in band N on Metal1 to Metal5, and its register is placed near x = 1,300 um, the middle of the core. The SRAM rows block Metal1 to Metal4, and band N also carries the lookup, so each half gets a route of about 1,300 um inside the 4.33 ns that its 3.75 ns budget leaves.
+
+Minimum width. A row of three 512x64 macros is 3 x 784.48 = 2,353 um, and with the two 80 um corridors and clearance at the core edges it needs a core at least 2,540 um wide. At 3:2 that core is 2,540 x 1,693 um, or 4.30 mm2. At 52% it holds 2.24 mm2 of macros and cells, which is at least 0.49 mm2 of standard cells once the macros are taken off. The estimate of 570,000 um2 clears this by about 80,000 um2. If the first synthesis gives less than the minimum, the rows are rearranged before freeze.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has four layers:
+
+* Metal1 followpins on the standard-cell rows,
+* TopMetal1 vertical stripes over the whole core,
+* TopMetal2 horizontal straps,
+* Metal5 horizontal stripes over each macro row, crossing the SRAMs' upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+
+The supply arrives at five taps per rail on TopMetal2, which are the block's only supply pins. They are spread evenly and alternate along each edge.
+
+====== ============ ============
+rail   north edge   south edge
+====== ============ ============
+VDD    3            2
+VSS    2            3
+====== ============ ============
+
+Static IR drop must stay within 2% per rail at 1.25 times the peak workload. Drop is linear in current, so sign-off holds it to 2% / 1.25 = 1.6% at the workload itself, with the activity of the workload run.
+
+Decap and spare cells
+---------------------
+
+Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. As an estimate, the core outside the macros is 4.46 - 1.75 = 2.71 mm2, the macro halos take about 0.4 mm2, and logic and spares take about 0.58 mm2. That leaves about 1.7 mm2 free, so about 1.2 mm2 of decap.
+
+Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop and three or four tied-off gates. A band is about 450 um high and 2,590 um long. Two staggered rows of 12 groups, about 216 um apart along the band and about 104 um in from each band edge, just cover it, with the worst point at about 150 um. They leave the corridors uncovered, because the far end of a corridor through row A is 191 um from band N and the nearest band group is another 104 um in, about 300 um in all. The corridors therefore get groups of their own, about one per stretch through rows A and D and two through rows B and C.
+
+================================================= ============
+spare groups                                      count
+================================================= ============
+band N, two rows of 12                            24
+band S, two rows of 12                            24
+two corridors, four each                          8
+margin at the core edges                          about 4
+total                                             about 60
+================================================= ============
+
+At about 95 um2 each, 60 groups take 5,700 um2, which is 1% of 570,000 um2.
+
+Test
+----
+
+The block has full scan with 16 chains, 15 in the core domain (0 to 14) and one in the fabric domain (15), so no chain crosses between the two clock trees. In ``test_mode`` a clock mux per domain puts ``test_clk`` on every flop. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable, so they are forced on during shift. No chain ends on the first stage of a synchronizer, and the pass-through flops are on the chains. The SRAMs are disabled while ``test_mode`` is high, so shift does not write them. With about 5,000 scan flops the core chains are about 330 flops long, and one load takes about 13 us at 25 MHz.
+
+MBIST runs a March test on all twelve macros through their BIST ports at 120 MHz, with solid and checkerboard backgrounds and a bit-mask pass. The BIST data and mask come from a two-bit pattern buffered at each macro, and each macro compares its read register with the expected pattern. Only the address, the controls and one fail bit per macro run across the die. The results appear at the ports and registers as the interface specification, section Memory BIST, describes.
+
+Size parameter
+--------------
+
+``OOO_RANGES`` sets the out-of-order ranges per session. Its range is 1 to 3 and the planned value is 2, and throughput is the same at any value. The value is chosen after the first synthesis by the placed area of cells and macros, not by cell count. One range is a whole 512x64 macro of about 150,000 um2, so 2 stands unless the cell area is off by more than that. Any other value needs a new row plan, because the rows hold exactly 12 macros. At 3 there is no slot for the 13th macro, and at 1 the 52% core is narrower than a row of three 512x64 macros.
+
+Limitations
+-----------
+
+The block leaves the following out or limits it. The rules seen at the ports are in the interface specification, sections Segments against the stream and Headers across segments.
+
+* A jump over an out-of-order stretch counts its marker bytes exactly only when the stretch holds at most one marker. With two or more, the session loses the marker lattice and sync, and waits for software to write it. Counting the markers would need a division by the programmable interval inside the one-cycle state update. This limitation is open.
+* Out-of-order data is recorded as ranges and not parsed, so a header inside a range that the tracker jumps is reported lost.
+* At most 64 headers can be open across segment ends. A 65th evicts the oldest.
+* Only IPv4 is decoded, data segments are not inspected, and the data digest is skipped without a check.
+* LUN checks cover the first level of the SAM LUN and LUNs below 64.
+
+Verification
+------------
+
+A reference model and a self-checking top-level testbench are written from the interface specification, and each run compares the verdicts, counters and table contents with the model. Runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it drives
+   * - ``workload``
+     - a sustained stream of two-beat segments over many sessions, with headers straddling segments, all macros active and ``vrd_ready`` high. It is the power workload and the IR peak
+   * - ``random``
+     - random sessions, lengths, order, duplicates, gaps and back-pressure
+   * - ``straddle``
+     - headers cut at every segment end, interleaved sessions that share low index bits, more than 64 open headers, and evictions with the evicted session's next segment 2, 4 and 6 cycles later
+   * - ``pipeline``
+     - one-beat segments in and out of order, then segments after 0, 1 and 2 idle cycles, to the same and to other sessions
+   * - ``ahb``
+     - every register and table, wide-entry staging, error responses, and session writes to a streaming session with the wait bound
+   * - ``resets``
+     - each reset alone and both together at the 100 ns minimum, mid-traffic, from a random state, in each cycle of a crossing, and an access in the first cycle after each reset
+   * - ``mbist``
+     - the full BIST sequence, on RTL and on the synthesized and final netlists
+   * - ``passthrough``
+     - isolated beats and gaps, checked cycle by cycle
+   * - ``markers``
+     - marker removal, resync at a marker, and jumps over stretches holding zero, one and two markers
+   * - ``races``
+     - each case of the interface specification, section Races
+
+The workload run prints two figures, which sign-off reads against the goals in the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - figure
+     - definition
+     - goal
+   * - ``beat_rate_pct``
+     - beats accepted x 100 / cycles from the first to the last accepted beat, inclusive
+     - 100
+   * - ``verdict_latency_cycles``
+     - the largest verdict latency seen, counted as in the interface specification, section Verdicts
+     - at most 6
+
+The ordering and replay rules (in-order, out-of-order, duplicate and retransmitted segments against the tracker's state, and the session read-to-write-back pipeline with its forwarding) are model-checked in Murphi. The models are in model/ and are run by ``make model`` outside CI. The model document describes what each one covers and leaves out, and each counterexample becomes a testbench case.
+
+Sign-off is the installed ``signoff`` command with the configuration ``signoff/congaree_ice.toml``, which includes the locked limits. It runs the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in ``func``, ``scan_shift`` and ``mbist`` at slow and fast with extracted parasitics, port budgets, the physical checks, IR drop, DRC and LVS. Short scripts of the project cover the rest: a scan shift simulation through every chain, a short four-state simulation in Icarus in which no control output is unknown after reset, the decap share, the spare groups and their distance, and MBIST on the final netlist. The block is one flat level, so flat timing across levels does not apply.
