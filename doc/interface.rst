@@ -233,9 +233,9 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 126
      - ``lattice``: ``next_marker`` is valid
    * - 127
-     - reserved, 0
+     - ``ranges``: the session's out-of-order ranges are in use; while 0 every range reads as free
 
-To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. A session write also clears the session's out-of-order ranges and frees its straddle slot (see Races).
+To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0, ``ranges`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. With ``ranges`` at 0 the session's old ranges are ignored, so a session write clears them without touching the range table. A session write also frees the session's straddle slot (see Races). The block sets ``ranges`` to 1 when it first records a range.
 
 The iSCSI stream
 ----------------
@@ -253,7 +253,7 @@ Markers. With ``markers`` set, an 8-byte marker starts every ``4 * interval + 8`
 
 In-order processing. When a segment covers ``expected``, its bytes from ``expected`` on are processed in order. While ``sync`` is 1 and ``remaining`` is 0 a header starts at the next iSCSI byte. Once the header has ended, the tracker sets ``remaining`` to the PDU's data length and decrements it by every later iSCSI byte. Headers are found and reported in stream order.
 
-Loss of sync. A session leaves sync on a header digest error, on a framing error, on a lost header, and when its range table is full. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. Without markers, only a session write restores sync.
+Loss of sync. A session leaves sync on a header digest error, on a framing error and on a lost header. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. Without markers, only a session write restores sync.
 
 Segments against the stream
 ---------------------------
@@ -275,9 +275,9 @@ Each segment of a session with a connection is one of the following, decided by 
    * - out of window
      - ``seq + len - expected`` over 2^20: ignored, counted in ``CNT_IGNORED``
 
-Out-of-order ranges. Each session has ``OOO_RANGES`` ranges ``[start, end)``. An out-of-order segment that overlaps or touches a range is merged into it, and two ranges that it joins become one. Otherwise it takes a free range. When none is free, the range table is full: the session leaves sync, one lost-header verdict is given with ``vrd_offset`` equal to ``seg_seq``, and all its ranges are freed.
+Out-of-order ranges. Each session has ``OOO_RANGES`` ranges ``[start, end)``. An out-of-order segment that overlaps or touches a range is merged into it, and two ranges that it joins become one. Otherwise it takes a free range. When none is free, the range nearest to the segment is widened over the gap between them, as if the gap had been received out of order too. The nearest range is the one with the fewest sequence numbers between it and the segment, and the one with the lower start on a tie. A widened range that now touches another is merged with it. The gap's bytes are then jumped over in order like any other range bytes, and a retransmission of them later is a duplicate. No verdict is given when the range is widened, so every lost header is reported in stream order at the jump.
 
-When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts, or a header is open, inside that stretch, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
+When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts inside that stretch, or a header is open and the stretch holds iSCSI bytes, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
 
 The jump counts the marker bytes of the stretch exactly when the stretch holds at most one marker (a marker cut at either end counts with the bytes inside). A stretch that holds two or more markers sets ``lattice`` to 0 and leaves sync, with one lost-header verdict as above, because the marker count needs a division that the tracker does not make. Such a session stays out of sync until software writes it.
 
@@ -356,7 +356,7 @@ Requests that meet on one resource resolve as follows.
      - the next segment sees the ranges left by the segment before, whatever the spacing
    * - straddle eviction and a segment of the evicted session in flight
      - the segment reports the evicted header lost, once; the new owner's header is not affected
-   * - range or LUN mask write and a segment
+   * - LUN mask write and a segment
      - the segment sees the old or the new entry; which one is free
    * - counter read and a counted event on the same edge
      - the read returns the value before or after the event; which one is free
@@ -420,18 +420,14 @@ Register and table map (byte addresses):
      - session table
      - RW
      - session s (0 to 511), word k (0 to 3)
-   * - 0x30000 + 0x1000 r + 0x8 s + 4k
-     - range table
-     - RW
-     - range r (0 to ``OOO_RANGES`` - 1), session s, word 0 ``start``, word 1 ``end``; ``start`` equal to ``end`` is a free range
    * - 0x40000 + 0x8 i + 4k
      - LUN mask table
      - RW
      - initiator i (0 to 255), word 0 mask bits 31:0 (LUN 0 to 31), word 1 bits 63:32
 
-Counters are 32 bits and wrap. They count in the core domain and are reset by the core reset.
+The out-of-order ranges are not mapped: the range macros have no free cycle under a stream of one-beat segments, so software could not be given a bounded wait. A session write clears them through the ``ranges`` bit. Counters are 32 bits and wrap. They count in the core domain and are reset by the core reset.
 
-Wide entries. A write to any word of a table entry but its last goes to a 96-bit staging register, at the position of that word, whatever the entry. A write to the last word (word 3, or word 1 in the range and LUN tables) writes the whole entry at once from the staging register and the last word, so the table never holds half an entry. Software writes an entry's words in ascending order. A read returns the word from the table as it is at the read; a read of several words is not atomic against the block's own updates.
+Wide entries. A write to any word of a table entry but its last goes to a 96-bit staging register, at the position of that word, whatever the entry. A write to the last word (word 3, or word 1 in the LUN mask table) writes the whole entry at once from the staging register and the last word, so the table never holds half an entry. Software writes an entry's words in ascending order. A read returns the word from the table as it is at the read; a read of several words is not atomic against the block's own updates.
 
 Session writes wait for the next cycle in which the session table's write port is free, which comes within 4 core cycles. The write is forwarded to segments in flight as in Races.
 
