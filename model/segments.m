@@ -44,7 +44,7 @@ var
   evicted: boolean;
   ranges: array [range_index] of range_entry;
 
--- Stream helpers
+-- Stream functions
 
 function is_marker(p: far_position): boolean;
 begin

@@ -1,0 +1,580 @@
+// Tracking core: the way compare, the session, range, straddle and LUN
+// stores, and the tracker stage in two halves. Beat k of a segment is in
+// the PDU boundary tracker in the cycle after A3+k and in the header
+// assembler in the cycle after A4+k, and its verdict is pushed at A5+k.
+// The core also serves the table bus for the session, range and LUN tables.
+module track_core #(
+  parameter int OOO_RANGES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // lookup results, registered at A1
+  input  logic         a1_valid,
+  input  logic [31:0]  a1_src_ip,
+  input  logic [31:0]  a1_dst_ip,
+  input  logic [15:0]  a1_src_port,
+  input  logic [15:0]  a1_dst_port,
+  input  logic [31:0]  a1_seq,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0]  a1_len,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [127:0] a1_way0,
+  input  logic [127:0] a1_way1,
+
+  // beats at the tracker stage, beat k at A3+k
+  input  logic         tb_valid,
+  input  logic         tb_first,
+  input  logic         tb_end,
+  input  logic         tb_framing,
+  input  logic [63:0]  tb_data,
+  input  logic [3:0]   tb_bytes,
+
+  // verdicts to the queue
+  output logic         vq_push,
+  output logic [8:0]   vq_session,
+  output logic [31:0]  vq_offset,
+  output logic [5:0]   vq_opcode,
+  output logic [15:0]  vq_lun,
+  output logic [31:0]  vq_itt,
+  output logic [23:0]  vq_length,
+  output logic         vq_drop,
+  output logic [3:0]   vq_reason,
+
+  // table bus for the session, range and LUN tables
+  input  logic         tbl_req,
+  input  logic         tbl_write,
+  input  logic [1:0]   tbl_table,
+  input  logic [10:0]  tbl_index,
+  input  logic [1:0]   tbl_word,
+  input  logic [127:0] tbl_wdata,
+  output logic         track_tbl_done,
+  output logic [31:0]  track_tbl_rdata,
+
+  // status and events
+  output logic [6:0]   open_slots,
+  output logic         ev_ignored,
+  output logic         ev_ooo,
+
+  // BIST bus; fail bits in the order sess_0..3, ooo_0, ooo_1, strad, lun
+  input  logic         bist_enable,
+  input  logic         bist_access,
+  input  logic         bist_write,
+  input  logic [8:0]   bist_address,
+  input  logic [1:0]   bist_data,
+  input  logic [1:0]   bist_mask,
+  input  logic         bist_compare,
+  input  logic [1:0]   bist_expect,
+  input  logic         bist_clear,
+  output logic [7:0]   track_bist_fail
+);
+
+  // lookup record
+  logic         lookup_hit0;
+  logic         lookup_hit;
+  logic [8:0]   lookup_session0;
+  logic [8:0]   lookup_session1;
+  logic [8:0]   lookup_session;
+  logic [7:0]   lookup_initiator;
+  logic         lookup_header_digest;
+  logic         lookup_data_digest;
+  logic         lookup_markers;
+  logic         second_hit;
+  logic [8:0]   second_session;
+  logic [31:0]  second_seq;
+  logic [2:0]   second_flags;
+  logic         third_hit;
+  logic [8:0]   third_session;
+  logic [31:0]  third_seq;
+  logic [2:0]   third_flags;
+
+  // stores
+  logic [127:0]                 stored_state;
+  logic                         stored_from_table;
+  logic [OOO_RANGES-1:0][63:0]  stored_ranges;
+  logic                         slot_valid;
+  logic [5:0]                   slot;
+  logic [63:0]                  slot_word;
+  logic [15:0]                  slot_lun;
+  logic [7:0]                   slot_ahs;
+  logic [10:0]                  slot_span;
+  logic                         evict_valid;
+  logic [5:0]                   evict_slot;
+  logic [5:0]                   save_slot;
+  logic [63:0]                  lun_row;
+  logic                         landing_from_table;
+  logic [8:0]                   landing_session;
+  logic [2:0]                   range_fail;
+
+  // tracker halves
+  logic                         range_write_valid;
+  logic [8:0]                   range_write_session;
+  logic [OOO_RANGES-1:0][63:0]  range_write_ranges;
+  logic                         pt_valid;
+  logic                         pt_beat;
+  logic                         pt_first;
+  logic                         pt_end;
+  logic                         pt_framing;
+  logic                         pt_hit;
+  logic                         pt_carry;
+  logic [8:0]                   pt_session;
+  logic [31:0]                  pt_seq;
+  logic                         pt_header_digest;
+  logic                         pt_data_digest;
+  logic [63:0]                  pt_data;
+  logic [3:0]                   pt_count;
+  logic [7:0][2:0]              pt_lane;
+  logic [31:0]                  pt_beat_seq;
+  logic                         pt_processed_beat;
+  logic                         pt_mark_done;
+  logic                         pt_mark_equal;
+  logic [24:0]                  pt_mark_value;
+  logic [3:0]                   pt_mark_index;
+  logic                         pt_processed;
+  logic                         pt_jump;
+  logic [21:0]                  pt_stretch;
+  logic                         pt_two_markers;
+  logic                         pt_full;
+  logic [31:0]                  pt_stretch_seq;
+  logic [10:0]                  pt_end_expected;
+  logic                         pt_sync;
+  logic                         pt_open;
+  logic [24:0]                  pt_remaining;
+  logic [31:0]                  pt_crc;
+  logic [10:0]                  pt_header_bytes;
+  logic [10:0]                  pt_need;
+  logic [24:0]                  pt_data_length;
+  logic [31:0]                  pt_offset;
+  logic                         pt_slot_valid;
+  logic [5:0]                   pt_slot;
+  logic [5:0]                   pt_opcode;
+  logic [7:0]                   pt_ahs;
+  logic [23:0]                  pt_dsl;
+  logic [15:0]                  pt_lun;
+  logic                         pt_lun_bad;
+  logic [31:0]                  pt_itt;
+  logic [31:0]                  final_expected;
+  logic [31:0]                  final_next_marker;
+  logic [15:0]                  final_interval;
+  logic                         final_lattice;
+  logic [31:0]                  final_mark_copy;
+  logic                         final_mark_equal;
+  logic                         final_mark_whole;
+  logic [1:0]                   verdict_valid;
+  logic [1:0][123:0]            verdict_data;
+  logic                         writeback_valid;
+  logic [8:0]                   writeback_session;
+  logic [127:0]                 writeback_data;
+  logic                         save_valid;
+  logic                         free_valid;
+  logic [8:0]                   op_session;
+  logic                         op_slot_valid;
+  logic [5:0]                   op_slot;
+  logic [63:0]                  op_word;
+  logic [15:0]                  op_lun;
+  logic [7:0]                   op_ahs;
+  logic [10:0]                  op_span;
+  logic [123:0]                 queue_data;
+
+  // table bus
+  logic         request_valid;
+  logic         request_write;
+  logic [1:0]   request_table;
+  logic [10:0]  request_index;
+  logic [1:0]   request_word;
+  logic [127:0] request_wdata;
+  logic         session_grant;
+  logic         range_grant;
+  logic         lun_grant;
+  logic [127:0] session_rdata;
+  logic [63:0]  range_rdata;
+  logic         granted;
+  logic [1:0]   return_delay;
+  logic         return_read;
+  logic         range_missing;
+
+  // way compare and lookup, addresses for the A2 edge
+  way_compare u_way_compare (
+    .src_ip        (a1_src_ip),
+    .dst_ip        (a1_dst_ip),
+    .src_port      (a1_src_port),
+    .dst_port      (a1_dst_port),
+    .way0          (a1_way0),
+    .way1          (a1_way1),
+    .hit0          (lookup_hit0),
+    .hit           (lookup_hit),
+    .session0      (lookup_session0),
+    .session1      (lookup_session1),
+    .session       (lookup_session),
+    .initiator     (lookup_initiator),
+    .header_digest (lookup_header_digest),
+    .data_digest   (lookup_data_digest),
+    .markers       (lookup_markers)
+  );
+
+  // The segment length is not needed: the tracker counts the bytes of the
+  // beats, which also gives the shorter length of a framing error.
+  always_ff @(posedge clk) begin
+    second_hit <= lookup_hit;
+    second_session <= lookup_session;
+    second_seq <= a1_seq;
+    second_flags <= {lookup_markers, lookup_data_digest, lookup_header_digest};
+    third_hit <= second_hit;
+    third_session <= second_session;
+    third_seq <= second_seq;
+    third_flags <= second_flags;
+  end
+
+  session_store u_session_store (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .lookup_read        (a1_valid),
+    .lookup_session     (lookup_session),
+    .lookup_state       (stored_state),
+    .lookup_from_table  (stored_from_table),
+    .writeback_valid    (writeback_valid),
+    .writeback_session  (writeback_session),
+    .writeback_data     (writeback_data),
+    .table_request      (request_valid && request_table == 2'd1),
+    .table_write        (request_write),
+    .table_session      (request_index[8:0]),
+    .table_wdata        (request_wdata),
+    .table_grant        (session_grant),
+    .table_rdata        (session_rdata),
+    .landing_from_table (landing_from_table),
+    .landing_session    (landing_session),
+    .bist_enable        (bist_enable),
+    .bist_access        (bist_access),
+    .bist_write         (bist_write),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_compare       (bist_compare),
+    .bist_expect        (bist_expect),
+    .bist_clear         (bist_clear),
+    .bist_fail          (track_bist_fail[3:0])
+  );
+
+  range_store #(
+    .OOO_RANGES (OOO_RANGES)
+  ) u_range_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .lookup_read    (a1_valid),
+    .lookup_session (lookup_session),
+    .lookup_ranges  (stored_ranges),
+    .write_valid    (range_write_valid),
+    .write_session  (range_write_session),
+    .write_ranges   (range_write_ranges),
+    .clear_valid    (landing_from_table),
+    .clear_session  (landing_session),
+    .table_request  (request_valid && request_table == 2'd2 && !range_missing),
+    .table_write    (request_write),
+    .table_range    (request_index[10:9]),
+    .table_session  (request_index[8:0]),
+    .table_wdata    (request_wdata[63:0]),
+    .table_grant    (range_grant),
+    .table_rdata    (range_rdata),
+    .bist_enable    (bist_enable),
+    .bist_access    (bist_access),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_compare   (bist_compare),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (range_fail)
+  );
+
+  // a third range macro has no bit of its own and shares the ooo_1 bit
+  assign track_bist_fail[4] = range_fail[0];
+  assign track_bist_fail[5] = range_fail[1] || range_fail[2];
+
+  straddle_store u_straddle_store (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .lookup_read     (a1_valid),
+    .lookup_hit0     (lookup_hit0),
+    .lookup_session0 (lookup_session0),
+    .lookup_session1 (lookup_session1),
+    .lookup_session  (lookup_session),
+    .slot_valid      (slot_valid),
+    .slot            (slot),
+    .slot_word       (slot_word),
+    .slot_lun        (slot_lun),
+    .slot_ahs        (slot_ahs),
+    .slot_span       (slot_span),
+    .evict_valid     (evict_valid),
+    .evict_slot      (evict_slot),
+    .save_valid      (save_valid),
+    .free_valid      (free_valid),
+    .op_session      (op_session),
+    .op_slot_valid   (op_slot_valid),
+    .op_slot         (op_slot),
+    .op_word         (op_word),
+    .op_lun          (op_lun),
+    .op_ahs          (op_ahs),
+    .op_span         (op_span),
+    .clear_valid     (landing_from_table),
+    .clear_session   (landing_session),
+    .save_slot       (save_slot),
+    .open_slots      (open_slots),
+    .bist_enable     (bist_enable),
+    .bist_access     (bist_access),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_data       (bist_data),
+    .bist_mask       (bist_mask),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (track_bist_fail[6])
+  );
+
+  lun_store u_lun_store (
+    .clk              (clk),
+    .test_mode        (test_mode),
+    .lookup_read      (a1_valid),
+    .lookup_initiator (lookup_initiator),
+    .read_data        (lun_row),
+    .table_request    (request_valid && request_table == 2'd3),
+    .table_write      (request_write),
+    .table_initiator  (request_index[7:0]),
+    .table_wdata      (request_wdata[63:0]),
+    .table_grant      (lun_grant),
+    .bist_enable      (bist_enable),
+    .bist_access      (bist_access),
+    .bist_write       (bist_write),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_mask        (bist_mask),
+    .bist_compare     (bist_compare),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .bist_fail        (track_bist_fail[7])
+  );
+
+  // tracker stage
+  pdu_tracker #(
+    .OOO_RANGES (OOO_RANGES)
+  ) u_pdu_tracker (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .tb_valid             (tb_valid),
+    .tb_first             (tb_first),
+    .tb_end               (tb_end),
+    .tb_framing           (tb_framing),
+    .tb_data              (tb_data),
+    .tb_bytes             (tb_bytes),
+    .lookup_hit           (third_hit),
+    .lookup_session       (third_session),
+    .lookup_seq           (third_seq),
+    .lookup_header_digest (third_flags[0]),
+    .lookup_data_digest   (third_flags[1]),
+    .lookup_markers       (third_flags[2]),
+    .stored_state         (stored_state),
+    .stored_from_table    (stored_from_table),
+    .stored_ranges        (stored_ranges),
+    .stored_slot_valid    (slot_valid),
+    .stored_slot          (slot),
+    .stored_word          (slot_word),
+    .stored_lun           (slot_lun),
+    .stored_ahs           (slot_ahs),
+    .stored_span          (slot_span),
+    .landing_from_table   (landing_from_table),
+    .landing_session      (landing_session),
+    .range_write_valid    (range_write_valid),
+    .range_write_session  (range_write_session),
+    .range_write_ranges   (range_write_ranges),
+    .ev_ignored           (ev_ignored),
+    .ev_ooo               (ev_ooo),
+    .pt_valid             (pt_valid),
+    .pt_beat              (pt_beat),
+    .pt_first             (pt_first),
+    .pt_end               (pt_end),
+    .pt_framing           (pt_framing),
+    .pt_hit               (pt_hit),
+    .pt_carry             (pt_carry),
+    .pt_session           (pt_session),
+    .pt_seq               (pt_seq),
+    .pt_header_digest     (pt_header_digest),
+    .pt_data_digest       (pt_data_digest),
+    .pt_data              (pt_data),
+    .pt_count             (pt_count),
+    .pt_lane              (pt_lane),
+    .pt_beat_seq          (pt_beat_seq),
+    .pt_processed_beat    (pt_processed_beat),
+    .pt_mark_done         (pt_mark_done),
+    .pt_mark_equal        (pt_mark_equal),
+    .pt_mark_value        (pt_mark_value),
+    .pt_mark_index        (pt_mark_index),
+    .pt_processed         (pt_processed),
+    .pt_jump              (pt_jump),
+    .pt_stretch           (pt_stretch),
+    .pt_two_markers       (pt_two_markers),
+    .pt_full              (pt_full),
+    .pt_stretch_seq       (pt_stretch_seq),
+    .pt_end_expected      (pt_end_expected),
+    .pt_sync              (pt_sync),
+    .pt_open              (pt_open),
+    .pt_remaining         (pt_remaining),
+    .pt_crc               (pt_crc),
+    .pt_header_bytes      (pt_header_bytes),
+    .pt_need              (pt_need),
+    .pt_data_length       (pt_data_length),
+    .pt_offset            (pt_offset),
+    .pt_slot_valid        (pt_slot_valid),
+    .pt_slot              (pt_slot),
+    .pt_opcode            (pt_opcode),
+    .pt_ahs               (pt_ahs),
+    .pt_dsl               (pt_dsl),
+    .pt_lun               (pt_lun),
+    .pt_lun_bad           (pt_lun_bad),
+    .pt_itt               (pt_itt),
+    .final_expected       (final_expected),
+    .final_next_marker    (final_next_marker),
+    .final_interval       (final_interval),
+    .final_lattice        (final_lattice),
+    .final_mark_copy      (final_mark_copy),
+    .final_mark_equal     (final_mark_equal),
+    .final_mark_whole     (final_mark_whole)
+  );
+
+  header_assembler u_header_assembler (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pt_valid           (pt_valid),
+    .pt_beat            (pt_beat),
+    .pt_first           (pt_first),
+    .pt_end             (pt_end),
+    .pt_framing         (pt_framing),
+    .pt_hit             (pt_hit),
+    .pt_carry           (pt_carry),
+    .pt_session         (pt_session),
+    .pt_seq             (pt_seq),
+    .pt_header_digest   (pt_header_digest),
+    .pt_data_digest     (pt_data_digest),
+    .pt_data            (pt_data),
+    .pt_count           (pt_count),
+    .pt_lane            (pt_lane),
+    .pt_beat_seq        (pt_beat_seq),
+    .pt_processed_beat  (pt_processed_beat),
+    .pt_mark_done       (pt_mark_done),
+    .pt_mark_equal      (pt_mark_equal),
+    .pt_mark_value      (pt_mark_value),
+    .pt_mark_index      (pt_mark_index),
+    .pt_processed       (pt_processed),
+    .pt_jump            (pt_jump),
+    .pt_stretch         (pt_stretch),
+    .pt_two_markers     (pt_two_markers),
+    .pt_full            (pt_full),
+    .pt_stretch_seq     (pt_stretch_seq),
+    .pt_end_expected    (pt_end_expected),
+    .pt_sync            (pt_sync),
+    .pt_open            (pt_open),
+    .pt_remaining       (pt_remaining),
+    .pt_crc             (pt_crc),
+    .pt_header_bytes    (pt_header_bytes),
+    .pt_need            (pt_need),
+    .pt_data_length     (pt_data_length),
+    .pt_offset          (pt_offset),
+    .pt_slot_valid      (pt_slot_valid),
+    .pt_slot            (pt_slot),
+    .pt_opcode          (pt_opcode),
+    .pt_ahs             (pt_ahs),
+    .pt_dsl             (pt_dsl),
+    .pt_lun             (pt_lun),
+    .pt_lun_bad         (pt_lun_bad),
+    .pt_itt             (pt_itt),
+    .final_expected     (final_expected),
+    .final_next_marker  (final_next_marker),
+    .final_interval     (final_interval),
+    .final_lattice      (final_lattice),
+    .final_mark_copy    (final_mark_copy),
+    .final_mark_equal   (final_mark_equal),
+    .final_mark_whole   (final_mark_whole),
+    .lun_row            (lun_row),
+    .evict_valid        (evict_valid),
+    .evict_slot         (evict_slot),
+    .save_slot          (save_slot),
+    .landing_from_table (landing_from_table),
+    .landing_session    (landing_session),
+    .verdict_valid      (verdict_valid),
+    .verdict_data       (verdict_data),
+    .writeback_valid    (writeback_valid),
+    .writeback_session  (writeback_session),
+    .writeback_data     (writeback_data),
+    .save_valid         (save_valid),
+    .free_valid         (free_valid),
+    .op_session         (op_session),
+    .op_slot_valid      (op_slot_valid),
+    .op_slot            (op_slot),
+    .op_word            (op_word),
+    .op_lun             (op_lun),
+    .op_ahs             (op_ahs),
+    .op_span            (op_span)
+  );
+
+  verdict_buffer u_verdict_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (verdict_valid),
+    .in_data   (verdict_data),
+    .out_valid (vq_push),
+    .out_data  (queue_data)
+  );
+
+  assign {vq_session, vq_offset, vq_opcode, vq_lun, vq_itt, vq_length, vq_drop, vq_reason} = queue_data;
+
+  // Table bus: one request at a time, taken in a cycle its macro is free.
+  // Read data is in the store's read register two cycles after the grant.
+  assign range_missing = int'(request_index[10:9]) >= OOO_RANGES;
+  assign granted = session_grant || range_grant || lun_grant
+                || (request_valid && request_table == 2'd2 && range_missing);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      return_delay <= '0;
+      return_read <= 1'b0;
+    end else begin
+      if (tbl_req && tbl_table != 2'd0)
+        request_valid <= 1'b1;
+      else if (granted)
+        request_valid <= 1'b0;
+      return_delay <= {return_delay[0], granted};
+      if (granted)
+        return_read <= !request_write;
+    end
+
+  always_ff @(posedge clk)
+    if (tbl_req) begin
+      request_write <= tbl_write;
+      request_table <= tbl_table;
+      request_index <= tbl_index;
+      request_word <= tbl_word;
+      request_wdata <= tbl_wdata;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      track_tbl_done <= 1'b0;
+      track_tbl_rdata <= '0;
+    end else begin
+      track_tbl_done <= return_delay[1];
+      track_tbl_rdata <= '0;
+      if (return_delay[1] && return_read) begin
+        case (request_table)
+          2'd1: track_tbl_rdata <= session_rdata[32 * request_word +: 32];
+          2'd2: track_tbl_rdata <= request_word[0] ? range_rdata[63:32] : range_rdata[31:0];
+          default: track_tbl_rdata <= request_word[0] ? lun_row[63:32] : lun_row[31:0];
+        endcase
+      end
+    end
+
+endmodule

@@ -1,0 +1,26 @@
+Runs
+====
+
+One line per run of the flow that decided something. Timing is at the slow corner in mode ``func``
+with 5% OCV and clock uncertainty, before the clock tree (ideal clocks), so hold has not been
+repaired yet. Area counts standard cells without fill and decap, then the twelve macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold slow / fast (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - `first_placement <first_placement.rst>`_
+     - detailed placement
+     - -9.958
+     - -40,827
+     - -0.588 / -0.243
+     - not routed
+     - not run
+     - 1.575 + 1.746, 58.2% of the core
