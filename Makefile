@@ -92,6 +92,72 @@ ci-early: $(BUILD_DIR)/3_2_stitch.odb
 early: $(BUILD_DIR)/3_4_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/early_placed
 
+# scan and reset checks
+CHECKS_DIR ?= build/checks
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
+RESET_NETLIST ?=
+
+.PHONY: check-scan-stitch check-scan-stitch-bad check-scan check-scan-bad check-reset check-reset-bad
+
+# The stitch is tried on a quick synthesis and placement of its own.
+$(CHECKS_DIR)/synth.v: $(RTL_FILES) tests/scan/synth.tcl
+	@mkdir -p $(CHECKS_DIR)
+	CHECKS_DIR=$(CHECKS_DIR) yosys -c tests/scan/synth.tcl > $(CHECKS_DIR)/synth.log 2>&1 || { tail -20 $(CHECKS_DIR)/synth.log; exit 1; }
+
+$(CHECKS_DIR)/placed.odb: $(CHECKS_DIR)/synth.v tests/scan/place.tcl flow/scan_replace.tcl
+	CHECKS_DIR=$(CHECKS_DIR) $(OPENROAD) tests/scan/place.tcl > $(CHECKS_DIR)/place.log 2>&1 || { tail -20 $(CHECKS_DIR)/place.log; exit 1; }
+
+$(CHECKS_DIR)/stitched.odb: $(CHECKS_DIR)/placed.odb tests/scan/stitch.tcl flow/scan_stitch.tcl
+	SCAN_INPUT_DB=$< SCAN_OUTPUT_DB=$@ SCAN_REPORT=$(CHECKS_DIR)/scan_chains.txt $(OPENROAD) tests/scan/stitch.tcl > $(CHECKS_DIR)/stitch.log 2>&1 || { tail -20 $(CHECKS_DIR)/stitch.log; exit 1; }
+
+check-scan-stitch: $(CHECKS_DIR)/stitched.odb
+	grep "^scan_stitch" $(CHECKS_DIR)/stitch.log
+
+# The stitch must stop on a flop whose clock reaches no functional clock.
+check-scan-stitch-bad: $(CHECKS_DIR)/placed.odb
+	@mkdir -p $(CHECKS_DIR)/bad
+	SCAN_INPUT_DB=$< SCAN_OUTPUT_DB=$(CHECKS_DIR)/bad/bad_clock.odb $(OPENROAD) tests/scan/bad_clock.tcl > $(CHECKS_DIR)/bad/bad_clock.log 2>&1
+	! SCAN_INPUT_DB=$(CHECKS_DIR)/bad/bad_clock.odb SCAN_OUTPUT_DB=$(CHECKS_DIR)/bad/bad_clock_stitched.odb SCAN_REPORT=$(CHECKS_DIR)/bad/scan_chains.txt $(OPENROAD) tests/scan/stitch.tcl > $(CHECKS_DIR)/bad/stitch.txt 2>&1
+	grep "clock reaches neither" $(CHECKS_DIR)/bad/stitch.txt
+	@echo "check-scan-stitch-bad: the stray clock was caught"
+
+check-scan:
+	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
+
+# The shift must fail on a chain that bypasses one flop.
+check-scan-bad: $(CHECKS_DIR)/stitched.odb
+	@mkdir -p $(CHECKS_DIR)/bad
+	SCAN_INPUT_DB=$< SCAN_OUTPUT_NETLIST=$(CHECKS_DIR)/bad/skipped.v $(OPENROAD) tests/scan/skip_flop.tcl > $(CHECKS_DIR)/bad/skip_flop.log 2>&1
+	! tests/scan/scan_shift.sh $(CHECKS_DIR)/bad/skipped.v $(CHECKS_DIR)/scan_chains.txt $(CHECKS_DIR)/bad/scan_shift > $(CHECKS_DIR)/bad/scan_shift.txt
+	grep "^chain  3:.*took" $(CHECKS_DIR)/bad/scan_shift.txt
+	grep "^FAIL scan shift" $(CHECKS_DIR)/bad/scan_shift.txt
+
+check-reset:
+	tests/reset/run_reset.sh $(CHECKS_DIR)/reset $(if $(RESET_NETLIST),$(RESET_NETLIST),$(RTL_FILES))
+
+# The check must fail on a copy of the RTL whose verdict queue count has no reset.
+check-reset-bad:
+	rm -rf $(CHECKS_DIR)/reset_bad
+	mkdir -p $(CHECKS_DIR)/reset_bad
+	cp --parents $(RTL_FILES) $(CHECKS_DIR)/reset_bad/
+	patch -s -d $(CHECKS_DIR)/reset_bad -p1 < tests/reset/queue_count_no_reset.patch
+	! tests/reset/run_reset.sh $(CHECKS_DIR)/reset_bad/sim $(addprefix $(CHECKS_DIR)/reset_bad/,$(RTL_FILES)) > $(CHECKS_DIR)/reset_bad/result.txt
+	cat $(CHECKS_DIR)/reset_bad/result.txt
+	grep -q "^vrd_valid: .* unknown samples" $(CHECKS_DIR)/reset_bad/result.txt
+	grep -q "^FAIL reset" $(CHECKS_DIR)/reset_bad/result.txt
+
+# CI: function sign-off, the flow through global placement, early sign-off and the own checks
+CI_OUT ?= build/ci
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function
+
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad
+
 model:
 	$(MAKE) -C model
 

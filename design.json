@@ -28,6 +28,7 @@
     "rtl/way_compare.sv",
     "rtl/track_core.sv",
     "rtl/verdict_queue.sv",
+    "rtl/crc32c_tail.sv",
     "rtl/congaree_ice.sv"
   ],
   "inc": [],
@@ -70,7 +71,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=straddle",
+      "+test=pipeline",
+      "+test=ahb",
+      "+test=resets",
+      "+test=mbist",
+      "+test=passthrough",
+      "+test=markers",
+      "+test=races",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",

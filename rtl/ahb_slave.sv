@@ -3,9 +3,7 @@
 // pass good ones to the core domain over a four-phase req/ack handshake with
 // the decoded fields and write data held. A synchronized copy of the core reset
 // turns every access into ERROR while the core domain is down.
-module ahb_slave #(
-  parameter int OOO_RANGES = 2
-) (
+module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -107,13 +105,6 @@ module ahb_slave #(
         map_index    = {2'd0, haddr[12:4]};
         map_last     = (haddr[3:2] == 2'd3);
         map_valid    = (haddr[15:13] == 3'd0);
-      end
-      4'h3: begin
-        map_table_id = 2'd2;
-        map_index    = haddr[13:3];
-        map_word     = {1'b0, haddr[2]};
-        map_last     = haddr[2];
-        map_valid    = (haddr[15:14] == 2'd0) && (32'(haddr[13:12]) < OOO_RANGES);
       end
       4'h4: begin
         map_table_id = 2'd3;

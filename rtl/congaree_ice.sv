@@ -388,9 +388,7 @@ module congaree_ice #(
   );
 
   // AHB slave and crossing
-  ahb_slave #(
-    .OOO_RANGES (OOO_RANGES)
-  ) u_ahb_slave (
+  ahb_slave u_ahb_slave (
     .clk           (fabric_clk_int),
     .rst_n         (fabric_rst_n_sync),
     .hsel          (ahb_hsel),

@@ -1,0 +1,2511 @@
+// Self-checking top-level testbench of congaree_ice
+`timescale 1ns / 1ps
+/* verilator lint_off ZERODLY */
+
+module congaree_ice_tb;
+
+  import reference_model_pkg::*;
+  import stream_gen_pkg::*;
+
+  // Clocks and resets
+
+  real core_period = 8.333;
+  real fabric_period = 10.0;
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic test_clk = 0;
+  // Resets start high and fall at 1 ns, so asynchronous resets see an edge
+  logic core_rst_n = 1;
+  logic fabric_rst_n = 1;
+
+  initial void'($value$plusargs("period_ns=%f", core_period));
+
+  always #(core_period / 2.0) core_clk = ~core_clk;
+
+  // The block sees each clock 1 ps after the bench does. Its clocks pass through
+  // clock mux cells, and without the offset Verilator can wake a bench process
+  // waiting on an edge after the block's registers have already taken it.
+  logic core_clk_dut = 0;
+  logic fabric_clk_dut = 0;
+  always @(core_clk) core_clk_dut <= #0.001 core_clk;
+  always @(fabric_clk) fabric_clk_dut <= #0.001 fabric_clk;
+  initial begin
+    #3.7;
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // Ports
+
+  logic         seg_valid = 0;
+  logic         seg_ready;
+  logic [63:0]  seg_data = 0;
+  logic         seg_last = 0;
+  logic [31:0]  seg_src_ip = 0;
+  logic [31:0]  seg_dst_ip = 0;
+  logic [15:0]  seg_src_port = 0;
+  logic [15:0]  seg_dst_port = 0;
+  logic [31:0]  seg_seq = 0;
+  logic [15:0]  seg_len = 0;
+  logic         vrd_valid;
+  logic         vrd_ready = 1;
+  logic [8:0]   vrd_session;
+  logic [31:0]  vrd_offset;
+  logic [5:0]   vrd_opcode;
+  logic [15:0]  vrd_lun;
+  logic [31:0]  vrd_itt;
+  logic [23:0]  vrd_length;
+  logic         vrd_drop;
+  logic [3:0]   vrd_reason;
+  logic [127:0] pt_in_data = 0;
+  logic [15:0]  pt_in_check = 0;
+  logic         pt_in_valid = 0;
+  logic         pt_in_last = 0;
+  logic [127:0] pt_out_data;
+  logic [15:0]  pt_out_check;
+  logic         pt_out_valid;
+  logic         pt_out_last;
+  logic         ahb_hsel = 0;
+  logic [19:0]  ahb_haddr = 0;
+  logic [1:0]   ahb_htrans = 0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 0;
+  logic [31:0]  ahb_hwdata = 0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+  logic         mbist_en = 0;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  // Inputs reach the block 1 ps after the bench drives them. Verilator does not
+  // always re-evaluate the block's logic on a write from a class method, and a
+  // process of this module that copies the value does trigger it.
+
+  logic core_rst_n_pin;
+  logic fabric_rst_n_pin;
+  logic seg_valid_pin;
+  logic [63:0] seg_data_pin;
+  logic seg_last_pin;
+  logic [31:0] seg_src_ip_pin;
+  logic [31:0] seg_dst_ip_pin;
+  logic [15:0] seg_src_port_pin;
+  logic [15:0] seg_dst_port_pin;
+  logic [31:0] seg_seq_pin;
+  logic [15:0] seg_len_pin;
+  logic vrd_ready_pin;
+  logic [127:0] pt_in_data_pin;
+  logic [15:0] pt_in_check_pin;
+  logic pt_in_valid_pin;
+  logic pt_in_last_pin;
+  logic ahb_hsel_pin;
+  logic [19:0] ahb_haddr_pin;
+  logic [1:0] ahb_htrans_pin;
+  logic ahb_hwrite_pin;
+  logic [2:0] ahb_hsize_pin;
+  logic [31:0] ahb_hwdata_pin;
+  logic ahb_hready_pin;
+  logic test_mode_pin;
+  logic scan_en_pin;
+  logic [15:0] scan_in_pin;
+  logic mbist_en_pin;
+
+  always @(core_rst_n) core_rst_n_pin <= #0.001 core_rst_n;
+  always @(fabric_rst_n) fabric_rst_n_pin <= #0.001 fabric_rst_n;
+  always @(seg_valid) seg_valid_pin <= #0.001 seg_valid;
+  always @(seg_data) seg_data_pin <= #0.001 seg_data;
+  always @(seg_last) seg_last_pin <= #0.001 seg_last;
+  always @(seg_src_ip) seg_src_ip_pin <= #0.001 seg_src_ip;
+  always @(seg_dst_ip) seg_dst_ip_pin <= #0.001 seg_dst_ip;
+  always @(seg_src_port) seg_src_port_pin <= #0.001 seg_src_port;
+  always @(seg_dst_port) seg_dst_port_pin <= #0.001 seg_dst_port;
+  always @(seg_seq) seg_seq_pin <= #0.001 seg_seq;
+  always @(seg_len) seg_len_pin <= #0.001 seg_len;
+  always @(vrd_ready) vrd_ready_pin <= #0.001 vrd_ready;
+  always @(pt_in_data) pt_in_data_pin <= #0.001 pt_in_data;
+  always @(pt_in_check) pt_in_check_pin <= #0.001 pt_in_check;
+  always @(pt_in_valid) pt_in_valid_pin <= #0.001 pt_in_valid;
+  always @(pt_in_last) pt_in_last_pin <= #0.001 pt_in_last;
+  always @(ahb_hsel) ahb_hsel_pin <= #0.001 ahb_hsel;
+  always @(ahb_haddr) ahb_haddr_pin <= #0.001 ahb_haddr;
+  always @(ahb_htrans) ahb_htrans_pin <= #0.001 ahb_htrans;
+  always @(ahb_hwrite) ahb_hwrite_pin <= #0.001 ahb_hwrite;
+  always @(ahb_hsize) ahb_hsize_pin <= #0.001 ahb_hsize;
+  always @(ahb_hwdata) ahb_hwdata_pin <= #0.001 ahb_hwdata;
+  always @(ahb_hready) ahb_hready_pin <= #0.001 ahb_hready;
+  always @(test_mode) test_mode_pin <= #0.001 test_mode;
+  always @(scan_en) scan_en_pin <= #0.001 scan_en;
+  always @(scan_in) scan_in_pin <= #0.001 scan_in;
+  always @(mbist_en) mbist_en_pin <= #0.001 mbist_en;
+
+  congaree_ice dut (
+    .core_clk      (core_clk_dut),
+    .fabric_clk    (fabric_clk_dut),
+    .test_clk      (test_clk),
+    .core_rst_n    (core_rst_n_pin),
+    .fabric_rst_n  (fabric_rst_n_pin),
+    .seg_valid     (seg_valid_pin),
+    .seg_ready     (seg_ready),
+    .seg_data      (seg_data_pin),
+    .seg_last      (seg_last_pin),
+    .seg_src_ip    (seg_src_ip_pin),
+    .seg_dst_ip    (seg_dst_ip_pin),
+    .seg_src_port  (seg_src_port_pin),
+    .seg_dst_port  (seg_dst_port_pin),
+    .seg_seq       (seg_seq_pin),
+    .seg_len       (seg_len_pin),
+    .vrd_valid     (vrd_valid),
+    .vrd_ready     (vrd_ready_pin),
+    .vrd_session   (vrd_session),
+    .vrd_offset    (vrd_offset),
+    .vrd_opcode    (vrd_opcode),
+    .vrd_lun       (vrd_lun),
+    .vrd_itt       (vrd_itt),
+    .vrd_length    (vrd_length),
+    .vrd_drop      (vrd_drop),
+    .vrd_reason    (vrd_reason),
+    .pt_in_data    (pt_in_data_pin),
+    .pt_in_check   (pt_in_check_pin),
+    .pt_in_valid   (pt_in_valid_pin),
+    .pt_in_last    (pt_in_last_pin),
+    .pt_out_data   (pt_out_data),
+    .pt_out_check  (pt_out_check),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_last   (pt_out_last),
+    .ahb_hsel      (ahb_hsel_pin),
+    .ahb_haddr     (ahb_haddr_pin),
+    .ahb_htrans    (ahb_htrans_pin),
+    .ahb_hwrite    (ahb_hwrite_pin),
+    .ahb_hsize     (ahb_hsize_pin),
+    .ahb_hwdata    (ahb_hwdata_pin),
+    .ahb_hready    (ahb_hready_pin),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .test_mode     (test_mode_pin),
+    .scan_en       (scan_en_pin),
+    .scan_in       (scan_in_pin),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en_pin),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // Register map
+
+  localparam logic [19:0] ADDR_ID = 20'h00000;
+  localparam logic [19:0] ADDR_CONTROL = 20'h00004;
+  localparam logic [19:0] ADDR_STATUS = 20'h00008;
+  localparam logic [19:0] ADDR_MBIST_FAIL = 20'h0000C;
+  localparam logic [19:0] ADDR_CNT_SEGMENTS = 20'h00100;
+  localparam logic [19:0] ADDR_CNT_BEATS = 20'h00104;
+  localparam logic [19:0] ADDR_CNT_IGNORED = 20'h00108;
+  localparam logic [19:0] ADDR_CNT_OOO = 20'h0010C;
+  localparam logic [19:0] ADDR_CNT_REASON = 20'h00120;
+
+  function automatic logic [19:0] connection_address(int way, int bucket, int word);
+    return 20'h10000 + 20'(way * 'h2000 + bucket * 'h10 + word * 4);
+  endfunction
+
+  function automatic logic [19:0] session_address(int s, int word);
+    return 20'h20000 + 20'(s * 'h10 + word * 4);
+  endfunction
+
+  function automatic logic [19:0] lun_address(int initiator, int word);
+    return 20'h40000 + 20'(initiator * 8 + word * 4);
+  endfunction
+
+  // Bench state
+
+  ice_model      model;
+  random_source  rng;
+  random_source  background_rng;
+  session_stream streams[$];
+  string         test_name;
+  int            seed;
+  int            errors;
+  int            error_prints;
+
+  int            vrd_stall_percent;
+  int            pt_percent;
+  int            beat_gap_percent;
+  bit            pt_isolated;
+  bit            driver_abort;
+  bit            race_window;
+  bit            lun_race_window = 0;
+  string         driver_state = "idle";
+  string         ahb_state = "idle";
+  bit            traffic_running = 0;
+  longint        last_session_cycle [SESSIONS];
+  logic [3:0]    alternate_reason [longint];
+
+  int            sent_segments;
+  int            seen_segments;
+  longint        beat_time [longint];
+
+  bit            connection_used [2][BUCKETS];
+
+  function automatic void fail(string message);
+    errors++;
+    if (error_prints < 40) begin
+      $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+      error_prints++;
+    end
+  endfunction
+
+  // Core-side monitor: one always block so every check sees the same edge number
+
+  longint cycle = 0;
+  int     reset_age = 0;
+  bit     core_started = 0;
+  bit     beat_taken = 0;
+  int     beat_index = 0;
+  bit     previous_one_beat = 0;
+  bit     previous_stalled = 0;
+  verdict_t previous_verdict = '0;
+  longint last_verdict_cycle = 0;
+  longint last_ready_low = 0;
+  longint verdicts_seen = 0;
+  longint max_latency = 0;
+  bit     measure_beats = 0;
+  longint measured_beats = 0;
+  longint first_measured = -1;
+  longint last_measured = -1;
+  bit     pt_expect_valid = 0;
+  bit     pt_held = 0;
+  logic [127:0] pt_held_data = 0;
+  logic [15:0]  pt_held_check = 0;
+  logic         pt_held_last = 0;
+
+  function automatic verdict_t observed_verdict();
+    verdict_t value;
+    value.session = vrd_session;
+    value.offset = vrd_offset;
+    value.opcode = vrd_opcode;
+    value.lun = vrd_lun;
+    value.itt = vrd_itt;
+    value.length = vrd_length;
+    value.drop = vrd_drop;
+    value.reason = vrd_reason;
+    return value;
+  endfunction
+
+  function automatic string verdict_text(verdict_t v);
+    return $sformatf("session %0d offset %08h opcode %02h lun %04h itt %08h length %0d drop %0d reason %0d",
+                     v.session, v.offset, v.opcode, v.lun, v.itt, v.length, v.drop, v.reason);
+  endfunction
+
+  function automatic longint beat_key(longint segment, longint beat);
+    return (segment << 16) | beat;
+  endfunction
+
+  // Optional verdicts come from a race with a free outcome; a run of them may be absent
+  bit optional_verdict [longint];
+
+  function automatic void check_verdict(verdict_t seen);
+    expected_verdict_t wanted;
+    longint key;
+    longint bound;
+    longint latency;
+
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected verdict: %s", verdict_text(seen)));
+      return;
+    end
+    wanted = model.expected[0];
+    while (optional_verdict.exists(beat_key(wanted.segment, wanted.beat)) && wanted.verdict != seen &&
+           model.expected.size() > 1) begin
+      void'(model.expected.pop_front());
+      model.reason_count[wanted.verdict.reason]--;
+      wanted = model.expected[0];
+    end
+    void'(model.expected.pop_front());
+    key = beat_key(wanted.segment, wanted.beat);
+    if (wanted.verdict != seen && alternate_reason.exists(key)) begin
+      verdict_t other;
+      other = wanted.verdict;
+      other.reason = alternate_reason[key];
+      other.drop = other.reason != REASON_PASS;
+      if (other == seen) begin
+        model.reason_count[wanted.verdict.reason]--;
+        model.reason_count[other.reason]++;
+        wanted.verdict = other;
+      end
+    end
+    if (alternate_reason.exists(key)) alternate_reason.delete(key);
+    if (wanted.verdict != seen)
+      fail($sformatf("verdict mismatch at cycle %0d (segment %0d beat %0d)\n    expected %s\n    seen     %s",
+                     cycle, wanted.segment, wanted.beat, verdict_text(wanted.verdict), verdict_text(seen)));
+
+    key = beat_key(wanted.segment, wanted.beat);
+    if (beat_time.exists(key) && wanted.verdict.reason != REASON_LOST_HEADER) begin
+      if (beat_time[key] >= 0) begin
+        latency = cycle - beat_time[key];
+        if (last_ready_low < beat_time[key]) begin
+          bound = beat_time[key] + 6;
+          if (last_verdict_cycle + 1 > bound) bound = last_verdict_cycle + 1;
+          if (cycle > bound)
+            fail($sformatf("verdict latency %0d cycles (segment %0d beat %0d, bound at cycle %0d): %s",
+                           latency, wanted.segment, wanted.beat, bound, verdict_text(seen)));
+          if (latency > max_latency) max_latency = latency;
+        end
+      end else begin
+        fail($sformatf("verdict before its beat (segment %0d beat %0d): %s", wanted.segment, wanted.beat,
+                       verdict_text(seen)));
+      end
+      beat_time.delete(key);
+    end
+    if (optional_verdict.exists(key)) optional_verdict.delete(key);
+    last_verdict_cycle = cycle;
+  endfunction
+
+  always @(posedge core_clk) begin
+    verdict_t seen;
+    cycle = cycle + 1;
+
+    if (!core_rst_n) begin
+      reset_age = 0;
+      beat_index = 0;
+      previous_one_beat = 0;
+      previous_stalled = 0;
+    end else if (reset_age < 1000) begin
+      reset_age = reset_age + 1;
+    end
+
+    // Outputs held low in reset and for two cycles after
+    if (core_started && reset_age <= 3) begin
+      if (seg_ready) fail("seg_ready high in core reset or the two cycles after");
+      if (vrd_valid) fail("vrd_valid high in core reset or the two cycles after");
+      if (pt_out_valid) fail("pt_out_valid high in core reset or the two cycles after");
+    end
+
+    // Segment beats
+    beat_taken = seg_valid && seg_ready;
+    if (previous_one_beat && seg_ready) fail("seg_ready high in the cycle after a one-beat segment");
+    previous_one_beat = 0;
+    if (beat_taken) begin
+      longint key;
+      if (beat_index == 0) seen_segments++;
+      key = beat_key(seen_segments - 1, beat_index);
+      if (beat_time.exists(key)) beat_time[key] = cycle;
+      if (beat_index == 0 && seg_last) previous_one_beat = 1;
+      beat_index = seg_last ? 0 : beat_index + 1;
+      if (measure_beats) begin
+        measured_beats++;
+        if (first_measured < 0) first_measured = cycle;
+        last_measured = cycle;
+      end
+    end
+
+    // Verdicts
+    seen = observed_verdict();
+    if (previous_stalled && (!vrd_valid || seen != previous_verdict))
+      fail("verdict outputs changed while vrd_ready was low");
+    if (vrd_valid && vrd_ready) begin
+      verdicts_seen++;
+      check_verdict(seen);
+    end
+    previous_stalled = vrd_valid && !vrd_ready;
+    previous_verdict = seen;
+    if (!vrd_ready) last_ready_low = cycle;
+
+    // Pass-through, cycle by cycle
+    if (!core_rst_n) core_started = 1;
+    if (reset_age > 3) begin
+      if (pt_out_valid !== pt_expect_valid)
+        fail($sformatf("pt_out_valid %0d, expected %0d", pt_out_valid, pt_expect_valid));
+      if (pt_held && (pt_out_data !== pt_held_data || pt_out_check !== pt_held_check || pt_out_last !== pt_held_last))
+        fail("pass-through data differs from the last valid input");
+    end
+    pt_expect_valid = core_rst_n && reset_age >= 2 && pt_in_valid;
+    if (pt_in_valid && core_rst_n && reset_age >= 2) begin
+      pt_held = 1;
+      pt_held_data = pt_in_data;
+      pt_held_check = pt_in_check;
+      pt_held_last = pt_in_last;
+    end
+    if (!core_rst_n) pt_held = 0;
+  end
+
+  // Fabric reset: slave idles with OKAY and zero read data in reset and two cycles after
+  // Checks start after the first edge in reset, since the simulation starts with every flop at an arbitrary value
+  int fabric_reset_age = 0;
+  bit fabric_started = 0;
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) fabric_reset_age = 0;
+    else if (fabric_reset_age < 1000) fabric_reset_age = fabric_reset_age + 1;
+    if (fabric_started && fabric_reset_age <= 2 &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
+      fail($sformatf("AHB outputs not idle in fabric reset: hreadyout %0d hresp %0d hrdata %08h",
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    if (!fabric_rst_n) fabric_started = 1;
+  end
+
+  // Background drivers on the falling edge
+
+  always @(negedge core_clk) begin
+    vrd_ready = vrd_stall_percent == 0 ? 1'b1 : !background_rng.chance(vrd_stall_percent);
+    if (pt_isolated) pt_in_valid = !pt_in_valid && background_rng.chance(pt_percent);
+    else pt_in_valid = background_rng.chance(pt_percent);
+    if (!core_rst_n || reset_age < 3) pt_in_valid = background_rng.chance(50);
+    pt_in_data = {background_rng.next(), background_rng.next(), background_rng.next(), background_rng.next()};
+    pt_in_check = background_rng.next();
+    pt_in_last = background_rng.chance(30);
+  end
+
+  // Stimulus state
+
+  // The driver keeps to falling edges; aligned_time marks the edge it stands on
+  realtime aligned_time = -1.0;
+  bit      ahb_busy = 0;
+  int      ahb_last_waits = 0;
+  bit      ahb_last_aborted = 0;
+
+  int      ooo_percent;
+  int      duplicate_percent;
+  int      retransmit_percent;
+  int      stray_percent;
+  int      window_percent;
+  int      segment_gap_max;
+  bit      clean_ooo;
+  bit      paused [SESSIONS];
+  bit      session_taken [SESSIONS];
+
+  logic [19:0] unmapped [$] = '{20'h00010, 20'h000FC, 20'h00110, 20'h0011C, 20'h00140, 20'h00200, 20'h0FFFC,
+                                20'h14000, 20'h1FFFC, 20'h22000, 20'h2FFFC, 20'h30000, 20'h30FFC, 20'h31000,
+                                20'h32000, 20'h3FFFC, 20'h40800, 20'h50000, 20'hFFFFC};
+  logic [19:0] read_only [$] = '{ADDR_ID, ADDR_STATUS, ADDR_MBIST_FAIL, ADDR_CNT_SEGMENTS, ADDR_CNT_BEATS,
+                                 ADDR_CNT_IGNORED, ADDR_CNT_OOO, ADDR_CNT_REASON, ADDR_CNT_REASON + 20'd28};
+
+  // Stimulus and checks run as methods of one object, which keeps the generated code small
+  class bench;
+
+    // Streams
+    function automatic bit place_connection(session_stream stream, int way);
+      if (connection_used[way][stream.bucket]) return 0;
+      connection_used[way][stream.bucket] = 1;
+      stream.way = way;
+      return 1;
+    endfunction
+
+    // New stream for session s with a free connection way
+    function automatic session_stream new_stream(int s, bit header_digest, bit data_digest, bit markers,
+                                                 int interval);
+      session_stream stream;
+      stream = new(s);
+      do stream.configure(rng, header_digest, data_digest, markers, rng.below(INITIATORS), interval);
+      while (!place_connection(stream, rng.below(2)) && !place_connection(stream, 0) && !place_connection(stream, 1));
+      return stream;
+    endfunction
+
+    function automatic bit clean_range(session_stream stream, int index);
+      int first;
+      int stop;
+      first = stream.cut[index];
+      stop = stream.cut[index + 1];
+      return !stream.header_touching(first, stop) && stream.markers_touching(first, stop) <= 1 &&
+             !stream.inside_marker(first) && !stream.inside_marker(stop);
+    endfunction
+
+    function automatic bit lost_for_good(session_stream stream);
+      session_t state;
+      state = model.session[stream.session];
+      return !state.sync && (!stream.connection.markers || !state.lattice);
+    endfunction
+
+    function automatic int pick_session();
+      int s;
+      do s = rng.below(SESSIONS); while (session_taken[s]);
+      session_taken[s] = 1;
+      return s;
+    endfunction
+
+    // A stream in the other way of an existing stream's bucket
+    function automatic session_stream sharing_stream(int s, session_stream base, bit header_digest, bit data_digest,
+                                                     bit markers, int interval);
+      session_stream stream;
+      int way;
+      way = base.way == 0 ? 1 : 0;
+      if (connection_used[way][base.bucket]) return new_stream(s, header_digest, data_digest, markers, interval);
+      stream = new(s);
+      stream.configure(rng, header_digest, data_digest, markers, rng.below(INITIATORS), interval);
+      stream.move_tuple(rng, base.connection);
+      connection_used[way][stream.bucket] = 1;
+      stream.way = way;
+      return stream;
+    endfunction
+
+    // Offset of a stretch of at least length data bytes at or after offset, -1 when there is none
+    function automatic int data_gap(session_stream stream, int offset, int length);
+      for (int i = 0; i + 1 < stream.header_first.size(); i++) begin
+        int first;
+        first = stream.header_stop[i] > offset ? stream.header_stop[i] : offset;
+        if (stream.header_first[i + 1] - first >= length) return first;
+      end
+      return -1;
+    endfunction
+
+    // Header-only PDUs
+    function automatic stream_options header_only(int ahs_percent);
+      stream_options options;
+      options = new();
+      options.zero_data_percent = 100;
+      options.ahs_percent = ahs_percent;
+      options.ahs_max = 1;
+      options.lun_opcode_percent = 80;
+      return options;
+    endfunction
+
+    // A data stretch of the stream that touches exactly count markers, cut outside markers
+    function automatic bit find_stretch(session_stream stream, int from, int count, output int first, output int stop);
+      for (int start = from; start + 200 < stream.tcp.size(); start += 7) begin
+        int gap;
+        gap = data_gap(stream, start, 24);
+        if (gap < 0) return 0;
+        for (int length = 8; length < 400; length += 4) begin
+          if (stream.header_touching(gap, gap + length)) break;
+          if (stream.markers_touching(gap, gap + length) == count && !stream.inside_marker(gap) &&
+              !stream.inside_marker(gap + length) && !stream.marker_at(gap)) begin
+            first = gap;
+            stop = gap + length;
+            return 1;
+          end
+        end
+        start = gap;
+      end
+      return 0;
+    endfunction
+
+    // Errors
+    function automatic bit open_at(session_stream stream, int offset);
+      foreach (stream.header_first[i]) if (stream.header_first[i] < offset && offset < stream.header_stop[i]) return 1;
+      return 0;
+    endfunction
+
+    // A segment from offset whose beats disagree with its length; consumed is the byte count taken
+    function automatic segment_item framing_segment(session_stream stream, int offset, int kind, output int consumed);
+      segment_item item;
+      int length;
+      int needed;
+      length = rng.between(17, 60);
+      item = stream.make(rng, offset, offset + length);
+      needed = item.beats_needed();
+      case (kind)
+        0: item.beats = rng.between(1, needed - 1);
+        1: item.beats = needed + rng.between(1, 3);
+        default: begin
+          item.len = 0;
+          item.beats = rng.between(1, 2);
+        end
+      endcase
+      if (item.beats > needed) begin
+        byte unsigned payload[];
+        payload = item.payload;
+        item.payload = new[8 * item.beats];
+        foreach (item.payload[i]) item.payload[i] = i < payload.size() ? payload[i] : rng.octet();
+      end
+      consumed = kind == 2 ? 0 : 8 * ((item.beats < needed ? item.beats : needed) - 1);
+      return item;
+    endfunction
+
+    // Resets
+    // Check value of the digest: 32 zero bytes give 0x8A9136AA
+    function automatic void check_crc();
+      logic [31:0] crc;
+      crc = 32'hFFFF_FFFF;
+      for (int i = 0; i < 32; i++) crc = crc32c_byte(crc, 8'h00);
+      crc = crc ^ 32'hFFFF_FFFF;
+      if (crc != 32'h8A91_36AA) fail($sformatf("CRC32C of 32 zero bytes is %08h", crc));
+    endfunction
+
+    task automatic wait_core(int cycles);
+      repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic wait_fabric(int cycles);
+      repeat (cycles) @(negedge fabric_clk);
+    endtask
+
+    task automatic idle_core(int cycles);
+      repeat (cycles) begin
+        @(negedge core_clk);
+        aligned_time = $realtime;
+        seg_valid = 0;
+        seg_data = {background_rng.next(), background_rng.next()};
+        seg_last = background_rng.chance(50);
+        seg_len = background_rng.next();
+      end
+    endtask
+
+    // Hand a segment to the model and drive it; returns after its last beat is taken
+    task automatic send(segment_item item, bit optional = 0);
+      int number;
+      int beat;
+      int queued;
+
+      number = sent_segments;
+      sent_segments++;
+      // A segment in a race window may meet the written state and turn into a duplicate
+      if (optional) model.ignored_high++;
+      queued = model.expected.size();
+      model.process(item, number);
+      // Lost-header verdicts have no latency bound, only their place in the order
+      for (int i = queued; i < model.expected.size(); i++) begin
+        longint key;
+        key = beat_key(model.expected[i].segment, model.expected[i].beat);
+        if (model.expected[i].verdict.reason != REASON_LOST_HEADER) beat_time[key] = -1;
+        if (optional) optional_verdict[key] = 1;
+        if (lun_race_window && model.expected[i].verdict.reason inside {REASON_PASS, REASON_LUN_MASKED})
+          alternate_reason[key] = model.expected[i].verdict.reason == REASON_PASS ? REASON_LUN_MASKED : REASON_PASS;
+      end
+      if (item.session >= 0) last_session_cycle[item.session] = cycle;
+
+      beat = 0;
+      driver_state = $sformatf("segment %0d of %0d beats to %08h", number, item.beats, item.src_ip);
+      if ($realtime != aligned_time) @(negedge core_clk);
+      while (beat < item.beats) begin
+        if (beat_gap_percent > 0 && background_rng.chance(beat_gap_percent)) begin
+          seg_valid = 0;
+        end else begin
+          seg_valid = 1;
+          seg_data = {item.payload[8 * beat + 7], item.payload[8 * beat + 6], item.payload[8 * beat + 5],
+                      item.payload[8 * beat + 4], item.payload[8 * beat + 3], item.payload[8 * beat + 2],
+                      item.payload[8 * beat + 1], item.payload[8 * beat]};
+          seg_last = beat == item.beats - 1;
+        end
+        if (beat == 0) begin
+          seg_src_ip = item.src_ip;
+          seg_dst_ip = item.dst_ip;
+          seg_src_port = item.src_port;
+          seg_dst_port = item.dst_port;
+          seg_seq = item.seq;
+          seg_len = item.len;
+        end else begin
+          seg_src_ip = background_rng.next();
+          seg_dst_ip = background_rng.next();
+          seg_src_port = background_rng.next();
+          seg_dst_port = background_rng.next();
+          seg_seq = background_rng.next();
+          seg_len = background_rng.next();
+        end
+        @(negedge core_clk);
+        aligned_time = $realtime;
+        if (driver_abort) begin
+          seg_valid = 0;
+          return;
+        end
+        if (seg_valid && beat_taken) beat++;
+      end
+      seg_valid = 0;
+      seg_last = 0;
+      driver_state = "idle";
+    endtask
+
+    task automatic ahb_transfer(input bit write, input logic [19:0] address, input logic [31:0] wdata,
+                                input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                                input bit immediate = 0);
+      int waits;
+      bit first_error;
+      while (ahb_busy) @(negedge fabric_clk);
+      ahb_busy = 1;
+      ahb_state = $sformatf("%s of %05h", write ? "write" : "read", address);
+      if (!immediate) @(negedge fabric_clk);
+      ahb_hsel = 1;
+      ahb_haddr = address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+      do @(posedge fabric_clk); while (!ahb_hready && fabric_rst_n);
+      @(negedge fabric_clk);
+      ahb_hsel = background_rng.chance(50);
+      ahb_htrans = 2'b00;
+      ahb_haddr = background_rng.next();
+      ahb_hwrite = background_rng.chance(50);
+      ahb_hsize = background_rng.next();
+      ahb_hwdata = wdata;
+      waits = 0;
+      first_error = 0;
+      ahb_last_aborted = !fabric_rst_n;
+      forever begin
+        @(posedge fabric_clk);
+        if (!fabric_rst_n) ahb_last_aborted = 1;
+        if (ahb_hreadyout) break;
+        if (ahb_hresp) first_error = 1;
+        else if (first_error && !ahb_last_aborted) fail("ERROR response without its second cycle");
+        waits++;
+        if (waits > 200) begin
+          fail($sformatf("AHB access to %05h hangs", address));
+          break;
+        end
+      end
+      rdata = ahb_hrdata;
+      error = ahb_hresp;
+      if (!ahb_last_aborted && error && !first_error) fail($sformatf("one-cycle ERROR response at %05h", address));
+      if (!ahb_last_aborted && !error && first_error)
+        fail($sformatf("ERROR first cycle followed by OKAY at %05h", address));
+      ahb_last_waits = waits - (error ? 1 : 0);
+      @(negedge fabric_clk);
+      ahb_hsel = 0;
+      ahb_hwdata = background_rng.next();
+      ahb_busy = 0;
+      ahb_state = "idle";
+    endtask
+
+    task automatic ahb_write(logic [19:0] address, logic [31:0] data, int wait_limit = 16);
+      logic [31:0] unused;
+      bit error;
+      ahb_transfer(1, address, data, 3'd2, unused, error);
+      if (error) fail($sformatf("AHB write %05h answered ERROR", address));
+      if (ahb_last_waits > wait_limit)
+        fail($sformatf("AHB write %05h took %0d wait cycles, limit %0d", address, ahb_last_waits, wait_limit));
+    endtask
+
+    task automatic ahb_read(logic [19:0] address, output logic [31:0] data);
+      bit error;
+      ahb_transfer(0, address, 0, 3'd2, data, error);
+      if (error) fail($sformatf("AHB read %05h answered ERROR", address));
+      if (ahb_last_waits > 16) fail($sformatf("AHB read %05h took %0d wait cycles", address, ahb_last_waits));
+    endtask
+
+    task automatic expect_read(logic [19:0] address, logic [31:0] wanted, logic [31:0] mask, string what);
+      logic [31:0] data;
+      ahb_read(address, data);
+      if ((data & mask) !== (wanted & mask))
+        fail($sformatf("%s: read %05h gives %08h, expected %08h (mask %08h)", what, address, data, wanted, mask));
+    endtask
+
+    task automatic write_connection(int way, int bucket, connection_t value);
+      for (int k = 0; k < 4; k++) ahb_write(connection_address(way, bucket, k), value[32 * k +: 32]);
+      model.write_connection(way, bucket, value);
+    endtask
+
+    task automatic write_session(int s, session_t value);
+      for (int k = 0; k < 4; k++) ahb_write(session_address(s, k), value[32 * k +: 32], k == 3 ? 20 : 16);
+      model.write_session(s, value);
+    endtask
+
+    task automatic write_lun_mask(int initiator, logic [63:0] mask);
+      ahb_write(lun_address(initiator, 0), mask[31:0]);
+      ahb_write(lun_address(initiator, 1), mask[63:32]);
+      model.write_lun_mask(initiator, mask);
+    endtask
+
+    task automatic enable_block(bit enable);
+      ahb_write(ADDR_CONTROL, {31'b0, enable});
+    endtask
+
+    task automatic check_session(int s, string what);
+      session_t state;
+      state = model.session[s];
+      for (int k = 0; k < 4; k++)
+        expect_read(session_address(s, k), state[32 * k +: 32], model.session_word_mask(s, k),
+                    $sformatf("%s session %0d word %0d", what, s, k));
+    endtask
+
+    task automatic load_stream(session_stream stream);
+      write_connection(stream.way, stream.bucket, stream.connection);
+      write_session(stream.session, stream.start_state());
+    endtask
+
+    task automatic load_lun_masks(int percent_set);
+      for (int i = 0; i < INITIATORS; i++) begin
+        logic [63:0] mask;
+        mask = 0;
+        for (int n = 0; n < 64; n++) mask[n] = rng.chance(percent_set);
+        write_lun_mask(i, mask);
+      end
+    endtask
+
+    // LUN masks only for the initiators in use
+    task automatic load_stream_masks(int percent_set);
+      bit done [INITIATORS];
+      foreach (done[i]) done[i] = 0;
+      foreach (streams[i]) begin
+        int initiator;
+        initiator = streams[i].connection.initiator;
+        if (!done[initiator]) begin
+          logic [63:0] mask;
+          mask = 0;
+          for (int n = 0; n < 64; n++) mask[n] = rng.chance(percent_set);
+          write_lun_mask(initiator, mask);
+          done[initiator] = 1;
+        end
+      end
+    endtask
+
+    task automatic send_index(session_stream stream, int index, bit optional = 0);
+      segment_item item;
+      item = stream.make_segment(rng, index);
+      stream.mark_sent(index);
+      send(item, optional);
+    endtask
+
+    // Wait until every expected verdict has left
+    task automatic drain(int limit = 4000);
+      int quiet;
+      quiet = 0;
+      while (quiet < limit && model.expected.size() != 0) begin
+        int queued;
+        queued = model.expected.size();
+        idle_core(1);
+        if (model.expected.size() == queued) quiet++;
+        else quiet = 0;
+      end
+      idle_core(30);
+      if (model.expected.size() != 0) begin
+        int optional_left;
+        optional_left = 0;
+        foreach (model.expected[i])
+          if (optional_verdict.exists(beat_key(model.expected[i].segment, model.expected[i].beat))) optional_left++;
+        if (optional_left != model.expected.size()) begin
+          fail($sformatf("%0d verdicts never came, the first: %s (segment %0d)", model.expected.size(),
+                         verdict_text(model.expected[0].verdict), model.expected[0].segment));
+        end
+        foreach (model.expected[i]) model.reason_count[model.expected[i].verdict.reason]--;
+        model.expected.delete();
+      end
+      beat_time.delete();
+      optional_verdict.delete();
+    endtask
+
+    task automatic check_counters(string what);
+      logic [31:0] value;
+      ahb_read(ADDR_CNT_SEGMENTS, value);
+      if (value != model.segments[31:0]) fail($sformatf("%s: CNT_SEGMENTS %0d, expected %0d", what, value, model.segments));
+      ahb_read(ADDR_CNT_BEATS, value);
+      if (value != model.beats[31:0]) fail($sformatf("%s: CNT_BEATS %0d, expected %0d", what, value, model.beats));
+      ahb_read(ADDR_CNT_IGNORED, value);
+      if (value < model.ignored_low || value > model.ignored_high)
+        fail($sformatf("%s: CNT_IGNORED %0d, expected %0d to %0d", what, value, model.ignored_low, model.ignored_high));
+      ahb_read(ADDR_CNT_OOO, value);
+      if (value < model.ooo_low || value > model.ooo_high)
+        fail($sformatf("%s: CNT_OOO %0d, expected %0d to %0d", what, value, model.ooo_low, model.ooo_high));
+      for (int r = 0; r < 8; r++) begin
+        ahb_read(ADDR_CNT_REASON + 20'(4 * r), value);
+        if (value != model.reason_count[r][31:0])
+          fail($sformatf("%s: CNT_REASON[%0d] %0d, expected %0d", what, r, value, model.reason_count[r]));
+      end
+      ahb_read(ADDR_STATUS, value);
+      if (value[13:8] != 0) fail($sformatf("%s: verdict queue level %0d after drain", what, value[13:8]));
+      if (value[22:16] != model.open_slots())
+        fail($sformatf("%s: %0d open straddle slots, expected %0d", what, value[22:16], model.open_slots()));
+      $display("%s: %0d segments, %0d beats, %0d verdicts by reason %0d %0d %0d %0d %0d %0d %0d %0d", what,
+               model.segments, model.beats, verdicts_seen, model.reason_count[0], model.reason_count[1],
+               model.reason_count[2], model.reason_count[3], model.reason_count[4], model.reason_count[5],
+               model.reason_count[6], model.reason_count[7]);
+      $display("%s: %0d ignored, %0d out of order, %0d with every range in use, %0d jumps, %0d evictions, %0d open slots",
+               what, model.ignored_low, model.ooo_low, model.full_tables, model.jumps, model.evictions, model.open_slots());
+    endtask
+
+    task automatic clear_counters();
+      ahb_write(ADDR_CONTROL, 32'h3);
+      model.clear_counters();
+    endtask
+
+    task automatic reset_both(real hold_ns);
+      core_rst_n = 0;
+      fabric_rst_n = 0;
+      #(hold_ns);
+      core_rst_n = 1;
+      fabric_rst_n = 1;
+    endtask
+
+    // Software puts a session that lost sync for good back on the next header
+    task automatic software_resync(session_stream stream);
+      int s;
+      int first;
+      s = stream.session;
+      paused[s] = 1;
+      wait_core(12);
+      first = stream.header_at_or_after(int'(model.session[s].expected - stream.seq0));
+      if (first < 0) begin
+        stream.lowest_unsent = stream.segment_count();
+      end else begin
+        write_session(s, stream.resume_state(first));
+        stream.rewind(first);
+      end
+      paused[s] = 0;
+    endtask
+
+    task automatic traffic_step(session_stream stream);
+      int s;
+      int index;
+      int choice;
+      s = stream.session;
+      index = stream.lowest_unsent;
+      choice = rng.below(100);
+
+      if (choice < stray_percent) begin
+        send(stray_segment(rng, rng.between(1, 40)));
+        return;
+      end
+      choice -= stray_percent;
+
+      if (choice < window_percent) begin
+        segment_item item;
+        item = stream.make(rng, 0, rng.between(1, 30));
+        item.seq = model.session[s].expected + WINDOW + rng.between(1, 5000);
+        send(item);
+        return;
+      end
+      choice -= window_percent;
+
+      if (choice < duplicate_percent && index > 0) begin
+        int old;
+        old = rng.below(index);
+        send(stream.make_segment(rng, old));
+        return;
+      end
+      choice -= duplicate_percent;
+
+      if (choice < retransmit_percent && index > 0 && index < stream.segment_count()) begin
+        int old;
+        old = index - rng.between(1, 3);
+        if (old < 0) old = 0;
+        if (stream.cut[index + 1] - stream.cut[old] < 65536 && !stream.sent[index]) begin
+          segment_item item;
+          item = stream.make(rng, stream.cut[old], stream.cut[index + 1]);
+          stream.mark_sent(index);
+          send(item);
+          return;
+        end
+      end
+      choice -= retransmit_percent;
+
+      if (choice < ooo_percent) begin
+        int ahead;
+        ahead = index + rng.between(1, 4);
+        if (ahead < stream.segment_count() && !stream.sent[ahead] && (!clean_ooo || clean_range(stream, ahead))) begin
+          logic [31:0] first;
+          logic [31:0] stop;
+          first = stream.seq0 + stream.cut[ahead];
+          stop = stream.seq0 + stream.cut[ahead + 1];
+          if (model.ranges_after_record(s, first, stop) <= RANGES) begin
+            send_index(stream, ahead);
+            // Sometimes a second hole, so that every range is in use
+            ahead += 2;
+            if (rng.chance(50) && ahead < stream.segment_count() && !stream.sent[ahead] &&
+                (!clean_ooo || clean_range(stream, ahead)) &&
+                model.ranges_after_record(s, stream.seq0 + stream.cut[ahead], stream.seq0 + stream.cut[ahead + 1]) <= RANGES)
+              send_index(stream, ahead);
+            return;
+          end
+        end
+      end
+
+      if (index < stream.segment_count()) send_index(stream, index);
+    endtask
+
+    // Mixed traffic over the loaded streams until every one is sent or the budget is spent
+    task automatic run_traffic(int budget, bit resync);
+      int active[$];
+      int sent;
+      sent = 0;
+      while (sent < budget && !driver_abort) begin
+        active.delete();
+        foreach (streams[i]) if (!streams[i].done() && !paused[streams[i].session]) active.push_back(i);
+        if (active.size() == 0) begin
+          bit any_paused;
+          any_paused = 0;
+          foreach (streams[i]) if (paused[streams[i].session]) any_paused = 1;
+          if (!any_paused) break;
+          idle_core(1);
+          continue;
+        end
+        begin
+          session_stream stream;
+          stream = streams[active[rng.below(active.size())]];
+          if (segment_gap_max > 0) idle_core(rng.below(segment_gap_max + 1));
+          traffic_step(stream);
+          sent++;
+          if (resync && lost_for_good(stream) && !paused[stream.session]) begin
+            automatic session_stream target = stream;
+            paused[stream.session] = 1;
+            fork
+              software_resync(target);
+            join_none
+          end
+        end
+      end
+      while (1) begin
+        bit any_paused;
+        any_paused = 0;
+        foreach (streams[i]) if (paused[streams[i].session]) any_paused = 1;
+        if (!any_paused) break;
+        idle_core(1);
+      end
+    endtask
+
+    task automatic reset_scheduler();
+      ooo_percent = 0;
+      duplicate_percent = 0;
+      retransmit_percent = 0;
+      stray_percent = 0;
+      window_percent = 0;
+      segment_gap_max = 0;
+      clean_ooo = 0;
+      foreach (paused[s]) paused[s] = 0;
+    endtask
+
+    task automatic send_bytes(session_stream stream, int first, int stop, bit optional = 0);
+      send(stream.make(rng, first, stop), optional);
+    endtask
+
+    // In-order segments of low to high bytes over [first, stop)
+    task automatic send_run(session_stream stream, int first, int stop, int low, int high, int gap = 0);
+      int position;
+      position = first;
+      while (position < stop) begin
+        int size;
+        size = rng.between(low, high);
+        if (position + size > stop) size = stop - position;
+        if (gap > 0) idle_core(gap);
+        send_bytes(stream, position, position + size);
+        position += size;
+      end
+    endtask
+
+    task automatic report_figures();
+      real rate;
+      rate = 0.0;
+      if (last_measured >= first_measured && first_measured >= 0)
+        rate = 100.0 * real'(measured_beats) / real'(last_measured - first_measured + 1);
+      $display("FIGURE beat_rate_pct %0.1f", rate);
+      $display("FIGURE verdict_latency_cycles %0d", max_latency);
+    endtask
+
+    task automatic check_stream_states(string what);
+      foreach (streams[i]) check_session(streams[i].session, what);
+    endtask
+
+    // Software closes every stream, which frees their slots and ranges
+    task automatic close_streams();
+      foreach (streams[i]) begin
+        session_t state;
+        state = model.session[streams[i].session];
+        state.open = 0;
+        state.header_bytes = 0;
+        state.sync = 0;
+        state.ranges = 0;
+        write_session(streams[i].session, state);
+      end
+    endtask
+
+    // The model must find every header the generator laid out, where no header was lost
+    task automatic check_header_count();
+      int laid_out;
+      laid_out = 0;
+      foreach (streams[i]) begin
+        int reached;
+        reached = int'(model.session[streams[i].session].expected - streams[i].seq0);
+        foreach (streams[i].header_stop[h]) if (streams[i].header_stop[h] <= reached) laid_out++;
+      end
+      if (laid_out != model.headers_found)
+        fail($sformatf("model found %0d headers, the streams hold %0d", model.headers_found, laid_out));
+    endtask
+
+    task automatic test_workload();
+      stream_options options;
+      options = new();
+      options.data_min = 8;
+      options.data_max = 64;
+      options.zero_data_percent = 20;
+      options.ahs_percent = 20;
+      options.ahs_max = 1;
+      options.lun_opcode_percent = 80;
+      for (int i = 0; i < 48; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), rng.chance(50), rng.between(16, 48));
+        stream.build(rng, options, 1600);
+        stream.cut_segments(rng, 9, 16, 0);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+      enable_block(1);
+      idle_core(10);
+
+      ooo_percent = 8;
+      clean_ooo = 1;
+      measure_beats = 1;
+      run_traffic(1800, 0);
+      measure_beats = 0;
+      drain();
+      report_figures();
+      check_counters("workload");
+      check_header_count();
+    endtask
+
+    task automatic build_random_streams(int count, stream_options options);
+      for (int i = 0; i < count; i++) begin
+        session_stream stream;
+        bit header_digest;
+        bit data_digest;
+        bit markers;
+        int interval;
+        header_digest = rng.chance(60);
+        data_digest = rng.chance(50);
+        markers = rng.chance(50);
+        interval = rng.between(16, 300);
+        if (i > 0 && rng.chance(20))
+          stream = sharing_stream(pick_session(), streams[rng.below(streams.size())], header_digest, data_digest,
+                                  markers, interval);
+        else
+          stream = new_stream(pick_session(), header_digest, data_digest, markers, interval);
+        stream.build(rng, options, rng.between(2000, 6000));
+        stream.cut_segments(rng, 1, 400, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+    endtask
+
+    // Counter read racing counted events: the value lies between the counts before and after
+    task automatic sample_segment_counter();
+      longint low;
+      longint high;
+      logic [31:0] value;
+      low = model.segments;
+      ahb_read(ADDR_CNT_SEGMENTS, value);
+      high = model.segments;
+      if (value < low - 1 || value > high)
+        fail($sformatf("CNT_SEGMENTS read %0d during traffic, outside %0d to %0d", value, low - 1, high));
+    endtask
+
+    task automatic test_random();
+      stream_options options;
+      options = new();
+      options.data_min = 1;
+      options.data_max = 300;
+      options.ahs_percent = 15;
+      options.ahs_max = 3;
+      options.bad_digest_percent = 3;
+      options.bad_opcode_percent = 3;
+      options.lun_opcode_percent = 60;
+      options.lun_format_percent = 5;
+      options.lun_limit = 72;
+      build_random_streams(60, options);
+      load_stream_masks(80);
+      enable_block(1);
+
+      vrd_stall_percent = 25;
+      beat_gap_percent = 5;
+      segment_gap_max = 2;
+      ooo_percent = 10;
+      duplicate_percent = 5;
+      retransmit_percent = 5;
+      stray_percent = 2;
+      window_percent = 1;
+      fork
+        run_traffic(6000, 1);
+        repeat (8) begin
+          wait_core(3000);
+          sample_segment_counter();
+        end
+      join
+      drain();
+      check_counters("random");
+      check_stream_states("random");
+    endtask
+
+    task automatic expect_error(bit write, logic [19:0] address, logic [2:0] size, string what);
+      logic [31:0] data;
+      bit error;
+      ahb_transfer(write, address, background_rng.next(), size, data, error);
+      if (!error) fail($sformatf("%s: %s of %05h size %0d answered OKAY", what, write ? "write" : "read", address, size));
+      if (ahb_last_waits > 16) fail($sformatf("%s: ERROR after %0d wait cycles", what, ahb_last_waits));
+    endtask
+
+    // IDLE and BUSY transfers: the data phase after them has HREADYOUT high and OKAY
+    task automatic idle_transfer(logic [1:0] kind);
+      while (ahb_busy) @(negedge fabric_clk);
+      ahb_busy = 1;
+      @(negedge fabric_clk);
+      ahb_hsel = 1;
+      ahb_haddr = ADDR_CONTROL;
+      ahb_htrans = kind;
+      ahb_hwrite = 1;
+      ahb_hsize = 3'd2;
+      @(negedge fabric_clk);
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'hFFFF_FFFF;
+      @(posedge fabric_clk);
+      if (!ahb_hreadyout || ahb_hresp) fail($sformatf("htrans %0d: no zero-wait OKAY", kind));
+      @(negedge fabric_clk);
+      ahb_busy = 0;
+    endtask
+
+    task automatic test_ahb_registers();
+      logic [31:0] data;
+      expect_read(ADDR_ID, 32'hC1CE_0001, '1, "ID");
+      expect_read(ADDR_CONTROL, 32'h0, '1, "CONTROL after reset");
+      expect_read(ADDR_STATUS, 32'h0, 32'h007F_3F03, "STATUS after reset");
+      expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFF, "MBIST_FAIL after reset");
+      for (int r = 0; r < 4; r++) expect_read(ADDR_CNT_SEGMENTS + 20'(4 * r), 0, '1, "counter after reset");
+      for (int r = 0; r < 8; r++) expect_read(ADDR_CNT_REASON + 20'(4 * r), 0, '1, "reason counter after reset");
+      ahb_write(ADDR_CONTROL, 32'h1);
+      expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL enable");
+      ahb_write(ADDR_CONTROL, 32'h3);
+      expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL clear reads 0");
+      ahb_write(ADDR_CONTROL, 32'h0);
+      expect_read(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL disable");
+
+      idle_transfer(2'b00);
+      idle_transfer(2'b01);
+      idle_transfer(2'b00);
+
+      // Errors: size, alignment, holes in the map, read-only locations
+      ahb_write(ADDR_CONTROL, 32'h1);
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        expect_error(1, ADDR_CONTROL, size[2:0], "size");
+        expect_error(0, ADDR_CONTROL, size[2:0], "size");
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_error(1, ADDR_CONTROL + 20'(offset), 3'd2, "unaligned");
+        expect_error(0, lun_address(3, 0) + 20'(offset), 3'd2, "unaligned");
+      end
+      expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after ERROR writes");
+      foreach (unmapped[i]) begin
+        expect_error(0, unmapped[i], 3'd2, "unmapped");
+        expect_error(1, unmapped[i], 3'd2, "unmapped");
+      end
+      foreach (read_only[i]) expect_error(1, read_only[i], 3'd2, "read-only");
+      expect_read(ADDR_ID, 32'hC1CE_0001, '1, "ID after write");
+      ahb_write(ADDR_CONTROL, 32'h0);
+    endtask
+
+    task automatic test_ahb_tables();
+      connection_t connection;
+      session_t state;
+      logic [127:0] staged;
+      logic [31:0] data;
+      int bucket;
+
+      // Entries read back word by word
+      for (int i = 0; i < 6; i++) begin
+        int way;
+        way = rng.below(2);
+        bucket = rng.below(BUCKETS);
+        connection = {rng.next(), rng.next(), rng.next(), rng.next()};
+        connection.reserved = 0;
+        write_connection(way, bucket, connection);
+        for (int k = 0; k < 4; k++)
+          expect_read(connection_address(way, bucket, k), connection[32 * k +: 32], '1, "connection entry");
+      end
+      for (int i = 0; i < 6; i++) begin
+        int s;
+        s = rng.below(SESSIONS);
+        state = {rng.next(), rng.next(), rng.next(), rng.next()};
+        state.ranges = 0;
+        state.reserved_123 = 0;
+        state.open = 0;
+        state.header_bytes = 0;
+        state.remaining[31:25] = 0;
+        write_session(s, state);
+        for (int k = 0; k < 4; k++) expect_read(session_address(s, k), state[32 * k +: 32], '1, "session entry");
+      end
+      for (int i = 0; i < 6; i++) begin
+        int initiator;
+        logic [63:0] mask;
+        initiator = rng.below(INITIATORS);
+        mask = {rng.next(), rng.next()};
+        write_lun_mask(initiator, mask);
+        expect_read(lun_address(initiator, 0), mask[31:0], '1, "LUN mask low");
+        expect_read(lun_address(initiator, 1), mask[63:32], '1, "LUN mask high");
+      end
+
+      // Staging is one register for every table: words of one entry, last word of another
+      staged = {rng.next(), rng.next(), rng.next(), rng.next()};
+      for (int k = 0; k < 3; k++) ahb_write(connection_address(0, 17, k), staged[32 * k +: 32]);
+      ahb_write(connection_address(1, 300, 3), staged[127:96]);
+      for (int k = 0; k < 4; k++)
+        expect_read(connection_address(1, 300, k), staged[32 * k +: 32], '1, "entry from staged words");
+      for (int k = 0; k < 4; k++)
+        expect_read(connection_address(0, 17, k), model.connection[0][17][32 * k +: 32], '1, "staged entry unchanged");
+      model.write_connection(1, 300, staged);
+
+      // An ERROR write leaves the staging register alone
+      staged = {rng.next(), rng.next(), rng.next(), rng.next()};
+      for (int k = 0; k < 3; k++) ahb_write(connection_address(1, 301, k), staged[32 * k +: 32]);
+      expect_error(1, connection_address(1, 301, 1) + 20'd2, 3'd2, "unaligned staging write");
+      expect_error(1, connection_address(1, 301, 1), 3'd1, "halfword staging write");
+      ahb_write(connection_address(1, 301, 3), staged[127:96]);
+      for (int k = 0; k < 4; k++)
+        expect_read(connection_address(1, 301, k), staged[32 * k +: 32], '1, "entry after ERROR staging writes");
+      model.write_connection(1, 301, staged);
+
+      // The LUN mask table takes the low staging word, whichever table wrote it
+      data = rng.next();
+      ahb_write(session_address(9, 0), data);
+      ahb_write(lun_address(44, 1), 32'h1234_5678);
+      expect_read(lun_address(44, 0), data, '1, "LUN mask low word from staging");
+      expect_read(lun_address(44, 1), 32'h1234_5678, '1, "LUN mask high word");
+      model.write_lun_mask(44, {32'h1234_5678, data});
+
+      // A lone first word changes nothing
+      connection = model.connection[0][200];
+      ahb_write(connection_address(0, 200, 0), rng.next());
+      for (int k = 0; k < 4; k++)
+        expect_read(connection_address(0, 200, k), connection[32 * k +: 32], '1, "entry after a lone first word");
+    endtask
+
+    // Software writes the entry of a session that is streaming
+    task automatic test_streaming_write();
+      session_stream stream;
+      stream_options options;
+      int stop_at;
+      bit written;
+      session_t fresh;
+      int restart;
+
+      options = new();
+      options.data_min = 200;
+      options.data_max = 600;
+      stream = new_stream(pick_session(), 1, 0, 0, 16);
+      stream.build(rng, options, 6000);
+      stream.cut_segments(rng, 9, 40, 0);
+      streams.delete();
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(90);
+      enable_block(1);
+
+      // The new state starts the stream again far ahead, so late segments of the old state are duplicates
+      restart = stream.header_first[stream.header_first.size() - 4];
+      fresh = stream.resume_state(restart);
+      written = 0;
+      fork
+        begin
+          int index;
+          index = 0;
+          while (!written && index < stream.segment_count()) begin
+            send_index(stream, index, race_window);
+            index++;
+          end
+        end
+        begin
+          wait_core(200);
+          for (int k = 0; k < 3; k++) ahb_write(session_address(stream.session, k), fresh[32 * k +: 32]);
+          race_window = 1;
+          ahb_write(session_address(stream.session, 3), fresh[127:96], 20);
+          $display("session write to a streaming session: %0d wait cycles", ahb_last_waits);
+          model.write_session(stream.session, fresh);
+          written = 1;
+          race_window = 0;
+        end
+      join
+      stream.rewind(restart);
+      for (int i = 0; i < stream.segment_count(); i++) if (stream.cut[i + 1] <= restart) stream.sent[i] = 1;
+      stream.mark_sent(0);
+      while (!stream.done()) send_index(stream, stream.lowest_unsent);
+      drain();
+      check_session(stream.session, "after the streaming write");
+    endtask
+
+    task automatic test_ahb();
+      test_ahb_registers();
+      test_ahb_tables();
+      test_streaming_write();
+      check_counters("ahb");
+      clear_counters();
+      check_counters("ahb after clear");
+    endtask
+
+    // Memory BIST
+    task automatic test_mbist();
+      longint start;
+      logic [31:0] data;
+      session_stream stream;
+      stream_options options;
+
+      enable_block(1);
+      @(negedge core_clk);
+      mbist_en = 1;
+      start = cycle;
+      wait_core(4);
+      seg_valid = 1;
+      seg_last = 1;
+      seg_len = 8;
+      while (!mbist_done && cycle - start < 40000) begin
+        @(negedge core_clk);
+        if (beat_taken) fail("segment beat taken while mbist_en is high");
+      end
+      seg_valid = 0;
+      if (!mbist_done) fail("mbist_done not high within 40,000 cycles");
+      $display("MBIST took %0d cycles", cycle - start);
+      if (mbist_fail) fail("mbist_fail high");
+      expect_read(ADDR_STATUS, 32'h1, 32'h3, "STATUS during MBIST");
+      expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFF, "MBIST_FAIL");
+      wait_core(50);
+      if (!mbist_done || mbist_fail) fail("MBIST result did not hold");
+      mbist_en = 0;
+      wait_core(8);
+      if (mbist_done || mbist_fail) fail("MBIST result not cleared after mbist_en fell");
+      expect_read(ADDR_STATUS, 32'h0, 32'h3, "STATUS after MBIST");
+      expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFF, "MBIST_FAIL after MBIST");
+
+      // Tables are undefined after the test, so load them again and stream a little
+      options = new();
+      for (int i = 0; i < 4; i++) begin
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), rng.chance(50), rng.between(16, 64));
+        stream.build(rng, options, 800);
+        stream.cut_segments(rng, 1, 64, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(80);
+      run_traffic(400, 0);
+      drain();
+      check_counters("after MBIST");
+    endtask
+
+    // Pass-through with isolated beats, bursts and gaps
+    task automatic test_passthrough();
+      pt_isolated = 1;
+      pt_percent = 60;
+      idle_core(500);
+      pt_isolated = 0;
+      pt_percent = 100;
+      idle_core(200);
+      pt_percent = 5;
+      idle_core(300);
+      pt_percent = 50;
+      idle_core(100);
+      #(core_period * 0.37);
+      core_rst_n = 0;
+      #(110.0);
+      core_rst_n = 1;
+      idle_core(300);
+      pt_isolated = 1;
+      pt_percent = 100;
+      idle_core(300);
+    endtask
+
+    task automatic round_robin(int rounds, int gap);
+      for (int k = 0; k < rounds; k++)
+        foreach (streams[i])
+          if (k < streams[i].segment_count()) begin
+            if (gap > 0) idle_core(gap);
+            send_index(streams[i], k);
+          end
+    endtask
+
+    task automatic new_streams(int count, stream_options options, bit header_digest, int length, int low, int high);
+      streams.delete();
+      for (int i = 0; i < count; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), header_digest, 0, 0, 16);
+        stream.build(rng, options, length);
+        stream.cut_segments(rng, low, high, 0);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+    endtask
+
+    // Streams for fixed session numbers, header-only, cut into fixed-size segments
+    task automatic fixed_streams(int sessions[$], int length, int size);
+      streams.delete();
+      foreach (sessions[i]) begin
+        session_stream stream;
+        session_taken[sessions[i]] = 1;
+        stream = new_stream(sessions[i], 0, 0, 0, 16);
+        stream.build(rng, header_only(0), length);
+        stream.cut_segments(rng, size, size, 0);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+    endtask
+
+    // Every session opens one header, then each completes it in order of opening
+    task automatic open_then_finish(int spacing[$]);
+      foreach (streams[i]) send_index(streams[i], 0);
+      foreach (streams[i]) begin
+        if (spacing.size() > 0) idle_core(spacing[i % spacing.size()]);
+        send_index(streams[i], 1);
+        send_index(streams[i], 2);
+      end
+    endtask
+
+    task automatic test_straddle();
+      int sessions[$];
+      int evictions;
+
+      enable_block(1);
+
+      // 16-byte segments of 52-byte headers, interleaved
+      new_streams(16, header_only(0), 1, 1600, 16, 16);
+      run_traffic(1200, 0);
+      drain();
+      close_streams();
+      check_counters("52-byte headers");
+
+      // 32 sessions in phase, 48-byte headers, 16-byte segments
+      new_streams(32, header_only(0), 0, 480, 16, 16);
+      round_robin(30, 0);
+      drain();
+      close_streams();
+      check_counters("in phase");
+
+      // Sessions that share their low six bits, a header cut at every segment end
+      sessions = '{5, 69, 133, 197, 261, 325, 389, 453};
+      fixed_streams(sessions, 800, 20);
+      round_robin(40, 0);
+      drain();
+      if (model.evictions != 0) fail("model evicted with eight open headers");
+      close_streams();
+      check_counters("low bits shared");
+
+      // More than 64 open headers: the earliest opened are evicted
+      sessions.delete();
+      for (int i = 0; i < 72; i++) sessions.push_back(pick_session());
+      fixed_streams(sessions, 200, 16);
+      evictions = model.evictions;
+      open_then_finish('{0});
+      drain();
+      if (model.evictions - evictions != 8) fail($sformatf("expected 8 evictions, model made %0d", model.evictions - evictions));
+      close_streams();
+      check_counters("72 open headers");
+
+      // Eviction with the evicted session's next segment 2, 4 and 6 cycles after the evicting one
+      sessions.delete();
+      for (int i = 0; i < 70; i++) sessions.push_back(pick_session());
+      fixed_streams(sessions, 200, 16);
+      for (int i = 0; i < 64; i++) send_index(streams[i], 0);
+      for (int i = 64; i < 70; i++) begin
+        idle_core(6);
+        send_index(streams[i], 0);
+        if ((i - 64) % 3 != 0) idle_core(2 * ((i - 64) % 3));
+        send_index(streams[i - 64], 1);
+      end
+      for (int i = 0; i < 70; i++) begin
+        if (i >= 6) send_index(streams[i], 1);
+        send_index(streams[i], 2);
+        send_index(streams[i], 3);
+      end
+      drain();
+      close_streams();
+      check_counters("eviction in flight");
+
+      // One-beat segments: the evicted header would complete in the first beat of its session's next segment
+      sessions.delete();
+      for (int i = 0; i < 68; i++) sessions.push_back(pick_session());
+      fixed_streams(sessions, 100, 8);
+      for (int round = 0; round < 5; round++)
+        for (int i = 0; i < 64; i++) send_index(streams[i], round);
+      for (int i = 64; i < 68; i++) begin
+        idle_core(6);
+        send_index(streams[i], 0);
+        idle_core(i - 64);
+        send_index(streams[i - 64], 5);
+      end
+      for (int round = 1; round < 12; round++)
+        for (int i = 0; i < 68; i++)
+          if ((i >= 64 || round > 5 || (round == 5 && i >= 4)) && round < streams[i].segment_count())
+            send_index(streams[i], round);
+      drain();
+      close_streams();
+      check_counters("one-beat eviction");
+    endtask
+
+    // One-beat segments and idle gaps of 0 to 2 cycles
+    task automatic test_pipeline();
+      stream_options options;
+      options = new();
+      options.data_min = 1;
+      options.data_max = 64;
+      options.zero_data_percent = 30;
+      options.ahs_percent = 10;
+      streams.delete();
+      for (int i = 0; i < 4; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), i >= 2, 16 + 8 * i);
+        stream.build(rng, options, 3000);
+        stream.cut_segments(rng, 1, i % 2 == 0 ? 8 : 20, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+      enable_block(1);
+
+      segment_gap_max = 2;
+      ooo_percent = 20;
+      duplicate_percent = 5;
+      retransmit_percent = 3;
+      clean_ooo = 1;
+      run_traffic(1500, 1);
+      clean_ooo = 0;
+      run_traffic(1500, 1);
+      drain();
+      check_counters("pipeline");
+      check_stream_states("pipeline");
+    endtask
+
+    // Send [first, stop) as an out-of-order range behind a hole of hole bytes, then fill the hole
+    task automatic jump_over(input session_stream stream, ref int position, input int first, input int stop, input int low,
+                            input int high);
+      int hole;
+      hole = first - 16;
+      if (hole < position) hole = position;
+      send_run(stream, position, hole, low, high);
+      send_bytes(stream, first, stop);
+      send_bytes(stream, hole, first);
+      position = stop;
+    endtask
+
+    task automatic test_markers();
+      stream_options options;
+      session_stream stream;
+      int position;
+      int first;
+      int stop;
+      int restart;
+
+      enable_block(1);
+
+      // Removal, with markers cut by segment ends and inside headers
+      options = new();
+      options.data_max = 120;
+      options.ahs_percent = 20;
+      streams.delete();
+      for (int i = 0; i < 6; i++) begin
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), 1, rng.between(16, 40));
+        stream.build(rng, options, 2500);
+        stream.cut_segments(rng, 1, 100, 0);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(90);
+      run_traffic(700, 0);
+      drain();
+      check_counters("marker removal");
+      check_stream_states("marker removal");
+      check_header_count();
+
+      // Resync at the first marker with equal copies
+      options.bad_digest_percent = 15;
+      options.bad_marker_percent = 30;
+      streams.delete();
+      for (int i = 0; i < 6; i++) begin
+        stream = new_stream(pick_session(), 1, rng.chance(50), 1, rng.between(16, 40));
+        stream.build(rng, options, 2500);
+        stream.cut_segments(rng, 1, 100, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(90);
+      run_traffic(700, 0);
+      drain();
+      check_counters("marker resync");
+      check_stream_states("marker resync");
+
+      // Jumps over stretches touching zero, one and two markers
+      options = new();
+      options.data_min = 200;
+      options.data_max = 400;
+      options.zero_data_percent = 0;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 1, 16);
+      stream.build(rng, options, 6000);
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(100);
+      position = 0;
+      for (int count = 0; count < 3; count++) begin
+        if (!find_stretch(stream, position + 40, count, first, stop)) begin
+          fail($sformatf("no data stretch with %0d markers", count));
+          continue;
+        end
+        jump_over(stream, position, first, stop, 8, 40);
+        send_run(stream, position, position + 300, 8, 40);
+        position += 300;
+      end
+      drain();
+      check_session(stream.session, "after the jumps");
+      if (model.session[stream.session].lattice || model.session[stream.session].sync)
+        fail("model keeps the lattice after a jump over two markers");
+
+      // Ten 1460-byte segments behind a lost one, markers every 2048 bytes
+      options.data_min = 3000;
+      options.data_max = 9000;
+      stream = new_stream(pick_session(), 1, 1, 1, 510);
+      stream.build(rng, options, 40000);
+      stream.cut_segments(rng, 1460, 1460, 0);
+      streams.delete();
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(100);
+      for (int i = 0; i < 3; i++) send_index(stream, i);
+      for (int i = 4; i < 14; i++) send_index(stream, i);
+      send_index(stream, 3);
+      for (int i = 14; i < 18; i++) send_index(stream, i);
+      drain();
+      check_session(stream.session, "after the seven-marker jump");
+      if (model.session[stream.session].lattice) fail("model keeps the lattice after the seven-marker jump");
+      restart = stream.header_at_or_after(stream.cut[18]);
+      write_session(stream.session, stream.resume_state(restart));
+      send_run(stream, restart, restart + 6000, 200, 1460);
+      drain();
+      check_counters("markers");
+    endtask
+
+    // Back-to-back two-beat segments of one session where the first changes the open header
+    task automatic back_to_back_headers();
+      stream_options options;
+      session_stream stream;
+      session_stream other;
+      int position;
+
+      options = new();
+      options.data_min = 1;
+      options.data_max = 12;
+      options.zero_data_percent = 40;
+      options.ahs_percent = 0;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.build(rng, options, 4000);
+      other = new_stream(pick_session(), 0, 0, 0, 16);
+      other.build(rng, options, 4000);
+      other.cut_segments(rng, 9, 16, 0);
+      streams.push_back(stream);
+      streams.push_back(other);
+      load_stream(stream);
+      load_stream(other);
+      load_stream_masks(85);
+
+      position = 0;
+      for (int i = 2; i + 2 < stream.header_first.size(); i += 2) begin
+        int header;
+        header = stream.header_first[i];
+        if (i % 4 == 2) begin
+          // The open header needs 20 bytes when the first segment starts
+          if (header + 28 <= position) continue;
+          send_run(stream, position, header + 28, 9, 16, 3);
+          idle_core(4);
+          send_bytes(stream, header + 28, header + 44);
+          send_bytes(stream, header + 44, header + 60);
+          position = header + 60;
+        end else begin
+          // The first segment opens the header
+          if (header - 4 <= position) continue;
+          send_run(stream, position, header - 4, 9, 16, 3);
+          idle_core(4);
+          send_bytes(stream, header - 4, header + 12);
+          send_bytes(stream, header + 12, header + 28);
+          position = header + 28;
+        end
+        if (other.lowest_unsent < other.segment_count()) send_index(other, other.lowest_unsent);
+      end
+      drain();
+      check_session(stream.session, "back to back");
+    endtask
+
+    // A session write lands around the session read of a data-only segment
+    task automatic session_write_race();
+      stream_options options;
+      session_stream stream;
+      int position;
+      int forwarded;
+      int cancelled;
+
+      options = new();
+      options.data_min = 150;
+      options.data_max = 300;
+      options.zero_data_percent = 0;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.build(rng, options, 12000);
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(85);
+      position = 0;
+      forwarded = 0;
+      cancelled = 0;
+
+      for (int trial = 0; trial < 24; trial++) begin
+        int first;
+        session_t written;
+        session_t before_state;
+        logic [31:0] expected_word;
+        logic [31:0] interval_word;
+
+        first = data_gap(stream, position + 20, 40);
+        if (first < 0) break;
+        first += 8;
+        send_run(stream, position, first, 9, 40);
+        idle_core(12);
+        before_state = model.session[stream.session];
+        written = before_state;
+        written.interval = 16'(100 + trial);
+        for (int k = 0; k < 3; k++) ahb_write(session_address(stream.session, k), written[32 * k +: 32]);
+
+        fork
+          ahb_write(session_address(stream.session, 3), written[127:96], 20);
+          begin
+            wait_core(trial % 12);
+            send_bytes(stream, first, first + 16);
+          end
+        join
+        idle_core(12);
+
+        ahb_read(session_address(stream.session, 0), expected_word);
+        ahb_read(session_address(stream.session, 3), interval_word);
+        if (interval_word[15:0] != written.interval)
+          fail($sformatf("session write lost against a segment in flight (trial %0d)", trial));
+        if (expected_word == stream.seq0 + first + 16) begin
+          forwarded++;
+          model.session[stream.session].interval = written.interval;
+        end else if (expected_word == stream.seq0 + first) begin
+          cancelled++;
+          model.write_session(stream.session, written);
+        end else begin
+          fail($sformatf("session write race (trial %0d): expected %08h, neither %08h nor %08h", trial,
+                         expected_word, stream.seq0 + first, stream.seq0 + first + 16));
+          model.write_session(stream.session, written);
+        end
+        check_session(stream.session, "after the session write race");
+
+        // The next segment carries the raced bytes again, and the stream must stay in sync
+        send_bytes(stream, first, first + 32);
+        position = first + 32;
+      end
+      send_run(stream, position, position + 1500, 9, 40);
+      drain();
+      check_session(stream.session, "after the session write races");
+      $display("session write race: %0d forwarded, %0d cancelled", forwarded, cancelled);
+      if (forwarded + cancelled == 0) fail("no session write race outcome seen");
+    endtask
+
+    // Connection write and lookups of the same bucket see the whole old or the whole new entry
+    task automatic connection_write_race();
+      session_stream stream;
+      session_stream moved;
+      stream_options options;
+      connection_t entry;
+      bit written;
+
+      options = new();
+      streams.delete();
+      stream = new_stream(pick_session(), 1, 0, 0, 16);
+      stream.build(rng, options, 3000);
+      stream.cut_segments(rng, 9, 40, 0);
+      load_stream(stream);
+      moved = new(pick_session());
+      moved.configure(rng, 0, 1, 0, rng.below(INITIATORS), 16);
+      moved.move_tuple(rng, stream.connection);
+      moved.way = stream.way;
+      moved.build(rng, options, 3000);
+      moved.cut_segments(rng, 9, 40, 0);
+      write_session(moved.session, moved.start_state());
+      load_stream_masks(85);
+      for (int i = 0; i < 10; i++) send_index(stream, i);
+      idle_core(10);
+
+      entry = moved.connection;
+      for (int k = 0; k < 3; k++) ahb_write(connection_address(stream.way, stream.bucket, k), entry[32 * k +: 32]);
+      model.write_connection(stream.way, stream.bucket, entry);
+      written = 0;
+      fork
+        begin
+          ahb_write(connection_address(stream.way, stream.bucket, 3), entry[127:96]);
+          written = 1;
+        end
+        while (!written) send(stream.make_segment(rng, rng.below(10)), 1);
+      join
+      idle_core(10);
+      for (int i = 0; i < 10; i++) send_index(moved, i);
+      send(stream.make_segment(rng, 10));
+      drain();
+      streams.push_back(moved);
+    endtask
+
+    // LUN mask write racing segments: pass or masked, either is right
+    task automatic lun_write_race();
+      session_stream stream;
+      stream_options options;
+      int initiator;
+      int index;
+      bit done;
+
+      options = new();
+      options.data_max = 16;
+      options.lun_opcode_percent = 100;
+      options.lun_limit = 1;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.build(rng, options, 6000);
+      stream.cut_segments(rng, 9, 60, 0);
+      load_stream(stream);
+      initiator = stream.connection.initiator;
+      write_lun_mask(initiator, 64'h1);
+      index = 0;
+      for (int flip = 0; flip < 6; flip++) begin
+        logic [63:0] mask;
+        mask = flip % 2 == 0 ? 64'h0 : 64'h1;
+        ahb_write(lun_address(initiator, 0), mask[31:0]);
+        done = 0;
+        fork
+          begin
+            lun_race_window = 1;
+            model.write_lun_mask(initiator, mask);
+            ahb_write(lun_address(initiator, 1), mask[63:32]);
+            wait_core(4);
+            lun_race_window = 0;
+            done = 1;
+          end
+          while (!done && index < stream.segment_count()) begin
+            send_index(stream, index);
+            index++;
+          end
+        join
+        repeat (6) if (index < stream.segment_count()) begin
+          send_index(stream, index);
+          index++;
+        end
+      end
+      drain();
+    endtask
+
+    // Software starts a new stream on a session whose old header sits in a slot
+    task automatic reinit_with_open_header();
+      stream_options options;
+      session_stream old_stream;
+      session_stream new_stream_;
+      options = header_only(30);
+      for (int variant = 0; variant < 3; variant++) begin
+        old_stream = new_stream(pick_session(), variant == 1, 0, 0, 16);
+        old_stream.build(rng, options, 400);
+        old_stream.cut_segments(rng, 16, 16, 0);
+        load_stream(old_stream);
+        for (int i = 0; i < 5; i++) send_index(old_stream, i);
+        idle_core(10);
+        if (!model.session[old_stream.session].open) fail("old stream has no open header");
+
+        new_stream_ = new(old_stream.session);
+        new_stream_.connection = old_stream.connection;
+        new_stream_.way = old_stream.way;
+        new_stream_.bucket = old_stream.bucket;
+        new_stream_.seq0 = variant == 2 ? old_stream.seq0 + old_stream.cut[5] : rng.next();
+        new_stream_.build(rng, options, 400);
+        new_stream_.cut_segments(rng, 16, 16, 0);
+        write_session(new_stream_.session, new_stream_.start_state());
+        if (variant != 0) idle_core(10);
+        for (int i = 0; i < new_stream_.segment_count(); i++) send_index(new_stream_, i);
+        drain();
+        check_session(new_stream_.session, "after the new stream");
+      end
+    endtask
+
+    task automatic test_races();
+      enable_block(1);
+      back_to_back_headers();
+      session_write_race();
+      connection_write_race();
+      lun_write_race();
+      reinit_with_open_header();
+      check_counters("races");
+    endtask
+
+    task automatic framing_errors();
+      stream_options options;
+      session_stream stream;
+      int position;
+      options = new();
+      options.data_max = 100;
+      streams.delete();
+      for (int i = 0; i < 4; i++) begin
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), i >= 2, 16);
+        stream.build(rng, options, 5000);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+      foreach (streams[i]) begin
+        stream = streams[i];
+        position = 0;
+        for (int trial = 0; trial < 9; trial++) begin
+          int consumed;
+          int stop;
+          int restart;
+          segment_item item;
+          stop = position + rng.between(60, 300);
+          send_run(stream, position, stop, 1, 64);
+          position = stop;
+          consumed = 0;
+          // Only where the bytes taken leave no header open and no marker cut
+          for (int tries = 0; tries < 100; tries++) begin
+            item = framing_segment(stream, position, trial % 3, consumed);
+            if (!open_at(stream, position + consumed) && !stream.inside_marker(position + consumed)) break;
+            send_bytes(stream, position, position + 4);
+            position += 4;
+          end
+          send(item);
+          position += consumed;
+          if (lost_for_good(stream)) begin
+            restart = stream.header_at_or_after(position + 1);
+            write_session(stream.session, stream.resume_state(restart));
+            position = restart;
+          end else if (!model.session[stream.session].sync) begin
+            send_run(stream, position, position + 400, 1, 64);
+            position += 400;
+          end
+        end
+      end
+      drain();
+      check_stream_states("framing");
+
+      // Framing on a segment that hits no connection
+      for (int i = 0; i < 4; i++) begin
+        segment_item item;
+        item = stray_segment(rng, rng.between(17, 40));
+        item.beats = i % 2 == 0 ? 1 : item.beats_needed() + 1;
+        item.payload = new[8 * item.beats];
+        send(item);
+      end
+      drain();
+    endtask
+
+    task automatic lookup_misses();
+      session_stream stream;
+      session_stream near;
+      connection_t entry;
+      stream_options options;
+      options = new();
+      streams.delete();
+
+      for (int i = 0; i < 12; i++) send(stray_segment(rng, rng.between(1, 40)));
+
+      // Same bucket, other tuple
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.build(rng, options, 1000);
+      stream.cut_segments(rng, 1, 64, 0);
+      load_stream(stream);
+      near = new(pick_session());
+      near.configure(rng, 0, 0, 0, 0, 16);
+      near.move_tuple(rng, stream.connection);
+      near.build(rng, options, 1000);
+      near.cut_segments(rng, 1, 64, 0);
+      for (int i = 0; i < 4; i++) send_index(near, i);
+      for (int i = 0; i < 4; i++) send_index(stream, i);
+
+      // An entry with its valid bit clear
+      entry = near.connection;
+      entry.valid = 0;
+      near.way = stream.way == 0 ? 1 : 0;
+      write_connection(near.way, near.bucket, entry);
+      write_session(near.session, near.start_state());
+      for (int i = 0; i < 4; i++) send_index(near, i);
+      write_connection(near.way, near.bucket, near.connection);
+      near.rewind(0);
+      for (int i = 0; i < 6; i++) send_index(near, i);
+
+      // Both ways hit: way 0 is taken
+      entry = stream.connection;
+      entry.session = near.session;
+      write_connection(1, stream.bucket, entry);
+      write_connection(0, stream.bucket, stream.connection);
+      for (int i = 4; i < 10; i++) send_index(stream, i);
+      drain();
+      streams.push_back(stream);
+      streams.push_back(near);
+      check_stream_states("lookup");
+    endtask
+
+    // Three disjoint out-of-order segments with two ranges: the nearest range is widened over the gap
+    int full_layouts [6][6] = '{'{40, 60, 80, 100, 120, 140}, '{40, 60, 120, 140, 80, 100}, '{100, 120, 140, 160, 40, 60},
+                                 '{40, 60, 100, 120, 70, 90}, '{30, 50, 60, 70, 140, 150}, '{90, 100, 20, 40, 60, 70}};
+
+    task automatic full_range_tables();
+      stream_options options;
+      session_stream stream;
+      int position;
+      int widenings;
+      options = new();
+      options.data_min = 40;
+      options.data_max = 200;
+      streams.delete();
+      stream = new_stream(pick_session(), 1, 0, 1, 16);
+      stream.build(rng, options, 12000);
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(85);
+      position = 0;
+      widenings = model.widenings;
+      for (int trial = 0; trial < 12; trial++) begin
+        int layout;
+        int target;
+        layout = trial % 6;
+        send_run(stream, position, position + 200, 8, 60);
+        position += 200;
+        if (trial >= 6) begin
+          // Out of sync when the table fills
+          session_t state;
+          state = model.session[stream.session];
+          state.sync = 0;
+          write_session(stream.session, state);
+        end
+        for (int k = 0; k < 3; k++)
+          send_bytes(stream, position + full_layouts[layout][2 * k], position + full_layouts[layout][2 * k + 1]);
+        idle_core(10);
+
+        // The sender goes on from what the block has taken, as TCP does
+        target = position + 300;
+        while (int'(model.session[stream.session].expected - stream.seq0) < target) begin
+          int from;
+          from = int'(model.session[stream.session].expected - stream.seq0);
+          send_bytes(stream, from, from + rng.between(8, 60));
+        end
+        position = int'(model.session[stream.session].expected - stream.seq0);
+        if (lost_for_good(stream)) begin
+          int restart;
+          restart = stream.header_at_or_after(position);
+          write_session(stream.session, stream.resume_state(restart));
+          position = restart;
+        end
+      end
+      send_run(stream, position, position + 600, 8, 60);
+      drain();
+      if (model.widenings - widenings != 12) fail($sformatf("%0d widenings, 12 planned", model.widenings - widenings));
+      check_stream_states("full table");
+    endtask
+
+    task automatic test_errors();
+      stream_options options;
+      enable_block(1);
+      framing_errors();
+      lookup_misses();
+      full_range_tables();
+
+      // Digest, opcode and LUN errors with duplicates and out-of-window segments
+      options = new();
+      options.data_max = 200;
+      options.bad_digest_percent = 20;
+      options.bad_opcode_percent = 10;
+      options.lun_format_percent = 25;
+      options.lun_limit = 80;
+      options.ahs_percent = 20;
+      options.ahs_max = 4;
+      streams.delete();
+      for (int i = 0; i < 10; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), 1, rng.chance(50), rng.chance(70), rng.between(16, 80));
+        stream.build(rng, options, 2500);
+        stream.cut_segments(rng, 1, 200, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(50);
+      duplicate_percent = 8;
+      window_percent = 4;
+      stray_percent = 4;
+      retransmit_percent = 4;
+      run_traffic(800, 1);
+      drain();
+      check_counters("errors");
+      check_stream_states("errors");
+    endtask
+
+    task automatic background_traffic(int budget);
+      traffic_running = 1;
+      run_traffic(budget, 0);
+      traffic_running = 0;
+    endtask
+
+    // The model follows a core reset: pipeline, queue, counters and straddle directory are gone
+    task automatic after_core_reset();
+      model.core_reset();
+      beat_time.delete();
+      optional_verdict.delete();
+      alternate_reason.delete();
+      if (seen_segments > sent_segments) sent_segments = seen_segments;
+      else seen_segments = sent_segments;
+    endtask
+
+    // Tables survive a core reset; sessions are compared when they had no segment in flight
+    task automatic check_tables_kept(longint reset_cycle);
+      bit initiator_done [INITIATORS];
+      foreach (initiator_done[i]) initiator_done[i] = 0;
+      foreach (streams[i]) begin
+        int s;
+        int initiator;
+        s = streams[i].session;
+        for (int k = 0; k < 4; k++)
+          expect_read(connection_address(streams[i].way, streams[i].bucket, k),
+                      model.connection[streams[i].way][streams[i].bucket][32 * k +: 32], '1, "connection after reset");
+        initiator = streams[i].connection.initiator;
+        if (!initiator_done[initiator]) begin
+          expect_read(lun_address(initiator, 0), model.lun_mask[initiator][31:0], '1, "LUN mask after reset");
+          expect_read(lun_address(initiator, 1), model.lun_mask[initiator][63:32], '1, "LUN mask after reset");
+          initiator_done[initiator] = 1;
+        end
+        if (reset_cycle - last_session_cycle[s] > 40) check_session(s, "after core reset");
+      end
+    endtask
+
+    // Software starts every stream again at a header
+    task automatic restart_streams();
+      foreach (streams[i]) begin
+        int first;
+        first = streams[i].header_at_or_after(int'(model.session[streams[i].session].expected - streams[i].seq0));
+        if (first < 0) begin
+          streams[i].lowest_unsent = streams[i].segment_count();
+          continue;
+        end
+        write_session(streams[i].session, streams[i].resume_state(first));
+        streams[i].rewind(first);
+      end
+    endtask
+
+    // An access driven in the first fabric cycle after a reset ends
+    task automatic first_cycle_access(bit write, logic [19:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                                      output bit error);
+      ahb_transfer(write, address, wdata, 3'd2, rdata, error, 1);
+    endtask
+
+    task automatic hold_reset(realtime started);
+      realtime hold;
+      hold = 100.0 + real'(rng.below(20));
+      if ($realtime < started + hold) #(started + hold - $realtime);
+    endtask
+
+    task automatic core_reset_in_traffic(bit both);
+      longint reset_cycle;
+      realtime started;
+      logic [31:0] data;
+      bit error;
+      segment_item stray;
+
+      fork
+        background_traffic(100000);
+      join_none
+      wait_core(rng.between(150, 500));
+      #(core_period * real'(rng.between(5, 95)) / 100.0);
+      driver_abort = 1;
+      core_rst_n = 0;
+      if (both) fabric_rst_n = 0;
+      started = $realtime;
+      reset_cycle = cycle;
+      if (!both) begin
+        #30.0;
+        expect_error(0, ADDR_ID, 3'd2, "core in reset");
+        expect_error(1, lun_address(1, 1), 3'd2, "core in reset");
+      end
+      hold_reset(started);
+      while (traffic_running) @(negedge core_clk);
+      after_core_reset();
+      driver_abort = 0;
+
+      core_rst_n = 1;
+      if (both) fabric_rst_n = 1;
+      stray = stray_segment(rng, 12);
+      fork
+        send(stray);
+      join_none
+      // The slave ignores transfers just after its own reset, and answers ERROR for 8 cycles after the core's
+      if (both) begin
+        first_cycle_access(1, ADDR_CONTROL, 32'h1, data, error);
+        if (error || data != 0) fail("access in the first cycle after a fabric reset not ignored");
+      end else begin
+        first_cycle_access(0, ADDR_ID, 0, data, error);
+        if (!error) fail("access in the first cycle after a core reset answered OKAY");
+      end
+      wait_fabric(10);
+      expect_read(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after core reset");
+      for (int r = 0; r < 4; r++) expect_read(ADDR_CNT_SEGMENTS + 20'(4 * r), 0, '1, "counter after core reset");
+      check_tables_kept(reset_cycle);
+      restart_streams();
+      enable_block(1);
+      while (seg_valid) @(negedge core_clk);
+      idle_core(2);
+      run_traffic(300, 0);
+      drain();
+      check_counters(both ? "after both resets" : "after core reset");
+    endtask
+
+    task automatic fabric_reset_in_traffic();
+      realtime started;
+      logic [31:0] data;
+      bit error;
+
+      fork
+        background_traffic(rng.between(300, 500));
+      join_none
+      wait_core(rng.between(100, 300));
+      fork
+        begin
+          logic [31:0] value;
+          bit failed;
+          ahb_transfer(0, session_address(streams[0].session, 0), 0, 3'd2, value, failed);
+        end
+      join_none
+      #(real'(rng.between(0, 60)));
+      fabric_rst_n = 0;
+      started = $realtime;
+      hold_reset(started);
+      while (ahb_busy) #1.0;
+      fabric_rst_n = 1;
+      first_cycle_access(1, ADDR_CONTROL, 32'h0, data, error);
+      if (error) fail("access in the first cycle after a fabric reset answered ERROR");
+      expect_read(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after an ignored write");
+      while (traffic_running) @(negedge core_clk);
+      drain();
+      check_counters("after fabric reset");
+    endtask
+
+    // Reset at a given fabric cycle of a LUN mask write: the entry is old or new, never a mix
+    task automatic reset_during_access(int kind, int offset);
+      int initiator;
+      logic [63:0] old_mask;
+      logic [63:0] new_mask;
+      logic [63:0] seen_mask;
+      realtime started;
+
+      initiator = 128 + rng.below(128);
+      old_mask = model.lun_mask[initiator];
+      new_mask = {rng.next(), rng.next()};
+      ahb_write(lun_address(initiator, 0), new_mask[31:0]);
+      fork
+        begin
+          logic [31:0] value;
+          bit failed;
+          ahb_transfer(1, lun_address(initiator, 1), new_mask[63:32], 3'd2, value, failed);
+        end
+        begin
+          while (!(ahb_hsel && ahb_htrans == 2'b10)) @(negedge fabric_clk);
+          @(posedge fabric_clk);
+          repeat (offset) @(posedge fabric_clk);
+          #(fabric_period * real'(rng.between(5, 95)) / 100.0);
+          if (kind != 1) core_rst_n = 0;
+          if (kind != 0) fabric_rst_n = 0;
+          started = $realtime;
+          hold_reset(started);
+          core_rst_n = 1;
+          fabric_rst_n = 1;
+        end
+      join
+      if (kind != 1) after_core_reset();
+      wait_fabric(10);
+      ahb_read(lun_address(initiator, 0), seen_mask[31:0]);
+      ahb_read(lun_address(initiator, 1), seen_mask[63:32]);
+      if (seen_mask != old_mask && seen_mask != new_mask)
+        fail($sformatf("reset %0d at cycle %0d of a write: LUN entry %016h, neither old %016h nor new %016h", kind,
+                       offset, seen_mask, old_mask, new_mask));
+      model.write_lun_mask(initiator, seen_mask);
+    endtask
+
+    task automatic test_resets();
+      stream_options options;
+      options = new();
+      options.data_max = 200;
+      options.bad_digest_percent = 2;
+      streams.delete();
+      for (int i = 0; i < 12; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), rng.chance(50), rng.between(16, 100));
+        stream.build(rng, options, 6000);
+        stream.cut_segments(rng, 1, 120, 1);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      load_stream_masks(85);
+      enable_block(1);
+      vrd_stall_percent = 10;
+      segment_gap_max = 1;
+
+      core_reset_in_traffic(0);
+      fabric_reset_in_traffic();
+      core_reset_in_traffic(1);
+
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < 16; offset++) reset_during_access(kind, offset);
+
+      restart_streams();
+      enable_block(1);
+      run_traffic(300, 0);
+      drain();
+      check_counters("resets");
+      check_stream_states("resets");
+    endtask
+
+  endclass
+
+  // Run control
+
+  initial begin
+    bench runner;
+    errors = 0;
+    error_prints = 0;
+    vrd_stall_percent = 0;
+    pt_percent = 30;
+    beat_gap_percent = 0;
+    pt_isolated = 0;
+    driver_abort = 0;
+    race_window = 0;
+    sent_segments = 0;
+    seen_segments = 0;
+    foreach (last_session_cycle[s]) last_session_cycle[s] = 0;
+    foreach (session_taken[s]) session_taken[s] = 0;
+    foreach (connection_used[w, b]) connection_used[w][b] = 0;
+    runner = new();
+    runner.reset_scheduler();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(seed);
+    background_rng = new(seed * 7919 + 13);
+    model = new();
+    $display("congaree_ice_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    runner.check_crc();
+
+    #1.0;
+    runner.reset_both(200.0);
+    runner.idle_core(4);
+    runner.wait_fabric(10);
+
+    case (test_name)
+      "workload": runner.test_workload();
+      "random": runner.test_random();
+      "straddle": runner.test_straddle();
+      "pipeline": runner.test_pipeline();
+      "ahb": runner.test_ahb();
+      "resets": runner.test_resets();
+      "mbist": runner.test_mbist();
+      "passthrough": runner.test_passthrough();
+      "markers": runner.test_markers();
+      "races": runner.test_races();
+      "errors": runner.test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    runner.idle_core(20);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("congaree_ice_tb: %0d segments, %0d verdicts checked", sent_segments, verdicts_seen);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 250000;
+    void'($value$plusargs("watchdog=%d", limit));
+    while (cycle < limit) @(posedge core_clk);
+    $display("BENCH FAIL watchdog after %0d core cycles: driver %s, AHB %s, %0d verdicts outstanding", limit,
+             driver_state, ahb_state, model.expected.size());
+    $finish;
+  end
+
+endmodule
