@@ -110,3 +110,43 @@ The fixed plan was reviewed again in the same way.
      - high
      - Registers that drive SRAM pins reset synchronously from the synchronized core reset.
      - ``+test=resets`` with tables checked after each reset, and placed timing at slow and fast in ``func``, ``scan_shift`` and ``mbist`` (runs/)
+
+Faults found while building
+---------------------------
+
+These came out of the Murphi models, the testbench and the first placed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With every range of a session in use, an out-of-order segment made the session leave sync with a lost-header verdict at its own sequence number. That verdict came ahead of headers that lay before it in the stream, and if the dropped segment had been acknowledged selectively the stream stalled for good (segment model).
+     - high
+     - The nearest range is widened over the gap. Lost headers are then reported in order at the jump, and a later retransmission of the gap is a duplicate.
+     - ``+test=errors`` (full range tables) and the segment Murphi model
+   * - B2
+     - A two-beat segment followed by a one-beat segment wrote back ranges on consecutive edges while a lookup read held the macro, and the one-entry holding register was overrun (pipeline model).
+     - high
+     - Range write-backs write the macro directly and use the holding register only on an edge that a lookup read takes.
+     - ``+test=pipeline`` and the pipeline Murphi model
+   * - B3
+     - Clearing a session's ranges through the single-port range macros, or serving AHB accesses to them, starves under a stream of one-beat segments, which leave the macros no free cycle.
+     - medium
+     - A ``ranges`` bit in the session entry marks the ranges in use, so a session write clears them without touching the macros, and the range table is not mapped over AHB.
+     - ``+test=races`` (session rewrite) and ``+test=ahb`` (the old range window answers ERROR)
+   * - B4
+     - The tracking core registers each verdict once more before the queue, so verdicts leave 7 cycles after their completing beat against a limit of 6.
+     - high
+     - Open. The verdict must be formed in the tracker stage and reach the queue's bypass in the same cycle.
+     - every testbench run (listed in tb/pending)
+   * - B5
+     - The first placed run has paths of about 90 logic levels through the tracker and the straddle slot directory, 10 ns over the cycle, and twice the planned cells, most of them flops of the slot directory.
+     - high
+     - Open. The per-beat state update must be cut down to one cycle's depth and the slot directory made smaller.
+     - placed timing at slow (runs/first_placement.rst)
