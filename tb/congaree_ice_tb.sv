@@ -27,8 +27,8 @@ module congaree_ice_tb;
   // waiting on an edge after the block's registers have already taken it.
   logic core_clk_dut = 0;
   logic fabric_clk_dut = 0;
-  always @(core_clk) core_clk_dut <= #0.001 core_clk;
-  always @(fabric_clk) fabric_clk_dut <= #0.001 fabric_clk;
+  always begin core_clk_dut <= #0.001 core_clk; @(core_clk); end
+  always begin fabric_clk_dut <= #0.001 fabric_clk; @(fabric_clk); end
   initial begin
     #3.7;
     forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
@@ -117,33 +117,33 @@ module congaree_ice_tb;
   logic [15:0] scan_in_pin;
   logic mbist_en_pin;
 
-  always @(core_rst_n) core_rst_n_pin <= #0.001 core_rst_n;
-  always @(fabric_rst_n) fabric_rst_n_pin <= #0.001 fabric_rst_n;
-  always @(seg_valid) seg_valid_pin <= #0.001 seg_valid;
-  always @(seg_data) seg_data_pin <= #0.001 seg_data;
-  always @(seg_last) seg_last_pin <= #0.001 seg_last;
-  always @(seg_src_ip) seg_src_ip_pin <= #0.001 seg_src_ip;
-  always @(seg_dst_ip) seg_dst_ip_pin <= #0.001 seg_dst_ip;
-  always @(seg_src_port) seg_src_port_pin <= #0.001 seg_src_port;
-  always @(seg_dst_port) seg_dst_port_pin <= #0.001 seg_dst_port;
-  always @(seg_seq) seg_seq_pin <= #0.001 seg_seq;
-  always @(seg_len) seg_len_pin <= #0.001 seg_len;
-  always @(vrd_ready) vrd_ready_pin <= #0.001 vrd_ready;
-  always @(pt_in_data) pt_in_data_pin <= #0.001 pt_in_data;
-  always @(pt_in_check) pt_in_check_pin <= #0.001 pt_in_check;
-  always @(pt_in_valid) pt_in_valid_pin <= #0.001 pt_in_valid;
-  always @(pt_in_last) pt_in_last_pin <= #0.001 pt_in_last;
-  always @(ahb_hsel) ahb_hsel_pin <= #0.001 ahb_hsel;
-  always @(ahb_haddr) ahb_haddr_pin <= #0.001 ahb_haddr;
-  always @(ahb_htrans) ahb_htrans_pin <= #0.001 ahb_htrans;
-  always @(ahb_hwrite) ahb_hwrite_pin <= #0.001 ahb_hwrite;
-  always @(ahb_hsize) ahb_hsize_pin <= #0.001 ahb_hsize;
-  always @(ahb_hwdata) ahb_hwdata_pin <= #0.001 ahb_hwdata;
-  always @(ahb_hready) ahb_hready_pin <= #0.001 ahb_hready;
-  always @(test_mode) test_mode_pin <= #0.001 test_mode;
-  always @(scan_en) scan_en_pin <= #0.001 scan_en;
-  always @(scan_in) scan_in_pin <= #0.001 scan_in;
-  always @(mbist_en) mbist_en_pin <= #0.001 mbist_en;
+  always begin core_rst_n_pin <= #0.001 core_rst_n; @(core_rst_n); end
+  always begin fabric_rst_n_pin <= #0.001 fabric_rst_n; @(fabric_rst_n); end
+  always begin seg_valid_pin <= #0.001 seg_valid; @(seg_valid); end
+  always begin seg_data_pin <= #0.001 seg_data; @(seg_data); end
+  always begin seg_last_pin <= #0.001 seg_last; @(seg_last); end
+  always begin seg_src_ip_pin <= #0.001 seg_src_ip; @(seg_src_ip); end
+  always begin seg_dst_ip_pin <= #0.001 seg_dst_ip; @(seg_dst_ip); end
+  always begin seg_src_port_pin <= #0.001 seg_src_port; @(seg_src_port); end
+  always begin seg_dst_port_pin <= #0.001 seg_dst_port; @(seg_dst_port); end
+  always begin seg_seq_pin <= #0.001 seg_seq; @(seg_seq); end
+  always begin seg_len_pin <= #0.001 seg_len; @(seg_len); end
+  always begin vrd_ready_pin <= #0.001 vrd_ready; @(vrd_ready); end
+  always begin pt_in_data_pin <= #0.001 pt_in_data; @(pt_in_data); end
+  always begin pt_in_check_pin <= #0.001 pt_in_check; @(pt_in_check); end
+  always begin pt_in_valid_pin <= #0.001 pt_in_valid; @(pt_in_valid); end
+  always begin pt_in_last_pin <= #0.001 pt_in_last; @(pt_in_last); end
+  always begin ahb_hsel_pin <= #0.001 ahb_hsel; @(ahb_hsel); end
+  always begin ahb_haddr_pin <= #0.001 ahb_haddr; @(ahb_haddr); end
+  always begin ahb_htrans_pin <= #0.001 ahb_htrans; @(ahb_htrans); end
+  always begin ahb_hwrite_pin <= #0.001 ahb_hwrite; @(ahb_hwrite); end
+  always begin ahb_hsize_pin <= #0.001 ahb_hsize; @(ahb_hsize); end
+  always begin ahb_hwdata_pin <= #0.001 ahb_hwdata; @(ahb_hwdata); end
+  always begin ahb_hready_pin <= #0.001 ahb_hready; @(ahb_hready); end
+  always begin test_mode_pin <= #0.001 test_mode; @(test_mode); end
+  always begin scan_en_pin <= #0.001 scan_en; @(scan_en); end
+  always begin scan_in_pin <= #0.001 scan_in; @(scan_in); end
+  always begin mbist_en_pin <= #0.001 mbist_en; @(mbist_en); end
 
   congaree_ice dut (
     .core_clk      (core_clk_dut),
