@@ -233,9 +233,11 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 126
      - ``lattice``: ``next_marker`` is valid
    * - 127
-     - ``ranges``: the session's out-of-order ranges are in use; while 0 every range reads as free
+     - reserved, reads 0
 
-To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0, ``ranges`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. With ``ranges`` at 0 the session's old ranges are ignored, so a session write clears them without touching the range table. A session write also frees the session's straddle slot (see Races). The block sets ``ranges`` to 1 when it first records a range.
+To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. A session write also clears the session's out-of-order ranges and frees its straddle slot (see Races). The ranges are cleared by a flag per session beside the range macros, so the write never waits for them.
+
+While ``sync`` is 0, ``remaining`` and ``header_bytes`` hold the tracker's marker search (a partly read marker and its flags) and read back with no defined value.
 
 The iSCSI stream
 ----------------
@@ -425,7 +427,7 @@ Register and table map (byte addresses):
      - RW
      - initiator i (0 to 255), word 0 mask bits 31:0 (LUN 0 to 31), word 1 bits 63:32
 
-The out-of-order ranges are not mapped: the range macros have no free cycle under a stream of one-beat segments, so software could not be given a bounded wait. A session write clears them through the ``ranges`` bit. Counters are 32 bits and wrap. They count in the core domain and are reset by the core reset.
+The out-of-order ranges are not mapped: the range macros have no free cycle under a stream of one-beat segments, so software could not be given a bounded wait. A session write clears them. Counters are 32 bits and wrap. They count in the core domain and are reset by the core reset.
 
 Wide entries. A write to any word of a table entry but its last goes to a 96-bit staging register, at the position of that word, whatever the entry. A write to the last word (word 3, or word 1 in the LUN mask table) writes the whole entry at once from the staging register and the last word, so the table never holds half an entry. Software writes an entry's words in ascending order. A read returns the word from the table as it is at the read; a read of several words is not atomic against the block's own updates.
 

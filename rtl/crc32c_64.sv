@@ -1,10 +1,7 @@
-// CRC32C update over the byte lanes first to last-1 of one 64-bit word.
-// Lane 0 is first in stream order. The register value is carried without
-// the final inversion, so crc_in is 0xFFFFFFFF at the start of a header.
-// We fold crc_in into the window's first four bytes and push the window
-// to the top lanes, so one 64-bit zero-start matrix serves every window.
-// Leading zero lanes do not change a zero-start CRC, and when the window
-// is shorter than four bytes the unused part of crc_in is shifted out.
+// CRC32C update over byte lanes first to last-1 of a 64-bit word, lane 0
+// first in stream order, without the final inversion. We fold crc_in into
+// the window's first four bytes and shift the window to the top lanes, so
+// one 64-bit zero-start matrix serves every window.
 module crc32c_64 (
   input  logic [31:0] crc_in,
   input  logic [63:0] data,

@@ -1,13 +1,9 @@
 // Header assembler, the parse half of the tracker stage, one cycle behind
-// the PDU boundary tracker. It takes the packed iSCSI bytes of a beat and
-// follows the session's parse state: bytes to the next header, the open
-// header's byte count and running CRC32C, and its fields. A beat holds at
-// most one header end and one header start, so two CRC windows are made,
-// one for the open header from lane 0 and one for a header starting in the
-// beat. The digest is checked by running the CRC over the digest bytes too
-// and comparing with the CRC32C residue. At the segment end it applies the
-// range jump, gives lost-header and framing verdicts, writes the session
-// back and saves, updates or frees the straddle slot.
+// the PDU boundary tracker. It follows the bytes to the next header, the
+// open header's bytes, fields and running CRC32C, and makes the verdicts.
+// The digest is checked by running the CRC over the digest bytes too and
+// comparing with the CRC32C residue. At the segment end it applies the
+// range jump, writes the session back and saves or frees the straddle slot.
 module header_assembler (
   input  logic                clk,
   input  logic                rst_n,
@@ -40,22 +36,23 @@ module header_assembler (
   input  logic                pt_full,
   input  logic [31:0]         pt_stretch_seq,
   input  logic [10:0]         pt_end_expected,
-  input  logic                pt_sync,
-  input  logic                pt_open,
-  input  logic [24:0]         pt_remaining,
-  input  logic [31:0]         pt_crc,
-  input  logic [10:0]         pt_header_bytes,
-  input  logic [10:0]         pt_need,
-  input  logic [24:0]         pt_data_length,
-  input  logic [31:0]         pt_offset,
-  input  logic                pt_slot_valid,
-  input  logic [5:0]          pt_slot,
-  input  logic [5:0]          pt_opcode,
-  input  logic [7:0]          pt_ahs,
-  input  logic [23:0]         pt_dsl,
-  input  logic [15:0]         pt_lun,
-  input  logic                pt_lun_bad,
-  input  logic [31:0]         pt_itt,
+  input  logic                load_valid,
+  input  logic                load_sync,
+  input  logic                load_open,
+  input  logic [24:0]         load_remaining,
+  input  logic [31:0]         load_crc,
+  input  logic [10:0]         load_header_bytes,
+  input  logic [10:0]         load_need,
+  input  logic [24:0]         load_data_length,
+  input  logic [31:0]         load_offset,
+  input  logic                load_slot_valid,
+  input  logic [5:0]          load_slot,
+  input  logic [5:0]          load_opcode,
+  input  logic [7:0]          load_ahs,
+  input  logic [23:0]         load_dsl,
+  input  logic [15:0]         load_lun,
+  input  logic                load_lun_bad,
+  input  logic [31:0]         load_itt,
 
   // positional state after the segment
   input  logic [31:0]         final_expected,
@@ -100,6 +97,10 @@ module header_assembler (
 );
 
   localparam logic [31:0] RESIDUE = 32'hB798_B438;
+  localparam logic [1:0]  KEEP = 2'd0;
+  localparam logic [1:0]  ZERO = 2'd1;
+  localparam logic [1:0]  DATA = 2'd2;
+  localparam logic [1:0]  FREE = 2'd3;
   localparam logic [3:0]  REASON_PASS = 4'd0;
   localparam logic [3:0]  REASON_DIGEST = 4'd1;
   localparam logic [3:0]  REASON_MASKED = 4'd2;
@@ -181,6 +182,8 @@ module header_assembler (
   logic         start_second;
   logic [3:0]   second_start;
   logic         starting;
+  logic         start_after_end;
+  logic         window_start;
   logic [3:0]   start_lane;
   logic [31:0]  crc_all;
   logic [31:0]  crc_to_end;
@@ -194,6 +197,11 @@ module header_assembler (
   logic         beat_open;
   logic         beat_lost_pending;
   logic [24:0]  beat_remaining;
+  logic [1:0]   remaining_code;
+  logic [1:0]   end_code;
+  logic [3:0][24:0] remaining_case;
+  logic [3:0][24:0] remaining_less;
+  logic [3:0]   remaining_short;
   logic [31:0]  beat_crc;
   logic [10:0]  beat_header_bytes;
   logic [10:0]  beat_need;
@@ -235,8 +243,7 @@ module header_assembler (
 
   assign landing_here = landing_from_table && landing_session == pt_session;
 
-  // state at the start of the beat: the first beat takes the stored state
-  // unless the previous segment was the same session
+  // state at the start of the beat
   always_comb begin
     in_sync = sync;
     in_open = open;
@@ -257,28 +264,11 @@ module header_assembler (
     in_itt = itt;
     in_header_digest = pt_header_digest;
     in_data_digest = pt_data_digest;
-    in_row = seg_row;
-    if (pt_first) begin
-      in_row = lun_row;
-      if (!pt_carry) begin
-        in_sync = pt_sync;
-        in_open = pt_open;
-        in_remaining = pt_remaining;
-        in_crc = pt_crc;
-        in_header_bytes = pt_header_bytes;
-        in_need = pt_need;
-        in_length = pt_data_length;
-        in_offset = pt_offset;
-        in_slot_valid = pt_slot_valid && !(evict_valid && evict_slot == pt_slot);
-        in_slot = pt_slot;
-        in_opcode = pt_opcode;
-        in_ahs = pt_ahs;
-        in_dsl = pt_dsl;
-        in_lun = pt_lun;
-        in_lun_bad = pt_lun_bad;
-        in_itt = pt_itt;
-        in_lost_pending = pt_sync && pt_open && !in_slot_valid;
-      end
+    in_row = pt_first ? lun_row : seg_row;
+    // a slot evicted on the edge that ended the first tracker cycle
+    if (pt_first && !pt_carry && evict_valid && evict_slot == slot) begin
+      in_slot_valid = 1'b0;
+      in_lost_pending = sync && open;
     end
   end
 
@@ -301,9 +291,13 @@ module header_assembler (
     ends = continuing && in_need[10:4] == 7'd0 && in_need[3:0] <= pt_count;
     end_lane = in_need[3:0];
     digest_bad = ends && in_header_digest && crc_to_end != RESIDUE;
-    start_second = ends && !digest_bad && in_length < {21'd0, pt_count - end_lane};
+    // The next header's window is formed without waiting for the digest
+    // check. A bad digest only stops the new header from opening.
+    start_after_end = ends && in_length < {21'd0, pt_count - end_lane};
+    start_second = start_after_end && !digest_bad;
     second_start = end_lane + in_length[3:0];
     starting = start_first || start_second;
+    window_start = start_first || start_after_end;
     start_lane = start_first ? first_start : second_start;
   end
 
@@ -324,8 +318,7 @@ module header_assembler (
     .crc_out (crc_to_end)
   );
 
-  crc32c_64 u_crc_new (
-    .crc_in  (32'hFFFF_FFFF),
+  crc32c_tail u_crc_new (
     .data    (pt_data),
     .first   (start_lane),
     .last    (pt_count),
@@ -345,7 +338,7 @@ module header_assembler (
           take[index] = 1'b1;
           field_byte[index] = pt_data[8 * position[2:0] +: 8];
         end
-      end else if (starting && index < 8) begin
+      end else if (window_start && index < 8) begin
         position = {1'b0, start_lane} + 5'(index);
         if (position < {1'b0, pt_count}) begin
           take[index] = 1'b1;
@@ -387,8 +380,16 @@ module header_assembler (
     beat_sync = parse_sync || regain;
     beat_open = in_open && parse_sync;
     beat_lost_pending = in_lost_pending && !lost_now;
-    beat_remaining = in_remaining;
-    beat_crc = in_crc;
+    remaining_code = KEEP;
+    // CRC chosen without the digest check, which comes late
+    if (window_start)
+      beat_crc = crc_new;
+    else if (ends)
+      beat_crc = crc_to_end;
+    else if (continuing)
+      beat_crc = crc_all;
+    else
+      beat_crc = in_crc;
     beat_header_bytes = in_header_bytes;
     beat_need = in_need;
     beat_length = take[7] ? data_length(beat_dsl, in_data_digest) : in_length;
@@ -401,13 +402,11 @@ module header_assembler (
       if (starting) begin
         beat_open = 1'b1;
         beat_header_bytes = {7'd0, pt_count - start_lane};
-        beat_crc = crc_new;
         beat_need = take[4] ? new_length - {7'd0, pt_count - start_lane} : 11'h7FF;
         beat_offset = pt_beat_seq + {29'd0, pt_lane[start_lane[2:0]]};
-        beat_remaining = '0;
+        remaining_code = ZERO;
       end else if (continuing && !ends) begin
         beat_header_bytes = in_header_bytes + {7'd0, pt_count};
-        beat_crc = crc_all;
         if (take[4])
           beat_need = new_length - in_header_bytes - {7'd0, pt_count};
         else if (in_need != 11'h7FF)
@@ -415,15 +414,30 @@ module header_assembler (
       end else if (ends) begin
         beat_open = 1'b0;
         beat_header_bytes = '0;
-        beat_crc = crc_to_end;
-        beat_remaining = in_length - {21'd0, pt_count - end_lane};
+        remaining_code = DATA;
         if (digest_bad)
           beat_sync = 1'b0;
       end else if (!in_open || regain) begin
-        beat_remaining = to_header - {21'd0, pt_count - base};
+        remaining_code = FREE;
       end
     end
   end
+
+  // Remaining bytes after the beat, also less a jump's stretch and compared
+  // with it, for every case at once so that the late case select comes last.
+  always_comb begin
+    remaining_case[KEEP] = pt_beat ? in_remaining : remaining;
+    remaining_case[ZERO] = '0;
+    remaining_case[DATA] = in_length - {21'd0, pt_count - end_lane};
+    remaining_case[FREE] = to_header - {21'd0, pt_count - base};
+    for (int index = 0; index < 4; index++) begin
+      remaining_less[index] = remaining_case[index] - {3'd0, pt_stretch};
+      remaining_short[index] = remaining_case[index] < {3'd0, pt_stretch};
+    end
+    end_code = pt_beat ? remaining_code : KEEP;
+  end
+
+  assign beat_remaining = remaining_case[remaining_code];
 
   // checks, in the order digest, opcode, LUN format, LUN masked
   always_comb begin
@@ -462,9 +476,9 @@ module header_assembler (
   always_comb begin
     end_sync = pt_beat ? beat_sync : sync;
     end_open = pt_beat ? beat_open : open;
-    end_remaining = pt_beat ? beat_remaining : remaining;
+    end_remaining = remaining_case[end_code];
     jump_lost = pt_end && pt_hit && pt_processed && pt_jump && end_sync
-             && (end_open || end_remaining < {3'd0, pt_stretch} || pt_two_markers);
+             && (end_open || remaining_short[end_code] || pt_two_markers);
     full_lost = pt_end && pt_hit && pt_full && end_sync;
     end_lost = jump_lost || full_lost;
     end_lost_offset = jump_lost ? pt_stretch_seq : pt_seq;
@@ -474,7 +488,7 @@ module header_assembler (
     last_open = end_open && last_sync;
     last_remaining = end_remaining;
     if (pt_end && pt_hit && pt_processed && pt_jump && !end_lost)
-      last_remaining = end_remaining - {3'd0, pt_stretch};
+      last_remaining = remaining_less[end_code];
   end
 
   // verdicts in order, two at most in one cycle
@@ -568,6 +582,11 @@ module header_assembler (
       open <= 1'b0;
       lost_pending <= 1'b0;
       slot_valid <= 1'b0;
+    end else if (load_valid) begin
+      sync <= load_sync;
+      open <= load_open;
+      lost_pending <= load_sync && load_open && !load_slot_valid;
+      slot_valid <= load_slot_valid;
     end else if (pt_valid && pt_hit) begin
       if (pt_end) begin
         sync <= last_sync;
@@ -583,7 +602,21 @@ module header_assembler (
     end
 
   always_ff @(posedge clk)
-    if (pt_valid && pt_hit) begin
+    if (load_valid) begin
+      crc <= load_crc;
+      header_bytes <= load_header_bytes;
+      need <= load_need;
+      length <= load_data_length;
+      offset <= load_offset;
+      slot <= load_slot;
+      opcode <= load_opcode;
+      ahs <= load_ahs;
+      dsl <= load_dsl;
+      lun <= load_lun;
+      lun_bad <= load_lun_bad;
+      itt <= load_itt;
+      remaining <= load_remaining;
+    end else if (pt_valid && pt_hit) begin
       if (pt_beat) begin
         crc <= beat_crc;
         header_bytes <= beat_header_bytes;

@@ -1,12 +1,9 @@
 // PDU boundary tracker, the positional half of the tracker stage. It takes
-// each beat in the cycle after A3+k and follows what depends only on stream
-// position: the segment's class against expected, skipped bytes, marker
-// lanes and marker reads, packing of the iSCSI bytes, and at the segment end
-// the range merge, consume and jump. The header assembler follows one cycle
-// later with the parse state. A session's state is taken at the first beat
-// from the previous segment when it was the same session, else from the
-// stores. The end of a one-beat segment is worked out in the next cycle,
-// which is free because a one-beat segment is always followed by a gap.
+// beat k in the cycle after A3+k and works out everything that depends only
+// on stream position: the segment's class against expected, marker lanes and
+// marker reads, the packed iSCSI bytes, and at the segment end the range
+// merge, consume and jump. The session's state comes from the segment before
+// when that was the same session, else from the stores.
 module pdu_tracker #(
   parameter int OOO_RANGES = 2
 ) (
@@ -33,6 +30,9 @@ module pdu_tracker #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0]                stored_state,
   input  logic                        stored_from_table,
+  input  logic [2:0]                  stored_pick,
+  input  logic [2:0][31:0]            stored_expected,
+  input  logic [2:0][19:0]            stored_marker,
   input  logic [OOO_RANGES-1:0][63:0] stored_ranges,
   input  logic                        stored_slot_valid,
   input  logic [5:0]                  stored_slot,
@@ -84,22 +84,23 @@ module pdu_tracker #(
   output logic [10:0]                 pt_end_expected,
 
   // parse state at the first beat when not carried
-  output logic                        pt_sync,
-  output logic                        pt_open,
-  output logic [24:0]                 pt_remaining,
-  output logic [31:0]                 pt_crc,
-  output logic [10:0]                 pt_header_bytes,
-  output logic [10:0]                 pt_need,
-  output logic [24:0]                 pt_data_length,
-  output logic [31:0]                 pt_offset,
-  output logic                        pt_slot_valid,
-  output logic [5:0]                  pt_slot,
-  output logic [5:0]                  pt_opcode,
-  output logic [7:0]                  pt_ahs,
-  output logic [23:0]                 pt_dsl,
-  output logic [15:0]                 pt_lun,
-  output logic                        pt_lun_bad,
-  output logic [31:0]                 pt_itt,
+  output logic                        load_valid,
+  output logic                        load_sync,
+  output logic                        load_open,
+  output logic [24:0]                 load_remaining,
+  output logic [31:0]                 load_crc,
+  output logic [10:0]                 load_header_bytes,
+  output logic [10:0]                 load_need,
+  output logic [24:0]                 load_data_length,
+  output logic [31:0]                 load_offset,
+  output logic                        load_slot_valid,
+  output logic [5:0]                  load_slot,
+  output logic [5:0]                  load_opcode,
+  output logic [7:0]                  load_ahs,
+  output logic [23:0]                 load_dsl,
+  output logic [15:0]                 load_lun,
+  output logic                        load_lun_bad,
+  output logic [31:0]                 load_itt,
 
   // positional state after the segment, for the write-back
   output logic [31:0]                 final_expected,
@@ -110,6 +111,24 @@ module pdu_tracker #(
   output logic                        final_mark_equal,
   output logic                        final_mark_whole
 );
+
+  // markers in a jump stretch of the given length, with the marker that
+  // holds or follows the stretch start at the given offset from it:
+  // two or more markers, the marker passed, and the marker bytes inside
+  function automatic logic [23:0] stretch_marks(input logic [20:0] offset, input logic [21:0] length,
+                                                input logic [18:0] period);
+    logic [21:0] overlap;
+    logic [21:0] lead;
+    lead = {18'd0, 4'(offset[3:0] + 4'd8)};
+    overlap = '0;
+    if (offset[20])
+      overlap = length < lead ? length : lead;
+    else if ({2'b00, offset} < {1'b0, length})
+      overlap = length - {1'b0, offset} < 22'd8 ? length - {1'b0, offset} : 22'd8;
+    stretch_marks = {$signed({{2{offset[20]}}, offset} + {4'd0, period}) < $signed({1'b0, length}),
+                     $signed({{2{offset[20]}}, offset} + 23'sd8) <= $signed({1'b0, length}),
+                     overlap};
+  endfunction
 
   // carried positional state
   logic [31:0]                 expected;
@@ -129,7 +148,6 @@ module pdu_tracker #(
   logic [31:0]                 seg_seq;
   logic                        seg_markers;
   logic                        seg_in_order;
-  logic [16:0]                 seg_skip;
   logic [31:0]                 seg_ahead;
   logic [16:0]                 skip_left;
   logic [31:0]                 beat_seq;
@@ -155,6 +173,10 @@ module pdu_tracker #(
   logic                        source_mark_whole;
   logic [OOO_RANGES-1:0][63:0] source_ranges;
   logic [31:0]                 behind;
+  logic [31:0]                 behind_carried;
+  logic [31:0]                 behind_stored;
+  logic [19:0]                 distance_carried;
+  logic [19:0]                 distance_stored;
   logic [OOO_RANGES-1:0][31:0] start_distance;
   logic [OOO_RANGES-1:0][31:0] finish_distance;
 
@@ -176,7 +198,9 @@ module pdu_tracker #(
   logic [18:0]                 period;
   logic [7:0]                  lane_taken;
   logic [7:0]                  lane_marker;
-  logic [7:0][19:0]            position;
+  logic [7:0]                  lane_marker_seen;
+  logic [7:0][5:0]             position;
+  logic                        marker_near;
   logic [7:0][2:0]             marker_byte;
   logic                        any_taken;
   logic [63:0]                 packed_data;
@@ -199,10 +223,13 @@ module pdu_tracker #(
   logic                        end_deferred;
   logic                        end_first;
   logic [16:0]                 end_length;
-  logic [3:0]                  end_bytes;
+  logic [19:0]                 distance_plus;
+  logic [19:0]                 distance_plus_next;
+  logic [19:0]                 distance_once;
   logic                        registered_passed;
+  logic [31:0]                 next_marker_once;
+  logic [31:0]                 next_marker_twice;
   logic [18:0]                 registered_period;
-  logic [19:0]                 end_distance;
   logic [31:0]                 end_next_marker;
   logic [31:0]                 end_expected;
   logic [17:0]                 advance;
@@ -211,10 +238,20 @@ module pdu_tracker #(
   logic [OOO_RANGES-1:0]       jumps;
   logic                        jump;
   logic [31:0]                 jump_target;
-  logic [21:0]                 stretch_length;
-  logic [20:0]                 marker_offset;
-  logic [21:0]                 overlap;
-  logic [21:0]                 lead_overlap;
+  logic [OOO_RANGES-1:0][21:0] range_length;
+  logic [OOO_RANGES-1:0][21:0] range_overlap;
+  logic [OOO_RANGES-1:0][21:0] range_bytes;
+  logic [OOO_RANGES-1:0]       range_two;
+  logic [OOO_RANGES-1:0]       range_passes;
+  logic [17:0]                 advance_base;
+  logic [4:0]                  last_bytes;
+  logic [OOO_RANGES-1:0][22:0] start_left;
+  logic [OOO_RANGES-1:0][22:0] end_left;
+  logic                        offset_pick;
+  logic [20:0]                 offset_plain;
+  logic [20:0]                 offset_passed;
+  logic [OOO_RANGES-1:0][23:0] plain_marks;
+  logic [OOO_RANGES-1:0][23:0] passed_marks;
   logic                        two_markers;
   logic                        jump_passes_marker;
   logic [21:0]                 stretch_bytes;
@@ -279,7 +316,20 @@ module pdu_tracker #(
     end
   end
 
-  assign behind = source_expected - lookup_seq;
+  // both sources are measured before the carry select, which comes late
+  assign behind_carried = expected - lookup_seq;
+  always_comb begin
+    behind_stored = '0;
+    distance_stored = '0;
+    for (int source = 0; source < 3; source++)
+      if (stored_pick[source]) begin
+        behind_stored = behind_stored | (stored_expected[source] - lookup_seq);
+        distance_stored = distance_stored | (stored_marker[source] - lookup_seq[19:0]);
+      end
+  end
+
+  assign behind = carry ? behind_carried : behind_stored;
+  assign distance_carried = next_marker[19:0] - lookup_seq[19:0];
 
   // stored ranges against expected
   always_comb
@@ -304,7 +354,7 @@ module pdu_tracker #(
       beat_skip_left = behind[31:17] != 15'd0 ? 17'h1FFFF : behind[16:0];
       beat_seq_now = lookup_seq;
       beat_offset_now = '0;
-      beat_distance = source_next_marker[19:0] - lookup_seq[19:0];
+      beat_distance = carry ? distance_carried : distance_stored;
     end else begin
       beat_hit = seg_hit;
       beat_markers = seg_markers;
@@ -326,14 +376,23 @@ module pdu_tracker #(
   assign period = {1'b0, beat_interval, 2'b00} + 19'd8;
   assign registered_period = {1'b0, interval, 2'b00} + 19'd8;
 
+  // next marker one and two periods on, ahead of the late jump decision
+  assign next_marker_once = next_marker + {13'd0, registered_period};
+  assign next_marker_twice = next_marker + {12'd0, registered_period, 1'b0};
+
   // lanes taken in order and marker lanes
+  // only a marker starting within 31 bytes of lane 0 can touch the beat
+  assign marker_near = beat_distance[19:5] == 15'd0 || beat_distance[19:5] == 15'h7FFF;
+
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
       lane_taken[lane] = tb_valid && beat_in_order && lane < int'(tb_bytes)
                       && beat_skip_left[16:3] == 14'd0 && beat_skip_left[2:0] <= lane[2:0];
-      position[lane] = 20'(lane) - beat_distance;
+      position[lane] = 6'(lane) - beat_distance[5:0];
       marker_byte[lane] = position[lane][2:0];
-      lane_marker[lane] = lane_taken[lane] && beat_markers && beat_lattice && position[lane][19:3] == 17'd0;
+      lane_marker_seen[lane] = tb_valid && lane < int'(tb_bytes) && beat_markers && beat_lattice && marker_near
+                            && position[lane][5:3] == 3'd0;
+      lane_marker[lane] = lane_taken[lane] && lane_marker_seen[lane];
     end
 
   assign any_taken = |lane_taken;
@@ -348,13 +407,15 @@ module pdu_tracker #(
   );
 
   // Marker read: bytes 0 to 3 are kept, bytes 4 to 7 compared with them.
-  // A marker whose first bytes were not seen is never taken as equal.
+  // A marker whose first bytes were not seen is never taken as equal. The
+  // read does not wait for the skip of bytes before expected, because a
+  // retransmitted marker byte is the same byte.
   always_comb begin
     marker_start = 1'b0;
     marker_done = 1'b0;
     marker_index = '0;
     for (int lane = 0; lane < 8; lane++)
-      if (lane_marker[lane]) begin
+      if (lane_marker_seen[lane]) begin
         if (marker_byte[lane] == 3'd0)
           marker_start = 1'b1;
         if (marker_byte[lane] == 3'd7) begin
@@ -364,21 +425,24 @@ module pdu_tracker #(
       end
     copy_now = marker_start ? 32'h0 : beat_mark_copy;
     for (int lane = 0; lane < 8; lane++)
-      if (lane_marker[lane] && !marker_byte[lane][2])
+      if (lane_marker_seen[lane] && !marker_byte[lane][2])
         copy_now[8 * (3 - int'(marker_byte[lane][1:0])) +: 8] = tb_data[8 * lane +: 8];
     equal_now = marker_start || beat_mark_equal;
     whole_now = marker_start || beat_mark_whole;
     for (int lane = 0; lane < 8; lane++)
-      if (lane_marker[lane] && marker_byte[lane][2]
+      if (lane_marker_seen[lane] && marker_byte[lane][2]
           && tb_data[8 * lane +: 8] != copy_now[8 * (3 - int'(marker_byte[lane][1:0])) +: 8])
         equal_now = 1'b0;
   end
 
-  // marker and expected after this beat
+  // marker and expected after this beat, the sums ahead of the late select
+  assign distance_once = beat_distance - 20'd8 + {1'b0, period};
+
   always_comb begin
     marker_passed = beat_markers && beat_lattice && any_taken
                  && $signed(beat_distance + 20'd8) <= $signed({16'd0, tb_bytes});
-    distance_after = beat_distance - 20'd8 + (marker_passed ? {1'b0, period} : 20'd0);
+    distance_after = marker_passed ? distance_once : beat_distance - 20'd8;
+    distance_plus_next = marker_passed ? distance_once + {1'b0, period} : distance_once;
     next_marker_after = beat_next_marker + (marker_passed ? {13'd0, period} : 32'd0);
     expected_after = any_taken ? beat_seq_now + {28'd0, tb_bytes} : beat_expected;
   end
@@ -399,59 +463,57 @@ module pdu_tracker #(
                      && $signed(marker_distance + 20'd8) <= $signed({16'd0, tb_bytes});
     if (end_deferred) begin
       end_length = {13'd0, deferred_bytes};
-      end_bytes = deferred_bytes;
-      end_distance = marker_distance;
+
       end_next_marker = next_marker;
       end_expected = expected;
     end else begin
       end_length = beat_offset + {13'd0, tb_bytes};
-      end_bytes = tb_bytes;
-      end_distance = marker_distance - 20'd8 + (registered_passed ? {1'b0, registered_period} : 20'd0);
-      end_next_marker = next_marker + (registered_passed ? {13'd0, registered_period} : 32'd0);
+      end_next_marker = registered_passed ? next_marker_once : next_marker;
       end_expected = seg_in_order && skip_left[16:3] == 14'd0 && {1'b0, skip_left[2:0]} < tb_bytes
                    ? beat_seq + {28'd0, tb_bytes} : expected;
     end
   end
 
-  // consume and jump
+  // marker offset from the stream position after the segment, with and
+  // without a marker passed in the last beat, so the pick comes last
   always_comb begin
-    advance = {1'b0, end_length} - {1'b0, seg_skip};
+    offset_pick = !end_deferred && registered_passed;
+    if (end_deferred)
+      offset_plain = {marker_distance[19], marker_distance} + 21'd8 - {17'd0, deferred_bytes};
+    else
+      offset_plain = {marker_distance[19], marker_distance} - {17'd0, tb_bytes};
+    offset_passed = {distance_plus[19], distance_plus} - {17'd0, tb_bytes};
+  end
+
+  // consume and jump, each range worked out in parallel and then picked
+  always_comb begin
+    // the last beat's bytes, less one beat when the end was deferred
+    last_bytes = end_deferred ? {1'b0, deferred_bytes} - 5'd8 : {1'b0, tb_bytes};
+    advance = advance_base + {{13{last_bytes[4]}}, last_bytes};
     processed = seg_in_order && !end_first && !advance[17] && advance != 18'd0;
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      consumed[range] = processed && range_live[range]
+                     && $signed(start_left[range]) <= $signed({{18{last_bytes[4]}}, last_bytes});
+      jumps[range] = consumed[range] && $signed(end_left[range]) > $signed({{18{last_bytes[4]}}, last_bytes});
+      range_length[range] = 22'(end_left[range] - {{18{last_bytes[4]}}, last_bytes});
+      plain_marks[range] = stretch_marks(offset_plain, range_length[range], registered_period);
+      passed_marks[range] = stretch_marks(offset_passed, range_length[range], registered_period);
+      {range_two[range], range_passes[range], range_overlap[range]} = offset_pick ? passed_marks[range] : plain_marks[range];
+      range_bytes[range] = seg_markers && lattice ? range_length[range] - range_overlap[range] : range_length[range];
+    end
     jump = 1'b0;
     jump_target = '0;
-    stretch_length = '0;
-    for (int range = 0; range < OOO_RANGES; range++) begin
-      consumed[range] = processed && range_live[range] && start_offset[range] <= {5'd0, advance[16:0]};
-      jumps[range] = consumed[range] && end_offset[range] > {5'd0, advance[16:0]};
-    end
+    two_markers = 1'b0;
+    jump_passes_marker = 1'b0;
+    stretch_bytes = '0;
     for (int range = OOO_RANGES - 1; range >= 0; range--)
       if (jumps[range]) begin
         jump = 1'b1;
         jump_target = ranges[range][63:32];
-        stretch_length = end_offset[range] - {5'd0, advance[16:0]};
+        two_markers = seg_markers && lattice && range_two[range];
+        jump_passes_marker = range_passes[range];
+        stretch_bytes = range_bytes[range];
       end
-  end
-
-  // markers in the stretch
-  always_comb begin
-    marker_offset = {end_distance[19], end_distance} + 21'd8 - {17'd0, end_bytes};
-    overlap = '0;
-    lead_overlap = {18'd0, 4'(marker_offset[3:0] + 4'd8)};
-    if (marker_offset[20]) begin
-      if (stretch_length < lead_overlap)
-        overlap = stretch_length;
-      else
-        overlap = lead_overlap;
-    end else if ({2'b00, marker_offset} < {1'b0, stretch_length}) begin
-      if (stretch_length - {1'b0, marker_offset} < 22'd8)
-        overlap = stretch_length - {1'b0, marker_offset};
-      else
-        overlap = 22'd8;
-    end
-    two_markers = seg_markers && lattice
-               && $signed({{2{marker_offset[20]}}, marker_offset} + {4'd0, registered_period}) < $signed({1'b0, stretch_length});
-    jump_passes_marker = $signed({{2{marker_offset[20]}}, marker_offset} + 23'sd8) <= $signed({1'b0, stretch_length});
-    stretch_bytes = seg_markers && lattice ? stretch_length - overlap : stretch_length;
   end
 
   // out-of-order record: merge what it touches, else take a free range
@@ -544,7 +606,6 @@ module pdu_tracker #(
       seg_session <= lookup_session;
       seg_seq <= lookup_seq;
       seg_markers <= lookup_markers;
-      seg_skip <= beat_skip_left;
       seg_ahead <= lookup_seq - source_expected;
       deferred_bytes <= tb_bytes;
       for (int range = 0; range < OOO_RANGES; range++) begin
@@ -558,7 +619,18 @@ module pdu_tracker #(
       skip_left <= beat_skip_left[16:3] != 14'd0 ? beat_skip_left - 17'd8 : 17'd0;
       beat_seq <= beat_seq_now + 32'd8;
       beat_offset <= beat_offset_now + 17'd8;
+      advance_base <= tb_first ? 18'd8 - {1'b0, beat_skip_left} : advance_base + 18'd8;
+      // range ends against the stream position after this beat
+      for (int range = 0; range < OOO_RANGES; range++)
+        if (tb_first) begin
+          start_left[range] <= {1'b0, start_distance[range][21:0]} + {6'd0, beat_skip_left} - 23'd8;
+          end_left[range] <= {1'b0, finish_distance[range][21:0]} + {6'd0, beat_skip_left} - 23'd8;
+        end else begin
+          start_left[range] <= start_left[range] - 23'd8;
+          end_left[range] <= end_left[range] - 23'd8;
+        end
       marker_distance <= distance_after;
+      distance_plus <= distance_plus_next;
     end
   end
 
@@ -566,12 +638,15 @@ module pdu_tracker #(
   always_ff @(posedge clk)
     if (end_deferred || (end_now && !tb_first)) begin
       expected <= jump ? jump_target : end_expected;
-      next_marker <= jump && jump_passes_marker && !two_markers ? end_next_marker + {13'd0, registered_period} : end_next_marker;
+      if (jump && jump_passes_marker && !two_markers)
+        next_marker <= registered_passed && !end_deferred ? next_marker_twice : next_marker_once;
+      else
+        next_marker <= end_next_marker;
       lattice <= lattice && !(jump && two_markers);
       ranges <= ranges_after;
       if (jump)
         mark_whole <= 1'b0;
-      if (tb_valid) begin
+      if (tb_valid && seg_in_order) begin
         mark_copy <= copy_now;
         mark_equal <= equal_now;
         if (!jump)
@@ -582,9 +657,9 @@ module pdu_tracker #(
       next_marker <= next_marker_after;
       interval <= beat_interval;
       lattice <= beat_lattice;
-      mark_copy <= copy_now;
-      mark_equal <= equal_now;
-      mark_whole <= whole_now;
+      mark_copy <= beat_in_order ? copy_now : beat_mark_copy;
+      mark_equal <= beat_in_order ? equal_now : beat_mark_equal;
+      mark_whole <= beat_in_order ? whole_now : beat_mark_whole;
       if (tb_first)
         ranges <= source_ranges;
     end
@@ -601,6 +676,31 @@ module pdu_tracker #(
   assign header_length = 11'd48 + {1'b0, stored_ahs, 2'b00} + (lookup_header_digest ? 11'd4 : 11'd0);
   assign stored_dsl = stored_word[55:32];
   assign padded_dsl = ({1'b0, stored_dsl} + 25'd3) & ~25'd3;
+
+  // Parse state for the header assembler when the segment does not follow
+  // its own session. It is loaded straight into the assembler's registers
+  // on the edge that ends this first beat, so the assembler reads only its
+  // own registers.
+  assign load_valid = tb_valid && tb_first && lookup_hit && !carry;
+
+  always_comb begin
+    load_sync = stored_state[124];
+    load_open = stored_state[125];
+    load_remaining = stored_state[56:32];
+    load_crc = stored_state[63:32];
+    load_header_bytes = stored_state[122:112];
+    load_need = stored_state[122:112] >= 11'd5 ? header_length - stored_state[122:112] : 11'h7FF;
+    load_data_length = padded_dsl + (lookup_data_digest && stored_dsl != 24'd0 ? 25'd4 : 25'd0);
+    load_offset = stored_state[31:0] - {21'd0, stored_span};
+    load_slot_valid = stored_slot_valid && !stored_from_table;
+    load_slot = stored_slot;
+    load_itt = stored_word[31:0];
+    load_dsl = stored_dsl;
+    load_opcode = stored_word[61:56];
+    load_lun_bad = stored_word[62];
+    load_lun = stored_lun;
+    load_ahs = stored_ahs;
+  end
 
   // to the header assembler
   always_ff @(posedge clk)
@@ -622,7 +722,7 @@ module pdu_tracker #(
     pt_lane <= packed_lane;
     pt_beat_seq <= beat_seq_now;
     pt_processed_beat <= any_taken;
-    pt_mark_done <= marker_done;
+    pt_mark_done <= marker_done && beat_in_order;
     pt_mark_equal <= equal_now && whole_now && copy_now[31:25] == 7'd0;
     pt_mark_value <= copy_now[24:0];
     pt_mark_index <= marker_index;
@@ -640,22 +740,6 @@ module pdu_tracker #(
       pt_seq <= lookup_seq;
       pt_header_digest <= lookup_header_digest;
       pt_data_digest <= lookup_data_digest;
-      pt_sync <= stored_state[124];
-      pt_open <= stored_state[125];
-      pt_remaining <= stored_state[56:32];
-      pt_crc <= stored_state[63:32];
-      pt_header_bytes <= stored_state[122:112];
-      pt_need <= stored_state[122:112] >= 11'd5 ? header_length - stored_state[122:112] : 11'h7FF;
-      pt_data_length <= padded_dsl + (lookup_data_digest && stored_dsl != 24'd0 ? 25'd4 : 25'd0);
-      pt_offset <= stored_state[31:0] - {21'd0, stored_span};
-      pt_slot_valid <= stored_slot_valid && !stored_from_table;
-      pt_slot <= stored_slot;
-      pt_itt <= stored_word[31:0];
-      pt_dsl <= stored_dsl;
-      pt_opcode <= stored_word[61:56];
-      pt_lun_bad <= stored_word[62];
-      pt_lun <= stored_lun;
-      pt_ahs <= stored_ahs;
     end
   end
 

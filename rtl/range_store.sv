@@ -1,10 +1,8 @@
 // Out-of-order ranges, one single-port 512x64 macro per range, all at the
-// session address. The lookup read at A2 always has the port. Segment
-// write-backs wait in a two-entry queue that drains on free edges, and the
-// lookup takes the newest queued or just-written ranges of its session.
+// session address. The lookup read at A2 always gets the port, and segment
+// write-backs wait in a two-entry queue that the lookup reads forward from.
 // A session write from the table bus marks the session stale instead of
-// clearing the macros, so the commit never waits for the port; stale ranges
-// read as free until a write-back or table write replaces them.
+// writing the macros, so the commit never waits for the port.
 module range_store #(
   parameter int OOO_RANGES = 2
 ) (

@@ -1,9 +1,8 @@
-// Session state table in four two-port 512x32 macros, one 32-bit word each.
-// Port A serves the lookup read at A2 and table reads in free cycles. Port B
-// takes the segment write-back, or a table write when no write-back is due.
-// Because a write can land on or after the lookup's read edge, the store
-// compares every landing write with the looked-up session up to the edge
-// that ends the tracker's first cycle and returns the newest one.
+// Session state in four two-port 512x32 macros, word k in u_sess_k. Port A
+// serves the lookup read at A2 and table reads in free cycles, port B the
+// segment write-back and table writes. A write can land on or after the
+// lookup's read edge, so every write landing up to the end of the tracker's
+// first cycle is compared with the looked-up session and the newest wins.
 module session_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +13,9 @@ module session_store (
   input  logic [8:0]   lookup_session,
   output logic [127:0] lookup_state,
   output logic         lookup_from_table,
+  output logic [2:0]   lookup_pick,
+  output logic [2:0][31:0] lookup_expected,
+  output logic [2:0][19:0] lookup_marker,
 
   // segment write-back, loaded into the port B registers
   input  logic         writeback_valid,
@@ -56,11 +58,15 @@ module session_store (
 
   logic         second_valid;
   logic [8:0]   second_session;
-  logic         third_valid;
-  logic [8:0]   third_session;
+  logic         late_match;
   logic         forward_valid;
   logic         forward_from_table;
   logic [127:0] forward_data;
+
+  logic         queued_valid;
+  logic [8:0]   queued_session;
+  logic [127:0] queued_data;
+  logic         queued_go;
 
   logic         table_read_go;
   logic         table_write_go;
@@ -70,20 +76,34 @@ module session_store (
   assign read_enable = lookup_read || table_read_go;
   assign read_address = lookup_read ? lookup_session : table_session;
 
-  // port B registers
-  assign table_write_go = table_request && table_write && !writeback_valid;
+  // Port B: the write-back waits one cycle in its own register and then
+  // takes the port registers ahead of any table write. A table write to the
+  // same session landing meanwhile is newer, so the write-back is dropped.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      queued_valid <= 1'b0;
+    else
+      queued_valid <= writeback_valid;
+
+  always_ff @(posedge clk) begin
+    queued_session <= writeback_session;
+    queued_data <= writeback_data;
+  end
+
+  assign queued_go = queued_valid && !(write_valid && write_from_table && write_session == queued_session);
+  assign table_write_go = table_request && table_write && !queued_valid;
   assign table_grant = table_read_go || table_write_go;
 
   always_ff @(posedge clk)
     if (!rst_n)
       write_valid <= 1'b0;
     else
-      write_valid <= writeback_valid || table_write_go;
+      write_valid <= queued_go || table_write_go;
 
   always_ff @(posedge clk) begin
-    write_from_table <= !writeback_valid;
-    write_session <= writeback_valid ? writeback_session : table_session;
-    write_data <= writeback_valid ? writeback_data : table_wdata;
+    write_from_table <= !queued_valid;
+    write_session <= queued_valid ? queued_session : table_session;
+    write_data <= queued_valid ? queued_data : table_wdata;
   end
 
   assign landing_from_table = write_valid && write_from_table;
@@ -180,20 +200,15 @@ module session_store (
 
   assign table_rdata = read_data;
 
-  // lookup session at A2 and A3
+  // lookup session at A2
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       second_valid <= 1'b0;
-      third_valid <= 1'b0;
-    end else begin
+    else
       second_valid <= lookup_read;
-      third_valid <= second_valid;
-    end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     second_session <= lookup_session;
-    third_session <= second_session;
-  end
 
   // Writes landing on A2 and A3 are caught here, the newest kept. A write on
   // the read edge itself gives undefined read data on the two-port macro.
@@ -212,11 +227,24 @@ module session_store (
       forward_from_table <= write_from_table;
     end
 
-  // a write landing at the end of the first tracker cycle is the newest
+  // A write landing at the end of the first tracker cycle is the newest.
+  // Its match is found a cycle early, when the port B registers load.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      late_match <= 1'b0;
+    else
+      late_match <= second_valid && (queued_go || table_write_go)
+                 && (queued_valid ? queued_session : table_session) == second_session;
+
+  // expected and next marker of each source, for a subtract ahead of the pick
+  assign lookup_pick = {late_match, !late_match && forward_valid, !late_match && !forward_valid};
+  assign lookup_expected = {write_data[31:0], forward_data[31:0], read_data[31:0]};
+  assign lookup_marker = {write_data[83:64], forward_data[83:64], read_data[83:64]};
+
   always_comb begin
     lookup_state = read_data;
     lookup_from_table = 1'b0;
-    if (third_valid && write_valid && write_session == third_session) begin
+    if (late_match) begin
       lookup_state = write_data;
       lookup_from_table = write_from_table;
     end else if (forward_valid) begin

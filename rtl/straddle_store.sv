@@ -1,11 +1,9 @@
 // Open headers cut by a segment end: 64 slots, each one word of the
-// straddle macro plus a directory entry in flops (owner, age rank, LUN
-// bytes, AHS length, distance from the header start to the stream position).
-// The lookup matches both ways' sessions against the owners before A2, so
-// the slot word is read at A2. A segment end saves, updates or frees its
-// session's slot; a save with all 64 slots open evicts the lowest rank, the
-// header opened earliest. Slot changes are re-checked against the directory
-// up to the tracker's first cycle, and queued writes forward to the lookup.
+// straddle macro plus a directory entry in flops. The lookup matches both
+// ways' sessions against the owners before A2, so the slot word is read at
+// A2, and slot changes made up to the tracker's first cycle are taken in.
+// A save with all 64 slots open evicts the lowest rank, which is the header
+// opened earliest.
 module straddle_store (
   input  logic         clk,
   input  logic         rst_n,

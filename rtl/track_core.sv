@@ -1,8 +1,8 @@
 // Tracking core: the way compare, the session, range, straddle and LUN
-// stores, and the tracker stage in two halves. Beat k of a segment is in
-// the PDU boundary tracker in the cycle after A3+k and in the header
-// assembler in the cycle after A4+k, and its verdict is pushed at A5+k.
-// The core also serves the table bus for the session, range and LUN tables.
+// stores, and the tracker stage in two halves. Beat k of a segment is in the
+// PDU boundary tracker in the cycle after A3+k and in the header assembler
+// in the cycle after A4+k, and its verdict is pushed at A5+k. The core also
+// serves the table bus for the session, range and LUN tables.
 module track_core #(
   parameter int OOO_RANGES = 2
 ) (
@@ -92,6 +92,9 @@ module track_core #(
   // stores
   logic [127:0]                 stored_state;
   logic                         stored_from_table;
+  logic [2:0]                   stored_pick;
+  logic [2:0][31:0]             stored_expected;
+  logic [2:0][19:0]             stored_marker;
   logic [OOO_RANGES-1:0][63:0]  stored_ranges;
   logic                         slot_valid;
   logic [5:0]                   slot;
@@ -138,22 +141,23 @@ module track_core #(
   logic                         pt_full;
   logic [31:0]                  pt_stretch_seq;
   logic [10:0]                  pt_end_expected;
-  logic                         pt_sync;
-  logic                         pt_open;
-  logic [24:0]                  pt_remaining;
-  logic [31:0]                  pt_crc;
-  logic [10:0]                  pt_header_bytes;
-  logic [10:0]                  pt_need;
-  logic [24:0]                  pt_data_length;
-  logic [31:0]                  pt_offset;
-  logic                         pt_slot_valid;
-  logic [5:0]                   pt_slot;
-  logic [5:0]                   pt_opcode;
-  logic [7:0]                   pt_ahs;
-  logic [23:0]                  pt_dsl;
-  logic [15:0]                  pt_lun;
-  logic                         pt_lun_bad;
-  logic [31:0]                  pt_itt;
+  logic                         load_valid;
+  logic                         load_sync;
+  logic                         load_open;
+  logic [24:0]                  load_remaining;
+  logic [31:0]                  load_crc;
+  logic [10:0]                  load_header_bytes;
+  logic [10:0]                  load_need;
+  logic [24:0]                  load_data_length;
+  logic [31:0]                  load_offset;
+  logic                         load_slot_valid;
+  logic [5:0]                   load_slot;
+  logic [5:0]                   load_opcode;
+  logic [7:0]                   load_ahs;
+  logic [23:0]                  load_dsl;
+  logic [15:0]                  load_lun;
+  logic                         load_lun_bad;
+  logic [31:0]                  load_itt;
   logic [31:0]                  final_expected;
   logic [31:0]                  final_next_marker;
   logic [15:0]                  final_interval;
@@ -234,6 +238,9 @@ module track_core #(
     .lookup_session     (lookup_session),
     .lookup_state       (stored_state),
     .lookup_from_table  (stored_from_table),
+    .lookup_pick        (stored_pick),
+    .lookup_expected    (stored_expected),
+    .lookup_marker      (stored_marker),
     .writeback_valid    (writeback_valid),
     .writeback_session  (writeback_session),
     .writeback_data     (writeback_data),
@@ -379,6 +386,9 @@ module track_core #(
     .lookup_markers       (third_flags[2]),
     .stored_state         (stored_state),
     .stored_from_table    (stored_from_table),
+    .stored_pick          (stored_pick),
+    .stored_expected      (stored_expected),
+    .stored_marker        (stored_marker),
     .stored_ranges        (stored_ranges),
     .stored_slot_valid    (slot_valid),
     .stored_slot          (slot),
@@ -420,22 +430,23 @@ module track_core #(
     .pt_full              (pt_full),
     .pt_stretch_seq       (pt_stretch_seq),
     .pt_end_expected      (pt_end_expected),
-    .pt_sync              (pt_sync),
-    .pt_open              (pt_open),
-    .pt_remaining         (pt_remaining),
-    .pt_crc               (pt_crc),
-    .pt_header_bytes      (pt_header_bytes),
-    .pt_need              (pt_need),
-    .pt_data_length       (pt_data_length),
-    .pt_offset            (pt_offset),
-    .pt_slot_valid        (pt_slot_valid),
-    .pt_slot              (pt_slot),
-    .pt_opcode            (pt_opcode),
-    .pt_ahs               (pt_ahs),
-    .pt_dsl               (pt_dsl),
-    .pt_lun               (pt_lun),
-    .pt_lun_bad           (pt_lun_bad),
-    .pt_itt               (pt_itt),
+    .load_valid           (load_valid),
+    .load_sync            (load_sync),
+    .load_open            (load_open),
+    .load_remaining       (load_remaining),
+    .load_crc             (load_crc),
+    .load_header_bytes    (load_header_bytes),
+    .load_need            (load_need),
+    .load_data_length     (load_data_length),
+    .load_offset          (load_offset),
+    .load_slot_valid      (load_slot_valid),
+    .load_slot            (load_slot),
+    .load_opcode          (load_opcode),
+    .load_ahs             (load_ahs),
+    .load_dsl             (load_dsl),
+    .load_lun             (load_lun),
+    .load_lun_bad         (load_lun_bad),
+    .load_itt             (load_itt),
     .final_expected       (final_expected),
     .final_next_marker    (final_next_marker),
     .final_interval       (final_interval),
@@ -475,22 +486,23 @@ module track_core #(
     .pt_full            (pt_full),
     .pt_stretch_seq     (pt_stretch_seq),
     .pt_end_expected    (pt_end_expected),
-    .pt_sync            (pt_sync),
-    .pt_open            (pt_open),
-    .pt_remaining       (pt_remaining),
-    .pt_crc             (pt_crc),
-    .pt_header_bytes    (pt_header_bytes),
-    .pt_need            (pt_need),
-    .pt_data_length     (pt_data_length),
-    .pt_offset          (pt_offset),
-    .pt_slot_valid      (pt_slot_valid),
-    .pt_slot            (pt_slot),
-    .pt_opcode          (pt_opcode),
-    .pt_ahs             (pt_ahs),
-    .pt_dsl             (pt_dsl),
-    .pt_lun             (pt_lun),
-    .pt_lun_bad         (pt_lun_bad),
-    .pt_itt             (pt_itt),
+    .load_valid         (load_valid),
+    .load_sync          (load_sync),
+    .load_open          (load_open),
+    .load_remaining     (load_remaining),
+    .load_crc           (load_crc),
+    .load_header_bytes  (load_header_bytes),
+    .load_need          (load_need),
+    .load_data_length   (load_data_length),
+    .load_offset        (load_offset),
+    .load_slot_valid    (load_slot_valid),
+    .load_slot          (load_slot),
+    .load_opcode        (load_opcode),
+    .load_ahs           (load_ahs),
+    .load_dsl           (load_dsl),
+    .load_lun           (load_lun),
+    .load_lun_bad       (load_lun_bad),
+    .load_itt           (load_itt),
     .final_expected     (final_expected),
     .final_next_marker  (final_next_marker),
     .final_interval     (final_interval),

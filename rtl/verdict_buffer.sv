@@ -1,8 +1,7 @@
-// Verdicts of the tracker to the queue, one a cycle. A cycle can make two
-// verdicts (a header or lost header, then a segment-end verdict), so the
-// second waits here. The head register drives the queue push directly.
+// Verdicts to the queue, one a cycle, from a small buffer whose head drives
+// the push. A segment end can add a second verdict in one cycle.
 module verdict_buffer #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -51,7 +50,7 @@ module verdict_buffer #(
 
   // Two verdicts come only at a segment end, and the head leaves every
   // cycle. Only a long run of short segments that each end with two
-  // verdicts after a header verdict could fill the buffer; we flag it.
+  // verdicts after a header verdict could fill the buffer, so we flag it.
   always_ff @(posedge clk)
     assert (!(in_valid[1] && valid[DEPTH - 2]));
 

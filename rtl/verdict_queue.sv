@@ -1,5 +1,7 @@
-// Verdict queue and east output register. A verdict goes straight into the output register when
-// the queue is empty, otherwise it waits in the queue, so verdicts leave in push order. The queue
+// Verdict queue and east holding register. A verdict from the tracker's buffer register is offered
+// on the port in the cycle it is pushed when nothing older waits, and is kept in the holding
+// register when the buffer manager does not take it; later ones wait in the queue, so verdicts
+// leave in push order. The queue
 // also tells ingress whether one more beat can be taken: the verdicts held here and in the
 // tracker's own buffer, plus the worst case of the beats in flight, the beat on the pins and the
 // next one, must fit in the places we have.
@@ -54,9 +56,10 @@ module verdict_queue (
 
   logic [WIDTH-1:0] push_word;
   logic [WIDTH-1:0] head_word;
+  logic             held_valid;
+  logic [WIDTH-1:0] held_word;
   logic             out_free;
   logic             queue_empty;
-  logic             bypass;
   logic             queue_write;
   logic             queue_read;
   logic             drain;
@@ -69,11 +72,16 @@ module verdict_queue (
 
   assign push_word = {vq_session, vq_offset, vq_opcode, vq_lun, vq_itt, vq_length, vq_drop, vq_reason};
 
+  // The queue holds entries only while the holding register does, so a push with neither
+  // waiting goes straight to the port.
+  assign vrd_valid = held_valid | vq_push;
+  assign {vrd_session, vrd_offset, vrd_opcode, vrd_lun, vrd_itt, vrd_length, vrd_drop, vrd_reason} =
+    held_valid ? held_word : push_word;
+
   assign drain = vrd_valid & vrd_ready;
-  assign out_free = ~vrd_valid | vrd_ready;
+  assign out_free = held_valid & vrd_ready;
   assign queue_empty = count == 4'd0;
-  assign bypass = out_free & queue_empty;
-  assign queue_write = vq_push & ~bypass;
+  assign queue_write = vq_push & held_valid & (~vrd_ready | ~queue_empty);
   assign queue_read = out_free & ~queue_empty;
 
   // Each entry sits behind its own clock gate, which saves a hold mux on every bit.
@@ -108,19 +116,22 @@ module verdict_queue (
       count <= count + {3'd0, queue_write} - {3'd0, queue_read};
     end
 
-  // east output register
+  // east holding register
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      vrd_valid <= 1'b0;
+      held_valid <= 1'b0;
     else if (out_free)
-      vrd_valid <= ~queue_empty | vq_push;
+      held_valid <= ~queue_empty | vq_push;
+    else if (~held_valid)
+      held_valid <= vq_push & ~vrd_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      {vrd_session, vrd_offset, vrd_opcode, vrd_lun, vrd_itt, vrd_length, vrd_drop, vrd_reason} <= '0;
+      held_word <= '0;
     else if (out_free)
-      {vrd_session, vrd_offset, vrd_opcode, vrd_lun, vrd_itt, vrd_length, vrd_drop, vrd_reason} <=
-        queue_empty ? push_word : head_word;
+      held_word <= queue_empty ? push_word : head_word;
+    else if (~held_valid)
+      held_word <= push_word;
 
   // The tracker's buffer pushes its head every cycle, so it is empty whenever vq_push is low.
   // Otherwise we bound what it holds by the verdicts its beats could have formed.
@@ -139,7 +150,7 @@ module verdict_queue (
   // Back-pressure. The next beat may be taken if the load from registers, less this edge's
   // drain, plus the beat on the pins and two for the next beat fits in DEPTH + 1 places. The
   // compares are made on the register side so that only a small select follows the pins.
-  assign load = {2'd0, count} + {5'd0, vrd_valid} + {3'd0, backlog} + {1'b0, pending_verdicts};
+  assign load = {2'd0, count} + {5'd0, held_valid} + {3'd0, backlog} + {1'b0, pending_verdicts};
 
   for (genvar k = 0; k < 4; k++) begin : g_load
     assign load_within[k] = load <= 6'(DEPTH - 3 + k);
@@ -147,7 +158,7 @@ module verdict_queue (
 
   assign verdict_room = load_within[{1'b0, drain} + 2'd2 - beat_weight];
 
-  assign vq_level = count + {3'd0, vrd_valid};
+  assign vq_level = count + {3'd0, held_valid};
 
   // counter events
   always_ff @(posedge clk or negedge rst_n)

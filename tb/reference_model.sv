@@ -235,9 +235,10 @@ package reference_model_pkg;
       state = session[s];
       mask = '1;
       mask[123] = 0;
-      // The block may set the ranges bit on a write-back that records nothing
-      if (!state.ranges) mask[127] = 0;
+      // reserved bit, and the marker search state out of sync
+      mask[127] = 0;
       if (!state.sync || state.open) mask[63:32] = '0;
+      if (!state.sync) mask[122:112] = '0;
       if (!state.lattice) mask[95:64] = '0;
       return mask[32*word +: 32];
     endfunction
