@@ -88,15 +88,16 @@ A0           beat 0 and its descriptor in the input register, and the bucket add
 A1           connection read data, next to the macros
 A2           way compare done. The session index goes to the session, OOO and straddle SRAMs, the initiator index to the LUN SRAM, and the straddle slot is found in the directory
 A3           session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro. Beat 0 reaches the tracker stage (input register plus three delay stages)
-A3+k         beat k in the tracker stage, one beat per cycle
-A(3+n)       session write-back on port B, and the OOO and straddle write-backs into their holding registers
-A(4+j)       verdict of a header that completes in beat j, in the verdict output register
-A(5+j)       the verdict is transferred, with ``vrd_ready`` high
+A3+k         beat k in the tracker's position stage (sequence, markers, ranges), one beat per cycle
+A4+k         beat k in the header assembler (alignment, CRC32C, fields, checks)
+A(5+j)       verdict of a header that completes in beat j, in the tracking core's verdict buffer, and on the port
+A(6+j)       the verdict is transferred, with ``vrd_ready`` high
+A(6+n)       session write-back on port B, range and straddle write-backs
 ============ ==========================================================================================
 
-The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, each later step would move one edge and a verdict would leave at A(6+j), on the latency bound with nothing spare. As it is, a verdict leaves five cycles after the beat that completes its header. For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1 and its verdict at A6. A header that resumes from a straddle slot and completes in beat 0 also leaves at A5, because its slot word is read at A2 with the session state.
+The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, each later step would move one edge and a verdict would leave at A(7+j), over the latency bound. As built, a verdict leaves six cycles after the beat that completes its header, on the bound with nothing spare. For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1 and its verdict at A7. The plan had one tracker stage and five cycles. Beat 0 and its session state arrive together at A3, so the parse was split into a position stage and an assembler stage to fit the cycle, which cost one edge. A header that resumes from a straddle slot and completes in beat 0 also leaves at A6, because its slot word is read at A2 with the session state.
 
-The tracker stage handles one beat per cycle. In that cycle it makes the sequence checks, removes markers, aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (8 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill.
+The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill.
 
 Units
 -----
@@ -120,7 +121,7 @@ Units
    * - LUN masking
      - first-level LUN decode and the 64-bit mask row of the initiator
    * - verdict queue
-     - 8-entry queue with bypass, reason codes, east output register
+     - holding register and 12-entry queue with bypass, reason codes. With a later verdict stage the plan's 8 entries cut the rate of two-beat segments
    * - pass-through
      - the 146-bit register stage on scan flops. ``pt_out_valid`` is clocked every cycle and reset low, and the other 145 bits sit behind a clock gate enabled by ``pt_in_valid``
    * - AHB slave and crossing
@@ -187,6 +188,9 @@ valid                         1      directory flop
 owner session                 9      directory flops
 header bytes still needed     11     directory flops
 LUN (header bytes 8 and 9)    16     directory flops
+TotalAHSLength                8      directory flops
+distance to the header start  11     directory flops, for ``vrd_offset`` of a resumed header
+age rank                      6      directory flops, for eviction of the earliest opened
 ============================= ====== ==========================================================
 
 The segment that cuts a header writes the whole word, with the fields it has not yet seen at 0. A later segment that adds fields writes only their bytes, using the macro's bit mask, and the LUN tail flag is only ever set, so no field write needs a read first. Only the segment whose length can complete the header reads the word, which the directory's bytes-still-needed count tells at A2. A segment therefore makes at most one slot read and one slot write. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2. A cut takes any free slot and evicts the oldest open header only when all 64 are open.
@@ -196,13 +200,13 @@ Hazards and forwarding
 
 The rules seen at the ports are in the interface specification, section Races. This section lists what the pipeline does to meet them.
 
-Session state. A segment reads its session at A2, and the segment before it writes back at A(3+n) of its timing. That write can land before, on or after the read edge. For example, a one-beat segment writes back at A4 and the next segment, which starts at A2, also reads at A4. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. A three-beat segment writes back at A6 while the segment right behind it reads at A5. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered beside the read data, and the mux sits after the read register, in the tracker's cycle.
+Session state. A segment reads its session at A2, and the segments before it write back at A(6+n) of their own timing, so several writes can be in flight across the read edge, and one can land on it. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered beside the read data, and the mux sits after the read register, in the tracker's cycle.
 
 Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match.
 
-Out-of-order ranges. The OOO macros have one port each. Their write-backs go into a one-entry holding register that yields to a lookup read and writes on the next edge. That edge is always free, because reads are at least two cycles apart. Reads forward from the holding register when the session matches. The straddle word uses the same kind of holding register, and a read merges any pending write to its slot through the write's bit mask.
+Out-of-order ranges. The OOO macros have one port each. A range write-back writes the macro directly, and goes into a one-entry holding register only on an edge that a lookup read takes, to be written on the next edge. The plan sent every write-back through the holding register, and the pipeline model showed that a two-beat segment followed by a one-beat segment then overruns it. Reads forward from the holding register when the session matches. The straddle word uses the same kind of holding register, and a read merges any pending write to its slot through the write's bit mask.
 
-AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges and frees its straddle slot, so an old header is never resumed.
+AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges, by a flag per session beside the range macros so that it never waits for them, and frees its straddle slot, so an old header is never resumed.
 
 Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A slot's directory bits are cleared only while they still name the clearing session, so a late write-back of the evicted session cannot free the new owner's slot.
 
