@@ -159,6 +159,31 @@ check-reset-bad:
 	grep -q "^vrd_valid: .* unknown samples" $(CHECKS_DIR)/reset_bad/result.txt
 	grep -q "^FAIL reset" $(CHECKS_DIR)/reset_bad/result.txt
 
+# SRAM pin registers
+SRAM_PINS_DIR ?= build/sram_pins
+SRAM_PINS_NETLIST ?= $(BUILD_DIR)/1_synth.v
+SRAM_PINS_RESULT = grep -E "^(offender|ERROR|\[ERROR|SRAM macros|registers|ports|offending|PASS|FAIL)"
+
+.PHONY: check-sram-pins check-sram-pins-bad
+
+check-sram-pins:
+	@mkdir -p $(SRAM_PINS_DIR)
+	SRAM_PINS_NETLIST=$(SRAM_PINS_NETLIST) $(OPENROAD) tests/sram_pins/check_sram_pins.tcl > $(SRAM_PINS_DIR)/check.txt 2>&1 || { $(SRAM_PINS_RESULT) $(SRAM_PINS_DIR)/check.txt; exit 1; }
+	@$(SRAM_PINS_RESULT) $(SRAM_PINS_DIR)/check.txt
+
+# The check must fail on a copy of the RTL whose conn table request flop has an asynchronous reset.
+check-sram-pins-bad:
+	rm -rf $(SRAM_PINS_DIR)/bad
+	mkdir -p $(SRAM_PINS_DIR)/bad
+	cp --parents $(RTL_FILES) $(SRAM_PINS_DIR)/bad/
+	patch -s -d $(SRAM_PINS_DIR)/bad -p1 < tests/sram_pins/conn_pending_async_reset.patch
+	BUILD_DIR=$(SRAM_PINS_DIR)/bad RTL_FILES="$(addprefix $(SRAM_PINS_DIR)/bad/,$(RTL_FILES))" yosys -c flow/synth.tcl > $(SRAM_PINS_DIR)/bad/synth.log 2>&1 || { tail -20 $(SRAM_PINS_DIR)/bad/synth.log; exit 1; }
+	! SRAM_PINS_NETLIST=$(SRAM_PINS_DIR)/bad/1_synth.v $(OPENROAD) tests/sram_pins/check_sram_pins.tcl > $(SRAM_PINS_DIR)/bad/check.txt 2>&1
+	$(SRAM_PINS_RESULT) $(SRAM_PINS_DIR)/bad/check.txt
+	grep -q "^offender u_conn_table\.pending.* RESET_B from core_rst_n_sync " $(SRAM_PINS_DIR)/bad/check.txt
+	grep -q "^FAIL sram pins" $(SRAM_PINS_DIR)/bad/check.txt
+	@echo "check-sram-pins-bad: the asynchronous reset was caught"
+
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci
 SIGNOFF_FUNCTION ?= lock,design,bench
@@ -168,7 +193,7 @@ SIGNOFF_FUNCTION ?= lock,design,bench
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad check-sram-pins check-sram-pins-bad
 
 model:
 	$(MAKE) -C model

@@ -237,7 +237,7 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
 
 To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. A session write also clears the session's out-of-order ranges and frees its straddle slot (see Races). The ranges are cleared by a flag per session beside the range macros, so the write never waits for them.
 
-While ``sync`` is 0, ``remaining`` and ``header_bytes`` hold the tracker's marker search (a partly read marker and its flags) and read back with no defined value.
+While ``sync`` is 0, ``remaining`` and ``header_bytes`` hold the tracker's marker search (a partly read marker and its flags) and read back with no defined value. No header is open while ``sync`` is 0. A session written with ``sync`` 0 and ``open`` 1 has ``open`` cleared by its next segment, and a marker that restores sync finds the next header from its own value alone.
 
 The iSCSI stream
 ----------------
@@ -436,7 +436,7 @@ Session writes wait for the next cycle in which the session table's write port i
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through two-flop synchronizers in their own domains. Each must be held low for at least 100 ns, which covers the synchronizers, the pipeline and the handshake between the domains in both clocks. They can be asserted alone or together, at any time.
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through two-flop synchronizers in their own domains. Each must be held low for at least 100 ns, which covers the synchronizers, the pipeline and the handshake between the domains in both clocks. They can be asserted alone or together, at any time. The connection table takes its address from the segment pins without a register, so the west neighbour must change ``seg_valid`` and the 4-tuple only just after ``core_clk`` edges, also while ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
