@@ -33,7 +33,6 @@ module header_assembler (
   input  logic                pt_jump,
   input  logic [21:0]         pt_stretch,
   input  logic                pt_two_markers,
-  input  logic                pt_full,
   input  logic [31:0]         pt_stretch_seq,
   input  logic [10:0]         pt_end_expected,
   input  logic                load_valid,
@@ -229,7 +228,6 @@ module header_assembler (
   logic         end_open;
   logic [24:0]  end_remaining;
   logic         jump_lost;
-  logic         full_lost;
   logic         end_lost;
   logic [31:0]  end_lost_offset;
   logic         final_verdict;
@@ -472,16 +470,15 @@ module header_assembler (
                                   6'd0, 16'd0, 32'd0, 24'd0, REASON_LOST);
   end
 
-  // segment end: range jump, full table, framing
+  // segment end: range jump, framing
   always_comb begin
     end_sync = pt_beat ? beat_sync : sync;
     end_open = pt_beat ? beat_open : open;
     end_remaining = remaining_case[end_code];
     jump_lost = pt_end && pt_hit && pt_processed && pt_jump && end_sync
              && (end_open || remaining_short[end_code] || pt_two_markers);
-    full_lost = pt_end && pt_hit && pt_full && end_sync;
-    end_lost = jump_lost || full_lost;
-    end_lost_offset = jump_lost ? pt_stretch_seq : pt_seq;
+    end_lost = jump_lost;
+    end_lost_offset = pt_stretch_seq;
     final_verdict = pt_end && (pt_framing || !pt_hit);
     final_reason = pt_framing ? REASON_FRAMING : REASON_NO_CONNECTION;
     last_sync = end_sync && !end_lost && !pt_framing;

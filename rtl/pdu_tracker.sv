@@ -79,7 +79,6 @@ module pdu_tracker #(
   output logic                        pt_jump,
   output logic [21:0]                 pt_stretch,
   output logic                        pt_two_markers,
-  output logic                        pt_full,
   output logic [31:0]                 pt_stretch_seq,
   output logic [10:0]                 pt_end_expected,
 
@@ -264,9 +263,18 @@ module pdu_tracker #(
   logic [21:0]                 merged_end_offset;
   logic [31:0]                 merged_start;
   logic [31:0]                 merged_end;
-  logic                        destination_found;
+  logic                        free_found;
+  logic [1:0]                  free_range;
   logic [1:0]                  destination;
   logic                        full;
+  logic [OOO_RANGES-1:0][21:0] gap;
+  logic [1:0]                  nearest;
+  logic [21:0]                 nearest_gap;
+  logic [21:0]                 nearest_start;
+  logic [OOO_RANGES-1:0][21:0] reach_start;
+  logic [OOO_RANGES-1:0][21:0] reach_end;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] widen_touch;
+  logic [OOO_RANGES-1:0]       taken;
   logic [OOO_RANGES-1:0][63:0] ranges_after;
   logic                        ranges_changed;
   logic                        landing_here;
@@ -516,21 +524,58 @@ module pdu_tracker #(
       end
   end
 
-  // out-of-order record: merge what it touches, else take a free range
+  // out-of-order record: merge what it touches, else take a free range, else widen the nearest
   always_comb begin
     ooo_candidate = seg_hit && !seg_in_order && !end_first && end_length != 17'd0;
     ooo_start = seg_ahead[21:0];
     ooo_end = {1'b0, seg_ahead[21:0]} + {6'd0, end_length};
     ooo_ok = ooo_candidate && seg_ahead[31:21] == 11'd0 && ooo_end <= 23'h100000;
+    for (int range = 0; range < OOO_RANGES; range++)
+      touch[range] = range_live[range] && start_offset[range] <= ooo_end[21:0] && ooo_start <= end_offset[range];
+
+    free_found = 1'b0;
+    free_range = '0;
+    for (int range = OOO_RANGES - 1; range >= 0; range--)
+      if (ranges[range][31:0] == ranges[range][63:32]) begin
+        free_found = 1'b1;
+        free_range = 2'(range);
+      end
+    full = ooo_ok && !(|touch) && !free_found;
+
+    // Nothing touches the segment when the table is full, so a range after
+    // it starts after its start and a range before it ends before it.
+    nearest = '0;
+    nearest_gap = '1;
+    nearest_start = '1;
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      gap[range] = start_offset[range] > ooo_start ? start_offset[range] - ooo_end[21:0]
+                                                   : ooo_start - end_offset[range];
+      if (range_live[range] && (gap[range] < nearest_gap
+                                || (gap[range] == nearest_gap && start_offset[range] < nearest_start))) begin
+        nearest = 2'(range);
+        nearest_gap = gap[range];
+        nearest_start = start_offset[range];
+      end
+    end
+
+    // Each range is widened in parallel with the nearest search, and the
+    // pick comes last to keep the compares off the nearest select.
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      reach_start[range] = start_offset[range] < ooo_start ? start_offset[range] : ooo_start;
+      reach_end[range] = end_offset[range] > ooo_end[21:0] ? end_offset[range] : ooo_end[21:0];
+      for (int other = 0; other < OOO_RANGES; other++)
+        widen_touch[range][other] = range_live[other] && start_offset[other] <= reach_end[range]
+                                 && reach_start[range] <= end_offset[other];
+    end
+    for (int range = 0; range < OOO_RANGES; range++)
+      taken[range] = full ? widen_touch[nearest][range] : touch[range];
+
     merged_start_offset = ooo_start;
     merged_end_offset = ooo_end[21:0];
     merged_start = seg_seq;
     merged_end = seg_seq + {15'd0, end_length};
-    destination_found = 1'b0;
-    destination = '0;
-    for (int range = 0; range < OOO_RANGES; range++) begin
-      touch[range] = range_live[range] && start_offset[range] <= ooo_end[21:0] && ooo_start <= end_offset[range];
-      if (touch[range]) begin
+    for (int range = 0; range < OOO_RANGES; range++)
+      if (taken[range]) begin
         if (start_offset[range] < merged_start_offset) begin
           merged_start_offset = start_offset[range];
           merged_start = ranges[range][31:0];
@@ -540,27 +585,19 @@ module pdu_tracker #(
           merged_end = ranges[range][63:32];
         end
       end
-    end
+
+    destination = full ? nearest : free_range;
     for (int range = OOO_RANGES - 1; range >= 0; range--)
-      if (touch[range]) begin
-        destination_found = 1'b1;
+      if (touch[range])
         destination = 2'(range);
-      end
-    if (!destination_found)
-      for (int range = OOO_RANGES - 1; range >= 0; range--)
-        if (ranges[range][31:0] == ranges[range][63:32]) begin
-          destination_found = 1'b1;
-          destination = 2'(range);
-        end
-    full = ooo_ok && !destination_found;
   end
 
   always_comb begin
     ranges_after = ranges;
     for (int range = 0; range < OOO_RANGES; range++) begin
-      if (consumed[range] || (ooo_ok && touch[range]) || full)
+      if (consumed[range] || (ooo_ok && taken[range]))
         ranges_after[range] = '0;
-      if (ooo_ok && !full && int'(destination) == range)
+      if (ooo_ok && int'(destination) == range)
         ranges_after[range] = {merged_end, merged_start};
     end
     ranges_changed = (processed && |consumed) || ooo_ok;
@@ -576,7 +613,7 @@ module pdu_tracker #(
       ev_ooo <= 1'b0;
     end else begin
       ev_ignored <= (end_now || end_deferred) && !processed && !ooo_ok;
-      ev_ooo <= (end_now || end_deferred) && ooo_ok && !full;
+      ev_ooo <= (end_now || end_deferred) && ooo_ok;
     end
 
   // segment registers
@@ -730,7 +767,6 @@ module pdu_tracker #(
     pt_jump <= jump;
     pt_stretch <= stretch_bytes;
     pt_two_markers <= jump && two_markers;
-    pt_full <= full;
     pt_stretch_seq <= end_expected;
     pt_end_expected <= jump ? jump_target[10:0] : end_expected[10:0];
     if (tb_valid && tb_first) begin

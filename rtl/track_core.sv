@@ -138,7 +138,6 @@ module track_core #(
   logic                         pt_jump;
   logic [21:0]                  pt_stretch;
   logic                         pt_two_markers;
-  logic                         pt_full;
   logic [31:0]                  pt_stretch_seq;
   logic [10:0]                  pt_end_expected;
   logic                         load_valid;
@@ -427,7 +426,6 @@ module track_core #(
     .pt_jump              (pt_jump),
     .pt_stretch           (pt_stretch),
     .pt_two_markers       (pt_two_markers),
-    .pt_full              (pt_full),
     .pt_stretch_seq       (pt_stretch_seq),
     .pt_end_expected      (pt_end_expected),
     .load_valid           (load_valid),
@@ -483,7 +481,6 @@ module track_core #(
     .pt_jump            (pt_jump),
     .pt_stretch         (pt_stretch),
     .pt_two_markers     (pt_two_markers),
-    .pt_full            (pt_full),
     .pt_stretch_seq     (pt_stretch_seq),
     .pt_end_expected    (pt_end_expected),
     .load_valid         (load_valid),

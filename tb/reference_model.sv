@@ -615,6 +615,12 @@ package reference_model_pkg;
       stop = item.seq + length;
       end_beat = item.beats - 1;
 
+      // no header stays open out of sync
+      if (!session[s].sync) begin
+        session[s].open = 0;
+        session[s].header_bytes = 0;
+      end
+
       if (length == 0) begin
         ignored_high++;
         return;
