@@ -141,12 +141,17 @@ These came out of the Murphi models, the testbench and the first placed run.
      - A ``ranges`` bit in the session entry marks the ranges in use, so a session write clears them without touching the macros, and the range table is not mapped over AHB.
      - ``+test=races`` (session rewrite) and ``+test=ahb`` (the old range window answers ERROR)
    * - B4
-     - The tracking core registers each verdict once more before the queue, so verdicts leave 7 cycles after their completing beat against a limit of 6.
+     - The tracking core registers each verdict once more before the queue, so verdicts left 7 cycles after their completing beat against a limit of 6.
      - high
-     - Open. The verdict must be formed in the tracker stage and reach the queue's bypass in the same cycle.
-     - every testbench run (listed in tb/pending)
+     - The verdict queue offers a verdict on the port in the cycle the tracking core pushes it, and keeps it in its holding register only when ``vrd_ready`` is low. Verdicts now leave after 6 cycles.
+     - every testbench run (``FIGURE verdict_latency_cycles``)
    * - B5
      - The first placed run has paths of about 90 logic levels through the tracker and the straddle slot directory, 10 ns over the cycle, and twice the planned cells, most of them flops of the slot directory.
      - high
      - Open. The per-beat state update must be cut down to one cycle's depth and the slot directory made smaller.
      - placed timing at slow (runs/first_placement.rst)
+   * - B6
+     - ``+test=races`` with seeds 4 and 5 (outside the twelve bench runs) misses the latency bound on a no-connection verdict, at 8 and 11 cycles.
+     - medium
+     - Open, not yet traced.
+     - ``+test=races +seed=4`` and ``+seed=5``

@@ -76,13 +76,13 @@ It leaves out the contents of the entries, the verdict queue and its back-pressu
 Rules decided in the models
 ---------------------------
 
-These rules were needed to make the models pass. Where they differ from the interface specification, the specification should take them over.
+These rules were needed to make the models pass, and the interface specification has taken them over.
 
-* A full range table widens the range nearest the new segment over the gap between them, with no verdict at that point. The session stays in sync and the normal jump rule later gives at most one lost verdict, in stream order. The interface specification, section Segments against the stream, instead frees all ranges and gives a lost verdict at ``seg_seq`` (see counterexample 1). Note that wider ranges hold two markers more often, which clears ``lattice``.
+* A full range table widens the range nearest the new segment over the gap between them, with no verdict at that point. The session stays in sync and the normal jump rule later gives at most one lost verdict, in stream order. The first draft of the interface specification freed all ranges and gave a lost verdict at ``seg_seq`` instead (see counterexample 1). Note that wider ranges hold two markers more often, which clears ``lattice``.
 * A jump over a stretch that holds no iSCSI bytes (a marker alone) leaves an open header open.
 * A lost-header verdict stands for the open header, or else for the header that ``remaining`` points at, so one loss of sync gives one lost verdict.
 * A write-back to a one-port macro (ranges and straddle word) writes the macro on its own edge when no lookup read takes that edge. Only then does it wait in the holding register, and it drains on the next edge, which has no read. Sending every write-back through the holding register overruns it (counterexample 3).
-* A session write clears the session's ranges through a ranges-cleared bit in the session entry (a reserved bit, 127 for example) and does not write the range macro. The tracker ignores the ranges while the bit is set and clears the bit with its next range write-back. Writing the macro as well overruns the holding register (counterexample 4), and waiting for a free range port starves the session write (counterexample 5).
+* A session write clears the session's ranges through a flag and does not write the range macro. The design keeps the flag per session beside the range macros. The tracker ignores the ranges while the flag is set and clears it with its next range write-back. Writing the macro as well overruns the holding register (counterexample 4), and waiting for a free range port starves the session write (counterexample 5).
 * A segment takes forwarded state from every write of its session that lands on its A2 or A3 edge, and from the holding registers at A2. No write of an older segment of the same session lands after A3, which the model confirms for 1 to 3 beats.
 * The result that the tracker forwards to the next segment of the same session carries the open bit, the slot, the bytes still needed and the fields. A forwarded session write clears the slot the segment looked up.
 * An eviction notice that reaches a segment on or before the edge at which its completing beat enters the tracker turns the header into a lost one. A later notice is ignored, because the header has already been found.
