@@ -24,3 +24,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.575 + 1.746, 58.2% of the core
+   * - `second_placement <second_placement.rst>`_
+     - detailed placement
+     - -6.544
+     - -27,685
+     - -0.388 / -0.153
+     - not routed
+     - not run
+     - 1.620 + 1.746, 59% of the core
