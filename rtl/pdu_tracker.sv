@@ -432,9 +432,12 @@ module pdu_tracker #(
         end
       end
     copy_now = marker_start ? 32'h0 : beat_mark_copy;
+    // Each byte goes to a fixed slot. Yosys writes a computed part-select here as a shift
+    // with a negative offset, which Verilator gets wrong in the sign-off netlist bench.
     for (int lane = 0; lane < 8; lane++)
-      if (lane_marker_seen[lane] && !marker_byte[lane][2])
-        copy_now[8 * (3 - int'(marker_byte[lane][1:0])) +: 8] = tb_data[8 * lane +: 8];
+      for (int slot = 0; slot < 4; slot++)
+        if (lane_marker_seen[lane] && marker_byte[lane] == 3'(3 - slot))
+          copy_now[8 * slot +: 8] = tb_data[8 * lane +: 8];
     equal_now = marker_start || beat_mark_equal;
     whole_now = marker_start || beat_mark_whole;
     for (int lane = 0; lane < 8; lane++)
