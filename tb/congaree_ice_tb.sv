@@ -251,6 +251,7 @@ module congaree_ice_tb;
   longint        beat_time [longint];
 
   bit            connection_used [2][BUCKETS];
+  bit            lun_written [INITIATORS];
 
   function automatic void fail(string message);
     errors++;
@@ -264,6 +265,7 @@ module congaree_ice_tb;
 
   longint cycle = 0;
   int     reset_age = 0;
+  bit     core_reset_applied = 0;
   bit     core_started = 0;
   bit     beat_taken = 0;
   int     beat_index = 0;
@@ -379,6 +381,12 @@ module congaree_ice_tb;
       reset_age = reset_age + 1;
     end
 
+    // Outputs are judged only once the first reset has been applied and released. From a random
+    // start the reset synchronizer may already read low, so the asynchronous clears see no edge
+    // and the registers keep their power-up values until the block's first clock in reset.
+    if (!core_rst_n) core_reset_applied = 1;
+    else if (core_reset_applied) core_started = 1;
+
     // Outputs held low in reset and for two cycles after
     if (core_started && reset_age <= 3) begin
       if (seg_ready) fail("seg_ready high in core reset or the two cycles after");
@@ -387,7 +395,7 @@ module congaree_ice_tb;
     end
 
     // Segment beats
-    beat_taken = seg_valid && seg_ready;
+    beat_taken = core_started && seg_valid && seg_ready;
     if (previous_one_beat && seg_ready) fail("seg_ready high in the cycle after a one-beat segment");
     previous_one_beat = 0;
     if (beat_taken) begin
@@ -408,17 +416,16 @@ module congaree_ice_tb;
     seen = observed_verdict();
     if (previous_stalled && (!vrd_valid || seen != previous_verdict))
       fail("verdict outputs changed while vrd_ready was low");
-    if (vrd_valid && vrd_ready) begin
+    if (core_started && vrd_valid && vrd_ready) begin
       verdicts_seen++;
       check_verdict(seen);
     end
-    previous_stalled = vrd_valid && !vrd_ready;
+    previous_stalled = core_started && vrd_valid && !vrd_ready;
     previous_verdict = seen;
     if (!vrd_ready) last_ready_low = cycle;
 
     // Pass-through, cycle by cycle
-    if (!core_rst_n) core_started = 1;
-    if (reset_age > 3) begin
+    if (core_started && reset_age > 3) begin
       if (pt_out_valid !== pt_expect_valid)
         fail($sformatf("pt_out_valid %0d, expected %0d", pt_out_valid, pt_expect_valid));
       if (pt_held && (pt_out_data !== pt_held_data || pt_out_check !== pt_held_check || pt_out_last !== pt_held_last))
@@ -435,17 +442,19 @@ module congaree_ice_tb;
   end
 
   // Fabric reset: slave idles with OKAY and zero read data in reset and two cycles after
-  // Checks start after the first edge in reset, since the simulation starts with every flop at an arbitrary value
+  // Checks start when the first reset is released, for the same reason as on the core side
   int fabric_reset_age = 0;
+  bit fabric_reset_applied = 0;
   bit fabric_started = 0;
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) fabric_reset_age = 0;
     else if (fabric_reset_age < 1000) fabric_reset_age = fabric_reset_age + 1;
+    if (!fabric_rst_n) fabric_reset_applied = 1;
+    else if (fabric_reset_applied) fabric_started = 1;
     if (fabric_started && fabric_reset_age <= 2 &&
         (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0))
       fail($sformatf("AHB outputs not idle in fabric reset: hreadyout %0d hresp %0d hrdata %08h",
                      ahb_hreadyout, ahb_hresp, ahb_hrdata));
-    if (!fabric_rst_n) fabric_started = 1;
   end
 
   // Background drivers on the falling edge
@@ -782,6 +791,7 @@ module congaree_ice_tb;
     endtask
 
     task automatic write_connection(int way, int bucket, connection_t value);
+      if (value.valid) cover_lun_mask(value.initiator);
       for (int k = 0; k < 4; k++) ahb_write(connection_address(way, bucket, k), value[32 * k +: 32]);
       model.write_connection(way, bucket, value);
     endtask
@@ -795,6 +805,12 @@ module congaree_ice_tb;
       ahb_write(lun_address(initiator, 0), mask[31:0]);
       ahb_write(lun_address(initiator, 1), mask[63:32]);
       model.write_lun_mask(initiator, mask);
+      lun_written[initiator] = 1;
+    endtask
+
+    // The LUN table is not reset, so an initiator gets the model's all-zero mask before its first use
+    task automatic cover_lun_mask(int initiator);
+      if (!lun_written[initiator]) write_lun_mask(initiator, '0);
     endtask
 
     task automatic enable_block(bit enable);
@@ -1283,6 +1299,7 @@ module congaree_ice_tb;
     endtask
 
     task automatic test_ahb_tables();
+      int staging_buckets[2] = '{17, 200};
       connection_t connection;
       session_t state;
       logic [127:0] staged;
@@ -1322,6 +1339,13 @@ module congaree_ice_tb;
         expect_read(lun_address(initiator, 1), mask[63:32], '1, "LUN mask high");
       end
 
+      // Entries that the staging checks read back
+      foreach (staging_buckets[i]) begin
+        connection = {rng.next(), rng.next(), rng.next(), rng.next()};
+        connection.reserved = 0;
+        write_connection(0, staging_buckets[i], connection);
+      end
+
       // Staging is one register for every table: words of one entry, last word of another
       staged = {rng.next(), rng.next(), rng.next(), rng.next()};
       for (int k = 0; k < 3; k++) ahb_write(connection_address(0, 17, k), staged[32 * k +: 32]);
@@ -1349,6 +1373,7 @@ module congaree_ice_tb;
       expect_read(lun_address(44, 0), data, '1, "LUN mask low word from staging");
       expect_read(lun_address(44, 1), 32'h1234_5678, '1, "LUN mask high word");
       model.write_lun_mask(44, {32'h1234_5678, data});
+      lun_written[44] = 1;
 
       // A lone first word changes nothing
       connection = model.connection[0][200];
@@ -1453,6 +1478,7 @@ module congaree_ice_tb;
       expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFF, "MBIST_FAIL after MBIST");
 
       // Tables are undefined after the test, so load them again and stream a little
+      foreach (lun_written[i]) lun_written[i] = 0;
       options = new();
       for (int i = 0; i < 4; i++) begin
         stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), rng.chance(50), rng.between(16, 64));
@@ -1906,6 +1932,7 @@ module congaree_ice_tb;
       moved.build(rng, options, 3000);
       moved.cut_segments(rng, 9, 40, 0);
       write_session(moved.session, moved.start_state());
+      cover_lun_mask(moved.connection.initiator);
       load_stream_masks(85);
       for (int i = 0; i < 10; i++) send_index(stream, i);
       idle_core(10);
@@ -2370,6 +2397,7 @@ module congaree_ice_tb;
       realtime started;
 
       initiator = 128 + rng.below(128);
+      cover_lun_mask(initiator);
       old_mask = model.lun_mask[initiator];
       new_mask = {rng.next(), rng.next()};
       ahb_write(lun_address(initiator, 0), new_mask[31:0]);
@@ -2455,6 +2483,7 @@ module congaree_ice_tb;
     foreach (last_session_cycle[s]) last_session_cycle[s] = 0;
     foreach (session_taken[s]) session_taken[s] = 0;
     foreach (connection_used[w, b]) connection_used[w][b] = 0;
+    foreach (lun_written[i]) lun_written[i] = 0;
     runner = new();
     runner.reset_scheduler();
 
