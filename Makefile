@@ -147,12 +147,12 @@ else
 	tests/reset/run_reset.sh $(CHECKS_DIR)/reset $(RESET_NETLIST)
 endif
 
-# The check must fail on a copy of the RTL whose verdict queue count has no reset.
+# The check must fail on a copy of the RTL whose verdict holding register has no reset.
 check-reset-bad:
 	rm -rf $(CHECKS_DIR)/reset_bad
 	mkdir -p $(CHECKS_DIR)/reset_bad
 	cp --parents $(RTL_FILES) $(CHECKS_DIR)/reset_bad/
-	patch -s -d $(CHECKS_DIR)/reset_bad -p1 < tests/reset/queue_count_no_reset.patch
+	patch -s -d $(CHECKS_DIR)/reset_bad -p1 < tests/reset/held_valid_no_reset.patch
 	RESET_SOURCES="$(addprefix $(CHECKS_DIR)/reset_bad/,$(RTL_FILES))" RESET_ELABORATED=$(CHECKS_DIR)/reset_bad/congaree_ice_elab.v yosys -c tests/reset/elaborate.tcl > $(CHECKS_DIR)/reset_bad/elaborate.log 2>&1
 	! tests/reset/run_reset.sh $(CHECKS_DIR)/reset_bad/sim $(CHECKS_DIR)/reset_bad/congaree_ice_elab.v $(YOSYS_SIMLIB) > $(CHECKS_DIR)/reset_bad/result.txt
 	cat $(CHECKS_DIR)/reset_bad/result.txt
@@ -186,7 +186,7 @@ check-sram-pins-bad:
 
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function
 
