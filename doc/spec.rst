@@ -467,7 +467,9 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``markers``
      - marker removal, resync at a marker, and jumps over stretches holding zero, one and two markers
    * - ``races``
-     - each case of the interface specification, section Races
+     - each case of the interface specification, section Races, and the cases of the second plan review
+   * - ``errors``
+     - framing errors, lookup misses, full range tables, digest, opcode and LUN errors, duplicates and out-of-window segments
 
 The workload run prints two figures, which sign-off reads against the goals in the locked limits.
 
@@ -487,4 +489,4 @@ The workload run prints two figures, which sign-off reads against the goals in t
 
 The ordering and replay rules (in-order, out-of-order, duplicate and retransmitted segments against the tracker's state, and the session read-to-write-back pipeline with its forwarding) are model-checked in Murphi. The models are in model/ and are run by ``make model`` outside CI. The model document describes what each one covers and leaves out, and each counterexample becomes a testbench case.
 
-Sign-off is the installed ``signoff`` command with the configuration ``signoff/congaree_ice.toml``, which includes the locked limits. It runs the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in ``func``, ``scan_shift`` and ``mbist`` at slow and fast with extracted parasitics, port budgets, the physical checks, IR drop, DRC and LVS. Short scripts of the project cover the rest: a scan shift simulation through every chain, a short four-state simulation in Icarus in which no control output is unknown after reset, the decap share, the spare groups and their distance, and MBIST on the final netlist. The block is one flat level, so flat timing across levels does not apply.
+Sign-off is the installed ``signoff`` command with the configuration ``signoff/congaree_ice.toml``, which includes the locked limits. It runs the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing in ``func``, ``scan_shift`` and ``mbist`` at slow and fast with extracted parasitics, port budgets, the physical checks, IR drop, DRC and LVS. Short scripts of the project cover the rest: a scan shift simulation through every chain, a short four-state simulation in Icarus in which no control output is unknown after reset, a structural check that no register driving an SRAM pin has a live asynchronous reset, the decap share, the spare groups and their distance, and MBIST on the final netlist. The block is one flat level, so flat timing across levels does not apply.
