@@ -234,6 +234,7 @@ module congaree_ice_tb;
   int            error_prints;
 
   int            vrd_stall_percent;
+  bit            vrd_hold = 0;
   int            pt_percent;
   int            beat_gap_percent;
   bit            pt_isolated;
@@ -461,6 +462,7 @@ module congaree_ice_tb;
 
   always @(negedge core_clk) begin
     vrd_ready = vrd_stall_percent == 0 ? 1'b1 : !background_rng.chance(vrd_stall_percent);
+    if (vrd_hold) vrd_ready = 0;
     if (pt_isolated) pt_in_valid = !pt_in_valid && background_rng.chance(pt_percent);
     else pt_in_valid = background_rng.chance(pt_percent);
     if (!core_rst_n || reset_age < 3) pt_in_valid = background_rng.chance(50);
@@ -1194,6 +1196,50 @@ module congaree_ice_tb;
         fail($sformatf("CNT_SEGMENTS read %0d during traffic, outside %0d to %0d", value, low - 1, high));
     endtask
 
+    // Verdicts formed under a long vrd_ready stall fill the queue to its limit and leave in order
+    task automatic fill_verdict_queue(int rounds);
+      session_stream dense[$];
+      for (int i = 0; i < 3; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), i == 0, 0, 0, 16);
+        stream.build(rng, header_only(0), 4000);
+        stream.cut_segments(rng, 40, 200, 0);
+        dense.push_back(stream);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+      for (int round = 0; round < rounds; round++) begin
+        int first;
+        bit one_beat;
+        one_beat = round % 2 == 0;
+        first = seen_segments;
+        vrd_hold = 1;
+        fork
+          for (int i = 0; i < 24; i++) begin
+            session_stream stream;
+            stream = dense[rng.below(dense.size())];
+            if (one_beat) send(stray_segment(rng, rng.between(1, 8)));
+            else if (rng.chance(30) || stream.done()) send(stray_segment(rng, rng.between(9, 40)));
+            else send_index(stream, stream.lowest_unsent);
+          end
+          begin
+            logic [31:0] status;
+            wait_core(60 + rng.below(60));
+            ahb_read(ADDR_STATUS, status);
+            $display("queue stall %0d: %0d segments taken, queue level %0d", round, seen_segments - first,
+                     status[13:8]);
+            // A one-beat stray segment makes exactly one verdict. The block stops taking segments with one
+            // of the 13 entries still free, so at least 12 of them go in.
+            if (one_beat && seen_segments - first < 12)
+              fail($sformatf("only %0d one-verdict segments taken under a vrd_ready stall", seen_segments - first));
+            if (status[13:8] > 13) fail($sformatf("verdict queue level %0d, the queue holds 13", status[13:8]));
+            vrd_hold = 0;
+          end
+        join
+        drain();
+      end
+    endtask
+
     task automatic test_random();
       stream_options options;
       options = new();
@@ -1226,6 +1272,7 @@ module congaree_ice_tb;
         end
       join
       drain();
+      fill_verdict_queue(8);
       check_counters("random");
       check_stream_states("random");
     endtask
@@ -1435,10 +1482,62 @@ module congaree_ice_tb;
       check_session(stream.session, "after the streaming write");
     endtask
 
+    // Headers of one stream cut at every byte count by segments of 1 to 24 bytes. With read_back the
+    // session entry is read while the header is open, header_bytes and the running CRC with it.
+    task automatic cut_headers(int count, bit read_back, bit markers = 0);
+      stream_options options;
+      session_stream stream;
+      int position;
+      options = header_only(30);
+      options.ahs_max = 2;
+      options.bad_digest_percent = 25;
+      options.bad_opcode_percent = 5;
+      stream = new_stream(pick_session(), 1, 0, markers, 16);
+      stream.build(rng, options, count * 56);
+      load_stream(stream);
+      position = 0;
+      for (int i = 0; i + 1 < stream.header_first.size(); i++) begin
+        int first;
+        int length;
+        int cuts[$];
+        first = stream.header_first[i];
+        length = stream.header_stop[i] - first;
+        cuts.push_back(first + 1 + i % (length - 1));
+        if (rng.chance(40)) cuts.push_back(first + rng.between(1, length - 1));
+        cuts.push_back(stream.header_first[i + 1]);
+        cuts.sort();
+        foreach (cuts[k]) begin
+          if (cuts[k] <= position) continue;
+          send_run(stream, position, cuts[k], 1, 24);
+          position = cuts[k];
+
+          // A digest error leaves sync, and software starts the stream again at the next header
+          if (!model.session[stream.session].sync) begin
+            position = stream.header_first[i + 1];
+            idle_core(12);
+            write_session(stream.session, stream.resume_state(position));
+            break;
+          end
+
+          if (read_back && model.session[stream.session].open) begin
+            idle_core(12);
+            check_session(stream.session, "open header");
+            // Digest bytes and the AHS length are not known to the CRC yet below 49 bytes
+            if (model.session[stream.session].header_bytes <= 48)
+              expect_read(session_address(stream.session, 1), model.running_crc(stream.session), '1,
+                          "running CRC of the open header");
+          end
+        end
+      end
+      drain();
+      streams.push_back(stream);
+    endtask
+
     task automatic test_ahb();
       test_ahb_registers();
       test_ahb_tables();
       test_streaming_write();
+      cut_headers(100, 1);
       check_counters("ahb");
       clear_counters();
       check_counters("ahb after clear");
@@ -1562,6 +1661,56 @@ module congaree_ice_tb;
       end
     endtask
 
+    // Two segments per PDU: the first opens and cuts the header, the second finishes it and ends in
+    // its data, so a session that ends a segment with an open header opened it in that segment
+    function automatic void cut_around_headers(session_stream stream);
+      stream.cut.delete();
+      stream.sent.delete();
+      stream.cut.push_back(0);
+      for (int i = 0; i + 1 < stream.header_first.size(); i++) begin
+        int first;
+        int stop;
+        first = stream.header_first[i];
+        stop = stream.header_stop[i];
+        stream.cut.push_back(first + rng.between(1, stop - first - 1));
+        stream.cut.push_back(rng.between(stop, stream.header_first[i + 1] - 1));
+      end
+      for (int i = 0; i + 1 < stream.cut.size(); i++) stream.sent.push_back(0);
+      stream.lowest_unsent = 0;
+    endfunction
+
+    // Sessions open and finish headers in random order, more than 64 open at a time, so the
+    // directory ages its slots in every order and evicts from all of them
+    task automatic churn_slots(int rounds);
+      stream_options options;
+      int evictions;
+      options = header_only(0);
+      options.zero_data_percent = 0;
+      options.data_min = 8;
+      options.data_max = 40;
+      evictions = model.evictions;
+      new_streams(150, options, 1, 1000, 64, 64);
+      foreach (streams[i]) cut_around_headers(streams[i]);
+      for (int round = 0; round < rounds; round++) begin
+        run_traffic(500, 0);
+        drain();
+        foreach (streams[i])
+          if (lost_for_good(streams[i])) begin
+            int first;
+            first = streams[i].header_at_or_after(int'(model.session[streams[i].session].expected -
+                                                       streams[i].seq0));
+            if (first < 0) continue;
+            write_session(streams[i].session, streams[i].resume_state(first));
+            streams[i].rewind(first);
+          end
+      end
+      drain();
+      $display("slot churn: %0d evictions", model.evictions - evictions);
+      if (model.evictions - evictions < 20) fail("slot churn made fewer than 20 evictions");
+      close_streams();
+      check_counters("slot churn");
+    endtask
+
     task automatic test_straddle();
       int sessions[$];
       int evictions;
@@ -1641,6 +1790,8 @@ module congaree_ice_tb;
       drain();
       close_streams();
       check_counters("one-beat eviction");
+
+      churn_slots(6);
     endtask
 
     // One-beat segments and idle gaps of 0 to 2 cycles
@@ -2211,6 +2362,10 @@ module congaree_ice_tb;
       framing_errors();
       lookup_misses();
       full_range_tables();
+      cut_headers(300, 0);
+      beat_gap_percent = 30;
+      cut_headers(300, 0, 1);
+      beat_gap_percent = 0;
 
       // Digest, opcode and LUN errors with duplicates and out-of-window segments
       options = new();

@@ -243,6 +243,14 @@ package reference_model_pkg;
       return mask[32*word +: 32];
     endfunction
 
+    // CRC32C register over the bytes of the open header taken so far, before the final XOR
+    function logic [31:0] running_crc(int s);
+      logic [31:0] crc;
+      crc = 32'hFFFF_FFFF;
+      for (int i = 0; i < int'(session[s].header_bytes); i++) crc = crc32c_byte(crc, header_buffer[s][i]);
+      return crc;
+    endfunction
+
     // Number of ranges a new out-of-order segment would leave, RANGES + 1 when full
     function int ranges_after_record(int s, logic [31:0] seq, logic [31:0] stop);
       logic [31:0] merged_start;
