@@ -155,3 +155,13 @@ These came out of the Murphi models, the testbench and the first placed run.
      - medium
      - Open, not yet traced.
      - ``+test=races +seed=4`` and ``+seed=5``
+   * - B7
+     - Under a long ``vrd_ready`` stall the block stops taking one-verdict segments with 12 verdicts queued, where the interface specification's rule and its 13-verdict queue would let a 13th in.
+     - low
+     - Open. Either the back-pressure count reserves one place too many or the specification must say that room is kept for the next segment.
+     - ``+test=random`` (queue fill rounds)
+   * - B8
+     - A segment that completes a session's open header and then opens and cuts the next one keeps the slot's old age, so a later eviction can take that session's header before one opened earlier, against the rule that the header opened earliest is evicted.
+     - medium
+     - Open. The bench's churn case uses only headers cut once, where both readings agree.
+     - ``+test=straddle`` (slot churn)

@@ -12,9 +12,9 @@ Nothing is signed off yet. The RTL passes its testbench, and the placed design m
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | bench, eecfdbc |
-| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | bench, eecfdbc |
-| testbench runs on the RTL | 12 of 12 pass | 12 of 12 pass | bench, eecfdbc |
+| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | bench, 55db6c2 |
+| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | bench, 55db6c2 |
+| testbench runs on the RTL | 12 of 12 pass | 12 of 12 pass | bench, 55db6c2 |
 | placed setup slack, slow, `func` (milestone) | no worse than -0.42 ns | -6.54 ns | second_placement, e8fcf23 |
 | worst SRAM read path, slow, placed | met | +0.14 ns | second_placement, e8fcf23 |
 | hold, slow / fast, placed, before hold repair | met after repair | -0.39 / -0.15 ns | second_placement, e8fcf23 |
@@ -26,13 +26,14 @@ Nothing is signed off yet. The RTL passes its testbench, and the placed design m
 | static IR drop at the workload | 1.6% | not run | |
 | antenna, density, DRC, LVS | clean | not run | |
 | decap share, spares | 70%, 1% within 150 um | not built | |
-| mutants | 26 of 30, 14 of 20 | not run: the bench fails on the RTL as Yosys reads it from random power-up state | |
+| mutants (all, control) | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | mutants, 55db6c2 (tb/pending) |
 
 ## Open
 
 - The tracking core misses the cycle by 6.5 ns in the straddle slot directory (allocation and the 64-way field select), and the range widening added since lengthens the tracker's record path.
 - The design holds more than twice the planned cells, most of them flops of the slot directory and tie cells for flops without reset.
-- A run from random power-up state (as the mutant and gate-level checks use) fails `+test=random`, so mutants are not yet in CI.
+- The mutant check catches 25 of 30 over all modules, one short of the bar; the five survivors are listed in tb/pending.
+- Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13, and one eviction case does not take the header opened earliest (doc/design_review.rst, B7 and B8).
 - `+test=races` with seeds 4 and 5, outside the twelve runs, misses the latency bound on a no-connection verdict.
 - A jump over an out-of-order stretch holding two or more markers loses the marker lattice (the interface specification, section Segments against the stream).
 - Clock tree, routing, fill, GDS, the full sign-off run and the hand-off views are not built yet.
@@ -46,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
+It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
 Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist).
 
