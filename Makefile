@@ -18,6 +18,27 @@ define run
 	@$(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 endef
 
+# A freshly laid checkout gives every file a new date, so make alone would rebuild every stage.
+# A guarded stage keeps a hash of its inputs' content (its scripts and sources, the settings that
+# reach it through the environment, and the hash of the stage before it) and, when that hash is
+# unchanged and its output exists, only touches the output. Databases are not hashed, since the
+# chain of stage hashes already stands for them.
+STAMPS = $(BUILD_DIR)/stamps
+GUARD_ENV = OOO_RANGES=$(OOO_RANGES) RTL_FILES=$(RTL_FILES)
+
+# $(call guarded,command,stage,stage before or empty)
+define guarded
+	@mkdir -p $(LOGS) $(STAMPS)
+	@sum=$$( { echo "$(GUARD_ENV) $(1)"; cat $(filter-out %.odb %.v,$^) $(if $(3),$(STAMPS)/$(3).sum); } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $@ ] && [ -f $(STAMPS)/$(2).sum ] && [ "$$sum" = "$$(cat $(STAMPS)/$(2).sum)" ]; then \
+	  echo "$(2): inputs unchanged since the last run, output kept"; touch $@; \
+	else \
+	  echo "$(2): $(1)"; rm -f $(STAMPS)/$(2).sum; \
+	  $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }; \
+	  echo "$$sum" > $(STAMPS)/$(2).sum; \
+	fi
+endef
+
 .PHONY: all synth floorplan place ci-flow ci-early check-floorplan check-placed check-floorplan-bad early model clean
 
 all: place check-placed
@@ -29,33 +50,33 @@ place: $(BUILD_DIR)/3_4_detail.odb $(BUILD_DIR)/reports/3_timing.txt
 # synthesis
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl design.json
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	$(call run,yosys -c flow/synth.tcl,1_synth)
+	$(call guarded,yosys -c flow/synth.tcl,1_synth,)
 
 # floorplan, scan flops and power grid
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
-	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
+	$(call guarded,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan,1_synth)
 
 $(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/scan.tcl
-	$(call run,$(OPENROAD) flow/scan.tcl,2_2_scan)
+	$(call guarded,$(OPENROAD) flow/scan.tcl,2_2_scan,2_1_floorplan)
 
 $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan.odb flow/pdn.tcl
-	$(call run,$(OPENROAD) flow/pdn.tcl,2_3_pdn)
+	$(call guarded,$(OPENROAD) flow/pdn.tcl,2_3_pdn,2_2_scan)
 
 # placement
 $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_pdn.odb flow/global_place.tcl
-	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global)
+	$(call guarded,$(OPENROAD) flow/global_place.tcl,3_1_global,2_3_pdn)
 
 $(BUILD_DIR)/3_2_stitch.odb: $(BUILD_DIR)/3_1_global.odb flow/stitch.tcl
-	$(call run,$(OPENROAD) flow/stitch.tcl,3_2_stitch)
+	$(call guarded,$(OPENROAD) flow/stitch.tcl,3_2_stitch,3_1_global)
 
 $(BUILD_DIR)/3_3_repair.odb: $(BUILD_DIR)/3_2_stitch.odb flow/repair.tcl
-	$(call run,$(OPENROAD) flow/repair.tcl,3_3_repair)
+	$(call guarded,$(OPENROAD) flow/repair.tcl,3_3_repair,3_2_stitch)
 
 $(BUILD_DIR)/3_4_detail.odb: $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl
-	$(call run,$(OPENROAD) flow/detail_place.tcl,3_4_detail)
+	$(call guarded,$(OPENROAD) flow/detail_place.tcl,3_4_detail,3_3_repair)
 
 $(BUILD_DIR)/reports/3_timing.txt: $(BUILD_DIR)/3_4_detail.odb flow/report_timing.tcl
-	$(call run,$(OPENROAD) flow/report_timing.tcl,3_report)
+	$(call guarded,$(OPENROAD) flow/report_timing.tcl,3_report,3_4_detail)
 
 # Floorplan and scan rules. CI holds the database at global placement to them, where cells may
 # still stand in a halo, and the full build holds the legal placement.
@@ -183,6 +204,35 @@ check-sram-pins-bad:
 	grep -q "^offender u_conn_table\.pending.* RESET_B from core_rst_n_sync " $(SRAM_PINS_DIR)/bad/check.txt
 	grep -q "^FAIL sram pins" $(SRAM_PINS_DIR)/bad/check.txt
 	@echo "check-sram-pins-bad: the asynchronous reset was caught"
+
+include mk/checks.mk
+
+# Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, then the
+# project's own checks, each held to signoff/pending, and the proof that each own check still fails
+# on its bad input. Both parts run even when the first fails.
+SIGNOFF_OUT ?= build/signoff/congaree_ice
+OWN_OUT ?= build/own
+OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
+  utilization=check-utilization decap=check-decap spares=check-spares
+OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
+  check-decap-bad check-spares-bad check-floorplan-bad
+
+.PHONY: signoff signoff-run own-checks own-checks-bad
+
+signoff: route gds netlist views reports
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+own-checks:
+	tests/own/run_own_checks.sh $(OWN_OUT) $(OWN_CHECKS)
+
+own-checks-bad: $(OWN_CHECKS_BAD)
 
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci
