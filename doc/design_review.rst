@@ -153,8 +153,8 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B6
      - ``+test=races`` with seeds 4 and 5 (outside the twelve bench runs) misses the latency bound on a no-connection verdict, at 8 and 11 cycles.
      - medium
-     - Open, not yet traced.
-     - ``+test=races +seed=4`` and ``+seed=5``
+     - Not a fault of the block. The bench re-sent old segments in the connection-write race, so two equal segments went out back to back, and it paired the second one's no-connection verdict with the first, which was a duplicate and gave none. Counted from its own segment the verdict leaves after 6 cycles. Race segments now each start at their own sequence number.
+     - ``+test=races`` with seeds 1 to 12
    * - B7
      - Under a long ``vrd_ready`` stall the block stops taking one-verdict segments with 12 verdicts queued, where the interface specification's rule and its 13-verdict queue would let a 13th in.
      - low
@@ -165,3 +165,8 @@ These came out of the Murphi models, the testbench and the first placed run.
      - medium
      - Open. The bench's churn case uses only headers cut once, where both readings agree.
      - ``+test=straddle`` (slot churn)
+   * - B9
+     - A two-beat framing segment whose first beat completes its session's open header and reaches an out-of-order range holding the next header's start gives three verdicts. Two such segments back to back overflow the tracker's three-entry verdict buffer (its assertion fires in RTL), and three lose a verdict in a netlist, with ``vrd_ready`` high.
+     - high
+     - Open. The bench leaves one idle cycle after each such segment, and ``+test=random +seed=1 +dense_gap=0`` shows the fault.
+     - ``+test=random`` (dense verdict stall)

@@ -451,7 +451,7 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``workload``
      - a sustained stream of two-beat segments over many sessions, with headers straddling segments, all macros active and ``vrd_ready`` high. It is the power workload and the IR peak
    * - ``random``
-     - random sessions, lengths, order, duplicates, gaps and back-pressure
+     - random sessions, lengths, order, duplicates, gaps and back-pressure, then long ``vrd_ready`` stalls that fill the verdict queue from every level with segments of one, two and three verdicts each
    * - ``straddle``
      - headers cut at every segment end, interleaved sessions that share low index bits, more than 64 open headers, and evictions with the evicted session's next segment 2, 4 and 6 cycles later
    * - ``pipeline``
@@ -469,7 +469,9 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``races``
      - each case of the interface specification, section Races, and the cases of the second plan review
    * - ``errors``
-     - framing errors, lookup misses, full range tables, digest, opcode and LUN errors, duplicates and out-of-window segments
+     - framing errors, lookup misses, full range tables with the nearer range in either place, digest, opcode and LUN errors, duplicates and out-of-window segments. Half of the bad digests change exactly one bit of the receiver's CRC register, each bit in turn
+
+Every run also checks the port rules cycle by cycle. Among them, ``seg_ready`` must stay high once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment taken in that time, because the interface specification takes a stream of longer segments at one beat per cycle. The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
 
 The workload run prints two figures, which sign-off reads against the goals in the locked limits.
 

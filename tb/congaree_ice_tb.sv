@@ -234,6 +234,7 @@ module congaree_ice_tb;
   int            error_prints;
 
   int            vrd_stall_percent;
+  int            dense_gap = 1;
   bit            vrd_hold = 0;
   int            pt_percent;
   int            beat_gap_percent;
@@ -264,6 +265,8 @@ module congaree_ice_tb;
 
   // Core-side monitor: one always block so every check sees the same edge number
 
+  localparam int READY_SETTLE = 24;
+
   longint cycle = 0;
   int     reset_age = 0;
   bit     core_reset_applied = 0;
@@ -275,6 +278,9 @@ module congaree_ice_tb;
   verdict_t previous_verdict = '0;
   longint last_verdict_cycle = 0;
   longint last_ready_low = 0;
+  longint last_one_beat = 0;
+  longint last_halted = 0;
+  bit     control_enabled = 0;
   longint verdicts_seen = 0;
   longint max_latency = 0;
   bit     measure_beats = 0;
@@ -404,7 +410,10 @@ module congaree_ice_tb;
       if (beat_index == 0) seen_segments++;
       key = beat_key(seen_segments - 1, beat_index);
       if (beat_time.exists(key)) beat_time[key] = cycle;
-      if (beat_index == 0 && seg_last) previous_one_beat = 1;
+      if (beat_index == 0 && seg_last) begin
+        previous_one_beat = 1;
+        last_one_beat = cycle;
+      end
       beat_index = seg_last ? 0 : beat_index + 1;
       if (measure_beats) begin
         measured_beats++;
@@ -412,6 +421,14 @@ module congaree_ice_tb;
         last_measured = cycle;
       end
     end
+
+    // With vrd_ready held at 1, the block enabled and no one-beat segment, seg_ready stays high. The
+    // settling time lets the queue drain and the weight of a one-beat segment leave the pipeline.
+    if (!core_rst_n) control_enabled = 0;
+    if (!core_started || reset_age <= 3 || !control_enabled || mbist_en) last_halted = cycle;
+    if (!seg_ready && cycle > last_halted + READY_SETTLE && cycle > last_ready_low + READY_SETTLE &&
+        cycle > last_one_beat + READY_SETTLE)
+      fail("seg_ready low with vrd_ready held at 1 and only segments of two beats or more");
 
     // Verdicts
     seen = observed_verdict();
@@ -634,6 +651,23 @@ module congaree_ice_tb;
       for (int i = 0; i < 32; i++) crc = crc32c_byte(crc, 8'h00);
       crc = crc ^ 32'hFFFF_FFFF;
       if (crc != 32'h8A91_36AA) fail($sformatf("CRC32C of 32 zero bytes is %08h", crc));
+
+      // A residue flip changes exactly its own bit of the register after the digest
+      for (int position = 0; position < 32; position++) begin
+        logic [31:0] good;
+        logic [31:0] bad;
+        logic [31:0] digest;
+        good = 32'hFFFF_FFFF;
+        for (int i = 0; i < 32; i++) good = crc32c_byte(good, 8'h00);
+        bad = good;
+        digest = good ^ 32'hFFFF_FFFF;
+        for (int i = 0; i < 4; i++) begin
+          good = crc32c_byte(good, digest[8 * i +: 8]);
+          bad = crc32c_byte(bad, digest[8 * i +: 8] ^ residue_flip(position) >> (8 * i));
+        end
+        if ((good ^ bad) != 32'h1 << position)
+          fail($sformatf("residue flip of bit %0d changes the register by %08h", position, good ^ bad));
+      end
     endfunction
 
     task automatic wait_core(int cycles);
@@ -672,6 +706,14 @@ module congaree_ice_tb;
         longint key;
         key = beat_key(model.expected[i].segment, model.expected[i].beat);
         if (model.expected[i].verdict.reason != REASON_LOST_HEADER) beat_time[key] = -1;
+        // An optional verdict equal to one still waiting could be matched to the wrong segment and
+        // its latency counted from the wrong beat, so the stimulus must keep them apart.
+        if (optional)
+          for (int j = 0; j < i; j++)
+            if (model.expected[j].verdict == model.expected[i].verdict &&
+                optional_verdict.exists(beat_key(model.expected[j].segment, model.expected[j].beat)))
+              fail($sformatf("optional verdict of segment %0d repeats one of segment %0d", number,
+                             model.expected[j].segment));
         if (optional) optional_verdict[key] = 1;
         if (lun_race_window && model.expected[i].verdict.reason inside {REASON_PASS, REASON_LUN_MASKED})
           alternate_reason[key] = model.expected[i].verdict.reason == REASON_PASS ? REASON_LUN_MASKED : REASON_PASS;
@@ -727,6 +769,7 @@ module congaree_ice_tb;
       while (ahb_busy) @(negedge fabric_clk);
       ahb_busy = 1;
       ahb_state = $sformatf("%s of %05h", write ? "write" : "read", address);
+      if (write && address == ADDR_CONTROL && !wdata[0]) control_enabled = 0;
       if (!immediate) @(negedge fabric_clk);
       ahb_hsel = 1;
       ahb_haddr = address;
@@ -774,6 +817,7 @@ module congaree_ice_tb;
       bit error;
       ahb_transfer(1, address, data, 3'd2, unused, error);
       if (error) fail($sformatf("AHB write %05h answered ERROR", address));
+      else if (address == ADDR_CONTROL && data[0] && !ahb_last_aborted && core_rst_n) control_enabled = 1;
       if (ahb_last_waits > wait_limit)
         fail($sformatf("AHB write %05h took %0d wait cycles, limit %0d", address, ahb_last_waits, wait_limit));
     endtask
@@ -1240,6 +1284,74 @@ module congaree_ice_tb;
       end
     endtask
 
+    // Segments that make as many verdicts as the back-pressure can reserve for their beats. Each
+    // session has a header open that needs its last 8 bytes, and an out-of-order range that holds
+    // the next header's first byte. The closing segment completes the header and jumps the range,
+    // which loses the next header: two verdicts from one beat, or three from two beats when the
+    // segment also has a framing error. They arrive under a vrd_ready stall after 0 to 12
+    // one-verdict segments, so the queue fills from every level.
+    task automatic dense_verdict_stall(int rounds);
+      session_stream group[$];
+      int position[$];
+      for (int i = 0; i < 10; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), 0, 0, 0, 16);
+        stream.build(rng, header_only(0), 3000);
+        group.push_back(stream);
+        position.push_back(0);
+        streams.push_back(stream);
+        load_stream(stream);
+      end
+
+      for (int round = 0; round < rounds; round++) begin
+        int closing[$];
+        int strays;
+
+        foreach (group[i]) begin
+          int first;
+          first = group[i].header_at_or_after(position[i] + 1);
+          send_run(group[i], position[i], first + 40, 8, 40);
+          send_bytes(group[i], first + 48, first + 48 + rng.between(1, 40));
+          closing.push_back(first + 40);
+        end
+        drain();
+
+        strays = 12 * round / (rounds - 1);
+        vrd_hold = 1;
+        fork
+          begin
+            for (int i = 0; i < strays; i++) send(stray_segment(rng, rng.between(1, 8)));
+            foreach (group[i]) begin
+              segment_item item;
+              item = group[i].make(rng, closing[i], closing[i] + 24);
+              item.beats = (round + i) % 2 == 0 ? 1 : 2;
+              if (item.beats == 1) item.len = 8;
+              send(item);
+              // Three verdicts in two cycles outrun the tracker's verdict buffer when the next
+              // segment follows at once, so the bench leaves a cycle between them.
+              if (item.beats == 2) idle_core(dense_gap);
+            end
+          end
+          begin
+            logic [31:0] status;
+            wait_core(80 + rng.below(40));
+            ahb_read(ADDR_STATUS, status);
+            $display("dense stall %0d: %0d one-verdict segments first, queue level %0d", round, strays,
+                     status[13:8]);
+            if (status[13:8] > 13) fail($sformatf("verdict queue level %0d, the queue holds 13", status[13:8]));
+            vrd_hold = 0;
+          end
+        join
+        drain();
+
+        // Software restarts each session at the first header after its range
+        foreach (group[i]) begin
+          position[i] = group[i].header_at_or_after(closing[i] + 9);
+          write_session(group[i].session, group[i].resume_state(position[i]));
+        end
+      end
+    endtask
+
     task automatic test_random();
       stream_options options;
       options = new();
@@ -1273,6 +1385,7 @@ module congaree_ice_tb;
       join
       drain();
       fill_verdict_queue(8);
+      dense_verdict_stall(6);
       check_counters("random");
       check_stream_states("random");
     endtask
@@ -1492,6 +1605,7 @@ module congaree_ice_tb;
       options.ahs_max = 2;
       options.bad_digest_percent = 25;
       options.bad_opcode_percent = 5;
+      options.lun_format_percent = 10;
       stream = new_stream(pick_session(), 1, 0, markers, 16);
       stream.build(rng, options, count * 56);
       load_stream(stream);
@@ -2097,7 +2211,14 @@ module congaree_ice_tb;
           ahb_write(connection_address(stream.way, stream.bucket, 3), entry[127:96]);
           written = 1;
         end
-        while (!written) send(stream.make_segment(rng, rng.below(10)), 1);
+        // Segments before the write landed are duplicates and give no verdict. Each segment starts
+        // at its own byte, so that a no-connection verdict names exactly the segment that caused it.
+        for (int first = 0; !written; first = (first + 1) % (stream.cut[10] - 1)) begin
+          int stop;
+          stop = first + rng.between(1, 40);
+          if (stop > stream.cut[10]) stop = stream.cut[10];
+          send_bytes(stream, first, stop, 1);
+        end
       join
       idle_core(10);
       for (int i = 0; i < 10; i++) send_index(moved, i);
@@ -2298,9 +2419,13 @@ module congaree_ice_tb;
       check_stream_states("lookup");
     endtask
 
-    // Three disjoint out-of-order segments with two ranges: the nearest range is widened over the gap
-    int full_layouts [6][6] = '{'{40, 60, 80, 100, 120, 140}, '{40, 60, 120, 140, 80, 100}, '{100, 120, 140, 160, 40, 60},
-                                 '{40, 60, 100, 120, 70, 90}, '{30, 50, 60, 70, 140, 150}, '{90, 100, 20, 40, 60, 70}};
+    // Three disjoint out-of-order segments with two ranges: the nearest range is widened over the gap.
+    // The last two put the lower range in the second place, farther from the segment than the first.
+    localparam int LAYOUTS = 8;
+    int full_layouts [LAYOUTS][6] = '{'{40, 60, 80, 100, 120, 140}, '{40, 60, 120, 140, 80, 100},
+                                      '{100, 120, 140, 160, 40, 60}, '{40, 60, 100, 120, 70, 90},
+                                      '{30, 50, 60, 70, 140, 150}, '{90, 100, 20, 40, 60, 70},
+                                      '{100, 120, 20, 40, 80, 90}, '{60, 80, 20, 40, 100, 110}};
 
     task automatic full_range_tables();
       stream_options options;
@@ -2318,13 +2443,13 @@ module congaree_ice_tb;
       load_stream_masks(85);
       position = 0;
       widenings = model.widenings;
-      for (int trial = 0; trial < 12; trial++) begin
+      for (int trial = 0; trial < 2 * LAYOUTS; trial++) begin
         int layout;
         int target;
-        layout = trial % 6;
+        layout = trial % LAYOUTS;
         send_run(stream, position, position + 200, 8, 60);
         position += 200;
-        if (trial >= 6) begin
+        if (trial >= LAYOUTS) begin
           // Out of sync when the table fills
           session_t state;
           state = model.session[stream.session];
@@ -2352,7 +2477,8 @@ module congaree_ice_tb;
       end
       send_run(stream, position, position + 600, 8, 60);
       drain();
-      if (model.widenings - widenings != 12) fail($sformatf("%0d widenings, 12 planned", model.widenings - widenings));
+      if (model.widenings - widenings != 2 * LAYOUTS)
+        fail($sformatf("%0d widenings, %0d planned", model.widenings - widenings, 2 * LAYOUTS));
       check_stream_states("full table");
     endtask
 
@@ -2644,6 +2770,7 @@ module congaree_ice_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("dense_gap=%d", dense_gap));
     rng = new(seed);
     background_rng = new(seed * 7919 + 13);
     model = new();

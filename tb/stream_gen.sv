@@ -4,6 +4,19 @@ package stream_gen_pkg;
 
   import reference_model_pkg::*;
 
+  // Digest change that alters only the given bit of the CRC32C register after the digest. The
+  // register takes the digest through 32 zero-input shifts, so we run those shifts backwards.
+  function automatic logic [31:0] residue_flip(int position);
+    logic [31:0] value;
+    logic        low;
+    value = 32'h1 << position;
+    repeat (32) begin
+      low = value[31];
+      value = {value[30:0] ^ (low ? 31'h02F6_3B78 : 31'h0), 1'b0} | {31'b0, low};
+    end
+    return value;
+  endfunction
+
   // xorshift64*, so a run repeats for a given +seed whatever $urandom does
   class random_source;
     logic [63:0] state;
@@ -261,7 +274,9 @@ package stream_gen_pkg;
         foreach (pdu[i]) crc = crc32c_byte(crc, pdu[i]);
         crc = crc ^ 32'hFFFF_FFFF;
         corrupt = opt.bad_digest_percent > 0 && rng.chance(opt.bad_digest_percent);
-        if (corrupt) crc = crc ^ (32'h1 << rng.below(32));
+        // Every other bad digest flips exactly one bit of the receiver's check register, in turn
+        if (corrupt)
+          crc = crc ^ (bad_digests % 2 == 0 ? 32'h1 << rng.below(32) : residue_flip(bad_digests / 2 % 32));
         pdu.push_back(crc[7:0]);
         pdu.push_back(crc[15:8]);
         pdu.push_back(crc[23:16]);
