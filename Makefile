@@ -250,3 +250,4 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+include mk/finish.mk

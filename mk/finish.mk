@@ -1,0 +1,127 @@
+# Finish: GDS with fill, final netlist and parasitics, hand-off views and reports
+
+DESIGN_NAME ?= congaree_ice
+VIEWS_DIR ?= build/views
+FINISH_THREADS ?= 4
+# spef, or placement to try the views and IR drop on an unrouted database
+PARASITICS ?= spef
+export VIEWS_DIR FINISH_THREADS PARASITICS
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2
+KIT_DRC = $(KIT_DIR)/libs.tech/klayout/tech/drc
+REPORTS = $(BUILD_DIR)/reports
+FINISH_SESSION = flow/session.tcl flow/settings.tcl flow/query.tcl
+
+SRAM_MASTERS := $(shell awk '/^set macro_masters/ { on = 1; next } on && /^}/ { on = 0 } on { print $$2 }' flow/settings.tcl | sort -u)
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_MASTERS:%=$(KIT_DIR)/libs.ref/sg13g2_sram/lef/%.lef)
+STREAM_GDS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(SRAM_MASTERS:%=$(KIT_DIR)/libs.ref/sg13g2_sram/gds/%.gds)
+
+PARASITIC_FILES = $(if $(filter spef,$(PARASITICS)),$(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef)
+VIEW_MODES = func scan_shift mbist
+VIEW_SDC = $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_scan_shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_mbist.sdc
+VIEW_LIBERTY = $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v \
+  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+
+.PHONY: gds netlist spef views reports finish-bad
+
+gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
+netlist: $(BUILD_DIR)/6_final.v
+spef: $(BUILD_DIR)/6_final_slow.spef
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES)
+reports: $(REPORTS)/ir.txt $(REPORTS)/fill.txt $(REPORTS)/spares.txt
+
+# GDS stream with the kit's layouts merged, then fill
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb flow/def.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/def.tcl,6_def)
+
+$(BUILD_DIR)/6_1_merged.gds: $(BUILD_DIR)/6_final.def flow/stream.py $(STREAM_LEFS) $(STREAM_GDS)
+	@test -n "$(SRAM_MASTERS)" || { echo "no SRAM masters found in flow/settings.tcl"; exit 1; }
+	$(call run,klayout -zz -r flow/stream.py -rd def=$< -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(STREAM_LEFS)" \
+	  -rd gds="$(STREAM_GDS)" -rd top=$(DESIGN_NAME) -rd out=$@,6_stream)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_1_merged.gds flow/fill.py
+	$(call run,klayout -zz -r flow/fill.py -rd input=$< -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) -rd out=$@,6_fill)
+
+# The kit's density deck gives the verdict, and the report adds each layer's figures. A failing
+# report is kept as fill_failed.txt, so that the target is made again.
+$(REPORTS)/fill.txt: $(BUILD_DIR)/6_final.gds flow/density.py
+	@rm -rf $(BUILD_DIR)/density $@
+	@mkdir -p $(BUILD_DIR)/density $(LOGS) $(REPORTS)
+	@echo "6_density_deck: run_drc.py --density_only"
+	@$(PYTHON) $(KIT_DRC)/run_drc.py --path=$< --topcell=$(DESIGN_NAME) --run_dir=$(BUILD_DIR)/density \
+	  --density_only --density_thr=$(FINISH_THREADS) > $(LOGS)/6_density_deck.log 2>&1; \
+	  test -s $(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb || \
+	  { tail -20 $(LOGS)/6_density_deck.log; echo "the density deck wrote no report"; exit 1; }
+	@echo "6_density: flow/density.py"
+	@klayout -zz -r flow/density.py -rd input=$< -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) \
+	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+	  -rd markers=$(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb -rd out=$@ > $(LOGS)/6_density.log 2>&1 || \
+	  { tail -30 $(LOGS)/6_density.log; mv -f $@ $(REPORTS)/fill_failed.txt 2> /dev/null; exit 1; }
+
+# netlists and parasitics
+$(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb flow/netlist.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/netlist.tcl,6_netlist)
+
+$(BUILD_DIR)/6_final_logic.v: $(BUILD_DIR)/6_final.v ;
+
+$(BUILD_DIR)/6_final_slow.spef: $(BUILD_DIR)/6_final.odb flow/spef.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/spef.tcl,6_spef)
+
+$(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final_slow.spef ;
+
+# hand-off views
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/6_final.odb flow/abstract.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/abstract.tcl,6_abstract)
+
+$(VIEW_SDC) &: $(BUILD_DIR)/6_final.odb flow/views_sdc.tcl $(FINISH_SESSION) $(wildcard constraints/*.sdc)
+	@for mode in $(VIEW_MODES); do \
+	  echo "6_views_sdc: $$mode"; \
+	  MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(LOGS)/6_views_sdc_$$mode.log 2>&1 || { tail -30 $(LOGS)/6_views_sdc_$$mode.log; exit 1; }; \
+	done
+
+# One corner a session
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(PARASITIC_FILES) flow/liberty.tcl $(FINISH_SESSION)
+	$(call run,CORNER=$* $(OPENROAD) flow/liberty.tcl,6_liberty_$*)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/6_final.v
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/6_final_%.spef
+	cp $< $@
+
+# reports
+$(REPORTS)/ir.txt: $(BUILD_DIR)/6_final.odb $(PARASITIC_FILES) flow/ir.tcl $(FINISH_SESSION) constraints/func.sdc
+	$(call run,$(OPENROAD) flow/ir.tcl,6_ir)
+
+$(REPORTS)/spares.txt: $(BUILD_DIR)/6_final.odb flow/spares_report.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/spares_report.tcl,6_spares)
+
+# The stream must refuse pins on datatype 16, and the density check must fail on the layout
+# before fill.
+finish-bad: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_1_merged.gds
+	@rm -rf $(BUILD_DIR)/bad/finish
+	@mkdir -p $(BUILD_DIR)/bad/finish/density
+	sed -E 's/^(Metal[1-5]|TopMetal[12])( +PIN,LEFPIN +[0-9]+ +)2$$/\1\216/' $(PLATFORM_DIR)/sg13g2.map > $(BUILD_DIR)/bad/finish/pin16.map
+	grep -q "PIN,LEFPIN *10 *16" $(BUILD_DIR)/bad/finish/pin16.map
+	! klayout -zz -r flow/stream.py -rd def=$(BUILD_DIR)/6_final.def -rd map=$(BUILD_DIR)/bad/finish/pin16.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd top=$(DESIGN_NAME) -rd out=$(BUILD_DIR)/bad/finish/pin16.gds \
+	  > $(BUILD_DIR)/bad/finish/pin16.txt 2>&1
+	grep "^ERROR: layer 10/16 holds shapes" $(BUILD_DIR)/bad/finish/pin16.txt
+	test ! -e $(BUILD_DIR)/bad/finish/pin16.gds
+	-$(PYTHON) $(KIT_DRC)/run_drc.py --path=$(BUILD_DIR)/6_1_merged.gds --topcell=$(DESIGN_NAME) \
+	  --run_dir=$(BUILD_DIR)/bad/finish/density --density_only --density_thr=$(FINISH_THREADS) > $(BUILD_DIR)/bad/finish/density_deck.txt 2>&1
+	! klayout -zz -r flow/density.py -rd input=$(BUILD_DIR)/6_1_merged.gds -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) \
+	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+	  -rd markers=$(BUILD_DIR)/bad/finish/density/6_1_merged_$(DESIGN_NAME)_density.lyrdb \
+	  -rd out=$(BUILD_DIR)/bad/finish/fill.txt > $(BUILD_DIR)/bad/finish/density.txt 2>&1
+	grep -E "^Metal[1-5] .* MISS$$" $(BUILD_DIR)/bad/finish/fill.txt
+	grep -E "^  M[1-5]\.j: [0-9]+ markers$$" $(BUILD_DIR)/bad/finish/fill.txt
+	grep -q "^FAIL density" $(BUILD_DIR)/bad/finish/fill.txt
+	@echo "finish-bad: the datatype 16 pins and the unfilled layout were caught"
