@@ -5,7 +5,6 @@
     "rtl/ahb_crossing.sv",
     "rtl/ahb_slave.sv",
     "rtl/beat_delay.sv",
-    "rtl/byte_aligner.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_1p_512x64.sv",

@@ -99,6 +99,8 @@ The key hash is computed from the input pins, before any register, so the connec
 
 The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill.
 
+The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach.
+
 Units
 -----
 

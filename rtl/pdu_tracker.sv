@@ -3,7 +3,9 @@
 // on stream position: the segment's class against expected, marker lanes and
 // marker reads, the packed iSCSI bytes, and at the segment end the range
 // merge, consume and jump. The session's state comes from the segment before
-// when that was the same session, else from the stores.
+// when that was the same session, else from the stores. The range compares
+// are made at the first beat and moved along with the beats, so the end
+// only compares them with the last beat's byte count.
 module pdu_tracker #(
   parameter int OOO_RANGES = 2
 ) (
@@ -111,35 +113,20 @@ module pdu_tracker #(
   output logic                        final_mark_whole
 );
 
-  // markers in a jump stretch of the given length, with the marker that
-  // holds or follows the stretch start at the given offset from it:
-  // two or more markers, the marker passed, and the marker bytes inside
-  function automatic logic [23:0] stretch_marks(input logic [20:0] offset, input logic [21:0] length,
-                                                input logic [18:0] period);
-    logic [21:0] overlap;
-    logic [21:0] lead;
-    lead = {18'd0, 4'(offset[3:0] + 4'd8)};
-    overlap = '0;
-    if (offset[20])
-      overlap = length < lead ? length : lead;
-    else if ({2'b00, offset} < {1'b0, length})
-      overlap = length - {1'b0, offset} < 22'd8 ? length - {1'b0, offset} : 22'd8;
-    stretch_marks = {$signed({{2{offset[20]}}, offset} + {4'd0, period}) < $signed({1'b0, length}),
-                     $signed({{2{offset[20]}}, offset} + 23'sd8) <= $signed({1'b0, length}),
-                     overlap};
-  endfunction
-
   // carried positional state
   logic [31:0]                 expected;
   logic [31:0]                 next_marker;
   logic [15:0]                 interval;
+  logic [18:0]                 period;
   logic                        lattice;
   logic [31:0]                 mark_copy;
   logic                        mark_equal;
   logic                        mark_whole;
   logic [OOO_RANGES-1:0][63:0] ranges;
   logic                        last_ok;
+  logic                        last_ok_n;
   logic [8:0]                  last_session;
+  logic [8:0]                  last_session_n;
 
   // segment
   logic                        seg_hit;
@@ -147,65 +134,112 @@ module pdu_tracker #(
   logic [31:0]                 seg_seq;
   logic                        seg_markers;
   logic                        seg_in_order;
-  logic [31:0]                 seg_ahead;
+  logic                        seg_window;
+  logic [23:0]                 window_left;
   logic [16:0]                 skip_left;
   logic [31:0]                 beat_seq;
   logic [16:0]                 beat_offset;
   logic [19:0]                 marker_distance;
-  logic [OOO_RANGES-1:0][21:0] start_offset;
-  logic [OOO_RANGES-1:0][21:0] end_offset;
-  logic [OOO_RANGES-1:0]       range_live;
+  logic [19:0]                 distance_plus;
+  logic [17:0]                 advance_base;
   logic                        cancel;
+
+  // ranges against the segment, prepared at the first beat
+  logic [OOO_RANGES-1:0]       range_live;
+  logic [OOO_RANGES-1:0]       range_after;
+  logic [OOO_RANGES-1:0]       range_before;
+  logic [OOO_RANGES-1:0]       range_reaches;
+  logic [OOO_RANGES-1:0][23:0] start_left;
+  logic [OOO_RANGES-1:0][23:0] end_left;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0][23:0] gap_sum;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] start_below;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] end_above;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] start_within;
 
   // one-beat segment end in the next cycle
   logic                        deferred;
   logic [3:0]                  deferred_bytes;
+  logic [4:0]                  deferred_last;
 
-  // first-beat sources
+  // first-beat sources, carried (1) and stored (0), each measured before the select
+  logic                        landing_lookup;
   logic                        carry;
-  logic [31:0]                 source_expected;
-  logic [31:0]                 source_next_marker;
-  logic [15:0]                 source_interval;
-  logic                        source_lattice;
-  logic [31:0]                 source_mark_copy;
-  logic                        source_mark_equal;
-  logic                        source_mark_whole;
-  logic [OOO_RANGES-1:0][63:0] source_ranges;
-  logic [31:0]                 behind;
-  logic [31:0]                 behind_carried;
-  logic [31:0]                 behind_stored;
-  logic [19:0]                 distance_carried;
-  logic [19:0]                 distance_stored;
-  logic [OOO_RANGES-1:0][31:0] start_distance;
-  logic [OOO_RANGES-1:0][31:0] finish_distance;
+  logic                        carry_state;
+  logic [1:0]                  carry_ranges;
+  logic [2:0][31:0]            behind_each;
+  logic [2:0]                  close_each;
+  logic [2:0]                  saturate_each;
+  logic [2:0][19:0]            distance_each;
+  logic [2:0]                  near_each;
+  logic [1:0][31:0]            behind_source;
+  logic [1:0][16:0]            skip_source;
+  logic [1:0][17:0]            advance_source;
+  logic [1:0][23:0]            window_source;
+  logic [1:0]                  close_source;
+  logic [1:0][19:0]            distance_source;
+  logic [1:0][19:0]            back_source;
+  logic [1:0][19:0]            once_source;
+  logic [1:0][19:0]            twice_source;
+  logic [1:0]                  near_source;
+  logic [1:0]                  reach_source;
+  logic [1:0][OOO_RANGES-1:0][63:0] range_source;
+  logic [1:0][OOO_RANGES-1:0]  live_source;
+  logic [1:0][OOO_RANGES-1:0][23:0] start_left_source;
+  logic [1:0][OOO_RANGES-1:0][23:0] end_left_source;
+  logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0][23:0] gap_sum_source;
+  logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] start_below_source;
+  logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] end_above_source;
+  logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] start_within_source;
+  logic [1:0]                  in_order_source;
+  logic [1:0]                  saturate_source;
+  logic [1:0]                  window_open_source;
+  logic [1:0][16:0]            skip_next_source;
+  logic [1:0][17:0]            advance_next_source;
+  logic [31:0]                 next_marker_stored;
 
   // this beat
   logic                        beat_hit;
   logic                        beat_in_order;
   logic                        beat_markers;
-  logic [31:0]                 beat_expected;
-  logic [31:0]                 beat_next_marker;
-  logic [15:0]                 beat_interval;
   logic                        beat_lattice;
   logic [31:0]                 beat_mark_copy;
   logic                        beat_mark_equal;
   logic                        beat_mark_whole;
-  logic [16:0]                 beat_skip_left;
   logic [31:0]                 beat_seq_now;
   logic [16:0]                 beat_offset_now;
-  logic [19:0]                 beat_distance;
-  logic [18:0]                 period;
-  logic [7:0]                  lane_taken;
-  logic [7:0]                  lane_marker;
-  logic [7:0]                  lane_marker_seen;
-  logic [7:0][5:0]             position;
-  logic                        marker_near;
-  logic [7:0][2:0]             marker_byte;
-  logic                        any_taken;
-  logic [63:0]                 packed_data;
+  logic [5:0]                  beat_distance;
+  logic                        beat_take;
+  logic [2:0]                  beat_skip;
+  logic                        beat_near;
+  logic                        beat_reach;
+  logic                        near_running;
+  logic                        reach_running;
+  logic                        marker_lanes;
+  logic [3:0]                  lane_top;
+  logic                        marker_here;
+  logic                        marker_behind_start;
+  logic [2:0]                  marker_end_lane;
+  logic [2:0]                  skip_past_marker;
+  logic [3:0]                  count_plain;
+  logic [3:0]                  count_marked;
   logic [3:0]                  packed_count;
+  logic [2:0]                  packed_start;
+  logic [63:0]                 shifted_plain;
+  logic [63:0]                 shifted_marked;
+  logic [63:0]                 packed_data;
   logic [7:0][2:0]             packed_lane;
-  logic [7:0][3:0]             packed_ahead;
+  logic                        any_taken;
+  logic [15:0][7:0]            byte_seen;
+  logic [3:0]                  pair_same;
+  logic [1:0][3:0][3:0]        copy_same;
+  logic [1:0][15:0]            equal_at;
+  logic                        marker_inside;
+  logic [3:0]                  marker_slot;
+  logic [7:0]                  marked_byte;
+  logic [1:0]                  equal_base;
+  logic [1:0]                  equal_seen;
+  logic                        first_byte_seen;
+  logic [31:0]                 copy_seen;
   logic                        marker_start;
   logic                        marker_done;
   logic [3:0]                  marker_index;
@@ -214,67 +248,68 @@ module pdu_tracker #(
   logic                        whole_now;
   logic                        marker_passed;
   logic [19:0]                 distance_after;
+  logic [19:0]                 distance_plus_next;
   logic [31:0]                 next_marker_after;
-  logic [31:0]                 expected_after;
 
   // segment end
   logic                        end_now;
   logic                        end_deferred;
   logic                        end_first;
-  logic [16:0]                 end_length;
-  logic [19:0]                 distance_plus;
-  logic [19:0]                 distance_plus_next;
-  logic [19:0]                 distance_once;
+  logic                        length_zero;
+  logic [4:0]                  last_bytes;
+  logic                        skip_done;
   logic                        registered_passed;
+  logic [18:0]                 registered_period;
   logic [31:0]                 next_marker_once;
   logic [31:0]                 next_marker_twice;
-  logic [18:0]                 registered_period;
   logic [31:0]                 end_next_marker;
+  logic [31:0]                 beat_end_seq;
   logic [31:0]                 end_expected;
-  logic [17:0]                 advance;
   logic                        processed;
+  logic [OOO_RANGES-1:0]       start_passed;
+  logic [OOO_RANGES-1:0]       end_ahead;
   logic [OOO_RANGES-1:0]       consumed;
   logic [OOO_RANGES-1:0]       jumps;
   logic                        jump;
   logic [31:0]                 jump_target;
+  logic                        offset_pick;
+  logic [1:0][20:0]            offset_base;
+  logic [1:0]                  offset_behind;
+  logic [1:0][21:0]            offset_left;
+  logic [1:0][1:0]             lead_wrap;
   logic [OOO_RANGES-1:0][21:0] range_length;
-  logic [OOO_RANGES-1:0][21:0] range_overlap;
+  logic [OOO_RANGES-1:0][21:0] range_length_short;
+  logic [OOO_RANGES-1:0][1:0][23:0] range_span;
+  logic [OOO_RANGES-1:0][1:0][2:0][23:0] range_past_lead;
+  logic [OOO_RANGES-1:0][1:0][23:0] past_lead;
+  logic [OOO_RANGES-1:0][1:0][21:0] stretch_each;
+  logic [OOO_RANGES-1:0][1:0]  two_each;
+  logic [OOO_RANGES-1:0][1:0]  passes_each;
   logic [OOO_RANGES-1:0][21:0] range_bytes;
   logic [OOO_RANGES-1:0]       range_two;
   logic [OOO_RANGES-1:0]       range_passes;
-  logic [17:0]                 advance_base;
-  logic [4:0]                  last_bytes;
-  logic [OOO_RANGES-1:0][22:0] start_left;
-  logic [OOO_RANGES-1:0][22:0] end_left;
-  logic                        offset_pick;
-  logic [20:0]                 offset_plain;
-  logic [20:0]                 offset_passed;
-  logic [OOO_RANGES-1:0][23:0] plain_marks;
-  logic [OOO_RANGES-1:0][23:0] passed_marks;
   logic                        two_markers;
   logic                        jump_passes_marker;
   logic [21:0]                 stretch_bytes;
+
+  // out-of-order record
   logic                        ooo_candidate;
-  logic [21:0]                 ooo_start;
-  logic [22:0]                 ooo_end;
   logic                        ooo_ok;
+  logic [31:0]                 segment_end;
   logic [OOO_RANGES-1:0]       touch;
-  logic [21:0]                 merged_start_offset;
-  logic [21:0]                 merged_end_offset;
-  logic [31:0]                 merged_start;
-  logic [31:0]                 merged_end;
   logic                        free_found;
-  logic [1:0]                  free_range;
-  logic [1:0]                  destination;
-  logic                        full;
-  logic [OOO_RANGES-1:0][21:0] gap;
-  logic [1:0]                  nearest;
-  logic [21:0]                 nearest_gap;
-  logic [21:0]                 nearest_start;
-  logic [OOO_RANGES-1:0][21:0] reach_start;
-  logic [OOO_RANGES-1:0][21:0] reach_end;
+  logic [OOO_RANGES-1:0]       free_pick;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] closer;
+  logic [OOO_RANGES-1:0][OOO_RANGES-1:0] level;
+  logic [OOO_RANGES-1:0]       nearest;
   logic [OOO_RANGES-1:0][OOO_RANGES-1:0] widen_touch;
   logic [OOO_RANGES-1:0]       taken;
+  logic [OOO_RANGES-1:0]       start_pick;
+  logic [OOO_RANGES-1:0]       end_pick;
+  logic [31:0]                 merged_start;
+  logic [31:0]                 merged_end;
+  logic [OOO_RANGES-1:0]       touch_first;
+  logic [OOO_RANGES-1:0]       destination;
   logic [OOO_RANGES-1:0][63:0] ranges_after;
   logic                        ranges_changed;
   logic                        landing_here;
@@ -286,176 +321,344 @@ module pdu_tracker #(
 
   assign landing_here = landing_from_table && landing_session == seg_session;
 
-  // previous segment of the same session, unless a table write landed since
-  assign carry = last_ok && last_session == lookup_session
-              && !(landing_from_table && landing_session == lookup_session);
+  // Previous segment of the same session, unless a table write landed since.
+  // Four copies of the carry share out its fanout of about 250 selects: the
+  // lanes, the carried state, and the even and the odd ranges. Two of them
+  // come from registers held inverted, so that synthesis keeps them apart.
+  assign landing_lookup = landing_from_table && landing_session == lookup_session;
+  assign carry = last_ok && last_session == lookup_session && !landing_lookup;
+  assign carry_state = !last_ok_n && last_session == lookup_session && !landing_lookup;
+  assign carry_ranges[0] = last_ok && last_session_n == ~lookup_session && !landing_lookup;
+  assign carry_ranges[1] = !last_ok_n && last_session_n == ~lookup_session && !landing_lookup;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       last_ok <= 1'b0;
-    else if (tb_valid && tb_first && lookup_hit)
+      last_ok_n <= 1'b1;
+    end else if (tb_valid && tb_first && lookup_hit) begin
       last_ok <= 1'b1;
-    else if (landing_from_table && landing_session == last_session)
+      last_ok_n <= 1'b0;
+    end else if (landing_from_table && landing_session == last_session) begin
       last_ok <= 1'b0;
+      last_ok_n <= 1'b1;
+    end
 
   always_ff @(posedge clk)
-    if (tb_valid && tb_first && lookup_hit)
+    if (tb_valid && tb_first && lookup_hit) begin
       last_session <= lookup_session;
-
-  // first-beat sources
-  always_comb begin
-    source_expected = stored_state[31:0];
-    source_next_marker = stored_state[95:64];
-    source_interval = stored_state[111:96];
-    source_lattice = stored_state[126];
-    source_mark_copy = stored_state[63:32];
-    source_mark_equal = stored_state[112];
-    source_mark_whole = stored_state[113] && !stored_state[124];
-    source_ranges = stored_from_table ? '0 : stored_ranges;
-    if (carry) begin
-      source_expected = expected;
-      source_next_marker = next_marker;
-      source_interval = interval;
-      source_lattice = lattice;
-      source_mark_copy = mark_copy;
-      source_mark_equal = mark_equal;
-      source_mark_whole = mark_whole;
-      source_ranges = ranges;
+      last_session_n <= ~lookup_session;
     end
-  end
 
-  // both sources are measured before the carry select, which comes late
-  assign behind_carried = expected - lookup_seq;
+  // A difference a - b has every bit from some bit up at zero exactly when
+  // a's upper part equals b's plus the borrow from below. That equality
+  // needs no carry chain, so whether the beat is taken and whether a marker
+  // is near come well ahead of the subtracts.
+  function automatic logic upper_equal(input logic [28:0] a, input logic [28:0] b, input logic borrow,
+                                       input logic [28:0] width_mask);
+    logic [28:0] carries;
+    carries = {b[27:0] & ~a[27:0], borrow};
+    upper_equal = ((a ^ b ^ carries) & width_mask) == 29'd0;
+  endfunction
+
+  function automatic logic near_of(input logic [19:0] marker, input logic [19:0] seq);
+    near_of = upper_equal({14'd0, marker[19:5]}, {14'd0, seq[19:5]}, marker[4:0] < seq[4:0], 29'h7FFF)
+           || upper_equal({14'd0, seq[19:5]}, {14'd0, marker[19:5]}, marker[4:0] >= seq[4:0], 29'h7FFF);
+  endfunction
+
+  // $signed(distance + 8) <= bytes, without the add
+  function automatic logic marker_reach(input logic [19:0] distance, input logic near, input logic [3:0] bytes);
+    marker_reach = distance[19] && !near
+                || (near && $signed(distance[5:0]) <= $signed({2'b00, bytes} - 6'd8))
+                || (!distance[19] && &distance[18:3]);
+  endfunction
+
+  // Compares and subtracts of a register and the last beat's byte count.
+  // Only the low bits meet the count, and the upper bits say whether the
+  // register lies in the count's band at all, so none of them needs a
+  // carry chain through the late count.
+  function automatic logic within_band(input logic [23:4] upper);
+    within_band = upper == 20'd0 || upper == 20'hFFFFF;
+  endfunction
+
+  function automatic logic at_most(input logic [23:0] value, input logic [4:0] amount);
+    at_most = (value[23] && !within_band(value[23:4]))
+           || (within_band(value[23:4]) && $signed(value[4:0]) <= $signed(amount));
+  endfunction
+
+  function automatic logic below(input logic [23:0] value, input logic [4:0] amount);
+    below = (value[23] && !within_band(value[23:4]))
+         || (within_band(value[23:4]) && $signed(value[4:0]) < $signed(amount));
+  endfunction
+
+  function automatic logic equal_count(input logic [23:0] value, input logic [4:0] amount);
+    equal_count = within_band(value[23:4]) && value[4:0] == amount;
+  endfunction
+
+  // value - amount, with the upper part picked by the borrow of the low six bits
+  function automatic logic [23:0] subtract_count(input logic [23:0] value, input logic [5:0] amount);
+    logic [7:0] low;
+    low = {2'b00, value[5:0]} - {{2{amount[5]}}, amount};
+    if (low[7])
+      subtract_count = {value[23:6] - 18'd1, low[5:0]};
+    else if (low[6])
+      subtract_count = {value[23:6] + 18'd1, low[5:0]};
+    else
+      subtract_count = {value[23:6], low[5:0]};
+  endfunction
+
+  // value + count for a count of four bits, the upper part picked by the carry
+  function automatic logic [31:0] add_count(input logic [31:0] value, input logic [3:0] count);
+    logic [5:0] low;
+    low = {1'b0, value[4:0]} + {2'b00, count};
+    add_count = {low[5] ? value[31:5] + 27'd1 : value[31:5], low[4:0]};
+  endfunction
+
+  // Measures of the segment start against expected and the next marker.
+  // The plain differences of the stored state are made for each of the
+  // three stored sources and picked after, as the store provides them. A
+  // period less one beat is four times the interval.
   always_comb begin
-    behind_stored = '0;
-    distance_stored = '0;
+    for (int source = 0; source < 3; source++) begin
+      behind_each[source] = stored_expected[source] - lookup_seq;
+      close_each[source] = upper_equal(stored_expected[source][31:3], lookup_seq[31:3],
+                                       stored_expected[source][2:0] < lookup_seq[2:0], '1);
+      saturate_each[source] = !upper_equal({14'd0, stored_expected[source][31:17]}, {14'd0, lookup_seq[31:17]},
+                                           stored_expected[source][16:0] < lookup_seq[16:0], 29'h7FFF);
+      distance_each[source] = stored_marker[source] - lookup_seq[19:0];
+      near_each[source] = near_of(stored_marker[source], lookup_seq[19:0]);
+    end
+    behind_source[0] = '0;
+    distance_source[0] = '0;
     for (int source = 0; source < 3; source++)
       if (stored_pick[source]) begin
-        behind_stored = behind_stored | (stored_expected[source] - lookup_seq);
-        distance_stored = distance_stored | (stored_marker[source] - lookup_seq[19:0]);
+        behind_source[0] = behind_source[0] | behind_each[source];
+        distance_source[0] = distance_source[0] | distance_each[source];
       end
+    skip_source[0] = 17'(stored_state[31:0] - lookup_seq - 32'd8);
+    advance_source[0] = 18'(lookup_seq - stored_state[31:0] + 32'd8);
+    window_source[0] = 24'(stored_state[31:0] - lookup_seq + 32'h000FFFF8);
+    back_source[0] = stored_state[83:64] - lookup_seq[19:0] - 20'd8;
+    once_source[0] = stored_state[83:64] - lookup_seq[19:0] + {2'b00, stored_state[111:96], 2'b00};
+    twice_source[0] = stored_state[83:64] - lookup_seq[19:0] + {1'b0, stored_state[111:96], 3'b000} + 20'd8;
+    close_source[0] = |(stored_pick & close_each);
+    saturate_source[0] = |(stored_pick & saturate_each);
+    near_source[0] = |(stored_pick & near_each);
+
+    behind_source[1] = expected - lookup_seq;
+    skip_source[1] = 17'(expected - lookup_seq - 32'd8);
+    advance_source[1] = 18'(lookup_seq - expected + 32'd8);
+    window_source[1] = 24'(expected - lookup_seq + 32'h000FFFF8);
+    close_source[1] = upper_equal(expected[31:3], lookup_seq[31:3], expected[2:0] < lookup_seq[2:0], '1);
+    saturate_source[1] = !upper_equal({14'd0, expected[31:17]}, {14'd0, lookup_seq[31:17]},
+                                      expected[16:0] < lookup_seq[16:0], 29'h7FFF);
+    distance_source[1] = next_marker[19:0] - lookup_seq[19:0];
+    back_source[1] = next_marker[19:0] - lookup_seq[19:0] - 20'd8;
+    once_source[1] = next_marker[19:0] - lookup_seq[19:0] + {2'b00, interval, 2'b00};
+    twice_source[1] = next_marker[19:0] - lookup_seq[19:0] + {1'b0, interval, 3'b000} + 20'd8;
+    near_source[1] = near_of(next_marker[19:0], lookup_seq[19:0]);
+
+    for (int source = 0; source < 2; source++)
+      reach_source[source] = marker_reach(distance_source[source], near_source[source], tb_bytes);
   end
 
-  assign behind = carry ? behind_carried : behind_stored;
-  assign distance_carried = next_marker[19:0] - lookup_seq[19:0];
+  assign next_marker_stored = stored_state[95:64] + {14'd0, stored_state[111:96], 2'b00} + 32'd8;
 
-  // stored ranges against expected
-  always_comb
+  // Ranges against expected, against the segment start and against each
+  // other, from each source. The record and the consume at the end use
+  // these moved along by the beats taken, so the end compares them only
+  // with the last beat's byte count.
+  always_comb begin
+    range_source[0] = stored_ranges;
+    range_source[1] = ranges;
     for (int range = 0; range < OOO_RANGES; range++) begin
-      start_distance[range] = source_ranges[range][31:0] - source_expected;
-      finish_distance[range] = source_ranges[range][63:32] - source_expected;
+      live_source[1][range] = ranges[range][31:0] != ranges[range][63:32]
+                           && 10'((ranges[range][31:0] - expected) >> 22) == 10'd0
+                           && 10'((ranges[range][63:32] - expected) >> 22) == 10'd0;
+      live_source[0][range] = !stored_from_table && stored_ranges[range][31:0] != stored_ranges[range][63:32]
+                           && 10'((stored_ranges[range][31:0] - stored_state[31:0]) >> 22) == 10'd0
+                           && 10'((stored_ranges[range][63:32] - stored_state[31:0]) >> 22) == 10'd0;
     end
+    for (int source = 0; source < 2; source++)
+      for (int range = 0; range < OOO_RANGES; range++) begin
+        start_left_source[source][range] = range_source[source][range][23:0] - lookup_seq[23:0] - 24'd8;
+        end_left_source[source][range] = range_source[source][range][55:32] - lookup_seq[23:0] - 24'd8;
+        for (int other = 0; other < OOO_RANGES; other++) begin
+          gap_sum_source[source][range][other] = range != other
+                                               ? range_source[source][range][23:0]
+                                                 + range_source[source][other][55:32]
+                                                 - {lookup_seq[22:0], 1'b0} - 24'd8
+                                               : '0;
+          start_within_source[source][range][other] = range_source[source][other][55:32]
+                                                     - range_source[source][range][23:0] < 24'h800000;
+          start_below_source[source][range][other] = range_source[source][range][23:0]
+                                                   - range_source[source][other][23:0] >= 24'h800000;
+          end_above_source[source][range][other] = range_source[source][other][55:32]
+                                                 - range_source[source][range][55:32] >= 24'h800000;
+        end
+      end
+  end
 
   // beat values
   always_comb begin
     if (tb_first) begin
       beat_hit = lookup_hit;
       beat_markers = lookup_markers;
-      beat_in_order = lookup_hit && !behind[31];
-      beat_expected = source_expected;
-      beat_next_marker = source_next_marker;
-      beat_interval = source_interval;
-      beat_lattice = source_lattice;
-      beat_mark_copy = source_mark_copy;
-      beat_mark_equal = source_mark_equal;
-      beat_mark_whole = source_mark_whole;
-      beat_skip_left = behind[31:17] != 15'd0 ? 17'h1FFFF : behind[16:0];
+      beat_in_order = lookup_hit && in_order_source[carry];
+      beat_lattice = carry_state ? lattice : stored_state[126];
+      beat_mark_copy = carry_state ? mark_copy : stored_state[63:32];
+      beat_mark_equal = carry_state ? mark_equal : stored_state[112];
+      beat_mark_whole = carry_state ? mark_whole : stored_state[113] && !stored_state[124];
       beat_seq_now = lookup_seq;
       beat_offset_now = '0;
-      beat_distance = carry ? distance_carried : distance_stored;
+      beat_distance = carry ? distance_source[1][5:0] : distance_source[0][5:0];
+      beat_take = lookup_hit && (carry ? close_source[1] : close_source[0]);
+      beat_skip = carry ? behind_source[1][2:0] : behind_source[0][2:0];
+      beat_near = carry ? near_source[1] : near_source[0];
+      beat_reach = carry ? reach_source[1] : reach_source[0];
     end else begin
       beat_hit = seg_hit;
       beat_markers = seg_markers;
       beat_in_order = seg_in_order;
-      beat_expected = expected;
-      beat_next_marker = next_marker;
-      beat_interval = interval;
       beat_lattice = lattice;
       beat_mark_copy = mark_copy;
       beat_mark_equal = mark_equal;
       beat_mark_whole = mark_whole;
-      beat_skip_left = skip_left;
       beat_seq_now = beat_seq;
       beat_offset_now = beat_offset;
-      beat_distance = marker_distance;
+      beat_distance = marker_distance[5:0];
+      beat_take = seg_in_order && skip_left[16:3] == 14'd0;
+      beat_skip = skip_left[2:0];
+      beat_near = near_running;
+      beat_reach = reach_running;
     end
   end
 
-  assign period = {1'b0, beat_interval, 2'b00} + 19'd8;
-  assign registered_period = {1'b0, interval, 2'b00} + 19'd8;
+  assign near_running = marker_distance[19:5] == 15'd0 || marker_distance[19:5] == 15'h7FFF;
+  assign reach_running = marker_reach(marker_distance, near_running, tb_bytes);
+  assign registered_period = period;
 
   // next marker one and two periods on, ahead of the late jump decision
   assign next_marker_once = next_marker + {13'd0, registered_period};
   assign next_marker_twice = next_marker + {12'd0, registered_period, 1'b0};
 
-  // lanes taken in order and marker lanes
-  // only a marker starting within 31 bytes of lane 0 can touch the beat
-  assign marker_near = beat_distance[19:5] == 15'd0 || beat_distance[19:5] == 15'h7FFF;
+  // Lanes. The lanes taken run from the skip to the byte count. A marker
+  // starting in the beat covers the lanes from its start to the end, and
+  // one started before covers lanes from 0, so what is kept is one run of
+  // lanes either way and the packing is a shift. Shift and count are made
+  // with and without the marker, and picked once the late flags are in.
+  // Only a marker starting within 31 bytes of lane 0 can touch the beat.
+  assign marker_lanes = beat_markers && beat_lattice && beat_near;
+  assign lane_top = tb_bytes > 4'd8 ? 4'd8 : tb_bytes;
+  assign marker_here = beat_distance[5:3] == 3'd0;
+  assign marker_behind_start = beat_distance[5:3] == 3'd7 && beat_distance[2:0] != 3'd0;
+  assign marker_end_lane = beat_distance[2:0];
+  assign skip_past_marker = marker_behind_start && marker_end_lane > beat_skip ? marker_end_lane : beat_skip;
 
-  always_comb
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_taken[lane] = tb_valid && beat_in_order && lane < int'(tb_bytes)
-                      && beat_skip_left[16:3] == 14'd0 && beat_skip_left[2:0] <= lane[2:0];
-      position[lane] = 6'(lane) - beat_distance[5:0];
-      marker_byte[lane] = position[lane][2:0];
-      lane_marker_seen[lane] = tb_valid && lane < int'(tb_bytes) && beat_markers && beat_lattice && marker_near
-                            && position[lane][5:3] == 3'd0;
-      lane_marker[lane] = lane_taken[lane] && lane_marker_seen[lane];
+  always_comb begin
+    count_plain = tb_valid && lane_top > {1'b0, beat_skip} ? lane_top - {1'b0, beat_skip} : 4'd0;
+    count_marked = count_plain;
+    if (marker_here)
+      count_marked = tb_valid && lane_top > {1'b0, beat_skip} && marker_end_lane > beat_skip
+                   ? (lane_top < {1'b0, marker_end_lane} ? lane_top : {1'b0, marker_end_lane}) - {1'b0, beat_skip}
+                   : 4'd0;
+    else if (marker_behind_start)
+      count_marked = tb_valid && lane_top > {1'b0, skip_past_marker} ? lane_top - {1'b0, skip_past_marker} : 4'd0;
+    shifted_plain = tb_data >> {beat_skip, 3'b000};
+    shifted_marked = tb_data >> {skip_past_marker, 3'b000};
+  end
+
+  always_comb begin
+    packed_count = '0;
+    packed_start = beat_skip;
+    if (beat_take)
+      packed_count = marker_lanes ? count_marked : count_plain;
+    if (marker_lanes)
+      packed_start = skip_past_marker;
+    for (int slot = 0; slot < 8; slot++) begin
+      packed_data[8 * slot +: 8] = '0;
+      packed_lane[slot] = '0;
+      if (slot < int'(packed_count)) begin
+        packed_data[8 * slot +: 8] = marker_lanes ? shifted_marked[8 * slot +: 8] : shifted_plain[8 * slot +: 8];
+        packed_lane[slot] = packed_start + 3'(slot);
+      end
     end
+  end
 
-  assign any_taken = |lane_taken;
-
-  byte_aligner u_aligner (
-    .data        (tb_data),
-    .keep        (lane_taken & ~lane_marker),
-    .packed_data (packed_data),
-    .count       (packed_count),
-    .source_lane (packed_lane),
-    .kept_ahead      (packed_ahead)
-  );
+  assign any_taken = beat_take && tb_valid && lane_top > {1'b0, beat_skip};
 
   // Marker read: bytes 0 to 3 are kept, bytes 4 to 7 compared with them.
   // A marker whose first bytes were not seen is never taken as equal. The
   // read does not wait for the skip of bytes before expected, because a
-  // retransmitted marker byte is the same byte.
+  // retransmitted marker byte is the same byte. The compares are made for
+  // each start lane from -7 to 7 and for both kept copies, then picked by
+  // the marker offset, which comes late.
+  // lane of a marker byte for a start lane given by its low four bits
+  function automatic int lane_of(input int start, input int index);
+    lane_of = (start < 8 ? start : start - 16) + index;
+  endfunction
+
   always_comb begin
-    marker_start = 1'b0;
-    marker_done = 1'b0;
-    marker_index = '0;
-    for (int lane = 0; lane < 8; lane++)
-      if (lane_marker_seen[lane]) begin
-        if (marker_byte[lane] == 3'd0)
-          marker_start = 1'b1;
-        if (marker_byte[lane] == 3'd7) begin
-          marker_done = 1'b1;
-          marker_index = packed_ahead[lane];
-        end
+    for (int start = 0; start < 16; start++)
+      for (int index = 0; index < 8; index++)
+        byte_seen[start][index] = tb_valid && lane_of(start, index) >= 0 && lane_of(start, index) < 8
+                               && lane_of(start, index) < int'(tb_bytes);
+    for (int lane = 0; lane < 4; lane++)
+      pair_same[lane] = tb_data[8 * lane +: 8] == tb_data[8 * (lane + 4) +: 8];
+    for (int lane = 0; lane < 4; lane++)
+      for (int slot = 0; slot < 4; slot++) begin
+        copy_same[0][lane][slot] = tb_data[8 * lane +: 8] == stored_state[32 + 8 * slot +: 8];
+        copy_same[1][lane][slot] = tb_data[8 * lane +: 8] == mark_copy[8 * slot +: 8];
       end
-    copy_now = marker_start ? 32'h0 : beat_mark_copy;
-    // Each byte goes to a fixed slot. Yosys writes a computed part-select here as a shift
-    // with a negative offset, which Verilator gets wrong in the sign-off netlist bench.
-    for (int lane = 0; lane < 8; lane++)
-      for (int slot = 0; slot < 4; slot++)
-        if (lane_marker_seen[lane] && marker_byte[lane] == 3'(3 - slot))
-          copy_now[8 * slot +: 8] = tb_data[8 * lane +: 8];
-    equal_now = marker_start || beat_mark_equal;
-    whole_now = marker_start || beat_mark_whole;
-    for (int lane = 0; lane < 8; lane++)
-      if (lane_marker_seen[lane] && marker_byte[lane][2]
-          && tb_data[8 * lane +: 8] != copy_now[8 * (3 - int'(marker_byte[lane][1:0])) +: 8])
-        equal_now = 1'b0;
+    equal_base[0] = stored_state[112];
+    equal_base[1] = mark_equal;
+    for (int base = 0; base < 2; base++)
+      for (int start = 0; start < 16; start++) begin
+        equal_at[base][start] = byte_seen[start][0] || equal_base[base];
+        for (int index = 0; index < 4; index++)
+          if (byte_seen[start][4 + index])
+            if (lane_of(start, index) >= 0)
+              equal_at[base][start] = equal_at[base][start] && pair_same[lane_of(start, index) & 3];
+            else
+              equal_at[base][start] = equal_at[base][start]
+                                   && copy_same[base][lane_of(start, index + 4) & 3][3 - index];
+      end
+
+    marker_inside = beat_distance[5:3] == 3'd0 || marker_behind_start;
+    marker_slot = beat_distance[3:0];
+    for (int base = 0; base < 2; base++)
+      equal_seen[base] = marker_inside ? equal_at[base][marker_slot] : equal_base[base];
+    for (int index = 0; index < 8; index++)
+      marked_byte[index] = marker_inside && byte_seen[marker_slot][index];
+    first_byte_seen = marked_byte[0];
+    copy_seen = first_byte_seen ? 32'h0 : beat_mark_copy;
+    for (int slot = 0; slot < 4; slot++)
+      if (marked_byte[3 - slot])
+        copy_seen[8 * slot +: 8] = tb_data[8 * 3'(beat_distance[2:0] + 3'(3 - slot)) +: 8];
+
+    // The last marker byte is in this beat only when the marker started at
+    // or before lane 0, so no kept byte is ever ahead of it.
+    marker_start = marker_lanes && first_byte_seen;
+    marker_done = marker_lanes && marked_byte[7];
+    marker_index = 4'd0;
+    copy_now = marker_lanes ? copy_seen : beat_mark_copy;
+    equal_now = marker_lanes ? equal_seen[tb_first ? carry_state : 1'b1] : beat_mark_equal;
+    whole_now = marker_lanes ? marker_start || beat_mark_whole : beat_mark_whole;
   end
 
-  // marker and expected after this beat, the sums ahead of the late select
-  assign distance_once = beat_distance - 20'd8 + {1'b0, period};
-
+  // marker and expected after this beat, each source's sums ahead of the late select
   always_comb begin
-    marker_passed = beat_markers && beat_lattice && any_taken
-                 && $signed(beat_distance + 20'd8) <= $signed({16'd0, tb_bytes});
-    distance_after = marker_passed ? distance_once : beat_distance - 20'd8;
-    distance_plus_next = marker_passed ? distance_once + {1'b0, period} : distance_once;
-    next_marker_after = beat_next_marker + (marker_passed ? {13'd0, period} : 32'd0);
-    expected_after = any_taken ? beat_seq_now + {28'd0, tb_bytes} : beat_expected;
+    marker_passed = beat_markers && beat_lattice && any_taken && beat_reach;
+    if (tb_first) begin
+      distance_after = marker_passed ? once_source[carry] : back_source[carry];
+      distance_plus_next = marker_passed ? twice_source[carry] : once_source[carry];
+    end else begin
+      distance_after = marker_passed ? marker_distance + {2'b00, interval, 2'b00} : marker_distance - 20'd8;
+      distance_plus_next = marker_passed ? marker_distance + {1'b0, interval, 3'b000} + 20'd8
+                                         : marker_distance + {2'b00, interval, 2'b00};
+    end
+    next_marker_after = tb_first && !carry_state ? stored_state[95:64] : next_marker;
+    if (marker_passed)
+      next_marker_after = tb_first && !carry_state ? next_marker_stored : next_marker_once;
   end
 
   // end of segment: now, or one cycle later for a one-beat segment
@@ -468,49 +671,78 @@ module pdu_tracker #(
   // The end logic reads only registers and this beat's byte count, so the
   // first-beat forwarding and subtracts never feed it. A first beat that
   // ends the segment either waits a cycle or carries no bytes.
-  always_comb begin
-    registered_passed = seg_markers && lattice && seg_in_order && tb_bytes != 4'd0
-                     && skip_left[16:3] == 14'd0 && {1'b0, skip_left[2:0]} < tb_bytes
-                     && $signed(marker_distance + 20'd8) <= $signed({16'd0, tb_bytes});
-    if (end_deferred) begin
-      end_length = {13'd0, deferred_bytes};
+  assign last_bytes = end_deferred ? deferred_last : {1'b0, tb_bytes};
+  assign skip_done = skip_left[16:3] == 14'd0 && {1'b0, skip_left[2:0]} < tb_bytes;
+  assign beat_end_seq = add_count(beat_seq, tb_bytes);
 
+  // the segment's length wraps to zero only on a zero count at offset 0, or on
+  // a count that makes up the rest of 2^17
+  assign length_zero = end_deferred ? deferred_bytes == 4'd0
+                     : tb_bytes == 4'd0 ? beat_offset == 17'd0
+                     : beat_offset[16:4] == 13'h1FFF && beat_offset[3:0] == 4'(-tb_bytes);
+
+  always_comb begin
+    registered_passed = seg_markers && lattice && seg_in_order && tb_bytes != 4'd0 && skip_done && reach_running;
+    if (end_deferred) begin
       end_next_marker = next_marker;
       end_expected = expected;
+      segment_end = add_count(seg_seq, deferred_bytes);
     end else begin
-      end_length = beat_offset + {13'd0, tb_bytes};
       end_next_marker = registered_passed ? next_marker_once : next_marker;
-      end_expected = seg_in_order && skip_left[16:3] == 14'd0 && {1'b0, skip_left[2:0]} < tb_bytes
-                   ? beat_seq + {28'd0, tb_bytes} : expected;
+      end_expected = seg_in_order && skip_done ? beat_end_seq : expected;
+      segment_end = beat_end_seq;
     end
   end
 
-  // marker offset from the stream position after the segment, with and
-  // without a marker passed in the last beat, so the pick comes last
+  // Each range against the new position. The marker offset and the stretch
+  // length both move with the last beat's bytes, so their compares are made
+  // from registers alone. The offset has two forms, from the marker ahead
+  // and from the one after it, and both are worked out before the pick.
   always_comb begin
+    processed = seg_in_order && !end_first && !at_most({{6{advance_base[17]}}, advance_base}, 5'(-last_bytes));
     offset_pick = !end_deferred && registered_passed;
-    if (end_deferred)
-      offset_plain = {marker_distance[19], marker_distance} + 21'd8 - {17'd0, deferred_bytes};
-    else
-      offset_plain = {marker_distance[19], marker_distance} - {17'd0, tb_bytes};
-    offset_passed = {distance_plus[19], distance_plus} - {17'd0, tb_bytes};
-  end
-
-  // consume and jump, each range worked out in parallel and then picked
-  always_comb begin
-    // the last beat's bytes, less one beat when the end was deferred
-    last_bytes = end_deferred ? {1'b0, deferred_bytes} - 5'd8 : {1'b0, tb_bytes};
-    advance = advance_base + {{13{last_bytes[4]}}, last_bytes};
-    processed = seg_in_order && !end_first && !advance[17] && advance != 18'd0;
+    offset_base[0] = {marker_distance[19], marker_distance};
+    offset_base[1] = {distance_plus[19], distance_plus};
+    for (int form = 0; form < 2; form++) begin
+      offset_behind[form] = below({{3{offset_base[form][20]}}, offset_base[form]}, last_bytes);
+      offset_left[form] = 22'(subtract_count({{3{offset_base[form][20]}}, offset_base[form]},
+                                             {last_bytes[4], last_bytes}));
+      // the lead plus the bytes is the offset's low bits plus 8, give or take 16
+      if ($signed({1'b0, offset_base[form][3:0] ^ 4'b1000}) < $signed(last_bytes))
+        lead_wrap[form] = 2'd2;
+      else if ($signed({1'b0, offset_base[form][3:0] ^ 4'b1000}) - $signed({last_bytes[4], last_bytes}) >= 6'sd16)
+        lead_wrap[form] = 2'd0;
+      else
+        lead_wrap[form] = 2'd1;
+    end
     for (int range = 0; range < OOO_RANGES; range++) begin
-      consumed[range] = processed && range_live[range]
-                     && $signed(start_left[range]) <= $signed({{18{last_bytes[4]}}, last_bytes});
-      jumps[range] = consumed[range] && $signed(end_left[range]) > $signed({{18{last_bytes[4]}}, last_bytes});
-      range_length[range] = 22'(end_left[range] - {{18{last_bytes[4]}}, last_bytes});
-      plain_marks[range] = stretch_marks(offset_plain, range_length[range], registered_period);
-      passed_marks[range] = stretch_marks(offset_passed, range_length[range], registered_period);
-      {range_two[range], range_passes[range], range_overlap[range]} = offset_pick ? passed_marks[range] : plain_marks[range];
-      range_bytes[range] = seg_markers && lattice ? range_length[range] - range_overlap[range] : range_length[range];
+      start_passed[range] = at_most(start_left[range], last_bytes);
+      end_ahead[range] = !at_most(end_left[range], last_bytes);
+      consumed[range] = processed && range_live[range] && start_passed[range];
+      jumps[range] = consumed[range] && end_ahead[range];
+      range_length[range] = 22'(subtract_count(end_left[range], {last_bytes[4], last_bytes}));
+      range_length_short[range] = 22'(subtract_count(end_left[range], {last_bytes[4], last_bytes} + 6'd8));
+      for (int form = 0; form < 2; form++) begin
+        range_span[range][form] = end_left[range] - {{3{offset_base[form][20]}}, offset_base[form]};
+        for (int wrap = 0; wrap < 3; wrap++)
+          range_past_lead[range][form][wrap] = end_left[range] - {20'd0, offset_base[form][3:0] ^ 4'b1000}
+                                             + 24'(16 * (1 - wrap));
+        past_lead[range][form] = range_past_lead[range][form][lead_wrap[form]];
+        two_each[range][form] = $signed({{4{offset_base[form][20]}}, offset_base[form]})
+                              + $signed({6'd0, registered_period})
+                              < $signed({end_left[range][23], end_left[range]});
+        passes_each[range][form] = $signed({{4{offset_base[form][20]}}, offset_base[form]}) + 25'sd8
+                                 <= $signed({end_left[range][23], end_left[range]});
+        if (offset_behind[form])
+          stretch_each[range][form] = past_lead[range][form][23] ? 22'd0 : past_lead[range][form][21:0];
+        else if (!range_span[range][form][23] && range_span[range][form] != 24'd0)
+          stretch_each[range][form] = range_span[range][form] < 24'd8 ? offset_left[form] : range_length_short[range];
+        else
+          stretch_each[range][form] = range_length[range];
+      end
+      range_two[range] = two_each[range][offset_pick];
+      range_passes[range] = passes_each[range][offset_pick];
+      range_bytes[range] = seg_markers && lattice ? stretch_each[range][offset_pick] : range_length[range];
     end
     jump = 1'b0;
     jump_target = '0;
@@ -527,72 +759,107 @@ module pdu_tracker #(
       end
   end
 
-  // out-of-order record: merge what it touches, else take a free range, else widen the nearest
+  // Out-of-order record: merge what it touches, else take a free range,
+  // else widen the nearest. Each choice is a one-hot pick over compares
+  // made in parallel, and no pick waits for the full-table decision.
   always_comb begin
-    ooo_candidate = seg_hit && !seg_in_order && !end_first && end_length != 17'd0;
-    ooo_start = seg_ahead[21:0];
-    ooo_end = {1'b0, seg_ahead[21:0]} + {6'd0, end_length};
-    ooo_ok = ooo_candidate && seg_ahead[31:21] == 11'd0 && ooo_end <= 23'h100000;
+    ooo_candidate = seg_hit && !seg_in_order && !end_first && !length_zero;
+    ooo_ok = ooo_candidate && seg_window && !below(window_left, last_bytes);
     for (int range = 0; range < OOO_RANGES; range++)
-      touch[range] = range_live[range] && start_offset[range] <= ooo_end[21:0] && ooo_start <= end_offset[range];
+      touch[range] = range_live[range] && start_passed[range] && range_reaches[range];
 
     free_found = 1'b0;
-    free_range = '0;
+    free_pick = '0;
     for (int range = OOO_RANGES - 1; range >= 0; range--)
       if (ranges[range][31:0] == ranges[range][63:32]) begin
         free_found = 1'b1;
-        free_range = 2'(range);
+        free_pick = '0;
+        free_pick[range] = 1'b1;
       end
-    full = ooo_ok && !(|touch) && !free_found;
 
     // Nothing touches the segment when the table is full, so a range after
-    // it starts after its start and a range before it ends before it.
-    nearest = '0;
-    nearest_gap = '1;
-    nearest_start = '1;
-    for (int range = 0; range < OOO_RANGES; range++) begin
-      gap[range] = start_offset[range] > ooo_start ? start_offset[range] - ooo_end[21:0]
-                                                   : ooo_start - end_offset[range];
-      if (range_live[range] && (gap[range] < nearest_gap
-                                || (gap[range] == nearest_gap && start_offset[range] < nearest_start))) begin
-        nearest = 2'(range);
-        nearest_gap = gap[range];
-        nearest_start = start_offset[range];
-      end
-    end
-
-    // Each range is widened in parallel with the nearest search, and the
-    // pick comes last to keep the compares off the nearest select.
-    for (int range = 0; range < OOO_RANGES; range++) begin
-      reach_start[range] = start_offset[range] < ooo_start ? start_offset[range] : ooo_start;
-      reach_end[range] = end_offset[range] > ooo_end[21:0] ? end_offset[range] : ooo_end[21:0];
+    // it starts after its end and a range before it ends before its start.
+    // Between one of each, the sum of their distances from the segment start
+    // against the segment length says which is nearer.
+    for (int range = 0; range < OOO_RANGES; range++)
       for (int other = 0; other < OOO_RANGES; other++)
-        widen_touch[range][other] = range_live[other] && start_offset[other] <= reach_end[range]
-                                 && reach_start[range] <= end_offset[other];
+        if (range_after[range] && range_after[other]) begin
+          closer[range][other] = start_below[range][other];
+          level[range][other] = !start_below[range][other] && !start_below[other][range];
+        end else if (!range_after[range] && !range_after[other]) begin
+          closer[range][other] = end_above[range][other];
+          level[range][other] = !end_above[range][other] && !end_above[other][range];
+        end else if (range_after[range]) begin
+          closer[range][other] = below(gap_sum[range][other], last_bytes);
+          level[range][other] = equal_count(gap_sum[range][other], last_bytes);
+        end else begin
+          closer[range][other] = !at_most(gap_sum[other][range], last_bytes);
+          level[range][other] = equal_count(gap_sum[other][range], last_bytes);
+        end
+
+    // the nearest: fewest between, then the lower start, then the lower index
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      nearest[range] = range_live[range];
+      for (int other = 0; other < OOO_RANGES; other++)
+        if (other < range)
+          nearest[range] = nearest[range] && (!range_live[other] || closer[range][other]
+                                              || (level[range][other] && start_below[range][other]));
+        else if (other > range)
+          nearest[range] = nearest[range] && (!range_live[other] || closer[range][other]
+                                              || (level[range][other] && !start_below[other][range]));
     end
-    for (int range = 0; range < OOO_RANGES; range++)
-      taken[range] = full ? widen_touch[nearest][range] : touch[range];
 
-    merged_start_offset = ooo_start;
-    merged_end_offset = ooo_end[21:0];
-    merged_start = seg_seq;
-    merged_end = seg_seq + {15'd0, end_length};
+    // the nearest widened to the segment, and any range the widened one touches
     for (int range = 0; range < OOO_RANGES; range++)
-      if (taken[range]) begin
-        if (start_offset[range] < merged_start_offset) begin
-          merged_start_offset = start_offset[range];
-          merged_start = ranges[range][31:0];
-        end
-        if (end_offset[range] > merged_end_offset) begin
-          merged_end_offset = end_offset[range];
-          merged_end = ranges[range][63:32];
-        end
+      for (int other = 0; other < OOO_RANGES; other++)
+        widen_touch[range][other] = range_live[other]
+                                 && (start_within[other][range] || start_passed[other])
+                                 && (start_within[range][other] || range_reaches[other]);
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      taken[range] = touch[range];
+      if (!(|touch) && !free_found) begin
+        taken[range] = 1'b0;
+        for (int other = 0; other < OOO_RANGES; other++)
+          taken[range] = taken[range] || (nearest[other] && widen_touch[other][range]);
       end
+    end
 
-    destination = full ? nearest : free_range;
-    for (int range = OOO_RANGES - 1; range >= 0; range--)
-      if (touch[range])
-        destination = 2'(range);
+    // lowest start and highest end of the segment and what it takes
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      start_pick[range] = taken[range] && range_before[range];
+      end_pick[range] = taken[range] && end_ahead[range];
+      for (int other = 0; other < OOO_RANGES; other++)
+        if (other < range) begin
+          start_pick[range] = start_pick[range] && (!taken[other] || start_below[range][other]);
+          end_pick[range] = end_pick[range] && (!taken[other] || end_above[range][other]);
+        end else if (other > range) begin
+          start_pick[range] = start_pick[range] && (!taken[other] || !start_below[other][range]);
+          end_pick[range] = end_pick[range] && (!taken[other] || !end_above[other][range]);
+        end
+    end
+    merged_start = |start_pick ? '0 : seg_seq;
+    merged_end = |end_pick ? '0 : segment_end;
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      if (start_pick[range])
+        merged_start = merged_start | ranges[range][31:0];
+      if (end_pick[range])
+        merged_end = merged_end | ranges[range][63:32];
+    end
+
+    // a touched range, else a free one, else the nearest (range 0 when none is live)
+    for (int range = 0; range < OOO_RANGES; range++) begin
+      touch_first[range] = touch[range];
+      for (int other = 0; other < range; other++)
+        touch_first[range] = touch_first[range] && !touch[other];
+    end
+    if (|touch)
+      destination = touch_first;
+    else if (free_found)
+      destination = free_pick;
+    else if (|nearest)
+      destination = nearest;
+    else
+      destination = OOO_RANGES'(1);
   end
 
   always_comb begin
@@ -600,7 +867,7 @@ module pdu_tracker #(
     for (int range = 0; range < OOO_RANGES; range++) begin
       if (consumed[range] || (ooo_ok && taken[range]))
         ranges_after[range] = '0;
-      if (ooo_ok && int'(destination) == range)
+      if (ooo_ok && destination[range])
         ranges_after[range] = {merged_end, merged_start};
     end
     ranges_changed = (processed && |consumed) || ooo_ok;
@@ -641,34 +908,61 @@ module pdu_tracker #(
     else if (landing_here)
       cancel <= 1'b1;
 
+  // The skip is saturated when the segment starts 2^17 or more behind
+  // expected or starts after it, as found above without the subtract. The window holds the bytes from the
+  // segment start to 2^20 past expected, less those already taken, and
+  // applies while the start is within 2^21 after expected.
+  always_comb
+    for (int source = 0; source < 2; source++) begin
+      in_order_source[source] = !behind_source[source][31];
+      window_open_source[source] = behind_source[source][31:21] == 11'h7FF && behind_source[source][20:0] != 21'd0;
+      skip_next_source[source] = close_source[source] ? 17'd0
+                               : saturate_source[source] ? 17'h1FFF7 : skip_source[source];
+      advance_next_source[source] = saturate_source[source] ? 18'h20009 : advance_source[source];
+    end
+
   always_ff @(posedge clk) begin
     if (tb_valid && tb_first) begin
       seg_session <= lookup_session;
       seg_seq <= lookup_seq;
       seg_markers <= lookup_markers;
-      seg_ahead <= lookup_seq - source_expected;
+      seg_window <= window_open_source[carry];
       deferred_bytes <= tb_bytes;
+      deferred_last <= {1'b0, tb_bytes} - 5'd8;
       for (int range = 0; range < OOO_RANGES; range++) begin
-        start_offset[range] <= start_distance[range][21:0];
-        end_offset[range] <= finish_distance[range][21:0];
-        range_live[range] <= source_ranges[range][31:0] != source_ranges[range][63:32]
-                          && start_distance[range][31:22] == 10'd0 && finish_distance[range][31:22] == 10'd0;
+        range_live[range] <= live_source[carry_ranges[range % 2]][range];
+        range_after[range] <= $signed(start_left_source[carry_ranges[range % 2]][range]) > -24'sd8;
+        range_before[range] <= $signed(start_left_source[carry_ranges[range % 2]][range]) < -24'sd8;
+        range_reaches[range] <= $signed(end_left_source[carry_ranges[range % 2]][range]) >= -24'sd8;
+        for (int other = 0; other < OOO_RANGES; other++) begin
+          start_below[range][other] <= start_below_source[carry_ranges[range % 2]][range][other];
+          end_above[range][other] <= end_above_source[carry_ranges[range % 2]][range][other];
+          start_within[range][other] <= start_within_source[carry_ranges[range % 2]][range][other];
+        end
       end
     end
     if (tb_valid) begin
-      skip_left <= beat_skip_left[16:3] != 14'd0 ? beat_skip_left - 17'd8 : 17'd0;
+      skip_left <= tb_first ? skip_next_source[carry]
+                 : skip_left[16:3] != 14'd0 ? skip_left - 17'd8 : 17'd0;
       beat_seq <= beat_seq_now + 32'd8;
       beat_offset <= beat_offset_now + 17'd8;
-      advance_base <= tb_first ? 18'd8 - {1'b0, beat_skip_left} : advance_base + 18'd8;
-      // range ends against the stream position after this beat
-      for (int range = 0; range < OOO_RANGES; range++)
+      advance_base <= tb_first ? advance_next_source[carry] : advance_base + 18'd8;
+      // range ends, sums and the window against the stream position after this beat
+      for (int range = 0; range < OOO_RANGES; range++) begin
         if (tb_first) begin
-          start_left[range] <= {1'b0, start_distance[range][21:0]} + {6'd0, beat_skip_left} - 23'd8;
-          end_left[range] <= {1'b0, finish_distance[range][21:0]} + {6'd0, beat_skip_left} - 23'd8;
+          start_left[range] <= start_left_source[carry_ranges[range % 2]][range];
+          end_left[range] <= end_left_source[carry_ranges[range % 2]][range];
         end else begin
-          start_left[range] <= start_left[range] - 23'd8;
-          end_left[range] <= end_left[range] - 23'd8;
+          start_left[range] <= start_left[range] - 24'd8;
+          end_left[range] <= end_left[range] - 24'd8;
         end
+        for (int other = 0; other < OOO_RANGES; other++)
+          if (tb_first)
+            gap_sum[range][other] <= gap_sum_source[carry_ranges[range % 2]][range][other];
+          else
+            gap_sum[range][other] <= gap_sum[range][other] - 24'd8;
+      end
+      window_left <= tb_first ? window_source[carry] : window_left - 24'd8;
       marker_distance <= distance_after;
       distance_plus <= distance_plus_next;
     end
@@ -693,15 +987,22 @@ module pdu_tracker #(
           mark_whole <= whole_now;
       end
     end else if (tb_valid && beat_hit) begin
-      expected <= expected_after;
+      if (any_taken)
+        expected <= add_count(beat_seq_now, tb_bytes);
+      else if (tb_first && !carry)
+        expected <= stored_state[31:0];
       next_marker <= next_marker_after;
-      interval <= beat_interval;
+      if (tb_first && !carry_state) begin
+        interval <= stored_state[111:96];
+        period <= {1'b0, stored_state[111:96], 2'b00} + 19'd8;
+      end
       lattice <= beat_lattice;
       mark_copy <= beat_in_order ? copy_now : beat_mark_copy;
       mark_equal <= beat_in_order ? equal_now : beat_mark_equal;
       mark_whole <= beat_in_order ? whole_now : beat_mark_whole;
-      if (tb_first)
-        ranges <= source_ranges;
+      if (tb_first && !carry)
+        for (int range = 0; range < OOO_RANGES; range++)
+          ranges[range] <= stored_from_table ? '0 : stored_ranges[range];
     end
 
   assign final_expected = expected;

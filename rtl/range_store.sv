@@ -2,7 +2,11 @@
 // session address. The lookup read at A2 always gets the port, and segment
 // write-backs wait in a two-entry queue that the lookup reads forward from.
 // A session write from the table bus marks the session stale instead of
-// writing the macros, so the commit never waits for the port.
+// writing the macros, so the commit never waits for the port. The forwarding
+// choice is registered a cycle ahead, and a write-back clears its stale flag
+// a cycle late with the reads looking past the pending clear, so the late
+// write-back from the tracker reaches neither the output select nor the 512
+// flags.
 module range_store #(
   parameter int OOO_RANGES = 2
 ) (
@@ -56,6 +60,8 @@ module range_store #(
 
   logic [511:0]                      stale;
   logic                              table_stale;
+  logic                              clean_valid;
+  logic [8:0]                        clean_session;
 
   logic                              macro_enable;
   logic                              macro_write;
@@ -71,16 +77,22 @@ module range_store #(
   logic                              second_valid;
   logic [8:0]                        second_session;
   logic                              second_stale;
-  logic [8:0]                        third_session;
-  logic                              third_stale;
   logic                              caught_valid;
   logic [OOO_RANGES-1:0][63:0]       caught_ranges;
+  logic                              caught_next;
+  logic [1:0]                        match_next;
+  logic [1:0]                        pick_queue;
+  logic                              pick_caught;
+  logic                              pick_read;
+  logic [1:0]                        pick_queue_n;
+  logic                              pick_caught_n;
+  logic                              pick_read_n;
 
   // port use: lookup, then the queue head, then the table
   assign queue_drain = queue_valid[0] && !lookup_read;
   assign table_go = table_request && !lookup_read && !queue_valid[0] && !write_valid;
   assign table_grant = table_go;
-  assign table_stale = stale[table_session];
+  assign table_stale = stale[table_session] && !(clean_valid && clean_session == table_session);
 
   always_comb begin
     macro_enable = lookup_read || queue_drain || table_go;
@@ -203,17 +215,27 @@ module range_store #(
     queue_ranges <= next_ranges;
   end
 
-  // stale flags
+  // Stale flags. A write-back's clear lands one edge late, ahead of that
+  // edge's own changes, which is the order they had.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      clean_valid <= 1'b0;
+    else
+      clean_valid <= write_valid;
+
+  always_ff @(posedge clk)
+    clean_session <= write_session;
+
   always_ff @(posedge clk)
     if (!rst_n)
       stale <= '0;
     else begin
+      if (clean_valid)
+        stale[clean_session] <= 1'b0;
       if (clear_valid)
         stale[clear_session] <= 1'b1;
       if (table_go && table_write)
         stale[table_session] <= 1'b0;
-      if (write_valid)
-        stale[write_session] <= 1'b0;
     end
 
   // table read data, two cycles after the grant
@@ -239,30 +261,59 @@ module range_store #(
 
   always_ff @(posedge clk) begin
     second_session <= lookup_session;
-    second_stale <= stale[lookup_session];
-    third_session <= second_session;
-    third_stale <= second_stale;
+    second_stale <= stale[lookup_session] && !(clean_valid && clean_session == lookup_session);
   end
 
   // the queue head written on A3 is caught for the lookup of the same session
+  assign caught_next = second_valid ? queue_drain && queue_session[0] == second_session : caught_valid;
+
   always_ff @(posedge clk)
     if (!rst_n)
       caught_valid <= 1'b0;
-    else if (second_valid)
-      caught_valid <= queue_drain && queue_session[0] == second_session;
+    else
+      caught_valid <= caught_next;
 
   always_ff @(posedge clk)
     if (second_valid)
       caught_ranges <= queue_ranges[0];
 
-  always_comb begin
-    lookup_ranges = third_stale ? '0 : read_data;
-    if (caught_valid)
-      lookup_ranges = caught_ranges;
-    if (queue_valid[0] && queue_session[0] == third_session)
-      lookup_ranges = queue_ranges[0];
-    if (queue_valid[1] && queue_session[1] == third_session)
-      lookup_ranges = queue_ranges[1];
-  end
+  // Lookup forwarding: the newer queue entry, the older, the caught head,
+  // then the read data unless stale. The choice is made one-hot a cycle
+  // ahead from the queue's next state. The even and the odd ranges have a
+  // copy each, the odd one held inverted so that synthesis keeps both.
+  always_comb
+    for (int entry = 0; entry < 2; entry++)
+      match_next[entry] = next_valid[entry] && next_session[entry] == second_session;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      pick_queue <= '0;
+      pick_caught <= 1'b0;
+      pick_read <= 1'b0;
+      pick_queue_n <= '1;
+      pick_caught_n <= 1'b1;
+      pick_read_n <= 1'b1;
+    end else begin
+      pick_queue[1] <= match_next[1];
+      pick_queue[0] <= !match_next[1] && match_next[0];
+      pick_caught <= !(|match_next) && caught_next;
+      pick_read <= !(|match_next) && !caught_next && !second_stale;
+      pick_queue_n <= ~{match_next[1], !match_next[1] && match_next[0]};
+      pick_caught_n <= !(!(|match_next) && caught_next);
+      pick_read_n <= !(!(|match_next) && !caught_next && !second_stale);
+    end
+
+  always_comb
+    for (int range = 0; range < OOO_RANGES; range++)
+      if (range % 2 == 0)
+        lookup_ranges[range] = ({64{pick_queue[1]}} & queue_ranges[1][range])
+                             | ({64{pick_queue[0]}} & queue_ranges[0][range])
+                             | ({64{pick_caught}} & caught_ranges[range])
+                             | ({64{pick_read}} & read_data[range]);
+      else
+        lookup_ranges[range] = ({64{!pick_queue_n[1]}} & queue_ranges[1][range])
+                             | ({64{!pick_queue_n[0]}} & queue_ranges[0][range])
+                             | ({64{!pick_caught_n}} & caught_ranges[range])
+                             | ({64{!pick_read_n}} & read_data[range]);
 
 endmodule
