@@ -205,6 +205,7 @@ check-sram-pins-bad:
 	grep -q "^FAIL sram pins" $(SRAM_PINS_DIR)/bad/check.txt
 	@echo "check-sram-pins-bad: the asynchronous reset was caught"
 
+include mk/route.mk
 include mk/checks.mk
 
 # Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, then the

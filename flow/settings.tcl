@@ -73,3 +73,51 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # scan
 set scan_chains 16
+
+# spares
+# The reach is measured from each cell to the middle of the nearest group, and the groups are
+# spread for the reach less the margin, which covers their legalization.
+set spare_group {flop sg13g2_sdfrbpq_1 nand sg13g2_nand2_2 nor sg13g2_nor2_2 inv sg13g2_inv_4 buf sg13g2_buf_4}
+set spare_area_share 0.01
+set spare_reach 150.0
+set spare_reach_margin 10.0
+set spare_bin 10.0
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_size 8
+set clock_leaf_diameter 50.0
+set clock_buffer_distance 300.0
+set test_clock_chain_buffer sg13g2_buf_2
+
+# The SRAM clock pins lead the registers within the radius by the lead, in ns at slow. The wire
+# delay (ns per um) only ranks the tree nets before the buffer's delay is measured.
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.3
+set sram_clock_tolerance 0.1
+set sram_clock_delay_guess 0.2
+set sram_clock_radius 200.0
+set sram_clock_wire_delay 0.0003
+set sram_clock_reach 400.0
+
+# timing repair after the tree
+set setup_repair_passes 20
+set hold_margin 0.1
+set hold_buffer_percent 30
+
+# routing
+# Rows B and C leave the wires between the bands only the corridors and the core's edges, so the
+# upright layers keep most of their tracks. With 0.65 on Metal2 and 0.15 on Metal4, global route
+# overflowed over the middle rows.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05}
+set route_congestion_iterations 100
+set route_hold_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set antenna_route_rounds 3
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share_min 0.70
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64

@@ -1,0 +1,65 @@
+# Global route, repair on its parasitics and antenna diodes
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocked.tcl
+load_clocked_stage 4_3_repair.odb placement
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+# The spares are dont_touch and were connected when they were made.
+suppress_message ODB 383
+
+proc hold_slack {corner} {
+  return [ns [lindex [lsort -real [lmap end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] { $end slack }]] 0]]
+}
+proc summary {label} {
+  return [format "%-24s setup WNS %8.3f  TNS %11.3f  hold slow %7.3f  fast %7.3f" $label \
+    [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] [hold_slack slow] [hold_slack fast]]
+}
+set figures [list [summary "placement estimate"]]
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+lappend figures [summary "global route"]
+
+# Repair on the routes' parasitics. The cells that move are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[hold_slack slow] < 0.0 || [hold_slack fast] < 0.0} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+lappend figures [summary "repaired"]
+
+# antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_grt_antennas.txt
+
+estimate_parasitics -global_routing
+lappend figures [summary "with antenna diodes"]
+
+set report [open $reports/5_grt.txt w]
+puts $report "Global route, func with test controls free, global-route parasitics (ns)\n"
+puts $report [join $figures \n]
+puts $report "\nGlobal route ended without overflow, since it stops on any."
+puts $report "\nCells"
+dict for {kind count} [cell_counts] { puts $report [format "%-20s %7d" $kind $count] }
+close $report
+sta::redirect_file_begin $reports/5_grt_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+sta::redirect_file_end
+puts [exec cat $reports/5_grt.txt]
+
+save_stage 5_1_grt.odb

@@ -1,0 +1,55 @@
+# Setup and hold repair on the built clock tree
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocked.tcl
+load_clocked_stage 4_2_cts.odb placement
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+# The spares are dont_touch and were connected when they were made.
+suppress_message ODB 383
+
+proc hold_slack {corner} {
+  return [ns [lindex [lsort -real [lmap end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] { $end slack }]] 0]]
+}
+proc summary {label} {
+  return [format "%-22s setup WNS %8.3f  TNS %11.3f  hold slow %7.3f  fast %7.3f" $label \
+    [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] [hold_slack slow] [hold_slack fast]]
+}
+set figures [list [summary "after the tree"]]
+sta::redirect_file_begin $reports/4_hold_before.txt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
+sta::redirect_file_end
+
+# Setup repair is bounded, since the worst paths miss by far more than sizing can give back.
+repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
+lappend figures [summary "after setup repair"]
+
+# Hold is repaired against every corner at once. Paths whose setup already fails get delay too
+# when the first pass leaves them, because hold is met in every mode and setup is an RTL matter.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[hold_slack slow] < 0.0 || [hold_slack fast] < 0.0} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+}
+lappend figures [summary "after hold repair"]
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+lappend figures [summary "legalized"]
+
+set report [open $reports/4_repair.txt w]
+puts $report "Timing repair after the tree, func with test controls free, placement parasitics (ns)\n"
+puts $report [join $figures \n]
+puts $report "\nCells"
+dict for {kind count} [cell_counts] { puts $report [format "%-20s %7d" $kind $count] }
+close $report
+sta::redirect_file_begin $reports/4_repair_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+sta::redirect_file_end
+puts [exec cat $reports/4_repair.txt]
+
+save_stage 4_3_repair.odb
