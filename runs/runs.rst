@@ -32,3 +32,27 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.620 + 1.746, 59% of the core
+   * - `third_placement <third_placement.rst>`_
+     - detailed placement
+     - -7.114
+     - -30,643
+     - -0.481 / -0.199
+     - not routed
+     - not run
+     - 1.638 + 1.746
+   * - `first_route <first_route.rst>`_
+     - detailed route, GDS
+     - -2.258 (flow's OpenRCX, unconfirmed)
+     - -6,472
+     - -0.620 / -0.301
+     - 0
+     - 0 router violations
+     - 52.04% at sizing, 60.49% built
+   * - `tracker_placement <tracker_placement.rst>`_
+     - detailed placement
+     - -8.561
+     - -27,661
+     - -0.578 / -0.240
+     - not routed
+     - not run
+     - 1.625 + 1.746

@@ -2,41 +2,51 @@
 
 Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-array front end. It follows the TCP byte streams of up to 512 iSCSI sessions, finds every PDU header in them, and gives the buffer manager one verdict per header: session, stream offset, opcode, LUN, task tag, data length, and pass or drop with its reason. It takes one 64-bit beat per cycle at 120 MHz, carries the buffer manager's 146-bit write bus through one register stage, and is set up over a 32-bit AHB-Lite slave. The block is one flat level, `congaree_ice`, on IHP SG13G2 with 12 SRAM macros.
 
-![placed layout](runs/second_placement.png)
+![routed layout](runs/first_route.png)
 
-The picture is the placed database of run `second_placement` (commit e8fcf23): the twelve SRAM macros in four rows with the logic bands between them, under the power grid.
+The picture is the detail-routed database of run `first_route` (RTL of commit 178cced, flow of commit 584c337): the twelve SRAM macros in four rows with the routed logic bands between them.
 
 ## Targets and results
 
-Nothing is signed off yet. The RTL passes its testbench, and the placed design misses the cycle in the tracking core.
+Nothing is signed off yet. The RTL passes its testbench and mutant bars, the design has been taken through clock trees and detailed routing to a filled GDS once, and it still misses the cycle in the tracking core.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | bench, 55db6c2 |
-| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | bench, 55db6c2 |
-| testbench runs on the RTL | 12 of 12 pass | 12 of 12 pass | bench, 55db6c2 |
-| placed setup slack, slow, `func` (milestone) | no worse than -0.42 ns | -6.54 ns | second_placement, e8fcf23 |
-| worst SRAM read path, slow, placed | met | +0.14 ns | second_placement, e8fcf23 |
-| hold, slow / fast, placed, before hold repair | met after repair | -0.39 / -0.15 ns | second_placement, e8fcf23 |
-| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 73,293 without ABC buffers | second_placement, e8fcf23 |
-| utilization (macros and cells over core) | 52% | 51.99% at sizing | second_placement, e8fcf23 |
-| registers driving SRAM pins without asynchronous reset | all | all (2,094) | check-sram-pins, 56f6b17 |
+| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | bench, 24758de |
+| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | bench, 24758de |
+| testbench runs on the RTL | 12 of 12 pass | 12 of 12 pass | bench, 24758de |
+| mutants (all, control) | 26 of 30, 14 of 20 | passed, survivors listed below | mutants, 24758de |
+| line and branch coverage | 90% | passed (98.1% lines, 97.1% branches at c7ad627) | coverage, 24758de |
+| placed setup slack, slow, `func` (milestone) | no worse than -0.42 ns | -8.56 ns | tracker_placement, 24758de |
+| placed setup slack before the tracker rework | | -7.11 ns | third_placement, 178cced |
+| worst SRAM read path, slow, placed | met | -0.16 ns before the tree | third_placement, 178cced |
+| hold, slow / fast, after routing | met | -0.62 / -0.30 ns (flow's OpenRCX) | first_route, 178cced |
+| setup, slow, after routing | met | -2.26 ns (flow's OpenRCX, unconfirmed) | first_route, 178cced |
+| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 73,787 without ABC buffers | third_placement, 178cced |
+| utilization (macros and cells over core, at sizing) | 52% | 52.04% (60.49% as built) | check-layout on first_route |
+| decap share of free row area | 70% | 93.8% | check-layout on first_route |
+| spare groups | 1%, within 150 um | 1.05%, 149.4 um | check-layout on first_route |
+| router violations, antenna | 0 | 0, 0 | first_route, 178cced |
+| global route overflow | 0 | 0 | first_route, 178cced |
+| metal density after fill | 35% on Metal1 to Metal5 | Metal2 to Metal5 at 24 to 30%, missed | first_route, 178cced |
+| registers driving SRAM pins without asynchronous reset | all | all | check-sram-pins, 24758de |
 | control outputs known after reset (four-state) | all | all | check-reset, eecfdbc |
-| setup and hold in every mode on the filled database | met | not routed yet | |
-| static IR drop at the workload | 1.6% | not run | |
-| antenna, density, DRC, LVS | clean | not run | |
-| decap share, spares | 70%, 1% within 150 um | not built | |
-| mutants (all, control) | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | mutants, 55db6c2 (tb/pending) |
+| static IR drop at the workload | 1.6% | 0.86% VDD, estimate at 0.1 activity on a placed database | reports, f046ba1 |
+| setup and hold in every mode on the filled database, DRC, LVS | met, clean | full sign-off run on first_route started, see runs/first_route.rst | |
 
 ## Open
 
-- The tracking core misses the cycle by 6.5 ns in the straddle slot directory (allocation and the 64-way field select), and the range widening added since lengthens the tracker's record path.
-- The design holds more than twice the planned cells, most of them flops of the slot directory and tie cells for flops without reset.
-- The mutant check catches 25 of 30 over all modules, one short of the bar; the five survivors are listed in tb/pending.
-- Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13, and one eviction case does not take the header opened earliest (doc/design_review.rst, B7 and B8).
-- `+test=races` with seeds 4 and 5, outside the twelve runs, misses the latency bound on a no-connection verdict.
+- The tracking core misses the cycle: -8.56 ns placed after the tracker's rework (24758de), with the worst paths now from the tracker's first-beat register through the straddle slot choice into the slot directory flops and the header assembler. The slot directory rework is not in yet.
+- Hold after detailed routing is -0.62 ns at slow and -0.30 ns at fast; a hold ECO on the routed database is the next flow stage.
+- Metal fill leaves Metal2 to Metal5 under the 35% density minimum on the routed layout.
+- The routed setup figure of the flow (-2.26 ns) disagrees with its global-route estimate (-7.97 ns) and is unconfirmed.
+- The spare groups reach every cell with 0.6 um to spare.
+- Mutant survivors: a constant bit of header_bytes at a cut (no header can start in that beat), an MBIST fail flag stuck at 0 (needs a memory fault), a synchronizer second-stage reset, the AHB crossing's dropped flag, and three range-compare terms of the reworked tracker.
+- Two segments back to back that each give three verdicts overflow the tracker's verdict buffer (doc/design_review.rst, B9); the bench leaves a cycle after each such segment, and `+test=random +seed=1 +dense_gap=0` shows the fault.
+- Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13, and one eviction case does not take the header opened earliest (B7, B8).
 - A jump over an out-of-order stretch holding two or more markers loses the marker lattice (the interface specification, section Segments against the stream).
-- Clock tree, routing, fill, GDS, the full sign-off run and the hand-off views are not built yet.
+- The specification describes the range write-back holding register as one entry; the range store holds two.
+- The hand-off Liberty views, abstract and SPEF have been built only on a placed database; the scan shift simulation has not yet run on a routed netlist. RTL freeze is not declared.
 - Flat timing across levels does not apply: the block is one flat level.
 
 ## Using it
@@ -49,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist).
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
