@@ -15,6 +15,7 @@
     "rtl/regs.sv",
     "rtl/reset_sync.sv",
     "rtl/crc32c_64.sv",
+    "rtl/crc32c_residue.sv",
     "rtl/header_assembler.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/lun_store.sv",

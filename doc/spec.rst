@@ -87,7 +87,7 @@ edge         registered
 A0           beat 0 and its descriptor in the input register, and the bucket address in the four connection SRAMs
 A1           connection read data, next to the macros
 A2           way compare done. The session index goes to the session, OOO and straddle SRAMs, the initiator index to the LUN SRAM, and the straddle slot is found in the directory
-A3           session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro. Beat 0 reaches the tracker stage (input register plus three delay stages)
+A3           session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro, and the slot's directory fields. Beat 0 reaches the tracker stage (input register plus three delay stages)
 A3+k         beat k in the tracker's position stage (sequence, markers, ranges), one beat per cycle
 A4+k         beat k in the header assembler (alignment, CRC32C, fields, checks)
 A(5+j)       verdict of a header that completes in beat j, in the tracking core's verdict buffer, and on the port
@@ -188,14 +188,21 @@ LUN tail flag                 1      slot word, bit 62, set by a nonzero byte in
 spare                         1      slot word, bit 63, written 0
 valid                         1      directory flop
 owner session                 9      directory flops
-header bytes still needed     11     directory flops
 LUN (header bytes 8 and 9)    16     directory flops
 TotalAHSLength                8      directory flops
 distance to the header start  11     directory flops, for ``vrd_offset`` of a resumed header
 age rank                      6      directory flops, for eviction of the earliest opened
 ============================= ====== ==========================================================
 
-The segment that cuts a header writes the whole word, with the fields it has not yet seen at 0. A later segment that adds fields writes only their bytes, using the macro's bit mask, and the LUN tail flag is only ever set, so no field write needs a read first. Only the segment whose length can complete the header reads the word, which the directory's bytes-still-needed count tells at A2. A segment therefore makes at most one slot read and one slot write. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2. A cut takes any free slot and evicts the oldest open header only when all 64 are open.
+The fields of a slot take 98 bits and the word holds 64, so the LUN, TotalAHSLength and distance stay in flops. A second word per slot would need a second access per segment, which the macro does not have (review row S2).
+
+Every lookup reads the word of the slot it finds, at A2, and every save writes the whole word through a two-entry write queue that drains on edges without a lookup read. A segment therefore makes at most one slot read and one slot write. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2. A cut takes any free slot and evicts the header opened earliest only when all 64 are open.
+
+Directory timing. A segment end picks its slot on the edge of its write-back. The pick reads only the directory flops and the segment's slot and session, and takes the slot that the tracker still holds for the segment, else the first free slot, else the slot of rank 0. It therefore runs beside the header assembler's last beat, and only the register enables wait for the save itself. The flops, the ranks and the write queue take the change one edge later from a register that holds it, the pending change. The lookup, the read side and the next pick each look at the pending change as well, so to them the change lands on the write-back edge. The header assembler ends a segment on edge A(max(n, 2) + 4), and the next segment starts at least max(n, 2) edges after it. Only a one-beat segment with a framing error ends an edge earlier, and it never saves. Saves are therefore at least two edges apart, so no change is pending when a save is picked, which an assertion checks.
+
+Age. Each open slot has a rank, the number of open slots whose header was opened earlier, and a cut into a full directory evicts the slot of rank 0. A slot leaves its rank when it is freed, cleared, evicted, or given a header that the saving segment opened, and every younger rank drops by one. A slot given a new header takes the highest rank. So a segment that completes its session's open header and cuts the next one moves its slot to the youngest rank, and eviction follows the time each header was opened. Because the cleared slot's rank is only known on the clear's own edge, the ranks drop for a clear one edge later. A directory with that drop still pending has a free slot, so no eviction reads a rank before it drops.
+
+Read side. In the cycle after A2 the slot found at A2, or the one that the pending change gives the session, selects the slot's fields from the directory, and they are registered at A3 with the newest queued word for the slot. In the tracker's first cycle only a change picked at A3 is left, and it can only take the slot away, by an eviction or a free. An eviction picked at A4 is flagged to the header assembler with the load.
 
 Hazards and forwarding
 ----------------------
@@ -204,13 +211,13 @@ The rules seen at the ports are in the interface specification, section Races. T
 
 Session state. A segment reads its session at A2, and the segments before it write back at A(6+n) of their own timing, so several writes can be in flight across the read edge, and one can land on it. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered beside the read data, and the mux sits after the read register, in the tracker's cycle.
 
-Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match.
+Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match. Any earlier segment of the session has written back by A2 of a segment that does not follow it, and the read side takes that change from the pending change. An assertion checks that no change of the session's own is picked at A3 for a segment that loads its slot.
 
-Out-of-order ranges. The OOO macros have one port each. A range write-back writes the macro directly, and goes into a one-entry holding register only on an edge that a lookup read takes, to be written on the next edge. The plan sent every write-back through the holding register, and the pipeline model showed that a two-beat segment followed by a one-beat segment then overruns it. Reads forward from the holding register when the session matches. The straddle word uses the same kind of holding register, and a read merges any pending write to its slot through the write's bit mask.
+Out-of-order ranges. The OOO macros have one port each. A range write-back writes the macro directly, and goes into a one-entry holding register only on an edge that a lookup read takes, to be written on the next edge. The plan sent every write-back through the holding register, and the pipeline model showed that a two-beat segment followed by a one-beat segment then overruns it. Reads forward from the holding register when the session matches. The straddle word goes through its own two-entry write queue, and a read takes the newest queued word for its slot.
 
 AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges, by a flag per session beside the range macros so that it never waits for them, and frees its straddle slot, so an old header is never resumed.
 
-Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A slot's directory bits are cleared only while they still name the clearing session, so a late write-back of the evicted session cannot free the new owner's slot.
+Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A segment of the evicted session that started before the evicting one has written back already, and one that started after it meets the eviction at its lookup, its read side or, at the latest, its load at A4. A session write cancels the write-back of its session's segments in flight. A slot that the tracker still holds at a write-back therefore names the segment's session, so a late write-back of the evicted session cannot free the new owner's slot. The pick takes the tracker's slot without reading the owner bits, and an assertion checks it against them. A session write clears only the slot that names its own session.
 
 SRAM pins. Every register that drives an SRAM pin (address, data, mask, enables and the BIST pattern) is reset synchronously from the synchronized core reset. An asynchronous clear would change an SRAM input at an arbitrary time, possibly inside its hold window after an SRAM clock edge, and corrupt the word being written. No logic stands between an SRAM output and its register.
 

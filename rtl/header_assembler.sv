@@ -1,9 +1,10 @@
 // Header assembler, the parse half of the tracker stage, one cycle behind
 // the PDU boundary tracker. It follows the bytes to the next header, the
 // open header's bytes, fields and running CRC32C, and makes the verdicts.
-// The digest is checked by running the CRC over the digest bytes too and
-// comparing with the CRC32C residue. At the segment end it applies the
-// range jump, writes the session back and saves or frees the straddle slot.
+// At the segment end it applies the range jump, writes the session back
+// and saves or frees the straddle slot. Everything a new header needs is
+// formed for each place it can start, and the digest check, which comes
+// last, only gates the few results that a bad digest changes.
 module header_assembler (
   input  logic                clk,
   input  logic                rst_n,
@@ -66,8 +67,7 @@ module header_assembler (
   input  logic [63:0]         lun_row,
 
   // straddle slot events
-  input  logic                evict_valid,
-  input  logic [5:0]          evict_slot,
+  input  logic                evict_loaded,
   input  logic [5:0]          save_slot,
 
   // session write landing on the coming edge
@@ -89,13 +89,13 @@ module header_assembler (
   output logic [8:0]          op_session,
   output logic                op_slot_valid,
   output logic [5:0]          op_slot,
+  output logic                op_fresh,
   output logic [63:0]         op_word,
   output logic [15:0]         op_lun,
   output logic [7:0]          op_ahs,
   output logic [10:0]         op_span
 );
 
-  localparam logic [31:0] RESIDUE = 32'hB798_B438;
   localparam logic [1:0]  KEEP = 2'd0;
   localparam logic [1:0]  ZERO = 2'd1;
   localparam logic [1:0]  DATA = 2'd2;
@@ -142,58 +142,67 @@ module header_assembler (
   logic [15:0]  lun;
   logic         lun_bad;
   logic [31:0]  itt;
+  logic         opened;
 
-  // state at the start of the beat
-  logic         in_sync;
-  logic         in_open;
-  logic         in_lost_pending;
-  logic [24:0]  in_remaining;
-  logic [31:0]  in_crc;
-  logic [10:0]  in_header_bytes;
-  logic [10:0]  in_need;
-  logic [24:0]  in_length;
-  logic [31:0]  in_offset;
+  // beat start
+  logic         evicted;
   logic         in_slot_valid;
-  logic [5:0]   in_slot;
-  logic [5:0]   in_opcode;
-  logic [7:0]   in_ahs;
-  logic [23:0]  in_dsl;
-  logic [15:0]  in_lun;
-  logic         in_lun_bad;
-  logic [31:0]  in_itt;
-  logic         in_header_digest;
-  logic         in_data_digest;
+  logic         in_lost_pending;
   logic [63:0]  in_row;
 
-  // beat
+  // where headers end and start in this beat
   logic         beat_active;
   logic         lost_now;
   logic         parse_sync;
   logic         regain;
-  logic [3:0]   base;
-  logic [24:0]  to_header;
   logic         continuing;
   logic         start_first;
   logic [3:0]   first_start;
+  logic [3:0]   marker_start;
   logic         ends;
   logic [3:0]   end_lane;
-  logic         digest_bad;
-  logic         start_second;
-  logic [3:0]   second_start;
-  logic         starting;
   logic         start_after_end;
+  logic [3:0]   second_start;
   logic         window_start;
-  logic [3:0]   start_lane;
-  logic [31:0]  crc_all;
-  logic [31:0]  crc_to_end;
-  logic [31:0]  crc_new;
-  logic [19:0]  take;
-  logic [19:0][7:0] field_byte;
-  logic [10:0]  new_length;
+  logic [2:0]   start_lane;
+  logic [3:0]   first_count;
+  logic [3:0]   second_count;
+  logic [3:0]   start_count;
+  logic         residue_match;
+  logic         digest_bad;
+  logic         bad_beat;
+
+  // header bytes 0 to 19 found in this beat
+  logic [19:0]       continue_reach;
+  logic [19:0]       take;
+  logic [19:0][7:0]  field_byte;
+  logic [63:0]       window_data;
+
+  // values a new header starts with, for each place it can start
+  logic [3:0][10:0]  lane_need;
+  logic [10:0]       fresh_need;
+  logic [10:0]       marker_need;
+  logic [10:0]       second_need;
+  logic [31:0]       fresh_offset;
+  logic [31:0]       marker_offset;
+  logic [31:0]       second_offset;
+  logic [10:0]       fresh_span;
+  logic [10:0]       marker_span;
+  logic [10:0]       second_span;
+  logic [31:0]       crc_all;
+  logic [31:0]       crc_fresh;
+  logic [31:0]       crc_marker;
+  logic [31:0]       crc_second;
+  logic [10:0]       continue_need;
+  logic [23:0]       continue_dsl;
+  logic [24:0]       window_length;
+  logic [24:0]       continue_length;
 
   // state after the beat
   logic         beat_sync;
+  logic         beat_sync_good;
   logic         beat_open;
+  logic         beat_open_good;
   logic         beat_lost_pending;
   logic [24:0]  beat_remaining;
   logic [1:0]   remaining_code;
@@ -212,26 +221,27 @@ module header_assembler (
   logic [15:0]  beat_lun;
   logic         beat_lun_bad;
   logic [31:0]  beat_itt;
+  logic         beat_opened;
 
   // header verdict
   logic         opcode_ok;
   logic         lun_checked;
-  logic         lun_method_high;
   logic         lun_format_bad;
-  logic [5:0]   lun_number;
+  logic [3:0]   field_reason;
   logic [3:0]   header_reason;
   logic         beat_verdict;
   logic [123:0] beat_verdict_data;
+  logic [123:0] lost_data;
+  logic [123:0] final_data;
 
   // segment end
-  logic         end_sync;
-  logic         end_open;
-  logic [24:0]  end_remaining;
+  logic         end_sync_good;
+  logic         end_open_good;
+  logic         jump_here;
+  logic         jump_lost_good;
   logic         jump_lost;
-  logic         end_lost;
-  logic [31:0]  end_lost_offset;
   logic         final_verdict;
-  logic [3:0]   final_reason;
+  logic         last_sync_good;
   logic         last_sync;
   logic         last_open;
   logic [24:0]  last_remaining;
@@ -241,197 +251,255 @@ module header_assembler (
 
   assign landing_here = landing_from_table && landing_session == pt_session;
 
-  // state at the start of the beat
-  always_comb begin
-    in_sync = sync;
-    in_open = open;
-    in_lost_pending = lost_pending;
-    in_remaining = remaining;
-    in_crc = crc;
-    in_header_bytes = header_bytes;
-    in_need = need;
-    in_length = length;
-    in_offset = offset;
-    in_slot_valid = slot_valid;
-    in_slot = slot;
-    in_opcode = opcode;
-    in_ahs = ahs;
-    in_dsl = dsl;
-    in_lun = lun;
-    in_lun_bad = lun_bad;
-    in_itt = itt;
-    in_header_digest = pt_header_digest;
-    in_data_digest = pt_data_digest;
-    in_row = pt_first ? lun_row : seg_row;
-    // a slot evicted on the edge that ended the first tracker cycle
-    if (pt_first && !pt_carry && evict_valid && evict_slot == slot) begin
-      in_slot_valid = 1'b0;
-      in_lost_pending = sync && open;
-    end
-  end
+  // a slot evicted on the edge that loaded it
+  assign evicted = pt_first && !pt_carry && evict_loaded;
+  assign in_slot_valid = slot_valid && !evicted;
+  assign in_lost_pending = evicted ? sync && open : lost_pending;
+  assign in_row = pt_first ? lun_row : seg_row;
 
   assign beat_active = pt_valid && pt_beat && pt_hit;
 
   // An open header without its slot is lost at the first byte we reach.
   assign lost_now = beat_active && in_lost_pending && pt_processed_beat;
-  assign parse_sync = in_sync && !lost_now;
+  assign parse_sync = sync && !lost_now;
 
   // out of sync, an equal marker gives the distance to the next header
   assign regain = beat_active && !parse_sync && pt_mark_done && pt_mark_equal;
-  assign base = regain ? pt_mark_index : 4'd0;
-  assign to_header = regain ? pt_mark_value : in_remaining;
+  assign continuing = beat_active && parse_sync && open;
 
+  // A header starts at the remaining count in sync, or at the marker's
+  // value after a regain. Both are measured before the pick.
   always_comb begin
-    continuing = beat_active && parse_sync && in_open && !lost_now;
-    start_first = beat_active && (parse_sync || regain) && !(parse_sync && in_open)
-               && to_header < {21'd0, pt_count - base};
-    first_start = base + to_header[3:0];
-    ends = continuing && in_need[10:4] == 7'd0 && in_need[3:0] <= pt_count;
-    end_lane = in_need[3:0];
-    digest_bad = ends && in_header_digest && crc_to_end != RESIDUE;
+    logic fresh_fits;
+    logic marker_fits;
+    fresh_fits = remaining < {21'd0, pt_count};
+    marker_fits = pt_mark_value < {21'd0, 4'(pt_count - pt_mark_index)};
+    start_first = beat_active && (parse_sync ? !open && fresh_fits : regain && marker_fits);
+    marker_start = pt_mark_index + pt_mark_value[3:0];
+    first_start = regain ? marker_start : remaining[3:0];
+    ends = continuing && need[10:4] == 7'd0 && need[3:0] <= pt_count;
+    end_lane = need[3:0];
     // The next header's window is formed without waiting for the digest
     // check. A bad digest only stops the new header from opening.
-    start_after_end = ends && in_length < {21'd0, pt_count - end_lane};
-    start_second = start_after_end && !digest_bad;
-    second_start = end_lane + in_length[3:0];
-    starting = start_first || start_second;
+    start_after_end = ends && length < {21'd0, 4'(pt_count - end_lane)};
+    second_start = end_lane + length[3:0];
     window_start = start_first || start_after_end;
-    start_lane = start_first ? first_start : second_start;
+    start_lane = start_first ? first_start[2:0] : second_start[2:0];
+    first_count = pt_count - first_start;
+    second_count = pt_count - second_start;
+    start_count = start_first ? first_count : second_count;
   end
+
+  crc32c_residue u_residue (
+    .crc_in (crc),
+    .data   (pt_data),
+    .last   (end_lane),
+    .match  (residue_match)
+  );
+
+  assign digest_bad = ends && pt_header_digest && !residue_match;
+  assign bad_beat = pt_beat && digest_bad;
 
   // CRC windows
   crc32c_64 u_crc_all (
-    .crc_in  (in_crc),
+    .crc_in  (crc),
     .data    (pt_data),
     .first   (4'd0),
     .last    (pt_count),
     .crc_out (crc_all)
   );
 
-  crc32c_64 u_crc_to_end (
-    .crc_in  (in_crc),
+  // the CRC of a new header from each place it can start, picked late
+  crc32c_tail u_crc_fresh (
     .data    (pt_data),
-    .first   (4'd0),
-    .last    (end_lane),
-    .crc_out (crc_to_end)
-  );
-
-  crc32c_tail u_crc_new (
-    .data    (pt_data),
-    .first   (start_lane),
+    .first   (remaining[3:0]),
     .last    (pt_count),
-    .crc_out (crc_new)
+    .crc_out (crc_fresh)
   );
 
-  // header bytes 0 to 19 found in this beat
+  crc32c_tail u_crc_marker (
+    .data    (pt_data),
+    .first   (marker_start),
+    .last    (pt_count),
+    .crc_out (crc_marker)
+  );
+
+  crc32c_tail u_crc_second (
+    .data    (pt_data),
+    .first   (second_start),
+    .last    (pt_count),
+    .crc_out (crc_second)
+  );
+
+  // header bytes 0 to 19 found in this beat, from the open header or from
+  // the window of a new one
+  assign window_data = pt_data >> {start_lane, 3'b000};
+
   always_comb
     for (int index = 0; index < 20; index++) begin
       logic [4:0] position;
-      position = '0;
+      position = 5'(index) - header_bytes[4:0];
+      continue_reach[index] = continuing && header_bytes <= 11'(index);
       take[index] = 1'b0;
-      field_byte[index] = 8'h00;
-      if (continuing && in_header_bytes <= 11'(index)) begin
-        position = 5'(index) - in_header_bytes[4:0];
-        if (position < {1'b0, pt_count}) begin
-          take[index] = 1'b1;
-          field_byte[index] = pt_data[8 * position[2:0] +: 8];
-        end
-      end else if (window_start && index < 8) begin
-        position = {1'b0, start_lane} + 5'(index);
-        if (position < {1'b0, pt_count}) begin
-          take[index] = 1'b1;
-          field_byte[index] = pt_data[8 * position[2:0] +: 8];
-        end
+      field_byte[index] = pt_data[8 * position[2:0] +: 8];
+      if (continue_reach[index])
+        take[index] = position < {1'b0, pt_count};
+      else if (index < 8) begin
+        take[index] = window_start && 4'(index) < start_count;
+        field_byte[index] = window_data[8 * (index % 8) +: 8];
       end
     end
 
   // fields after the beat
   always_comb begin
-    beat_opcode = take[0] ? field_byte[0][5:0] : in_opcode;
-    beat_ahs = take[4] ? field_byte[4] : in_ahs;
-    beat_dsl = in_dsl;
+    beat_opcode = take[0] ? field_byte[0][5:0] : opcode;
+    beat_ahs = take[4] ? field_byte[4] : ahs;
+    beat_dsl = dsl;
     if (take[5])
       beat_dsl[23:16] = field_byte[5];
     if (take[6])
       beat_dsl[15:8] = field_byte[6];
     if (take[7])
       beat_dsl[7:0] = field_byte[7];
-    beat_lun = in_lun;
+    beat_lun = lun;
     if (take[8])
       beat_lun[15:8] = field_byte[8];
     if (take[9])
       beat_lun[7:0] = field_byte[9];
-    beat_lun_bad = in_lun_bad && !starting;
+    beat_lun_bad = lun_bad && !window_start;
     for (int index = 10; index < 16; index++)
       if (take[index] && field_byte[index] != 8'h00)
         beat_lun_bad = 1'b1;
-    beat_itt = in_itt;
+    beat_itt = itt;
     for (int index = 16; index < 20; index++)
       if (take[index])
         beat_itt[8 * (19 - index) +: 8] = field_byte[index];
   end
 
-  assign new_length = 11'd48 + {1'b0, beat_ahs, 2'b00} + (in_header_digest ? 11'd4 : 11'd0);
-
-  // parse state after the beat
+  // Bytes still needed by a new header, for each start lane that leaves
+  // its TotalAHSLength in this beat, and by the open header.
   always_comb begin
-    beat_sync = parse_sync || regain;
-    beat_open = in_open && parse_sync;
+    logic [10:0] digest_bytes;
+    digest_bytes = pt_header_digest ? 11'd4 : 11'd0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_need[lane] = 11'd48 + digest_bytes + {1'b0, pt_data[8 * (lane + 4) +: 8], 2'b00}
+                      - {7'd0, 4'(pt_count - 4'(lane))};
+    fresh_need = pt_count - remaining[3:0] > 4'd4 ? lane_need[remaining[1:0]] : 11'h7FF;
+    marker_need = pt_count - marker_start > 4'd4 ? lane_need[marker_start[1:0]] : 11'h7FF;
+    second_need = second_count > 4'd4 ? lane_need[second_start[1:0]] : 11'h7FF;
+    if (continue_reach[4] && take[4])
+      continue_need = 11'd48 + digest_bytes + {1'b0, field_byte[4], 2'b00}
+                    - header_bytes - {7'd0, pt_count};
+    else if (need != 11'h7FF)
+      continue_need = need - {7'd0, pt_count};
+    else
+      continue_need = need;
+  end
+
+  // data length once byte 7 is in, from a window that starts at lane 0 or
+  // from the open header
+  always_comb begin
+    continue_dsl = dsl;
+    for (int index = 5; index < 8; index++)
+      if (continue_reach[index] && take[index])
+        continue_dsl[8 * (7 - index) +: 8] = field_byte[index];
+    window_length = data_length({pt_data[47:40], pt_data[55:48], pt_data[63:56]}, pt_data_digest);
+    continue_length = data_length(continue_dsl, pt_data_digest);
+  end
+
+  // header start offsets and the distance from there to the segment end,
+  // for each place a header can start
+  always_comb begin
+    logic [2:0]  fresh_lane;
+    logic [2:0]  marker_lane;
+    logic [2:0]  second_lane;
+    logic [10:0] end_distance;
+    fresh_lane = pt_lane[remaining[2:0]];
+    marker_lane = pt_lane[marker_start[2:0]];
+    second_lane = pt_lane[second_start[2:0]];
+    end_distance = pt_end_expected - pt_beat_seq[10:0];
+    fresh_offset = pt_beat_seq + {29'd0, fresh_lane};
+    marker_offset = pt_beat_seq + {29'd0, marker_lane};
+    second_offset = pt_beat_seq + {29'd0, second_lane};
+    fresh_span = end_distance - {8'd0, fresh_lane};
+    marker_span = end_distance - {8'd0, marker_lane};
+    second_span = end_distance - {8'd0, second_lane};
+  end
+
+  // Parse state after the beat, as if the digest were good. A bad digest
+  // can only close the header that ends here, and the state it leaves out
+  // of sync is not read again, so it gates sync and open alone.
+  always_comb begin
+    beat_sync_good = parse_sync || regain;
+    beat_open_good = window_start || (!ends && open && parse_sync);
+    beat_sync = beat_sync_good && !digest_bad;
+    beat_open = start_first || (start_after_end && !digest_bad) || (!ends && open && parse_sync);
     beat_lost_pending = in_lost_pending && !lost_now;
-    remaining_code = KEEP;
-    // CRC chosen without the digest check, which comes late
+    beat_opened = (opened && !pt_first) || window_start;
     if (window_start)
-      beat_crc = crc_new;
-    else if (ends)
-      beat_crc = crc_to_end;
+      beat_crc = !start_first ? crc_second : regain ? crc_marker : crc_fresh;
     else if (continuing)
       beat_crc = crc_all;
     else
-      beat_crc = in_crc;
-    beat_header_bytes = in_header_bytes;
-    beat_need = in_need;
-    beat_length = take[7] ? data_length(beat_dsl, in_data_digest) : in_length;
-    beat_offset = in_offset;
-    if (lost_now && !regain) begin
-      beat_open = 1'b0;
-      beat_header_bytes = '0;
-    end
-    if (beat_active && (parse_sync || regain)) begin
-      if (starting) begin
-        beat_open = 1'b1;
-        beat_header_bytes = {7'd0, pt_count - start_lane};
-        beat_need = take[4] ? new_length - {7'd0, pt_count - start_lane} : 11'h7FF;
-        beat_offset = pt_beat_seq + {29'd0, pt_lane[start_lane[2:0]]};
-        remaining_code = ZERO;
-      end else if (continuing && !ends) begin
-        beat_header_bytes = in_header_bytes + {7'd0, pt_count};
-        if (take[4])
-          beat_need = new_length - in_header_bytes - {7'd0, pt_count};
-        else if (in_need != 11'h7FF)
-          beat_need = in_need - {7'd0, pt_count};
-      end else if (ends) begin
-        beat_open = 1'b0;
-        beat_header_bytes = '0;
+      beat_crc = crc;
+    if (window_start) begin
+      beat_header_bytes = {7'd0, start_count};
+      beat_need = !start_first ? second_need : regain ? marker_need : fresh_need;
+      beat_offset = !start_first ? second_offset : regain ? marker_offset : fresh_offset;
+      remaining_code = ZERO;
+    end else if (continuing && !ends) begin
+      beat_header_bytes = header_bytes + {7'd0, pt_count};
+      beat_need = continue_need;
+      beat_offset = offset;
+      remaining_code = KEEP;
+    end else begin
+      beat_header_bytes = ends || (lost_now && !regain) ? 11'd0 : header_bytes;
+      beat_need = need;
+      beat_offset = offset;
+      if (ends)
         remaining_code = DATA;
-        if (digest_bad)
-          beat_sync = 1'b0;
-      end else if (!in_open || regain) begin
+      else if (beat_active && ((parse_sync && !open) || regain))
         remaining_code = FREE;
-      end
+      else
+        remaining_code = KEEP;
     end
+    if (window_start && start_count == 4'd8)
+      beat_length = window_length;
+    else if (continue_reach[7] && take[7])
+      beat_length = continue_length;
+    else
+      beat_length = length;
   end
 
   // Remaining bytes after the beat, also less a jump's stretch and compared
   // with it, for every case at once so that the late case select comes last.
+  // Each difference with the stretch is one sum of three terms, whose top
+  // bit gives the compare.
   always_comb begin
-    remaining_case[KEEP] = pt_beat ? in_remaining : remaining;
+    logic [3:0]  data_taken;
+    logic [3:0]  marker_taken;
+    logic [25:0] keep_diff;
+    logic [25:0] data_diff;
+    logic [25:0] fresh_diff;
+    logic [25:0] marker_diff;
+    data_taken = pt_count - end_lane;
+    marker_taken = pt_count - pt_mark_index;
+    remaining_case[KEEP] = remaining;
     remaining_case[ZERO] = '0;
-    remaining_case[DATA] = in_length - {21'd0, pt_count - end_lane};
-    remaining_case[FREE] = to_header - {21'd0, pt_count - base};
-    for (int index = 0; index < 4; index++) begin
-      remaining_less[index] = remaining_case[index] - {3'd0, pt_stretch};
-      remaining_short[index] = remaining_case[index] < {3'd0, pt_stretch};
-    end
+    remaining_case[DATA] = length - {21'd0, data_taken};
+    remaining_case[FREE] = regain ? pt_mark_value - {21'd0, marker_taken} : remaining - {21'd0, pt_count};
+    keep_diff = {1'b0, remaining} - {4'd0, pt_stretch};
+    data_diff = {1'b0, length} - {22'd0, data_taken} - {4'd0, pt_stretch};
+    fresh_diff = {1'b0, remaining} - {22'd0, pt_count} - {4'd0, pt_stretch};
+    marker_diff = {1'b0, pt_mark_value} - {22'd0, marker_taken} - {4'd0, pt_stretch};
+    remaining_less[KEEP] = keep_diff[24:0];
+    remaining_less[ZERO] = 25'(-{3'd0, pt_stretch});
+    remaining_less[DATA] = data_diff[24:0];
+    remaining_less[FREE] = regain ? marker_diff[24:0] : fresh_diff[24:0];
+    remaining_short[KEEP] = keep_diff[25];
+    remaining_short[ZERO] = pt_stretch != 22'd0;
+    remaining_short[DATA] = data_diff[25];
+    remaining_short[FREE] = regain ? marker_diff[25] : fresh_diff[25];
     end_code = pt_beat ? remaining_code : KEEP;
   end
 
@@ -439,84 +507,59 @@ module header_assembler (
 
   // checks, in the order digest, opcode, LUN format, LUN masked
   always_comb begin
-    case (in_opcode)
+    case (opcode)
       6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h10: opcode_ok = 1'b1;
       default: opcode_ok = 1'b0;
     endcase
-    lun_checked = in_opcode == 6'h01 || in_opcode == 6'h02 || in_opcode == 6'h05;
-    lun_method_high = in_lun[15];
+    lun_checked = opcode == 6'h01 || opcode == 6'h02 || opcode == 6'h05;
     // methods 00 and 01 both leave a LUN below 64 in byte 9 only
-    lun_number = in_lun[5:0];
-    lun_format_bad = in_lun_bad || lun_method_high || in_lun[13:8] != 6'd0 || in_lun[7:6] != 2'b00;
-    if (digest_bad)
-      header_reason = REASON_DIGEST;
-    else if (!opcode_ok)
-      header_reason = REASON_OPCODE;
+    lun_format_bad = lun_bad || lun[15] || lun[13:8] != 6'd0 || lun[7:6] != 2'b00;
+    if (!opcode_ok)
+      field_reason = REASON_OPCODE;
     else if (lun_checked && lun_format_bad)
-      header_reason = REASON_FORMAT;
-    else if (lun_checked && !in_row[lun_number])
-      header_reason = REASON_MASKED;
+      field_reason = REASON_FORMAT;
+    else if (lun_checked && !in_row[lun[5:0]])
+      field_reason = REASON_MASKED;
     else
-      header_reason = REASON_PASS;
+      field_reason = REASON_PASS;
+    header_reason = digest_bad ? REASON_DIGEST : field_reason;
   end
 
-  always_comb begin
-    beat_verdict = ends || lost_now;
-    if (ends)
-      beat_verdict_data = verdict(pt_session, in_offset, in_opcode, in_lun,
-                                  in_itt, in_dsl, header_reason);
-    else
-      beat_verdict_data = verdict(pt_session, pt_seq,
-                                  6'd0, 16'd0, 32'd0, 24'd0, REASON_LOST);
-  end
+  assign beat_verdict = ends || lost_now;
+  assign beat_verdict_data = ends ? verdict(pt_session, offset, opcode, lun, itt, dsl, header_reason)
+                                  : verdict(pt_session, pt_seq, 6'd0, 16'd0, 32'd0, 24'd0, REASON_LOST);
 
-  // segment end: range jump, framing
+  // Segment end: range jump and framing. A bad digest leaves the session
+  // out of sync, which clears the jump loss and the open header at the end.
   always_comb begin
-    end_sync = pt_beat ? beat_sync : sync;
-    end_open = pt_beat ? beat_open : open;
-    end_remaining = remaining_case[end_code];
-    jump_lost = pt_end && pt_hit && pt_processed && pt_jump && end_sync
-             && (end_open || remaining_short[end_code] || pt_two_markers);
-    end_lost = jump_lost;
-    end_lost_offset = pt_stretch_seq;
+    end_sync_good = pt_beat ? beat_sync_good : sync;
+    end_open_good = pt_beat ? beat_open_good : open;
+    jump_here = pt_end && pt_hit && pt_processed && pt_jump;
+    jump_lost_good = jump_here && end_sync_good
+                  && (end_open_good || remaining_short[end_code] || pt_two_markers);
+    jump_lost = jump_lost_good && !bad_beat;
     final_verdict = pt_end && (pt_framing || !pt_hit);
-    final_reason = pt_framing ? REASON_FRAMING : REASON_NO_CONNECTION;
-    last_sync = end_sync && !end_lost && !pt_framing;
-    last_open = end_open && last_sync;
-    last_remaining = end_remaining;
-    if (pt_end && pt_hit && pt_processed && pt_jump && !end_lost)
-      last_remaining = remaining_less[end_code];
+    last_sync_good = end_sync_good && !jump_lost_good && !pt_framing;
+    last_sync = last_sync_good && !bad_beat;
+    last_open = end_open_good && last_sync;
+    last_remaining = jump_here && !jump_lost_good ? remaining_less[end_code] : remaining_case[end_code];
   end
 
   // verdicts in order, two at most in one cycle
+  assign lost_data = verdict(pt_session, pt_stretch_seq, 6'd0, 16'd0, 32'd0, 24'd0, REASON_LOST);
+  assign final_data = verdict(pt_hit ? pt_session : 9'd0, pt_seq, 6'd0, 16'd0, 32'd0, 24'd0,
+                              pt_framing ? REASON_FRAMING : REASON_NO_CONNECTION);
+
   always_comb begin
-    logic [123:0] lost_data;
-    logic [123:0] final_data;
-    lost_data = verdict(pt_session, end_lost_offset, 6'd0, 16'd0, 32'd0, 24'd0, REASON_LOST);
-    final_data = verdict(pt_hit ? pt_session : 9'd0, pt_seq,
-                         6'd0, 16'd0, 32'd0, 24'd0, final_reason);
-    verdict_valid = '0;
-    verdict_data[0] = beat_verdict_data;
-    verdict_data[1] = lost_data;
-    if (beat_verdict) begin
-      verdict_valid[0] = 1'b1;
-      if (end_lost)
-        verdict_valid[1] = 1'b1;
-      else if (final_verdict) begin
-        verdict_valid[1] = 1'b1;
-        verdict_data[1] = final_data;
-      end
-    end else if (end_lost) begin
-      verdict_valid[0] = 1'b1;
+    verdict_valid[0] = beat_verdict || jump_lost || final_verdict;
+    verdict_valid[1] = beat_verdict ? jump_lost || final_verdict : jump_lost && final_verdict;
+    if (beat_verdict)
+      verdict_data[0] = beat_verdict_data;
+    else if (jump_lost_good)
       verdict_data[0] = lost_data;
-      if (final_verdict) begin
-        verdict_valid[1] = 1'b1;
-        verdict_data[1] = final_data;
-      end
-    end else if (final_verdict) begin
-      verdict_valid[0] = 1'b1;
+    else
       verdict_data[0] = final_data;
-    end
+    verdict_data[1] = beat_verdict && jump_lost ? lost_data : final_data;
   end
 
   // write-back and slot, dropped when a table write to the session got in
@@ -527,36 +570,43 @@ module header_assembler (
     writeback_valid = pt_valid && pt_end && pt_hit && !cancel_now;
     writeback_session = pt_session;
     writeback_data[31:0] = final_expected;
-    if (last_open)
+    // the bad-digest case last, since it comes latest
+    if (end_open_good && last_sync_good)
       writeback_data[63:32] = pt_beat ? beat_crc : crc;
-    else if (last_sync)
+    else if (last_sync_good)
       writeback_data[63:32] = {7'd0, last_remaining};
     else
       writeback_data[63:32] = final_mark_copy;
     writeback_data[95:64] = final_next_marker;
     writeback_data[111:96] = final_interval;
-    if (last_open)
+    if (end_open_good && last_sync_good)
       writeback_data[122:112] = pt_beat ? beat_header_bytes : header_bytes;
-    else if (last_sync)
+    else if (last_sync_good)
       writeback_data[122:112] = '0;
     else
       writeback_data[122:112] = {9'd0, final_mark_whole, final_mark_equal};
+    if (bad_beat) begin
+      writeback_data[63:32] = final_mark_copy;
+      writeback_data[122:112] = {9'd0, final_mark_whole, final_mark_equal};
+    end
     writeback_data[127:123] = {1'b0, final_lattice, last_open, last_sync, 1'b0};
   end
 
   always_comb begin
-    logic [10:0] save_offset;
-    save_offset = pt_beat ? beat_offset[10:0] : offset[10:0];
     save_valid = writeback_valid && last_open && pt_processed;
     free_valid = writeback_valid && keep_slot && !last_open;
     op_session = writeback_session;
     op_slot_valid = keep_slot;
-    op_slot = pt_beat ? in_slot : slot;
+    op_slot = slot;
+    op_fresh = pt_beat ? beat_opened : opened;
     op_word = pt_beat ? {1'b0, beat_lun_bad, beat_opcode, beat_dsl, beat_itt}
                       : {1'b0, lun_bad, opcode, dsl, itt};
     op_lun = pt_beat ? beat_lun : lun;
     op_ahs = pt_beat ? beat_ahs : ahs;
-    op_span = pt_end_expected[10:0] - save_offset[10:0];
+    if (pt_beat && window_start)
+      op_span = !start_first ? second_span : regain ? marker_span : fresh_span;
+    else
+      op_span = pt_end_expected - offset[10:0];
   end
 
   // registers, kept by hit segments only
@@ -572,6 +622,13 @@ module header_assembler (
     if (pt_valid && pt_first) begin
       seg_row <= lun_row;
     end
+
+  // a header started in this segment, which renews the slot's age
+  always_ff @(posedge clk)
+    if (!rst_n)
+      opened <= 1'b0;
+    else if (pt_valid && pt_beat)
+      opened <= beat_opened;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -620,7 +677,6 @@ module header_assembler (
         need <= beat_need;
         length <= beat_length;
         offset <= beat_offset;
-        slot <= in_slot;
         opcode <= beat_opcode;
         ahs <= beat_ahs;
         dsl <= beat_dsl;

@@ -220,9 +220,10 @@ module session_store (
     else if (second_valid && write_valid && write_session == second_session)
       forward_valid <= 1'b1;
 
+  // The write on the read edge is taken whether it matches or not, since
+  // forward_valid tells which, and the session compare stays off the enables.
   always_ff @(posedge clk)
-    if ((lookup_read && write_valid && write_session == lookup_session)
-        || (second_valid && write_valid && write_session == second_session)) begin
+    if (lookup_read || (second_valid && write_valid && write_session == second_session)) begin
       forward_data <= write_data;
       forward_from_table <= write_from_table;
     end

@@ -1,9 +1,10 @@
 // Open headers cut by a segment end: 64 slots, each one word of the
-// straddle macro plus a directory entry in flops. The lookup matches both
-// ways' sessions against the owners before A2, so the slot word is read at
-// A2, and slot changes made up to the tracker's first cycle are taken in.
-// A save with all 64 slots open evicts the lowest rank, which is the header
-// opened earliest.
+// straddle macro plus a directory entry in flops. A segment end picks its
+// slot on its write-back edge, and the directory flops and the write queue
+// take the change one edge later, so the lookup, the read side and the next
+// pick all look at that pending change as well. Ranks order the open slots
+// by the time their header was opened, and a cut with all 64 open evicts
+// rank 0.
 module straddle_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,10 +24,10 @@ module straddle_store (
   output logic [15:0]  slot_lun,
   output logic [7:0]   slot_ahs,
   output logic [10:0]  slot_span,
+  output logic         slot_stale,
 
-  // eviction made on the last edge
-  output logic         evict_valid,
-  output logic [5:0]   evict_slot,
+  // the slot loaded on the last edge was evicted on that edge
+  output logic         evict_loaded,
 
   // segment end
   input  logic         save_valid,
@@ -34,6 +35,7 @@ module straddle_store (
   input  logic [8:0]   op_session,
   input  logic         op_slot_valid,
   input  logic [5:0]   op_slot,
+  input  logic         op_fresh,
   input  logic [63:0]  op_word,
   input  logic [15:0]  op_lun,
   input  logic [7:0]   op_ahs,
@@ -66,28 +68,56 @@ module straddle_store (
   logic [63:0][15:0]  lun;
   logic [63:0][7:0]   ahs;
   logic [63:0][10:0]  span;
-  logic [6:0]         open_count;
+  logic [6:0]         held;
 
-  // op resolution
-  logic               op_owned;
+  // change picked on the last edge, landing on the coming one
+  logic               event_write;
+  logic               event_free;
+  logic               event_grow;
+  logic               event_leaves;
+  logic               event_update;
+  logic               event_fresh;
+  logic [5:0]         event_slot;
+  logic [63:0]        event_hot;
+  logic [8:0]         event_session;
+  logic [63:0]        event_word;
+  logic [15:0]        event_lun;
+  logic [7:0]         event_ahs;
+  logic [10:0]        event_span;
+
+  // clear whose rank drop lands on the coming edge
+  logic               pending_clear;
+  logic [5:0]         pending_rank;
+
+  // pick
   logic               any_free;
+  logic [63:0]        free_hot;
   logic [5:0]         free_slot;
+  logic [63:0]        oldest_hot;
   logic [5:0]         oldest_slot;
-  logic               do_update;
   logic               do_allocate;
   logic               do_evict;
+  logic               victim_cleared;
   logic [5:0]         target_slot;
-  logic               do_free;
-  logic               clear_found;
-  logic [5:0]         clear_slot;
-  logic               clear_free;
-  logic [6:0]         next_count;
+  logic [63:0]        target_hot;
 
-  // last edge's allocation
-  logic               event_allocate;
-  logic [8:0]         event_session;
-  logic [5:0]         event_slot;
-  logic               event_evict;
+  // landing
+  logic               renew;
+  logic [5:0]         renew_rank;
+  logic [5:0]         target_rank;
+  logic [63:0]        touched;
+  logic [63:0]        clear_hit;
+  logic               clear_target;
+  logic               clear_any;
+  logic [63:0]        drop_pending;
+  logic [63:0]        drop_target;
+  logic [5:0]         clear_rank;
+  logic [1:0]         clear_drop;
+
+  // ownership check
+  logic               pending_here;
+  logic               view_owned;
+  logic [8:0]         view_owner;
 
   // write queue
   logic [1:0]         queue_valid;
@@ -101,132 +131,195 @@ module straddle_store (
   // lookup pipeline
   logic [63:0]        match0;
   logic [63:0]        match1;
-  logic [63:0]        match;
+  logic [5:0]         found0;
+  logic [5:0]         found1;
   logic [5:0]         found_slot;
+  logic               pending0;
+  logic               pending1;
   logic               second_valid;
   logic [8:0]         second_session;
   logic [5:0]         second_slot;
   logic [5:0]         second_read_slot;
-  logic [5:0]         second_resolved;
+  logic               own_pending;
+  logic [5:0]         resolved;
+  logic               resolved_valid;
+  logic               held_valid;
+  logic [63:0]        held_word;
   logic [8:0]         third_session;
+  logic               third_valid;
   logic [5:0]         third_slot;
-  logic [5:0]         third_read_slot;
-  logic               caught_valid;
-  logic [5:0]         caught_slot;
-  logic [63:0]        caught_word;
+  logic [15:0]        third_lun;
+  logic [7:0]         third_ahs;
+  logic [10:0]        third_span;
+  logic               third_read_ok;
+  logic               third_forward;
+  logic [63:0]        third_word;
   logic [63:0]        read_data;
 
-  // owner match for the lookup, both ways at once
-  always_comb
+  // owner match for the lookup, both ways at once, with the way picked last
+  always_comb begin
+    found0 = '0;
+    found1 = '0;
     for (int entry = 0; entry < 64; entry++) begin
       match0[entry] = owned[entry] && owner[entry] == lookup_session0;
       match1[entry] = owned[entry] && owner[entry] == lookup_session1;
+      if (match0[entry])
+        found0 = found0 | entry[5:0];
+      if (match1[entry])
+        found1 = found1 | entry[5:0];
     end
-
-  assign match = lookup_hit0 ? match0 : match1;
-
-  always_comb begin
-    found_slot = '0;
-    for (int entry = 0; entry < 64; entry++)
-      if (match[entry])
-        found_slot = found_slot | entry[5:0];
   end
 
-  // slot choice for a new header
+  assign found_slot = lookup_hit0 ? found0 : found1;
+  assign pending0 = event_write && event_session == lookup_session0;
+  assign pending1 = event_write && event_session == lookup_session1;
+
+  // Slot choice for a new header, from the flops alone. Saves are at least
+  // two edges apart, so no change is pending when a save is picked, and a
+  // full directory has no rank drop pending either.
   always_comb begin
-    any_free = 1'b0;
+    logic seen_free;
+    seen_free = 1'b0;
     free_slot = '0;
     oldest_slot = '0;
-    for (int entry = 63; entry >= 0; entry--)
-      if (!owned[entry]) begin
-        any_free = 1'b1;
-        free_slot = entry[5:0];
-      end
-    for (int entry = 0; entry < 64; entry++)
-      if (owned[entry] && rank[entry] == 6'd0)
+    for (int entry = 0; entry < 64; entry++) begin
+      free_hot[entry] = !owned[entry] && !seen_free;
+      seen_free = seen_free || !owned[entry];
+      oldest_hot[entry] = owned[entry] && rank[entry] == 6'd0;
+      if (free_hot[entry])
+        free_slot = free_slot | entry[5:0];
+      if (oldest_hot[entry])
         oldest_slot = oldest_slot | entry[5:0];
+    end
+    any_free = seen_free;
   end
+
+  // The segment's slot is its own until its session's write-back: every
+  // eviction reaches it before then, and a session write cancels the
+  // write-back. So the slot valid from the tracker stands for ownership,
+  // and the assertion below checks it against the directory.
+  assign do_allocate = save_valid && !op_slot_valid;
+  assign do_evict = do_allocate && !any_free;
+  assign victim_cleared = |(oldest_hot & clear_hit);
+  assign target_slot = op_slot_valid ? op_slot : any_free ? free_slot : oldest_slot;
+  assign save_slot = target_slot;
+
+  always_comb
+    for (int entry = 0; entry < 64; entry++)
+      if (op_slot_valid)
+        target_hot[entry] = op_slot == entry[5:0];
+      else
+        target_hot[entry] = any_free ? free_hot[entry] : oldest_hot[entry];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      event_write <= 1'b0;
+      event_free <= 1'b0;
+      event_grow <= 1'b0;
+      event_leaves <= 1'b0;
+      evict_loaded <= 1'b0;
+    end else begin
+      event_write <= save_valid;
+      event_free <= free_valid && op_slot_valid;
+      event_grow <= do_allocate && (any_free || victim_cleared);
+      event_leaves <= (free_valid && op_slot_valid)
+                   || (save_valid && (op_slot_valid ? op_fresh : do_evict && !victim_cleared));
+      evict_loaded <= do_evict && third_valid && oldest_slot == third_slot;
+    end
+
+  always_ff @(posedge clk) begin
+    event_update <= op_slot_valid;
+    event_fresh <= op_fresh;
+    event_slot <= target_slot;
+    event_hot <= target_hot;
+    event_session <= op_session;
+    event_word <= op_word;
+    event_lun <= op_lun;
+    event_ahs <= op_ahs;
+    event_span <= op_span;
+  end
+
+  // The pending change lands before a session write on the same edge, so
+  // the write clears the slot it has just given its own session.
+  assign renew = event_write && (!event_update || event_fresh);
+  assign renew_rank = 6'(event_leaves ? held - 7'd1 : held);
+  assign clear_target = clear_valid && event_write && event_session == clear_session;
 
   always_comb begin
-    clear_found = 1'b0;
-    clear_slot = '0;
+    target_rank = '0;
     for (int entry = 0; entry < 64; entry++)
-      if (owned[entry] && owner[entry] == clear_session) begin
-        clear_found = 1'b1;
-        clear_slot = clear_slot | entry[5:0];
-      end
+      if (event_hot[entry])
+        target_rank = target_rank | rank[entry];
   end
 
-  // a slot changes only while it still names the segment's session
-  assign op_owned = op_slot_valid && owned[op_slot] && owner[op_slot] == op_session;
-  assign do_update = save_valid && op_owned;
-  assign do_allocate = save_valid && !op_owned;
-  assign do_evict = do_allocate && !any_free;
-  assign target_slot = do_update ? op_slot : any_free ? free_slot : oldest_slot;
-  assign do_free = free_valid && op_owned;
-  assign clear_free = clear_valid && clear_found && !(do_evict && clear_slot == oldest_slot);
+  always_comb
+    for (int entry = 0; entry < 64; entry++) begin
+      touched[entry] = (event_write || event_free) && event_hot[entry];
+      clear_hit[entry] = touched[entry] ? event_write && clear_target
+                                        : clear_valid && owned[entry] && owner[entry] == clear_session;
+      drop_pending[entry] = pending_clear && rank[entry] > pending_rank;
+      drop_target[entry] = event_leaves && rank[entry] > target_rank;
+    end
 
-  assign next_count = open_count - {6'd0, do_free} - {6'd0, clear_free}
-                    + {6'd0, do_allocate && !do_evict};
+  // The cleared slot's rank after this edge, for the drop on the next one.
+  // A slot renewed on this edge and cleared at once sits on top, so its
+  // clear drops nothing.
+  always_comb begin
+    clear_rank = '0;
+    clear_drop = '0;
+    for (int entry = 0; entry < 64; entry++)
+      if (clear_hit[entry]) begin
+        clear_rank = clear_rank | rank[entry];
+        clear_drop = clear_drop | {drop_pending[entry] && drop_target[entry],
+                                   drop_pending[entry] != drop_target[entry]};
+      end
+    clear_any = |clear_hit;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       owned <= '0;
-      open_count <= '0;
+      held <= '0;
+      pending_clear <= 1'b0;
     end else begin
-      if (clear_free)
-        owned[clear_slot] <= 1'b0;
-      if (do_free)
-        owned[op_slot] <= 1'b0;
-      if (do_allocate)
-        owned[target_slot] <= 1'b1;
-      open_count <= next_count;
+      for (int entry = 0; entry < 64; entry++)
+        if (touched[entry])
+          owned[entry] <= event_write && !clear_hit[entry];
+        else if (clear_hit[entry])
+          owned[entry] <= 1'b0;
+      held <= held + {6'd0, event_grow} - {6'd0, event_free} - {6'd0, clear_any};
+      pending_clear <= clear_any && !(renew && clear_target);
     end
 
-  // Ranks count the open slots opened earlier. A freed or evicted slot
-  // lowers every younger rank, and a new slot goes to the end.
+  always_ff @(posedge clk)
+    pending_rank <= clear_rank - {4'd0, clear_drop};
+
+  // Ranks count the open slots opened earlier. A slot that leaves lowers
+  // every younger rank, and a header opened by the change goes to the end,
+  // also when its session keeps the slot it had. A clear lowers the ranks
+  // one edge late, so a rank read in between counts the cleared slot too.
   always_ff @(posedge clk)
     if (!rst_n)
       rank <= '0;
     else
-      for (int entry = 0; entry < 64; entry++) begin
-        if (do_allocate && entry == int'(target_slot))
-          rank[entry] <= open_count[5:0] - {5'd0, clear_free} - {5'd0, do_evict};
+      for (int entry = 0; entry < 64; entry++)
+        if (renew && event_hot[entry])
+          rank[entry] <= renew_rank;
         else
-          rank[entry] <= rank[entry] - {5'd0, do_evict && owned[entry]}
-                       - {5'd0, clear_free && rank[entry] > rank[clear_slot]}
-                       - {5'd0, do_free && rank[entry] > rank[op_slot]};
+          rank[entry] <= rank[entry] - {5'd0, drop_pending[entry]} - {5'd0, drop_target[entry]};
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < 64; entry++)
+      if (event_write && event_hot[entry]) begin
+        owner[entry] <= event_session;
+        lun[entry] <= event_lun;
+        ahs[entry] <= event_ahs;
+        span[entry] <= event_span;
       end
 
-  always_ff @(posedge clk)
-    if (save_valid) begin
-      owner[target_slot] <= op_session;
-      lun[target_slot] <= op_lun;
-      ahs[target_slot] <= op_ahs;
-      span[target_slot] <= op_span;
-    end
+  assign open_slots = held + {6'd0, event_grow} - {6'd0, event_free};
 
-  assign open_slots = open_count;
-  assign save_slot = target_slot;
-
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      event_allocate <= 1'b0;
-      event_evict <= 1'b0;
-    end else begin
-      event_allocate <= do_allocate;
-      event_evict <= do_evict;
-    end
-
-  always_ff @(posedge clk) begin
-    event_session <= op_session;
-    event_slot <= target_slot;
-  end
-
-  assign evict_valid = event_evict;
-  assign evict_slot = event_slot;
-
-  // write queue: drain the head, then append
+  // write queue: drain the head, then append the pending change's word
   assign queue_drain = queue_valid[0] && !lookup_read;
 
   always_comb begin
@@ -242,10 +335,10 @@ module straddle_store (
         next_word[kept] = queue_word[entry];
         kept = kept + 1;
       end
-    if (save_valid && kept < 2) begin
+    if (event_write && kept < 2) begin
       next_valid[kept] = 1'b1;
-      next_slot[kept] = target_slot;
-      next_word[kept] = op_word;
+      next_slot[kept] = event_slot;
+      next_word[kept] = event_word;
     end
   end
 
@@ -282,7 +375,8 @@ module straddle_store (
     .bist_fail    (bist_fail)
   );
 
-  // lookup pipeline, with allocations made on A2 and A3 taken in
+  // A2: a header given to the session on the lookup edge is taken from the
+  // pending change, since the lookup's owner match missed it
   always_ff @(posedge clk)
     if (!rst_n)
       second_valid <= 1'b0;
@@ -291,42 +385,78 @@ module straddle_store (
 
   always_ff @(posedge clk) begin
     second_session <= lookup_session;
-    second_slot <= found_slot;
+    second_slot <= (lookup_hit0 ? pending0 : pending1) ? event_slot : found_slot;
     second_read_slot <= found_slot;
-    third_session <= second_session;
-    third_slot <= second_resolved;
-    third_read_slot <= second_read_slot;
   end
 
-  assign second_resolved = event_allocate && event_session == second_session ? event_slot : second_slot;
+  // A3: the slot as it stands after A3, with its fields and the newest
+  // word written to it that the read on A2 missed
+  assign own_pending = event_write && event_session == second_session;
+  assign resolved = own_pending ? event_slot : second_slot;
+  assign resolved_valid = own_pending
+                       || (owned[second_slot] && owner[second_slot] == second_session
+                           && !((event_write || event_free) && event_slot == second_slot));
+
+  // Without a change of its own, the session's slot is the one found at A2,
+  // so the selects below use it and leave the session compare to the end.
+  always_comb begin
+    held_valid = own_pending;
+    held_word = event_word;
+    for (int entry = 0; entry < 2; entry++)
+      if (!own_pending && queue_valid[entry] && queue_slot[entry] == second_slot) begin
+        held_valid = 1'b1;
+        held_word = queue_word[entry];
+      end
+  end
 
   always_ff @(posedge clk)
     if (!rst_n)
-      caught_valid <= 1'b0;
-    else if (second_valid)
-      caught_valid <= queue_drain && queue_slot[0] == second_resolved;
+      third_valid <= 1'b0;
+    else
+      third_valid <= second_valid && resolved_valid
+                  && !(clear_valid && clear_session == second_session);
+
+  always_ff @(posedge clk) begin
+    third_session <= second_session;
+    third_slot <= resolved;
+    third_lun <= own_pending ? event_lun : lun[second_slot];
+    third_ahs <= own_pending ? event_ahs : ahs[second_slot];
+    third_span <= own_pending ? event_span : span[second_slot];
+    third_read_ok <= own_pending ? second_read_slot == event_slot : second_read_slot == second_slot;
+    third_forward <= held_valid;
+    third_word <= held_word;
+  end
+
+  // Tracker's first cycle: only a change picked on A3 is left to apply.
+  // One of the session's own would mean a segment that follows its own
+  // session, which takes the slot from the tracker instead (slot_stale).
+  always_comb begin
+    slot = third_slot;
+    slot_valid = third_valid
+              && !(event_slot == third_slot
+                   && (event_free || (event_write && event_session != third_session)));
+    slot_lun = third_lun;
+    slot_ahs = third_ahs;
+    slot_span = third_span;
+    slot_stale = event_write && event_session == third_session;
+    if (third_forward)
+      slot_word = third_word;
+    else if (third_read_ok)
+      slot_word = read_data;
+    else
+      slot_word = '0;
+  end
+
+  // Every save is two or more edges after the change before it, and a
+  // segment's slot still names its session when the segment ends.
+  assign pending_here = (event_write || event_free) && event_slot == op_slot;
+  assign view_owned = pending_here ? event_write : owned[op_slot];
+  assign view_owner = pending_here ? event_session : owner[op_slot];
 
   always_ff @(posedge clk)
-    if (second_valid) begin
-      caught_slot <= second_resolved;
-      caught_word <= queue_word[0];
+    if (rst_n) begin
+      assert (!(save_valid && (event_write || event_free)));
+      assert (!((save_valid || free_valid) && op_slot_valid) || (view_owned && view_owner == op_session));
     end
-
-  always_comb begin
-    slot = event_allocate && event_session == third_session ? event_slot : third_slot;
-    slot_valid = owned[slot] && owner[slot] == third_session;
-    slot_lun = lun[slot];
-    slot_ahs = ahs[slot];
-    slot_span = span[slot];
-    slot_word = read_data;
-    if (third_read_slot != slot)
-      slot_word = '0;
-    if (caught_valid && caught_slot == slot)
-      slot_word = caught_word;
-    if (queue_valid[0] && queue_slot[0] == slot)
-      slot_word = queue_word[0];
-    if (queue_valid[1] && queue_slot[1] == slot)
-      slot_word = queue_word[1];
-  end
 
 endmodule

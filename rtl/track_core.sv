@@ -46,7 +46,9 @@ module track_core #(
   input  logic         tbl_req,
   input  logic         tbl_write,
   input  logic [1:0]   tbl_table,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [10:0]  tbl_index,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]   tbl_word,
   input  logic [127:0] tbl_wdata,
   output logic         track_tbl_done,
@@ -102,8 +104,8 @@ module track_core #(
   logic [15:0]                  slot_lun;
   logic [7:0]                   slot_ahs;
   logic [10:0]                  slot_span;
-  logic                         evict_valid;
-  logic [5:0]                   evict_slot;
+  logic                         slot_stale;
+  logic                         evict_loaded;
   logic [5:0]                   save_slot;
   logic [63:0]                  lun_row;
   logic                         landing_from_table;
@@ -174,6 +176,7 @@ module track_core #(
   logic [8:0]                   op_session;
   logic                         op_slot_valid;
   logic [5:0]                   op_slot;
+  logic                         op_fresh;
   logic [63:0]                  op_word;
   logic [15:0]                  op_lun;
   logic [7:0]                   op_ahs;
@@ -184,18 +187,15 @@ module track_core #(
   logic         request_valid;
   logic         request_write;
   logic [1:0]   request_table;
-  logic [10:0]  request_index;
+  logic [8:0]   request_index;
   logic [1:0]   request_word;
   logic [127:0] request_wdata;
   logic         session_grant;
-  logic         range_grant;
   logic         lun_grant;
   logic [127:0] session_rdata;
-  logic [63:0]  range_rdata;
   logic         granted;
   logic [1:0]   return_delay;
   logic         return_read;
-  logic         range_missing;
 
   // way compare and lookup, addresses for the A2 edge
   way_compare u_way_compare (
@@ -277,13 +277,13 @@ module track_core #(
     .write_ranges   (range_write_ranges),
     .clear_valid    (landing_from_table),
     .clear_session  (landing_session),
-    .table_request  (request_valid && request_table == 2'd2 && !range_missing),
-    .table_write    (request_write),
-    .table_range    (request_index[10:9]),
-    .table_session  (request_index[8:0]),
-    .table_wdata    (request_wdata[63:0]),
-    .table_grant    (range_grant),
-    .table_rdata    (range_rdata),
+    .table_request  (1'b0),
+    .table_write    (1'b0),
+    .table_range    (2'd0),
+    .table_session  (9'd0),
+    .table_wdata    (64'd0),
+    .table_grant    (),
+    .table_rdata    (),
     .bist_enable    (bist_enable),
     .bist_access    (bist_access),
     .bist_write     (bist_write),
@@ -315,13 +315,14 @@ module track_core #(
     .slot_lun        (slot_lun),
     .slot_ahs        (slot_ahs),
     .slot_span       (slot_span),
-    .evict_valid     (evict_valid),
-    .evict_slot      (evict_slot),
+    .slot_stale      (slot_stale),
+    .evict_loaded    (evict_loaded),
     .save_valid      (save_valid),
     .free_valid      (free_valid),
     .op_session      (op_session),
     .op_slot_valid   (op_slot_valid),
     .op_slot         (op_slot),
+    .op_fresh        (op_fresh),
     .op_word         (op_word),
     .op_lun          (op_lun),
     .op_ahs          (op_ahs),
@@ -341,6 +342,12 @@ module track_core #(
     .bist_clear      (bist_clear),
     .bist_fail       (track_bist_fail[6])
   );
+
+  // A slot change of the loaded session on A3 could only come from a segment
+  // it follows, and then the tracker carries the slot instead of loading it.
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(load_valid && slot_stale));
 
   lun_store u_lun_store (
     .clk              (clk),
@@ -508,8 +515,7 @@ module track_core #(
     .final_mark_equal   (final_mark_equal),
     .final_mark_whole   (final_mark_whole),
     .lun_row            (lun_row),
-    .evict_valid        (evict_valid),
-    .evict_slot         (evict_slot),
+    .evict_loaded       (evict_loaded),
     .save_slot          (save_slot),
     .landing_from_table (landing_from_table),
     .landing_session    (landing_session),
@@ -523,6 +529,7 @@ module track_core #(
     .op_session         (op_session),
     .op_slot_valid      (op_slot_valid),
     .op_slot            (op_slot),
+    .op_fresh           (op_fresh),
     .op_word            (op_word),
     .op_lun             (op_lun),
     .op_ahs             (op_ahs),
@@ -542,9 +549,10 @@ module track_core #(
 
   // Table bus: one request at a time, taken in a cycle its macro is free.
   // Read data is in the store's read register two cycles after the grant.
-  assign range_missing = int'(request_index[10:9]) >= OOO_RANGES;
-  assign granted = session_grant || range_grant || lun_grant
-                || (request_valid && request_table == 2'd2 && range_missing);
+  // The range table has no window on the bus, so a request for it ends at
+  // once and reads 0. Taking it to the range macros would only tie the
+  // grant to the tracker's range write-back in the same cycle.
+  assign granted = session_grant || lun_grant || (request_valid && request_table == 2'd2);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -565,7 +573,7 @@ module track_core #(
     if (tbl_req) begin
       request_write <= tbl_write;
       request_table <= tbl_table;
-      request_index <= tbl_index;
+      request_index <= tbl_index[8:0];
       request_word <= tbl_word;
       request_wdata <= tbl_wdata;
     end
@@ -580,7 +588,7 @@ module track_core #(
       if (return_delay[1] && return_read) begin
         case (request_table)
           2'd1: track_tbl_rdata <= session_rdata[32 * request_word +: 32];
-          2'd2: track_tbl_rdata <= request_word[0] ? range_rdata[63:32] : range_rdata[31:0];
+          2'd2: track_tbl_rdata <= '0;
           default: track_tbl_rdata <= request_word[0] ? lun_row[63:32] : lun_row[31:0];
         endcase
       end

@@ -16,24 +16,27 @@ module verdict_buffer #(
   logic [DEPTH-1:0]          next_valid;
   logic [DEPTH-1:0][123:0]   next_data;
 
-  // drop the head that went out, then append this cycle's verdicts
+  // Drop the head that went out, then append this cycle's verdicts. The
+  // buffer stays packed and a second verdict never comes without a first,
+  // so each entry picks its data by the valid bits alone and the late
+  // verdict valids only reach the valid bits.
   always_comb begin
     int kept;
-    next_valid = '0;
-    next_data = data;
     kept = 0;
     for (int entry = 1; entry < DEPTH; entry++)
-      if (valid[entry]) begin
-        next_valid[kept] = 1'b1;
-        next_data[kept] = data[entry];
+      if (valid[entry])
         kept = kept + 1;
-      end
-    for (int slot = 0; slot < 2; slot++)
-      if (in_valid[slot] && kept < DEPTH) begin
-        next_valid[kept] = 1'b1;
-        next_data[kept] = in_data[slot];
-        kept = kept + 1;
-      end
+    next_valid = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_valid[entry] = entry < kept || (entry == kept && in_valid[0])
+                       || (entry == kept + 1 && in_valid[1]);
+      if (entry + 1 < DEPTH && valid[entry + 1])
+        next_data[entry] = data[entry + 1];
+      else if (entry == kept)
+        next_data[entry] = in_data[0];
+      else
+        next_data[entry] = in_data[1];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -51,7 +54,9 @@ module verdict_buffer #(
   // Two verdicts come only at a segment end, and the head leaves every
   // cycle. Only a long run of short segments that each end with two
   // verdicts after a header verdict could fill the buffer, so we flag it.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (!(in_valid[1] && valid[DEPTH - 2]));
+    assert (!(in_valid[1] && !in_valid[0]));
+  end
 
 endmodule
