@@ -56,3 +56,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.625 + 1.746
+   * - `first_signoff <first_signoff.rst>`_
+     - full sign-off run on the first route's GDS
+     - -10.346 (sign-off, routed)
+     - -37,790
+     - -0.146 / -0.208 (routed, hold repaired)
+     - 0
+     - 40 rule misses (density, NWell), 1 short
+     - 1.758 + 1.746, 60.9% of the core
