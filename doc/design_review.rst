@@ -163,10 +163,10 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B8
      - A segment that completes a session's open header and then opens and cuts the next one keeps the slot's old age, so a later eviction can take that session's header before one opened earlier, against the rule that the header opened earliest is evicted.
      - medium
-     - Fixed in the RTL: a slot given a header that the saving segment opened takes the youngest rank (specification, Straddle slots, Age). No bench run yet makes a segment complete one header and cut the next in a full directory, so no run shows the difference; the bench's churn case uses only headers cut once, where both readings agree.
-     - ``+test=straddle`` (slot churn), which does not reach the fixed case
+     - Fixed in the RTL: a slot given a header that the saving segment opened takes the youngest rank (specification, Straddle slots, Age). The bench's renewed slot age case fills the directory, renews four slots and forces four evictions.
+     - ``+test=straddle`` (renewed slot age), which fails on the RTL of commit 24758de
    * - B9
      - A two-beat framing segment whose first beat completes its session's open header and reaches an out-of-order range holding the next header's start gives three verdicts. Two such segments back to back overflow the tracker's three-entry verdict buffer (its assertion fires in RTL), and three lose a verdict in a netlist, with ``vrd_ready`` high.
      - high
      - Open. The bench leaves one idle cycle after each such segment, and ``+test=random +seed=1 +dense_gap=0`` shows the fault.
-     - ``+test=random`` (dense verdict stall)
+     - ``+test=random`` (dense run and dense verdict stall), which shows the fault with ``+dense_gap=0``

@@ -1288,11 +1288,42 @@ module congaree_ice_tb;
     // session has a header open that needs its last 8 bytes, and an out-of-order range that holds
     // the next header's first byte. The closing segment completes the header and jumps the range,
     // which loses the next header: two verdicts from one beat, or three from two beats when the
-    // segment also has a framing error. They arrive under a vrd_ready stall after 0 to 12
-    // one-verdict segments, so the queue fills from every level.
+    // segment also has a framing error.
+    task automatic open_before_range(session_stream group[$], int position[$], ref int closing[$]);
+      closing.delete();
+      foreach (group[i]) begin
+        int first;
+        first = group[i].header_at_or_after(position[i] + 1);
+        send_run(group[i], position[i], first + 40, 8, 40);
+        send_bytes(group[i], first + 48, first + 48 + rng.between(1, 40));
+        closing.push_back(first + 40);
+      end
+      drain();
+    endtask
+
+    function automatic segment_item closing_segment(session_stream stream, int offset, int beats);
+      segment_item item;
+      item = stream.make(rng, offset, offset + 24);
+      item.beats = beats;
+      if (beats == 1) item.len = 8;
+      return item;
+    endfunction
+
+    // Software restarts each session at the first header after its range
+    task automatic restart_group(session_stream group[$], ref int position[$], input int closing[$]);
+      foreach (group[i]) begin
+        position[i] = group[i].header_at_or_after(closing[i] + 9);
+        write_session(group[i].session, group[i].resume_state(position[i]));
+      end
+    endtask
+
+    // Closing segments first go one after the other with vrd_ready high, all of two beats, and then
+    // under a vrd_ready stall after 0 to 12 one-verdict segments, so the queue fills from every level
     task automatic dense_verdict_stall(int rounds);
       session_stream group[$];
       int position[$];
+      int closing[$];
+      int stall_percent;
       for (int i = 0; i < 10; i++) begin
         session_stream stream;
         stream = new_stream(pick_session(), 0, 0, 0, 16);
@@ -1303,33 +1334,33 @@ module congaree_ice_tb;
         load_stream(stream);
       end
 
+      // Three verdicts in two cycles outrun the tracker's verdict buffer when the next such
+      // segment follows at once, so the bench leaves dense_gap cycles between them.
+      open_before_range(group, position, closing);
+      stall_percent = vrd_stall_percent;
+      vrd_stall_percent = 0;
+      $display("dense run: %0d two-beat closing segments, %0d idle cycles apart", group.size(), dense_gap);
+      foreach (group[i]) begin
+        send(closing_segment(group[i], closing[i], 2));
+        idle_core(dense_gap);
+      end
+      drain();
+      vrd_stall_percent = stall_percent;
+      restart_group(group, position, closing);
+
       for (int round = 0; round < rounds; round++) begin
-        int closing[$];
         int strays;
-
-        foreach (group[i]) begin
-          int first;
-          first = group[i].header_at_or_after(position[i] + 1);
-          send_run(group[i], position[i], first + 40, 8, 40);
-          send_bytes(group[i], first + 48, first + 48 + rng.between(1, 40));
-          closing.push_back(first + 40);
-        end
-        drain();
-
+        open_before_range(group, position, closing);
         strays = 12 * round / (rounds - 1);
         vrd_hold = 1;
         fork
           begin
             for (int i = 0; i < strays; i++) send(stray_segment(rng, rng.between(1, 8)));
             foreach (group[i]) begin
-              segment_item item;
-              item = group[i].make(rng, closing[i], closing[i] + 24);
-              item.beats = (round + i) % 2 == 0 ? 1 : 2;
-              if (item.beats == 1) item.len = 8;
-              send(item);
-              // Three verdicts in two cycles outrun the tracker's verdict buffer when the next
-              // segment follows at once, so the bench leaves a cycle between them.
-              if (item.beats == 2) idle_core(dense_gap);
+              int beats;
+              beats = (round + i) % 2 == 0 ? 1 : 2;
+              send(closing_segment(group[i], closing[i], beats));
+              if (beats == 2) idle_core(dense_gap);
             end
           end
           begin
@@ -1343,12 +1374,7 @@ module congaree_ice_tb;
           end
         join
         drain();
-
-        // Software restarts each session at the first header after its range
-        foreach (group[i]) begin
-          position[i] = group[i].header_at_or_after(closing[i] + 9);
-          write_session(group[i].session, group[i].resume_state(position[i]));
-        end
+        restart_group(group, position, closing);
       end
     endtask
 
@@ -1825,6 +1851,63 @@ module congaree_ice_tb;
       check_counters("slot churn");
     endtask
 
+    // A full directory, then segments that complete their session's open header and cut the next
+    // one. Those slots take the youngest rank, so the four cuts that follow must evict the four
+    // headers opened earliest among the others. Keeping the old rank would evict the renewed ones.
+    task automatic renewed_age();
+      int sessions[$];
+      int position[$];
+      int renewed[$];
+      int evicted[$];
+      int evictions;
+
+      for (int i = 0; i < 68; i++) sessions.push_back(pick_session());
+      fixed_streams(sessions, 300, 16);
+      evictions = model.evictions;
+
+      // Fill the directory in stream order
+      foreach (streams[i]) position.push_back(0);
+      for (int i = 0; i < 64; i++) begin
+        position[i] = streams[i].header_first[0] + rng.between(1, streams[i].header_stop[0] - 1);
+        send_bytes(streams[i], 0, position[i]);
+      end
+
+      // Complete the first header and cut the second, back to back with the evicting cuts
+      renewed = '{0, 1, 2, 5};
+      evicted = '{3, 4, 6, 7};
+      foreach (renewed[k]) begin
+        int i;
+        int first;
+        i = renewed[k];
+        first = streams[i].header_first[1];
+        send_bytes(streams[i], position[i], first + rng.between(1, streams[i].header_stop[1] - first - 1));
+        position[i] = int'(model.session[streams[i].session].expected - streams[i].seq0);
+      end
+      for (int i = 64; i < 68; i++) begin
+        position[i] = rng.between(1, streams[i].header_stop[0] - 1);
+        send_bytes(streams[i], 0, position[i]);
+      end
+
+      foreach (streams[i]) begin
+        bit lost;
+        lost = model.evicted[streams[i].session];
+        if (lost && !(i inside {evicted})) fail($sformatf("model evicted the header of stream %0d", i));
+        if (!lost && i inside {evicted}) fail($sformatf("model kept the header of stream %0d", i));
+      end
+
+      // Each session's next segment ends its open header, or reports it lost
+      foreach (streams[i]) begin
+        int stop;
+        stop = streams[i].header_at_or_after(position[i]);
+        send_bytes(streams[i], position[i], stop);
+      end
+      drain();
+      if (model.evictions - evictions != 4)
+        fail($sformatf("expected 4 evictions after the renewed slots, model made %0d", model.evictions - evictions));
+      close_streams();
+      check_counters("renewed age");
+    endtask
+
     task automatic test_straddle();
       int sessions[$];
       int evictions;
@@ -1905,6 +1988,7 @@ module congaree_ice_tb;
       close_streams();
       check_counters("one-beat eviction");
 
+      renewed_age();
       churn_slots(6);
     endtask
 

@@ -594,6 +594,7 @@ package reference_model_pkg;
       bit holds;
       holds = holds_slot(s);
       if (session[s].open && !evicted[s]) begin
+        // A header opened by this segment goes to the youngest rank, also in the slot it held
         if (holds && opened_now[s]) begin
           release_slot(s);
           holds = 0;

@@ -43,7 +43,7 @@ Nothing is signed off yet. The RTL passes its testbench and mutant bars, the des
 - The spare groups reach every cell with 0.6 um to spare.
 - Mutant survivors: a constant bit of header_bytes at a cut (no header can start in that beat), an MBIST fail flag stuck at 0 (needs a memory fault), a synchronizer second-stage reset, the AHB crossing's dropped flag, and three range-compare terms of the reworked tracker.
 - Two segments back to back that each give three verdicts overflow the tracker's verdict buffer (doc/design_review.rst, B9); the bench leaves a cycle after each such segment, and `+test=random +seed=1 +dense_gap=0` shows the fault.
-- Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13 (B7). The eviction-age fault B8 is fixed in the RTL, but no bench run reaches the fixed case.
+- Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13 (B7). The eviction-age fault B8 is fixed, and `+test=straddle` checks it.
 - A jump over an out-of-order stretch holding two or more markers loses the marker lattice (the interface specification, section Segments against the stream).
 - The specification describes the range write-back holding register as one entry; the range store holds two.
 - The hand-off Liberty views, abstract and SPEF have been built only on a placed database; the scan shift simulation has not yet run on a routed netlist. RTL freeze is not declared.
