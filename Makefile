@@ -143,7 +143,7 @@ check-scan-stitch-bad: $(CHECKS_DIR)/placed.odb
 	grep "clock reaches neither" $(CHECKS_DIR)/bad/stitch.txt
 	@echo "check-scan-stitch-bad: the stray clock was caught"
 
-check-scan:
+check-scan: $(SCAN_CHAINS)
 	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
 
 # The shift must fail on a chain that bypasses one flop.

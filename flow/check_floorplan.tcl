@@ -111,7 +111,7 @@ dict for {row plan} $macro_rows {
   }
 }
 
-# rows: A on the north edge, B and C back to back, D on the south edge
+# rows: A on the north edge, B and C back to back with the row gap, D on the south edge
 proc row_span {row} {
   global macro_rows found
   set bottoms {}
@@ -133,8 +133,8 @@ if {[llength [concat {*}[dict values $spans]]] == 16} {
   lassign [dict get $spans D] d_low d_high d_bottom d_top
   verdict [expr {$core_y1 - $a_high < 4.0}] row/A [format "top edge %.2f um below the core's" [expr {$core_y1 - $a_high}]]
   verdict [expr {$d_low - $core_y0 < 4.0}] row/D [format "bottom edge %.2f um above the core's" [expr {$d_low - $core_y0}]]
-  verdict [expr {abs($b_low - $c_high) < 0.01 && $b_low == $b_bottom && $c_high == $c_top}] row/BC \
-    [format "B from %.2f um, C up to %.2f um" $b_low $c_high]
+  verdict [expr {abs($b_low - $c_high - $macro_row_gap) < 0.01 && $b_low - $c_high >= 1.8 && $b_low == $b_bottom && $c_high == $c_top}] row/BC \
+    [format "B from %.2f um, C up to %.2f um, %.2f um apart, %.2f planned" $b_low $c_high [expr {$b_low - $c_high}] $macro_row_gap]
   set band_n [list $b_high $a_low]
   set band_s [list $d_high $c_low]
   verdict [expr {$a_low > $b_high && $c_low > $d_high}] bands [format "band N %.1f um, band S %.1f um" \

@@ -83,9 +83,10 @@ if {$span + 2.0 * $macro_halo > $core_width} {
 }
 set slot_x0 [expr {$core_x0 + round(($core_width - $span) / 2.0 / $site_width) * $site_width}]
 
-# Rows B and C stand back to back at the height that gives bands N and S the same height.
+# Rows B and C stand back to back, apart by the row gap, at the height that gives bands N and S
+# the same height.
 set middle [expr {($core_y1 - [dict get $row_height_of A] - [dict get $row_height_of B] \
-  + [dict get $row_height_of C] + $core_y0 + [dict get $row_height_of D]) / 2.0}]
+  + [dict get $row_height_of C] + $macro_row_gap + $core_y0 + [dict get $row_height_of D]) / 2.0}]
 set middle [expr {$core_y0 + round(($middle - $core_y0) / $row_height) * $row_height}]
 
 dict for {row plan} $macro_rows {
@@ -99,7 +100,7 @@ dict for {row plan} $macro_rows {
     switch $row {
       A { set y [expr {$core_y0 + floor(($core_height - $height) / $row_height) * $row_height}] }
       B { set y $middle }
-      C { set y [expr {$middle - $height}] }
+      C { set y [expr {$middle - $macro_row_gap - $height}] }
       D { set y $core_y0 }
     }
     $inst setOrient $orientation

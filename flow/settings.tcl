@@ -15,6 +15,9 @@ set die_aspect 1.5
 set core_margin 24.0
 set macro_halo 20.0
 set corridor_width 80.0
+# The SRAM layouts draw NWell and their Metal4 supply columns up to the cell edge, so rows B and C
+# keep one row height between them for the NWell spacing (NW.b1, 1.8 um) and the Metal4 supplies.
+set macro_row_gap 3.78
 set utilization_tolerance 0.005
 set utilization_ceiling 0.60
 

@@ -27,6 +27,13 @@ foreach port {scan_in scan_out} {
   $other disconnect
   $one connect $other_net
   $other connect $one_net
+
+  # A netlist writer names an input port's net after the port, so each net takes its new port's name.
+  if {$one ne $other} {
+    $one_net rename "${port}_swapped"
+    $other_net rename "$port\[$fabric_chains\]"
+    $one_net rename "$port\[$last\]"
+  }
 }
 
 # No chain may end on a synchronizer's first stage, so such a last flop moves to the chain's head.

@@ -32,7 +32,7 @@ gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
 netlist: $(BUILD_DIR)/6_final.v
 spef: $(BUILD_DIR)/6_final_slow.spef
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES)
-reports: $(REPORTS)/ir.txt $(REPORTS)/fill.txt $(REPORTS)/spares.txt
+reports: $(REPORTS)/ir.txt $(REPORTS)/fill.txt $(REPORTS)/spares.txt $(REPORTS)/scan_chains.txt
 
 # GDS stream with the kit's layouts merged, then fill
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb flow/def.tcl $(FINISH_SESSION)
@@ -67,6 +67,10 @@ $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb flow/netlist.tcl $(FINISH_SESSI
 	$(call run,$(OPENROAD) flow/netlist.tcl,6_netlist)
 
 $(BUILD_DIR)/6_final_logic.v: $(BUILD_DIR)/6_final.v ;
+
+# chains walked on the final database, for the scan shift simulation
+$(REPORTS)/scan_chains.txt: $(BUILD_DIR)/6_final.odb flow/scan_report.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/scan_report.tcl,6_scan_report)
 
 $(BUILD_DIR)/6_final_slow.spef: $(BUILD_DIR)/6_final.odb flow/spef.tcl $(FINISH_SESSION)
 	$(call run,$(OPENROAD) flow/spef.tcl,6_spef)
