@@ -366,7 +366,7 @@ Requests that meet on one resource resolve as follows.
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit transfers (``ahb_hsize`` 2) with ``ahb_haddr`` word-aligned. Every access crosses into the core domain, so ``ahb_hreadyout`` is 0 for a few cycles per access (at most 16 ``fabric_clk`` cycles while no session write is waiting, see below). An access is answered with the two-cycle ERROR response when its size is not 32 bits, its address is not word-aligned or lies in no region below, it writes a read-only location, or the core domain is in reset. An ERROR write changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+The slave takes 32-bit transfers (``ahb_hsize`` 2) with ``ahb_haddr`` word-aligned. Every access crosses into the core domain, so ``ahb_hreadyout`` is 0 for a few cycles per access (at most 16 ``fabric_clk`` cycles while no session write is waiting, see below). An access is answered with the two-cycle ERROR response when its size is not 32 bits, its address is not word-aligned or lies in no region below, it writes a read-only location, or the core domain is in reset. An ERROR write changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every transfer is decoded from its own address, so SEQ and NONSEQ are served alike and ``ahb_htrans[0]`` is not used.
 
 Register and table map (byte addresses):
 

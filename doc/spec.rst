@@ -45,7 +45,7 @@ Sign-off times three modes. Each is fixed by case analysis on the three test pin
      - 0
      - 1
 
-The only paths between the core and fabric domains are the AHB request and acknowledge handshake, with its held address and data, and the copy of the core reset that the slave uses. The request, the acknowledge and the reset copy each enter the other domain through a two-flop synchronizer, and the held fields are sampled only after the request has been synchronized.
+The only paths between the core and fabric domains are the AHB request and acknowledge handshake, with its held address and data, and the copy of the core reset that the slave uses. The request, the acknowledge and the reset copy each enter the other domain through a two-flop synchronizer, and the held fields are sampled only after the request (or, for read data, the acknowledge) has been synchronized. A field may be loaded on the same edge that raises that level. Every path between the domains is bounded to one core period, so the field has settled well before the far side takes it, which is at least two of the far side's clock periods later.
 
 Resets
 ------

@@ -35,25 +35,21 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
 # Resets: asserted at once, released through the two-flop synchronizer of their own domain.
+# scan_shift needs no entry, since test_clk clocks every flop there and the resets are held high.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func", "mbist"]
 reason = "outside reset pins, released through a two-flop synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses the synchronizers, and the tester holds both resets released while it shifts"
-
 # AHB to core handshake (u_ahb_slave in the fabric domain, u_ahb_crossing in the core domain).
 # The request and acknowledge are levels that cross through sync_2ff, and the transfer fields and
-# read data are held while they do. Registers are named by their signals, since synthesis may
-# name a register after either end of the wire that joins the two modules.
+# read data are held while they do. Synthesis keeps one name for each flattened net and renames
+# each flop after its net, so the request flop in u_ahb_slave is named after the synchronizer's
+# input (u_ahb_crossing.u_sync_req.d), while the acknowledge and the core-reset copy keep theirs.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*xfer_req*", "*xfer_ack*", "*core_in_reset*"]
+from = ["*u_sync_req.d", "*xfer_ack*", "*core_in_reset*"]
 modes = ["func", "mbist"]
 reason = "request, acknowledge and core-reset levels of the AHB handshake, each into a sync_2ff"
 
@@ -61,12 +57,18 @@ reason = "request, acknowledge and core-reset levels of the AHB handshake, each 
 scheme = "qualified"
 from = ["*xfer_write*", "*xfer_kind*", "*xfer_table*", "*xfer_index*", "*xfer_word*", "*xfer_wdata*", "*xfer_rdata*"]
 modes = ["func", "mbist"]
-reason = "transfer fields and read data, held from before the request or acknowledge changes until the other side has taken them"
+reason = "transfer fields and read data, loaded no later than the edge that raises the request or acknowledge, held until the far side has taken them, and bounded to one core period, so they settle before the synchronized level enables the capture"
 
 [[crossing]]
 scheme = "static"
 from = ["mbist_en"]
 reason = "a static mode pin, held by case analysis in every mode; the BIST controller still takes it through a sync_2ff"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "every transfer is decoded from its own address, so SEQ is served like NONSEQ and BUSY like IDLE (interface specification, section AHB-Lite slave)"
 
 # Scan flops replace every flop after synthesis, and the flow stitches the chains in layout.
 [[inserted]]
