@@ -325,7 +325,7 @@ Macro rows. The macros stand in four east-west rows of three, in R0 or MX and no
      - conn way 1 low
      - conn way 1 high
      - OOO 1
-   * - C, back to back with B
+   * - C, back to back with B, one row height (3.78 um) below it
      - R0, pins south
      - session 0
      - session 1
@@ -335,6 +335,8 @@ Macro rows. The macros stand in four east-west rows of three, in R0 or MX and no
      - session 2
      - session 3
      - LUN
+
+The SRAM layouts draw NWell and their Metal4 supply columns up to the cell edge. Abutted, rows B and C would short VDD to VSS and break the NWell spacing rule (NW.b1, 1.8 um), so C stands one row height below B.
 
 Band N lies between rows A and B, and band S between rows C and D. Each band faces the pins of the two rows beside it. The macro rows take 822 um of the core height, which leaves about 450 um for each band.
 
