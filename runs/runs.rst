@@ -64,3 +64,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 40 rule misses (density, NWell), 1 short
      - 1.758 + 1.746, 60.9% of the core
+   * - `slot_placement <slot_placement.rst>`_
+     - detailed placement
+     - -3.818
+     - -1,750
+     - -0.559 / -0.232
+     - not routed
+     - not run
+     - 1.273 at sizing + 1.746
