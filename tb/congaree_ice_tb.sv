@@ -1686,6 +1686,7 @@ module congaree_ice_tb;
     // Memory BIST
     task automatic test_mbist();
       longint start;
+      int pt_percent_saved;
       logic [31:0] data;
       session_stream stream;
       stream_options options;
@@ -1715,6 +1716,34 @@ module congaree_ice_tb;
       if (mbist_done || mbist_fail) fail("MBIST result not cleared after mbist_en fell");
       expect_read(ADDR_STATUS, 32'h0, 32'h3, "STATUS after MBIST");
       expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFF, "MBIST_FAIL after MBIST");
+
+      // Memory fault. In the second March element the block takes one extra clock edge from test_clk
+      // while test_mode holds every macro disabled, so one access of the test is lost and every macro
+      // must fail a later read. test_clk rises once and stays high, because it has no period of its
+      // own in any run. The pass-through idles around the extra edge, which it would take as a cycle.
+      @(negedge core_clk);
+      mbist_en = 1;
+      start = cycle;
+      pt_percent_saved = pt_percent;
+      wait_core(697);
+      pt_percent = 0;
+      wait_core(3);
+      test_mode = 1;
+      #(core_period / 4.0);
+      test_clk = 1;
+      #(core_period / 8.0);
+      test_mode = 0;
+      wait_core(3);
+      pt_percent = pt_percent_saved;
+      while (!mbist_done && cycle - start < 40000) @(negedge core_clk);
+      if (!mbist_done) fail("mbist_done not high within 40,000 cycles of the run with a fault");
+      if (!mbist_fail) fail("mbist_fail low after a fault in every macro");
+      expect_read(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a fault");
+      expect_read(ADDR_MBIST_FAIL, 32'hFFF, 32'hFFF, "MBIST_FAIL after a fault in every macro");
+      mbist_en = 0;
+      wait_core(8);
+      if (mbist_done || mbist_fail) fail("MBIST result not cleared after mbist_en fell");
+      expect_read(ADDR_MBIST_FAIL, 32'hFFF, 32'hFFF, "MBIST_FAIL kept after mbist_en fell");
 
       // Tables are undefined after the test, so load them again and stream a little
       foreach (lun_written[i]) lun_written[i] = 0;
@@ -1908,6 +1937,64 @@ module congaree_ice_tb;
       check_counters("renewed age");
     endtask
 
+    // A full directory, then software writes the sessions on ranks 1 and 6 while 63 other slots stay
+    // open. Every younger rank drops by one on the edge after each clear, so the six cuts that follow
+    // fill the two free slots and then evict the four headers opened earliest. A drop taken from the
+    // wrong rank leaves two slots on one rank, or none on rank 0, and another header is evicted.
+    task automatic cleared_age();
+      int sessions[$];
+      int position[$];
+      int cleared[$];
+      int evicted[$];
+      int evictions;
+
+      for (int i = 0; i < 70; i++) sessions.push_back(pick_session());
+      fixed_streams(sessions, 300, 16);
+      evictions = model.evictions;
+
+      foreach (streams[i]) position.push_back(0);
+      for (int i = 0; i < 64; i++) begin
+        position[i] = streams[i].header_first[0] + rng.between(1, streams[i].header_stop[0] - 1);
+        send_bytes(streams[i], 0, position[i]);
+      end
+      idle_core(10);
+
+      // Stream 7 stands on rank 6 once stream 1 has left rank 1
+      cleared = '{1, 7};
+      evicted = '{0, 2, 3, 4};
+      foreach (cleared[k]) begin
+        int i;
+        i = cleared[k];
+        position[i] = streams[i].header_first[1];
+        write_session(streams[i].session, streams[i].resume_state(position[i]));
+        idle_core(4);
+      end
+      expect_read(ADDR_STATUS, 32'(62) << 16, 32'h007F_0000, "open slots after two clears");
+
+      for (int i = 64; i < 70; i++) begin
+        position[i] = rng.between(1, streams[i].header_stop[0] - 1);
+        send_bytes(streams[i], 0, position[i]);
+      end
+
+      foreach (streams[i]) begin
+        bit lost;
+        lost = model.evicted[streams[i].session];
+        if (lost && !(i inside {evicted})) fail($sformatf("model evicted the header of stream %0d", i));
+        if (!lost && i inside {evicted}) fail($sformatf("model kept the header of stream %0d", i));
+      end
+
+      // Each session's next segment ends the header it has open, or reports it lost
+      foreach (streams[i]) send_bytes(streams[i], position[i], streams[i].header_at_or_after(position[i] + 1));
+      drain();
+      if (model.evictions - evictions != 4)
+        fail($sformatf("expected 4 evictions after the clears, model made %0d", model.evictions - evictions));
+      close_streams();
+      check_counters("cleared age");
+
+      // The slot churn that follows needs 150 sessions of its own
+      foreach (sessions[i]) session_taken[sessions[i]] = 0;
+    endtask
+
     task automatic test_straddle();
       int sessions[$];
       int evictions;
@@ -1989,6 +2076,7 @@ module congaree_ice_tb;
       check_counters("one-beat eviction");
 
       renewed_age();
+      cleared_age();
       churn_slots(6);
     endtask
 
@@ -2566,12 +2654,109 @@ module congaree_ice_tb;
       check_stream_states("full table");
     endtask
 
+    function automatic bit model_has_range(session_stream stream, int first, int stop);
+      for (int r = 0; r < RANGES; r++)
+        if (model.range_start[r][stream.session] == stream.seq0 + first &&
+            model.range_end[r][stream.session] == stream.seq0 + stop)
+          return 1;
+      return 0;
+    endfunction
+
+    // A full table of two one-beat ranges and a one-beat segment between them. A header starts in
+    // the gap that the nearer range leaves open, so the tracker parses into it and loses the header
+    // only at the next range. Widening the farther range instead, or merging the other range into
+    // the widened one, jumps over the header start and reports it lost at an earlier offset.
+    task automatic widen_beside_header(int trials);
+      stream_options options;
+      session_stream stream;
+      int position;
+      int widenings;
+      int header;
+      options = new();
+      options.data_min = 200;
+      options.data_max = 260;
+      options.zero_data_percent = 0;
+      streams.delete();
+      stream = new_stream(pick_session(), rng.chance(50), 0, 0, 16);
+      stream.build(rng, options, 700 * trials);
+      streams.push_back(stream);
+      load_stream(stream);
+      load_stream_masks(85);
+      position = 0;
+      widenings = model.widenings;
+      header = 1;
+      for (int trial = 0; trial < trials; trial++) begin
+        int first;
+        int lower;
+        int segment;
+        int upper;
+        int near_gap;
+        int far_gap;
+        int target;
+
+        // Ranges at lower and upper and the segment between them, 8 bytes each
+        first = stream.header_first[header];
+        if (trial % 2 == 0) begin
+          upper = first + rng.between(1, 30);
+          near_gap = rng.between(1, 40);
+          far_gap = rng.between(near_gap > upper - first ? near_gap : upper - first, 90);
+          segment = upper - far_gap - 8;
+          lower = segment - near_gap - 8;
+        end else begin
+          lower = first - 8 - rng.between(0, 60);
+          segment = first + rng.between(2, 30);
+          far_gap = segment - lower - 8;
+          near_gap = rng.between(1, far_gap - 1);
+          upper = segment + 8 + near_gap;
+        end
+        if (lower < position + 8 || lower < stream.header_stop[header - 1]) begin
+          if (header + 2 >= stream.header_first.size()) begin
+            fail("stream too short for the widening trials");
+            break;
+          end
+          header++;
+          trial--;
+          continue;
+        end
+
+        send_bytes(stream, lower, lower + 8);
+        send_bytes(stream, upper, upper + 8);
+        send_bytes(stream, segment, segment + 8);
+        if (!model_has_range(stream, lower, trial % 2 == 0 ? segment + 8 : lower + 8) ||
+            !model_has_range(stream, trial % 2 == 0 ? upper : segment, upper + 8))
+          fail($sformatf("model widened another range than planned in trial %0d", trial));
+        send_run(stream, position, lower, 8, 60);
+
+        target = upper + 16;
+        while (int'(model.session[stream.session].expected - stream.seq0) < target) begin
+          int from;
+          from = int'(model.session[stream.session].expected - stream.seq0);
+          send_bytes(stream, from, from + rng.between(8, 60));
+        end
+        position = int'(model.session[stream.session].expected - stream.seq0);
+        if (lost_for_good(stream)) begin
+          position = stream.header_at_or_after(position);
+          write_session(stream.session, stream.resume_state(position));
+        end
+        while (header + 1 < stream.header_first.size() && stream.header_first[header] < position + 100) header++;
+        if (header + 1 >= stream.header_first.size()) begin
+          fail($sformatf("stream too short for widening trial %0d", trial + 1));
+          break;
+        end
+      end
+      drain();
+      if (model.widenings - widenings != trials)
+        fail($sformatf("%0d widenings beside a header, %0d planned", model.widenings - widenings, trials));
+      check_stream_states("widening beside a header");
+    endtask
+
     task automatic test_errors();
       stream_options options;
       enable_block(1);
       framing_errors();
       lookup_misses();
       full_range_tables();
+      widen_beside_header(16);
       cut_headers(300, 0);
       beat_gap_percent = 30;
       cut_headers(300, 0, 1);
