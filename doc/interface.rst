@@ -158,7 +158,17 @@ Segment stream
 
 A beat is transferred on a rising edge of ``core_clk`` where ``seg_valid`` and ``seg_ready`` are both 1. The first beat of a segment carries its descriptor (``seg_src_ip`` to ``seg_len``), which is ignored on later beats. Payload byte k of the segment is in beat k / 8, byte lane k mod 8, so a segment of ``seg_len`` bytes has ``ceil(seg_len / 8)`` beats and ``seg_last`` on the last of them. Lanes past the payload in the last beat are ignored. ``seg_valid`` may fall between beats of a segment.
 
-``seg_ready`` is 0 while the core domain is in reset and for the two cycles after, while the enable bit in ``CONTROL`` is 0, while ``mbist_en`` is 1, for exactly one cycle after the transfer of a one-beat segment, and while the verdict queue has fewer free entries than the segments already accepted can still fill. With ``vrd_ready`` held at 1 and the block enabled, the last two are the only causes, so a stream of segments of two beats or more is taken at one beat per cycle. A segment's first beat is never taken in the cycle right after a one-beat segment's beat.
+``seg_ready`` is 0 while the core domain is in reset and for the two cycles after, while the enable bit in ``CONTROL`` is 0, while ``mbist_en`` is 1, for exactly one cycle after the transfer of a one-beat segment, and while the verdict queue lacks room. A segment's first beat is never taken in the cycle right after a one-beat segment's beat.
+
+Queue room. The block keeps a place in the 13-verdict queue (see Verdicts) for every verdict that the beats already taken can still give. Because ``seg_ready`` is registered, it also keeps two places for a beat in the next cycle. At every edge it adds up
+
+* the verdicts formed before that edge and not transferred at or before it,
+* a reserve for each beat transferred at that edge or at one of the five edges before it, and for a one-beat segment also at the sixth. The reserve is none for a discarded beat, two for any other beat that has ``seg_last`` or detects a framing error, and one for the rest,
+* two for the next beat,
+
+and ``seg_ready`` is 1 in the next cycle only while the sum is at most 13. Under a ``vrd_ready`` stall the block therefore takes one-beat segments of one verdict each until 12 verdicts wait, and not a 13th, because a one-beat segment can give two.
+
+With ``vrd_ready`` held at 1 and no verdict waiting, a stream of two-beat segments adds up to at most 11, so a stream of segments of two beats or more is taken at one beat per cycle. Verdicts wait only after a cycle that forms two of them, and only one kind of segment of two beats or more gives more verdicts than it has beats. It is a two-beat segment whose first beat completes its session's open header and whose second beat has a framing error and reaches an out-of-order range that holds the next header's start. It gives three verdicts (the completed header, the lost header and the framing error), and each such segment in a stream leaves one more verdict waiting. Six of them in a row are taken at one beat per cycle. From the sixth on, ``seg_ready`` is 0 in the cycle after the last beat of each, so a longer run of them is taken at two beats in three cycles, and ``seg_ready`` stays 1 again once the waiting verdicts have drained. No verdict is lost at any rate.
 
 Framing. A segment whose ``seg_len`` is 0, or whose ``seg_last`` comes on another beat than beat ``ceil(seg_len / 8) - 1``, has a framing error. It is found at the detection beat: the beat with ``seg_last`` when that comes early, or beat ``ceil(seg_len / 8) - 1`` when ``seg_last`` is missing there (``seg_len`` of 0 is found on the first beat). The bytes of beats before the detection beat are processed as usual. The detection beat and all later beats up to and including ``seg_last`` are taken from the port and discarded. The segment is then handled as a segment of the bytes of its earlier beats (up to ``seg_len``), so it can still be a duplicate, in order or out of order. It gets one verdict with reason framing, after any verdicts of its earlier beats, and its session (when the lookup hit) leaves sync.
 

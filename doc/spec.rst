@@ -97,9 +97,22 @@ A(6+n)       session write-back on port B, range and straddle write-backs
 
 The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, each later step would move one edge and a verdict would leave at A(7+j), over the latency bound. As built, a verdict leaves six cycles after the beat that completes its header, on the bound with nothing spare. For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1 and its verdict at A7. The plan had one tracker stage and five cycles. Beat 0 and its session state arrive together at A3, so the parse was split into a position stage and an assembler stage to fit the cycle, which cost one edge. A header that resumes from a straddle slot and completes in beat 0 also leaves at A6, because its slot word is read at A2 with the session state.
 
-The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill.
+The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill (see Verdict queue).
 
 The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach.
+
+Verdict queue
+~~~~~~~~~~~~~
+
+The header assembler forms at most two verdicts in a cycle. A beat gives one for a header that ends or is lost in it, and the segment end adds a lost header at a range jump, a framing or no-connection verdict, or both. A beat that detects a framing error carries no bytes, so no cycle forms three. The tracking core registers both verdicts in its verdict buffer, and the queue takes them on the next edge. The first is offered on the port in that cycle when nothing older waits. A verdict that the buffer manager does not take goes to the holding register and any later one to the 12 entries, so verdicts leave in the order they were formed.
+
+The buffer used to be three entries deep and fed the queue one verdict per cycle. That cannot keep up with two-beat segments of three verdicts, where the first beat completes the session's open header and the second is a framing error that reaches an out-of-order range holding the next header's start. The port also takes only one verdict per cycle, so no queue takes a stream of them at one beat per cycle. Two of them back to back overflowed the buffer (review row B9). Now the extra verdicts wait in the queue like those of a stalled ``vrd_ready``, and the room count below holds ``seg_ready`` low for as long as they need. The interface specification gives what a sender sees.
+
+Each queue entry takes its word from the first or the second verdict by the write pointer alone, so ``vrd_ready`` reaches the entry clock gates but no entry data. When the second verdict is queued without the first (the first left on the port or went to the holding register), the queue is empty, so we write it one entry on and move the read pointer past the unused entry.
+
+Room. ``seg_ready`` is registered, so the count must also cover a beat in the next cycle. A beat can still give one verdict, or two when it ends its segment. At each edge the queue adds the verdicts formed and not transferred, this reserve for every beat from its transfer up to the edge that forms its verdicts, and two for the next beat, and ``seg_ready`` is 1 in the next cycle only while the sum is at most 13. The beat delay line counts the reserves of the beats in flight. The compares against the registered part are made ahead, and only the weight of the beat on the pins and this edge's drain select among them.
+
+Depth. With ``vrd_ready`` high, a stream of two-beat segments holds a reserve for six beats, 9 verdicts for three segment ends and three other beats. Two more for the next beat make 11, the least that takes the stream at one beat per cycle. The holding register and 12 entries give 13, which leaves two places for verdicts that wait behind another formed in the same cycle. The plan's 8 entries cut the rate of two-beat segments once the verdict stage moved a cycle later. Under a long stall the queue fills until its verdicts and the two places for the next beat reach 13, so it takes 12 one-beat segments of one verdict each and not a 13th (review row B7). A 13th could be taken only if the block knew that the next segment gives one verdict, and a one-beat segment can give two.
 
 Units
 -----
@@ -123,7 +136,7 @@ Units
    * - LUN masking
      - first-level LUN decode and the 64-bit mask row of the initiator
    * - verdict queue
-     - holding register and 12-entry queue with bypass, reason codes. With a later verdict stage the plan's 8 entries cut the rate of two-beat segments
+     - holding register and 12-entry queue with bypass, taking up to two verdicts a cycle, reason codes and the room count for ``seg_ready``
    * - pass-through
      - the 146-bit register stage on scan flops. ``pt_out_valid`` is clocked every cycle and reset low, and the other 145 bits sit behind a clock gate enabled by ``pt_in_valid``
    * - AHB slave and crossing
@@ -462,7 +475,7 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``workload``
      - a sustained stream of two-beat segments over many sessions, with headers straddling segments, all macros active and ``vrd_ready`` high. It is the power workload and the IR peak
    * - ``random``
-     - random sessions, lengths, order, duplicates, gaps and back-pressure, then long ``vrd_ready`` stalls that fill the verdict queue from every level with segments of one, two and three verdicts each
+     - random sessions, lengths, order, duplicates, gaps and back-pressure, then long ``vrd_ready`` stalls that fill the verdict queue from every level with segments of one, two and three verdicts each, sent back to back
    * - ``straddle``
      - headers cut at every segment end, interleaved sessions that share low index bits, more than 64 open headers, and evictions with the evicted session's next segment 2, 4 and 6 cycles later
    * - ``pipeline``
@@ -482,7 +495,7 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``errors``
      - framing errors, lookup misses, full range tables with the nearer range in either place, digest, opcode and LUN errors, duplicates and out-of-window segments. Half of the bad digests change exactly one bit of the receiver's CRC register, each bit in turn
 
-Every run also checks the port rules cycle by cycle. Among them, ``seg_ready`` must stay high once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment taken in that time, because the interface specification takes a stream of longer segments at one beat per cycle. The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
+Every run also checks the port rules cycle by cycle. Among them, ``seg_ready`` must stay high once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment and no two-beat segment of three verdicts taken in that time, because the interface specification takes a stream of other segments at one beat per cycle. The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
 
 The workload run prints two figures, which sign-off reads against the goals in the locked limits.
 

@@ -77,7 +77,6 @@ module congaree_ice #(
   logic [63:0] in_data;
   logic [1:0]  beat_weight;
   logic [4:0]  pending_verdicts;
-  logic [2:0]  forming_verdicts;
   logic        verdict_room;
 
   // A1 lookup results
@@ -109,6 +108,8 @@ module congaree_ice #(
   logic [23:0] vq_length;
   logic        vq_drop;
   logic [3:0]  vq_reason;
+  logic        vq_second_push;
+  logic [123:0] vq_second_word;
   logic [3:0]  vq_level;
 
   // table bus
@@ -283,7 +284,7 @@ module congaree_ice #(
     .tb_data          (tb_data),
     .tb_bytes         (tb_bytes),
     .pending_verdicts (pending_verdicts),
-    .forming_verdicts (forming_verdicts)
+    .forming_verdicts ()
   );
 
   // tracking core
@@ -317,6 +318,8 @@ module congaree_ice #(
     .vq_length       (vq_length),
     .vq_drop         (vq_drop),
     .vq_reason       (vq_reason),
+    .vq_second_push  (vq_second_push),
+    .vq_second_word  (vq_second_word),
     .tbl_req         (tbl_req),
     .tbl_write       (tbl_write),
     .tbl_table       (tbl_table),
@@ -354,6 +357,8 @@ module congaree_ice #(
     .vq_length        (vq_length),
     .vq_drop          (vq_drop),
     .vq_reason        (vq_reason),
+    .vq_second_push   (vq_second_push),
+    .vq_second_word   (vq_second_word),
     .vrd_valid        (vrd_valid),
     .vrd_ready        (vrd_ready),
     .vrd_session      (vrd_session),
@@ -365,7 +370,6 @@ module congaree_ice #(
     .vrd_drop         (vrd_drop),
     .vrd_reason       (vrd_reason),
     .pending_verdicts (pending_verdicts),
-    .forming_verdicts (forming_verdicts),
     .beat_weight      (beat_weight),
     .verdict_room     (verdict_room),
     .vq_level         (vq_level),

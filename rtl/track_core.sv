@@ -41,6 +41,8 @@ module track_core #(
   output logic [23:0]  vq_length,
   output logic         vq_drop,
   output logic [3:0]   vq_reason,
+  output logic         vq_second_push,
+  output logic [123:0] vq_second_word,
 
   // table bus for the session, range and LUN tables
   input  logic         tbl_req,
@@ -541,8 +543,8 @@ module track_core #(
     .rst_n     (rst_n),
     .in_valid  (verdict_valid),
     .in_data   (verdict_data),
-    .out_valid (vq_push),
-    .out_data  (queue_data)
+    .out_valid ({vq_second_push, vq_push}),
+    .out_data  ({vq_second_word, queue_data})
   );
 
   assign {vq_session, vq_offset, vq_opcode, vq_lun, vq_itt, vq_length, vq_drop, vq_reason} = queue_data;
