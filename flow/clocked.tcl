@@ -54,7 +54,8 @@ proc iterm_name {iterm} {
 
 # {net latency {x y ...}} for every net of the trees below the roots: the rising arrival at the net's
 # driver at the corner, for the clock of the root, and the places of its pins. Only the tree
-# builder's clock buffers are followed, so its delay cells and the SRAM clock buffers are not.
+# builder's clock and balancing buffers are followed, so the SRAM clock buffers are not. The
+# balancing buffers count, because the tree builder can put them inside the register tree.
 proc tree_nets {roots corner} {
   global clock_name clock_buffers clock_root_buffer
   set found {}
@@ -71,7 +72,7 @@ proc tree_nets {roots corner} {
         lappend points $x $y
         if {[$iterm isOutputSignal]} { set driver $iterm; continue }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in [list {*}$clock_buffers $clock_root_buffer] && [string match clkbuf_* [$inst getName]]} {
+        if {[[$inst getMaster] getName] in [list {*}$clock_buffers $clock_root_buffer] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
           set output [[$inst findITerm X] getNet]
           if {$output ne "NULL"} { lappend queue $output }
         }

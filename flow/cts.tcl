@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+set clock_mux [dict create]
+foreach clock_port {core_clk fabric_clk} {
+  set loads [[[$block findBTerm $clock_port] getNet] getITerms]
+  if {[llength $loads] != 1} { error "$clock_port drives [llength $loads] cells before the tree, where its mux alone was planned" }
+  dict set clock_mux $clock_port [[lindex $loads 0] getInst]
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none \
@@ -44,12 +51,23 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_name [dict create]
-set clock_mux [dict create]
+# The tree builder can buffer a clock port's wire and clone its mux, so the muxes are found as the
+# cells that share the planned mux's clock input, each naming its output net.
 foreach clock_port {core_clk fabric_clk} {
-  set mux [[lindex [[[$block findBTerm $clock_port] getNet] getITerms] 0] getInst]
-  dict set clock_name [[[$mux findITerm X] getNet] getName] $clock_port
-  dict set clock_mux $clock_port $mux
+  set input [[[dict get $clock_mux $clock_port] findITerm A0] getNet]
+  foreach iterm [$input getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      dict set clock_name [[$output getNet] getName] $clock_port
+    }
+  }
 }
+# The tree builder splits the registers off onto a net of their own (NAME_regs), and the SRAM taps
+# are looked for below that net.
+dict for {name clock} $clock_name {
+  if {[$block findNet ${name}_regs] ne "NULL"} { dict set clock_name ${name}_regs $clock }
+}
+puts "clock tree roots: $clock_name"
 
 # Test clock balance
 # In scan shift test_clk reaches both domains through their muxes, and the fabric tree is far
@@ -91,7 +109,8 @@ for {set round 0} {$round < 5} {incr round} {
 set sram_macros {}
 dict for {macro pins} $sram_pins {
   set inst [$block findInst $macro]
-  set root [$block findNet [lindex $pins 0 1]]
+  set root [$block findNet [lindex $pins 0 1]_regs]
+  if {$root eq "NULL"} { set root [$block findNet [lindex $pins 0 1]] }
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
@@ -165,6 +184,7 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {macro entry} $pending {
     set entry [dict get $sram_macros $macro]
     dict with entry {
+      if {$taken eq ""} { error "no tree net within $sram_clock_reach um of $macro" }
       lassign $taken name latency distance tap
       set arrival [clock_arrival [iterm_name [lindex [dict get $sram_pins $macro] 0 0]] $clock slow]
       set error [expr {$arrival - $target}]
