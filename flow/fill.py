@@ -2,9 +2,10 @@
 #
 # Run as: klayout -zz -r flow/fill.py -rd input=GDS -rd top=CELL -rd threads=N -rd out=GDS
 #
-# Fill is drawn in the top cell as plain shapes on the kit's filler datatype (22), on a fixed grid
-# for each layer. A grid site is kept only if its shapes stay clear of every shape of the layers
-# they could break a rule against, and of the outlines of the cells whose layer it is.
+# Fill is drawn in the top cell as plain shapes on the kit's filler datatype (22). Activ, GatPoly and
+# Metal1 fill stands on a fixed grid, and a site is kept only if its shapes stay clear of every
+# shape of the layers they could break a rule against, and of the outlines of the cells whose layer
+# it is. Metal2 to Metal5 fill is cut out of the free area of each tile.
 import math
 import re
 import sys
@@ -106,7 +107,7 @@ class Areas(pya.TileOutputReceiver):
         self.areas[(ix, iy)] = obj
 
 
-# Metal fill is thinned, tile by tile, to bring each tile near the target density, so that dense
+# Metal1 fill is thinned, tile by tile, to bring each tile near the target density, so that dense
 # routing plus fill stays well under the window maximum.
 tile_size = 100.0
 
@@ -180,46 +181,6 @@ patterns = [
         "outlines": ["cell", "macro"],
         "target": 0.55,
     },
-    {
-        "name": "Metal2",
-        "shapes": [((10, 22), (0.0, 0.0, 5.0, 2.0))],
-        "pitch": (6.0, 2.8),
-        "offset": (1.4, 0.0),
-        "clear_of": [(10, 0), (10, 2), (26, 0)],
-        "space": 0.8,
-        "outlines": ["macro"],
-        "target": 0.45,
-    },
-    {
-        "name": "Metal3",
-        "shapes": [((30, 22), (0.0, 0.0, 2.0, 5.0))],
-        "pitch": (2.8, 6.0),
-        "offset": (0.0, 3.0),
-        "clear_of": [(30, 0), (30, 2), (26, 0)],
-        "space": 0.8,
-        "outlines": ["macro"],
-        "target": 0.45,
-    },
-    {
-        "name": "Metal4",
-        "shapes": [((50, 22), (0.0, 0.0, 5.0, 2.0))],
-        "pitch": (6.0, 2.8),
-        "offset": (3.0, 1.4),
-        "clear_of": [(50, 0), (50, 2), (26, 0)],
-        "space": 0.8,
-        "outlines": ["macro"],
-        "target": 0.45,
-    },
-    {
-        "name": "Metal5",
-        "shapes": [((67, 22), (0.0, 0.0, 2.0, 5.0))],
-        "pitch": (2.8, 6.0),
-        "offset": (1.4, 0.0),
-        "clear_of": [(67, 0), (67, 2), (26, 0)],
-        "space": 0.8,
-        "outlines": [],
-        "target": 0.45,
-    },
 ]
 
 area = die.enlarged(-um(edge_margin), -um(edge_margin))
@@ -264,6 +225,136 @@ for pattern in patterns:
     print(f"{pattern['name']}: {len(sites)} of {total} sites filled ({time.time() - start:.0f} s)")
     if not sites:
         fail(f"no {pattern['name']} fill was placed")
+
+
+# Metal2 to Metal5. Routing leaves the free area in narrow channels along each layer's direction,
+# which fixed tiles fill poorly, so the fill is the free area itself: cut into squares by streets
+# on a fixed pitch, with every part narrower than the minimum width taken off, and any part left
+# that breaks the width or space rule dropped. The free area keeps the rule's space to every
+# shape of the layer, SRAM outlines included on Metal2 to Metal4, where the macros' own metal
+# gives their area its density, and 1 um to TRANS. Each tile takes the densest street pitch that
+# keeps routing plus fill at the target, so that the upper layers stay well under the maxima.
+metal_fill = [
+    {"name": "Metal2", "layer": 10, "space": 0.42, "streets": [0.42]},
+    {"name": "Metal3", "layer": 30, "space": 0.42, "streets": [0.42]},
+    {"name": "Metal4", "layer": 50, "space": 0.6, "streets": [0.6, 1.2, 2.0, 3.0]},
+    {"name": "Metal5", "layer": 67, "space": 0.6, "streets": [0.6, 1.2, 2.0, 3.0]},
+]
+metal_pitch = 5.0
+metal_tile = 100.0
+metal_target = 0.45
+filler_width = 1.0
+filler_space = 0.42
+trans_space = 1.0
+safety = 0.01
+
+
+class Tiles(pya.TileOutputReceiver):
+    def __init__(self):
+        self.found = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.found[(ix, iy)] = obj.dup() if isinstance(obj, pya.Region) else obj
+
+
+# Squares on the pitch, with a street of the given width along every tile edge and between them,
+# so that fill from two tiles is always a street apart.
+def squares(street):
+    region = pya.Region()
+    pitch = um(metal_pitch)
+    half = um(street / 2)
+    x = die.left
+    while x < die.right:
+        y = die.bottom
+        while y < die.top:
+            region.insert(pya.Box(x + half, y + half, x + pitch - half, y + pitch - half))
+            y += pitch
+        x += pitch
+    return region
+
+
+tile = um(metal_tile)
+if tile % um(metal_pitch):
+    fail("the metal fill tile is no whole number of pitches")
+columns = -(-die.width() // tile)
+rows = -(-die.height() // tile)
+opening = um(filler_width / 2 + safety)
+fill_area = pya.Region(area)
+trans_index = layout.find_layer(26, 0)
+for spec in metal_fill:
+    number = spec["layer"]
+    macro_blocked = number != 67
+    processor = pya.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(metal_tile, metal_tile)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tiles(columns, rows)
+    processor.tile_border(spec["space"] + trans_space + 1.0, spec["space"] + trans_space + 1.0)
+
+    # The SRAM cells are left out of the search, because their outlines are kept clear as a whole.
+    blockers = []
+    for datatype in (0, 2, 23, 24):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = top_cell.begin_shapes_rec(index)
+        if macro_blocked:
+            shapes.unselect_cells(list(masters["macro"]))
+        name = f"own{datatype}"
+        processor.input(name, shapes)
+        blockers.append(name)
+    if not blockers:
+        fail(f"nothing drawn on {spec['name']}")
+    own = " + ".join(blockers)
+    # The processor keeps no reference to its input regions.
+    held = [fill_area, outlines["macro"] if macro_blocked else pya.Region(), pya.Region()]
+    processor.input("area", held[0])
+    processor.input("macros", held[1])
+    if trans_index is not None:
+        processor.input("trans", top_cell.begin_shapes_rec(trans_index))
+    else:
+        processor.input("trans", held[2])
+    space = um(spec["space"] + safety)
+    script = [
+        f"var blocked = ({own}).sized({space}) + macros.sized({space}) + trans.sized({um(trans_space + safety)})",
+        f"var free = ((_tile & area) - blocked).sized(-{opening}).sized({opening})",
+        "_output(fillable, ((_tile & area) - macros).area)",
+        f"_output(drawn, ((({own}) & _tile) - macros).area)",
+    ]
+    receivers = {"fillable": Tiles(), "drawn": Tiles()}
+    for position, street in enumerate(spec["streets"]):
+        held.append(squares(street))
+        processor.input(f"grid{position}", held[-1])
+        receivers[f"fill{position}"] = Tiles()
+        script += [
+            f"var cut{position} = (free & grid{position}).sized(-{opening}).sized({opening})",
+            f"var bad{position} = cut{position}.space_check({um(filler_space)}).edges + cut{position}.width_check({um(filler_width)}).edges",
+            f"_output(fill{position}, cut{position} - cut{position}.interacting(bad{position}))",
+        ]
+    for name, receiver in receivers.items():
+        processor.output(name, receiver)
+    processor.queue("; ".join(script))
+    processor.execute(f"{spec['name']} fill")
+
+    target_layer = layout.layer(number, 22)
+    drawn_total = 0
+    fill_total = 0
+    for key, fillable in receivers["fillable"].found.items():
+        drawn = receivers["drawn"].found.get(key, 0)
+        choice = None
+        for position in range(len(spec["streets"])):
+            choice = receivers[f"fill{position}"].found.get(key, pya.Region())
+            if drawn + choice.area() <= metal_target * fillable:
+                break
+        top_cell.shapes(target_layer).insert(choice)
+        drawn_total += drawn
+        fill_total += choice.area()
+    count = top_cell.shapes(target_layer).size()
+    print(f"{spec['name']}: {count} fill shapes, {100 * fill_total / die.area():.1f}% of the die besides "
+          f"{100 * drawn_total / die.area():.1f}% drawn outside the SRAMs ({time.time() - start:.0f} s)")
+    if not count:
+        fail(f"no {spec['name']} fill was placed")
 
 layout.write(out)
 print(f"wrote {out} ({time.time() - start:.0f} s)")
