@@ -159,7 +159,7 @@ These came out of the Murphi models, the testbench and the first placed run.
      - Under a long ``vrd_ready`` stall the block stops taking one-verdict segments with 12 verdicts queued, where the interface specification's rule and its 13-verdict queue would let a 13th in.
      - low
      - The count is right and the specification was short. ``seg_ready`` is registered, so two places are kept for a beat in the next cycle, and a one-beat segment can give two verdicts. Letting a 13th one-beat segment in could overflow the queue. The interface specification now gives the room rule with that reserve, and the specification derives the depth from it.
-     - ``+test=random`` (queue fill rounds stop at 12 one-verdict segments with 12 verdicts queued)
+     - ``+test=random`` (every queue fill round of one-verdict segments takes exactly 12 of them and reads a queue level of 12 in ``STATUS``)
    * - B8
      - A segment that completes a session's open header and then opens and cuts the next one keeps the slot's old age, so a later eviction can take that session's header before one opened earlier, against the rule that the header opened earliest is evicted.
      - medium
@@ -169,4 +169,4 @@ These came out of the Murphi models, the testbench and the first placed run.
      - A two-beat framing segment whose first beat completes its session's open header and reaches an out-of-order range holding the next header's start gives three verdicts. Two such segments back to back overflow the tracker's three-entry verdict buffer (its assertion fires in RTL), and three lose a verdict in a netlist, with ``vrd_ready`` high.
      - high
      - The verdict buffer is now a register two verdicts wide, and the queue takes both verdicts of a cycle, so the extra verdict waits in the queue and the room count for ``seg_ready`` covers it. A run of such segments with ``vrd_ready`` high is taken at two beats in three cycles once verdicts back up, which the interface specification now states (section Segment stream).
-     - ``+test=random +dense_gap=0`` with seeds 1 to 30 on the RTL and the synthesized netlist (dense verdict stall, segments back to back). The twelve bench runs still leave an idle cycle after each such segment, and no run sends a stream of them with ``vrd_ready`` high
+     - ``+test=random`` (dense run and dense verdict stall, segments back to back). The dense run sends ten such segments with ``vrd_ready`` high and checks that the first six end two cycles apart and the rest three. In every run the port monitor holds ``seg_ready`` to the room count once ``vrd_ready`` has been high for 24 cycles with no one-beat segment

@@ -234,7 +234,7 @@ module congaree_ice_tb;
   int            error_prints;
 
   int            vrd_stall_percent;
-  int            dense_gap = 1;
+  int            dense_gap = 0;
   bit            vrd_hold = 0;
   int            pt_percent;
   int            beat_gap_percent;
@@ -251,6 +251,7 @@ module congaree_ice_tb;
   int            sent_segments;
   int            seen_segments;
   longint        beat_time [longint];
+  int            segment_verdicts;
 
   bit            connection_used [2][BUCKETS];
   bit            lun_written [INITIATORS];
@@ -266,6 +267,7 @@ module congaree_ice_tb;
   // Core-side monitor: one always block so every check sees the same edge number
 
   localparam int READY_SETTLE = 24;
+  localparam int QUEUE_PLACES = 13;
 
   longint cycle = 0;
   int     reset_age = 0;
@@ -287,6 +289,17 @@ module congaree_ice_tb;
   longint measured_beats = 0;
   longint first_measured = -1;
   longint last_measured = -1;
+  // Queue room, summed as in the interface specification. The verdicts of a beat count as formed
+  // five edges after its transfer, six for a one-beat segment, which is the edge before the one
+  // that can first take them with an empty queue.
+  int     room_weight [8];
+  bit     room_single [8];
+  int     segment_needed = 0;
+  bit     segment_discarding = 0;
+  int     waiting_verdicts = 0;
+  int     room_sum = 0;
+  bit     room_next = 1;
+  longint formed_cycle [longint];
   bit     pt_expect_valid = 0;
   bit     pt_held = 0;
   logic [127:0] pt_held_data = 0;
@@ -405,11 +418,26 @@ module congaree_ice_tb;
     beat_taken = core_started && seg_valid && seg_ready;
     if (previous_one_beat && seg_ready) fail("seg_ready high in the cycle after a one-beat segment");
     previous_one_beat = 0;
+    room_weight[cycle % 8] = 0;
+    room_single[cycle % 8] = 0;
     if (beat_taken) begin
       longint key;
-      if (beat_index == 0) seen_segments++;
+      bit detects;
+      if (beat_index == 0) begin
+        seen_segments++;
+        segment_needed = (int'(seg_len) + 7) / 8;
+        segment_discarding = 0;
+      end
       key = beat_key(seen_segments - 1, beat_index);
       if (beat_time.exists(key)) beat_time[key] = cycle;
+      formed_cycle[key] = cycle + (beat_index == 0 && seg_last ? 6 : 5);
+
+      // beat reserve
+      detects = segment_needed == 0 ? beat_index == 0 : seg_last || beat_index == segment_needed - 1;
+      room_weight[cycle % 8] = segment_discarding ? 0 : detects ? 2 : 1;
+      room_single[cycle % 8] = beat_index == 0 && seg_last;
+      if (detects && !seg_last) segment_discarding = 1;
+
       if (beat_index == 0 && seg_last) begin
         previous_one_beat = 1;
         last_one_beat = cycle;
@@ -422,13 +450,21 @@ module congaree_ice_tb;
       end
     end
 
-    // With vrd_ready held at 1, the block enabled and no one-beat segment, seg_ready stays high. The
-    // settling time lets the queue drain and the weight of a one-beat segment leave the pipeline.
+    // With vrd_ready held at 1, the block enabled and no one-beat segment, seg_ready follows the
+    // queue room alone. It falls only after verdicts back up behind segments of three verdicts, and
+    // rises again in the next cycle. The settling time lets a stall drain and the weight of a
+    // one-beat segment leave the pipeline.
     if (!core_rst_n) control_enabled = 0;
     if (!core_started || reset_age <= 3 || !control_enabled || mbist_en) last_halted = cycle;
-    if (!seg_ready && cycle > last_halted + READY_SETTLE && cycle > last_ready_low + READY_SETTLE &&
-        cycle > last_one_beat + READY_SETTLE)
-      fail("seg_ready low with vrd_ready held at 1 and only segments of two beats or more");
+    if (cycle > last_halted + READY_SETTLE && cycle > last_ready_low + READY_SETTLE &&
+        cycle > last_one_beat + READY_SETTLE) begin
+      if (!seg_ready && room_next)
+        fail($sformatf("seg_ready low with vrd_ready held at 1 and only segments of two beats or more, room sum %0d",
+                       room_sum));
+      if (seg_ready && !room_next)
+        fail($sformatf("seg_ready high with a room sum of %0d (%0d verdicts waiting) over the %0d places",
+                       room_sum, waiting_verdicts, QUEUE_PLACES));
+    end
 
     // Verdicts
     seen = observed_verdict();
@@ -441,6 +477,24 @@ module congaree_ice_tb;
     previous_stalled = core_started && vrd_valid && !vrd_ready;
     previous_verdict = seen;
     if (!vrd_ready) last_ready_low = cycle;
+
+    // Room sum at this edge: verdicts formed and not transferred, the reserves of the beats still
+    // in flight, and two for the next beat
+    waiting_verdicts = 0;
+    foreach (model.expected[i]) begin
+      longint key;
+      key = beat_key(model.expected[i].segment, model.expected[i].beat);
+      if (!formed_cycle.exists(key) || formed_cycle[key] >= cycle) break;
+      waiting_verdicts++;
+    end
+    room_sum = waiting_verdicts + 2;
+    for (int age = 0; age < 6; age++) room_sum += room_weight[(cycle + 8 - age) % 8];
+    if (room_single[(cycle + 2) % 8]) room_sum += room_weight[(cycle + 2) % 8];
+    room_next = room_sum <= QUEUE_PLACES;
+    if (!core_rst_n) begin
+      room_weight = '{default: 0};
+      room_single = '{default: 0};
+    end
 
     // Pass-through, cycle by cycle
     if (core_started && reset_age > 3) begin
@@ -701,6 +755,7 @@ module congaree_ice_tb;
       if (optional) model.ignored_high++;
       queued = model.expected.size();
       model.process(item, number);
+      segment_verdicts = model.expected.size() - queued;
       // Lost-header verdicts have no latency bound, only their place in the order
       for (int i = queued; i < model.expected.size(); i++) begin
         longint key;
@@ -934,6 +989,7 @@ module congaree_ice_tb;
         model.expected.delete();
       end
       beat_time.delete();
+      formed_cycle.delete();
       optional_verdict.delete();
     endtask
 
@@ -1272,10 +1328,11 @@ module congaree_ice_tb;
             ahb_read(ADDR_STATUS, status);
             $display("queue stall %0d: %0d segments taken, queue level %0d", round, seen_segments - first,
                      status[13:8]);
-            // A one-beat stray segment makes exactly one verdict. The block stops taking segments with one
-            // of the 13 entries still free, so at least 12 of them go in.
-            if (one_beat && seen_segments - first < 12)
-              fail($sformatf("only %0d one-verdict segments taken under a vrd_ready stall", seen_segments - first));
+            // A one-beat stray segment makes exactly one verdict, and the room count keeps two places
+            // for the next beat, so exactly 12 go in and wait
+            if (one_beat && (seen_segments - first != 12 || status[13:8] != 12))
+              fail($sformatf("%0d one-verdict segments taken under a vrd_ready stall, queue level %0d, not 12",
+                             seen_segments - first, status[13:8]));
             if (status[13:8] > 13) fail($sformatf("verdict queue level %0d, the queue holds 13", status[13:8]));
             vrd_hold = 0;
           end
@@ -1324,6 +1381,8 @@ module congaree_ice_tb;
       int position[$];
       int closing[$];
       int stall_percent;
+      int gap_percent;
+      longint last_beats[$];
       for (int i = 0; i < 10; i++) begin
         session_stream stream;
         stream = new_stream(pick_session(), 0, 0, 0, 16);
@@ -1334,18 +1393,31 @@ module congaree_ice_tb;
         load_stream(stream);
       end
 
-      // Three verdicts in two cycles outrun the tracker's verdict buffer when the next such
-      // segment follows at once, so the bench leaves dense_gap cycles between them.
+      // Each closing segment leaves one more verdict waiting. Back to back, the first six go at one
+      // beat per cycle and every later one waits a cycle after its last beat.
       open_before_range(group, position, closing);
       stall_percent = vrd_stall_percent;
+      gap_percent = beat_gap_percent;
       vrd_stall_percent = 0;
+      beat_gap_percent = 0;
+      idle_core(READY_SETTLE);
       $display("dense run: %0d two-beat closing segments, %0d idle cycles apart", group.size(), dense_gap);
       foreach (group[i]) begin
         send(closing_segment(group[i], closing[i], 2));
+        if (segment_verdicts != 3)
+          fail($sformatf("dense run: closing segment %0d gives %0d verdicts, not 3", i, segment_verdicts));
+        last_beats.push_back(cycle);
         idle_core(dense_gap);
       end
       drain();
+      if (dense_gap == 0)
+        for (int i = 1; i < group.size(); i++)
+          if (last_beats[i] - last_beats[i - 1] != (i < 6 ? 2 : 3))
+            fail($sformatf("dense run: closing segment %0d ends %0d cycles after the one before, not %0d", i,
+                           last_beats[i] - last_beats[i - 1], i < 6 ? 2 : 3));
+      $display("dense run: %0d beats in %0d cycles", 2 * group.size(), last_beats[$] - last_beats[0] + 2);
       vrd_stall_percent = stall_percent;
+      beat_gap_percent = gap_percent;
       restart_group(group, position, closing);
 
       for (int round = 0; round < rounds; round++) begin
@@ -2801,6 +2873,7 @@ module congaree_ice_tb;
     task automatic after_core_reset();
       model.core_reset();
       beat_time.delete();
+      formed_cycle.delete();
       optional_verdict.delete();
       alternate_reason.delete();
       if (seen_segments > sent_segments) sent_segments = seen_segments;

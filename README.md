@@ -42,7 +42,7 @@ Nothing is signed off yet. The RTL passes its testbench and mutant bars, the des
 - The routed setup figure of the flow (-2.26 ns) disagrees with its global-route estimate (-7.97 ns) and is unconfirmed.
 - The spare groups reach every cell with 0.6 um to spare.
 - Mutant survivors (draw at 662f7a2, 29 of 30 over all and 19 of 20 in control): the AHB request synchronizer's second stage without reset (20) and the AHB crossing's dropped flag stuck at 0 (90). Neither can be seen at the ports under the interface's reset rules: a stale second stage only holds the crossing one more edge in its wait for the request to fall, and a dropped request cannot meet a table access inside the 100 ns reset minimum. The bench's session picker loops without advancing time once all 512 sessions are taken, so only the sign-off time-out would end such a run.
-- Two segments back to back that each give three verdicts overflow the tracker's verdict buffer (doc/design_review.rst, B9); the bench leaves a cycle after each such segment, and `+test=random +seed=1 +dense_gap=0` shows the fault.
+- A stream of two-beat segments that each give three verdicts is slowed by `seg_ready` (two beats in three cycles once verdicts back up), as the interface specification states; it lost a verdict before the fix of B9.
 - Under a long `vrd_ready` stall the block takes 12 one-verdict segments where the specification allows 13 (B7). The eviction-age fault B8 is fixed, and `+test=straddle` checks it.
 - A jump over an out-of-order stretch holding two or more markers loses the marker lattice (the interface specification, section Segments against the stream).
 - The specification describes the range write-back holding register as one entry; the range store holds two.
