@@ -170,3 +170,8 @@ These came out of the Murphi models, the testbench and the first placed run.
      - high
      - The verdict buffer is now a register two verdicts wide, and the queue takes both verdicts of a cycle, so the extra verdict waits in the queue and the room count for ``seg_ready`` covers it. A run of such segments with ``vrd_ready`` high is taken at two beats in three cycles once verdicts back up, which the interface specification now states (section Segment stream).
      - ``+test=random`` (dense run and dense verdict stall, segments back to back). The dense run sends ten such segments with ``vrd_ready`` high and checks that the first six end two cycles apart and the rest three. In every run the port monitor holds ``seg_ready`` to the room count once ``vrd_ready`` has been high for 24 cycles with no one-beat segment
+   * - B10
+     - The interface specification's room rule for ``seg_ready`` counts verdicts from the edge where they are formed, which it does not state, and it gives no reserve to a discarded beat while its Framing paragraph calls the detection beat itself discarded. The bench takes a verdict as formed five edges after its beat (six for a one-beat segment) and treats only the beats after the detection beat as discarded, which is what the RTL does.
+     - low
+     - Open. The interface specification must state the formation edge and say which beats of a framing segment are discarded. The bench also charges the framing verdict of a segment with a late ``seg_last`` to its last beat rather than the detection beat, which near the room limit could make its count inexact; no run came near it.
+     - ``+test=random`` (port monitor), within the rule as the bench reads it
