@@ -1,4 +1,4 @@
-# Loading and clock queries for the stages after the clock tree
+# Loading, clock queries and load groups for the repair and clock tree stages
 
 proc ns {seconds} { return [sta::time_sta_ui $seconds] }
 
@@ -50,6 +50,26 @@ proc mean_latency {pin_names clock corner} {
 
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Loads of a net in groups of at most the fanout, split in halves across the longer side until
+# each part is small enough. Each load is {pin x y}.
+proc load_groups {loads fanout} {
+  set count [expr {int(ceil(double([llength $loads]) / $fanout))}]
+  if {$count <= 1} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $loads]) * $first_count / $count))}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$cut - 1}]] $fanout] [load_groups [lrange $sorted $cut end] $fanout]]
+}
+
+proc group_middle {group} {
+  set count [llength $group]
+  return [list [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / $count}]]
 }
 
 # {net latency {x y ...}} for every net of the trees below the roots: the rising arrival at the net's

@@ -73,6 +73,20 @@ set tap_length 40.0
 # placement
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set port_buffer sg13g2_buf_4
+
+# Placement and its repair leave out the smallest buffer. A buffer put in while the placement is
+# still spreading ends up driving whatever wire the final placement and the detours around the
+# macro rows give it, and a buf_1 on such a wire broke the slew and capacitance limits after routing.
+# Leaving out buf_2 as well took the placed cells over the utilization ceiling.
+set small_buffers {sg13g2_buf_1}
+
+# placement repair
+set reset_tree_min_pins 64
+set reset_tree_fanout 8
+set reset_tree_buffer sg13g2_buf_8
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # scan
 set scan_chains 16
@@ -93,6 +107,7 @@ set clock_leaf_size 8
 set clock_leaf_diameter 50.0
 set clock_buffer_distance 300.0
 set test_clock_chain_buffer sg13g2_buf_2
+set clock_max_fanout 8
 
 # The SRAM clock pins lead the registers within the radius by the lead, in ns at slow. The wire
 # delay (ns per um) only ranks the tree nets before the buffer's delay is measured.
@@ -103,6 +118,14 @@ set sram_clock_delay_guess 0.2
 set sram_clock_radius 200.0
 set sram_clock_wire_delay 0.0003
 set sram_clock_reach 400.0
+
+# Registers on port paths whose arrival strays from their domain's mean by more than the tolerance
+# (ns at slow, on global-route parasitics) get buffers of their own, on a tree net within the reach.
+set port_clock_buffer sg13g2_buf_8
+set port_clock_tolerance 0.15
+set port_clock_reach 400.0
+# Inputs that sign-off holds constant in the functional modes, or bounds by a delay alone
+set port_register_skip {core_clk fabric_clk test_clk test_mode scan_en mbist_en core_rst_n fabric_rst_n}
 
 # timing repair after the tree
 set setup_repair_passes 20

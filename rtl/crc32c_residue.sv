@@ -43,15 +43,21 @@ module crc32c_residue (
   localparam logic [31:0][63:0] MATRIX = byte8_matrix();
   localparam logic [8:0][31:0]  EXPECTED = residue_table();
 
-  logic [63:0] window;
-  logic [31:0] expected;
-  logic [31:0] sum;
+  logic [7:0][31:0] share;
+  logic [31:0]      start_part;
+  logic [31:0]      expected;
+  logic [31:0]      sum;
 
-  // the start value rides in lanes 0 to 3, whatever the window
-  always_comb
+  // Each data lane's share and the start value's are formed from the data
+  // alone, and the window end only clears whole shares, so it meets the
+  // sum three levels from the compare.
+  always_comb begin
     for (int lane = 0; lane < 8; lane++)
-      window[8 * lane +: 8] = (lane < int'(last) ? data[8 * lane +: 8] : 8'h00)
-                            ^ (lane < 4 ? crc_in[8 * lane +: 8] : 8'h00);
+      for (int bit_index = 0; bit_index < 32; bit_index++)
+        share[lane][bit_index] = ^(data[8 * lane +: 8] & MATRIX[bit_index][8 * lane +: 8]);
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      start_part[bit_index] = ^({32'h0, crc_in} & MATRIX[bit_index]);
+  end
 
   always_comb begin
     expected = EXPECTED[8];
@@ -60,9 +66,12 @@ module crc32c_residue (
         expected = EXPECTED[length];
   end
 
-  always_comb
-    for (int bit_index = 0; bit_index < 32; bit_index++)
-      sum[bit_index] = ^(window & MATRIX[bit_index]);
+  always_comb begin
+    sum = start_part;
+    for (int lane = 0; lane < 8; lane++)
+      if (lane < int'(last))
+        sum = sum ^ share[lane];
+  end
 
   assign match = sum == expected;
 

@@ -1,12 +1,13 @@
-// CRC32C from the start value over byte lanes first to last-1, for a
-// header that starts inside a beat. The start lane comes late, so we form
-// each lane's share of a window aligned on last and sum the lanes from every
-// possible start in a three-level scan. The start lane then only picks one
-// of nine sums, and the start value adds a constant per window length.
+// CRC32C from the start value over byte lanes first to the window end, for a
+// header that starts inside a beat. The start lane comes late, so we take
+// the beat already aligned on last, form each lane's share and sum the lanes
+// from every possible start in a three-level scan, each with the start
+// value's constant for its length folded in. The start lane then only picks
+// one of nine sums, by its index from the gap below the window and first.
 module crc32c_tail (
-  input  logic [63:0] data,
+  input  logic [63:0] aligned,
+  input  logic [3:0]  gap,
   input  logic [3:0]  first,
-  input  logic [3:0]  last,
   output logic [31:0] crc_out
 );
 
@@ -25,21 +26,16 @@ module crc32c_tail (
   endfunction
 
   localparam logic [31:0][63:0] MATRIX = byte8_matrix();
+  localparam logic [8:0][31:0]  START_SHARE = {
+    32'hFFFF_FFFF, 32'hAD82_ACAE, 32'h0E9E_882D, 32'h9F9B_5C85, 32'hB798_B438,
+    32'hBA8D_89CA, 32'hA8D5_8375, 32'h44C1_9592, 32'h73D7_4D75
+  };
 
-  logic [63:0]       aligned;
   logic [8:0][31:0]  share;
   logic [8:0][31:0]  pair;
   logic [8:0][31:0]  quad;
   logic [8:0][31:0]  sum;
-  logic [3:0]        length;
-  logic [31:0]       start_share;
-
-  // window end to lane 7
-  always_comb begin
-    aligned = data;
-    if (last[3] == 1'b0)
-      aligned = data << {4'd8 - last, 3'b000};
-  end
+  logic [8:0][31:0]  tail;
 
   // share of each lane, then sums from lane q to lane 7
   always_comb begin
@@ -55,22 +51,11 @@ module crc32c_tail (
       sum[lane] = quad[lane] ^ (lane + 4 < 9 ? quad[lane + 4] : 32'h0);
   end
 
-  assign length = last - first;
-
-  // start value 0xFFFFFFFF carried over length zero bytes
+  // start value 0xFFFFFFFF carried over the window, whose length is 8 less its start in the sums
   always_comb
-    case (length)
-      4'd0:    start_share = 32'hFFFF_FFFF;
-      4'd1:    start_share = 32'hAD82_ACAE;
-      4'd2:    start_share = 32'h0E9E_882D;
-      4'd3:    start_share = 32'h9F9B_5C85;
-      4'd4:    start_share = 32'hB798_B438;
-      4'd5:    start_share = 32'hBA8D_89CA;
-      4'd6:    start_share = 32'hA8D5_8375;
-      4'd7:    start_share = 32'h44C1_9592;
-      default: start_share = 32'h73D7_4D75;
-    endcase
+    for (int start = 0; start < 9; start++)
+      tail[start] = sum[start] ^ START_SHARE[start];
 
-  assign crc_out = sum[4'd8 - length] ^ start_share;
+  assign crc_out = tail[gap + first];
 
 endmodule

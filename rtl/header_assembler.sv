@@ -23,6 +23,9 @@ module header_assembler (
   input  logic                pt_data_digest,
   input  logic [63:0]         pt_data,
   input  logic [3:0]          pt_count,
+  input  logic [3:0]          pt_gap,
+  input  logic [3:0]          pt_gap_n,
+  input  logic [8:1]          pt_fill,
   input  logic [7:0][2:0]     pt_lane,
   input  logic [31:0]         pt_beat_seq,
   input  logic                pt_processed_beat,
@@ -78,10 +81,15 @@ module header_assembler (
   output logic [1:0]          verdict_valid,
   output logic [1:0][123:0]   verdict_data,
 
-  // session write-back
+  // session write-back, with the parse fields picked in the session store
   output logic                writeback_valid,
   output logic [8:0]          writeback_session,
   output logic [127:0]        writeback_data,
+  output logic                writeback_open,
+  output logic                writeback_sync,
+  output logic [31:0]         writeback_crc,
+  output logic [10:0]         writeback_bytes,
+  output logic [24:0]         writeback_remaining,
 
   // straddle slot at the segment end
   output logic                save_valid,
@@ -111,6 +119,13 @@ module header_assembler (
 
   function automatic logic [24:0] data_length(input logic [23:0] dsl, input logic digest);
     data_length = (({1'b0, dsl} + 25'd3) & ~25'd3) + (digest && dsl != 24'd0 ? 25'd4 : 25'd0);
+  endfunction
+
+  // value + lane, with the upper part picked by the carry out of the low three bits
+  function automatic logic [31:0] add_lane(input logic [31:0] value, input logic [2:0] lane);
+    logic [3:0] low;
+    low = {1'b0, value[2:0]} + {1'b0, lane};
+    add_lane = {low[3] ? value[31:3] + 29'd1 : value[31:3], low[2:0]};
   endfunction
 
   function automatic logic [123:0] verdict(input logic [8:0] session, input logic [31:0] offset,
@@ -143,6 +158,9 @@ module header_assembler (
   logic         lun_bad;
   logic [31:0]  itt;
   logic         opened;
+
+  // byte count as flags, bit n set when the beat holds n bytes or more
+  logic [31:0]  fill;
 
   // beat start
   logic         evicted;
@@ -189,6 +207,7 @@ module header_assembler (
   logic [10:0]       fresh_span;
   logic [10:0]       marker_span;
   logic [10:0]       second_span;
+  logic [63:0]       aligned_data;
   logic [31:0]       crc_all;
   logic [31:0]       crc_fresh;
   logic [31:0]       crc_marker;
@@ -268,20 +287,24 @@ module header_assembler (
   assign continuing = beat_active && parse_sync && open;
 
   // A header starts at the remaining count in sync, or at the marker's
-  // value after a regain. Both are measured before the pick.
+  // value after a regain. Both are measured before the pick. The compares
+  // with the byte count read the fill flags at the other operand's low
+  // bits, so no subtract stands before them.
+  assign fill = {23'd0, pt_fill, 1'b1};
+
   always_comb begin
     logic fresh_fits;
     logic marker_fits;
-    fresh_fits = remaining < {21'd0, pt_count};
+    fresh_fits = remaining[24:4] == 21'd0 && fill[{1'b0, remaining[3:0]} + 5'd1];
     marker_fits = pt_mark_value < {21'd0, 4'(pt_count - pt_mark_index)};
     start_first = beat_active && (parse_sync ? !open && fresh_fits : regain && marker_fits);
     marker_start = pt_mark_index + pt_mark_value[3:0];
     first_start = regain ? marker_start : remaining[3:0];
-    ends = continuing && need[10:4] == 7'd0 && need[3:0] <= pt_count;
+    ends = continuing && need[10:4] == 7'd0 && fill[{1'b0, need[3:0]}];
     end_lane = need[3:0];
     // The next header's window is formed without waiting for the digest
     // check. A bad digest only stops the new header from opening.
-    start_after_end = ends && length < {21'd0, 4'(pt_count - end_lane)};
+    start_after_end = ends && length[24:4] == 21'd0 && fill[{1'b0, end_lane} + {1'b0, length[3:0]} + 5'd1];
     second_start = end_lane + length[3:0];
     window_start = start_first || start_after_end;
     start_lane = start_first ? first_start[2:0] : second_start[2:0];
@@ -300,34 +323,35 @@ module header_assembler (
   assign digest_bad = ends && pt_header_digest && !residue_match;
   assign bad_beat = pt_beat && digest_bad;
 
-  // CRC windows
+  // CRC windows, on the beat shifted to end at lane 7
+  assign aligned_data = pt_data << {pt_gap, 3'b000};
+
   crc32c_64 u_crc_all (
     .crc_in  (crc),
-    .data    (pt_data),
-    .first   (4'd0),
-    .last    (pt_count),
+    .aligned (aligned_data),
+    .gap     (pt_gap),
     .crc_out (crc_all)
   );
 
   // the CRC of a new header from each place it can start, picked late
   crc32c_tail u_crc_fresh (
-    .data    (pt_data),
+    .aligned (aligned_data),
+    .gap     (~pt_gap_n),
     .first   (remaining[3:0]),
-    .last    (pt_count),
     .crc_out (crc_fresh)
   );
 
   crc32c_tail u_crc_marker (
-    .data    (pt_data),
+    .aligned (aligned_data),
+    .gap     (~pt_gap_n),
     .first   (marker_start),
-    .last    (pt_count),
     .crc_out (crc_marker)
   );
 
   crc32c_tail u_crc_second (
-    .data    (pt_data),
+    .aligned (aligned_data),
+    .gap     (~pt_gap_n),
     .first   (second_start),
-    .last    (pt_count),
     .crc_out (crc_second)
   );
 
@@ -418,9 +442,9 @@ module header_assembler (
     marker_lane = pt_lane[marker_start[2:0]];
     second_lane = pt_lane[second_start[2:0]];
     end_distance = pt_end_expected - pt_beat_seq[10:0];
-    fresh_offset = pt_beat_seq + {29'd0, fresh_lane};
-    marker_offset = pt_beat_seq + {29'd0, marker_lane};
-    second_offset = pt_beat_seq + {29'd0, second_lane};
+    fresh_offset = add_lane(pt_beat_seq, fresh_lane);
+    marker_offset = add_lane(pt_beat_seq, marker_lane);
+    second_offset = add_lane(pt_beat_seq, second_lane);
     fresh_span = end_distance - {8'd0, fresh_lane};
     marker_span = end_distance - {8'd0, marker_lane};
     second_span = end_distance - {8'd0, second_lane};
@@ -473,14 +497,20 @@ module header_assembler (
 
   // Remaining bytes after the beat, also less a jump's stretch and compared
   // with it, for every case at once so that the late case select comes last.
-  // Each difference with the stretch is one sum of three terms, whose top
-  // bit gives the compare.
+  // The compares take the stretch off the registered count first and meet
+  // the bytes of this beat only in the low four bits, so the need and the
+  // byte count reach them late and through little logic.
+  function automatic logic below_count(input logic [25:0] value, input logic [3:0] count);
+    below_count = value[25] || (value[24:4] == 21'd0 && value[3:0] < count);
+  endfunction
+
   always_comb begin
     logic [3:0]  data_taken;
     logic [3:0]  marker_taken;
     logic [25:0] keep_diff;
-    logic [25:0] data_diff;
-    logic [25:0] fresh_diff;
+    logic [25:0] length_diff;
+    logic [24:0] data_diff;
+    logic [24:0] fresh_diff;
     logic [25:0] marker_diff;
     data_taken = pt_count - end_lane;
     marker_taken = pt_count - pt_mark_index;
@@ -489,17 +519,18 @@ module header_assembler (
     remaining_case[DATA] = length - {21'd0, data_taken};
     remaining_case[FREE] = regain ? pt_mark_value - {21'd0, marker_taken} : remaining - {21'd0, pt_count};
     keep_diff = {1'b0, remaining} - {4'd0, pt_stretch};
-    data_diff = {1'b0, length} - {22'd0, data_taken} - {4'd0, pt_stretch};
-    fresh_diff = {1'b0, remaining} - {22'd0, pt_count} - {4'd0, pt_stretch};
+    length_diff = {1'b0, length} - {4'd0, pt_stretch};
+    data_diff = 25'(length_diff - {22'd0, data_taken});
+    fresh_diff = 25'(keep_diff - {22'd0, pt_count});
     marker_diff = {1'b0, pt_mark_value} - {22'd0, marker_taken} - {4'd0, pt_stretch};
     remaining_less[KEEP] = keep_diff[24:0];
     remaining_less[ZERO] = 25'(-{3'd0, pt_stretch});
-    remaining_less[DATA] = data_diff[24:0];
-    remaining_less[FREE] = regain ? marker_diff[24:0] : fresh_diff[24:0];
+    remaining_less[DATA] = data_diff;
+    remaining_less[FREE] = regain ? marker_diff[24:0] : fresh_diff;
     remaining_short[KEEP] = keep_diff[25];
     remaining_short[ZERO] = pt_stretch != 22'd0;
-    remaining_short[DATA] = data_diff[25];
-    remaining_short[FREE] = regain ? marker_diff[25] : fresh_diff[25];
+    remaining_short[DATA] = below_count(length_diff, data_taken);
+    remaining_short[FREE] = regain ? marker_diff[25] : below_count(keep_diff, pt_count);
     end_code = pt_beat ? remaining_code : KEEP;
   end
 
@@ -542,7 +573,9 @@ module header_assembler (
     last_sync_good = end_sync_good && !jump_lost_good && !pt_framing;
     last_sync = last_sync_good && !bad_beat;
     last_open = end_open_good && last_sync;
-    last_remaining = jump_here && !jump_lost_good ? remaining_less[end_code] : remaining_case[end_code];
+    // A lost jump leaves the session out of sync, where the remaining count
+    // is never read, so its pick does not wait for the loss.
+    last_remaining = jump_here ? remaining_less[end_code] : remaining_case[end_code];
   end
 
   // verdicts in order, two at most in one cycle
@@ -566,30 +599,23 @@ module header_assembler (
   assign cancel_now = (pt_first ? 1'b0 : seg_cancel) || landing_here;
   assign keep_slot = pt_beat ? in_slot_valid : slot_valid;
 
+  // The digest check decides between the open header, the remaining count
+  // and the marker search, so the session store makes that pick a cycle
+  // later from the registered pieces.
   always_comb begin
     writeback_valid = pt_valid && pt_end && pt_hit && !cancel_now;
     writeback_session = pt_session;
     writeback_data[31:0] = final_expected;
-    // the bad-digest case last, since it comes latest
-    if (end_open_good && last_sync_good)
-      writeback_data[63:32] = pt_beat ? beat_crc : crc;
-    else if (last_sync_good)
-      writeback_data[63:32] = {7'd0, last_remaining};
-    else
-      writeback_data[63:32] = final_mark_copy;
+    writeback_data[63:32] = final_mark_copy;
     writeback_data[95:64] = final_next_marker;
     writeback_data[111:96] = final_interval;
-    if (end_open_good && last_sync_good)
-      writeback_data[122:112] = pt_beat ? beat_header_bytes : header_bytes;
-    else if (last_sync_good)
-      writeback_data[122:112] = '0;
-    else
-      writeback_data[122:112] = {9'd0, final_mark_whole, final_mark_equal};
-    if (bad_beat) begin
-      writeback_data[63:32] = final_mark_copy;
-      writeback_data[122:112] = {9'd0, final_mark_whole, final_mark_equal};
-    end
+    writeback_data[122:112] = {9'd0, final_mark_whole, final_mark_equal};
     writeback_data[127:123] = {1'b0, final_lattice, last_open, last_sync, 1'b0};
+    writeback_open = end_open_good && last_sync_good && !bad_beat;
+    writeback_sync = !end_open_good && last_sync_good && !bad_beat;
+    writeback_crc = pt_beat ? beat_crc : crc;
+    writeback_bytes = pt_beat ? beat_header_bytes : header_bytes;
+    writeback_remaining = last_remaining;
   end
 
   always_comb begin
@@ -685,9 +711,12 @@ module header_assembler (
         itt <= beat_itt;
         remaining <= beat_remaining;
       end
+      // The slot is taken at every write-back that can save, since one that
+      // closes the header also clears slot_valid. The enable thus waits for
+      // neither the digest nor the jump.
       if (pt_end) begin
         remaining <= last_remaining;
-        if (save_valid)
+        if (writeback_valid && pt_processed)
           slot <= save_slot;
       end
     end

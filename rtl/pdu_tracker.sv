@@ -20,10 +20,15 @@ module pdu_tracker #(
   input  logic [63:0]                 tb_data,
   input  logic [3:0]                  tb_bytes,
 
-  // lookup of the segment, registered at A3
+  // lookup of the segment, registered at A3, with -(seq + 8), -seq, 8 - seq
+  // and 2^20 - 8 - seq
   input  logic                        lookup_hit,
   input  logic [8:0]                  lookup_session,
   input  logic [31:0]                 lookup_seq,
+  input  logic [31:0]                 lookup_back,
+  input  logic [19:0]                 lookup_negated,
+  input  logic [19:0]                 lookup_ahead,
+  input  logic [23:0]                 lookup_window,
   input  logic                        lookup_header_digest,
   input  logic                        lookup_data_digest,
   input  logic                        lookup_markers,
@@ -70,6 +75,9 @@ module pdu_tracker #(
   output logic                        pt_data_digest,
   output logic [63:0]                 pt_data,
   output logic [3:0]                  pt_count,
+  output logic [3:0]                  pt_gap,
+  output logic [3:0]                  pt_gap_n,
+  output logic [8:1]                  pt_fill,
   output logic [7:0][2:0]             pt_lane,
   output logic [31:0]                 pt_beat_seq,
   output logic                        pt_processed_beat,
@@ -171,6 +179,7 @@ module pdu_tracker #(
   logic [2:0]                  saturate_each;
   logic [2:0][19:0]            distance_each;
   logic [2:0]                  near_each;
+  logic [2:0]                  reach_each;
   logic [1:0][31:0]            behind_source;
   logic [1:0][16:0]            skip_source;
   logic [1:0][17:0]            advance_source;
@@ -190,6 +199,9 @@ module pdu_tracker #(
   logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] start_below_source;
   logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] end_above_source;
   logic [1:0][OOO_RANGES-1:0][OOO_RANGES-1:0] start_within_source;
+  logic [1:0][OOO_RANGES-1:0]  after_source;
+  logic [1:0][OOO_RANGES-1:0]  before_source;
+  logic [1:0][OOO_RANGES-1:0]  reaches_source;
   logic [1:0]                  in_order_source;
   logic [1:0]                  saturate_source;
   logic [1:0]                  window_open_source;
@@ -247,6 +259,9 @@ module pdu_tracker #(
   logic                        equal_now;
   logic                        whole_now;
   logic                        marker_passed;
+  logic [1:0]                  passed_source;
+  logic [1:0][19:0]            after_first;
+  logic [1:0][19:0]            plus_first;
   logic [19:0]                 distance_after;
   logic [19:0]                 distance_plus_next;
   logic [31:0]                 next_marker_after;
@@ -394,6 +409,16 @@ module pdu_tracker #(
     equal_count = within_band(value[23:4]) && value[4:0] == amount;
   endfunction
 
+  // a - b below 2^22, from the borrow into bit 22 and a carry-free test above it
+  function automatic logic within_window(input logic [31:0] a, input logic [31:0] b);
+    within_window = upper_equal({19'd0, a[31:22]}, {19'd0, b[31:22]}, a[21:0] < b[21:0], 29'h000003FF);
+  endfunction
+
+  // sign of a - b, from the borrow into the top bit
+  function automatic logic negative(input logic [23:0] a, input logic [23:0] b);
+    negative = a[23] ^ b[23] ^ (a[22:0] < b[22:0]);
+  endfunction
+
   // value - amount, with the upper part picked by the borrow of the low six bits
   function automatic logic [23:0] subtract_count(input logic [23:0] value, input logic [5:0] amount);
     logic [7:0] low;
@@ -406,6 +431,13 @@ module pdu_tracker #(
       subtract_count = {value[23:6], low[5:0]};
   endfunction
 
+  // value - span, with the upper part picked by the borrow of the low eleven bits
+  function automatic logic [31:0] subtract_span(input logic [31:0] value, input logic [10:0] span);
+    logic [11:0] low;
+    low = {1'b0, value[10:0]} - {1'b0, span};
+    subtract_span = {low[11] ? value[31:11] - 21'd1 : value[31:11], low[10:0]};
+  endfunction
+
   // value + count for a count of four bits, the upper part picked by the carry
   function automatic logic [31:0] add_count(input logic [31:0] value, input logic [3:0] count);
     logic [5:0] low;
@@ -414,9 +446,10 @@ module pdu_tracker #(
   endfunction
 
   // Measures of the segment start against expected and the next marker.
-  // The plain differences of the stored state are made for each of the
-  // three stored sources and picked after, as the store provides them. A
-  // period less one beat is four times the interval.
+  // The plain differences of the stored state, and whether the beat reaches
+  // the marker, are made for each of the three stored sources and picked
+  // after, as the store provides them. A period less one beat is four times
+  // the interval.
   always_comb begin
     for (int source = 0; source < 3; source++) begin
       behind_each[source] = stored_expected[source] - lookup_seq;
@@ -426,6 +459,7 @@ module pdu_tracker #(
                                            stored_expected[source][16:0] < lookup_seq[16:0], 29'h7FFF);
       distance_each[source] = stored_marker[source] - lookup_seq[19:0];
       near_each[source] = near_of(stored_marker[source], lookup_seq[19:0]);
+      reach_each[source] = marker_reach(distance_each[source], near_each[source], tb_bytes);
     end
     behind_source[0] = '0;
     distance_source[0] = '0;
@@ -434,31 +468,30 @@ module pdu_tracker #(
         behind_source[0] = behind_source[0] | behind_each[source];
         distance_source[0] = distance_source[0] | distance_each[source];
       end
-    skip_source[0] = 17'(stored_state[31:0] - lookup_seq - 32'd8);
+    skip_source[0] = 17'(stored_state[31:0] + lookup_back);
     advance_source[0] = 18'(lookup_seq - stored_state[31:0] + 32'd8);
-    window_source[0] = 24'(stored_state[31:0] - lookup_seq + 32'h000FFFF8);
-    back_source[0] = stored_state[83:64] - lookup_seq[19:0] - 20'd8;
-    once_source[0] = stored_state[83:64] - lookup_seq[19:0] + {2'b00, stored_state[111:96], 2'b00};
-    twice_source[0] = stored_state[83:64] - lookup_seq[19:0] + {1'b0, stored_state[111:96], 3'b000} + 20'd8;
+    window_source[0] = stored_state[23:0] + lookup_window;
+    back_source[0] = stored_state[83:64] + lookup_back[19:0];
+    once_source[0] = stored_state[83:64] + {2'b00, stored_state[111:96], 2'b00} + lookup_negated;
+    twice_source[0] = stored_state[83:64] + {1'b0, stored_state[111:96], 3'b000} + lookup_ahead;
     close_source[0] = |(stored_pick & close_each);
     saturate_source[0] = |(stored_pick & saturate_each);
     near_source[0] = |(stored_pick & near_each);
+    reach_source[0] = |(stored_pick & reach_each);
 
     behind_source[1] = expected - lookup_seq;
-    skip_source[1] = 17'(expected - lookup_seq - 32'd8);
+    skip_source[1] = 17'(expected + lookup_back);
     advance_source[1] = 18'(lookup_seq - expected + 32'd8);
-    window_source[1] = 24'(expected - lookup_seq + 32'h000FFFF8);
+    window_source[1] = expected[23:0] + lookup_window;
     close_source[1] = upper_equal(expected[31:3], lookup_seq[31:3], expected[2:0] < lookup_seq[2:0], '1);
     saturate_source[1] = !upper_equal({14'd0, expected[31:17]}, {14'd0, lookup_seq[31:17]},
                                       expected[16:0] < lookup_seq[16:0], 29'h7FFF);
     distance_source[1] = next_marker[19:0] - lookup_seq[19:0];
-    back_source[1] = next_marker[19:0] - lookup_seq[19:0] - 20'd8;
-    once_source[1] = next_marker[19:0] - lookup_seq[19:0] + {2'b00, interval, 2'b00};
-    twice_source[1] = next_marker[19:0] - lookup_seq[19:0] + {1'b0, interval, 3'b000} + 20'd8;
+    back_source[1] = next_marker[19:0] + lookup_back[19:0];
+    once_source[1] = next_marker[19:0] + {2'b00, interval, 2'b00} + lookup_negated;
+    twice_source[1] = next_marker[19:0] + {1'b0, interval, 3'b000} + lookup_ahead;
     near_source[1] = near_of(next_marker[19:0], lookup_seq[19:0]);
-
-    for (int source = 0; source < 2; source++)
-      reach_source[source] = marker_reach(distance_source[source], near_source[source], tb_bytes);
+    reach_source[1] = marker_reach(distance_source[1], near_source[1], tb_bytes);
   end
 
   assign next_marker_stored = stored_state[95:64] + {14'd0, stored_state[111:96], 2'b00} + 32'd8;
@@ -472,16 +505,36 @@ module pdu_tracker #(
     range_source[1] = ranges;
     for (int range = 0; range < OOO_RANGES; range++) begin
       live_source[1][range] = ranges[range][31:0] != ranges[range][63:32]
-                           && 10'((ranges[range][31:0] - expected) >> 22) == 10'd0
-                           && 10'((ranges[range][63:32] - expected) >> 22) == 10'd0;
+                           && within_window(ranges[range][31:0], expected)
+                           && within_window(ranges[range][63:32], expected);
       live_source[0][range] = !stored_from_table && stored_ranges[range][31:0] != stored_ranges[range][63:32]
-                           && 10'((stored_ranges[range][31:0] - stored_state[31:0]) >> 22) == 10'd0
-                           && 10'((stored_ranges[range][63:32] - stored_state[31:0]) >> 22) == 10'd0;
+                           && within_window(stored_ranges[range][31:0], stored_state[31:0])
+                           && within_window(stored_ranges[range][63:32], stored_state[31:0]);
     end
+    // Where each range starts and ends against the segment start, from the
+    // sign of the difference and a carry-free test of its bits 22 to 3, so
+    // that no compare waits for the sum that also takes off the beat.
     for (int source = 0; source < 2; source++)
       for (int range = 0; range < OOO_RANGES; range++) begin
-        start_left_source[source][range] = range_source[source][range][23:0] - lookup_seq[23:0] - 24'd8;
-        end_left_source[source][range] = range_source[source][range][55:32] - lookup_seq[23:0] - 24'd8;
+        logic start_behind;
+        logic end_behind;
+        logic start_near;
+        logic end_near;
+        start_behind = negative(range_source[source][range][23:0], lookup_seq[23:0]);
+        end_behind = negative(range_source[source][range][55:32], lookup_seq[23:0]);
+        start_near = upper_equal({9'd0, range_source[source][range][22:3]}, {9'd0, lookup_seq[22:3]},
+                                 range_source[source][range][2:0] < lookup_seq[2:0], 29'h000FFFFF);
+        end_near = upper_equal({9'd0, range_source[source][range][54:35]}, {9'd0, lookup_seq[22:3]},
+                               range_source[source][range][34:32] < lookup_seq[2:0], 29'h000FFFFF);
+        after_source[source][range] = range_source[source][range][23:0] != lookup_seq[23:0]
+                                    && (!start_behind || start_near);
+        before_source[source][range] = start_behind && !start_near;
+        reaches_source[source][range] = !end_behind || end_near;
+      end
+    for (int source = 0; source < 2; source++)
+      for (int range = 0; range < OOO_RANGES; range++) begin
+        start_left_source[source][range] = range_source[source][range][23:0] + lookup_back[23:0];
+        end_left_source[source][range] = range_source[source][range][55:32] + lookup_back[23:0];
         for (int other = 0; other < OOO_RANGES; other++) begin
           gap_sum_source[source][range][other] = range != other
                                                ? range_source[source][range][23:0]
@@ -645,20 +698,31 @@ module pdu_tracker #(
     whole_now = marker_lanes ? marker_start || beat_mark_whole : beat_mark_whole;
   end
 
-  // marker and expected after this beat, each source's sums ahead of the late select
+  // Marker and expected after this beat, each source's sums ahead of the
+  // late select. A first beat decides whether it passes the marker for each
+  // source on its own, so the source pick comes last.
   always_comb begin
     marker_passed = beat_markers && beat_lattice && any_taken && beat_reach;
+    for (int source = 0; source < 2; source++) begin
+      passed_source[source] = lookup_markers && (source == 1 ? lattice : stored_state[126]) && lookup_hit
+                           && close_source[source] && tb_valid && lane_top > {1'b0, behind_source[source][2:0]}
+                           && reach_source[source];
+      after_first[source] = passed_source[source] ? once_source[source] : back_source[source];
+      plus_first[source] = passed_source[source] ? twice_source[source] : once_source[source];
+    end
     if (tb_first) begin
-      distance_after = marker_passed ? once_source[carry] : back_source[carry];
-      distance_plus_next = marker_passed ? twice_source[carry] : once_source[carry];
+      distance_after = carry ? after_first[1] : after_first[0];
+      distance_plus_next = carry ? plus_first[1] : plus_first[0];
+      if (carry_state)
+        next_marker_after = passed_source[1] ? next_marker_once : next_marker;
+      else
+        next_marker_after = passed_source[0] ? next_marker_stored : stored_state[95:64];
     end else begin
       distance_after = marker_passed ? marker_distance + {2'b00, interval, 2'b00} : marker_distance - 20'd8;
       distance_plus_next = marker_passed ? marker_distance + {1'b0, interval, 3'b000} + 20'd8
                                          : marker_distance + {2'b00, interval, 2'b00};
+      next_marker_after = marker_passed ? next_marker_once : next_marker;
     end
-    next_marker_after = tb_first && !carry_state ? stored_state[95:64] : next_marker;
-    if (marker_passed)
-      next_marker_after = tb_first && !carry_state ? next_marker_stored : next_marker_once;
   end
 
   // end of segment: now, or one cycle later for a one-beat segment
@@ -931,9 +995,9 @@ module pdu_tracker #(
       deferred_last <= {1'b0, tb_bytes} - 5'd8;
       for (int range = 0; range < OOO_RANGES; range++) begin
         range_live[range] <= live_source[carry_ranges[range % 2]][range];
-        range_after[range] <= $signed(start_left_source[carry_ranges[range % 2]][range]) > -24'sd8;
-        range_before[range] <= $signed(start_left_source[carry_ranges[range % 2]][range]) < -24'sd8;
-        range_reaches[range] <= $signed(end_left_source[carry_ranges[range % 2]][range]) >= -24'sd8;
+        range_after[range] <= after_source[carry_ranges[range % 2]][range];
+        range_before[range] <= before_source[carry_ranges[range % 2]][range];
+        range_reaches[range] <= reaches_source[carry_ranges[range % 2]][range];
         for (int other = 0; other < OOO_RANGES; other++) begin
           start_below[range][other] <= start_below_source[carry_ranges[range % 2]][range][other];
           end_above[range][other] <= end_above_source[carry_ranges[range % 2]][range][other];
@@ -1032,7 +1096,7 @@ module pdu_tracker #(
     load_header_bytes = stored_state[122:112];
     load_need = stored_state[122:112] >= 11'd5 ? header_length - stored_state[122:112] : 11'h7FF;
     load_data_length = padded_dsl + (lookup_data_digest && stored_dsl != 24'd0 ? 25'd4 : 25'd0);
-    load_offset = stored_state[31:0] - {21'd0, stored_span};
+    load_offset = subtract_span(stored_state[31:0], stored_span);
     load_slot_valid = stored_slot_valid && !stored_from_table;
     load_slot = stored_slot;
     load_itt = stored_word[31:0];
@@ -1060,6 +1124,12 @@ module pdu_tracker #(
     pt_framing <= tb_valid && tb_framing;
     pt_data <= packed_data;
     pt_count <= packed_count;
+    // the gap below the beat's window drives the assembler's CRC shifts and
+    // picks, so a copy held inverted, which synthesis keeps apart, shares the load
+    pt_gap <= 4'd8 - packed_count;
+    pt_gap_n <= ~(4'd8 - packed_count);
+    for (int bytes = 1; bytes <= 8; bytes++)
+      pt_fill[bytes] <= packed_count >= 4'(bytes);
     pt_lane <= packed_lane;
     pt_beat_seq <= beat_seq_now;
     pt_processed_beat <= any_taken;

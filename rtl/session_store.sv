@@ -21,6 +21,11 @@ module session_store (
   input  logic         writeback_valid,
   input  logic [8:0]   writeback_session,
   input  logic [127:0] writeback_data,
+  input  logic         writeback_open,
+  input  logic         writeback_sync,
+  input  logic [31:0]  writeback_crc,
+  input  logic [10:0]  writeback_bytes,
+  input  logic [24:0]  writeback_remaining,
 
   // table access
   input  logic         table_request,
@@ -66,6 +71,12 @@ module session_store (
   logic         queued_valid;
   logic [8:0]   queued_session;
   logic [127:0] queued_data;
+  logic         queued_open;
+  logic         queued_sync;
+  logic [31:0]  queued_crc;
+  logic [10:0]  queued_bytes;
+  logic [24:0]  queued_remaining;
+  logic [127:0] queued_state;
   logic         queued_go;
 
   logic         table_read_go;
@@ -88,6 +99,23 @@ module session_store (
   always_ff @(posedge clk) begin
     queued_session <= writeback_session;
     queued_data <= writeback_data;
+    queued_open <= writeback_open;
+    queued_sync <= writeback_sync;
+    queued_crc <= writeback_crc;
+    queued_bytes <= writeback_bytes;
+    queued_remaining <= writeback_remaining;
+  end
+
+  // parse fields: the open header, else the remaining count, else the marker search
+  always_comb begin
+    queued_state = queued_data;
+    if (queued_open) begin
+      queued_state[63:32] = queued_crc;
+      queued_state[122:112] = queued_bytes;
+    end else if (queued_sync) begin
+      queued_state[63:32] = {7'd0, queued_remaining};
+      queued_state[122:112] = '0;
+    end
   end
 
   assign queued_go = queued_valid && !(write_valid && write_from_table && write_session == queued_session);
@@ -103,7 +131,7 @@ module session_store (
   always_ff @(posedge clk) begin
     write_from_table <= !queued_valid;
     write_session <= queued_valid ? queued_session : table_session;
-    write_data <= queued_valid ? queued_data : table_wdata;
+    write_data <= queued_valid ? queued_state : table_wdata;
   end
 
   assign landing_from_table = write_valid && write_from_table;

@@ -91,6 +91,10 @@ module track_core #(
   logic         third_hit;
   logic [8:0]   third_session;
   logic [31:0]  third_seq;
+  logic [31:0]  third_back;
+  logic [19:0]  third_negated;
+  logic [19:0]  third_ahead;
+  logic [23:0]  third_window;
   logic [2:0]   third_flags;
 
   // stores
@@ -131,6 +135,9 @@ module track_core #(
   logic                         pt_data_digest;
   logic [63:0]                  pt_data;
   logic [3:0]                   pt_count;
+  logic [3:0]                   pt_gap;
+  logic [3:0]                   pt_gap_n;
+  logic [8:1]                   pt_fill;
   logic [7:0][2:0]              pt_lane;
   logic [31:0]                  pt_beat_seq;
   logic                         pt_processed_beat;
@@ -173,6 +180,11 @@ module track_core #(
   logic                         writeback_valid;
   logic [8:0]                   writeback_session;
   logic [127:0]                 writeback_data;
+  logic                         writeback_open;
+  logic                         writeback_sync;
+  logic [31:0]                  writeback_crc;
+  logic [10:0]                  writeback_bytes;
+  logic [24:0]                  writeback_remaining;
   logic                         save_valid;
   logic                         free_valid;
   logic [8:0]                   op_session;
@@ -219,7 +231,9 @@ module track_core #(
   );
 
   // The segment length is not needed: the tracker counts the bytes of the
-  // beats, which also gives the shorter length of a framing error.
+  // beats, which also gives the shorter length of a framing error. The
+  // start's negated forms are registered beside it, so the tracker adds
+  // them to the stored state without a subtract of its own.
   always_ff @(posedge clk) begin
     second_hit <= lookup_hit;
     second_session <= lookup_session;
@@ -228,41 +242,50 @@ module track_core #(
     third_hit <= second_hit;
     third_session <= second_session;
     third_seq <= second_seq;
+    third_back <= 32'd0 - second_seq - 32'd8;
+    third_negated <= 20'd0 - second_seq[19:0];
+    third_ahead <= 20'd8 - second_seq[19:0];
+    third_window <= 24'h0FFFF8 - second_seq[23:0];
     third_flags <= second_flags;
   end
 
   session_store u_session_store (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_mode          (test_mode),
-    .lookup_read        (a1_valid),
-    .lookup_session     (lookup_session),
-    .lookup_state       (stored_state),
-    .lookup_from_table  (stored_from_table),
-    .lookup_pick        (stored_pick),
-    .lookup_expected    (stored_expected),
-    .lookup_marker      (stored_marker),
-    .writeback_valid    (writeback_valid),
-    .writeback_session  (writeback_session),
-    .writeback_data     (writeback_data),
-    .table_request      (request_valid && request_table == 2'd1),
-    .table_write        (request_write),
-    .table_session      (request_index[8:0]),
-    .table_wdata        (request_wdata),
-    .table_grant        (session_grant),
-    .table_rdata        (session_rdata),
-    .landing_from_table (landing_from_table),
-    .landing_session    (landing_session),
-    .bist_enable        (bist_enable),
-    .bist_access        (bist_access),
-    .bist_write         (bist_write),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
-    .bist_mask          (bist_mask),
-    .bist_compare       (bist_compare),
-    .bist_expect        (bist_expect),
-    .bist_clear         (bist_clear),
-    .bist_fail          (track_bist_fail[3:0])
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .lookup_read         (a1_valid),
+    .lookup_session      (lookup_session),
+    .lookup_state        (stored_state),
+    .lookup_from_table   (stored_from_table),
+    .lookup_pick         (stored_pick),
+    .lookup_expected     (stored_expected),
+    .lookup_marker       (stored_marker),
+    .writeback_valid     (writeback_valid),
+    .writeback_session   (writeback_session),
+    .writeback_data      (writeback_data),
+    .writeback_open      (writeback_open),
+    .writeback_sync      (writeback_sync),
+    .writeback_crc       (writeback_crc),
+    .writeback_bytes     (writeback_bytes),
+    .writeback_remaining (writeback_remaining),
+    .table_request       (request_valid && request_table == 2'd1),
+    .table_write         (request_write),
+    .table_session       (request_index[8:0]),
+    .table_wdata         (request_wdata),
+    .table_grant         (session_grant),
+    .table_rdata         (session_rdata),
+    .landing_from_table  (landing_from_table),
+    .landing_session     (landing_session),
+    .bist_enable         (bist_enable),
+    .bist_access         (bist_access),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_data           (bist_data),
+    .bist_mask           (bist_mask),
+    .bist_compare        (bist_compare),
+    .bist_expect         (bist_expect),
+    .bist_clear          (bist_clear),
+    .bist_fail           (track_bist_fail[3:0])
   );
 
   range_store #(
@@ -389,6 +412,10 @@ module track_core #(
     .lookup_hit           (third_hit),
     .lookup_session       (third_session),
     .lookup_seq           (third_seq),
+    .lookup_back          (third_back),
+    .lookup_negated       (third_negated),
+    .lookup_ahead         (third_ahead),
+    .lookup_window        (third_window),
     .lookup_header_digest (third_flags[0]),
     .lookup_data_digest   (third_flags[1]),
     .lookup_markers       (third_flags[2]),
@@ -424,6 +451,9 @@ module track_core #(
     .pt_data_digest       (pt_data_digest),
     .pt_data              (pt_data),
     .pt_count             (pt_count),
+    .pt_gap               (pt_gap),
+    .pt_gap_n             (pt_gap_n),
+    .pt_fill              (pt_fill),
     .pt_lane              (pt_lane),
     .pt_beat_seq          (pt_beat_seq),
     .pt_processed_beat    (pt_processed_beat),
@@ -464,78 +494,86 @@ module track_core #(
   );
 
   header_assembler u_header_assembler (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .pt_valid           (pt_valid),
-    .pt_beat            (pt_beat),
-    .pt_first           (pt_first),
-    .pt_end             (pt_end),
-    .pt_framing         (pt_framing),
-    .pt_hit             (pt_hit),
-    .pt_carry           (pt_carry),
-    .pt_session         (pt_session),
-    .pt_seq             (pt_seq),
-    .pt_header_digest   (pt_header_digest),
-    .pt_data_digest     (pt_data_digest),
-    .pt_data            (pt_data),
-    .pt_count           (pt_count),
-    .pt_lane            (pt_lane),
-    .pt_beat_seq        (pt_beat_seq),
-    .pt_processed_beat  (pt_processed_beat),
-    .pt_mark_done       (pt_mark_done),
-    .pt_mark_equal      (pt_mark_equal),
-    .pt_mark_value      (pt_mark_value),
-    .pt_mark_index      (pt_mark_index),
-    .pt_processed       (pt_processed),
-    .pt_jump            (pt_jump),
-    .pt_stretch         (pt_stretch),
-    .pt_two_markers     (pt_two_markers),
-    .pt_stretch_seq     (pt_stretch_seq),
-    .pt_end_expected    (pt_end_expected),
-    .load_valid         (load_valid),
-    .load_sync          (load_sync),
-    .load_open          (load_open),
-    .load_remaining     (load_remaining),
-    .load_crc           (load_crc),
-    .load_header_bytes  (load_header_bytes),
-    .load_need          (load_need),
-    .load_data_length   (load_data_length),
-    .load_offset        (load_offset),
-    .load_slot_valid    (load_slot_valid),
-    .load_slot          (load_slot),
-    .load_opcode        (load_opcode),
-    .load_ahs           (load_ahs),
-    .load_dsl           (load_dsl),
-    .load_lun           (load_lun),
-    .load_lun_bad       (load_lun_bad),
-    .load_itt           (load_itt),
-    .final_expected     (final_expected),
-    .final_next_marker  (final_next_marker),
-    .final_interval     (final_interval),
-    .final_lattice      (final_lattice),
-    .final_mark_copy    (final_mark_copy),
-    .final_mark_equal   (final_mark_equal),
-    .final_mark_whole   (final_mark_whole),
-    .lun_row            (lun_row),
-    .evict_loaded       (evict_loaded),
-    .save_slot          (save_slot),
-    .landing_from_table (landing_from_table),
-    .landing_session    (landing_session),
-    .verdict_valid      (verdict_valid),
-    .verdict_data       (verdict_data),
-    .writeback_valid    (writeback_valid),
-    .writeback_session  (writeback_session),
-    .writeback_data     (writeback_data),
-    .save_valid         (save_valid),
-    .free_valid         (free_valid),
-    .op_session         (op_session),
-    .op_slot_valid      (op_slot_valid),
-    .op_slot            (op_slot),
-    .op_fresh           (op_fresh),
-    .op_word            (op_word),
-    .op_lun             (op_lun),
-    .op_ahs             (op_ahs),
-    .op_span            (op_span)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pt_valid            (pt_valid),
+    .pt_beat             (pt_beat),
+    .pt_first            (pt_first),
+    .pt_end              (pt_end),
+    .pt_framing          (pt_framing),
+    .pt_hit              (pt_hit),
+    .pt_carry            (pt_carry),
+    .pt_session          (pt_session),
+    .pt_seq              (pt_seq),
+    .pt_header_digest    (pt_header_digest),
+    .pt_data_digest      (pt_data_digest),
+    .pt_data             (pt_data),
+    .pt_count            (pt_count),
+    .pt_gap              (pt_gap),
+    .pt_gap_n            (pt_gap_n),
+    .pt_fill             (pt_fill),
+    .pt_lane             (pt_lane),
+    .pt_beat_seq         (pt_beat_seq),
+    .pt_processed_beat   (pt_processed_beat),
+    .pt_mark_done        (pt_mark_done),
+    .pt_mark_equal       (pt_mark_equal),
+    .pt_mark_value       (pt_mark_value),
+    .pt_mark_index       (pt_mark_index),
+    .pt_processed        (pt_processed),
+    .pt_jump             (pt_jump),
+    .pt_stretch          (pt_stretch),
+    .pt_two_markers      (pt_two_markers),
+    .pt_stretch_seq      (pt_stretch_seq),
+    .pt_end_expected     (pt_end_expected),
+    .load_valid          (load_valid),
+    .load_sync           (load_sync),
+    .load_open           (load_open),
+    .load_remaining      (load_remaining),
+    .load_crc            (load_crc),
+    .load_header_bytes   (load_header_bytes),
+    .load_need           (load_need),
+    .load_data_length    (load_data_length),
+    .load_offset         (load_offset),
+    .load_slot_valid     (load_slot_valid),
+    .load_slot           (load_slot),
+    .load_opcode         (load_opcode),
+    .load_ahs            (load_ahs),
+    .load_dsl            (load_dsl),
+    .load_lun            (load_lun),
+    .load_lun_bad        (load_lun_bad),
+    .load_itt            (load_itt),
+    .final_expected      (final_expected),
+    .final_next_marker   (final_next_marker),
+    .final_interval      (final_interval),
+    .final_lattice       (final_lattice),
+    .final_mark_copy     (final_mark_copy),
+    .final_mark_equal    (final_mark_equal),
+    .final_mark_whole    (final_mark_whole),
+    .lun_row             (lun_row),
+    .evict_loaded        (evict_loaded),
+    .save_slot           (save_slot),
+    .landing_from_table  (landing_from_table),
+    .landing_session     (landing_session),
+    .verdict_valid       (verdict_valid),
+    .verdict_data        (verdict_data),
+    .writeback_valid     (writeback_valid),
+    .writeback_session   (writeback_session),
+    .writeback_data      (writeback_data),
+    .writeback_open      (writeback_open),
+    .writeback_sync      (writeback_sync),
+    .writeback_crc       (writeback_crc),
+    .writeback_bytes     (writeback_bytes),
+    .writeback_remaining (writeback_remaining),
+    .save_valid          (save_valid),
+    .free_valid          (free_valid),
+    .op_session          (op_session),
+    .op_slot_valid       (op_slot_valid),
+    .op_slot             (op_slot),
+    .op_fresh            (op_fresh),
+    .op_word             (op_word),
+    .op_lun              (op_lun),
+    .op_ahs              (op_ahs),
+    .op_span             (op_span)
   );
 
   verdict_buffer u_verdict_buffer (
