@@ -101,6 +101,10 @@ The two tracker stages handle one beat per cycle each. The position stage makes 
 
 The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach.
 
+The assembler's cycle is set by a header that ends in a beat and the next one that starts behind it. The position stage therefore registers two other forms of each beat's byte count beside the packed bytes. The gap below the window (8 less the count) lets the assembler shift the beat so that it ends at lane 7, and every CRC window, the running one and the three from which a new header can start, works on that aligned beat. A window that starts at lane f picks its sum, with the start value's constant for its length already folded in, by the gap plus f. An inverted copy of the gap, which synthesis keeps apart, serves these picks. The fill flags say for each n from 1 to 8 whether the beat holds at least n bytes. Whether the open header ends in the beat, whether a new one fits and whether another starts behind the end are then read from the flags at the low bits of the other operand, with no subtract of the count before them. Header offsets add the start lane to the beat's sequence number in the low three bits and pick the upper part by the carry, and a resumed header's offset takes its distance off in the low eleven bits in the same way.
+
+After a jump the remaining count is picked without waiting for the lost-header decision, because a lost header leaves the session out of sync, where the count is never read. The digest check forms each lane's share of the residue from the data alone, so the header's end lane only clears whole shares near the compare. Whether a jump loses the header compares the length or the remaining count with the stretch plus the bytes the beat takes. The compare is made from its own borrow, a carry-free test of bits 24 to 4 and a four-bit difference, so the beat's count and end lane meet it only at the end. The slot register takes the directory's pick at every write-back that can save, because one that closes the header clears the slot's valid bit, so its enable waits for neither the digest nor the jump. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
+
 Verdict queue
 ~~~~~~~~~~~~~
 

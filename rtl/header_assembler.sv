@@ -497,18 +497,31 @@ module header_assembler (
 
   // Remaining bytes after the beat, also less a jump's stretch and compared
   // with it, for every case at once so that the late case select comes last.
-  // The compares take the stretch off the registered count first and meet
-  // the bytes of this beat only in the low four bits, so the need and the
-  // byte count reach them late and through little logic.
-  function automatic logic below_count(input logic [25:0] value, input logic [3:0] count);
-    below_count = value[25] || (value[24:4] == 21'd0 && value[3:0] < count);
+  // Whether a count less the stretch falls below the bytes this beat takes
+  // is found from the borrow of the whole compare, a carry-free test of bits
+  // 24 to 4 and a four-bit difference, so no wide subtract comes first and
+  // the need and the byte count meet it only at the end.
+  function automatic logic short_of(input logic [24:0] value, input logic [21:0] stretch, input logic [3:0] count);
+    logic [3:0] low;
+    logic       upper_zero;
+    low = value[3:0] - stretch[3:0];
+    upper_zero = upper_equal({8'd0, value[24:4]}, {11'd0, stretch[21:4]}, value[3:0] < stretch[3:0],
+                             29'h001FFFFF);
+    short_of = value < {3'd0, stretch} || (upper_zero && low < count);
+  endfunction
+
+  // a - b - borrow is zero, tested without a carry chain
+  function automatic logic upper_equal(input logic [28:0] a, input logic [28:0] b, input logic borrow,
+                                       input logic [28:0] width_mask);
+    logic [28:0] carries;
+    carries = {b[27:0] & ~a[27:0], borrow};
+    upper_equal = ((a ^ b ^ carries) & width_mask) == 29'd0;
   endfunction
 
   always_comb begin
     logic [3:0]  data_taken;
     logic [3:0]  marker_taken;
     logic [25:0] keep_diff;
-    logic [25:0] length_diff;
     logic [24:0] data_diff;
     logic [24:0] fresh_diff;
     logic [25:0] marker_diff;
@@ -519,18 +532,17 @@ module header_assembler (
     remaining_case[DATA] = length - {21'd0, data_taken};
     remaining_case[FREE] = regain ? pt_mark_value - {21'd0, marker_taken} : remaining - {21'd0, pt_count};
     keep_diff = {1'b0, remaining} - {4'd0, pt_stretch};
-    length_diff = {1'b0, length} - {4'd0, pt_stretch};
-    data_diff = 25'(length_diff - {22'd0, data_taken});
+    data_diff = length - {21'd0, data_taken} - {3'd0, pt_stretch};
     fresh_diff = 25'(keep_diff - {22'd0, pt_count});
     marker_diff = {1'b0, pt_mark_value} - {22'd0, marker_taken} - {4'd0, pt_stretch};
     remaining_less[KEEP] = keep_diff[24:0];
     remaining_less[ZERO] = 25'(-{3'd0, pt_stretch});
     remaining_less[DATA] = data_diff;
     remaining_less[FREE] = regain ? marker_diff[24:0] : fresh_diff;
-    remaining_short[KEEP] = keep_diff[25];
+    remaining_short[KEEP] = remaining < {3'd0, pt_stretch};
     remaining_short[ZERO] = pt_stretch != 22'd0;
-    remaining_short[DATA] = below_count(length_diff, data_taken);
-    remaining_short[FREE] = regain ? marker_diff[25] : below_count(keep_diff, pt_count);
+    remaining_short[DATA] = short_of(length, pt_stretch, data_taken);
+    remaining_short[FREE] = regain ? marker_diff[25] : short_of(remaining, pt_stretch, pt_count);
     end_code = pt_beat ? remaining_code : KEEP;
   end
 

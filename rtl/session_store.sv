@@ -106,7 +106,7 @@ module session_store (
     queued_remaining <= writeback_remaining;
   end
 
-  // parse fields: the open header, else the remaining count, else the marker search
+  // parse fields from the open header, the remaining count or the marker search
   always_comb begin
     queued_state = queued_data;
     if (queued_open) begin
