@@ -72,3 +72,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.273 at sizing + 1.746
+   * - `timing_placement <timing_placement.rst>`_
+     - detailed placement
+     - -3.072
+     - -1,444
+     - -0.539 / -0.222
+     - not routed
+     - not run
+     - 1.289 at sizing + 1.746
