@@ -56,26 +56,26 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/setting
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan,1_synth)
 
-$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/scan.tcl
+$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/scan.tcl,2_2_scan,2_1_floorplan)
 
-$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan.odb flow/pdn.tcl
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/pdn.tcl,2_3_pdn,2_2_scan)
 
 # placement
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_pdn.odb flow/global_place.tcl
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/global_place.tcl,3_1_global,2_3_pdn)
 
-$(BUILD_DIR)/3_2_stitch.odb: $(BUILD_DIR)/3_1_global.odb flow/stitch.tcl
+$(BUILD_DIR)/3_2_stitch.odb: $(BUILD_DIR)/3_1_global.odb flow/stitch.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/stitch.tcl,3_2_stitch,3_1_global)
 
-$(BUILD_DIR)/3_3_repair.odb: $(BUILD_DIR)/3_2_stitch.odb flow/repair.tcl
+$(BUILD_DIR)/3_3_repair.odb: $(BUILD_DIR)/3_2_stitch.odb flow/repair.tcl flow/clocked.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/repair.tcl,3_3_repair,3_2_stitch)
 
-$(BUILD_DIR)/3_4_detail.odb: $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl
+$(BUILD_DIR)/3_4_detail.odb: $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/detail_place.tcl,3_4_detail,3_3_repair)
 
-$(BUILD_DIR)/reports/3_timing.txt: $(BUILD_DIR)/3_4_detail.odb flow/report_timing.tcl
+$(BUILD_DIR)/reports/3_timing.txt: $(BUILD_DIR)/3_4_detail.odb flow/report_timing.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/report_timing.tcl,3_report,3_4_detail)
 
 # Floorplan and scan rules. CI holds the database at global placement to them, where cells may

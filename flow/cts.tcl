@@ -34,6 +34,28 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# Clock nets over the fanout limit
+# A tree narrower than the buffer distance hangs all its leaves on the root buffer, so each net
+# over the limit has its loads split by place into groups, each behind a buffer of the driver's kind.
+set split_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [iterm_name $iterm] [microns $x] [microns $y]]
+  }
+  if {[llength $loads] <= $clock_max_fanout} continue
+  foreach group [load_groups $loads $clock_max_fanout] {
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap load $group { sta::find_pin [lindex $load 0] }] \
+      -location [group_middle $group] -buffer_name [$inst getName]_split -net_name [$net getName]_split
+  }
+  lappend split_nets [$net getName]
+}
 estimate_parasitics -placement
 
 # registers by domain
@@ -159,7 +181,7 @@ for {set round 0} {$round < 4} {incr round} {
       set choice ""
       set best_score Inf
       foreach {name latency points} $nets {
-        if {$name in $tried} continue
+        if {$name in $tried || [llength [[$block findNet $name] getITerms]] > $clock_max_fanout} continue
         set distance Inf
         foreach {point_x point_y} $points {
           set length [expr {abs($point_x - $x) + abs($point_y - $y)}]
@@ -216,6 +238,7 @@ set report [open $reports/4_cts.txt w]
 puts $report "Clock tree, func with test controls free, placement parasitics\n"
 puts $report [format "clock buffers: %d" [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]]
 puts $report [format "test clock chain ahead of the fabric mux: %d buffers" [llength $test_chain]]
+puts $report [format "clock nets split for the fanout limit: %s" [expr {[llength $split_nets] ? [join $split_nets ", "] : "none"}]]
 puts $report "\nRegister clock latency (ns)"
 puts $report [format "%-12s %-12s %-6s %8s %8s %8s %8s" domain clock corner lowest mean highest spread]
 foreach {domain clock} {core_clk core_clk fabric_clk fabric_clk core_clk test_clk fabric_clk test_clk} {

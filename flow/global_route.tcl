@@ -1,8 +1,11 @@
 # Global route, repair on its parasitics and antenna diodes
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocked.tcl
+source [file dirname [info script]]/routed.tcl
 load_clocked_stage 4_3_repair.odb placement
 set block [ord::get_db_block]
+corner_wire_rc
+estimate_parasitics -placement
 
 set_dont_use $dont_use_cells
 # The spares are dont_touch and were connected when they were made.
@@ -11,9 +14,16 @@ suppress_message ODB 383
 proc hold_slack {corner} {
   return [ns [lindex [lsort -real [lmap end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] { $end slack }]] 0]]
 }
+proc hold_short {margin} {
+  global corner_capacitance
+  foreach corner [dict keys $corner_capacitance] {
+    if {[hold_slack $corner] < $margin} { return 1 }
+  }
+  return 0
+}
 proc summary {label} {
-  return [format "%-24s setup WNS %8.3f  TNS %11.3f  hold slow %7.3f  fast %7.3f" $label \
-    [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] [hold_slack slow] [hold_slack fast]]
+  return [format "%-24s setup WNS %8.3f  TNS %11.3f  hold slow %7.3f  fast %7.3f  typ %7.3f" $label \
+    [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] [hold_slack slow] [hold_slack fast] [hold_slack typ]]
 }
 set figures [list [summary "placement estimate"]]
 
@@ -32,13 +42,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-if {[hold_slack slow] < 0.0 || [hold_slack fast] < 0.0} {
+if {[hold_short $route_hold_margin]} {
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 lappend figures [summary "repaired"]
+
+# Legalizing and routing the repair again took up to 50 ps of its hold margin, so hold is
+# repaired again while a corner is short of half the margin.
+set round 0
+while {[hold_short [expr {$route_hold_margin / 2}]] && $round < $route_hold_rounds} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  incr round
+  lappend figures [summary "hold repaired again"]
+}
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -49,7 +72,7 @@ estimate_parasitics -global_routing
 lappend figures [summary "with antenna diodes"]
 
 set report [open $reports/5_grt.txt w]
-puts $report "Global route, func with test controls free, global-route parasitics (ns)\n"
+puts $report "Global route, func with test controls free, global-route parasitics scaled for each corner (ns)\n"
 puts $report [join $figures \n]
 puts $report "\nGlobal route ended without overflow, since it stops on any."
 puts $report "\nCells"
@@ -59,6 +82,7 @@ sta::redirect_file_begin $reports/5_grt_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+report_checks -path_delay min -corner typ -group_path_count 3 -digits 3
 sta::redirect_file_end
 puts [exec cat $reports/5_grt.txt]
 

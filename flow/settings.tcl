@@ -85,6 +85,8 @@ set small_buffers {sg13g2_buf_1}
 set reset_tree_min_pins 64
 set reset_tree_fanout 8
 set reset_tree_buffer sg13g2_buf_8
+# Repair keeps 20% clear of the slew and capacitance limits, because sign-off extracts the slow
+# corner with 12% more capacitance than the flow's estimate and routes run longer than estimated.
 set repair_slew_margin 20
 set repair_cap_margin 20
 
@@ -128,6 +130,8 @@ set port_clock_reach 400.0
 set port_register_skip {core_clk fabric_clk test_clk test_mode scan_en mbist_en core_rst_n fabric_rst_n}
 
 # timing repair after the tree
+# Capacitance of each corner against the nominal extraction, as sign-off scales it
+set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 set setup_repair_passes 20
 set hold_margin 0.1
 set hold_buffer_percent 30
@@ -139,6 +143,7 @@ set hold_buffer_percent 30
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 set route_congestion_iterations 100
 set route_hold_margin 0.05
+set route_hold_rounds 2
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
@@ -147,3 +152,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share_min 0.70
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+set timing_modes {func scan_shift mbist}
+
+# ECO on the routed database
+# The hold margin covers the scan_shift port budgets, which count from test_clk and which the
+# flow's own constraints leave out, and the choice of each clock's reference register.
+set eco_hold_margin 0.05
+set eco_setup_passes 5

@@ -1,29 +1,36 @@
 # Clock tree to the detail-routed database
 
-.PHONY: cts route
+.PHONY: cts route eco
 
 cts: $(BUILD_DIR)/4_3_repair.odb
 route: $(BUILD_DIR)/6_final.odb
+eco: $(BUILD_DIR)/6_eco.odb
 
-ROUTE_COMMON = flow/clocked.tcl
+ROUTE_COMMON = flow/clocked.tcl $(FLOW_COMMON)
+ROUTED_COMMON = flow/clocked.tcl flow/routed.tcl $(FLOW_COMMON)
 
-$(BUILD_DIR)/4_1_spares.odb: $(BUILD_DIR)/3_4_detail.odb flow/spares.tcl
+$(BUILD_DIR)/4_1_spares.odb: $(BUILD_DIR)/3_4_detail.odb flow/spares.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/spares.tcl,4_1_spares,3_4_detail)
 
 $(BUILD_DIR)/4_2_cts.odb: $(BUILD_DIR)/4_1_spares.odb flow/cts.tcl $(ROUTE_COMMON)
 	$(call guarded,$(OPENROAD) flow/cts.tcl,4_2_cts,4_1_spares)
 
-$(BUILD_DIR)/4_3_repair.odb: $(BUILD_DIR)/4_2_cts.odb flow/hold.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/4_3_repair.odb: $(BUILD_DIR)/4_2_cts.odb flow/hold.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/hold.tcl,4_3_repair,4_2_cts)
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_3_repair.odb flow/global_route.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_3_repair.odb flow/global_route.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/global_route.tcl,5_1_grt,4_3_repair)
 
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/decap.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/detail_route.tcl,5_2_route,5_1_grt)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/finish_route.tcl,6_final,5_2_route)
+
+# ECO on the routed database. It is not yet the database that the GDS, netlists, views and
+# sign-off take, since its antenna round has not been seen clean.
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_final.odb flow/eco.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
+	$(call guarded,$(OPENROAD) flow/eco.tcl,6_eco,6_final)
 
 # The spare check must fail on groups spread for a reach of 300 um.
 .PHONY: spares-bad
@@ -36,3 +43,13 @@ spares-bad: $(BUILD_DIR)/3_4_detail.odb
 	grep "^farthest cell" $(BUILD_DIR)/bad/spares/spares.txt
 	grep -q "from the nearest spare group" $(BUILD_DIR)/bad/spares/spares.txt
 	@echo "spares-bad: the sparse groups were caught"
+
+# The routed timing must stop on a database whose extraction is missing.
+.PHONY: routed-bad
+routed-bad: $(BUILD_DIR)/6_final.odb
+	@rm -rf $(BUILD_DIR)/bad/routed
+	@mkdir -p $(BUILD_DIR)/bad/routed
+	ln -sf $(abspath $<) $(BUILD_DIR)/bad/routed/6_final.odb
+	! BUILD_DIR=$(BUILD_DIR)/bad/routed ROUTED_STAGE=6_final MODE=func $(OPENROAD) flow/routed_timing.tcl > $(BUILD_DIR)/bad/routed.txt 2>&1
+	grep "no parasitics .*6_final_rcx_slow.spef" $(BUILD_DIR)/bad/routed.txt
+	@echo "routed-bad: the missing extraction was caught"

@@ -1,0 +1,93 @@
+# Extracted parasitics of a routed database, a file for each corner, and its timing
+set routed_timing_script [file normalize [file dirname [info script]]/routed_timing.tcl]
+
+# The kit's extraction rules hold one nominal model, so the slow and fast corners take its
+# capacitance scaled through the SPEF's capacitance unit, as sign-off does. OpenRCX's adjust_rc
+# gave capacitances that did not follow its factors.
+proc extract_corners {stage} {
+  global out platform corner_capacitance
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set nominal $out/${stage}_rcx_nominal.spef
+  write_spef $nominal
+  foreach {corner factor} $corner_capacitance {
+    set input [open $nominal]
+    set output [open $out/${stage}_rcx_$corner.spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        puts $output "*C_UNIT $factor PF"
+        set scaled 1
+        break
+      }
+      puts $output $line
+    }
+    if {!$scaled} { error "$nominal has no capacitance unit of 1 PF" }
+    fcopy $input $output
+    close $input
+    close $output
+  }
+  file delete $nominal
+}
+
+proc read_corner_parasitics {stage} {
+  global out corner_capacitance
+  foreach corner [dict keys $corner_capacitance] {
+    set file $out/${stage}_rcx_$corner.spef
+    if {![file isfile $file]} { error "no parasitics $file" }
+    read_spef -corner $corner $file
+  }
+}
+
+# {worst total count} of the failing checks of one side at one corner, or the worst slack and
+# zeros when every check passes
+proc check_figures {side corner} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -slack_max 0.0]
+  if {![llength $ends]} {
+    set worst [lindex [lsort -real [lmap end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] { $end slack }]] 0]
+    return [list [ns $worst] 0.0 0]
+  }
+  set slacks [lmap end $ends { $end slack }]
+  return [list [ns [tcl::mathfunc::min {*}$slacks]] [ns [tcl::mathop::+ {*}$slacks]] [llength $slacks]]
+}
+
+# The platform's wire and layer RC for estimates, with each corner's capacitance scaled like the
+# extraction. The platform's file is read in a safe interpreter that only records its commands.
+proc record_rc {command args} { lappend ::platform_rc [list $command $args] }
+proc corner_wire_rc {} {
+  global platform corner_capacitance
+  set ::platform_rc {}
+  set reader [interp create -safe]
+  foreach command {set_layer_rc set_wire_rc} { $reader alias $command record_rc $command }
+  $reader invokehidden source $platform/setRC.tcl
+  interp delete $reader
+  foreach {corner factor} $corner_capacitance {
+    foreach call $::platform_rc {
+      lassign $call command arguments
+      set scaled {}
+      set next ""
+      foreach word $arguments {
+        lappend scaled [expr {$next eq "-capacitance" ? $word * $factor : $word}]
+        set next $word
+      }
+      $command {*}$scaled -corner $corner
+    }
+  }
+}
+
+# Each mode is timed in a session of its own, since the constraints of one can't be taken out
+# for the next.
+proc time_modes {stage} {
+  global routed_timing_script timing_modes threads reports
+  set ::env(ROUTED_STAGE) $stage
+  set tables {}
+  foreach mode $timing_modes {
+    set ::env(MODE) $mode
+    exec openroad -exit -no_init -threads $threads $routed_timing_script >@ stdout 2>@ stderr
+    set channel [open $reports/${stage}_timing_$mode.txt]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    lappend tables "mode $mode" {*}[lrange $lines 2 5] ""
+  }
+  return [join $tables "\n"]
+}
