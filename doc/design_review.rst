@@ -148,7 +148,7 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B5
      - The first placed run has paths of about 90 logic levels through the tracker and the straddle slot directory, 10 ns over the cycle, and twice the planned cells, most of them flops of the slot directory.
      - high
-     - Open. The per-beat state update must be cut down to one cycle's depth and the slot directory made smaller.
+     - Open. The tracker rework, the slot directory rework and the first part of the tracking core's timing rework took the placed slack from -9.96 to -3.07 ns and the worst path from about 90 to 39 logic levels (run timing_placement). What is left is mostly wire across band S on the segment-end sums.
      - placed timing at slow (runs/first_placement.rst)
    * - B6
      - ``+test=races`` with seeds 4 and 5 (outside the twelve bench runs) misses the latency bound on a no-connection verdict, at 8 and 11 cycles.

@@ -82,7 +82,8 @@ What it decided
 The routed setup figure of sign-off, -10.35 ns, is 8.1 ns worse than the flow's own routed report
 (-2.26 ns), and 3.2 ns worse than the same layout's placed figure (-7.11 ns). The flow's routed
 report is therefore wrong, which confirms that its extraction reaches only one of the three corners
-loaded in the session, so the flow must read the parasitics for each corner. Power (121 mW), IR drop
+loaded in the session. The flow now extracts one SPEF for each corner and reads it with
+``read_spef -corner`` (commit 3f4ccbb), and on this layout its routed figures equal sign-off's. Power (121 mW), IR drop
 (0.91%, 10.9 mV), the grid, antennas and the macros pass already. The clock tree, reset buffering,
 slew and capacitance repair, hold repair, metal fill, the two shorts and the NWell misses are flow
 work on the next layout; the crossing and structure entries are configuration; the setup misses are

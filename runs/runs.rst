@@ -80,3 +80,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.289 at sizing + 1.746
+   * - `slot_route <slot_route.rst>`_
+     - detailed route, not finished
+     - -7.326 (global route)
+     - -6,380
+     - -0.499 / -0.607 (global route)
+     - 0
+     - not run
+     - 1.273 at sizing + 1.746
