@@ -8,7 +8,7 @@ The picture is the placed database of run `timing_placement` (commit f0be6e5): t
 
 ## Targets and results
 
-Nothing is signed off. The RTL passes its testbench, mutant and coverage bars and CI passes. The design has been taken from RTL to a filled GDS twice and through a full sign-off run once (`first_signoff`, on the layout of 178cced). The tracking core still misses the cycle by about 3 ns after placement, so the milestone of -0.42 ns is open and RTL freeze is not declared.
+Nothing is signed off. The RTL passes its testbench, mutant and coverage bars and CI passes. The design has been taken from RTL to a filled GDS and through a full sign-off run once (`first_signoff`, on the layout of 178cced); the route of the current placement had not ended at the time of writing (`slot_route`). The tracking core still misses the cycle by about 3 ns after placement, so the milestone of -0.42 ns is open and RTL freeze is not declared.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
