@@ -42,7 +42,7 @@ Nothing is signed off. The RTL passes its testbench, mutant and coverage bars an
 
 - The tracking core misses the cycle. Placed at slow it gives -3.07 ns (f0be6e5), with the worst paths from the tracker's beat flag into the header assembler's length field (39 levels) and from the sequence register into the expected-sequence sum of the segment end. The out-of-context estimate of the same RTL is about -0.5 ns, so most of the loss is wire across band S. The second part of the timing rework (387b1ec) has not been placed yet.
 - RTL freeze is not declared, because the milestone above needs more RTL changes, and coverage is therefore not yet in CI.
-- The first full sign-off run (runs/first_signoff.rst) failed structure, crossings, electrical, slack, clocks, LVS, routing, DRC and rtl, and the record. Since then the crossing and structure entries pass on the same layout, the metal fill passes the kit's density deck, and the floorplan gap removes the cause of the two shorts and the NWell misses; these three have not yet been seen clean by sign-off on a routed layout.
+- The first full sign-off run (runs/first_signoff.rst) failed structure, crossings, electrical, slack, clocks, LVS, routing, DRC and rtl, and the record. Since then the crossing and structure entries pass on the same layout, the metal fill passes the kit's density deck, and the floorplan gap removes the cause of the two shorts and the NWell misses; these three have not yet been seen clean by sign-off on a routed layout. signoff/pending lists each miss of that run whose cause is still present or whose fix has not yet been seen on a routed layout, with its figure; the rtl mismatch is left out, since its cause (layout and RTL from different commits) does not apply to a run of one design.
 - Electrical and clock misses of the first routed layout: slew and capacitance after routing on weak drivers whose wires detour around the macro rows, port skew of 0.62 ns against 0.5 on the `core_clk` port registers (a late branch through the channel between macro rows), output setup on `vrd_*` from the verdict queue's holding flag, recovery on the counter resets. The placement now builds a balanced tree for each synchronized reset and leaves out buf_1 (recovery +5 ns on the estimate); the port skew is not fixed.
 - Hold after routing: the ECO stage on the routed database (flow/eco.tcl) met hold in every mode and corner on the first route's database, but made slow setup 1.4 ns worse and its antenna round was not shown clean, so it is not yet in the chain that `make signoff` runs.
 - The tree builder now clones the core clock mux for the clock gates and puts test clock balancing buffers inside the register tree (runs/slot_route.rst); the flow follows it, but the core tree's latency rose from 3.0 to 3.45 ns.
