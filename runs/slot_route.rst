@@ -73,7 +73,7 @@ Stages
      - not finished
      -
      -
-     - 75,577 violations after the first pass (25.7 minutes), 36,988 after the second
+     - 75,577 violations after the first pass (25.7 minutes), 36,988 after the second, 2,467 after the fourth, 195 after the ninth (at 21:16, about 1 hour 50 minutes in)
 
 The repair at global route made setup worse by 2 ns and still left hold 0.5 to 0.6 ns short, because
 its hold pass stops at the buffer limit of 30% and then trades setup for hold. The global route
