@@ -228,7 +228,7 @@ signoff: route gds netlist views reports
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
 
 own-checks:
 	tests/own/run_own_checks.sh $(OWN_OUT) $(OWN_CHECKS)

@@ -37,31 +37,18 @@ global_route -congestion_iterations $route_congestion_iterations \
 estimate_parasitics -global_routing
 lappend figures [summary "global route"]
 
-# Repair on the routes' parasitics. The cells that move are routed again incrementally.
+# Repair on the routes' parasitics. The cells that move are routed again incrementally. Hold is
+# repaired only where it costs no setup: on the slot directory route, trading setup for hold here
+# took setup from -5.30 to -7.33 ns and still left hold 0.5 ns short, so what remains is for the
+# ECO on the routed database.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-if {[hold_short $route_hold_margin]} {
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 lappend figures [summary "repaired"]
-
-# Legalizing and routing the repair again took up to 50 ps of its hold margin, so hold is
-# repaired again while a corner is short of half the margin.
-set round 0
-while {[hold_short [expr {$route_hold_margin / 2}]] && $round < $route_hold_rounds} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  incr round
-  lappend figures [summary "hold repaired again"]
-}
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

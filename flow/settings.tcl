@@ -143,7 +143,6 @@ set hold_buffer_percent 30
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 set route_congestion_iterations 100
 set route_hold_margin 0.05
-set route_hold_rounds 2
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
