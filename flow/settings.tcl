@@ -1,7 +1,7 @@
 # Congaree-ICE flow settings
 
 set design congaree_ice
-set threads 6
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 # synthesis
 set ooo_ranges [expr {[info exists ::env(OOO_RANGES)] ? $::env(OOO_RANGES) : 2}]
