@@ -265,6 +265,10 @@ less the early SRAM clock                    0.67 to 0.76 ns   0.13 ns
 
 The last row is the delay that the launching register and its route must provide. A register that drives ``B_ADDR`` directly gives about 0.45 ns at slow, so it is still about 0.3 ns short and gets delay cells, where it would be about 0.6 ns short without the early clock. Hold repair is needed on many register-to-SRAM paths, the BIST pattern nets of ``mbist`` included, and the cell estimate allows for it. Hold at the read registers loses 0.3 ns to the early clock, which the access time covers many times over.
 
+Clock trees. The core clock enters at the top of the east corridor, and its trunk runs down that corridor to rows B and C. There it branches into one tree for band N and one for band S, so that no branch crosses a macro row, where the SRAMs block the upright layers and a route would detour to a corridor. The clock gates and the SRAMs hang on these trees through buffers of their own. A gate taps its band's tree early enough for its registers to arrive at the mean of the others. The verdict queue's gates need a tap about 1.1 ns ahead of that mean, because their entries spread over 500 um behind a gate of drive strength 1, so they are fed from the end of the trunk, with a buffer of delay where that is too early. The fabric tree has 96 registers behind its own mux. In ``scan_shift`` a buffer chain ahead of the fabric mux's test input brings the fabric registers to the core registers' mean ``test_clk`` arrival, and no other balancing buffers are used.
+
+Port registers. The port budgets count from each clock's mean arrival at its registers, so sign-off holds every register on a port path within 0.5 ns of that mean at every corner. The tree keeps them within 0.15 ns at slow on the placement estimate, which leaves the rest for routing. A port register outside that band moves to a buffer of its own, on the tree net that brings it to the mean.
+
 I/O budgets. The budgets outside the block are the interface's. What is left inside is the period less the outside delay and the setup uncertainty.
 
 .. list-table::

@@ -119,7 +119,7 @@ proc cell_counts {} {
       set kind spare
     } elseif {[$master isBlock]} {
       set kind macro
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer|test_clock_chain)_?} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer|gate_clock_buffer|gate_clock_pad|port_clock_buffer|clock_gate_feed|test_clock_chain)_?} $name]} {
       set kind "clock buffer"
     } else {
       switch -glob $cell {

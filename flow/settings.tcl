@@ -111,18 +111,27 @@ set clock_buffer_distance 300.0
 set test_clock_chain_buffer sg13g2_buf_2
 set clock_max_fanout 8
 
-# The SRAM clock pins lead the registers within the radius by the lead, in ns at slow. The wire
-# delay (ns per um) only ranks the tree nets before the buffer's delay is measured.
+# Taps on the register tree (SRAM, clock gate and port register buffers). The first guess of a tap
+# buffer's delay and the wire delay (ns per um) only rank the tree nets before the delay is measured.
+set clock_tap_delay_guess 0.2
+set clock_tap_wire_delay 0.0003
+
+# The SRAM clock pins lead the registers within the radius by the lead, in ns at slow.
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.3
 set sram_clock_tolerance 0.1
-set sram_clock_delay_guess 0.2
 set sram_clock_radius 200.0
-set sram_clock_wire_delay 0.0003
 set sram_clock_reach 400.0
 
+# The registers behind each clock gate meet the mean of the band trees' registers within the
+# tolerance (ns at slow). A gate needs a tap near a band root, so it reaches further and its
+# buffer drives the long wire.
+set gate_clock_buffer sg13g2_buf_16
+set gate_clock_tolerance 0.05
+set gate_clock_reach 1200.0
+
 # Registers on port paths whose arrival strays from their domain's mean by more than the tolerance
-# (ns at slow, on global-route parasitics) get buffers of their own, on a tree net within the reach.
+# (ns at slow, on placement parasitics) get buffers of their own, on a tree net within the reach.
 set port_clock_buffer sg13g2_buf_8
 set port_clock_tolerance 0.15
 set port_clock_reach 400.0
