@@ -2,8 +2,9 @@
 source [file dirname [info script]]/setup.tcl
 load_stage 3_3_repair.odb
 
+# improve_placement is left out: it shortens wires without seeing timing, and it took the placed
+# worst slack from -1.98 to -4.03 ns on the RTL of 387b1ec.
 detailed_placement
-improve_placement
 optimize_mirroring
 check_placement -verbose
 
