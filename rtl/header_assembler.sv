@@ -28,6 +28,7 @@ module header_assembler (
   input  logic [8:1]          pt_fill,
   input  logic [7:0][2:0]     pt_lane,
   input  logic [31:0]         pt_beat_seq,
+  input  logic [31:3]         pt_beat_seq_up,
   input  logic                pt_processed_beat,
   input  logic                pt_mark_done,
   input  logic                pt_mark_equal,
@@ -122,10 +123,12 @@ module header_assembler (
   endfunction
 
   // value + lane, with the upper part picked by the carry out of the low three bits
-  function automatic logic [31:0] add_lane(input logic [31:0] value, input logic [2:0] lane);
+  // between the value and its upper part plus one, which the tracker registers
+  function automatic logic [31:0] add_lane(input logic [31:0] value, input logic [31:3] value_up,
+                                           input logic [2:0] lane);
     logic [3:0] low;
     low = {1'b0, value[2:0]} + {1'b0, lane};
-    add_lane = {low[3] ? value[31:3] + 29'd1 : value[31:3], low[2:0]};
+    add_lane = {low[3] ? value_up : value[31:3], low[2:0]};
   endfunction
 
   function automatic logic [123:0] verdict(input logic [8:0] session, input logic [31:0] offset,
@@ -213,9 +216,6 @@ module header_assembler (
   logic [31:0]       crc_marker;
   logic [31:0]       crc_second;
   logic [10:0]       continue_need;
-  logic [23:0]       continue_dsl;
-  logic [24:0]       window_length;
-  logic [24:0]       continue_length;
 
   // state after the beat
   logic         beat_sync;
@@ -232,7 +232,9 @@ module header_assembler (
   logic [31:0]  beat_crc;
   logic [10:0]  beat_header_bytes;
   logic [10:0]  beat_need;
-  logic [24:0]  beat_length;
+  logic         beat_length_due;
+  logic         length_due;
+  logic         length_digest;
   logic [31:0]  beat_offset;
   logic [5:0]   beat_opcode;
   logic [7:0]   beat_ahs;
@@ -258,6 +260,7 @@ module header_assembler (
   logic         end_open_good;
   logic         jump_here;
   logic         jump_lost_good;
+  logic         short_pick;
   logic         jump_lost;
   logic         final_verdict;
   logic         last_sync_good;
@@ -267,6 +270,7 @@ module header_assembler (
   logic         cancel_now;
   logic         landing_here;
   logic         keep_slot;
+  logic         remaining_lost;
 
   assign landing_here = landing_from_table && landing_session == pt_session;
 
@@ -402,34 +406,33 @@ module header_assembler (
 
   // Bytes still needed by a new header, for each start lane that leaves
   // its TotalAHSLength in this beat, and by the open header.
+  // The header length less the beat's count is 40 plus the gap (and the
+  // digest), so each lane's need is that base plus the byte and the lane
+  // side by side, one add of registers. The open header's base takes off
+  // its bytes so far before its late TotalAHSLength byte comes in.
   always_comb begin
-    logic [10:0] digest_bytes;
-    digest_bytes = pt_header_digest ? 11'd4 : 11'd0;
+    logic [10:0] need_base;
+    logic [10:0] continue_base;
+    need_base = 11'd40 + {7'd0, pt_gap} + (pt_header_digest ? 11'd4 : 11'd0);
+    continue_base = need_base - header_bytes;
     for (int lane = 0; lane < 4; lane++)
-      lane_need[lane] = 11'd48 + digest_bytes + {1'b0, pt_data[8 * (lane + 4) +: 8], 2'b00}
-                      - {7'd0, 4'(pt_count - 4'(lane))};
+      lane_need[lane] = need_base + {1'b0, pt_data[8 * (lane + 4) +: 8], 2'(lane)};
     fresh_need = pt_count - remaining[3:0] > 4'd4 ? lane_need[remaining[1:0]] : 11'h7FF;
     marker_need = pt_count - marker_start > 4'd4 ? lane_need[marker_start[1:0]] : 11'h7FF;
     second_need = second_count > 4'd4 ? lane_need[second_start[1:0]] : 11'h7FF;
     if (continue_reach[4] && take[4])
-      continue_need = 11'd48 + digest_bytes + {1'b0, field_byte[4], 2'b00}
-                    - header_bytes - {7'd0, pt_count};
+      continue_need = continue_base + {1'b0, field_byte[4], 2'b00};
     else if (need != 11'h7FF)
       continue_need = need - {7'd0, pt_count};
     else
       continue_need = need;
   end
 
-  // data length once byte 7 is in, from a window that starts at lane 0 or
-  // from the open header
-  always_comb begin
-    continue_dsl = dsl;
-    for (int index = 5; index < 8; index++)
-      if (continue_reach[index] && take[index])
-        continue_dsl[8 * (7 - index) +: 8] = field_byte[index];
-    window_length = data_length({pt_data[47:40], pt_data[55:48], pt_data[63:56]}, pt_data_digest);
-    continue_length = data_length(continue_dsl, pt_data_digest);
-  end
+  // The data length is formed on the edge after the one that takes header
+  // byte 7, from the registered DataSegmentLength. A header ends 40 or more
+  // bytes after byte 7, so the length is read at the earliest five beats
+  // later, and an assertion checks that it never is while it is still due.
+  assign beat_length_due = (window_start && start_count == 4'd8) || (continue_reach[7] && take[7]);
 
   // header start offsets and the distance from there to the segment end,
   // for each place a header can start
@@ -442,9 +445,9 @@ module header_assembler (
     marker_lane = pt_lane[marker_start[2:0]];
     second_lane = pt_lane[second_start[2:0]];
     end_distance = pt_end_expected - pt_beat_seq[10:0];
-    fresh_offset = add_lane(pt_beat_seq, fresh_lane);
-    marker_offset = add_lane(pt_beat_seq, marker_lane);
-    second_offset = add_lane(pt_beat_seq, second_lane);
+    fresh_offset = add_lane(pt_beat_seq, pt_beat_seq_up, fresh_lane);
+    marker_offset = add_lane(pt_beat_seq, pt_beat_seq_up, marker_lane);
+    second_offset = add_lane(pt_beat_seq, pt_beat_seq_up, second_lane);
     fresh_span = end_distance - {8'd0, fresh_lane};
     marker_span = end_distance - {8'd0, marker_lane};
     second_span = end_distance - {8'd0, second_lane};
@@ -487,12 +490,6 @@ module header_assembler (
       else
         remaining_code = KEEP;
     end
-    if (window_start && start_count == 4'd8)
-      beat_length = window_length;
-    else if (continue_reach[7] && take[7])
-      beat_length = continue_length;
-    else
-      beat_length = length;
   end
 
   // Remaining bytes after the beat, also less a jump's stretch and compared
@@ -518,6 +515,14 @@ module header_assembler (
     upper_equal = ((a ^ b ^ carries) & width_mask) == 29'd0;
   endfunction
 
+  // value - amount for an amount of four bits, the upper part picked by the
+  // borrow of the low four, so the late amount meets no wide carry chain
+  function automatic logic [25:0] less_small(input logic [25:0] value, input logic [3:0] amount);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} - {1'b0, amount};
+    less_small = {low[4] ? value[25:4] - 22'd1 : value[25:4], low[3:0]};
+  endfunction
+
   always_comb begin
     logic [3:0]  data_taken;
     logic [3:0]  marker_taken;
@@ -529,12 +534,13 @@ module header_assembler (
     marker_taken = pt_count - pt_mark_index;
     remaining_case[KEEP] = remaining;
     remaining_case[ZERO] = '0;
-    remaining_case[DATA] = length - {21'd0, data_taken};
-    remaining_case[FREE] = regain ? pt_mark_value - {21'd0, marker_taken} : remaining - {21'd0, pt_count};
+    remaining_case[DATA] = 25'(less_small({1'b0, length}, data_taken));
+    remaining_case[FREE] = regain ? 25'(less_small({1'b0, pt_mark_value}, marker_taken))
+                                  : 25'(less_small({1'b0, remaining}, pt_count));
     keep_diff = {1'b0, remaining} - {4'd0, pt_stretch};
-    data_diff = length - {21'd0, data_taken} - {3'd0, pt_stretch};
-    fresh_diff = 25'(keep_diff - {22'd0, pt_count});
-    marker_diff = {1'b0, pt_mark_value} - {22'd0, marker_taken} - {4'd0, pt_stretch};
+    data_diff = 25'(less_small({1'b0, length} - {4'd0, pt_stretch}, data_taken));
+    fresh_diff = 25'(less_small(keep_diff, pt_count));
+    marker_diff = less_small({1'b0, pt_mark_value} - {4'd0, pt_stretch}, marker_taken);
     remaining_less[KEEP] = keep_diff[24:0];
     remaining_less[ZERO] = 25'(-{3'd0, pt_stretch});
     remaining_less[DATA] = data_diff;
@@ -578,8 +584,13 @@ module header_assembler (
     end_sync_good = pt_beat ? beat_sync_good : sync;
     end_open_good = pt_beat ? beat_open_good : open;
     jump_here = pt_end && pt_hit && pt_processed && pt_jump;
-    jump_lost_good = jump_here && end_sync_good
-                  && (end_open_good || remaining_short[end_code] || pt_two_markers);
+    // A header opened in the beat is lost at the jump whatever the count, so
+    // the count's compare is picked without the window start.
+    short_pick = !pt_beat ? remaining_short[KEEP]
+               : ends ? remaining_short[DATA]
+               : beat_active && ((parse_sync && !open) || regain) ? remaining_short[FREE]
+               : remaining_short[KEEP];
+    jump_lost_good = jump_here && end_sync_good && (end_open_good || short_pick || pt_two_markers);
     jump_lost = jump_lost_good && !bad_beat;
     final_verdict = pt_end && (pt_framing || !pt_hit);
     last_sync_good = end_sync_good && !jump_lost_good && !pt_framing;
@@ -647,6 +658,30 @@ module header_assembler (
       op_span = pt_end_expected - offset[10:0];
   end
 
+  // The remaining count that a lost jump leaves is picked without the loss
+  // and is wrong then. It stands until a load or a beat gives a new count,
+  // and the session must stay out of sync for as long as it does.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      remaining_lost <= 1'b0;
+    else if (load_valid)
+      remaining_lost <= 1'b0;
+    else if (pt_valid && pt_hit)
+      if (pt_end)
+        remaining_lost <= (jump_here && jump_lost_good) || (remaining_lost && end_code == KEEP);
+      else if (pt_beat)
+        remaining_lost <= remaining_lost && remaining_code == KEEP;
+
+  // Parse-state checks. A new header's CRC window starts below lane 8 of
+  // the aligned beat, so every tail sum picked is one of the nine.
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      assert (!(remaining_lost && beat_active && parse_sync));
+      assert (end_open_good || short_pick == remaining_short[end_code]);
+      assert (!(beat_active && window_start)
+              || {1'b0, pt_gap} + {1'b0, start_first ? first_start : second_start} <= 5'd8);
+    end
+
   // registers, kept by hit segments only
   always_ff @(posedge clk)
     if (!rst_n)
@@ -660,6 +695,26 @@ module header_assembler (
     if (pt_valid && pt_first) begin
       seg_row <= lun_row;
     end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      length_due <= 1'b0;
+    else
+      length_due <= !load_valid && pt_valid && pt_hit && pt_beat && beat_length_due;
+
+  always_ff @(posedge clk)
+    length_digest <= pt_data_digest;
+
+  always_ff @(posedge clk)
+    if (load_valid)
+      length <= load_data_length;
+    else if (length_due)
+      length <= data_length(dsl, length_digest);
+
+  // the data length is never read on the edge after byte 7
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(length_due && ends));
 
   // a header started in this segment, which renews the slot's age
   always_ff @(posedge clk)
@@ -698,7 +753,6 @@ module header_assembler (
       crc <= load_crc;
       header_bytes <= load_header_bytes;
       need <= load_need;
-      length <= load_data_length;
       offset <= load_offset;
       slot <= load_slot;
       opcode <= load_opcode;
@@ -713,7 +767,6 @@ module header_assembler (
         crc <= beat_crc;
         header_bytes <= beat_header_bytes;
         need <= beat_need;
-        length <= beat_length;
         offset <= beat_offset;
         opcode <= beat_opcode;
         ahs <= beat_ahs;

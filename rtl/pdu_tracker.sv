@@ -25,6 +25,8 @@ module pdu_tracker #(
   input  logic                        lookup_hit,
   input  logic [8:0]                  lookup_session,
   input  logic [31:0]                 lookup_seq,
+  input  logic [31:3]                 lookup_seq_up,
+  input  logic [31:5]                 lookup_seq_up_count,
   input  logic [31:0]                 lookup_back,
   input  logic [19:0]                 lookup_negated,
   input  logic [19:0]                 lookup_ahead,
@@ -49,9 +51,13 @@ module pdu_tracker #(
   input  logic [7:0]                  stored_ahs,
   input  logic [10:0]                 stored_span,
 
-  // session write landing on the coming edge
+  // session write landing on the coming edge, and the one after it with the
+  // session that the lookup register takes on the coming edge
   input  logic                        landing_from_table,
   input  logic [8:0]                  landing_session,
+  input  logic                        next_landing_from_table,
+  input  logic [8:0]                  next_landing_session,
+  input  logic [8:0]                  next_session,
 
   // range write-back
   output logic                        range_write_valid,
@@ -80,6 +86,7 @@ module pdu_tracker #(
   output logic [8:1]                  pt_fill,
   output logic [7:0][2:0]             pt_lane,
   output logic [31:0]                 pt_beat_seq,
+  output logic [31:3]                 pt_beat_seq_up,
   output logic                        pt_processed_beat,
   output logic                        pt_mark_done,
   output logic                        pt_mark_equal,
@@ -132,9 +139,7 @@ module pdu_tracker #(
   logic                        mark_whole;
   logic [OOO_RANGES-1:0][63:0] ranges;
   logic                        last_ok;
-  logic                        last_ok_n;
   logic [8:0]                  last_session;
-  logic [8:0]                  last_session_n;
 
   // segment
   logic                        seg_hit;
@@ -146,6 +151,8 @@ module pdu_tracker #(
   logic [23:0]                 window_left;
   logic [16:0]                 skip_left;
   logic [31:0]                 beat_seq;
+  logic [31:3]                 beat_seq_up;
+  logic [31:5]                 beat_seq_up_count;
   logic [16:0]                 beat_offset;
   logic [19:0]                 marker_distance;
   logic [19:0]                 distance_plus;
@@ -170,7 +177,9 @@ module pdu_tracker #(
   logic [4:0]                  deferred_last;
 
   // first-beat sources, carried (1) and stored (0), each measured before the select
-  logic                        landing_lookup;
+  logic                        last_ok_next;
+  logic [8:0]                  last_session_next;
+  logic                        carry_next;
   logic                        carry;
   logic                        carry_state;
   logic [1:0]                  carry_ranges;
@@ -180,6 +189,9 @@ module pdu_tracker #(
   logic [2:0][19:0]            distance_each;
   logic [2:0]                  near_each;
   logic [2:0]                  reach_each;
+  logic [2:0]                  passes_each_source;
+  logic [2:0]                  ahead_each;
+  logic [2:0]                  window_each;
   logic [1:0][31:0]            behind_source;
   logic [1:0][16:0]            skip_source;
   logic [1:0][17:0]            advance_source;
@@ -218,6 +230,8 @@ module pdu_tracker #(
   logic                        beat_mark_equal;
   logic                        beat_mark_whole;
   logic [31:0]                 beat_seq_now;
+  logic [31:3]                 beat_seq_now_up;
+  logic [31:5]                 beat_seq_now_up_count;
   logic [16:0]                 beat_offset_now;
   logic [5:0]                  beat_distance;
   logic                        beat_take;
@@ -277,7 +291,6 @@ module pdu_tracker #(
   logic [18:0]                 registered_period;
   logic [31:0]                 next_marker_once;
   logic [31:0]                 next_marker_twice;
-  logic [31:0]                 end_next_marker;
   logic [31:0]                 beat_end_seq;
   logic [31:0]                 end_expected;
   logic                        processed;
@@ -304,7 +317,9 @@ module pdu_tracker #(
   logic [OOO_RANGES-1:0]       range_two;
   logic [OOO_RANGES-1:0]       range_passes;
   logic                        two_markers;
-  logic                        jump_passes_marker;
+  logic                        marker_jump;
+  logic [31:0]                 marker_far;
+  logic [31:0]                 marker_near;
   logic [21:0]                 stretch_bytes;
 
   // out-of-order record
@@ -337,32 +352,58 @@ module pdu_tracker #(
   assign landing_here = landing_from_table && landing_session == seg_session;
 
   // Previous segment of the same session, unless a table write landed since.
-  // Four copies of the carry share out its fanout of about 250 selects: the
-  // lanes, the carried state, and the even and the odd ranges. Two of them
-  // come from registers held inverted, so that synthesis keeps them apart.
-  assign landing_lookup = landing_from_table && landing_session == lookup_session;
-  assign carry = last_ok && last_session == lookup_session && !landing_lookup;
-  assign carry_state = !last_ok_n && last_session == lookup_session && !landing_lookup;
-  assign carry_ranges[0] = last_ok && last_session_n == ~lookup_session && !landing_lookup;
-  assign carry_ranges[1] = !last_ok_n && last_session_n == ~lookup_session && !landing_lookup;
+  // The carry is registered a cycle ahead, from the session on its way to
+  // the lookup register and the table write that lands with it, so no
+  // session compare stands before its selects. Four kept copies share out
+  // its fanout of about 250 selects: the lanes, the carried state, and the
+  // even and the odd ranges.
+  assign last_ok_next = (tb_valid && tb_first && lookup_hit)
+                     || (last_ok && !(landing_from_table && landing_session == last_session));
+  assign last_session_next = tb_valid && tb_first && lookup_hit ? lookup_session : last_session;
+  assign carry_next = last_ok_next && last_session_next == next_session
+                   && !(next_landing_from_table && next_landing_session == next_session);
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       last_ok <= 1'b0;
-      last_ok_n <= 1'b1;
-    end else if (tb_valid && tb_first && lookup_hit) begin
-      last_ok <= 1'b1;
-      last_ok_n <= 1'b0;
-    end else if (landing_from_table && landing_session == last_session) begin
-      last_ok <= 1'b0;
-      last_ok_n <= 1'b1;
-    end
+    else
+      last_ok <= last_ok_next;
 
   always_ff @(posedge clk)
-    if (tb_valid && tb_first && lookup_hit) begin
-      last_session <= lookup_session;
-      last_session_n <= ~lookup_session;
-    end
+    last_session <= last_session_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      carry <= 1'b0;
+    else
+      carry <= carry_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      carry_state <= 1'b0;
+    else
+      carry_state <= carry_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      carry_ranges[0] <= 1'b0;
+    else
+      carry_ranges[0] <= carry_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      carry_ranges[1] <= 1'b0;
+    else
+      carry_ranges[1] <= carry_next;
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (carry == (last_ok && last_session == lookup_session
+                        && !(landing_from_table && landing_session == lookup_session)));
 
   // A difference a - b has every bit from some bit up at zero exactly when
   // a's upper part equals b's plus the borrow from below. That equality
@@ -385,6 +426,42 @@ module pdu_tracker #(
     marker_reach = distance[19] && !near
                 || (near && $signed(distance[5:0]) <= $signed({2'b00, bytes} - 6'd8))
                 || (!distance[19] && &distance[18:3]);
+  endfunction
+
+  // Whether the segment starts at or before expected, the sign of
+  // expected - seq from the borrow into bit 31 alone
+  function automatic logic ahead_of(input logic [31:0] expected_value, input logic [31:0] seq);
+    ahead_of = !(expected_value[31] ^ seq[31] ^ (expected_value[30:0] < seq[30:0]));
+  endfunction
+
+  // Whether the segment starts less than 2^21 after expected: bits 31 to 21
+  // of expected - seq all ones, tested without a carry chain, and bits 20 to
+  // 0 not all zero
+  function automatic logic window_of(input logic [31:0] expected_value, input logic [31:0] seq);
+    logic borrow;
+    borrow = expected_value[20:0] < seq[20:0];
+    window_of = expected_value[20:0] != seq[20:0]
+             && (borrow ? expected_value[31:21] == seq[31:21]
+                        : upper_equal({18'd0, seq[31:21]}, {18'd0, expected_value[31:21]}, 1'b1, 29'h000007FF));
+  endfunction
+
+  // The same reach of a marker against the segment start, with the sign
+  // from the borrow alone and the run of ones in bits 18 to 3 tested
+  // without a carry chain.
+  function automatic logic marker_reach_of(input logic [19:0] marker, input logic [19:0] seq, input logic near,
+                                           input logic [3:0] bytes);
+    logic       sign;
+    logic       borrow;
+    logic       ones;
+    logic [5:0] low;
+    sign = marker[19] ^ seq[19] ^ (marker[18:0] < seq[18:0]);
+    borrow = marker[2:0] < seq[2:0];
+    ones = borrow ? marker[18:3] == seq[18:3]
+                  : upper_equal({13'd0, seq[18:3]}, {13'd0, marker[18:3]}, 1'b1, 29'h0000FFFF);
+    low = marker[5:0] - seq[5:0];
+    marker_reach_of = sign && !near
+                   || (near && $signed(low) <= $signed({2'b00, bytes} - 6'd8))
+                   || (!sign && ones);
   endfunction
 
   // Compares and subtracts of a register and the last beat's byte count.
@@ -445,6 +522,14 @@ module pdu_tracker #(
     add_count = {low[5] ? value[31:5] + 27'd1 : value[31:5], low[4:0]};
   endfunction
 
+  // the same with the upper part plus one from a register
+  function automatic logic [31:0] add_count_up(input logic [31:0] value, input logic [31:5] value_up,
+                                               input logic [3:0] count);
+    logic [5:0] low;
+    low = {1'b0, value[4:0]} + {2'b00, count};
+    add_count_up = {low[5] ? value_up : value[31:5], low[4:0]};
+  endfunction
+
   // Measures of the segment start against expected and the next marker.
   // The plain differences of the stored state, and whether the beat reaches
   // the marker, are made for each of the three stored sources and picked
@@ -453,13 +538,15 @@ module pdu_tracker #(
   always_comb begin
     for (int source = 0; source < 3; source++) begin
       behind_each[source] = stored_expected[source] - lookup_seq;
+      ahead_each[source] = ahead_of(stored_expected[source], lookup_seq);
+      window_each[source] = window_of(stored_expected[source], lookup_seq);
       close_each[source] = upper_equal(stored_expected[source][31:3], lookup_seq[31:3],
                                        stored_expected[source][2:0] < lookup_seq[2:0], '1);
       saturate_each[source] = !upper_equal({14'd0, stored_expected[source][31:17]}, {14'd0, lookup_seq[31:17]},
                                            stored_expected[source][16:0] < lookup_seq[16:0], 29'h7FFF);
       distance_each[source] = stored_marker[source] - lookup_seq[19:0];
       near_each[source] = near_of(stored_marker[source], lookup_seq[19:0]);
-      reach_each[source] = marker_reach(distance_each[source], near_each[source], tb_bytes);
+      reach_each[source] = marker_reach_of(stored_marker[source], lookup_seq[19:0], near_each[source], tb_bytes);
     end
     behind_source[0] = '0;
     distance_source[0] = '0;
@@ -478,6 +565,9 @@ module pdu_tracker #(
     saturate_source[0] = |(stored_pick & saturate_each);
     near_source[0] = |(stored_pick & near_each);
     reach_source[0] = |(stored_pick & reach_each);
+    for (int source = 0; source < 3; source++)
+      passes_each_source[source] = close_each[source] && reach_each[source]
+                                && lane_top > {1'b0, behind_each[source][2:0]};
 
     behind_source[1] = expected - lookup_seq;
     skip_source[1] = 17'(expected + lookup_back);
@@ -491,7 +581,7 @@ module pdu_tracker #(
     once_source[1] = next_marker[19:0] + {2'b00, interval, 2'b00} + lookup_negated;
     twice_source[1] = next_marker[19:0] + {1'b0, interval, 3'b000} + lookup_ahead;
     near_source[1] = near_of(next_marker[19:0], lookup_seq[19:0]);
-    reach_source[1] = marker_reach(distance_source[1], near_source[1], tb_bytes);
+    reach_source[1] = marker_reach_of(next_marker[19:0], lookup_seq[19:0], near_source[1], tb_bytes);
   end
 
   assign next_marker_stored = stored_state[95:64] + {14'd0, stored_state[111:96], 2'b00} + 32'd8;
@@ -562,6 +652,8 @@ module pdu_tracker #(
       beat_mark_equal = carry_state ? mark_equal : stored_state[112];
       beat_mark_whole = carry_state ? mark_whole : stored_state[113] && !stored_state[124];
       beat_seq_now = lookup_seq;
+      beat_seq_now_up = lookup_seq_up;
+      beat_seq_now_up_count = lookup_seq_up_count;
       beat_offset_now = '0;
       beat_distance = carry ? distance_source[1][5:0] : distance_source[0][5:0];
       beat_take = lookup_hit && (carry ? close_source[1] : close_source[0]);
@@ -577,6 +669,8 @@ module pdu_tracker #(
       beat_mark_equal = mark_equal;
       beat_mark_whole = mark_whole;
       beat_seq_now = beat_seq;
+      beat_seq_now_up = beat_seq_up;
+      beat_seq_now_up_count = beat_seq_up_count;
       beat_offset_now = beat_offset;
       beat_distance = marker_distance[5:0];
       beat_take = seg_in_order && skip_left[16:3] == 14'd0;
@@ -705,8 +799,10 @@ module pdu_tracker #(
     marker_passed = beat_markers && beat_lattice && any_taken && beat_reach;
     for (int source = 0; source < 2; source++) begin
       passed_source[source] = lookup_markers && (source == 1 ? lattice : stored_state[126]) && lookup_hit
-                           && close_source[source] && tb_valid && lane_top > {1'b0, behind_source[source][2:0]}
-                           && reach_source[source];
+                           && tb_valid
+                           && (source == 1 ? close_source[1] && reach_source[1]
+                                             && lane_top > {1'b0, behind_source[1][2:0]}
+                                           : |(stored_pick & passes_each_source));
       after_first[source] = passed_source[source] ? once_source[source] : back_source[source];
       plus_first[source] = passed_source[source] ? twice_source[source] : once_source[source];
     end
@@ -737,7 +833,7 @@ module pdu_tracker #(
   // ends the segment either waits a cycle or carries no bytes.
   assign last_bytes = end_deferred ? deferred_last : {1'b0, tb_bytes};
   assign skip_done = skip_left[16:3] == 14'd0 && {1'b0, skip_left[2:0]} < tb_bytes;
-  assign beat_end_seq = add_count(beat_seq, tb_bytes);
+  assign beat_end_seq = add_count_up(beat_seq, beat_seq_up_count, tb_bytes);
 
   // the segment's length wraps to zero only on a zero count at offset 0, or on
   // a count that makes up the rest of 2^17
@@ -748,11 +844,9 @@ module pdu_tracker #(
   always_comb begin
     registered_passed = seg_markers && lattice && seg_in_order && tb_bytes != 4'd0 && skip_done && reach_running;
     if (end_deferred) begin
-      end_next_marker = next_marker;
       end_expected = expected;
       segment_end = add_count(seg_seq, deferred_bytes);
     end else begin
-      end_next_marker = registered_passed ? next_marker_once : next_marker;
       end_expected = seg_in_order && skip_done ? beat_end_seq : expected;
       segment_end = beat_end_seq;
     end
@@ -763,7 +857,12 @@ module pdu_tracker #(
   // from registers alone. The offset has two forms, from the marker ahead
   // and from the one after it, and both are worked out before the pick.
   always_comb begin
-    processed = seg_in_order && !end_first && !at_most({{6{advance_base[17]}}, advance_base}, 5'(-last_bytes));
+    // The compares that decide the jump are made with both byte counts, the
+    // beat's and the deferred one, and picked after, so the pick's fanout
+    // stays off the count.
+    processed = seg_in_order && !end_first
+             && !(end_deferred ? at_most({{6{advance_base[17]}}, advance_base}, 5'(-deferred_last))
+                               : at_most({{6{advance_base[17]}}, advance_base}, 5'(-{1'b0, tb_bytes})));
     offset_pick = !end_deferred && registered_passed;
     offset_base[0] = {marker_distance[19], marker_distance};
     offset_base[1] = {distance_plus[19], distance_plus};
@@ -780,8 +879,10 @@ module pdu_tracker #(
         lead_wrap[form] = 2'd1;
     end
     for (int range = 0; range < OOO_RANGES; range++) begin
-      start_passed[range] = at_most(start_left[range], last_bytes);
-      end_ahead[range] = !at_most(end_left[range], last_bytes);
+      start_passed[range] = end_deferred ? at_most(start_left[range], deferred_last)
+                                         : at_most(start_left[range], {1'b0, tb_bytes});
+      end_ahead[range] = end_deferred ? !at_most(end_left[range], deferred_last)
+                                      : !at_most(end_left[range], {1'b0, tb_bytes});
       consumed[range] = processed && range_live[range] && start_passed[range];
       jumps[range] = consumed[range] && end_ahead[range];
       range_length[range] = 22'(subtract_count(end_left[range], {last_bytes[4], last_bytes}));
@@ -811,24 +912,30 @@ module pdu_tracker #(
     jump = 1'b0;
     jump_target = '0;
     two_markers = 1'b0;
-    jump_passes_marker = 1'b0;
+    marker_jump = 1'b0;
     stretch_bytes = '0;
     for (int range = OOO_RANGES - 1; range >= 0; range--)
       if (jumps[range]) begin
         jump = 1'b1;
         jump_target = ranges[range][63:32];
         two_markers = seg_markers && lattice && range_two[range];
-        jump_passes_marker = range_passes[range];
+        marker_jump = range_passes[range] && !(seg_markers && lattice && range_two[range]);
         stretch_bytes = range_bytes[range];
       end
   end
+
+  // The next marker after the end, for a jump that passes one marker and
+  // for none, each picked ahead so that the jump selects last.
+  assign marker_far = offset_pick ? next_marker_twice : next_marker_once;
+  assign marker_near = offset_pick ? next_marker_once : next_marker;
 
   // Out-of-order record: merge what it touches, else take a free range,
   // else widen the nearest. Each choice is a one-hot pick over compares
   // made in parallel, and no pick waits for the full-table decision.
   always_comb begin
     ooo_candidate = seg_hit && !seg_in_order && !end_first && !length_zero;
-    ooo_ok = ooo_candidate && seg_window && !below(window_left, last_bytes);
+    ooo_ok = ooo_candidate && seg_window
+          && !(end_deferred ? below(window_left, deferred_last) : below(window_left, {1'b0, tb_bytes}));
     for (int range = 0; range < OOO_RANGES; range++)
       touch[range] = range_live[range] && start_passed[range] && range_reaches[range];
 
@@ -978,8 +1085,8 @@ module pdu_tracker #(
   // applies while the start is within 2^21 after expected.
   always_comb
     for (int source = 0; source < 2; source++) begin
-      in_order_source[source] = !behind_source[source][31];
-      window_open_source[source] = behind_source[source][31:21] == 11'h7FF && behind_source[source][20:0] != 21'd0;
+      in_order_source[source] = source == 1 ? ahead_of(expected, lookup_seq) : |(stored_pick & ahead_each);
+      window_open_source[source] = source == 1 ? window_of(expected, lookup_seq) : |(stored_pick & window_each);
       skip_next_source[source] = close_source[source] ? 17'd0
                                : saturate_source[source] ? 17'h1FFF7 : skip_source[source];
       advance_next_source[source] = saturate_source[source] ? 18'h20009 : advance_source[source];
@@ -1009,6 +1116,8 @@ module pdu_tracker #(
       skip_left <= tb_first ? skip_next_source[carry]
                  : skip_left[16:3] != 14'd0 ? skip_left - 17'd8 : 17'd0;
       beat_seq <= beat_seq_now + 32'd8;
+      beat_seq_up <= beat_seq_now[31:3] + 29'd2;
+      beat_seq_up_count <= 27'((beat_seq_now + 32'd8) >> 5) + 27'd1;
       beat_offset <= beat_offset_now + 17'd8;
       advance_base <= tb_first ? advance_next_source[carry] : advance_base + 18'd8;
       // range ends, sums and the window against the stream position after this beat
@@ -1036,10 +1145,7 @@ module pdu_tracker #(
   always_ff @(posedge clk)
     if (end_deferred || (end_now && !tb_first)) begin
       expected <= jump ? jump_target : end_expected;
-      if (jump && jump_passes_marker && !two_markers)
-        next_marker <= registered_passed && !end_deferred ? next_marker_twice : next_marker_once;
-      else
-        next_marker <= end_next_marker;
+      next_marker <= marker_jump ? marker_far : marker_near;
       lattice <= lattice && !(jump && two_markers);
       ranges <= ranges_after;
       if (jump)
@@ -1052,7 +1158,7 @@ module pdu_tracker #(
       end
     end else if (tb_valid && beat_hit) begin
       if (any_taken)
-        expected <= add_count(beat_seq_now, tb_bytes);
+        expected <= add_count_up(beat_seq_now, beat_seq_now_up_count, tb_bytes);
       else if (tb_first && !carry)
         expected <= stored_state[31:0];
       next_marker <= next_marker_after;
@@ -1132,6 +1238,7 @@ module pdu_tracker #(
       pt_fill[bytes] <= packed_count >= 4'(bytes);
     pt_lane <= packed_lane;
     pt_beat_seq <= beat_seq_now;
+    pt_beat_seq_up <= beat_seq_now_up;
     pt_processed_beat <= any_taken;
     pt_mark_done <= marker_done && beat_in_order;
     pt_mark_equal <= equal_now && whole_now && copy_now[31:25] == 7'd0;

@@ -17,6 +17,9 @@ module range_store #(
   // lookup: address in the cycle before A2, ranges in the cycle after A3
   input  logic                        lookup_read,
   input  logic [8:0]                  lookup_session,
+  input  logic                        lookup_hit0,
+  input  logic [8:0]                  lookup_session0,
+  input  logic [8:0]                  lookup_session1,
   output logic [OOO_RANGES-1:0][63:0] lookup_ranges,
 
   // segment write-back
@@ -261,7 +264,9 @@ module range_store #(
 
   always_ff @(posedge clk) begin
     second_session <= lookup_session;
-    second_stale <= stale[lookup_session] && !(clean_valid && clean_session == lookup_session);
+    // read for both ways' sessions and picked by the way last
+    second_stale <= lookup_hit0 ? stale[lookup_session0] && !(clean_valid && clean_session == lookup_session0)
+                                : stale[lookup_session1] && !(clean_valid && clean_session == lookup_session1);
   end
 
   // the queue head written on A3 is caught for the lookup of the same session

@@ -11,6 +11,9 @@ module session_store (
   // lookup: address in the cycle before A2, state in the cycle after A3
   input  logic         lookup_read,
   input  logic [8:0]   lookup_session,
+  input  logic         lookup_hit0,
+  input  logic [8:0]   lookup_session0,
+  input  logic [8:0]   lookup_session1,
   output logic [127:0] lookup_state,
   output logic         lookup_from_table,
   output logic [2:0]   lookup_pick,
@@ -35,9 +38,11 @@ module session_store (
   output logic         table_grant,
   output logic [127:0] table_rdata,
 
-  // the write that lands on the coming edge
+  // the write that lands on the coming edge, and a table write landing on the edge after
   output logic         landing_from_table,
   output logic [8:0]   landing_session,
+  output logic         next_landing_from_table,
+  output logic [8:0]   next_landing_session,
 
   // BIST
   input  logic         bist_enable,
@@ -64,7 +69,12 @@ module session_store (
   logic         second_valid;
   logic [8:0]   second_session;
   logic         late_match;
+  logic         late_match_next;
   logic         forward_valid;
+  logic         forward_valid_next;
+  logic [7:0]   pick_write;
+  logic [7:0]   pick_forward;
+  logic [7:0]   pick_read;
   logic         forward_from_table;
   logic [127:0] forward_data;
 
@@ -136,6 +146,8 @@ module session_store (
 
   assign landing_from_table = write_valid && write_from_table;
   assign landing_session = write_session;
+  assign next_landing_from_table = table_write_go;
+  assign next_landing_session = table_session;
 
   // macros, word k in u_sess_k
   sram_2p_512x32 u_sess_0 (
@@ -240,13 +252,18 @@ module session_store (
 
   // Writes landing on A2 and A3 are caught here, the newest kept. A write on
   // the read edge itself gives undefined read data on the two-port macro.
+  always_comb
+    if (lookup_read)
+      forward_valid_next = write_valid && (lookup_hit0 ? write_session == lookup_session0
+                                                       : write_session == lookup_session1);
+    else
+      forward_valid_next = forward_valid || (second_valid && write_valid && write_session == second_session);
+
   always_ff @(posedge clk)
     if (!rst_n)
       forward_valid <= 1'b0;
-    else if (lookup_read)
-      forward_valid <= write_valid && write_session == lookup_session;
-    else if (second_valid && write_valid && write_session == second_session)
-      forward_valid <= 1'b1;
+    else
+      forward_valid <= forward_valid_next;
 
   // The write on the read edge is taken whether it matches or not, since
   // forward_valid tells which, and the session compare stays off the enables.
@@ -258,28 +275,45 @@ module session_store (
 
   // A write landing at the end of the first tracker cycle is the newest.
   // Its match is found a cycle early, when the port B registers load.
+  assign late_match_next = second_valid && (queued_go || table_write_go)
+                        && (queued_valid ? queued_session : table_session) == second_session;
+
   always_ff @(posedge clk)
     if (!rst_n)
       late_match <= 1'b0;
     else
-      late_match <= second_valid && (queued_go || table_write_go)
-                 && (queued_valid ? queued_session : table_session) == second_session;
+      late_match <= late_match_next;
+
+  // The state's source is registered one-hot, in eight kept copies of 16
+  // bits each, so the pick is a single and-or level with a small load
+  // instead of two muxes behind one flop that drives all 128 bits.
+  for (genvar group = 0; group < 8; group++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        pick_write[group] <= 1'b0;
+        pick_forward[group] <= 1'b0;
+        pick_read[group] <= 1'b1;
+      end else begin
+        pick_write[group] <= late_match_next;
+        pick_forward[group] <= !late_match_next && forward_valid_next;
+        pick_read[group] <= !late_match_next && !forward_valid_next;
+      end
+
+    assign lookup_state[16 * group +: 16] = ({16{pick_write[group]}} & write_data[16 * group +: 16])
+                                          | ({16{pick_forward[group]}} & forward_data[16 * group +: 16])
+                                          | ({16{pick_read[group]}} & read_data[16 * group +: 16]);
+  end
 
   // expected and next marker of each source, for a subtract ahead of the pick
   assign lookup_pick = {late_match, !late_match && forward_valid, !late_match && !forward_valid};
   assign lookup_expected = {write_data[31:0], forward_data[31:0], read_data[31:0]};
   assign lookup_marker = {write_data[83:64], forward_data[83:64], read_data[83:64]};
+  assign lookup_from_table = late_match ? write_from_table : forward_valid && forward_from_table;
 
-  always_comb begin
-    lookup_state = read_data;
-    lookup_from_table = 1'b0;
-    if (late_match) begin
-      lookup_state = write_data;
-      lookup_from_table = write_from_table;
-    end else if (forward_valid) begin
-      lookup_state = forward_data;
-      lookup_from_table = forward_from_table;
-    end
-  end
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (pick_write == {8{late_match}} && pick_forward == {8{!late_match && forward_valid}}
+              && pick_read == {8{!late_match && !forward_valid}});
 
 endmodule

@@ -176,23 +176,33 @@ module straddle_store (
 
   // Slot choice for a new header, from the flops alone. Saves are at least
   // two edges apart, so no change is pending when a save is picked, and a
-  // full directory has no rank drop pending either.
+  // full directory has no rank drop pending either. The first free slot
+  // takes the and of the owned bits below it from a prefix tree, since a
+  // chain through all 64 slots would set the write-back's cycle.
   always_comb begin
-    logic seen_free;
-    seen_free = 1'b0;
+    logic [63:0] owned_below;
+    owned_below = owned;
+    for (int step = 1; step < 64; step = step * 2)
+      for (int entry = 63; entry >= step; entry--)
+        owned_below[entry] = owned_below[entry] && owned_below[entry - step];
     free_slot = '0;
     oldest_slot = '0;
     for (int entry = 0; entry < 64; entry++) begin
-      free_hot[entry] = !owned[entry] && !seen_free;
-      seen_free = seen_free || !owned[entry];
+      free_hot[entry] = !owned[entry] && (entry == 0 || owned_below[entry == 0 ? 0 : entry - 1]);
       oldest_hot[entry] = owned[entry] && rank[entry] == 6'd0;
       if (free_hot[entry])
         free_slot = free_slot | entry[5:0];
       if (oldest_hot[entry])
         oldest_slot = oldest_slot | entry[5:0];
     end
-    any_free = seen_free;
+    any_free = !owned_below[63];
   end
+
+  // the pick is the lowest free slot
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (any_free == !(&owned)
+              && (!any_free || (!owned[free_slot] && (owned | ~((64'd1 << free_slot) - 64'd1)) == '1)));
 
   // The segment's slot is its own until its session's write-back: every
   // eviction reaches it before then, and a session write cancels the

@@ -91,6 +91,8 @@ module track_core #(
   logic         third_hit;
   logic [8:0]   third_session;
   logic [31:0]  third_seq;
+  logic [31:3]  third_seq_up;
+  logic [31:5]  third_seq_up_count;
   logic [31:0]  third_back;
   logic [19:0]  third_negated;
   logic [19:0]  third_ahead;
@@ -116,6 +118,8 @@ module track_core #(
   logic [63:0]                  lun_row;
   logic                         landing_from_table;
   logic [8:0]                   landing_session;
+  logic                         next_landing_from_table;
+  logic [8:0]                   next_landing_session;
   logic [2:0]                   range_fail;
 
   // tracker halves
@@ -140,6 +144,7 @@ module track_core #(
   logic [8:1]                   pt_fill;
   logic [7:0][2:0]              pt_lane;
   logic [31:0]                  pt_beat_seq;
+  logic [31:3]                  pt_beat_seq_up;
   logic                         pt_processed_beat;
   logic                         pt_mark_done;
   logic                         pt_mark_equal;
@@ -242,6 +247,8 @@ module track_core #(
     third_hit <= second_hit;
     third_session <= second_session;
     third_seq <= second_seq;
+    third_seq_up <= second_seq[31:3] + 29'd1;
+    third_seq_up_count <= second_seq[31:5] + 27'd1;
     third_back <= 32'd0 - second_seq - 32'd8;
     third_negated <= 20'd0 - second_seq[19:0];
     third_ahead <= 20'd8 - second_seq[19:0];
@@ -255,6 +262,9 @@ module track_core #(
     .test_mode           (test_mode),
     .lookup_read         (a1_valid),
     .lookup_session      (lookup_session),
+    .lookup_hit0         (lookup_hit0),
+    .lookup_session0     (lookup_session0),
+    .lookup_session1     (lookup_session1),
     .lookup_state        (stored_state),
     .lookup_from_table   (stored_from_table),
     .lookup_pick         (stored_pick),
@@ -276,6 +286,8 @@ module track_core #(
     .table_rdata         (session_rdata),
     .landing_from_table  (landing_from_table),
     .landing_session     (landing_session),
+    .next_landing_from_table (next_landing_from_table),
+    .next_landing_session (next_landing_session),
     .bist_enable         (bist_enable),
     .bist_access         (bist_access),
     .bist_write          (bist_write),
@@ -296,6 +308,9 @@ module track_core #(
     .test_mode      (test_mode),
     .lookup_read    (a1_valid),
     .lookup_session (lookup_session),
+    .lookup_hit0    (lookup_hit0),
+    .lookup_session0 (lookup_session0),
+    .lookup_session1 (lookup_session1),
     .lookup_ranges  (stored_ranges),
     .write_valid    (range_write_valid),
     .write_session  (range_write_session),
@@ -412,6 +427,8 @@ module track_core #(
     .lookup_hit           (third_hit),
     .lookup_session       (third_session),
     .lookup_seq           (third_seq),
+    .lookup_seq_up        (third_seq_up),
+    .lookup_seq_up_count  (third_seq_up_count),
     .lookup_back          (third_back),
     .lookup_negated       (third_negated),
     .lookup_ahead         (third_ahead),
@@ -433,6 +450,9 @@ module track_core #(
     .stored_span          (slot_span),
     .landing_from_table   (landing_from_table),
     .landing_session      (landing_session),
+    .next_landing_from_table (next_landing_from_table),
+    .next_landing_session (next_landing_session),
+    .next_session         (second_session),
     .range_write_valid    (range_write_valid),
     .range_write_session  (range_write_session),
     .range_write_ranges   (range_write_ranges),
@@ -456,6 +476,7 @@ module track_core #(
     .pt_fill              (pt_fill),
     .pt_lane              (pt_lane),
     .pt_beat_seq          (pt_beat_seq),
+    .pt_beat_seq_up       (pt_beat_seq_up),
     .pt_processed_beat    (pt_processed_beat),
     .pt_mark_done         (pt_mark_done),
     .pt_mark_equal        (pt_mark_equal),
@@ -514,6 +535,7 @@ module track_core #(
     .pt_fill             (pt_fill),
     .pt_lane             (pt_lane),
     .pt_beat_seq         (pt_beat_seq),
+    .pt_beat_seq_up      (pt_beat_seq_up),
     .pt_processed_beat   (pt_processed_beat),
     .pt_mark_done        (pt_mark_done),
     .pt_mark_equal       (pt_mark_equal),
