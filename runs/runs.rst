@@ -88,3 +88,27 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - not run
      - 1.273 at sizing + 1.746
+   * - `fence_placement <fence_placement.rst>`_
+     - detailed placement, region in band S (not used)
+     - -3.853
+     - -1,846
+     - -0.435 / -0.155
+     - not routed
+     - not run
+     - 1.289 at sizing + 1.746
+   * - `tree_rework <tree_rework.rst>`_
+     - clock tree and global route on slot_placement
+     - -4.557 (after the tree)
+     - -2,774
+     - -0.412 / -0.208 (before repair)
+     - 0 (19 extra iterations)
+     - not run
+     - 1.273 at sizing + 1.746
+   * - `rework_placement <rework_placement.rst>`_
+     - detailed placement
+     - -2.143
+     - -396
+     - -0.571 / -0.233
+     - not routed
+     - not run
+     - 1.303 at sizing + 1.746
