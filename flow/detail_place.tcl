@@ -5,6 +5,20 @@ load_stage 3_3_repair.odb
 # improve_placement is left out: it shortens wires without seeing timing, and it took the placed
 # worst slack from -1.98 to -4.03 ns on the RTL of 387b1ec.
 detailed_placement
+
+# Repair after legalization
+# Legalization moved cells by 2.9 um on average and up to 228 um, which cost the worst path about
+# 0.5 ns. Gates are resized and cloned on the legal placement, with no new buffers, and placed again.
+set_dont_use [concat $dont_use_cells $small_buffers]
+set_routing_layers -signal $route_layer_bottom-$route_layer_top
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -skip_last_gasp -skip_buffering
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
 optimize_mirroring
 check_placement -verbose
 

@@ -20,6 +20,41 @@ proc driver_of {net} {
   return ""
 }
 
+proc net_length {net} {
+  set box [$net getTermBBox]
+  return [microns [expr {[$box dx] + [$box dy]}]]
+}
+
+proc is_rebuffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [is_buffer $inst]}]
+}
+
+# The single load of a net, or "" where it has several or reaches a port
+proc only_load {net} {
+  if {[llength [$net getBTerms]]} { return "" }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# Names of the rebuffer cells in runs of at least min_length, each driving only the next
+proc rebuffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [driver_of $input]
+    if {$driver ne "" && [is_rebuffer [$driver getInst]] && [only_load $input] ne ""} continue
+    set chain [list [$inst getName]]
+    set load [only_load [[$inst findITerm X] getNet]]
+    while {$load ne "" && [is_rebuffer [$load getInst]]} {
+      lappend chain [[$load getInst] getName]
+      set load [only_load [[[$load getInst] findITerm X] getNet]]
+    }
+    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+  }
+  return $names
+}
+
 # Reset trees
 # Placement buffered the synchronized resets for fanout alone, as chains of small buffers up to
 # twelve deep, and their recovery then failed. Each reset that reaches many asynchronous reset pins
@@ -87,11 +122,44 @@ dict for {driver_name reset_pins} $reset_roots {
 }
 puts [join $reset_report \n]
 
+# Weak drivers on long nets
+# A one-size gate on a long net costs over a nanosecond at slow, and repair_timing leaves many of
+# them in place, so each one gets the next size before the repair starts.
+set sized {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![regexp {^sg13g2_([a-z0-9]+)_1$} [[$inst getMaster] getName] -> function]} continue
+  if {![dict exists $weak_driver_sizes $function]} continue
+  set driver [driver_of [[$inst findITerm [dict get $weak_driver_sizes $function output]] getNet]]
+  if {$driver eq "" || [net_length [$driver getNet]] < $weak_driver_length} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $weak_driver_sizes $function cell]]
+  dict incr sized $function
+}
+puts "weak drivers sized up: $sized"
+
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 
 repair_timing -setup -skip_last_gasp
+report_worst_slack -max
+report_tns
+
+# Rebuffer chains
+# repair_timing strings buf_2 cells every 10 to 40 um along a long net, one a pass, and a chain of
+# 33 of them took 3.6 ns of one path. The chains are taken out, and timing is repaired once more
+# without new buffers.
+set chained [rebuffer_chains $rebuffer_chain_min]
+puts "rebuffer chains: [llength $chained] buffers removed"
+# An empty list would strip every buffer of the design.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  estimate_parasitics -placement
+  report_worst_slack -max
+  repair_timing -setup -skip_last_gasp -skip_buffering
+}
+puts "rebuffer chains left: [llength [rebuffer_chains $rebuffer_chain_min]] buffers"
 
 report_design_area
 report_worst_slack -max

@@ -89,6 +89,26 @@ set reset_tree_buffer sg13g2_buf_8
 # corner with 12% more capacitance than the flow's estimate and routes run longer than estimated.
 set repair_slew_margin 20
 set repair_cap_margin 20
+set rebuffer_chain_min 3
+set weak_driver_length 200.0
+set weak_driver_sizes {
+  inv {cell sg13g2_inv_4 output Y}
+  nand2 {cell sg13g2_nand2_2 output Y}
+  nand2b {cell sg13g2_nand2b_2 output Y}
+  nor2 {cell sg13g2_nor2_2 output Y}
+  nor2b {cell sg13g2_nor2b_2 output Y}
+  nor3 {cell sg13g2_nor3_2 output Y}
+  nor4 {cell sg13g2_nor4_2 output Y}
+  a21oi {cell sg13g2_a21oi_2 output Y}
+  a21o {cell sg13g2_a21o_2 output X}
+  and2 {cell sg13g2_and2_2 output X}
+  and3 {cell sg13g2_and3_2 output X}
+  and4 {cell sg13g2_and4_2 output X}
+  or2 {cell sg13g2_or2_2 output X}
+  or3 {cell sg13g2_or3_2 output X}
+  or4 {cell sg13g2_or4_2 output X}
+  mux2 {cell sg13g2_mux2_2 output X}
+}
 
 # scan
 set scan_chains 16
