@@ -271,6 +271,8 @@ Clock trees. The core clock enters at the top of the east corridor, and its trun
 
 Port registers. The port budgets count from each clock's mean arrival at its registers, so sign-off holds every register on a port path within 0.5 ns of that mean at every corner. The tree keeps them within 0.15 ns at slow on the placement estimate, which leaves the rest for routing. A port register outside that band moves to a buffer of its own, on the tree net that brings it to the mean.
 
+Placement repair. A gate of drive strength 1 whose net spans more than 200 um (half the perimeter of its pins' bounding box) costs up to a nanosecond at slow, so it is resized before timing repair, or gets a ``sg13g2_buf_4`` beside it where the library has only the one size. The timing repair's buffering strings small buffers along long nets, one for each pass, so every run of three or more of them is removed and a second pass repairs without new buffers. One more sizing pass follows legalization.
+
 I/O budgets. The budgets outside the block are the interface's. What is left inside is the period less the outside delay and the setup uncertainty.
 
 .. list-table::

@@ -7,8 +7,8 @@ load_stage 3_3_repair.odb
 detailed_placement
 
 # Repair after legalization
-# Legalization moved cells by 2.9 um on average and up to 228 um, which cost the worst path about
-# 0.5 ns. Gates are resized and cloned on the legal placement, with no new buffers, and placed again.
+# Legalization moves cells by 2.9 um on average and up to 228 um. A pass without new buffers on the
+# legal placement took the worst slack from -1.58 to -1.51 ns and TNS from -156 to -134 ns.
 set_dont_use [concat $dont_use_cells $small_buffers]
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 estimate_parasitics -placement

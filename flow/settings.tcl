@@ -90,6 +90,8 @@ set reset_tree_buffer sg13g2_buf_8
 set repair_slew_margin 20
 set repair_cap_margin 20
 set rebuffer_chain_min 3
+
+# Gates of size 1 whose net spans more than the length (um, half perimeter) are resized or buffered.
 set weak_driver_length 200.0
 set weak_driver_sizes {
   inv {cell sg13g2_inv_4 output Y}
@@ -109,6 +111,8 @@ set weak_driver_sizes {
   or4 {cell sg13g2_or4_2 output X}
   mux2 {cell sg13g2_mux2_2 output X}
 }
+set weak_driver_buffered {o21ai nand3 nand3b nand4 a22oi a221oi xor2 xnor2 mux4}
+set weak_driver_buffer sg13g2_buf_4
 
 # scan
 set scan_chains 16
