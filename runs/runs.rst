@@ -112,3 +112,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.303 at sizing + 1.746
+   * - `repair_placement <repair_placement.rst>`_
+     - placement repair and legal placement, four tries
+     - -1.429 (try D)
+     - -126
+     - -0.571 / -0.233
+     - not routed
+     - not run
+     - 1.303 at sizing + 1.746
