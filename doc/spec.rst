@@ -99,13 +99,13 @@ The key hash is computed from the input pins, before any register, so the connec
 
 The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill (see Verdict queue).
 
-The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. That choice (the carry, whether the segment follows its own session with no table write since) is registered a cycle ahead, from the session on its way into the lookup register and from a table write that lands with it, so its 250 or so selects wait for no session compare. Four kept copies share the load. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. Whether the first beat reaches the marker, whether the segment starts at or before expected and whether it starts inside the window take the sign of each difference from its borrow alone and test its upper bits in the same way. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach. A one-beat segment ends a cycle after its beat, with its count held in a register, so the compares that decide the jump are made with both counts and picked after. The next marker after the end is formed both for a jump that passes a marker and for one that does not, and the jump picks between them last.
+The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. That choice (the carry, whether the segment follows its own session with no table write since) is registered a cycle ahead, from the session on its way into the lookup register and from a table write that lands with it, so its 250 or so selects wait for no session compare. Four kept copies share the load. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. Whether the first beat reaches the marker, whether the segment starts at or before expected and whether it starts inside the window take the sign of each difference from its borrow alone and test its upper bits in the same way. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. The stored state and ranges reach the stage late, over the wires from the stores, so their sums with the segment start (the range ends, the window and the gap sum) are made as one carry-save row and a parallel-prefix carry rather than a ripple. The gap sum's constant part, minus twice the start less 8, is registered beside the start. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach. A one-beat segment ends a cycle after its beat, with its count held in a register, so the compares that decide the jump are made with both counts and picked after. The next marker after the end is formed both for a jump that passes a marker and for one that does not, and the jump picks between them last.
 
-The assembler's cycle is set by a header that ends in a beat and the next one that starts behind it. The position stage therefore registers two other forms of each beat's byte count beside the packed bytes. The gap below the window (8 less the count) lets the assembler shift the beat so that it ends at lane 7, and every CRC window, the running one and the three from which a new header can start, works on that aligned beat. A window that starts at lane f picks its sum, with the start value's constant for its length already folded in, by the gap plus f. A new header starts below the beat's count, so the gap plus f is at most 8, which an assertion checks. An inverted copy of the gap, which synthesis keeps apart, serves these picks. The fill flags say for each n from 1 to 8 whether the beat holds at least n bytes. Whether the open header ends in the beat, whether a new one fits and whether another starts behind the end are then read from the flags at the low bits of the other operand, with no subtract of the count before them. Header offsets add the start lane to the beat's sequence number in the low three bits, and the carry picks the upper part or the upper part plus one, which the position stage registers beside the sequence number. A resumed header's offset takes its distance off in the low eleven bits in the same way.
+The assembler's cycle is set by a header that ends in a beat and the next one that starts behind it. The position stage therefore registers two other forms of each beat's byte count beside the packed bytes. The gap below the window (8 less the count) lets the assembler shift the beat so that it ends at lane 7, and every CRC window, the running one and the three from which a new header can start, works on that aligned beat. A window that starts at lane f picks its sum, with the start value's constant for its length already folded in, by the gap plus f. A new header starts below the beat's count, so the gap plus f is at most 8, which an assertion checks. An inverted copy of the gap, which synthesis keeps apart, serves these picks. The fill flags say for each n from 1 to 8 whether the beat holds at least n bytes. Whether the open header ends in the beat, whether a new one fits and whether another starts behind the end are then read from the flags at the low bits of the other operand, with no subtract of the count before them. After a regain the marker's value can only fit in the beat when its upper 21 bits are zero, and the position stage registers that flag beside the value, so no wide compare stands in front of the fields. An assertion checks the flag against the value. Header offsets add the start lane to the beat's sequence number in the low three bits, and the carry picks the upper part or the upper part plus one, which the position stage registers beside the sequence number. A resumed header's offset takes its distance off in the low eleven bits in the same way.
 
-A new header still needs 48 bytes (52 with a header digest) and four for each unit of its TotalAHSLength, less the bytes it has in the beat. For a start in lane 0 to 3 that is 40 plus the gap (and the digest), plus the TotalAHSLength byte and the lane side by side in one word, so each lane's need is one add of registers. The data length is formed on the edge after the one that takes header byte 7, from the registered DataSegmentLength. A header ends at least 40 bytes after its byte 7, which is five beats or more, so the length is never read before it is formed, and an assertion checks this. Remaining counts less the beat's bytes take their upper part by the borrow of the low four bits.
+A new header still needs 48 bytes (52 with a header digest) and four for each unit of its TotalAHSLength, less the bytes it has in the beat. For a start in lane 0 to 3 that is 40 plus the gap (and the digest), plus the TotalAHSLength byte and the lane side by side in one word, so each lane's need is one add of registers. The data length is formed on the edge after the one that takes header byte 7, from the registered DataSegmentLength. A header ends at least 40 bytes after its byte 7, which is five beats or more, so the length is never read before it is formed, and an assertion checks this. Remaining counts less the beat's bytes take their upper part by the borrow of the low four bits. At a jump a count less the stretch and less the bytes taken is one three-operand subtract, which synthesis builds as a carry-save row and one adder.
 
-After a jump the remaining count is picked without waiting for the lost-header decision, because a lost header leaves the session out of sync, where the count is never read. An assertion checks that the session stays out of sync for as long as such a count stands. The digest check forms each lane's share of the residue from the data alone, so the header's end lane only clears whole shares near the compare. Whether a jump loses the header compares the length or the remaining count with the stretch plus the bytes the beat takes. The compare is made from its own borrow, a carry-free test of bits 24 to 4 and a four-bit difference, so the beat's count and end lane meet it only at the end. A header that opens in the beat is lost at the jump whatever the count, so the compare is picked without waiting for the window start, and an assertion checks that the pick agrees whenever no header opens. The slot register takes the directory's pick at every write-back that can save, because one that closes the header clears the slot's valid bit, so its enable waits for neither the digest nor the jump. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
+After a jump the remaining count is picked without waiting for the lost-header decision, because a lost header leaves the session out of sync, where the count is never read. An assertion checks that the session stays out of sync for as long as such a count stands. The digest check forms each lane's share of the residue from the data alone, so the header's end lane only clears whole shares near the compare. Whether a jump loses the header compares the length or the remaining count with the stretch plus the bytes the beat takes. The compare is made from its own borrow, a carry-free test of bits 24 to 4 and a four-bit difference, so the beat's count and end lane meet it only at the end. A header that opens in the beat is lost at the jump whatever the count, so the compare is picked without waiting for the window start, and an assertion checks that the pick agrees whenever no header opens. The slot register takes the directory's pick at every write-back that can save, because one that closes the header clears the slot's valid bit, so its enable waits for neither the digest nor the jump. An assertion checks that a write-back that takes the pick without saving leaves the valid bit low, since the slot value it then holds is never read. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
 
 Verdict queue
 ~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ Every lookup reads the word of the slot it finds, at A2, and every save writes t
 
 Directory timing. A segment end picks its slot on the edge of its write-back. The pick reads only the directory flops and the segment's slot and session, and takes the slot that the tracker still holds for the segment, else the first free slot, else the slot of rank 0. It therefore runs beside the header assembler's last beat, and only the register enables wait for the save itself. The first free slot is found from a prefix tree over the owned bits rather than a chain through the 64 slots, and an assertion checks that it is the lowest free one. The flops, the ranks and the write queue take the change one edge later from a register that holds it, the pending change. The lookup, the read side and the next pick each look at the pending change as well, so to them the change lands on the write-back edge. The header assembler ends a segment on edge A(max(n, 2) + 4), and the next segment starts at least max(n, 2) edges after it. Only a one-beat segment with a framing error ends an edge earlier, and it never saves. Saves are therefore at least two edges apart, so no change is pending when a save is picked, which an assertion checks.
 
-Age. Each open slot has a rank, the number of open slots whose header was opened earlier, and a cut into a full directory evicts the slot of rank 0. A slot leaves its rank when it is freed, cleared, evicted, or given a header that the saving segment opened, and every younger rank drops by one. A slot given a new header takes the highest rank. So a segment that completes its session's open header and cuts the next one moves its slot to the youngest rank, and eviction follows the time each header was opened. Because the cleared slot's rank is only known on the clear's own edge, the ranks drop for a clear one edge later. A directory with that drop still pending has a free slot, so no eviction reads a rank before it drops.
+Age. Each open slot has a rank, the number of open slots whose header was opened earlier, and a cut into a full directory evicts the slot of rank 0. A slot leaves its rank when it is freed, cleared, evicted, or given a header that the saving segment opened, and every younger rank drops by one. A slot given a new header takes the highest rank. So a segment that completes its session's open header and cuts the next one moves its slot to the youngest rank, and eviction follows the time each header was opened. Because the cleared slot's rank is only known on the clear's own edge, the ranks drop for a clear one edge later. A directory with that drop still pending has a free slot, so no eviction reads a rank before it drops. The rank of the pending change's slot is registered with the change, and the drops it causes compare every rank with that register instead of picking the rank through the 64 slot flags. Only a slot that the segment already holds can leave with younger slots behind it, because an evicted slot has rank 0, so the registered rank is read from the segment's slot register, a register itself, with the drops landing on the same edge applied. An assertion checks it against the slot flags whenever a slot leaves.
 
 Read side. In the cycle after A2 the slot found at A2, or the one that the pending change gives the session, selects the slot's fields from the directory, and they are registered at A3 with the newest queued word for the slot. In the tracker's first cycle only a change picked at A3 is left, and it can only take the slot away, by an eviction or a free. An eviction picked at A4 is flagged to the header assembler with the load.
 
@@ -228,7 +228,7 @@ Hazards and forwarding
 
 The rules seen at the ports are in the interface specification, section Races. This section lists what the pipeline does to meet them.
 
-Session state. A segment reads its session at A2, and the segments before it write back at A(6+n) of their own timing, so several writes can be in flight across the read edge, and one can land on it. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered one-hot beside the read data, in eight kept copies that each drive 16 bits, and the and-or pick sits after the read register, in the tracker's cycle. The match with the write on the read edge is made for the sessions of both ways and picked by the way compare last, and the range store reads its clear flag in the same way.
+Session state. A segment reads its session at A2, and the segments before it write back at A(6+n) of their own timing, so several writes can be in flight across the read edge, and one can land on it. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered one-hot beside the read data, in eight kept copies that each drive 16 bits, and the and-or pick sits after the read register, in the tracker's cycle. The match with the write on the read edge is registered for the sessions of both ways and picked on A2 by the registered way, so the way compare reaches no select. The select is formed on A2 and registered on A3, which needs lookups at least two edges apart. They are, because a first beat never follows a one-beat segment's beat directly, and an assertion checks it. The tracker's copy of the select is registered in the same way. The range store reads its clear flag for both ways and picks by the way compare last.
 
 Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match. Any earlier segment of the session has written back by A2 of a segment that does not follow it, and the read side takes that change from the pending change. An assertion checks that no change of the session's own is picked at A3 for a segment that loads its slot.
 

@@ -33,6 +33,7 @@ module header_assembler (
   input  logic                pt_mark_done,
   input  logic                pt_mark_equal,
   input  logic [24:0]         pt_mark_value,
+  input  logic                pt_mark_small,
   input  logic [3:0]          pt_mark_index,
   input  logic                pt_processed,
   input  logic                pt_jump,
@@ -293,14 +294,16 @@ module header_assembler (
   // A header starts at the remaining count in sync, or at the marker's
   // value after a regain. Both are measured before the pick. The compares
   // with the byte count read the fill flags at the other operand's low
-  // bits, so no subtract stands before them.
+  // bits, so no subtract stands before them. Whether the marker's value
+  // fits in a beat at all comes registered from the tracker (pt_mark_small),
+  // since a wide compare here would stand in front of every field.
   assign fill = {23'd0, pt_fill, 1'b1};
 
   always_comb begin
     logic fresh_fits;
     logic marker_fits;
     fresh_fits = remaining[24:4] == 21'd0 && fill[{1'b0, remaining[3:0]} + 5'd1];
-    marker_fits = pt_mark_value < {21'd0, 4'(pt_count - pt_mark_index)};
+    marker_fits = pt_mark_small && pt_mark_value[3:0] < 4'(pt_count - pt_mark_index);
     start_first = beat_active && (parse_sync ? !open && fresh_fits : regain && marker_fits);
     marker_start = pt_mark_index + pt_mark_value[3:0];
     first_start = regain ? marker_start : remaining[3:0];
@@ -494,6 +497,8 @@ module header_assembler (
 
   // Remaining bytes after the beat, also less a jump's stretch and compared
   // with it, for every case at once so that the late case select comes last.
+  // A count less the stretch and the bytes taken is one three-operand
+  // subtract, which synthesis builds as a carry-save row and one adder.
   // Whether a count less the stretch falls below the bytes this beat takes
   // is found from the borrow of the whole compare, a carry-free test of bits
   // 24 to 4 and a four-bit difference, so no wide subtract comes first and
@@ -538,9 +543,9 @@ module header_assembler (
     remaining_case[FREE] = regain ? 25'(less_small({1'b0, pt_mark_value}, marker_taken))
                                   : 25'(less_small({1'b0, remaining}, pt_count));
     keep_diff = {1'b0, remaining} - {4'd0, pt_stretch};
-    data_diff = 25'(less_small({1'b0, length} - {4'd0, pt_stretch}, data_taken));
-    fresh_diff = 25'(less_small(keep_diff, pt_count));
-    marker_diff = less_small({1'b0, pt_mark_value} - {4'd0, pt_stretch}, marker_taken);
+    data_diff = 25'({1'b0, length} - {4'd0, pt_stretch} - {22'd0, data_taken});
+    fresh_diff = 25'({1'b0, remaining} - {4'd0, pt_stretch} - {22'd0, pt_count});
+    marker_diff = {1'b0, pt_mark_value} - {4'd0, pt_stretch} - {22'd0, marker_taken};
     remaining_less[KEEP] = keep_diff[24:0];
     remaining_less[ZERO] = 25'(-{3'd0, pt_stretch});
     remaining_less[DATA] = data_diff;
@@ -671,6 +676,17 @@ module header_assembler (
         remaining_lost <= (jump_here && jump_lost_good) || (remaining_lost && end_code == KEEP);
       else if (pt_beat)
         remaining_lost <= remaining_lost && remaining_code == KEEP;
+
+  // A write-back that takes the directory's pick without saving it leaves
+  // the slot's valid bit low, so the slot it holds is never read.
+  always_ff @(posedge clk)
+    if (rst_n && !load_valid && pt_valid && pt_hit && pt_end && writeback_valid && pt_processed && !save_valid)
+      assert (!(last_open && (keep_slot || pt_processed)));
+
+  // the marker value's upper part is zero exactly when the tracker says so
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (pt_mark_small == (pt_mark_value[24:4] == 21'd0));
 
   // Parse-state checks. A new header's CRC window starts below lane 8 of
   // the aligned beat, so every tail sum picked is one of the nine.

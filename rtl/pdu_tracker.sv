@@ -20,8 +20,8 @@ module pdu_tracker #(
   input  logic [63:0]                 tb_data,
   input  logic [3:0]                  tb_bytes,
 
-  // lookup of the segment, registered at A3, with -(seq + 8), -seq, 8 - seq
-  // and 2^20 - 8 - seq
+  // lookup of the segment, registered at A3, with -(seq + 8), -seq, 8 - seq,
+  // 2^20 - 8 - seq and -(2 seq + 8)
   input  logic                        lookup_hit,
   input  logic [8:0]                  lookup_session,
   input  logic [31:0]                 lookup_seq,
@@ -31,6 +31,7 @@ module pdu_tracker #(
   input  logic [19:0]                 lookup_negated,
   input  logic [19:0]                 lookup_ahead,
   input  logic [23:0]                 lookup_window,
+  input  logic [23:0]                 lookup_gap,
   input  logic                        lookup_header_digest,
   input  logic                        lookup_data_digest,
   input  logic                        lookup_markers,
@@ -91,6 +92,7 @@ module pdu_tracker #(
   output logic                        pt_mark_done,
   output logic                        pt_mark_equal,
   output logic [24:0]                 pt_mark_value,
+  output logic                        pt_mark_small,
   output logic [3:0]                  pt_mark_index,
   output logic                        pt_processed,
   output logic                        pt_jump,
@@ -405,6 +407,14 @@ module pdu_tracker #(
       assert (carry == (last_ok && last_session == lookup_session
                         && !(landing_from_table && landing_session == lookup_session)));
 
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (lookup_gap == 24'd0 - {lookup_seq[22:0], 1'b0} - 24'd8);
+
+  always_ff @(posedge clk)
+    if (rst_n && pt_beat)
+      assert (beat_seq_up == beat_seq[31:3] + 29'd1 && beat_seq_up_count == beat_seq[31:5] + 27'd1);
+
   // A difference a - b has every bit from some bit up at zero exactly when
   // a's upper part equals b's plus the borrow from below. That equality
   // needs no carry chain, so whether the beat is taken and whether a marker
@@ -530,6 +540,38 @@ module pdu_tracker #(
     add_count_up = {low[5] ? value_up : value[31:5], low[4:0]};
   endfunction
 
+  // Sum of three 24-bit values: a carry-save row, then a parallel-prefix
+  // carry. The stored state and ranges reach the tracker late, over the
+  // wires from the stores, so their sums must not ripple.
+  function automatic logic [23:0] sum_fast(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] half;
+    logic [23:0] carry;
+    logic [23:0] propagate;
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+    half = a ^ b ^ c;
+    carry = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0};
+    propagate = half ^ carry;
+    group_generate = half & carry;
+    group_propagate = propagate;
+    for (int distance = 1; distance < 24; distance = distance * 2)
+      for (int index = 23; index >= distance; index--) begin
+        group_generate[index] = group_generate[index] | (group_propagate[index] & group_generate[index - distance]);
+        group_propagate[index] = group_propagate[index] & group_propagate[index - distance];
+      end
+    sum_fast = propagate ^ {group_generate[22:0], 1'b0};
+  endfunction
+
+  // x + 1 with the carries from a prefix tree over the bits below
+  function automatic logic [28:0] increment(input logic [28:0] value);
+    logic [28:0] ones_below;
+    ones_below = value;
+    for (int distance = 1; distance < 29; distance = distance * 2)
+      for (int index = 28; index >= distance; index--)
+        ones_below[index] = ones_below[index] && ones_below[index - distance];
+    increment = value ^ {ones_below[27:0], 1'b1};
+  endfunction
+
   // Measures of the segment start against expected and the next marker.
   // The plain differences of the stored state, and whether the beat reaches
   // the marker, are made for each of the three stored sources and picked
@@ -557,7 +599,7 @@ module pdu_tracker #(
       end
     skip_source[0] = 17'(stored_state[31:0] + lookup_back);
     advance_source[0] = 18'(lookup_seq - stored_state[31:0] + 32'd8);
-    window_source[0] = stored_state[23:0] + lookup_window;
+    window_source[0] = sum_fast(stored_state[23:0], lookup_window, '0);
     back_source[0] = stored_state[83:64] + lookup_back[19:0];
     once_source[0] = stored_state[83:64] + {2'b00, stored_state[111:96], 2'b00} + lookup_negated;
     twice_source[0] = stored_state[83:64] + {1'b0, stored_state[111:96], 3'b000} + lookup_ahead;
@@ -623,13 +665,12 @@ module pdu_tracker #(
       end
     for (int source = 0; source < 2; source++)
       for (int range = 0; range < OOO_RANGES; range++) begin
-        start_left_source[source][range] = range_source[source][range][23:0] + lookup_back[23:0];
-        end_left_source[source][range] = range_source[source][range][55:32] + lookup_back[23:0];
+        start_left_source[source][range] = sum_fast(range_source[source][range][23:0], lookup_back[23:0], '0);
+        end_left_source[source][range] = sum_fast(range_source[source][range][55:32], lookup_back[23:0], '0);
         for (int other = 0; other < OOO_RANGES; other++) begin
           gap_sum_source[source][range][other] = range != other
-                                               ? range_source[source][range][23:0]
-                                                 + range_source[source][other][55:32]
-                                                 - {lookup_seq[22:0], 1'b0} - 24'd8
+                                               ? sum_fast(range_source[source][range][23:0],
+                                                          range_source[source][other][55:32], lookup_gap)
                                                : '0;
           start_within_source[source][range][other] = range_source[source][other][55:32]
                                                      - range_source[source][range][23:0] < 24'h800000;
@@ -1115,9 +1156,11 @@ module pdu_tracker #(
     if (tb_valid) begin
       skip_left <= tb_first ? skip_next_source[carry]
                  : skip_left[16:3] != 14'd0 ? skip_left - 17'd8 : 17'd0;
-      beat_seq <= beat_seq_now + 32'd8;
-      beat_seq_up <= beat_seq_now[31:3] + 29'd2;
-      beat_seq_up_count <= 27'((beat_seq_now + 32'd8) >> 5) + 27'd1;
+      // the sequence number and its upper parts plus one for the next beat
+      beat_seq <= {increment(beat_seq_now[31:3]), beat_seq_now[2:0]};
+      beat_seq_up <= {28'(increment({1'b0, beat_seq_now[31:4]})), beat_seq_now[3]};
+      beat_seq_up_count <= &beat_seq_now[4:3] ? {26'(increment({3'd0, beat_seq_now[31:6]})), beat_seq_now[5]}
+                                              : 27'(increment({2'd0, beat_seq_now[31:5]}));
       beat_offset <= beat_offset_now + 17'd8;
       advance_base <= tb_first ? advance_next_source[carry] : advance_base + 18'd8;
       // range ends, sums and the window against the stream position after this beat
@@ -1243,6 +1286,7 @@ module pdu_tracker #(
     pt_mark_done <= marker_done && beat_in_order;
     pt_mark_equal <= equal_now && whole_now && copy_now[31:25] == 7'd0;
     pt_mark_value <= copy_now[24:0];
+    pt_mark_small <= copy_now[24:4] == 21'd0;
     pt_mark_index <= marker_index;
     pt_processed <= processed;
     pt_jump <= jump;

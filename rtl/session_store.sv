@@ -70,6 +70,8 @@ module session_store (
   logic [8:0]   second_session;
   logic         late_match;
   logic         late_match_next;
+  logic         forward_hit0;
+  logic [1:0]   forward_way;
   logic         forward_valid;
   logic         forward_valid_next;
   logic [7:0]   pick_write;
@@ -252,18 +254,35 @@ module session_store (
 
   // Writes landing on A2 and A3 are caught here, the newest kept. A write on
   // the read edge itself gives undefined read data on the two-port macro.
-  always_comb
+  // The write on the read edge is compared with both ways' sessions and the
+  // way is picked on A2, so the way compare stays a register away from the
+  // source picks below.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      forward_way <= '0;
+    else if (lookup_read)
+      forward_way <= {write_valid && write_session == lookup_session1,
+                      write_valid && write_session == lookup_session0};
+
+  always_ff @(posedge clk)
     if (lookup_read)
-      forward_valid_next = write_valid && (lookup_hit0 ? write_session == lookup_session0
-                                                       : write_session == lookup_session1);
-    else
-      forward_valid_next = forward_valid || (second_valid && write_valid && write_session == second_session);
+      forward_hit0 <= lookup_hit0;
+
+  assign forward_valid_next = second_valid
+                            ? (forward_hit0 ? forward_way[0] : forward_way[1])
+                              || (write_valid && write_session == second_session)
+                            : forward_valid;
 
   always_ff @(posedge clk)
     if (!rst_n)
       forward_valid <= 1'b0;
     else
       forward_valid <= forward_valid_next;
+
+  // Lookups are at least two edges apart, so A2 never reads a new address.
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(lookup_read && second_valid));
 
   // The write on the read edge is taken whether it matches or not, since
   // forward_valid tells which, and the session compare stays off the enables.
@@ -286,7 +305,8 @@ module session_store (
 
   // The state's source is registered one-hot, in eight kept copies of 16
   // bits each, so the pick is a single and-or level with a small load
-  // instead of two muxes behind one flop that drives all 128 bits.
+  // instead of two muxes behind one flop that drives all 128 bits. The
+  // tracker's copy of the pick is registered the same way.
   for (genvar group = 0; group < 8; group++) begin : g_pick
     (* keep *)
     always_ff @(posedge clk)
@@ -305,8 +325,15 @@ module session_store (
                                           | ({16{pick_read[group]}} & read_data[16 * group +: 16]);
   end
 
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      lookup_pick <= 3'b001;
+    else
+      lookup_pick <= {late_match_next, !late_match_next && forward_valid_next,
+                      !late_match_next && !forward_valid_next};
+
   // expected and next marker of each source, for a subtract ahead of the pick
-  assign lookup_pick = {late_match, !late_match && forward_valid, !late_match && !forward_valid};
   assign lookup_expected = {write_data[31:0], forward_data[31:0], read_data[31:0]};
   assign lookup_marker = {write_data[83:64], forward_data[83:64], read_data[83:64]};
   assign lookup_from_table = late_match ? write_from_table : forward_valid && forward_from_table;
@@ -314,6 +341,7 @@ module session_store (
   always_ff @(posedge clk)
     if (rst_n)
       assert (pick_write == {8{late_match}} && pick_forward == {8{!late_match && forward_valid}}
-              && pick_read == {8{!late_match && !forward_valid}});
+              && pick_read == {8{!late_match && !forward_valid}}
+              && lookup_pick == {late_match, !late_match && forward_valid, !late_match && !forward_valid});
 
 endmodule

@@ -84,6 +84,7 @@ module straddle_store (
   logic [15:0]        event_lun;
   logic [7:0]         event_ahs;
   logic [10:0]        event_span;
+  logic [5:0]         event_rank;
 
   // clear whose rank drop lands on the coming edge
   logic               pending_clear;
@@ -105,6 +106,8 @@ module straddle_store (
   logic               renew;
   logic [5:0]         renew_rank;
   logic [5:0]         target_rank;
+  logic [5:0]         op_rank;
+  logic [5:0]         op_rank_after;
   logic [63:0]        touched;
   logic [63:0]        clear_hit;
   logic               clear_target;
@@ -237,8 +240,22 @@ module straddle_store (
       evict_loaded <= do_evict && third_valid && oldest_slot == third_slot;
     end
 
+  // The rank that the pending change's slot has after the pick edge. Only a
+  // slot named by the segment can leave with younger slots behind it, since
+  // an evicted slot has rank 0, so the rank is taken from op_slot, a
+  // register, and not through the 64 target flags.
+  always_comb begin
+    op_rank = rank[op_slot];
+    if (renew && event_slot == op_slot)
+      op_rank_after = renew_rank;
+    else
+      op_rank_after = op_rank - {5'd0, pending_clear && op_rank > pending_rank}
+                    - {5'd0, event_leaves && op_rank > event_rank};
+  end
+
   always_ff @(posedge clk) begin
     event_update <= op_slot_valid;
+    event_rank <= op_slot_valid ? op_rank_after : 6'd0;
     event_fresh <= op_fresh;
     event_slot <= target_slot;
     event_hot <= target_hot;
@@ -255,6 +272,7 @@ module straddle_store (
   assign renew_rank = 6'(event_leaves ? held - 7'd1 : held);
   assign clear_target = clear_valid && event_write && event_session == clear_session;
 
+  // the registered rank is the target slot's whenever a slot leaves
   always_comb begin
     target_rank = '0;
     for (int entry = 0; entry < 64; entry++)
@@ -262,13 +280,17 @@ module straddle_store (
         target_rank = target_rank | rank[entry];
   end
 
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!event_leaves || event_rank == target_rank);
+
   always_comb
     for (int entry = 0; entry < 64; entry++) begin
       touched[entry] = (event_write || event_free) && event_hot[entry];
       clear_hit[entry] = touched[entry] ? event_write && clear_target
                                         : clear_valid && owned[entry] && owner[entry] == clear_session;
       drop_pending[entry] = pending_clear && rank[entry] > pending_rank;
-      drop_target[entry] = event_leaves && rank[entry] > target_rank;
+      drop_target[entry] = event_leaves && rank[entry] > event_rank;
     end
 
   // The cleared slot's rank after this edge, for the drop on the next one.

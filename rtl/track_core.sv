@@ -97,6 +97,7 @@ module track_core #(
   logic [19:0]  third_negated;
   logic [19:0]  third_ahead;
   logic [23:0]  third_window;
+  logic [23:0]  third_gap;
   logic [2:0]   third_flags;
 
   // stores
@@ -149,6 +150,7 @@ module track_core #(
   logic                         pt_mark_done;
   logic                         pt_mark_equal;
   logic [24:0]                  pt_mark_value;
+  logic                         pt_mark_small;
   logic [3:0]                   pt_mark_index;
   logic                         pt_processed;
   logic                         pt_jump;
@@ -253,6 +255,7 @@ module track_core #(
     third_negated <= 20'd0 - second_seq[19:0];
     third_ahead <= 20'd8 - second_seq[19:0];
     third_window <= 24'h0FFFF8 - second_seq[23:0];
+    third_gap <= 24'd0 - {second_seq[22:0], 1'b0} - 24'd8;
     third_flags <= second_flags;
   end
 
@@ -433,6 +436,7 @@ module track_core #(
     .lookup_negated       (third_negated),
     .lookup_ahead         (third_ahead),
     .lookup_window        (third_window),
+    .lookup_gap           (third_gap),
     .lookup_header_digest (third_flags[0]),
     .lookup_data_digest   (third_flags[1]),
     .lookup_markers       (third_flags[2]),
@@ -481,6 +485,7 @@ module track_core #(
     .pt_mark_done         (pt_mark_done),
     .pt_mark_equal        (pt_mark_equal),
     .pt_mark_value        (pt_mark_value),
+    .pt_mark_small        (pt_mark_small),
     .pt_mark_index        (pt_mark_index),
     .pt_processed         (pt_processed),
     .pt_jump              (pt_jump),
@@ -540,6 +545,7 @@ module track_core #(
     .pt_mark_done        (pt_mark_done),
     .pt_mark_equal       (pt_mark_equal),
     .pt_mark_value       (pt_mark_value),
+    .pt_mark_small       (pt_mark_small),
     .pt_mark_index       (pt_mark_index),
     .pt_processed        (pt_processed),
     .pt_jump             (pt_jump),
