@@ -237,7 +237,7 @@ own-checks-bad: $(OWN_CHECKS_BAD)
 
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function
 

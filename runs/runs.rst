@@ -1,6 +1,9 @@
 Runs
 ====
 
+RTL freeze is declared at commit 566b169 (`freeze_placement <freeze_placement.rst>`_). After it, an
+RTL change needs a reason from a report, a review or a failing test.
+
 One line per run of the flow that decided something. Timing is at the slow corner in mode ``func``
 with 5% OCV and clock uncertainty, before the clock tree (ideal clocks), so hold has not been
 repaired yet. Area counts standard cells without fill and decap, then the twelve macros.
@@ -120,3 +123,19 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - 1.303 at sizing + 1.746
+   * - `freeze_placement <freeze_placement.rst>`_
+     - detailed placement, RTL freeze
+     - -0.081
+     - -0.77
+     - -0.608 / -0.247
+     - not routed
+     - not run
+     - 1.335 at sizing + 1.746
+   * - `second_pass <second_pass.rst>`_
+     - detailed route, fill, GDS, full sign-off run
+     - -7.913 (flow's extraction)
+     - -6,287
+     - -0.327 / -0.318 (``func``), -1.407 (``scan_shift``, slow)
+     - 0 (17 extra iterations)
+     - 0 router violations
+     - 1.732 routed + 1.746
