@@ -216,7 +216,7 @@ OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
   utilization=check-utilization decap=check-decap spares=check-spares
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
-  check-decap-bad check-spares-bad check-floorplan-bad
+  check-decap-bad check-spares-bad check-floorplan-bad names-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 

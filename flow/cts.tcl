@@ -84,7 +84,7 @@ foreach iterm [$core_root getITerms] {
 set split_middle [microns [expr {($rows_low + $rows_high) / 2}]]
 if {[llength $clock_gates]} {
   set feed [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $clock_gates { sta::find_pin [iterm_name $iterm] }] \
-    -location [list $trunk_x $split_middle] -buffer_name clock_gate_feed -net_name clock_gate_feed]
+    -location [list $trunk_x $split_middle] -buffer_name clock_gate_feed -net_name clock_gate_feed_net]
   [sta::sta_to_db_inst $feed] setSourceType NETLIST
 }
 
@@ -390,7 +390,7 @@ if {[llength $clock_gates]} {
       lassign [$input getAvgXY] found x y
       for {set pad 0} {$pad < $count} {incr pad} {
         insert_buffer -buffer_cell $test_clock_chain_buffer -load_pins [sta::find_pin [iterm_name $input]] \
-          -location [list [microns $x] [microns $y]] -buffer_name gate_clock_pad_$index -net_name gate_clock_pad_$index
+          -location [list [microns $x] [microns $y]] -buffer_name gate_clock_pad_$index -net_name gate_clock_pad_net_$index
         incr gate_pads
       }
       estimate_parasitics -placement

@@ -112,7 +112,7 @@ dict for {driver_name reset_pins} $reset_roots {
       }
       # The tool appends a number to both names.
       set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap load $group { sta::find_pin [lindex $load 0] }] \
-        -location $location -buffer_name reset_tree_${key}_$level -net_name reset_tree_${key}_$level]
+        -location $location -buffer_name reset_tree_${key}_$level -net_name reset_net_${key}_$level]
       lappend next [list [get_full_name $buffer]/A {*}$location]
     }
     set loads $next
@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
   set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; sta::find_pin [iterm_name $iterm] }]
   lassign [$output getAvgXY] found x y
   insert_buffer -buffer_cell $weak_driver_buffer -load_pins $loads -location [list [microns $x] [microns $y]] \
-    -buffer_name weak_driver -net_name weak_driver
+    -buffer_name weak_driver -net_name weak_driver_net
   dict incr buffered $function
 }
 puts "weak drivers buffered: $buffered"

@@ -47,7 +47,23 @@ proc load_stage {odb {sdc flow.sdc}} {
   source $platform/setRC.tcl
 }
 
+# A net named like an instance is legal in the database but not in a Verilog netlist, where
+# Yosys refuses it. insert_buffer gave 151 reset tree buffers the names of their nets that way.
+proc check_names {} {
+  set block [ord::get_db_block]
+  set instances [dict create]
+  foreach inst [$block getInsts] { dict set instances [$inst getName] 1 }
+  set shared {}
+  foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} { lappend shared [$net getName] }
+  }
+  if {[llength $shared]} {
+    error "[llength $shared] nets are named like instances, for example [lrange $shared 0 2]"
+  }
+}
+
 proc save_stage {odb} {
   global out
+  check_names
   write_db $out/$odb
 }

@@ -53,3 +53,14 @@ routed-bad: $(BUILD_DIR)/6_final.odb
 	! BUILD_DIR=$(BUILD_DIR)/bad/routed ROUTED_STAGE=6_final MODE=func $(OPENROAD) flow/routed_timing.tcl > $(BUILD_DIR)/bad/routed.txt 2>&1
 	grep "no parasitics .*6_final_rcx_slow.spef" $(BUILD_DIR)/bad/routed.txt
 	@echo "routed-bad: the missing extraction was caught"
+
+# A stage must refuse to save a database in which a net is named like an instance.
+.PHONY: names-bad
+names-bad: $(BUILD_DIR)/2_1_floorplan.odb
+	@rm -rf $(BUILD_DIR)/bad/names
+	@mkdir -p $(BUILD_DIR)/bad/names
+	ln -sf $(abspath $<) $(BUILD_DIR)/bad/names/2_1_floorplan.odb
+	! BUILD_DIR=$(BUILD_DIR)/bad/names $(OPENROAD) tests/layout/names_bad.tcl > $(BUILD_DIR)/bad/names.txt 2>&1
+	grep "nets are named like instances" $(BUILD_DIR)/bad/names.txt
+	test ! -f $(BUILD_DIR)/bad/names/2_2_named.odb
+	@echo "names-bad: the net named like an instance was caught"
