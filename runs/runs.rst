@@ -139,3 +139,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0 (17 extra iterations)
      - 0 router violations
      - 1.732 routed + 1.746
+   * - `freeze_route <freeze_route.rst>`_
+     - global route (detailed route running)
+     - -2.033 (global route)
+     - -1,407
+     - +0.164 / +0.051 (global route)
+     - 0 (16 extra iterations)
+     - not yet
+     - 1.335 at sizing + 1.746
