@@ -10,6 +10,11 @@ foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
   if {([$box xMin] + [$box xMax]) / 2 < $x_limit && ([$box yMin] + [$box yMax]) / 2 < $y_limit} {
+    # The flow marks spares and their tie nets dont_touch, which the database also enforces on removal.
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
