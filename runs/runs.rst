@@ -132,7 +132,7 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not run
      - 1.335 at sizing + 1.746
    * - `second_pass <second_pass.rst>`_
-     - detailed route, fill, GDS, full sign-off run
+     - detailed route, fill, GDS, full sign-off run (DRC, LVS clean)
      - -7.913 (flow's extraction)
      - -6,287
      - -0.327 / -0.318 (``func``), -1.407 (``scan_shift``, slow)

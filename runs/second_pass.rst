@@ -91,4 +91,109 @@ points at a VSS rail segment with a poor tie to the grid there. It was not looke
 Sign-off
 --------
 
-The full sign-off run was still running when this record was first written.
+The full run (``signoff run signoff/congaree_ice.toml --record``, from ``make signoff``) took 68
+minutes and ended::
+
+  SIGNOFF FAIL congaree_ice (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, routing, power, ir, drc, lvs, parasitics, slack, clocks; open: electrical; not
+  applicable: lock, frozen, rebuilt, levels, faults, record
+
+It ran in a worktree beside the checkout, where no locked copy of the limits lies one folder up, so
+``lock`` compared nothing. Seven groups stopped on one fault of our flow: the reset tree buffers of
+placement repair carried the names of their nets, and the layout netlist cannot hold an instance and
+a net of one name::
+
+  ERROR rtl          0 of 1 items passed, 28 s
+          error run: yosys exited with 1: .../layout/final.v:412161: ERROR: Cannot add cell
+          `\reset_tree__232827__064371' because a signal with the same name was already created
+
+The same 151 nets had no parasitics, which also took the recovery and removal checks of the reset
+trees. The flow now names those nets apart and refuses to save such a database (2fa8067). The 151
+nets of this database were then renamed by flow/rename_nets.tcl, which moves no wire or cell, and
+the groups that read the netlist or the parasitics were run again on it with ``--only`` (without
+``--record``). The table gives both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full run
+     - rerun on the renamed database
+   * - lock, design, bench, coverage, mutants, size, placement, antenna, grid, corners, macros, sdc, constrained, exceptions, goals
+     - pass (lock compared nothing)
+     - not run
+   * - rtl, structure, crossings, equiv, power
+     - error (netlist names)
+     - pass
+   * - gatesim
+     - 12 of 13, the final netlist's runs in error
+     - 24 of 24 pass, MBIST among them
+   * - parasitics
+     - 151 nets without parasitics
+     - pass
+   * - ir
+     - error (netlist names)
+     - see below
+   * - drc
+     - clean; fails only on the stale pending row of the first sign-off run
+     - not run
+   * - lvs, routing
+     - clean, no short; fail only on the stale pending rows
+     - not run
+   * - slack
+     - 37 of 58
+     - 39 of 58
+   * - clocks
+     - 10 of 21
+     - 10 of 21
+   * - electrical
+     - 9 of 28, open
+     - 9 of 28, open
+
+Misses on the renamed database, from the rerun::
+
+  fail setup/func/slow_1p08V_125C: -7.9125 ns, u_track_core.u_pdu_tracker.deferred_last[3] to
+       u_track_core.final_expected[20]; 2379 of 23183 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.31837 ns, a1_src_port[15] to a1_dst_port[5]/SCD; 154 of 23177
+  fail hold/scan_shift/slow_1p08V_125C: -1.0843 ns, u_ahb_crossing.xfer_wdata[11] to tbl_wdata[107]
+  fail output_hold/scan_shift/slow_1p08V_125C: -1.4068 ns, ahb_hrdata[29]; 35 of 324 endpoints miss
+  fail output_setup/func/slow_1p08V_125C: -0.6882 ns, u_track_core.queue_data[89] to vrd_offset[6]
+  fail slew/func/slow_1p08V_125C: 712 pins over; worst u_sess_3.u_macro/B_ADDR[5] 3.705 ns (at most 0.5952)
+  fail capacitance/func/slow_1p08V_125C: 181 pins over; worst place51370/X 1073 fF (at most 600)
+  fail slew/func/typ_1p20V_25C: 1224.6 ps (at most 150), u_track_core.pt_end_expected[7]/CLK; 4 of 10566
+  fail port_skew/func/slow_1p08V_125C/core_clk: 1.4571 ns (at most 0.5); 166 of 664 port registers over
+  fail port_skew/scan_shift/slow_1p08V_125C/test_clk: 2.0844 ns (at most 1.2); 94 of 755 over
+
+DRC, LVS and routing are clean on the filled GDS with the SRAM layouts merged: the row gap between
+rows B and C removed the VDD to VSS short and the NWell misses of the first sign-off run, and the
+fill passes the density rules. signoff/pending now lists the misses above with their figures, and
+the rows of the first sign-off run that no longer fail are gone. The run wrote its 15 main figures to
+runs/signoff.csv (setup -7.91 ns, hold -1.41 ns, cell area 1,753,840 um2, core 5,842,080 um2).
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks against the pending list of the first sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain of the final netlist
+     - failed to build on the same names; on the renamed netlist all 16 chains flush (2,820 shifts)
+   * - four-state reset simulation
+     - pass
+   * - SRAM pins without asynchronous reset
+     - pass
+   * - utilization
+     - pass, 51.99% at sizing, 59.55% as built (reported)
+   * - decap
+     - pass, 94.4%
+   * - spares
+     - fail: 2 of 117,756 logic cells beyond 150 um, the farthest a global-route repair buffer 244 um
+       from its group in the north-east corner, now a pending row
+
+Of the bad-input tests, the spare check's could not remove the spares, which the flow now marks
+dont_touch; the test clears that first since 2fa8067 and catches the uncovered quarter again. The
+others failed on their bad inputs as they should.

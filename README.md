@@ -15,7 +15,7 @@ Nothing is signed off. RTL freeze is declared at commit 566b169, whose placement
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | bench, 566b169 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | bench, 566b169 |
 | testbench runs on the RTL | 12 of 12 pass | 12 of 12 pass | bench, 566b169 |
-| mutants (all, control) | 85% and 70% | 29 of 30, 19 of 20 (96.7%, 95%) | CI, fae2c0b |
+| mutants (all, control) | 85% and 70% | 29 of 30, 19 of 20 (96.7%, 95%) | CI, ecdb9a5 |
 | line and branch coverage | 90% | 99.50% lines, 98.95% branches | coverage, 566b169 |
 | placed setup slack, slow, `func` (milestone) | no worse than -0.42 ns | -0.081 ns, TNS -0.77 ns | freeze_placement, 566b169 |
 | worst SRAM read path, slow, placed | met | +0.290 ns before the tree | freeze_placement, 566b169 |
@@ -23,19 +23,24 @@ Nothing is signed off. RTL freeze is declared at commit 566b169, whose placement
 | cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | freeze_placement, 566b169 |
 | cell area sizing the die, macro area | | 1,335,072 um2, 1,746,498 um2, die 3,041 x 2,026 um at 51.98% | freeze_placement, 566b169 |
 | routed logic cell area, 52% 3:2 outline | | 1,732,407 um2 (without fill, decap, antenna diodes and spares), core 3,168 x 2,112 um, die 3,216 x 2,160 um | second_pass, cd513b9 |
-| setup, slow, routed, `func` | met | -7.91 ns on the flow's extraction (RTL of 387b1ec, placed with improve_placement) | second_pass, cd513b9 |
-| hold, routed, every mode and corner | met | -0.33 ns `func`, -1.41 ns `scan_shift` on the flow's extraction | second_pass, cd513b9 |
+| setup, slow, routed, `func` | met | -7.91 ns, sign-off (RTL of 387b1ec, placed with improve_placement) | second_pass, cd513b9 |
+| hold, routed, every mode and corner | met | -0.33 ns `func`, -1.08 ns `scan_shift`, output hold -1.41 ns `scan_shift`, sign-off | second_pass, cd513b9 |
+| port skew, routed | 0.5 ns (1.2 ns for `test_clk`) | 1.46 ns `core_clk`, 2.08 ns `test_clk`, old tree | second_pass, cd513b9 |
 | global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | second_pass, cd513b9 |
 | decap share of free row area | 70% | 94.4% | second_pass, cd513b9 |
-| spare groups | 1%, within 150 um | 146 groups, 1.06% | second_pass, cd513b9 |
+| spare groups, share of logic area | 1% | 146 groups, 1.06% | second_pass, cd513b9 |
 | core clock tree latency / spread, slow | | 2.73 / 0.34 ns (3.45 / 0.64 before the rework) | tree_rework, 52b1f1e |
 | port register offset from the clock's mean | 0.5 ns | 0.11 ns at slow on the placement estimate | tree_rework, 52b1f1e |
-| scan shift through all 16 chains of the routed netlist | flush | see runs/second_pass.rst | second_pass, cd513b9 |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,820 shifts) on the renamed netlist | second_pass, cd513b9 |
+| DRC and LVS on the filled GDS with the SRAM layouts merged, routing shorts | clean, no waiver | clean, clean, none | second_pass full sign-off run, cd513b9 |
+| gate-level bench and MBIST on the final netlist | pass | 24 of 24 | second_pass rerun on the renamed database, cd513b9 |
+| equivalence, structure, crossings | pass | pass | second_pass rerun on the renamed database, cd513b9 |
+| spare groups within 150 um of every cell | all | 2 of 117,756 cells beyond, farthest 244 um | second_pass own checks, cd513b9 |
 | registers driving SRAM pins without asynchronous reset | all | all | CI, fae2c0b |
 | control outputs known after reset (four-state) | all | all | CI, fae2c0b |
-| CI run time | about 20 minutes | 23 minutes, coverage not yet in it | CI, fae2c0b |
+| CI run time | about 20 minutes | 25.5 minutes with coverage, on a loaded machine | CI, ecdb9a5 |
 
-The full sign-off figures of second_pass (setup and hold by sign-off's own extraction, IR drop, DRC, LVS, power) are in runs/second_pass.rst, with each miss in signoff/pending.
+The full sign-off run of second_pass ended SIGNOFF FAIL. Seven of its groups stopped on reset tree buffers that carried their nets' names, a fault of the flow since fixed (2fa8067); those groups were run again on the database with the nets renamed. runs/second_pass.rst gives both runs, and each miss stands in signoff/pending with its figure.
 
 ## Open
 
