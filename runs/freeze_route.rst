@@ -3,8 +3,8 @@ RTL freeze route
 
 This run takes the placed database of `freeze_placement <freeze_placement.rst>`_ (commit 566b169,
 the frozen RTL) on through ``make route`` with the default 6 threads: spares, the reworked clock
-tree, the hold stage, global route and detailed route. Detailed routing was still running when this
-record was written, so it has figures up to global route only. It carries the reset tree net names
+tree, the hold stage, global route and detailed route. Detailed routing was stopped after its first pass (74,946 violations, 45 minutes on a loaded
+machine), since it could not end within the session, so the run has figures up to global route only. It carries the reset tree net names
 that 2fa8067 later fixed, so its netlist would need flow/rename_nets.tcl before sign-off.
 
 .. list-table::

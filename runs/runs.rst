@@ -140,7 +140,7 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0 router violations
      - 1.732 routed + 1.746
    * - `freeze_route <freeze_route.rst>`_
-     - global route (detailed route running)
+     - global route (detailed route stopped)
      - -2.033 (global route)
      - -1,407
      - +0.164 / +0.051 (global route)
