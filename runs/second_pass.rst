@@ -85,8 +85,10 @@ The global route's parasitics put setup at -22 ns before its repair, against -3.
 placement estimate, and the repair brought it to -5.06 ns. The routed setup of -7.9 ns at slow
 belongs to the RTL and placement of this commit; the frozen RTL places at -0.081 ns with the new
 repair (`freeze_placement <freeze_placement.rst>`_). The flow's IR report (vectorless estimate, typ)
-reads a worst VSS drop of 102 mV at a cell just north of row B, against 14.8 mV on VDD, which
-points at a VSS rail segment with a poor tie to the grid there. It was not looked into further.
+reads a worst VSS drop of 102 mV at a cell just north of row B, against 14.8 mV on VDD. Sign-off,
+from the workload's activity, puts the worst VSS drop at the same row (y of 1,247.7 um) but at
+12.6 mV (1.05%), so the flow's vectorless estimate overstates it there; the cause of the difference
+was not looked into.
 
 Sign-off
 --------
@@ -124,7 +126,7 @@ the groups that read the netlist or the parasitics were run again on it with ``-
      - not run
    * - rtl, structure, crossings, equiv, power
      - error (netlist names)
-     - pass
+     - pass, power 123.9 mW at the workload (typ)
    * - gatesim
      - 12 of 13, the final netlist's runs in error
      - 24 of 24 pass, MBIST among them
@@ -133,7 +135,7 @@ the groups that read the netlist or the parasitics were run again on it with ``-
      - pass
    * - ir
      - error (netlist names)
-     - see below
+     - pass: VSS 1.05% (12.6 mV), VDD 0.73% at the workload, against 1.6%
    * - drc
      - clean; fails only on the stale pending row of the first sign-off run
      - not run

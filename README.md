@@ -38,6 +38,8 @@ Nothing is signed off. RTL freeze is declared at commit 566b169, whose placement
 | spare groups within 150 um of every cell | all | 2 of 117,756 cells beyond, farthest 244 um | second_pass own checks, cd513b9 |
 | registers driving SRAM pins without asynchronous reset | all | all | CI, fae2c0b |
 | control outputs known after reset (four-state) | all | all | CI, fae2c0b |
+| static IR drop at the workload | 1.6% | VSS 1.05%, VDD 0.73% | second_pass rerun on the renamed database, cd513b9 |
+| power at the workload, typ | | 123.9 mW | second_pass rerun on the renamed database, cd513b9 |
 | CI run time | about 20 minutes | 25.5 minutes with coverage, on a loaded machine | CI, ecdb9a5 |
 
 The full sign-off run of second_pass ended SIGNOFF FAIL. Seven of its groups stopped on reset tree buffers that carried their nets' names, a fault of the flow since fixed (2fa8067); those groups were run again on the database with the nets renamed. runs/second_pass.rst gives both runs, and each miss stands in signoff/pending with its figure.
