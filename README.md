@@ -47,6 +47,9 @@ The full sign-off run of second_pass ended SIGNOFF FAIL. Seven of its groups sto
 ## Open
 
 - The frozen RTL (566b169) is placed only. It needs the full pass again: tree, route, fill, GDS and a full sign-off run with the flow of this commit (new clock tree, placement repair without improve_placement). The last failing placed paths run from the tracker's first-beat sequence register to the segment end's expected-sequence and next-marker registers, about 2 mm apart.
+- The flow's fix for buffers named like their nets (2fa8067) and the renamed database of second_pass stand in for a full sign-off run of a database built with the fix, which has not been made. The full run of second_pass ran in a worktree without the locked limits one folder up, so its `lock` check compared nothing; the checkout's own `lock` check passes.
+- Spares: a repair buffer that global route put in the north-east corner stands 244 um from the nearest spare group (2 cells beyond 150 um in all). The groups are placed before the tree and the repairs, which add cells where no group reaches.
+- The flow's own IR estimate (vectorless, typ) reads 102 mV of VSS drop just north of row B, where sign-off reads 12.6 mV from the workload; the difference is not explained.
 - second_pass carries the RTL of 387b1ec and a placement from before the placement repair rework, so its setup misses by about 8 ns after routing. Its sign-off misses stand in signoff/pending with their figures.
 - Hold after routing is not closed. Global route now repairs hold only where setup allows, and the ECO stage on the routed database (flow/eco.tcl, `make eco`) that met hold on the first route's database made slow setup 1.4 ns worse there and its antenna round was not shown clean, so it is not yet in the chain that `make signoff` runs. `scan_shift` hold after routing is -1.41 ns on second_pass.
 - At global route on the reworked tree the verdict queue's registers arrive 0.33 ns late at slow, because their clock gates are fed over a 1 mm wire; a repeater there has not been tried. The tree stage now takes 12.5 minutes.
