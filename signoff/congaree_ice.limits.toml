@@ -86,3 +86,18 @@ min = 100.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: macros and routed logic cells (without fill, decap, antenna diodes
+# and spares) fill 52% of a 3:2 core of 3,168 x 2,112 um, in a die of 3,216 x 2,160 um with its
+# margins. It never grows.
+[[goal]]
+figure = "die_width_um"
+max = 3216.0
+
+[[goal]]
+figure = "die_height_um"
+max = 2160.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6946560
