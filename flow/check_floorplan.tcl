@@ -55,27 +55,31 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set sizing [odb::dbDoubleProperty_find $block sizing_utilization]
-if {$sizing eq "NULL"} {
-  verdict 0 utilization "the database carries no sizing figure from the floorplan"
-} else {
-  set sized [$sizing getValue]
-  set expected [expr {([[odb::dbDoubleProperty_find $block sizing_cell_area] getValue] + [[odb::dbDoubleProperty_find $block sizing_macro_area] getValue]) / $core_area}]
-  verdict [expr {abs($sized - $target_utilization) <= $utilization_tolerance && abs($expected - $sized) < 1e-4}] utilization \
-    [format "macros and cells at sizing fill %.2f%% of the core against %.2f%%" [expr {100.0 * $expected}] [expr {100.0 * $target_utilization}]]
+# The frozen outline: the die and core of the settings, never grown.
+set margin_x [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+set frozen_core [list $margin_x $margin_y [expr {$margin_x + $core_sites * $site_width}] [expr {$margin_y + $core_rows * $row_height}]]
+set frozen_die [list 0.0 0.0 [expr {[lindex $frozen_core 2] + $margin_x}] [expr {[lindex $frozen_core 3] + $margin_y}]]
+set same 1
+foreach have [concat $die $core] want [concat $frozen_die $frozen_core] {
+  if {abs($have - $want) > 0.001} { set same 0 }
 }
+verdict $same frozen_outline [format "die %.2f x %.2f um, core %.2f x %.2f um; frozen die %.2f x %.2f um" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [lindex $frozen_die 2] [lindex $frozen_die 3]]
 set placed [expr {($macro_area + $cell_area) / $core_area}]
-verdict [expr {$placed >= $target_utilization - $utilization_tolerance && $placed <= $utilization_ceiling}] placed_utilization \
-  [format "macros and cells as placed fill %.2f%%, between %.2f%% and %.2f%%" [expr {100.0 * $placed}] \
-  [expr {100.0 * ($target_utilization - $utilization_tolerance)}] [expr {100.0 * $utilization_ceiling}]]
+verdict [expr {$placed <= $utilization_ceiling}] placed_utilization \
+  [format "macros and cells as placed fill %.2f%% (target %.2f%% once routed), at most %.2f%%" [expr {100.0 * $placed}] \
+  [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_ceiling}]]
 
 # macros: one per key, in its row, turned as planned, with pins towards its band
 set row_names [dict keys $macro_rows]
 set found {}
 dict for {row plan} $macro_rows {
-  lassign $plan orientation keys
+  lassign $plan orientation layout keys
   set previous ""
   foreach key $keys {
+    if {$key eq ""} continue
     if {[catch {find_macro $key} inst]} {
       verdict 0 macro/$key $inst
       continue
@@ -105,7 +109,8 @@ dict for {row plan} $macro_rows {
     verdict $inside inside/$key [format "(%.2f %.2f) (%.2f %.2f)" {*}$box]
     if {$previous ne ""} {
       set gap [expr {[lindex $box 0] - [lindex [box_um [$previous getBBox]] 2]}]
-      verdict [expr {$gap >= $corridor_width - 0.5}] corridor/$key [format "%.2f um west of it, at least %.1f" $gap $corridor_width]
+      set least [expr {$layout eq "packed" ? $packed_row_gap : $corridor_width}]
+      verdict [expr {$gap >= $least - 0.5}] corridor/$key [format "%.2f um west of it, at least %.1f" $gap $least]
     }
     set previous $inst
   }
@@ -116,7 +121,8 @@ proc row_span {row} {
   global macro_rows found
   set bottoms {}
   set tops {}
-  foreach key [lindex [dict get $macro_rows $row] 1] {
+  foreach key [lindex [dict get $macro_rows $row] 2] {
+    if {$key eq ""} continue
     if {![dict exists $found $key]} { return {} }
     set box [box_um [[dict get $found $key] getBBox]]
     lappend bottoms [lindex $box 1]
@@ -167,7 +173,7 @@ verdict [expr {!$unplaced}] placed "$unplaced of [llength $cells] cells unplaced
 
 # signal pins: edge, band or corridor, layer
 set columns {}
-foreach key [lindex [dict get $macro_rows A] 1] {
+foreach key [lindex [dict get $macro_rows A] 2] {
   if {[dict exists $found $key]} { lappend columns [box_um [[dict get $found $key] getBBox]] }
 }
 set corridors {}

@@ -12,7 +12,7 @@ set db [ord::get_db]
 # ABC's buffers go, and the resizer buffers what the placement needs.
 remove_buffers
 
-# Cell area as it will stand once scan replaces the flops, since the die never grows after that.
+# Cell area once scan replaces the flops, reported against the frozen core
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -29,18 +29,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# die and core
-set site_width 0.48
-set row_height 3.78
-set core_target [expr {($macro_area + $cell_area) / $target_utilization}]
-set m $core_margin
-set height [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core_target))) / 3.0}]
-set core_width [expr {round(($die_aspect * $height - 2.0 * $m) / $site_width) * $site_width}]
-set core_height [expr {round(($height - 2.0 * $m) / $row_height) * $row_height}]
-
-# The core's corner sits on the site and row grid counted from the die's origin.
-set margin_x [expr {round($m / $site_width) * $site_width}]
-set margin_y [expr {round($m / $row_height) * $row_height}]
+# Die and core: the frozen outline, with the core's corner on the site and row grid counted from
+# the die's origin.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set margin_x [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -51,7 +45,7 @@ set utilization [expr {($macro_area + $cell_area) / ($core_width * $core_height)
 odb::dbDoubleProperty_create $block sizing_cell_area $cell_area
 odb::dbDoubleProperty_create $block sizing_macro_area $macro_area
 odb::dbDoubleProperty_create $block sizing_utilization $utilization
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, macros %.0f um2, cells %.0f um2, utilization %.2f%%" \
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, macros %.0f um2, cells %.0f um2 after synthesis, %.2f%% of the core" \
   $die_width $die_height $core_width $core_height $macro_area $cell_area [expr {100.0 * $utilization}]]
 
 # tracks
@@ -61,42 +55,64 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Macro rows. Every row has three slots as wide as the widest macro, with the corridors between
-# them, and each macro is centred in its slot so that the corridors stay straight.
+# Macro rows. A row of slots has three slots as wide as the widest macro, with the corridors
+# between them, and each macro is centred in its slot so that the corridors stay straight. A packed
+# row puts its macros side by side with the packed gap, centred in the core.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_y1 [microns [$core yMax]]
+proc row_keys {row} {
+  global macro_rows
+  return [lmap key [lindex [dict get $macro_rows $row] 2] { expr {$key eq "" ? [continue] : $key} }]
+}
 set slot_width 0.0
 set row_height_of [dict create]
 dict for {row plan} $macro_rows {
-  foreach key [lindex $plan 1] {
-    set inst [find_macro $key]
-    set slot_width [expr {max($slot_width, [microns [[$inst getMaster] getWidth]])}]
-    set height [microns [[$inst getMaster] getHeight]]
+  foreach key [row_keys $row] {
+    set master [[find_macro $key] getMaster]
+    set slot_width [expr {max($slot_width, [microns [$master getWidth]])}]
+    set height [microns [$master getHeight]]
     if {![dict exists $row_height_of $row] || [dict get $row_height_of $row] < $height} { dict set row_height_of $row $height }
   }
 }
 set span [expr {3.0 * $slot_width + 2.0 * $corridor_width}]
-if {$span + 2.0 * $macro_halo > $core_width} {
-  error [format "the rows need a core %.1f um wide and it is %.1f um: rearrange the rows" [expr {$span + 2.0 * $macro_halo}] $core_width]
-}
 set slot_x0 [expr {$core_x0 + round(($core_width - $span) / 2.0 / $site_width) * $site_width}]
 
-# Rows B and C stand back to back, apart by the row gap, at the height that gives bands N and S
-# the same height.
-set middle [expr {($core_y1 - [dict get $row_height_of A] - [dict get $row_height_of B] \
-  + [dict get $row_height_of C] + $macro_row_gap + $core_y0 + [dict get $row_height_of D]) / 2.0}]
+# Row D stands on the south edge and band S is set by its height, so rows B and C stand back to
+# back above it. Without a band S height, bands N and S get the same height.
+if {$band_s_height ne ""} {
+  set middle [expr {$core_y0 + [dict get $row_height_of D] + $band_s_height + [dict get $row_height_of C] + $macro_row_gap}]
+} else {
+  set middle [expr {($core_y1 - [dict get $row_height_of A] - [dict get $row_height_of B] \
+    + [dict get $row_height_of C] + $macro_row_gap + $core_y0 + [dict get $row_height_of D]) / 2.0}]
+}
 set middle [expr {$core_y0 + round(($middle - $core_y0) / $row_height) * $row_height}]
 
 dict for {row plan} $macro_rows {
-  lassign $plan orientation keys
+  lassign $plan orientation layout keys
+  if {$layout eq "packed"} {
+    set widths [lmap key $keys { microns [[[find_macro $key] getMaster] getWidth] }]
+    set packed [expr {[tcl::mathop::+ {*}$widths] + ([llength $keys] - 1) * $packed_row_gap}]
+    if {$packed + 2.0 * $macro_halo > $core_width} {
+      error [format "row %s needs a core %.1f um wide and it is %.1f um" $row [expr {$packed + 2.0 * $macro_halo}] $core_width]
+    }
+    set x [expr {$core_x0 + round(($core_width - $packed) / 2.0 / $site_width) * $site_width}]
+  } elseif {$span + 2.0 * $macro_halo > $core_width} {
+    error [format "the rows need a core %.1f um wide and it is %.1f um" [expr {$span + 2.0 * $macro_halo}] $core_width]
+  }
   set slot 0
   foreach key $keys {
+    if {$key eq ""} {
+      incr slot
+      continue
+    }
     set inst [find_macro $key]
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
-    set x [expr {$slot_x0 + $slot * ($slot_width + $corridor_width) + round(($slot_width - $width) / 2.0 / $site_width) * $site_width}]
+    if {$layout ne "packed"} {
+      set x [expr {$slot_x0 + $slot * ($slot_width + $corridor_width) + round(($slot_width - $width) / 2.0 / $site_width) * $site_width}]
+    }
     switch $row {
       A { set y [expr {$core_y0 + floor(($core_height - $height) / $row_height) * $row_height}] }
       B { set y $middle }
@@ -106,6 +122,7 @@ dict for {row plan} $macro_rows {
     $inst setOrient $orientation
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
+    if {$layout eq "packed"} { set x [expr {$x + $width + $packed_row_gap}] }
     incr slot
   }
 }
@@ -138,9 +155,8 @@ foreach row [$block getRows] {
 
 # Pin regions: bands N and S between the rows, and the corridors on the north edge.
 proc row_edge {row side} {
-  global macro_rows
   set edges {}
-  foreach key [lindex [dict get $macro_rows $row] 1] {
+  foreach key [row_keys $row] {
     set box [[find_macro $key] getBBox]
     lappend edges [microns [expr {$side eq "bottom" ? [$box yMin] : [$box yMax]}]]
   }

@@ -10,7 +10,13 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 10.0
 
 # floorplan
+# The outline was fixed at RTL freeze: macros and routed logic cells fill 52% of a 3:2 core of
+# 6,600 sites by 559 rows (3,168.00 x 2,113.02 um), and it never grows.
 set target_utilization 0.52
+set core_sites 6600
+set core_rows 559
+set site_width 0.48
+set row_height 3.78
 set die_aspect 1.5
 set core_margin 24.0
 set macro_halo 20.0
@@ -18,16 +24,22 @@ set corridor_width 80.0
 # The SRAM layouts draw NWell and their Metal4 supply columns up to the cell edge, so rows B and C
 # keep one row height between them for the NWell spacing (NW.b1, 1.8 um) and the Metal4 supplies.
 set macro_row_gap 3.78
+# Row D holds four macros, packed with gaps of two halos.
+set packed_row_gap 40.0
+# Band S, between the pin faces of rows C and D, is sized by the density that the tracker and the
+# header assembler need: about 80 to 85% of the logic at the placement density.
+set band_s_height 750.0
 set utilization_tolerance 0.005
 set utilization_ceiling 0.60
 
-# Rows from north to south, each listed west to east by instance key. Orientation R0 leaves the
-# pins on the south edge, as the macro LEFs draw them, and MX turns them north.
+# Rows from north to south, each listed west to east by instance key, in slots as wide as the
+# widest macro with corridors between them, or packed. Orientation R0 leaves the pins on the south
+# edge, as the macro LEFs draw them, and MX turns them north. An empty key leaves its slot open.
 set macro_rows {
-  A {R0 {conn_w0_lo conn_w0_hi ooo_0}}
-  B {MX {conn_w1_lo conn_w1_hi ooo_1}}
-  C {R0 {sess_0 sess_1 strad}}
-  D {MX {sess_2 sess_3 lun}}
+  A {R0 slots {conn_w0_lo conn_w0_hi lun}}
+  B {MX slots {conn_w1_lo conn_w1_hi {}}}
+  C {R0 slots {sess_0 sess_1 ooo_0}}
+  D {MX packed {sess_2 sess_3 ooo_1 strad}}
 }
 set macro_masters {
   conn_w0_lo RM_IHPSG13_1P_512x64_c2_bm_bist

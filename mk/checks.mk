@@ -35,7 +35,6 @@ check-utilization-bad:
 	GOOD_DB=$(LAYOUT_DB) BAD_DB=$(LAYOUT_DIR)/bad/grown.odb $(LAYOUT_OPENROAD) tests/layout/grow_core.tcl > $(LAYOUT_DIR)/bad/grow_core.log 2>&1 || { tail -20 $(LAYOUT_DIR)/bad/grow_core.log; exit 1; }
 	! CHECK_DB=$(LAYOUT_DIR)/bad/grown.odb $(LAYOUT_OPENROAD) tests/layout/utilization.tcl > $(LAYOUT_DIR)/bad/utilization.txt 2>&1
 	grep "^FAIL" $(LAYOUT_DIR)/bad/utilization.txt
-	grep -q "^FAIL sizing " $(LAYOUT_DIR)/bad/utilization.txt
 	grep -q "^FAIL outline " $(LAYOUT_DIR)/bad/utilization.txt
 	$(call layout_missing,utilization)
 	@echo "check-utilization-bad: the grown core and the missing database were caught"
