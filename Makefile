@@ -9,7 +9,7 @@ export BUILD_DIR OOO_RANGES RTL_FILES
 OPENROAD = openroad -exit -no_init
 LOGS = $(BUILD_DIR)/logs
 SIGNOFF_CONFIG = signoff/congaree_ice.toml
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/query.tcl $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/query.tcl flow/wire_rc.tcl $(wildcard constraints/*.sdc)
 
 # Runs one stage with its log, and shows the log's end when the stage fails.
 define run
@@ -207,6 +207,7 @@ check-sram-pins-bad:
 
 include mk/route.mk
 include mk/checks.mk
+include mk/rc.mk
 
 # Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, then the
 # project's own checks, each held to signoff/pending, and the proof that each own check still fails

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 set mode $::env(MODE)
 read_db $out/3_2_stitch.odb
-source $platform/setRC.tcl
+source $::wire_rc
 read_sdc $constraints/$mode.sdc
 
 # OpenSTA only warns about unconstrained endpoints, and the Makefile fails on any warning here.

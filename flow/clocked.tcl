@@ -7,7 +7,7 @@ proc ns {seconds} { return [sta::time_sta_ui $seconds] }
 proc load_clocked_stage {odb parasitics {sdc flow.sdc}} {
   global out constraints platform route_layer_bottom route_layer_top
   read_db $out/$odb
-  source $platform/setRC.tcl
+  source $::wire_rc
   set_routing_layers -signal $route_layer_bottom-$route_layer_top
   estimate_parasitics -$parasitics
   set ::clock_tree_built 1

@@ -5,7 +5,7 @@ read_physical_views
 read_verilog $out/1_synth.v
 link_design $design
 read_sdc $constraints/flow.sdc
-source $platform/setRC.tcl
+source $::wire_rc
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -13,7 +13,7 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "sp
 if {$parasitics eq "spef"} {
   read_spef [require $out/6_final_[expr {$corner eq "typ" ? "slow" : $corner}].spef]
 } elseif {$parasitics eq "placement"} {
-  source $platform/setRC.tcl
+  source $::wire_rc
   estimate_parasitics -placement
 } else {
   error "PARASITICS is '$parasitics', not spef or placement"

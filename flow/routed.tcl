@@ -51,29 +51,8 @@ proc check_figures {side corner} {
   return [list [ns [tcl::mathfunc::min {*}$slacks]] [ns [tcl::mathop::+ {*}$slacks]] [llength $slacks]]
 }
 
-# The platform's wire and layer RC for estimates, with each corner's capacitance scaled like the
-# extraction. The platform's file is read in a safe interpreter that only records its commands.
-proc record_rc {command args} { lappend ::platform_rc [list $command $args] }
-proc corner_wire_rc {} {
-  global platform corner_capacitance
-  set ::platform_rc {}
-  set reader [interp create -safe]
-  foreach command {set_layer_rc set_wire_rc} { $reader alias $command record_rc $command }
-  $reader invokehidden source $platform/setRC.tcl
-  interp delete $reader
-  foreach {corner factor} $corner_capacitance {
-    foreach call $::platform_rc {
-      lassign $call command arguments
-      set scaled {}
-      set next ""
-      foreach word $arguments {
-        lappend scaled [expr {$next eq "-capacitance" ? $word * $factor : $word}]
-        set next $word
-      }
-      $command {*}$scaled -corner $corner
-    }
-  }
-}
+# Fitted wire and layer RC of every corner for estimates
+proc corner_wire_rc {} { source $::wire_rc }
 
 # Each mode is timed in a session of its own, since the constraints of one can't be taken out
 # for the next.

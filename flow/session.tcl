@@ -10,6 +10,7 @@ file mkdir $reports $views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set constraints [file normalize [file dirname [info script]]/../constraints]
+set wire_rc [file normalize [file dirname [info script]]/wire_rc.tcl]
 
 proc require {path} {
   if {![file isfile $path] || [file size $path] == 0} { error "missing or empty input $path" }

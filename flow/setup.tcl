@@ -8,6 +8,7 @@ file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set constraints [file normalize [file dirname [info script]]/../constraints]
+set wire_rc [file normalize [file dirname [info script]]/wire_rc.tcl]
 
 # SRAM views come from the kit's SRAM folder. The platform's copies give the output pins a
 # capacitance limit in farads where Liberty expects picofarads, which stops the resizer.
@@ -44,7 +45,7 @@ proc load_stage {odb {sdc flow.sdc}} {
   global out constraints platform
   read_db $out/$odb
   read_sdc $constraints/$sdc
-  source $platform/setRC.tcl
+  source $::wire_rc
 }
 
 # A net named like an instance is legal in the database but not in a Verilog netlist, where
