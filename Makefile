@@ -205,6 +205,22 @@ check-sram-pins-bad:
 	grep -q "^FAIL sram pins" $(SRAM_PINS_DIR)/bad/check.txt
 	@echo "check-sram-pins-bad: the asynchronous reset was caught"
 
+# testbench
+BENCH_DIR ?= build/bench_check
+
+.PHONY: bench-sessions-bad
+
+# The workload with one stream more than there are sessions must stop with the cause, not hang.
+bench-sessions-bad:
+	rm -rf $(BENCH_DIR)/sessions
+	mkdir -p $(BENCH_DIR)
+	! tests/bench/run_bench.sh $(BENCH_DIR)/sessions +test=workload +streams=513 > $(BENCH_DIR)/sessions.txt
+	cat $(BENCH_DIR)/sessions.txt
+	grep -q "^BENCH FAIL .* ns: no free session: all 512 taken$$" $(BENCH_DIR)/sessions.txt
+	grep -q "^BENCH FAIL [0-9]* errors, the first: no free session: all 512 taken$$" $(BENCH_DIR)/sessions.txt
+	grep -q "^FAIL bench: the run did not end in BENCH PASS$$" $(BENCH_DIR)/sessions.txt
+	@echo "bench-sessions-bad: the run out of sessions was stopped"
+
 include mk/route.mk
 include mk/checks.mk
 include mk/rc.mk
@@ -217,7 +233,7 @@ OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
   utilization=check-utilization decap=check-decap spares=check-spares
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
-  check-decap-bad check-spares-bad check-floorplan-bad names-bad
+  check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 

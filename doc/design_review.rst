@@ -133,7 +133,7 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B2
      - A two-beat segment followed by a one-beat segment wrote back ranges on consecutive edges while a lookup read held the macro, and the one-entry holding register was overrun (pipeline model).
      - high
-     - Range write-backs write the macro directly and use the holding register only on an edge that a lookup read takes.
+     - Range write-backs write the macro directly and use the holding register only on an edge that a lookup read takes. The RTL takes every range write-back through a two-entry queue instead, as the specification now states (Hazards and forwarding).
      - ``+test=pipeline`` and the pipeline Murphi model
    * - B3
      - Clearing a session's ranges through the single-port range macros, or serving AHB accesses to them, starves under a stream of one-beat segments, which leave the macros no free cycle.
@@ -175,3 +175,103 @@ These came out of the Murphi models, the testbench and the first placed run.
      - low
      - Open. The interface specification must state the formation edge and say which beats of a framing segment are discarded. The bench also charges the framing verdict of a segment with a late ``seg_last`` to its last beat rather than the detection beat, which near the room limit could make its count inexact; no run came near it.
      - ``+test=random`` (port monitor), within the rule as the bench reads it
+
+Macro rows after freeze
+-----------------------
+
+The first plan's rows put the range store's two macros in rows A and B, facing band N, while their only user is the tracker in band S, and the placed frozen RTL shows the tracker torn across the macro rows. The rework was read against the requirements and the changed plan by working cases through two candidate arrangements on the frozen core of about 3,168 x 2,112 um. The rows that its findings lead to are those of the specification, section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A candidate with all four session macros in row D. The 32-bit state slices stand at x of about 436, 1,201, 1,967 and 2,732 um, so slices 0 and 3 are 2.3 mm apart in front of the position stage (1.5 mm in the first plan), and the A2 session address runs about 2.97 mm instead of 1.83 mm.
+     - high
+     - The session slices stay stacked two by two in rows C and D.
+     - placed slack of the group from the session read registers to the position stage, in both row plans (specification, Floorplan, Choice of rows)
+   * - F2
+     - A candidate with the straddle macro in row B, facing band N. The slot lookup crosses down to the directory and the slot number comes back up, about 910 um on an A2 path, and about 140 data and control nets cross the rows that need not.
+     - high
+     - The straddle macro is the fourth macro of row D, which spans 2,940 um of macros with gaps of about 40 um, since only supply taps pass the south edge.
+     - the count of nets crossing between the bands and the placed slack of the A1 to A2 group (Choice of rows)
+   * - F3
+     - The rule that a crossing which fails gets a register stage. The verdict already leaves on its 6-cycle bound, so a stage on the A1 to A2 address crossings makes it 7, and both candidates lengthen those paths.
+     - medium-high
+     - The A1 to A2 paths have a written budget and take no stage. Only crossings with a cycle to spare may take one, and the range store's stale flags stay beside the way compare.
+     - the budget in the specification (Timing budgets, Lookup paths), placed and routed slack of the A1 to A2 group, and the workload's ``verdict_latency_cycles``
+   * - F4
+     - Choosing the rows by the count of crossing nets cannot see the path that motivated the change, because after the rework the tracker's first-beat to segment-end path lies wholly in band S.
+     - medium
+     - The rows are chosen by the placed WNS and TNS of three path groups together with the crossing count, against the first plan's rows on the same outline.
+     - the comparison table of the placement record (pending, specification, Choice of rows)
+   * - F5
+     - Band heights in proportion to area give band S about 1,000 um, which puts the pin faces of rows C and D 1,030 to 1,090 um apart (657 um with equal bands) and leaves band N lower than its 244 west pins need (about 234 um).
+     - medium
+     - Band S is sized by the density it needs, about 750 um, and band N takes the rest, with a floor set by its pins.
+     - the floorplan record with both bands' heights and placed densities (pending)
+
+Frozen design
+-------------
+
+The frozen design was reviewed in the same way against its run records (runs/). Where a row names a run that has not been made, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The die followed synthesis. Every run sized it again from its own cell area (3,012 x 2,003 um on slot_placement, 3,041 x 2,026 um on freeze_placement), so the rows, bands and pins moved with each RTL change and no two runs shared an outline.
+     - high
+     - The die is fixed at RTL freeze at 3,216.00 x 2,158.38 um (specification, Floorplan), and the locked limits hold it to 3,216 x 2,160 um and 6,946,560 um2.
+     - sign-off's outline goals (``die_width_um``, ``die_height_um``, ``die_area_um2``) on the first routed run in the frozen outline (not yet made)
+   * - D2
+     - Placement did not see the wires that routing builds. On freeze_route the setup estimate read -0.88 ns after the hold stage and -4.09 ns at global route before repair, and on second_pass -3.61 and -22.25 ns.
+     - high
+     - Placement and its repair take their wire resistance and capacitance from the routed extraction of each layer as the router uses it, and the worst paths are compared between placement, global route and the routed database.
+     - the correlation of the worst paths at the three stages in the record of the first routed run in the frozen outline (not yet made)
+   * - D3
+     - Run records gave totals only, so a miss could not be followed to its paths or compared between stages and runs.
+     - medium
+     - Every run record lists the 10 worst setup and the 10 worst hold paths with their slack, logic levels, start and end.
+     - the run records from the first routed run in the frozen outline on (not yet made)
+   * - D4
+     - Electrical misses after routing on second_pass: 712 pins over the slew limit (worst a session macro's ``B_ADDR[5]`` at 3.705 ns against 0.595 ns) and 181 over the capacitance limit (worst 1,073 fF against 600 fF).
+     - high
+     - Slew and capacitance are repaired after global route and again in the ECO on the routed database.
+     - sign-off's electrical group on the first routed run in the frozen outline (not yet made)
+   * - D5
+     - Hold after routing was not in the chain of stages. second_pass ended with hold at -0.318 ns at fast in ``func`` and -1.084 ns at slow in ``scan_shift``, and -1.407 ns of output hold in ``scan_shift``.
+     - high
+     - The ECO on the routed database is a stage of the flow, with its hold margin for the ``scan_shift`` port budgets.
+     - sign-off's slack group in all three modes on the first routed run in the frozen outline (not yet made)
+   * - D6
+     - Clock misses on second_pass: port register skew of 1.46 ns on ``core_clk`` and 2.08 ns on ``test_clk`` against 0.5 and 1.2 ns, and a clock pin slew of 1,225 ps at typical against 150 ps. On the reworked tree the verdict queue's gates hang on a wire of 0.85 to 1.2 mm, and their registers arrive 0.33 ns late at global route (tree_rework).
+     - high
+     - The band trees and measured taps of 52b1f1e, which took the worst port register offset to 0.11 ns on the placement estimate. The verdict queue's gates get a repeater near them, and clock pin slew is repaired on the routed tree.
+     - sign-off's clocks group (port skew and clock slew) on the first routed run in the frozen outline (not yet made)
+   * - D7
+     - The metal fill stands 0.42 um from the signal wires on Metal2 and Metal3 but is not in the extracted parasitics, so sign-off's timing misses its capacitance.
+     - medium
+     - Either the fill is in the database before extraction, or a margin measured for its capacitance is held in the routed slack.
+     - routed slack with and without the fill on the first routed run in the frozen outline (not yet made)
+   * - D8
+     - The spare groups were placed before the clock tree and the repairs, fitted to the cells of the placement, and cells added later fell outside their reach. On second_pass a global-route repair buffer in the north-east corner stood 244 um from its group, against 150 um.
+     - medium
+     - The groups stand on a lattice of about 190 um pitch that reaches every point of the core rows within about 135 um, the corners and the rows beside the macros included (specification, Decap and spare cells), and the reach is checked after the last ECO.
+     - the spare distance check after the routed ECO on the first routed run in the frozen outline (not yet made)
+   * - D9
+     - The testbench's session picker draws sessions until it finds a free one, in a loop that does not advance simulation time. Once all 512 sessions are taken it never returns, and only sign-off's time-out would end the run.
+     - low
+     - Open. The picker must end the run with an error when no session is free.
+     - a bench case that takes every session and expects that error (not yet written)

@@ -54,7 +54,7 @@ The tables are modelled as follows:
    * - session store
      - open bit and a ranges-cleared bit per session, written on port B at A(3+n) or by a session write, read on port A at A2. A read of the word that port B writes on the same edge gives undefined data
    * - range macro
-     - one port. A lookup read takes the edge, a waiting write drains next, and a write-back writes directly when the port is free and otherwise waits in the one-entry holding register
+     - one port. A lookup read takes the edge, a waiting write drains next, and a write-back writes directly when the port is free and otherwise waits in the holding register, which has one entry in the model and two in the RTL
    * - straddle directory
      - valid, owner and bytes still needed per slot, in flops. It is looked up in the cycle before A2 and changed at write-backs and session writes. A cut takes a free slot, or evicts the oldest open header when both are open
    * - straddle store
@@ -82,7 +82,7 @@ These rules were needed to make the models pass, and the interface specification
 * A jump over a stretch that holds no iSCSI bytes (a marker alone) leaves an open header open.
 * A lost-header verdict stands for the open header, or else for the header that ``remaining`` points at, so one loss of sync gives one lost verdict.
 * A write-back to a one-port macro (ranges and straddle word) writes the macro on its own edge when no lookup read takes that edge. Only then does it wait in the holding register, and it drains on the next edge, which has no read. Sending every write-back through the holding register overruns it (counterexample 3).
-* A session write clears the session's ranges through a flag and does not write the range macro. The design keeps the flag per session beside the range macros. The tracker ignores the ranges while the flag is set and clears it with its next range write-back. Writing the macro as well overruns the holding register (counterexample 4), and waiting for a free range port starves the session write (counterexample 5).
+* A session write clears the session's ranges through a flag and does not write the range macro. The design keeps the flag per session in flops beside the way compare, not beside the range macros. The tracker ignores the ranges while the flag is set and clears it with its next range write-back. Writing the macro as well overruns the holding register (counterexample 4), and waiting for a free range port starves the session write (counterexample 5).
 * A segment takes forwarded state from every write of its session that lands on its A2 or A3 edge, and from the holding registers at A2. No write of an older segment of the same session lands after A3, which the model confirms for 1 to 3 beats.
 * The result that the tracker forwards to the next segment of the same session carries the open bit, the slot, the bytes still needed and the fields. A forwarded session write clears the slot the segment looked up.
 * An eviction notice that reaches a segment on or before the edge at which its completing beat enters the tracker turns the header into a lost one. A later notice is ignored, because the header has already been found.

@@ -3,7 +3,7 @@ Congaree-ICE specification
 
 Congaree-ICE is the iSCSI PDU classification engine of the four-port 1GbE storage-array front end. It sits between the TCP offload block on its west side and the buffer manager on its east side. For up to 512 sessions it follows the TCP byte stream, finds every iSCSI PDU header in it, and gives the buffer manager one verdict per header with where the header starts, what it carries, and whether to pass or drop the PDU. It takes one 64-bit beat per cycle at 120 MHz (7.7 Gb/s) and starts a new segment lookup every two cycles. Software fills the connection, session and LUN mask tables over a 32-bit AHB-Lite slave on the fabric clock. The block also carries the buffer manager's 146-bit write bus from west to east through one register stage.
 
-The block is hardened in IHP SG13G2 as one flat level, ``congaree_ice``, with about 31,000 standard cells and 12 SRAM macros. Everything that is seen at the ports and registers is defined in the interface specification, and this document does not repeat it. Here we describe how the block is built and why.
+The block is hardened in IHP SG13G2 as one flat level, ``congaree_ice``, with about 83,000 standard cells after synthesis and 12 SRAM macros. Everything that is seen at the ports and registers is defined in the interface specification, and this document does not repeat it. Here we describe how the block is built and why.
 
 Clocks and modes
 ----------------
@@ -232,9 +232,9 @@ Session state. A segment reads its session at A2, and the segments before it wri
 
 Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match. Any earlier segment of the session has written back by A2 of a segment that does not follow it, and the read side takes that change from the pending change. An assertion checks that no change of the session's own is picked at A3 for a segment that loads its slot.
 
-Out-of-order ranges. The OOO macros have one port each. A range write-back writes the macro directly, and goes into a one-entry holding register only on an edge that a lookup read takes, to be written on the next edge. The plan sent every write-back through the holding register, and the pipeline model showed that a two-beat segment followed by a one-beat segment then overruns it. Reads forward from the holding register when the session matches. The straddle word goes through its own two-entry write queue, and a read takes the newest queued word for its slot.
+Out-of-order ranges. The OOO macros have one port each, and the lookup read at A2 always takes it. Every range write-back goes into a two-entry write queue, and the head of the queue writes both macros on each edge that no lookup read takes. Lookups are at least two edges apart, so the head waits at most one edge. Two write-backs land on consecutive edges only when a segment of two or more beats is followed directly by a one-beat segment, and the second entry is there for that case, which overran a single holding register in the pipeline model (review row B2). A lookup takes the newer queued entry of its session, else the older, else a head that was written on the edge after its read, else the read data. That choice is registered one-hot a cycle ahead from the queue's next state, so the write-back, which comes late from the tracker, reaches no select. The straddle word goes through its own two-entry write queue, and a read takes the newest queued word for its slot.
 
-AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges, by a flag per session beside the range macros so that it never waits for them, and frees its straddle slot, so an old header is never resumed.
+AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges without touching the macros. It drops the session's entries from the range write queue and sets the session's stale flag, and a stale session reads its ranges as zero until its next range write-back clears the flag one edge later. The 512 stale flags stay in band N beside the way compare (see Floorplan). Finally the write frees the session's straddle slot, so an old header is never resumed.
 
 Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A segment of the evicted session that started before the evicting one has written back already, and one that started after it meets the eviction at its lookup, its read side or, at the latest, its load at A4. A session write cancels the write-back of its session's segments in flight. A slot that the tracker still holds at a write-back therefore names the segment's session, so a late write-back of the evicted session cannot free the new owner's slot. The pick takes the tracker's slot without reading the owner bits, and an assertion checks it against them. A session write clears only the slot that names its own session.
 
@@ -255,7 +255,7 @@ macro                         access, slow   with 5% OCV   left of 8.083 ns
 
 The register's setup time, the route from the pins and the clock skew take a few tenths of a nanosecond more, so the two-port path keeps about 0.5 ns. This is why the read register sits within a few rows of the pins and no logic, forwarding mux included, stands before it. These figures come from the Liberty tables and an estimate of the route, and placed timing replaces them.
 
-Clock schedule. The clock tree schedules the SRAM clock pins about 0.3 ns ahead of the registers around them. This adds 0.3 ns to each read path above and helps hold at the SRAM inputs at slow. It costs 0.3 ns of input setup, which has several nanoseconds to spare.
+Clock schedule. The clock tree schedules the SRAM clock pins about 0.3 ns ahead of the registers around them. This adds 0.3 ns to each read path above and helps hold at the SRAM inputs at slow. It costs 0.3 ns of input setup, which most input paths can spare. The lookup paths below count it.
 
 ============================================ ================= ==========
 SRAM input hold                              slow              fast
@@ -267,11 +267,36 @@ less the early SRAM clock                    0.67 to 0.76 ns   0.13 ns
 
 The last row is the delay that the launching register and its route must provide. A register that drives ``B_ADDR`` directly gives about 0.45 ns at slow, so it is still about 0.3 ns short and gets delay cells, where it would be about 0.6 ns short without the early clock. Hold repair is needed on many register-to-SRAM paths, the BIST pattern nets of ``mbist`` included, and the cell estimate allows for it. Hold at the read registers loses 0.3 ns to the early clock, which the access time covers many times over.
 
+Lookup paths. The paths from the connection read registers at A1, through the way compare, to the address pins of the session, OOO and straddle macros and to the straddle directory's owner match must each finish in one cycle. In the floorplan they cross from band N to rows C and D, over up to about 2.7 mm. A register stage on them would move A2 and every later edge by one, and the verdict already leaves on its 6-cycle bound, so these paths take no stage and are held to the budget below. The path figures are at slow and come from the placed database of the frozen RTL in the first plan's rows (run freeze_placement, ideal clocks). There the worst of them runs 3.6 mm to the session 2 address in 7.25 ns with OCV, and its slack of +1.31 ns includes the SRAM setup credit that the budget leaves out.
+
+================================================================ ==========
+item, slow                                                       ns
+================================================================ ==========
+period less setup uncertainty                                    8.083
+early SRAM clock                                                 -0.300
+SRAM address setup, taken as zero                                0
+time for the path, with OCV                                      7.783
+A1 register clock to output and its fan-out buffer               1.50
+way compare, 7 levels to the way hit                             2.22
+session index select, 4 levels                                   0.98
+crossing and fan-out to the address pins, 2.7 mm at 0.6 ns/mm    1.62
+path                                                             6.32
+5% OCV                                                           0.32
+path with OCV                                                    6.64
+left                                                             1.15
+================================================================ ==========
+
+The kit's Liberty gives the SRAM address a negative setup time at slow across its whole slew table (-0.07 ns at worst, and -0.44 to -0.50 ns on the placed paths), and we take no credit for it. The crossing rate of 0.6 ns per mm is what the placed path spends between the way hit and the session 2 pin once its select gates are taken off, 2.20 ns over 3.58 mm with its repeaters and fan-out buffers. It is a placement estimate, so the 1.15 ns left must also cover the difference to the routed wires (see Placement repair). The owner match ends on the directory's slot registers rather than on a macro pin. Their setup of about 0.38 ns at slow replaces the clock lead and the SRAM setup and costs 0.08 ns more.
+
+Crossings that have a cycle to spare are registered at both ends. They are the LUN row, the straddle read word, the range and session write-backs, MBIST and AHB. If one of them still fails at placement, it may get a register stage in the RTL, with the placement report as the reason.
+
 Clock trees. The core clock enters at the top of the east corridor, and its trunk runs down that corridor to rows B and C. There it branches into one tree for band N and one for band S, so that no branch crosses a macro row, where the SRAMs block the upright layers and a route would detour to a corridor. The clock gates and the SRAMs hang on these trees through buffers of their own. A gate taps its band's tree early enough for its registers to arrive at the mean of the others. The verdict queue's gates need a tap about 1.1 ns ahead of that mean, because their entries spread over 500 um behind a gate of drive strength 1, so they are fed from the end of the trunk, with a buffer of delay where that is too early. The fabric tree has 96 registers behind its own mux. In ``scan_shift`` a buffer chain ahead of the fabric mux's test input brings the fabric registers to the core registers' mean ``test_clk`` arrival, and no other balancing buffers are used.
 
 Port registers. The port budgets count from each clock's mean arrival at its registers, so sign-off holds every register on a port path within 0.5 ns of that mean at every corner. The tree keeps them within 0.15 ns at slow on the placement estimate, which leaves the rest for routing. A port register outside that band moves to a buffer of its own, on the tree net that brings it to the mean.
 
-Placement repair. A gate of drive strength 1 whose net spans more than 200 um (half the perimeter of its pins' bounding box) costs up to a nanosecond at slow, so it is resized before timing repair, or gets a ``sg13g2_buf_4`` beside it where the library has only the one size. The timing repair's buffering strings small buffers along long nets, one for each pass, so every run of three or more of them is removed and a second pass repairs without new buffers. One more sizing pass follows legalization.
+Placement repair. Placement and its repair take their wire resistance and capacitance from the routed extraction of each layer as the router uses it, not from the platform's averages, so that the worst paths agree between placement, global route and the routed database. On the platform's figures the frozen RTL read -0.88 ns after the hold stage and -4.09 ns at global route before repair (run freeze_route).
+
+A gate of drive strength 1 whose net spans more than 200 um (half the perimeter of its pins' bounding box) costs up to a nanosecond at slow, so it is resized before timing repair, or gets a ``sg13g2_buf_4`` beside it where the library has only the one size. The timing repair's buffering strings small buffers along long nets, one for each pass, so every run of three or more of them is removed and a second pass repairs without new buffers. One more sizing pass follows legalization.
 
 I/O budgets. The budgets outside the block are the interface's. What is left inside is the period less the outside delay and the setup uncertainty.
 
@@ -315,100 +340,152 @@ In ``scan_shift`` every port is timed against ``test_clk`` with a quarter of its
 Floorplan
 ---------
 
-The die is a 3:2 rectangle with its long side east-west. At RTL freeze its area is set so that macros plus standard cells (without fill, decap, taps and spares) fill 52% of the core, and it never grows. The standard-cell figure is an estimate until the first synthesis.
+The die is a 3:2 rectangle with its long side east-west. Its size was fixed at RTL freeze so that the macros and the routed logic cells fill 52% of the core, and it never grows. Logic cells here are the routed standard cells without fill, decap, antenna diodes and spares. The first plan sized the core from an estimate of 570,000 um2 of standard cells, which gave about 2,590 x 1,725 um. The frozen RTL synthesizes to 83,417 cells and 1,180,909 um2, and placement, the clock tree, hold repair and routing add about half as much again, so the outline is set from routed figures.
 
-=============================================================== =====================
-item                                                            area
-=============================================================== =====================
-7 x 1P 512x64 at 784.48 x 191.34 um                             1,050,700 um2
-4 x 2P 512x32 at 685.49 x 219.77 um                             602,600 um2
-1 x 1P 256x64 at 784.48 x 118.78 um                             93,200 um2
-macros                                                          1,746,500 um2
-standard cells, estimate                                        570,000 um2
-core at 52%, (1,746,500 + 570,000) / 0.52                       about 4.46 mm2
-core at 3:2                                                     about 2,590 x 1,725 um
-=============================================================== =====================
+============================================================ ==========================
+item                                                         size
+============================================================ ==========================
+7 x 1P 512x64 at 784.48 x 191.34 um                          1,050,717 um2
+4 x 2P 512x32 at 685.49 x 219.77 um                          602,601 um2
+1 x 1P 256x64 at 784.48 x 118.78 um                          93,181 um2
+macros                                                       1,746,498 um2
+routed logic cells (run second_pass)                         1,732,407 um2
+core at 52%, (1,746,498 + 1,732,407) / 0.52                  6,690,202 um2
+core at 3:2                                                  3,168 x 2,112 um
+core on the site and row grid, 559 rows                      3,168.00 x 2,113.02 um
+die, with margins of 24 um in x and 22.68 um in y            3,216.00 x 2,158.38 um
+die area                                                     6,941,350 um2
+============================================================ ==========================
 
-Macro rows. The macros stand in four east-west rows of three, in R0 or MX and not rotated. Their pins are all on one long edge, so each row faces a logic band.
+The site is 0.48 um wide and a row 3.78 um high. The 3,168 um width is a whole number of sites, and 2,112 um rounds to 559 rows, or 2,113.02 um. The 24 um margin is 50 sites in x and rounds to six rows in y, so the core's corner stays on both grids. The die of 3,216.00 x 2,158.38 um lies within the locked limits of 3,216 x 2,160 um and 6,946,560 um2, and the macros and logic cells fill 51.97% of the core. Note that second_pass routed the RTL of 387b1ec, whose synthesized area of 1,139,965 um2 is 3.5% below that of the frozen RTL. If the frozen RTL grows by the same share when it is routed, the core holds 52.9% instead, and the bands take the difference in density.
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand in four east-west rows, in R0 or MX and never rotated. Their pins are all on one long edge, so each row faces a logic band. Rows A and B face band N, which carries the lookup, and rows C and D face band S, which carries the tracking. Each macro faces the band of the unit that reads and writes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 20 20 18
+   :widths: 28 18 54
 
    * - row, north to south
      - orientation
-     - west
-     - centre
-     - east
+     - macros, west to east
    * - A, on the north edge
      - R0, pins south
-     - conn way 0 low
-     - conn way 0 high
-     - OOO 0
+     - conn way 0 low, conn way 0 high, LUN
    * - B
      - MX, pins north
-     - conn way 1 low
-     - conn way 1 high
-     - OOO 1
+     - conn way 1 low, conn way 1 high, open slot
    * - C, back to back with B, one row height (3.78 um) below it
      - R0, pins south
-     - session 0
-     - session 1
-     - straddle
+     - session 0, session 1, OOO 0
    * - D, on the south edge
      - MX, pins north
-     - session 2
-     - session 3
-     - LUN
+     - session 2, session 3, OOO 1, straddle
+
+The first plan had the two OOO macros at the east end of rows A and B, facing band N, although the tracker in band S is their only user. Placement then pulled the tracker's segment-end registers next to the range store, about 2 mm from its first-beat logic (run freeze_placement), and the range write-back crossed the bands with deep logic in front of it. The reworked rows put every macro that band S uses in rows C and D, and the LUN macro, which the way compare addresses, in row A. The session slices stay stacked two by two as before, so slices 0 and 2 and slices 1 and 3 stand one above the other in front of the position stage (review row F1). Row D stands on the south edge, where only supply taps pass, so it can take four macros with gaps of about 40 um (review row F2).
+
+Row D sets the minimum width. Its macros take 2 x 685.49 + 2 x 784.48 = 2,940 um, and with three gaps of 40 um and a 20 um halo at each core edge the row needs 3,100 um of the 3,168 um core. Rows A to C keep three slots as wide as a 512x64 macro, with a corridor of about 80 um between neighbouring slots.
 
 The SRAM layouts draw NWell and their Metal4 supply columns up to the cell edge. Abutted, rows B and C would short VDD to VSS and break the NWell spacing rule (NW.b1, 1.8 um), so C stands one row height below B.
 
-Band N lies between rows A and B, and band S between rows C and D. Each band faces the pins of the two rows beside it. The macro rows take 822 um of the core height, which leaves about 450 um for each band.
+Bands
+~~~~~
 
-====== ==========================================================================
-band   logic
-====== ==========================================================================
-N      ingress, hash, way compare, pass-through, AHB slave, MBIST
-S      delay line, tracker, header assembler, LUN masking, verdict queue
-====== ==========================================================================
+Band N lies between rows A and B, and band S between rows C and D. The macro rows take 191.34 + 191.34 + 3.78 + 219.77 + 219.77 = 826.0 um of the core height, which leaves 1,287 um for the two bands.
 
-Band N carries the lookup and band S the tracking, and in each band the data flows west to east.
-
-Corridors. Two columns of gaps between the macros, about 80 um wide at x of about 800 and 1,670 um, run the full height of the core. They carry the north pins down to the bands and all signals between the bands, mainly the session index and enables going south and the OOO ranges in both directions.
-
-Pins. The pins are grouped by edge and band.
+Band S holds most of the logic. Its height is set by the density it needs, not by its share of the area, so that rows C and D stay close. At the placement density of 0.62, the 80 to 85% of the 1.73 mm2 of logic cells that it holds need 2.24 to 2.37 mm2, or 706 to 750 um across the 3,168 um core. We take about 750 um. Band N takes the rest, about 537 um. Its floor is set by its west pins. The 244 pins at the 0.96 um minimum pin spacing take 234 um of the edge, or 274 um with the 20 um halos, so band N clears it easily. Heights in proportion to the area would push rows C and D apart and leave band N too low for its pins (review row F5).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 72
+   :widths: 10 14 76
+
+   * - band
+     - height
+     - logic
+   * - N
+     - about 537 um
+     - ingress, hash, way compare, LUN row read, pass-through, AHB slave, MBIST control, the range store's stale flags
+   * - S
+     - about 750 um
+     - delay line, tracker, range store, session store, straddle store, header assembler, LUN masking, verdict queue
+
+In each band the data flows west to east. The heights are measured between the macro edges, and the 20 um halos lie inside them.
+
+Two units reach across the bands, and in both only registers cross. The LUN row is addressed by the way compare at A2 and read into a register beside its macro at A3. The 64-bit row then crosses to band S, where the header assembler keeps it with the segment, because the header's LUN is known only there. The range store's 512 per-session stale flags stay in band N beside the way compare. The lookup reads the flags of both ways' sessions and the way compare picks one, so only that one registered flag crosses to the range macros.
+
+Choice of rows
+~~~~~~~~~~~~~~
+
+The rows are chosen on a placement of the frozen netlist in the frozen outline, against the first plan's rows on the same outline. The count of nets that cross between the bands cannot decide it alone, because after the rework the tracker's first-beat to segment-end paths lie wholly in band S (review row F4). The comparison therefore takes the placed worst slack and total negative slack of three path groups together with that count.
+
+Pending. The comparison has not been run. Its record and figures go into the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, slow, ``func``
+     - first plan's rows
+     - reworked rows
+   * - tracker first beat to segment end, WNS / TNS (ns)
+     - pending
+     - pending
+   * - session read registers to the position stage, WNS / TNS (ns)
+     - pending
+     - pending
+   * - A1 to A2 paths, WNS / TNS (ns)
+     - pending
+     - pending
+   * - nets crossing between the bands
+     - pending
+     - pending
+   * - band N / band S height (um) and placed density
+     - pending
+     - pending
+
+Corridors and pins
+~~~~~~~~~~~~~~~~~~
+
+The gaps between the macros of rows A, B and C line up as corridors from the north edge through band N into band S. They carry the north pins down to the bands and every signal between the bands, mainly the session index and the slot lookup going south and the registered words that cross in either direction. The open east slot of row B widens the eastern corridor through that row. Row D needs no corridor, because only supply taps pass the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 60 12
 
    * - edge
      - band
      - pins
+     - count
    * - west
      - N
      - ``seg_valid``, ``seg_ready``, the 4-tuple, ``pt_in_*``
+     - 244
    * - west
      - S
      - ``seg_data``, ``seg_last``, ``seg_seq``, ``seg_len``
+     - 113
    * - east
      - N
      - ``pt_out_*``
+     - 146
    * - east
      - S
      - ``vrd_*``
+     - 126
    * - north
      - west corridor
      - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - 96
    * - north
      - east corridor
      - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - 40
 
 The 4-tuple enters in band N because the hash is taken from the pins and feeds rows A and B. Data, sequence and length enter in band S, where the delay line and tracker are. The north edge is covered by row A, so its pins sit at the top of the two corridors. The 96 AHB, fabric clock and reset pins take about 40 um of the 80 um opening at the 0.42 um Metal2 pitch.
 
-Pass-through. The 146-bit bus crosses in band N on Metal1 to Metal5, and its register is placed near x = 1,300 um, the middle of the core. The SRAM rows block Metal1 to Metal4, and band N also carries the lookup, so each half gets a route of about 1,300 um inside the 4.33 ns that its 3.75 ns budget leaves.
-
-Minimum width. A row of three 512x64 macros is 3 x 784.48 = 2,353 um, and with the two 80 um corridors and clearance at the core edges it needs a core at least 2,540 um wide. At 3:2 that core is 2,540 x 1,693 um, or 4.30 mm2. At 52% it holds 2.24 mm2 of macros and cells, which is at least 0.49 mm2 of standard cells once the macros are taken off. The estimate of 570,000 um2 clears this by about 80,000 um2. If the first synthesis gives less than the minimum, the rows are rearranged before freeze.
+Pass-through. The 146-bit bus crosses in band N, and its register is placed near the middle of the core, about 1,600 um from either edge. The SRAM rows block Metal1 to Metal4, and band N also carries the lookup, so each half gets a route of about 1,600 um inside the 4.33 ns that its 3.75 ns budget leaves. At the 0.6 ns per mm of the lookup budget that route takes about 1 ns.
 
 Power grid
 ----------
@@ -434,21 +511,11 @@ Static IR drop must stay within 2% per rail at 1.25 times the peak workload. Dro
 Decap and spare cells
 ---------------------
 
-Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. As an estimate, the core outside the macros is 4.46 - 1.75 = 2.71 mm2, the macro halos take about 0.4 mm2, and logic and spares take about 0.58 mm2. That leaves about 1.7 mm2 free, so about 1.2 mm2 of decap.
+Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. In the frozen outline the core outside the macros is 6.694 - 1.746 = 4.95 mm2, the macro halos take about 0.3 mm2, and logic and spares take about 1.75 mm2. That leaves about 2.9 mm2 free, so at least about 2.0 mm2 of decap.
 
-Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop and three or four tied-off gates. A band is about 450 um high and 2,590 um long. Two staggered rows of 12 groups, about 216 um apart along the band and about 104 um in from each band edge, just cover it, with the worst point at about 150 um. They leave the corridors uncovered, because the far end of a corridor through row A is 191 um from band N and the nearest band group is another 104 um in, about 300 um in all. The corridors therefore get groups of their own, about one per stretch through rows A and D and two through rows B and C.
+Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop, four tied-off gates and the two tie cells, about 125 um2 in all. The groups used to be fitted to the cells of the placement, before the clock tree and the repairs, and cells that those stages added fell outside their reach, up to 244 um from a group on second_pass. The groups therefore stand on a fixed lattice over the core rows, wherever the cells are. A square lattice of pitch p leaves no point farther than p / 1.414 from a site, so a pitch of about 190 um reaches within about 135 um and keeps 15 um of the limit for legalization. A site that falls on a macro or its halo moves to the nearest row, and the corners and the rows beside the macros must be within reach like any other point. The reach is checked after the last ECO.
 
-================================================= ============
-spare groups                                      count
-================================================= ============
-band N, two rows of 12                            24
-band S, two rows of 12                            24
-two corridors, four each                          8
-margin at the core edges                          about 4
-total                                             about 60
-================================================= ============
-
-At about 95 um2 each, 60 groups take 5,700 um2, which is 1% of 570,000 um2.
+Over the 4.95 mm2 outside the macros, a pitch of 188 to 190 um gives 137 to 140 sites. 1% of 1.73 mm2 is 17,300 um2, or about 139 groups, so the lattice and the area share agree.
 
 Test
 ----
@@ -506,6 +573,8 @@ A reference model and a self-checking top-level testbench are written from the i
      - each case of the interface specification, section Races, and the cases of the second plan review
    * - ``errors``
      - framing errors, lookup misses, full range tables with the nearer range in either place, digest, opcode and LUN errors, duplicates and out-of-window segments. Half of the bad digests change exactly one bit of the receiver's CRC register, each bit in turn
+
+A run that needs a session when all 512 are taken fails at once with ``no free session: all 512 taken`` and ends through the normal summary, rather than hanging. ``make bench-sessions-bad`` shows this with the workload given one stream more than there are sessions (``+streams=513``, 48 by default). That run is not among the twelve above.
 
 Every run also checks the port rules cycle by cycle. Among them, ``seg_ready`` must stay high once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment and no two-beat segment of three verdicts taken in that time, because the interface specification takes a stream of other segments at one beat per cycle. The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
 

@@ -64,3 +64,10 @@ names-bad: $(BUILD_DIR)/2_1_floorplan.odb
 	grep "nets are named like instances" $(BUILD_DIR)/bad/names.txt
 	test ! -f $(BUILD_DIR)/bad/names/2_2_named.odb
 	@echo "names-bad: the net named like an instance was caught"
+
+# Path groups of the floorplan and band crossings on a stage (placement, grt or rcx parasitics)
+GROUP_STAGE ?= 3_4_detail
+GROUP_PARASITICS ?= placement
+.PHONY: path-groups
+path-groups:
+	GROUP_STAGE=$(GROUP_STAGE) GROUP_PARASITICS=$(GROUP_PARASITICS) $(OPENROAD) flow/path_groups.tcl

@@ -235,6 +235,7 @@ module congaree_ice_tb;
 
   int            vrd_stall_percent;
   int            dense_gap = 0;
+  int            workload_streams = 48;
   bit            vrd_hold = 0;
   int            pt_percent;
   int            beat_gap_percent;
@@ -256,8 +257,12 @@ module congaree_ice_tb;
   bit            connection_used [2][BUCKETS];
   bit            lun_written [INITIATORS];
 
+  bit            run_stopped = 0;
+  string         first_failure;
+
   function automatic void fail(string message);
     errors++;
+    if (errors == 1) first_failure = message;
     if (error_prints < 40) begin
       $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
       error_prints++;
@@ -602,8 +607,19 @@ module congaree_ice_tb;
       return !state.sync && (!stream.connection.markers || !state.lattice);
     endfunction
 
+    // With every session taken the draw below would spin in zero time and the watchdog would never
+    // fire. The run is failed and stopped instead, and session 0 is returned so that the caller
+    // indexes nothing out of range before the main sequence ends it.
     function automatic int pick_session();
       int s;
+      int taken;
+      taken = 0;
+      foreach (session_taken[n]) taken += session_taken[n];
+      if (taken == SESSIONS) begin
+        if (!run_stopped) fail($sformatf("no free session: all %0d taken", SESSIONS));
+        run_stopped = 1;
+        return 0;
+      end
       do s = rng.below(SESSIONS); while (session_taken[s]);
       session_taken[s] = 1;
       return s;
@@ -1238,7 +1254,7 @@ module congaree_ice_tb;
       options.ahs_percent = 20;
       options.ahs_max = 1;
       options.lun_opcode_percent = 80;
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < workload_streams; i++) begin
         session_stream stream;
         stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), rng.chance(50), rng.between(16, 48));
         stream.build(rng, options, 1600);
@@ -3113,6 +3129,7 @@ module congaree_ice_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("dense_gap=%d", dense_gap));
+    void'($value$plusargs("streams=%d", workload_streams));
     rng = new(seed);
     background_rng = new(seed * 7919 + 13);
     model = new();
@@ -3124,20 +3141,25 @@ module congaree_ice_tb;
     runner.idle_core(4);
     runner.wait_fabric(10);
 
-    case (test_name)
-      "workload": runner.test_workload();
-      "random": runner.test_random();
-      "straddle": runner.test_straddle();
-      "pipeline": runner.test_pipeline();
-      "ahb": runner.test_ahb();
-      "resets": runner.test_resets();
-      "mbist": runner.test_mbist();
-      "passthrough": runner.test_passthrough();
-      "markers": runner.test_markers();
-      "races": runner.test_races();
-      "errors": runner.test_errors();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A test that can go no further sets run_stopped, and the test with its own processes is ended
+    fork
+      case (test_name)
+        "workload": runner.test_workload();
+        "random": runner.test_random();
+        "straddle": runner.test_straddle();
+        "pipeline": runner.test_pipeline();
+        "ahb": runner.test_ahb();
+        "resets": runner.test_resets();
+        "mbist": runner.test_mbist();
+        "passthrough": runner.test_passthrough();
+        "markers": runner.test_markers();
+        "races": runner.test_races();
+        "errors": runner.test_errors();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait (run_stopped);
+    join_any
+    if (run_stopped) disable fork;
 
     runner.idle_core(20);
     $display("FIGURE cycles %0d", cycle);
@@ -3145,7 +3167,7 @@ module congaree_ice_tb;
       $display("congaree_ice_tb: %0d segments, %0d verdicts checked", sent_segments, verdicts_seen);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("BENCH FAIL %0d errors, the first: %s", errors, first_failure);
     end
     $finish;
   end
