@@ -17,6 +17,7 @@ lassign [decap_areas] row_area cell_area decap_area
 set decap_share [expr {$decap_area / ($row_area - $cell_area)}]
 if {$decap_share < $decap_share_min} { error [format "decap fills %.1f%% of the free row area" [expr {100.0 * $decap_share}]] }
 
+set_thread_count $route_threads
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 proc route {} {
   global reports route_end_iteration

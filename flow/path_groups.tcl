@@ -79,5 +79,48 @@ foreach net [$block getNets] {
   if {$north && $south} { incr crossing }
 }
 puts $report [format "\nnets crossing the seam at y = %.1f um: %d of %d signal nets" [microns $seam] $crossing $signal]
+
+# Height and placed density of each band: cell area over row area between the macro rows' pin
+# faces, and in the rows beside the middle macro rows
+set edges [dict create]
+dict for {row plan} $macro_rows {
+  set low ""
+  set high ""
+  foreach key [lindex $plan 2] {
+    if {$key eq ""} continue
+    set box [[find_macro $key] getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  dict set edges $row [list $low $high]
+}
+set spans [dict create \
+  N [list [lindex [dict get $edges B] 1] [lindex [dict get $edges A] 0]] \
+  middle [list [lindex [dict get $edges C] 0] [lindex [dict get $edges B] 1]] \
+  S [list [lindex [dict get $edges D] 1] [lindex [dict get $edges C] 0]]]
+set row_area [dict create N 0.0 middle 0.0 S 0.0]
+set cell_area [dict create N 0.0 middle 0.0 S 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {band span} $spans {
+    if {$y > [lindex $span 0] && $y < [lindex $span 1]} { dict set row_area $band [expr {[dict get $row_area $band] + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}] }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {band span} $spans {
+    if {$y > [lindex $span 0] && $y < [lindex $span 1]} { dict set cell_area $band [expr {[dict get $cell_area $band] + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}] }
+  }
+}
+puts $report "\nband     height (um)  row area (um2)  cell area (um2)  density"
+dict for {band span} $spans {
+  set rows [dict get $row_area $band]
+  puts $report [format "%-8s %11.1f %15.0f %16.0f %8.3f" $band [microns [expr {[lindex $span 1] - [lindex $span 0]}]] $rows \
+    [dict get $cell_area $band] [expr {$rows > 0.0 ? [dict get $cell_area $band] / $rows : 0.0}]]
+}
 close $report
 puts [exec cat $reports/${stage}_path_groups.txt]

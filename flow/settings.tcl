@@ -130,13 +130,17 @@ set weak_driver_buffer sg13g2_buf_4
 set scan_chains 16
 
 # spares
-# The reach is measured from each cell to the middle of the nearest group, and the groups are
-# spread for the reach less the margin, which covers their legalization.
+# The reach is measured from each cell and each point of the rows to the middle of the nearest
+# group. The lattice is laid for the reach less the margin, which covers the legalization of the
+# groups and the row points between grid lines.
 set spare_group {flop sg13g2_sdfrbpq_1 nand sg13g2_nand2_2 nor sg13g2_nor2_2 inv sg13g2_inv_4 buf sg13g2_buf_4}
 set spare_area_share 0.01
+# Clock trees, hold repair and route repair add about 7.5% to the logic cell area after
+# detailed placement, so the share is taken of the placed area grown by this factor.
+set spare_area_growth 1.1
 set spare_reach 150.0
-set spare_reach_margin 10.0
-set spare_bin 10.0
+set spare_reach_margin 15.0
+set spare_grid 10.0
 
 # clock tree
 set clock_root_buffer sg13g2_buf_16
@@ -196,6 +200,8 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share_min 0.70
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+# Detailed route takes its own thread count, pinned, since its result follows the count.
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set timing_modes {func scan_shift mbist}
 
 # ECO on the routed database

@@ -54,5 +54,6 @@ check-spares-bad:
 	! CHECK_DB=$(LAYOUT_DIR)/bad/no_spares_sw.odb $(LAYOUT_OPENROAD) tests/layout/spares.tcl > $(LAYOUT_DIR)/bad/spares.txt 2>&1
 	grep "^FAIL" $(LAYOUT_DIR)/bad/spares.txt
 	grep -q "^FAIL distance " $(LAYOUT_DIR)/bad/spares.txt
+	grep -q "^FAIL rows " $(LAYOUT_DIR)/bad/spares.txt
 	$(call layout_missing,spares)
 	@echo "check-spares-bad: the uncovered south-west quarter and the missing database were caught"

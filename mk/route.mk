@@ -32,7 +32,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl flow/
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_final.odb flow/eco.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/eco.tcl,6_eco,6_final)
 
-# The spare check must fail on groups spread for a reach of 300 um.
+# The spare stage must fail on a lattice laid for a reach of 300 um.
 .PHONY: spares-bad
 spares-bad: $(BUILD_DIR)/3_4_detail.odb
 	@mkdir -p $(BUILD_DIR)/bad/spares
@@ -40,7 +40,7 @@ spares-bad: $(BUILD_DIR)/3_4_detail.odb
 	sed -e 's/^set spare_reach_margin .*/set spare_reach_margin -150.0/' -e 's/^set spare_area_share .*/set spare_area_share 0.001/' \
 	  flow/settings.tcl > $(BUILD_DIR)/bad/spares/settings.tcl
 	! BUILD_DIR=$(BUILD_DIR)/bad/spares FLOW_SETTINGS=$(BUILD_DIR)/bad/spares/settings.tcl $(OPENROAD) flow/spares.tcl > $(BUILD_DIR)/bad/spares/spares.txt 2>&1
-	grep "^farthest cell" $(BUILD_DIR)/bad/spares/spares.txt
+	grep "^farthest" $(BUILD_DIR)/bad/spares/spares.txt
 	grep -q "from the nearest spare group" $(BUILD_DIR)/bad/spares/spares.txt
 	@echo "spares-bad: the sparse groups were caught"
 

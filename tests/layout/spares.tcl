@@ -1,28 +1,49 @@
-# Spare groups: their share of the logic cell area and their reach over the logic cells
+# Spare groups: their share of the logic cell area and their reach over the logic cells and rows
 source [file dirname [info script]]/layout.tcl
 
 set spare_share_min 0.01
 set spare_distance_max 150.0
 set spare_gates_min 3
 set bin_size 50.0
+set row_grid 10.0
 
-proc bin_candidates {centres x0 y0 size} {
-  set x1 [expr {$x0 + $size}]
-  set y1 [expr {$y0 + $size}]
-  set bound Inf
-  set reach {}
-  foreach centre $centres {
-    lassign $centre group x y
-    set near [expr {hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1))}]
-    set far [expr {hypot(max(abs($x - $x0), abs($x - $x1)), max(abs($y - $y0), abs($y - $y1)))}]
-    set bound [expr {min($bound, $far)}]
-    lappend reach $near $centre
+# Distance to the nearest group centre. The core is cut into bins, and a bin keeps only the groups
+# that can be nearest to some point in it, which are those no farther from the bin than the
+# smallest distance at which one group covers all of it.
+proc nearest_group {centres x y} {
+  global bin_size bins
+  set column [expr {int(floor($x / $bin_size))}]
+  set row [expr {int(floor($y / $bin_size))}]
+  if {![info exists bins($column,$row)]} {
+    set x0 [expr {$column * $bin_size}]
+    set y0 [expr {$row * $bin_size}]
+    set x1 [expr {$x0 + $bin_size}]
+    set y1 [expr {$y0 + $bin_size}]
+    set bound Inf
+    set reach {}
+    foreach centre $centres {
+      lassign $centre group cx cy
+      set near [expr {hypot(max($x0 - $cx, 0.0, $cx - $x1), max($y0 - $cy, 0.0, $cy - $y1))}]
+      set far [expr {hypot(max(abs($cx - $x0), abs($cx - $x1)), max(abs($cy - $y0), abs($cy - $y1)))}]
+      set bound [expr {min($bound, $far)}]
+      lappend reach $near $centre
+    }
+    set bins($column,$row) {}
+    foreach {near centre} $reach {
+      if {$near <= $bound} { lappend bins($column,$row) $centre }
+    }
   }
-  set candidates {}
-  foreach {near centre} $reach {
-    if {$near <= $bound} { lappend candidates $centre }
+  set nearest Inf
+  set nearest_group ""
+  foreach centre $bins($column,$row) {
+    lassign $centre group cx cy
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_group $group
+    }
   }
-  return $candidates
+  return [list $nearest $nearest_group]
 }
 
 run_check spares {
@@ -115,14 +136,10 @@ run_check spares {
   verdict [expr {$share >= $spare_share_min}] area [format "%s um2 of spares in %s cells, %.2f%% of %s um2 of logic, at least %.2f%%" \
     [group_digits $spare_area] [group_digits $spare_cells] [expr {100.0 * $share}] [group_digits $logic_area] [expr {100.0 * $spare_share_min}]]
 
-  # Distance from every logic cell to the nearest group centre. The core is cut into bins, and
-  # a bin keeps only the groups that can be nearest to some point in it, which are those no
-  # farther from the bin than the smallest distance at which one group covers all of it.
+  # Distance from every logic cell and from every sampled row point to the nearest group centre
   set core [$block getCoreArea]
   set core_x0 [microns [$core xMin]]
-  set core_y0 [microns [$core yMin]]
-  set columns [expr {int(ceil([microns [$core dx]] / $bin_size))}]
-  set bin_rows [expr {int(ceil([microns [$core dy]] / $bin_size))}]
+  set core_x1 [microns [$core xMax]]
   set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
   set worst {-1.0 "" "" 0 0}
   set beyond 0
@@ -131,21 +148,7 @@ run_check spares {
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) * $scale / 2.0}]
     set cy [expr {([$box yMin] + [$box yMax]) * $scale / 2.0}]
-    set column [expr {min(max(int(($cx - $core_x0) / $bin_size), 0), $columns - 1)}]
-    set row [expr {min(max(int(($cy - $core_y0) / $bin_size), 0), $bin_rows - 1)}]
-    if {![info exists bins($column,$row)]} {
-      set bins($column,$row) [bin_candidates $centres [expr {$core_x0 + $column * $bin_size}] [expr {$core_y0 + $row * $bin_size}] $bin_size]
-    }
-    set nearest Inf
-    set nearest_group ""
-    foreach centre $bins($column,$row) {
-      lassign $centre group x y
-      set distance [expr {hypot($cx - $x, $cy - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set nearest_group $group
-      }
-    }
+    lassign [nearest_group $centres $cx $cy] nearest nearest_group
     if {$nearest > $spare_distance_max} { incr beyond }
     if {$nearest > [lindex $worst 0]} { set worst [list $nearest [$inst getName] $nearest_group $cx $cy] }
   }
@@ -158,6 +161,46 @@ run_check spares {
       [group_digits $beyond] [group_digits $logic_cells] $spare_distance_max $cell $cx $cy $distance $group]
   }
 
+  # Row points are taken along the lower and upper edge of every row, on a grid from the core
+  # origin and at both ends.
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [list [microns [$box yMin]] [microns [$box yMax]]] [microns [$box xMin]] [microns [$box xMax]]
+  }
+  set grid_xs {}
+  for {set step 0} {$core_x0 + $step * $row_grid < $core_x1} {incr step} { lappend grid_xs [expr {$core_x0 + $step * $row_grid}] }
+  lappend grid_xs $core_x1
+  set points 0
+  set point_worst {-1.0 "" 0 0}
+  set point_beyond 0
+  dict for {span spans} $rows {
+    foreach y $span {
+      set xs {}
+      foreach {x0 x1} $spans {
+        lappend xs $x0 $x1
+        foreach x $grid_xs {
+          if {$x > $x0 && $x < $x1} { lappend xs $x }
+        }
+      }
+      foreach x [lsort -real -unique $xs] {
+        incr points
+        lassign [nearest_group $centres $x $y] nearest nearest_group
+        if {$nearest > $spare_distance_max} { incr point_beyond }
+        if {$nearest > [lindex $point_worst 0]} { set point_worst [list $nearest $nearest_group $x $y] }
+      }
+    }
+  }
+  lassign $point_worst point_distance point_group px py
+  if {![llength $centres] || $point_distance < 0.0} {
+    verdict 0 rows "no spare group or no row point to measure between"
+  } else {
+    verdict [expr {$point_distance <= $spare_distance_max}] rows \
+      [format "%s of %s row points (row edges every %.0f um) beyond %.0f um, farthest (%.1f, %.1f) is %.1f um from group %s" \
+      [group_digits $point_beyond] [group_digits $points] $row_grid $spare_distance_max $px $py $point_distance $point_group]
+  }
+
   set summary [format "%d groups, %.2f%% of the logic area" [dict size $groups] [expr {100.0 * $share}]]
   if {$distance >= 0.0 && $distance < Inf} { append summary [format ", farthest cell %.1f um" $distance] }
+  if {$point_distance >= 0.0 && $point_distance < Inf} { append summary [format ", farthest row point %.1f um" $point_distance] }
 }
