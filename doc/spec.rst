@@ -513,9 +513,9 @@ Decap and spare cells
 
 Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. In the frozen outline the core outside the macros is 6.694 - 1.746 = 4.95 mm2, the macro halos take about 0.3 mm2, and logic and spares take about 1.75 mm2. That leaves about 2.9 mm2 free, so at least about 2.0 mm2 of decap.
 
-Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop, four tied-off gates and the two tie cells, about 125 um2 in all. The groups used to be fitted to the cells of the placement, before the clock tree and the repairs, and cells that those stages added fell outside their reach, up to 244 um from a group on second_pass. The groups therefore stand on a fixed lattice over the core rows, wherever the cells are. A square lattice of pitch p leaves no point farther than p / 1.414 from a site, so a pitch of about 190 um reaches within about 135 um and keeps 15 um of the limit for legalization. A site that falls on a macro or its halo moves to the nearest row, and the corners and the rows beside the macros must be within reach like any other point. The reach is checked after the last ECO.
+Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop, four tied-off gates and the two tie cells, about 125 um2 in all. The groups used to be fitted to the cells of the placement, before the clock tree and the repairs, and cells that those stages added fell outside their reach, up to 244 um from a group on second_pass. The groups therefore stand on a fixed lattice over the core rows, wherever the cells are.
 
-Over the 4.95 mm2 outside the macros, a pitch of 188 to 190 um gives 137 to 140 sites. 1% of 1.73 mm2 is 17,300 um2, or about 139 groups, so the lattice and the area share agree.
+The lattice is staggered. Its rows of sites are 202.5 um apart, the sites 233.8 um apart along a row, and each row is offset by half a pitch from the one below. No point is then farther than 233.8 / 1.732 = 135 um from a site, which keeps 15 um of the limit for legalization. A square lattice with the same reach needs a pitch of 190 um and about 204 sites on this core, against about 159. A site that falls on a macro or its halo moves to the nearest place with three free rows, a site that is the nearest one to no row point is dropped, and any row point left out of reach gets a group of its own. Groups are then added until they hold 1% of the logic cell area grown by 10%, since the tree and the repairs add about 6 to 8% after placement. Every row point on a 10 um grid and every cell is checked, after the last ECO.
 
 Test
 ----

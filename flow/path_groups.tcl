@@ -124,3 +124,20 @@ dict for {band span} $spans {
 }
 close $report
 puts [exec cat $reports/${stage}_path_groups.txt]
+
+# The range store's per-session stale flags belong in band N, beside the way compare.
+set in_band [dict create N 0 middle 0 S 0 other 0]
+foreach inst [$block getInsts] {
+  if {![string match {u_track_core.u_range_store.stale\[*} [string map {\\ ""} [$inst getName]]]} continue
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set where other
+  dict for {band span} $spans {
+    if {$y > [lindex $span 0] && $y < [lindex $span 1]} { set where $band }
+  }
+  dict incr in_band $where
+}
+set report [open $reports/${stage}_path_groups.txt a]
+puts $report "\nrange store stale flags by band: [join [lmap {band count} $in_band { format "%s %d" $band $count }] {, }]"
+close $report
+puts "range store stale flags by band: $in_band"
