@@ -420,30 +420,32 @@ Choice of rows
 
 The rows are chosen on a placement of the frozen netlist in the frozen outline, against the first plan's rows on the same outline. The count of nets that cross between the bands cannot decide it alone, because after the rework the tracker's first-beat to segment-end paths lie wholly in band S (review row F4). The comparison therefore takes the placed worst slack and total negative slack of three path groups together with that count.
 
-Pending. The comparison has not been run. Its record and figures go into the table below.
+Both arrangements were placed from the frozen netlist in run row_comparison, and the reworked rows were kept.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure, slow, ``func``
+   * - figure, slow, ``func``, placement parasitics
      - first plan's rows
      - reworked rows
    * - tracker first beat to segment end, WNS / TNS (ns)
-     - pending
-     - pending
-   * - session read registers to the position stage, WNS / TNS (ns)
-     - pending
-     - pending
+     - -0.133 / -0.133
+     - +0.034 / 0
+   * - session read registers to the tracker stage, WNS / TNS (ns)
+     - +0.051 / 0
+     - +0.037 / 0
    * - A1 to A2 paths, WNS / TNS (ns)
-     - pending
-     - pending
+     - +0.398 / 0
+     - +0.481 / 0
    * - nets crossing between the bands
-     - pending
-     - pending
+     - 1,487
+     - 592
    * - band N / band S height (um) and placed density
-     - pending
-     - pending
+     - 640 / 645, 0.354 / 0.441
+     - 534 / 751, 0.399 / 0.374
+
+Band S holds about 53% of the placed cell area, less than the 80 to 85% its height was sized for, so it is placed well below the placement density.
 
 Corridors and pins
 ~~~~~~~~~~~~~~~~~~
