@@ -519,6 +519,13 @@ Spare groups total 1% of the logic cell area, and no cell may be more than 150 u
 
 The lattice is staggered. Its rows of sites are 202.5 um apart, the sites 233.8 um apart along a row, and each row is offset by half a pitch from the one below. No point is then farther than 233.8 / 1.732 = 135 um from a site, which keeps 15 um of the limit for legalization. A square lattice with the same reach needs a pitch of 190 um and about 204 sites on this core, against about 159. A site that falls on a macro or its halo moves to the nearest place with three free rows, a site that is the nearest one to no row point is dropped, and any row point left out of reach gets a group of its own. Groups are then added until they hold 1% of the logic cell area grown by 10%, since the tree and the repairs add about 6 to 8% after placement. Every row point on a 10 um grid and every cell is checked, after the last ECO.
 
+Metal fill
+----------
+
+The metal fill is drawn in the GDS alone, after the final database, so neither the flow's extraction nor sign-off's sees it. We measure its effect instead and hold it as a margin in the routed slack. ``make fill-effect`` extracts the final database again with the fill of every layer as grounded wires, which is pessimistic because the real fill floats, and compares each net's capacitance and the timing with and without it.
+
+On run second_pass the fill added 4.4% to the total net capacitance, 1.2% in the most densely routed 200 um window and 8.1% in the most sparsely routed one, and it took 0.36 ns from the worst setup slack at slow. Hold lost 7 to 19 ps, inside the hold margin. The routed stages of the flow therefore time the slow corner with 8.1% more capacitance than sign-off does, so that a path that the flow closes keeps the fill's share in sign-off's slack. With that factor the bare parasitics covered 2,375 of the 2,381 failing endpoints that the fill made worse, and the largest shortfall was 82 ps.
+
 Test
 ----
 

@@ -3,14 +3,16 @@ set routed_timing_script [file normalize [file dirname [info script]]/routed_tim
 
 # The kit's extraction rules hold one nominal model, so the slow and fast corners take its
 # capacitance scaled through the SPEF's capacitance unit, as sign-off does. OpenRCX's adjust_rc
-# gave capacitances that did not follow its factors.
-proc extract_corners {stage} {
-  global out platform corner_capacitance
+# gave capacitances that did not follow its factors. The routed stages add the fill's share on
+# top, so that their slack holds the margin that the fill takes from sign-off's.
+proc extract_corners {stage {with_fill 1}} {
+  global out platform corner_capacitance fill_capacitance
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set nominal $out/${stage}_rcx_nominal.spef
   write_spef $nominal
   foreach {corner factor} $corner_capacitance {
+    if {$with_fill && [dict exists $fill_capacitance $corner]} { set factor [expr {$factor * [dict get $fill_capacitance $corner]}] }
     set input [open $nominal]
     set output [open $out/${stage}_rcx_$corner.spef w]
     set scaled 0

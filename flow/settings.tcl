@@ -181,6 +181,10 @@ set port_register_skip {core_clk fabric_clk test_clk test_mode scan_en mbist_en 
 # timing repair after the tree
 # Capacitance of each corner against the nominal extraction, as sign-off scales it
 set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
+# The metal fill is drawn in the GDS alone, so no extraction sees it. On second_pass it added 8.1%
+# to the net capacitance in the most sparsely routed window (make fill-effect), so the routed
+# stages time the slow corner with that much more, and their slack holds the fill's margin.
+set fill_capacitance {slow 1.081}
 set setup_repair_passes 20
 set hold_margin 0.1
 set hold_buffer_percent 30

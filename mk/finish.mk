@@ -26,13 +26,14 @@ VIEW_LIBERTY = $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corn
 VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v \
   $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 
-.PHONY: gds netlist spef views reports finish-bad
+.PHONY: gds netlist spef views reports fill-effect finish-bad fill-effect-bad
 
 gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
 netlist: $(BUILD_DIR)/6_final.v
 spef: $(BUILD_DIR)/6_final_slow.spef
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES)
 reports: $(REPORTS)/ir.txt $(REPORTS)/fill.txt $(REPORTS)/spares.txt $(REPORTS)/scan_chains.txt
+fill-effect: $(REPORTS)/fill_effect.txt
 
 # GDS stream with the kit's layouts merged, then fill
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb flow/def.tcl $(FINISH_SESSION)
@@ -61,6 +62,26 @@ $(REPORTS)/fill.txt: $(BUILD_DIR)/6_final.gds flow/density.py
 	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
 	  -rd markers=$(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb -rd out=$@ > $(LOGS)/6_density.log 2>&1 || \
 	  { tail -30 $(LOGS)/6_density.log; mv -f $@ $(REPORTS)/fill_failed.txt 2> /dev/null; exit 1; }
+
+# Fill is drawn in the GDS alone, so the extraction never sees it. Its effect is measured by
+# extracting the final database again with the fill of all metals, and of each metal on its own,
+# added as grounded wires, and by timing the main mode on both.
+FILL_EFFECT = $(BUILD_DIR)/fill_effect
+FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_WINDOW ?= 200
+
+$(FILL_EFFECT)/fill_shapes.txt: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt flow/fill_shapes.py
+	@mkdir -p $(FILL_EFFECT)
+	$(call run,klayout -zz -r flow/fill_shapes.py -rd input=$< -rd top=$(DESIGN_NAME) -rd window=$(FILL_WINDOW) -rd out=$@,6_fill_shapes)
+
+# Extraction runs on one thread, so each case is a session of its own and they can run side by side.
+$(FILL_EFFECT)/fill_%_rcx_typ.spef: $(BUILD_DIR)/6_final.odb $(FILL_EFFECT)/fill_shapes.txt flow/fill_extract.tcl flow/routed.tcl $(FLOW_COMMON)
+	$(call run,FILL_CASE=$* FILL_LAYERS="$(if $(filter all,$*),$(FILL_METALS),$(filter-out none,$*))" FLOW_THREADS=1 \
+	  $(OPENROAD) flow/fill_extract.tcl,6_fill_extract_$*)
+
+$(REPORTS)/fill_effect.txt: $(foreach case,none all $(FILL_METALS),$(FILL_EFFECT)/fill_$(case)_rcx_typ.spef) \
+  flow/fill_effect.tcl flow/routed.tcl flow/clocked.tcl $(FLOW_COMMON)
+	$(call run,FILL_METALS="$(FILL_METALS)" FLOW_THREADS=$(FINISH_THREADS) $(OPENROAD) flow/fill_effect.tcl,6_fill_effect)
 
 # netlists and parasitics
 $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb flow/netlist.tcl $(FINISH_SESSION)
@@ -129,3 +150,13 @@ finish-bad: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_1_merged.gds
 	grep -E "^  M[1-5]\.j: [0-9]+ markers$$" $(BUILD_DIR)/bad/finish/fill.txt
 	grep -q "^FAIL density" $(BUILD_DIR)/bad/finish/fill.txt
 	@echo "finish-bad: the datatype 16 pins and the unfilled layout were caught"
+
+# The fill shapes must be refused from the layout before fill.
+fill-effect-bad: $(BUILD_DIR)/6_1_merged.gds
+	@rm -rf $(BUILD_DIR)/bad/fill_effect
+	@mkdir -p $(BUILD_DIR)/bad/fill_effect
+	! klayout -zz -r flow/fill_shapes.py -rd input=$< -rd top=$(DESIGN_NAME) -rd window=$(FILL_WINDOW) \
+	  -rd out=$(BUILD_DIR)/bad/fill_effect/fill_shapes.txt > $(BUILD_DIR)/bad/fill_effect/fill_shapes.log 2>&1
+	grep "^ERROR: no Metal1 fill (datatype 22) in the top cell" $(BUILD_DIR)/bad/fill_effect/fill_shapes.log
+	test ! -e $(BUILD_DIR)/bad/fill_effect/fill_shapes.txt
+	@echo "fill-effect-bad: the layout without fill was refused"
