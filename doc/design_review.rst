@@ -263,15 +263,15 @@ The frozen design was reviewed in the same way against its run records (runs/). 
    * - D7
      - The metal fill stands 0.42 um from the signal wires on Metal2 and Metal3 but is not in the extracted parasitics, so sign-off's timing misses its capacitance.
      - medium
-     - Either the fill is in the database before extraction, or a margin measured for its capacitance is held in the routed slack.
-     - routed slack with and without the fill on the first routed run in the frozen outline (not yet made)
+     - The fill's effect is measured by extracting the final database with the fill as grounded wires, and the routed stages time the slow corner with the capacitance it adds in the sparsest window (8.1% on second_pass), so their slack holds the margin (specification, Metal fill).
+     - ``make fill-effect`` on second_pass (-0.36 ns worst setup at slow, 4.4% more net capacitance), to be run again on the final database
    * - D8
      - The spare groups were placed before the clock tree and the repairs, fitted to the cells of the placement, and cells added later fell outside their reach. On second_pass a global-route repair buffer in the north-east corner stood 244 um from its group, against 150 um.
      - medium
-     - The groups stand on a lattice of about 190 um pitch that reaches every point of the core rows within about 135 um, the corners and the rows beside the macros included (specification, Decap and spare cells), and the reach is checked after the last ECO.
+     - The groups stand on a staggered lattice (rows 202.5 um apart, sites 233.8 um apart) that reaches every point of the core rows within 135 um, the corners and the rows beside the macros included (specification, Decap and spare cells), and the reach is checked after the last ECO.
      - the spare distance check after the routed ECO on the first routed run in the frozen outline (not yet made)
    * - D9
      - The testbench's session picker draws sessions until it finds a free one, in a loop that does not advance simulation time. Once all 512 sessions are taken it never returns, and only sign-off's time-out would end the run.
      - low
-     - Open. The picker must end the run with an error when no session is free.
-     - a bench case that takes every session and expects that error (not yet written)
+     - The picker ends the run with a failure that names the cause when no session is free.
+     - ``make bench-sessions-bad`` (a workload asking for 513 streams stops at 494 us with "no free session: all 512 taken")
