@@ -75,7 +75,7 @@ $(BUILD_DIR)/3_3_repair.odb: $(BUILD_DIR)/3_2_stitch.odb flow/repair.tcl flow/cl
 $(BUILD_DIR)/3_4_detail.odb: $(BUILD_DIR)/3_3_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/detail_place.tcl,3_4_detail,3_3_repair)
 
-$(BUILD_DIR)/reports/3_timing.txt: $(BUILD_DIR)/3_4_detail.odb flow/report_timing.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/reports/3_timing.txt: $(BUILD_DIR)/3_4_detail.odb flow/report_timing.tcl flow/paths.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/report_timing.tcl,3_report,3_4_detail)
 
 # Floorplan and scan rules. CI holds the database at global placement to them, where cells may

@@ -74,3 +74,9 @@ sta::redirect_file_end
 puts [exec cat $reports/5_grt.txt]
 
 save_stage 5_1_grt.odb
+
+# worst paths
+source [file dirname [info script]]/paths.tcl
+set report [open $reports/5_grt.txt a]
+puts $report "\n[worst_paths max]\n\n[worst_paths min]"
+close $report

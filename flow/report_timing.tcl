@@ -1,5 +1,6 @@
 # Placed timing at the slow corner in func, hold at slow and fast
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/paths.tcl
 load_stage 3_4_detail.odb func.sdc
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
 estimate_parasitics -placement
@@ -55,6 +56,7 @@ puts $report "\nWorst hold paths at slow"
 puts $report [path_table [find_timing_paths -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 10]
 puts $report "\nWorst hold paths at fast"
 puts $report [path_table [find_timing_paths -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 10]
+puts $report "\n[worst_paths max]\n\n[worst_paths min]"
 close $report
 
 sta::redirect_file_begin $reports/3_timing_paths.txt

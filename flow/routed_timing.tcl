@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocked.tcl
 source [file dirname [info script]]/routed.tcl
+source [file dirname [info script]]/paths.tcl
 set stage $::env(ROUTED_STAGE)
 set mode $::env(MODE)
 
@@ -27,6 +28,7 @@ foreach corner [dict keys $corner_capacitance] {
     puts $report [format "%-5s %7.3f %s from %s" $corner [ns [$end slack]] [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
   }
 }
+puts $report "\n[worst_paths max]\n\n[worst_paths min]"
 close $report
 
 sta::redirect_file_begin $reports/${stage}_timing_${mode}_paths.txt

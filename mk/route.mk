@@ -7,7 +7,7 @@ route: $(BUILD_DIR)/6_final.odb
 eco: $(BUILD_DIR)/6_eco.odb
 
 ROUTE_COMMON = flow/clocked.tcl $(FLOW_COMMON)
-ROUTED_COMMON = flow/clocked.tcl flow/routed.tcl $(FLOW_COMMON)
+ROUTED_COMMON = flow/clocked.tcl flow/routed.tcl $(FLOW_COMMON) flow/paths.tcl
 
 $(BUILD_DIR)/4_1_spares.odb: $(BUILD_DIR)/3_4_detail.odb flow/spares.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/spares.tcl,4_1_spares,3_4_detail)
