@@ -119,7 +119,7 @@ proc cell_counts {} {
       set kind spare
     } elseif {[$master isBlock]} {
       set kind macro
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer|gate_clock_buffer|gate_clock_pad|port_clock_buffer|clock_gate_feed|test_clock_chain)_?} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer|gate_clock_buffer|gate_clock_pad|gate_clock_repeater|port_clock_buffer|clock_gate_feed|test_clock_chain|test_clock_root|test_clock_repeater)_?} $name]} {
       set kind "clock buffer"
     } else {
       switch -glob $cell {

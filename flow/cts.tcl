@@ -70,6 +70,33 @@ set trunk_x [microns $corridor_x]
 set band_offset 10.0
 puts [format "core trunk down the corridor at x = %.1f um, macro rows from y = %.1f to %.1f um" $trunk_x [microns $rows_low] [microns $rows_high]]
 
+# Clock gates with their registers
+# The placer leaves a gate where its enable logic pulls it, which for the verdict queue was 190 um
+# off the middle of registers spread over 600 um. Each gate moves to the middle of its registers
+# and is legalized before the tree behind it is built.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set box [$inst getBBox]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2}]
+  incr moved_gates
+}
+puts "clock gates moved to their registers: $moved_gates"
+detailed_placement
+check_placement -verbose
+
 # Clock gates off the tree
 # The tree builder takes clock gates for macros. It gave them a tree of their own, cloned the clock
 # mux towards them and padded the register tree to match. Here they hang on one buffer in the
@@ -214,21 +241,130 @@ proc new_tap {buffer_name net_name master sinks x y} {
   return $buffer
 }
 
+# Repeater places every buffer distance along an L from the start to the end, the first at the start,
+# or none where the end is within one distance. Of the two L's, the one with fewer places on macros
+# is taken, and a place on a macro moves just past the halo on its nearest side that is clear of the
+# other macros, because a repeater left on a macro was moved 250 um by legalization.
+proc macro_at {x y} {
+  global macro_boxes macro_halo
+  set halo [dbu [expr {$macro_halo + 2.0}]]
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} { return $box }
+  }
+  return ""
+}
+
+proc line_points {start_x start_y end_x end_y} {
+  global macro_halo clock_buffer_distance block
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {int(ceil(double($length) / [dbu $clock_buffer_distance]))}]
+  if {$count < 2} { return {} }
+  set halo [dbu [expr {$macro_halo + 2.0}]]
+  set core [$block getCoreArea]
+  set step_x [expr {$end_x >= $start_x ? 1 : -1}]
+  set step_y [expr {$end_y >= $start_y ? 1 : -1}]
+  set best {}
+  set best_blocked Inf
+  foreach across_first {1 0} {
+    set first [expr {$across_first ? abs($end_x - $start_x) : abs($end_y - $start_y)}]
+    set points {}
+    set blocked 0
+    for {set index 0} {$index < $count} {incr index} {
+      set run [expr {$length * $index / $count}]
+      if {$across_first} {
+        set x [expr {$start_x + $step_x * min($run, $first)}]
+        set y [expr {$start_y + $step_y * max(0, $run - $first)}]
+      } else {
+        set y [expr {$start_y + $step_y * min($run, $first)}]
+        set x [expr {$start_x + $step_x * max(0, $run - $first)}]
+      }
+      set box [macro_at $x $y]
+      if {$box ne ""} {
+        incr blocked
+        set sides {}
+        foreach {gap place_x place_y} [list [expr {$x - [$box xMin] + $halo}] [expr {[$box xMin] - $halo}] $y \
+            [expr {[$box xMax] + $halo - $x}] [expr {[$box xMax] + $halo}] $y \
+            [expr {$y - [$box yMin] + $halo}] $x [expr {[$box yMin] - $halo}] \
+            [expr {[$box yMax] + $halo - $y}] $x [expr {[$box yMax] + $halo}]] {
+          set taken [expr {$place_x < [$core xMin] || $place_x > [$core xMax] || $place_y < [$core yMin] || $place_y > [$core yMax]}]
+          if {!$taken && [macro_at $place_x $place_y] ne ""} { set taken 1 }
+          lappend sides [list $taken $gap $place_x $place_y]
+        }
+        lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $sides]] 0] taken gap x y
+      }
+      lappend points [expr {int($x)}] [expr {int($y)}]
+    }
+    if {$blocked < $best_blocked} { set best $points; set best_blocked $blocked }
+  }
+  return $best
+}
+
+# Repeaters from a net to a pin, placed by line_points from the given start. A line of the same name
+# is taken out first, so that a tap can be moved to another tree net.
+set line_cells {}
+proc clock_line {name source input start} {
+  global block db clock_repeater line_cells
+  if {[dict exists $line_cells $name]} {
+    foreach {cell net} [dict get $line_cells $name] {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    dict unset line_cells $name
+  }
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  lassign $start start_x start_y
+  lassign [$input getAvgXY] found end_x end_y
+  set net $source
+  set cells {}
+  set index 0
+  foreach {x y} [line_points $start_x $start_y $end_x $end_y] {
+    set cell [odb::dbInst_create $block [$db findMaster $clock_repeater] ${name}_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+    lappend cells $cell $net
+    incr index
+  }
+  $input connect $net
+  dict set line_cells $name $cells
+  return [expr {[llength $cells] / 2}]
+}
+
+# A tap with a line keeps its buffer at its sinks and runs the line from the tree net, and any other
+# tap moves its buffer to the tree net.
+proc tap_connect {entry name tap} {
+  global block
+  set buffer [dict get $entry buffer]
+  set input [$buffer findITerm A]
+  if {[dict exists $entry line]} {
+    clock_line [dict get $entry line] [$block findNet $name] $input $tap
+    return
+  }
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect [$block findNet $name]
+  $buffer setLocation {*}$tap
+}
+
 proc tap_entry {buffer root clock target probe x y delay} {
   return [dict create buffer $buffer root $root clock $clock target $target probe $probe x $x y $y \
     delay $delay tried {} taken {} error Inf best "" best_error Inf]
 }
 
 proc place_taps {taps tolerance reach} {
-  global block clock_max_fanout clock_tap_wire_delay
+  global block clock_max_fanout clock_tap_wire_delay clock_line_delay
   set tolerance [sta::time_ui_sta $tolerance]
   set wire_delay [expr {[sta::time_ui_sta $clock_tap_wire_delay] / [dbu 1.0]}]
+  set line_delay [expr {[sta::time_ui_sta $clock_line_delay] / [dbu 1.0]}]
   set reach [dbu $reach]
   for {set round 0} {$round < 4} {incr round} {
     set pending [dict filter $taps script {key entry} { expr {abs([dict get $entry error]) > $tolerance} }]
     if {![dict size $pending]} break
     set nets [tree_nets [lsort -unique [lmap entry [dict values $pending] { dict get $entry root }]] slow]
     dict for {key entry} $pending {
+      set rate [expr {[dict exists $entry line] ? $line_delay : $wire_delay}]
       dict with entry {
         set choice ""
         set best_score Inf
@@ -240,46 +376,40 @@ proc place_taps {taps tolerance reach} {
             if {$length < $distance} { set distance $length; set tap [list $point_x $point_y] }
           }
           if {$distance > $reach} continue
-          set score [expr {abs($latency + $delay + $wire_delay * $distance - $target)}]
+          set score [expr {abs($latency + $delay + $rate * $distance - $target)}]
           if {$score < $best_score} { set best_score $score; set choice [list $name $latency $distance $tap] }
         }
         if {$choice eq ""} continue
         lassign $choice name latency distance tap
         lappend tried $name
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [$block findNet $name]
-        $buffer setLocation {*}$tap
         set taken [list $name $latency $distance $tap]
       }
+      tap_connect $entry $name $tap
       dict set taps $key $entry
     }
     estimate_parasitics -placement
     dict for {key entry} $pending {
       set entry [dict get $taps $key]
+      set rate [expr {[dict exists $entry line] ? $line_delay : $wire_delay}]
       dict with entry {
         if {$taken eq ""} continue
         lassign $taken name latency distance tap
         set arrival [mean_latency $probe $clock slow]
         set error [expr {$arrival - $target}]
-        set delay [expr {$arrival - $latency - $wire_delay * $distance}]
+        set delay [expr {$arrival - $latency - $rate * $distance}]
         if {abs($error) < abs($best_error)} { set best $taken; set best_error $error }
       }
       dict set taps $key $entry
     }
   }
   dict for {key entry} $taps {
-    set buffer [dict get $entry buffer]
-    set input [$buffer findITerm A]
     if {[dict get $entry best] eq ""} continue
     lassign [dict get $entry best] name latency distance tap
+    set taken [lindex [dict get $entry taken] 0]
+    if {$taken eq $name} continue
     set full [expr {[llength [[$block findNet $name] getITerms]] > $clock_max_fanout}]
-    if {$full && [$input getNet] ne "NULL"} continue
-    if {[$input getNet] eq "NULL" || [[$input getNet] getName] ne $name} {
-      if {[$input getNet] ne "NULL"} { $input disconnect }
-      $input connect [$block findNet $name]
-      $buffer setLocation {*}$tap
-    }
+    if {$full && $taken ne ""} continue
+    tap_connect $entry $name $tap
   }
   return $taps
 }
@@ -288,8 +418,11 @@ proc place_taps {taps tolerance reach} {
 # Each gate's registers are brought to the mean of the registers on the band trees, so a gate taps
 # the tree as far ahead of that mean as the gate and the tree behind it take. That is over 1 ns for
 # the verdict queue, whose entries spread over 500 um behind a gate of drive strength 1, and only
-# the trunk and the band roots are early enough. Gates standing together share a buffer, to keep
-# the long wires from there few.
+# the trunk and the band roots are early enough. Gates standing together share a buffer beside them,
+# fed from the tree net through a line of repeaters. A single 1 mm wire from the trunk arrived 0.2 to
+# 0.3 ns later at global route than on the placement estimate. The gates aim a little ahead of the
+# mean, because the sparse trees behind them gained 0.05 to 0.15 ns more at global route than the
+# band trees did.
 set gate_taps {}
 set gate_pads 0
 if {[llength $clock_gates]} {
@@ -363,9 +496,10 @@ if {[llength $clock_gates]} {
       set delay [expr {[tcl::mathop::+ {*}[lmap load $group { dict get $gate_delay [file dirname [lindex $load 0]] }]] / [llength $group]}]
       lassign [group_middle $group] x y
       set buffer [new_tap gate_clock_buffer_$index gate_clock_$index $gate_clock_buffer $sinks [dbu $x] [dbu $y]]
-      dict set gate_taps $index [tap_entry $buffer $core_root core_clk $band_mean $probe [dbu $x] [dbu $y] \
+      dict set gate_taps $index [tap_entry $buffer $core_root core_clk [expr {$band_mean - [sta::time_ui_sta $gate_clock_early]}] $probe [dbu $x] [dbu $y] \
         [expr {[sta::time_ui_sta $clock_tap_delay_guess] + $delay}]]
       dict set gate_taps $index gates [lmap load $group { regsub {\.u_cell$} [file dirname [lindex $load 0]] "" }]
+      dict set gate_taps $index line gate_clock_repeater_$index
       incr index
     }
   }
@@ -374,6 +508,7 @@ if {[llength $clock_gates]} {
   dict for {index entry} $gate_taps {
     if {[dict get $entry best] eq ""} { error "no tree net within $gate_clock_reach um can clock [dict get $entry gates]" }
   }
+  detailed_placement
 
   # Gates left early
   # The trunk's last net and the band roots lie about 0.4 ns apart for the verdict queue, so a gate
@@ -403,23 +538,99 @@ if {[llength $clock_gates]} {
 }
 estimate_parasitics -placement
 
+# Test clock feed
+# The tree builder takes the muxes' test inputs for the sinks of test_clk and gives them a tree of
+# its own. Its root stood 800 um from the port, and its wire to the core mux had three times the
+# estimated capacitance at global route, so the core registers came 0.5 ns later under test_clk
+# than the chain below was balanced for. That tree is taken out, the port drives one buffer beside
+# it, and a line of repeaters runs from there to each mux. Note that the tree builder moves the core
+# mux into the trunk corridor between rows B and C, and the line's last stretch into it can still
+# be detoured by global route.
+set test_net [[$block findBTerm test_clk] getNet]
+set test_inputs {}
+set test_tree {}
+set queue [list $test_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(clkbuf|clkload)_} [$inst getName]]} {
+      lappend test_inputs $iterm
+      continue
+    }
+    lappend test_tree $inst
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+    }
+  }
+}
+puts "test clock loads: [lmap iterm $test_inputs { iterm_name $iterm }], tree cells taken out: [llength $test_tree]"
+foreach iterm $test_inputs { $iterm disconnect }
+set test_tree_nets {}
+foreach inst $test_tree {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend test_tree_nets [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net $test_tree_nets { odb::dbNet_destroy $net }
+
+set port_box [[$block findBTerm test_clk] getBBox]
+set margin [dbu 5.0]
+set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+set test_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] test_clock_root]
+$test_root setLocation $root_x $root_y
+$test_root setPlacementStatus PLACED
+[$test_root findITerm A] connect $test_net
+set root_net [odb::dbNet_create $block test_clock_root_net]
+$root_net setSigType CLOCK
+[$test_root findITerm X] connect $root_net
+set test_repeaters 0
+set index 0
+foreach iterm $test_inputs {
+  incr test_repeaters [clock_line test_clock_repeater_$index $root_net $iterm [list $root_x $root_y]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Test clock balance
 # In scan shift test_clk reaches both domains through their muxes, and the fabric tree is far
 # shallower than the core tree, so a buffer chain ahead of the fabric mux's test input brings the
-# fabric registers' mean arrival to the core's. The delay of one buffer is measured on the first
-# four, and each later round adds a little less than the gap asks, so the chain never overshoots.
-proc test_clock_gap {} {
+# fabric registers' mean arrival to the core's. The chain's buffers scale with the corner more than
+# the core tree's wires do, so a chain that closes the gap at slow left the fabric 0.18 ns early at
+# fast. The delay of one buffer is measured at both corners on the first four, and each later round
+# takes the length whose worse corner misses least. The chain is legalized before each measurement,
+# because the buffers stacked on one spot measured 0.12 ns short at slow of the chain spread along
+# its row.
+proc test_clock_gap {corner} {
   global domain_pins
-  return [expr {[mean_latency [dict get $domain_pins core_clk] test_clk slow] - [mean_latency [dict get $domain_pins fabric_clk] test_clk slow]}]
+  return [expr {[mean_latency [dict get $domain_pins core_clk] test_clk $corner] - [mean_latency [dict get $domain_pins fabric_clk] test_clk $corner]}]
 }
 set test_input [[dict get $clock_mux fabric_clk] findITerm A1]
 lassign [$test_input getAvgXY] found mux_x mux_y
 set chain_location [list [microns $mux_x] [microns $mux_y]]
 set test_chain {}
-set gap [test_clock_gap]
-set step ""
-for {set round 0} {$round < 5} {incr round} {
-  set count [expr {$step eq "" ? 4 : int(floor(0.8 * $gap / $step))}]
+set gaps [list [test_clock_gap slow] [test_clock_gap fast]]
+set steps ""
+for {set round 0} {$round < 4} {incr round} {
+  if {$steps eq ""} {
+    set count 4
+  } else {
+    lassign $gaps gap_slow gap_fast
+    lassign $steps step_slow step_fast
+    set count 0
+    set least Inf
+    set longest [expr {int(ceil(max($gap_slow / $step_slow, $gap_fast / $step_fast))) + 1}]
+    for {set length 0} {$length <= $longest} {incr length} {
+      set miss [expr {max(abs($gap_slow - $length * $step_slow), abs($gap_fast - $length * $step_fast))}]
+      if {$miss < $least} { set least $miss; set count $length }
+    }
+  }
   if {$count < 1} break
   for {set index 0} {$index < $count} {incr index} {
     set name test_clock_chain_[llength $test_chain]
@@ -427,11 +638,14 @@ for {set round 0} {$round < 5} {incr round} {
       -location $chain_location -buffer_name $name -net_name ${name}_out
     lappend test_chain $name
   }
+  detailed_placement
   estimate_parasitics -placement
-  set last $gap
-  set gap [test_clock_gap]
-  if {$step eq ""} { set step [expr {($last - $gap) / $count}] }
-  if {$step <= 0.0} { error "a buffer ahead of the fabric mux does not delay the fabric registers" }
+  set last $gaps
+  set gaps [list [test_clock_gap slow] [test_clock_gap fast]]
+  if {$steps eq ""} {
+    set steps [lmap before $last after $gaps { expr {($before - $after) / $count} }]
+    if {[tcl::mathfunc::min {*}$steps] <= 0.0} { error "a buffer ahead of the fabric mux does not delay the fabric registers" }
+  }
 }
 
 # SRAM clock buffers
@@ -558,10 +772,24 @@ dict for {index entry} $port_taps {
   dict unset port_taps $index
 }
 
+# Legalization moves of the cells placed here
+set clock_cell_pattern {^(gate_clock_|sram_clock_buffer|port_clock_buffer|test_clock_)}
+set placed_at {}
+foreach inst [$block getInsts] {
+  if {[regexp $clock_cell_pattern [$inst getName]]} { dict set placed_at [$inst getName] [$inst getLocation] }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
+set largest_move 0
+set moved_most ""
+dict for {name place} $placed_at {
+  lassign $place x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set move [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  if {$move > $largest_move} { set largest_move $move; set moved_most $name }
+}
 
 # reports
 proc latency_row {pins clock corner} {
@@ -570,13 +798,13 @@ proc latency_row {pins clock corner} {
 }
 set clock_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|clkload|delaybuf|clone|gate_clock_buffer|gate_clock_pad|sram_clock_buffer|port_clock_buffer|test_clock_chain)} [$inst getName] -> kind]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clone|gate_clock_buffer|gate_clock_pad|gate_clock_repeater|sram_clock_buffer|port_clock_buffer|test_clock_chain|test_clock_root|test_clock_repeater)} [$inst getName] -> kind]} {
     dict incr clock_cells $kind
   }
 }
 set wide_nets {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf|gate_clock_buffer|gate_clock_pad|sram_clock_buffer|port_clock_buffer|test_clock_chain)_} [$inst getName]] &&
+  if {![regexp {^(clkbuf|delaybuf|gate_clock_buffer|gate_clock_pad|gate_clock_repeater|sram_clock_buffer|port_clock_buffer|test_clock_chain|test_clock_root|test_clock_repeater)_?} [$inst getName]] &&
       [lsearch -exact [dict values $clock_mux] $inst] < 0} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
@@ -589,7 +817,10 @@ puts $report "Clock tree, func with test controls free, placement parasitics\n"
 puts $report [format "clock buffers: %d" [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]]
 puts $report "clock tree cells by kind: [join [lmap {kind count} $clock_cells { list $kind $count }] ", "]"
 puts $report [format "core trunk down the corridor at x = %.1f um" $trunk_x]
-puts $report [format "test clock chain ahead of the fabric mux: %d buffers" [llength $test_chain]]
+puts $report [format "largest legalization move of the tap, line and chain cells: %.1f um (%s)" [microns $largest_move] $moved_most]
+puts $report [format "test clock feed: %d repeaters from the buffer at the port to the muxes" $test_repeaters]
+puts $report [format "test clock chain ahead of the fabric mux: %d buffers, core mean less fabric mean %.3f ns at slow, %.3f ns at fast" \
+  [llength $test_chain] [ns [lindex $gaps 0]] [ns [lindex $gaps 1]]]
 puts $report [format "clock nets split for the fanout limit: %s" [expr {[llength $split_nets] ? [join $split_nets ", "] : "none"}]]
 puts $report [format "clock nets over the fanout limit of %d: %s" $clock_max_fanout [expr {[llength $wide_nets] ? [join $wide_nets ", "] : "none"}]]
 
@@ -606,7 +837,7 @@ puts $report [format "buffers ahead of the gate buffers: %d" $gate_pads]
 puts $report [format "%-22s %-6s %6s %8s %8s %8s %8s  %s" buffer corner gates lowest highest "core mean" offset "tree net"]
 dict for {index entry} $gate_taps {
   set input [[dict get $entry buffer] findITerm A]
-  while {[string match gate_clock_pad* [[set driver [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]] getName]]} {
+  while {[regexp {^gate_clock_(pad|repeater)} [[set driver [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]] getName]]} {
     set input [$driver findITerm A]
   }
   set net [[$input getNet] getName]

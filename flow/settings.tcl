@@ -151,6 +151,12 @@ set clock_buffer_distance 300.0
 set test_clock_chain_buffer sg13g2_buf_2
 set clock_max_fanout 8
 
+# A clock far from its tree net goes through repeaters one buffer distance apart (the clock gate
+# taps and the test clock from its port to the muxes). The delay in ns per um ranks the tree nets
+# before the delay of a tap's line is measured.
+set clock_repeater sg13g2_buf_8
+set clock_line_delay 0.0005
+
 # Taps on the register tree (SRAM, clock gate and port register buffers). The first guess of a tap
 # buffer's delay and the wire delay (ns per um) only rank the tree nets before the delay is measured.
 set clock_tap_delay_guess 0.2
@@ -163,11 +169,12 @@ set sram_clock_tolerance 0.1
 set sram_clock_radius 200.0
 set sram_clock_reach 400.0
 
-# The registers behind each clock gate meet the mean of the band trees' registers within the
-# tolerance (ns at slow). A gate needs a tap near a band root, so it reaches further and its
-# buffer drives the long wire.
+# The registers behind each clock gate meet the mean of the band trees' registers, less the early
+# allowance, within the tolerance (ns at slow, on placement parasitics). A gate needs a tap near a
+# band root, so it reaches further than the other taps.
 set gate_clock_buffer sg13g2_buf_16
 set gate_clock_tolerance 0.05
+set gate_clock_early 0.1
 set gate_clock_reach 1200.0
 
 # Registers on port paths whose arrival strays from their domain's mean by more than the tolerance
