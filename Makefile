@@ -101,7 +101,7 @@ check-floorplan-bad: $(BUILD_DIR)/3_2_stitch.odb
 # unconstrained endpoint are only warnings in OpenSTA, so any warning while a mode's constraints
 # are read and checked fails the target.
 ci-flow: $(BUILD_DIR)/3_2_stitch.odb
-	@for mode in func scan_shift mbist flow; do \
+	@for mode in func scan_shift mbist flow eco; do \
 	  echo "ci_checks: $$mode"; \
 	  MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 || { tail -20 $(LOGS)/ci_$$mode.log; exit 1; }; \
 	  if grep -E "^(\[WARNING|Warning)" $(LOGS)/ci_$$mode.log; then exit 1; fi; \

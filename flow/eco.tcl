@@ -1,29 +1,37 @@
-# Timing ECO on the routed database: hold, slew, capacitance and setup
+# Repair on the routed database: slew, capacitance, hold and setup, then the touched nets routed again
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocked.tcl
 source [file dirname [info script]]/routed.tcl
 source [file dirname [info script]]/decap.tcl
+source [file dirname [info script]]/electrical.tcl
 set started [clock seconds]
-read_db $out/6_final.odb
+
+# A database left by a failed run would look up to date to make, so the final database is written
+# only once every check below has passed.
+file delete $out/6_final.odb
+read_db $out/6_1_fill.odb
 set block [ord::get_db_block]
 
-set_dont_use $dont_use_cells
+# The smallest buffer stays out here too: repair_design put buf_1 cells on nets that took over a
+# nanosecond once routed.
+set_dont_use [concat $dont_use_cells $small_buffers]
 # The spares are dont_touch and were connected when they were made.
 suppress_message ODB 383
 
-# Unchanged nets keep the extraction of 6_final, and the nets that the ECO makes or changes are
+# Unchanged nets keep the extraction of 6_1_fill, and the nets that the ECO makes or changes are
 # estimated from their placement. The guides kept in a routed database no longer reach every pin,
 # so the resizer can't build its trees from the global route (RSZ-0074).
 corner_wire_rc
 set_routing_layers -signal $route_layer_bottom-$route_layer_top
-read_corner_parasitics 6_final
+read_corner_parasitics 6_1_fill
 set ::clock_tree_built 1
-read_sdc $constraints/flow.sdc
-read_corner_parasitics 6_final
+read_sdc $constraints/eco.sdc
+read_corner_parasitics 6_1_fill
 
 proc summary {label} {
   global corner_capacitance
-  set line [format "%-26s setup WNS %8.3f  TNS %11.3f  hold" $label [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]]]
+  lassign [setup_figures] worst total
+  set line [format "%-30s setup WNS %8.3f  TNS %11.3f  hold" $label $worst $total]
   foreach corner [dict keys $corner_capacitance] {
     lassign [check_figures min $corner] worst total count
     append line [format "  %s %7.3f (%d)" $corner $worst $count]
@@ -31,13 +39,13 @@ proc summary {label} {
   return $line
 }
 proc electrical {label} {
-  return [format "%-26s pins over max slew %d, over max capacitance %d" $label \
+  return [format "%-30s pins over max slew %d, over max capacitance %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 set figures [list [summary "routed, extracted"]]
 set checks [list [electrical "routed, extracted"]]
 
-# Filler out. Decap stays, except where a new or resized cell needs its place.
+# filler out
 set fillers 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -60,28 +68,33 @@ proc signal_nets {} {
 }
 set pins_before {}
 foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
-set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+set cells_before [cell_places]
 
+start_placer
 global_route -start_incremental
 est::set_parasitics_src placement
 
-repair_design
+# Slew, capacitance and fanout. SRAM pins still over a limit after the first pass get a buffer of
+# their own, other nets still over one a repeater, and the second pass repairs the nets that those
+# buffers and the pulled-in ones changed.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
 lappend checks [electrical "after repair_design"]
-repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -repair_tns 0 -skip_last_gasp
-lappend figures [summary "after setup repair"]
+set macro_buffers [buffer_macro_pins 0.0 0.0 $macro_pin_buffer [electrical_violators]]
+set repeaters [repeat_far_loads [electrical_violators] $repeater_buffer]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
+lappend checks [electrical "buffered, repaired again"]
+lappend figures [summary "after repair_design"]
 
-# Hold is repaired against every corner at once. Paths whose setup already fails get delay too
-# when the first pass leaves them, because hold is met in every mode and setup is an RTL matter.
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-set short 0
-foreach corner [dict keys $corner_capacitance] {
-  if {[lindex [check_figures min $corner] 0] < $eco_hold_margin} { set short 1 }
+# Hold rounds, each taken out again when it costs setup
+foreach line [hold_rounds $eco_hold_rounds $eco_hold_margin $eco_setup_margin $eco_setup_tolerance $eco_tns_tolerance \
+  $hold_buffer_percent summary] {
+  if {[string match "hold round * refused:*" $line]} { lappend checks $line } else { lappend figures $line }
 }
-if {$short} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
-}
-lappend figures [summary "after hold repair"]
+
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -repair_tns 0 -skip_last_gasp
+lappend figures [summary "after setup repair"]
 
 # New and resized cells are placed among fixed neighbours, in room made by taking out every
 # decap cell. The decap goes back into the gaps afterwards, and a gap that the ECO left alone gets
@@ -123,7 +136,8 @@ place_changed $changed
 # Legalizing can carry a new buffer far from its net (190 um in one run, where a buf_1 was left
 # driving 0.73 pF), so the slew and capacitance limits are repaired once more where the cells stand.
 lappend checks [electrical "legalized"]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
 set changed [changed_cells]
 place_changed $changed
 lappend checks [electrical "repaired again, legalized"]
@@ -161,14 +175,34 @@ dict for {name net} $rerouted {
 }
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch. The wires of the nets that its message names are taken out and the route is run once more.
 proc route {} {
   global reports route_end_iteration
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set command [list detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+  if {![catch $command message]} return
+  if {![string match *DRT-1231* $message]} { error $message }
+  set block [ord::get_db_block]
+  set named {}
+  foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} { set net [[$inst findITerm $pin_name] getNet] }
+    }
+    if {$net ne "NULL" && $net ne ""} { dict set named [$net getName] $net }
+  }
+  if {![dict size $named]} { error $message }
+  puts "routed again after DRT-1231 with the wires of [dict size $named] nets taken out: [dict keys $named]"
+  dict for {name net} $named {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  eval $command
 }
 route
 save_stage 6_eco.odb
 
-# Rerouted long nets can break an antenna ratio again.
+# Rerouted long nets can break an antenna ratio again, and each round of diodes is routed again.
 set round 0
 while {[check_antennas -report_file $reports/6_eco_antennas_$round.txt] && $round < $antenna_route_rounds} {
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -197,12 +231,15 @@ extract_corners 6_eco
 set tables [time_modes 6_eco]
 
 set report [open $reports/6_eco.txt w]
-puts $report "Timing ECO on the routed database (ns)\n"
-puts $report "Repair, func with test controls free, extracted parasitics with estimates for the changed nets"
+puts $report "Repair on the routed database (ns)\n"
+puts $report "Routing parasitics of 6_1_fill with estimates for the changed nets, func budgets with the shift budgets and the test controls free"
 puts $report [join $figures \n]
 puts $report ""
 puts $report [join $checks \n]
-puts $report "\ncells added or resized: [dict size $changed]"
+puts $report "\nSRAM pins given a buffer: $macro_buffers"
+puts $report "repeaters on nets still over a limit: $repeaters"
+puts $report "new buffers pulled back to their nets: $pulled"
+puts $report "cells added or resized: [dict size $changed]"
 puts $report "other cells moved: [expr {[llength $moved] - [dict size $changed]}]"
 puts $report "nets routed again: [dict size $rerouted]"
 puts $report "decap cells taken out $decap_removed, put in $decap_added, [format %.1f%% [expr {100.0 * $decap_share}]] of the free row area"
@@ -211,7 +248,7 @@ puts $report "router violations: $violations"
 puts $report "nets breaking an antenna rule: $antennas"
 puts $report "antenna repair rounds: $round"
 puts $report "unrouted nets: $unrouted"
-puts $report "run time to the saved database: [expr {$elapsed / 60}] min [expr {$elapsed % 60}] s"
+puts $report "run time to the routed database: [expr {$elapsed / 60}] min [expr {$elapsed % 60}] s"
 puts $report "\nRouted timing after the ECO, OpenRCX parasitics\n"
 puts $report $tables
 puts $report "Cells"
@@ -222,3 +259,6 @@ puts [exec cat $reports/6_eco.txt]
 if {$violations > 0 || $antennas > 0 || $unrouted > 0} {
   error "the ECO left $violations router violations, $antennas antenna nets and $unrouted unrouted nets"
 }
+# 6_eco.odb was saved before the extraction, which the database in this session now holds.
+check_names
+file copy -force $out/6_eco.odb $out/6_final.odb

@@ -2,12 +2,15 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocked.tcl
 source [file dirname [info script]]/routed.tcl
+source [file dirname [info script]]/electrical.tcl
 load_clocked_stage 4_3_repair.odb placement
 set block [ord::get_db_block]
 corner_wire_rc
 estimate_parasitics -placement
 
-set_dont_use $dont_use_cells
+# The smallest buffer stays out, as at placement: a buf_1 that repair puts on a long routed net
+# breaks the limits once extracted.
+set_dont_use [concat $dont_use_cells $small_buffers]
 # The spares are dont_touch and were connected when they were made.
 suppress_message ODB 383
 
@@ -25,7 +28,12 @@ proc summary {label} {
   return [format "%-24s setup WNS %8.3f  TNS %11.3f  hold slow %7.3f  fast %7.3f  typ %7.3f" $label \
     [ns [sta::worst_slack_cmd max]] [ns [sta::total_negative_slack_cmd max]] [hold_slack slow] [hold_slack fast] [hold_slack typ]]
 }
+proc electrical {label} {
+  return [format "%-24s pins over max slew %d, over max capacitance %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
 set figures [list [summary "placement estimate"]]
+set checks {}
 
 # global route
 foreach {layer adjustment} $route_adjustments {
@@ -41,14 +49,22 @@ lappend figures [summary "global route"]
 # repaired only where it costs no setup: on the slot directory route, trading setup for hold here
 # took setup from -5.30 to -7.33 ns and still left hold 0.5 ns short, so what remains is for the
 # ECO on the routed database.
+lappend checks [electrical "global route"]
+set before [instance_names]
+start_placer
 global_route -start_incremental
-repair_design
+set macro_buffers [buffer_macro_pins $macro_input_reach $macro_output_reach $macro_pin_buffer]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+lappend checks [electrical "after repair_design"]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+# Buffers are pulled in last, since a repair after a move waits on the old routes of every moved cell.
+set pulled [pull_in_buffers $before $buffer_box_tolerance]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 lappend figures [summary "repaired"]
+lappend checks [electrical "repaired, legalized"]
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -61,6 +77,10 @@ lappend figures [summary "with antenna diodes"]
 set report [open $reports/5_grt.txt w]
 puts $report "Global route, func with test controls free, global-route parasitics scaled for each corner (ns)\n"
 puts $report [join $figures \n]
+puts $report ""
+puts $report [join $checks \n]
+puts $report "SRAM pins given a buffer: $macro_buffers"
+puts $report "new buffers pulled back to their nets: $pulled"
 puts $report "\nGlobal route ended without overflow, since it stops on any."
 puts $report "\nCells"
 dict for {kind count} [cell_counts] { puts $report [format "%-20s %7d" $kind $count] }

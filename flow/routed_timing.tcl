@@ -22,6 +22,21 @@ foreach corner [dict keys $corner_capacitance] {
   lassign [check_figures min $corner] hold_worst hold_total hold_count
   puts $report [format "%-5s %9.3f %11.3f %6d   %9.3f %9.3f %6d" $corner $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
 }
+puts $report "\nPins over their slew and capacitance limits"
+foreach corner [dict keys $corner_capacitance] {
+  set line [format "%-5s" $corner]
+  foreach {kind label} {max_slew slew max_capacitance capacitance} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -$kind -violators -max_count 1000000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach row [split $text \n] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $row -> pin]} { lappend pins $pin }
+    }
+    append line [format "  %s %5d" $label [llength [lsort -unique $pins]]]
+  }
+  puts $report $line
+}
 puts $report "\nWorst hold endpoints"
 foreach corner [dict keys $corner_capacitance] {
   foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 20 -slack_max 0.0] {

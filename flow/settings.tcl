@@ -203,6 +203,14 @@ set hold_buffer_percent 30
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 set route_congestion_iterations 100
 set route_hold_margin 0.05
+# Repair after global route pulls each new buffer back into the box of its driver and loads when it
+# stands further out than the tolerance (um), and gives each SRAM pin whose net reaches further than
+# the reach (um) a buffer of its own. The output reach is about the wire that the SRAMs' 64 fF limit
+# allows.
+set buffer_box_tolerance 20.0
+set macro_input_reach 300.0
+set macro_output_reach 150.0
+set macro_pin_buffer sg13g2_buf_4
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
@@ -216,7 +224,14 @@ set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREA
 set timing_modes {func scan_shift mbist}
 
 # ECO on the routed database
-# The hold margin covers the scan_shift port budgets, which count from test_clk and which the
-# flow's own constraints leave out, and the choice of each clock's reference register.
+# The hold margin covers the changed nets, which are timed on placement estimates until they are
+# routed and extracted again.
 set eco_hold_margin 0.05
+set eco_hold_rounds 2
+set eco_setup_margin 0.0
+# A hold round is taken out again when it costs more setup than this (ns on the worst slack, share
+# of the total).
+set eco_setup_tolerance 0.01
+set eco_tns_tolerance 0.005
 set eco_setup_passes 5
+set repeater_buffer sg13g2_buf_8

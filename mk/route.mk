@@ -4,7 +4,7 @@
 
 cts: $(BUILD_DIR)/4_3_repair.odb
 route: $(BUILD_DIR)/6_final.odb
-eco: $(BUILD_DIR)/6_eco.odb
+eco: $(BUILD_DIR)/6_final.odb
 
 ROUTE_COMMON = flow/clocked.tcl $(FLOW_COMMON)
 ROUTED_COMMON = flow/clocked.tcl flow/routed.tcl $(FLOW_COMMON) flow/paths.tcl
@@ -18,19 +18,19 @@ $(BUILD_DIR)/4_2_cts.odb: $(BUILD_DIR)/4_1_spares.odb flow/cts.tcl $(ROUTE_COMMO
 $(BUILD_DIR)/4_3_repair.odb: $(BUILD_DIR)/4_2_cts.odb flow/hold.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/hold.tcl,4_3_repair,4_2_cts)
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_3_repair.odb flow/global_route.tcl $(ROUTED_COMMON)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_3_repair.odb flow/global_route.tcl flow/electrical.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/global_route.tcl,5_1_grt,4_3_repair)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/decap.tcl $(FLOW_COMMON)
 	$(call guarded,$(OPENROAD) flow/detail_route.tcl,5_2_route,5_1_grt)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
-	$(call guarded,$(OPENROAD) flow/finish_route.tcl,6_final,5_2_route)
+$(BUILD_DIR)/6_1_fill.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
+	$(call guarded,$(OPENROAD) flow/finish_route.tcl,6_1_fill,5_2_route)
 
-# ECO on the routed database. It is not yet the database that the GDS, netlists, views and
-# sign-off take, since its antenna round has not been seen clean.
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_final.odb flow/eco.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
-	$(call guarded,$(OPENROAD) flow/eco.tcl,6_eco,6_final)
+# Repair on the extracted routed database. Its output is the one database that the GDS, netlists,
+# views, reports and sign-off take.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_1_fill.odb flow/eco.tcl flow/electrical.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
+	$(call guarded,$(OPENROAD) flow/eco.tcl,6_final,6_1_fill)
 
 # The spare stage must fail on a lattice laid for a reach of 300 um.
 .PHONY: spares-bad
@@ -53,6 +53,18 @@ routed-bad: $(BUILD_DIR)/6_final.odb
 	! BUILD_DIR=$(BUILD_DIR)/bad/routed ROUTED_STAGE=6_final MODE=func $(OPENROAD) flow/routed_timing.tcl > $(BUILD_DIR)/bad/routed.txt 2>&1
 	grep "no parasitics .*6_final_rcx_slow.spef" $(BUILD_DIR)/bad/routed.txt
 	@echo "routed-bad: the missing extraction was caught"
+
+# The routed ECO must take out a hold round that costs setup, with every cell that it added.
+.PHONY: eco-bad
+eco-bad: $(BUILD_DIR)/6_1_fill.odb
+	@rm -rf $(BUILD_DIR)/bad/eco
+	@mkdir -p $(BUILD_DIR)/bad/eco
+	ln -sf $(abspath $<) $(BUILD_DIR)/bad/eco/6_1_fill.odb
+	for corner in slow fast typ; do ln -sf $(abspath $(BUILD_DIR))/6_1_fill_rcx_$$corner.spef $(BUILD_DIR)/bad/eco/; done
+	! BUILD_DIR=$(BUILD_DIR)/bad/eco $(OPENROAD) tests/eco/hold_refused.tcl > $(BUILD_DIR)/bad/eco.txt 2>&1
+	grep "^hold round 1 refused: " $(BUILD_DIR)/bad/eco.txt
+	grep -E "^instances before ([0-9]+), after \1$$" $(BUILD_DIR)/bad/eco.txt
+	@echo "eco-bad: the hold round that cost setup was taken out"
 
 # A stage must refuse to save a database in which a net is named like an instance.
 .PHONY: names-bad

@@ -147,3 +147,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0 (16 extra iterations)
      - not yet
      - 1.335 at sizing + 1.746
+   * - `routed_eco <routed_eco.rst>`_
+     - routed ECO and global-route repair on copies of second_pass's databases
+     - -10.015 (after the ECO, flow's extraction)
+     - -6,540
+     - -0.490 / -0.606 (every mode)
+     - not run
+     - 0 router violations, 0 antenna nets
+     - 1.732 routed + 1.746

@@ -51,7 +51,7 @@ The full sign-off run of second_pass ended SIGNOFF FAIL. Seven of its groups sto
 - Spares: a repair buffer that global route put in the north-east corner stands 244 um from the nearest spare group (2 cells beyond 150 um in all). The groups are placed before the tree and the repairs, which add cells where no group reaches.
 - The flow's own IR estimate (vectorless, typ) reads 102 mV of VSS drop just north of row B, where sign-off reads 12.6 mV from the workload; the difference is not explained.
 - second_pass carries the RTL of 387b1ec and a placement from before the placement repair rework, so its setup misses by about 8 ns after routing. Its sign-off misses stand in signoff/pending with their figures.
-- Hold after routing is not closed. Global route now repairs hold only where setup allows, and the ECO stage on the routed database (flow/eco.tcl, `make eco`) that met hold on the first route's database made slow setup 1.4 ns worse there and its antenna round was not shown clean, so it is not yet in the chain that `make signoff` runs. `scan_shift` hold after routing is -1.41 ns on second_pass.
+- The routed ECO (flow/eco.tcl) is now the stage that writes 6_final.odb, and global route repairs slew and capacitance with the placement margins. On a copy of second_pass's routed database a first version of the ECO took the slew misses at slow from 712 to 290, the capacitance misses from 181 to 41 and the failing hold endpoints from 157 to 46 at fast (120 to 4 at slow in `scan_shift`), with antennas and routing clean, but setup at slow fell from -7.91 to -10.02 ns once the new nets were extracted (runs/routed_eco.rst). The repeaters, SRAM pin buffers and pulled-in buffers of the final stage have not yet been through a full routed run.
 - At global route on the reworked tree the verdict queue's registers arrive 0.33 ns late at slow, because their clock gates are fed over a 1 mm wire; a repeater there has not been tried. The tree stage now takes 12.5 minutes.
 - A placement region for the tracking core placed worse (-3.85 against -3.07 ns, runs/fence_placement.rst) and is not used. The placer counts every macro halo blockage as fixed area inside a region (GPL-0302), and its timing-driven buffering stopped on a net across the region's edge (RSZ-2008).
 - Placement repair: every `repair_timing` pass ends on RSZ-0062, the repair stage takes 26 minutes with 2 threads, and `remove_buffers` removed three or four more buffers than it was given, which is not explained. ABC's buffering builds chains of up to 25 single-load buffers, which the flow keeps.
@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, and the routed timing of each mode and corner), `make eco` (repair on the routed database and an incremental reroute, not yet taken by the GDS), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
