@@ -53,8 +53,10 @@ lappend checks [electrical "global route"]
 set before [instance_names]
 start_placer
 global_route -start_incremental
-set macro_buffers [buffer_macro_pins $macro_input_reach $macro_output_reach $macro_pin_buffer]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Only the SRAM pins that repair_design leaves over a limit get a buffer, since with the placer
+# started every insert_buffer legalizes the whole placement (about 4 minutes on 119,865 cells).
+set macro_buffers [buffer_macro_pins $macro_input_reach $macro_output_reach $macro_pin_buffer [electrical_violators]]
 lappend checks [electrical "after repair_design"]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -35,6 +35,7 @@ run_check utilization {
 
   # The outline was sized for macros and routed logic cells at the target, without spares, decap,
   # fill, taps and antenna diodes. The figure is reported and not judged.
+  set macro_area [lindex [dict get $totals macro] 1]
   set logic_area [lindex [dict get $totals logic] 1]
   set final [expr {($macro_area + $logic_area) / $core}]
   puts [format "%-4s %-10s %s" note final [format "macros and logic cells fill %.2f%% of the core, %+.2f%% against the target, logic cells %+.1f%% since synthesis" \

@@ -1,0 +1,98 @@
+Frozen RTL in the frozen outline, routed and signed off
+=======================================================
+
+This run took the frozen RTL (566b169) in the frozen outline with the reworked macro rows from the
+placement of `row_comparison <row_comparison.rst>`_ (commit 097cc47, 6 threads) through
+``make route`` at b79ecb0: spare lattice, clock tree, hold repair, global route and detailed
+route on 8 threads. The finish stage (fillers, extraction, routed timing), GDS, netlists, views
+and reports ran at 203c016, whose flow differs from b79ecb0 in the routed timing's fill margin and
+the worst-path lists. Sign-off ran in full with ``--record`` on that database (runs/signoff.csv),
+then the own checks. The routed ECO was not yet a stage of the chain at these commits, so this
+database has had no repair after detailed routing.
+
+.. image:: outline_pass.png
+
+Stage by stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (minutes)
+     - setup WNS / TNS, slow, ``func`` (ns)
+     - hold slow / fast (ns)
+     - notes
+   * - placement (27)
+     - +0.034 / 0, placement estimate, ideal clocks
+     - -0.476 / -0.204
+     - row_comparison
+   * - clock tree (11)
+     - -0.285 / -7.6
+     - -0.238 / -0.142
+     - core latency 3.36 ns mean, 0.45 ns spread at slow; 2,776 clock buffers
+   * - hold repair (2)
+     - -0.209 / -4.8
+     - +0.109 / +0.100
+     - 800 hold buffers
+   * - global route (7)
+     - -1.326 / -174 before repair, -0.911 / -157 after
+     - +0.193 / +0.050 after repair
+     - 6 extra congestion iterations, no overflow
+   * - detailed route (135)
+     - 
+     - 
+     - 61,762 violations after the first pass, 0 after iteration 13 (85 minutes); 58 antenna nets, then 5, then 0 in two rounds
+   * - routed, flow's extraction with the fill margin
+     - -0.527 / -6.1 (62 endpoints)
+     - +0.093 / -0.013 (2 endpoints)
+     - ``scan_shift`` hold -0.285 ns slow (40 endpoints)
+   * - sign-off
+     - -0.253 / -1.03 (7 endpoints)
+     - see below
+     - sign-off's extraction, no fill margin
+
+From ``build/flow/reports/5_grt.txt``::
+
+  placement estimate       setup WNS   -0.209  TNS      -4.786  hold slow   0.109  fast   0.100  typ   0.114
+  global route             setup WNS   -1.326  TNS    -173.516  hold slow  -0.194  fast  -0.088  typ  -0.117
+  repaired                 setup WNS   -0.911  TNS    -156.692  hold slow   0.195  fast   0.052  typ   0.110
+
+From ``build/flow/reports/5_route.txt``::
+
+  row area 4616567 um2, cells other than decap 1773923 um2, decap 2754990 um2 in 256909 cells, 96.9% of the free row area
+  router violations: 0
+  nets breaking an antenna rule: 0
+
+From ``build/flow/reports/4_spares.txt``::
+
+  spare groups: 147 (137 on the lattice, 4 added for reach, 6 added for the area share), 125.2 um2 each
+  spare cell area: 18403 um2, 1.11% of the logic cell area
+  farthest cell from a group: 135.6 um at (2972.9, 538.6)
+  farthest row point from a group: 135.3 um at (2504.0, 1752.7)
+
+Worst routed paths
+------------------
+
+From ``build/flow/reports/6_final_timing_func.txt`` (flow's extraction, slow capacitance with the
+fill margin)::
+
+  slack corner levels  cell   wire distance  start -> end
+ -0.527 slow  27  7.746 0.391  186.4  u_header_assembler.end_lane[3] -> u_track_core.evict_loaded
+ -0.497 slow  28  7.860 0.205  950.3  u_header_assembler.end_lane[3] -> u_straddle_store.event_grow
+ -0.451 slow  28  7.825 0.204  934.6  u_header_assembler.end_lane[3] -> u_straddle_store.event_write
+ -0.315 slow  28  7.680 0.202  826.3  u_header_assembler.end_lane[3] -> u_straddle_store.event_leaves
+ -0.305 slow  17  4.238 0.035  395.4  seg_len[8] -> seg_ready
+ -0.291 slow  39  7.789 0.096  512.9  u_header_assembler.remaining[9] -> u_header_assembler.need[10]
+ -0.155 slow  27  7.484 0.203  826.5  u_header_assembler.end_lane[3] -> u_straddle_store.event_free
+ -0.152 slow  32  7.643 0.062  236.3  u_pdu_tracker.end_left[0] -> u_track_core.pt_stretch[1]
+ -0.147 slow  28  7.756 0.097  159.8  u_header_assembler.end_lane[3] -> u_header_assembler.lost_pending
+ -0.146 slow  31  7.548 0.059  141.2  u_pdu_tracker.end_left[0] -> u_track_core.pt_stretch[6]
+
+  -0.013 fast   4  0.495 0.029 1029.9  u_range_store.queue_ranges[52] -> u_ooo_0 A_DIN[52]
+  -0.001 fast   2  0.323 0.013  697.0  u_straddle_store.queue_word[61] -> u_strad A_DIN[61]
+
+Setup now fails on logic depth, not on wires: the worst paths spend 7.5 to 7.9 ns in 27 to 39
+cells and at most 0.4 ns in wire. They start at the header assembler's end-lane register and end
+on the straddle store's eviction events, where the straddle macro in row D is about 0.9 mm away.
+The input path from ``seg_len`` to ``seg_ready`` spends 4.2 ns in 17 cells behind the 3.3 ns input
+budget. Hold in ``func`` fails by 13 ps on two register-to-SRAM data inputs about 1 mm long.
