@@ -96,3 +96,36 @@ cells and at most 0.4 ns in wire. They start at the header assembler's end-lane 
 on the straddle store's eviction events, where the straddle macro in row D is about 0.9 mm away.
 The input path from ``seg_len`` to ``seg_ready`` spends 4.2 ns in 17 cells behind the 3.3 ns input
 budget. Hold in ``func`` fails by 13 ps on two register-to-SRAM data inputs about 1 mm long.
+
+Correlation of the worst paths
+------------------------------
+
+``make correlate`` on this run's databases, with sign-off's extraction standing in for the routed
+parasitics, gives the slack of the routed database's 100 worst setup endpoints at each stage
+(placement estimate with ideal clocks, global route after its repair, routed)::
+
+  stages                        mean diff    largest       r
+  placement - routed                0.029      1.710  -0.294
+  global_route - routed            -0.700     -1.067   0.460
+  placement - global_route          0.729      2.145   0.148
+  worst slack: placement 0.034  global_route -0.911  routed -0.253
+
+   placement     global     routed  endpoint
+       0.199     -0.911     -0.253  u_track_core.evict_loaded
+       0.191     -0.903     -0.229  u_track_core.u_straddle_store.event_grow
+       0.456     -0.394     -0.189  seg_ready
+       0.224     -0.862     -0.184  u_track_core.u_straddle_store.event_write
+
+On second_pass the same table read a mean difference of 3.30 ns between placement and the routed
+database with the fitted wire RC (4.02 ns with the platform's), and global route was 0.33 ns
+optimistic. On this run the placement estimate is right on average, but the 100 endpoints lie
+within 0.4 ns of each other, so the correlation coefficient says little. Global route is now 0.70
+ns pessimistic against the routed database. The worst routed endpoints read about +0.2 ns at
+placement and lose about 0.45 ns once the clock tree is built, which is about the tree's spread at
+slow, so the next gain is in where the tree puts their launch and capture clocks.
+
+Global route needed 6 extra congestion iterations, against 16 and 17 on freeze_route and
+second_pass. Its overflow had come from the nets with pins in both bands, drawn straight across
+rows B and C on the upright layers, which the SRAMs block, and moved a few at a time into the
+corridors; they are routed at 2.26 times their bounding box against 1.15 for other nets
+(second_pass). The reworked rows cut those nets from 1,487 to 592.

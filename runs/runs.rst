@@ -155,3 +155,19 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not run
      - 0 router violations, 0 antenna nets
      - 1.732 routed + 1.746
+   * - `row_comparison <row_comparison.rst>`_
+     - detailed placement, frozen outline, reworked rows against the first plan's
+     - +0.034 (reworked), -0.133 (first plan's)
+     - 0, -0.39
+     - -0.476 / -0.204, -0.580 / -0.249
+     - not routed
+     - not run
+     - frozen core of 6.694 mm2
+   * - `outline_pass <outline_pass.rst>`_
+     - detailed route, fill, GDS, full sign-off run, frozen outline
+     - -0.253 (sign-off), -0.527 (flow's extraction with the fill margin)
+     - -1.03 (sign-off)
+     - -0.013 (``func``, fast), -0.314 (``scan_shift``, slow), sign-off
+     - 0 (6 extra iterations)
+     - 0 router violations, 0 antenna nets
+     - 1.754 routed + 1.746, 52.29% of the core
