@@ -198,3 +198,37 @@ Open
 - Global route was tried on its repair only (5_1_grt.odb of second_pass), not as a whole stage with
   its first global route, timing repair and antenna diodes.
 - The core clock mux's output capacitance (0.70 pF against 0.60) is left to the clock tree stage.
+
+Trial on outline_pass
+---------------------
+
+The ECO of ab44aee ran on a copy of outline_pass's routed database (its 6_final.odb as
+6_1_fill.odb, with the flow's extraction, slow capacitance including the fill margin) at 6 threads:
+repair, hold rounds, setup repair, incremental route and three antenna rounds (19, then 1, then 0
+nets; the last one was ``seg_src_port[5]`` through a hold cell). About two hours on a loaded
+machine. From ``build/flow/reports/6_eco_timing_func.txt`` and ``6_eco_timing_scan_shift.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction with the fill margin
+     - outline_pass before the ECO
+     - after the ECO
+   * - setup WNS / TNS, slow, ``func``
+     - -0.527 / -6.140 ns, 62 endpoints
+     - -0.359 / -4.146 ns, 47 endpoints
+   * - hold slow / fast / typ, ``func``
+     - +0.093 / -0.013 / +0.028 ns
+     - +0.225 / +0.041 / +0.100 ns
+   * - hold slow / fast / typ, ``scan_shift`` (shift budgets included)
+     - -0.285 / -0.162 / -0.196 ns
+     - +0.185 / +0.049 / +0.105 ns
+   * - pins over slew or capacitance, every corner
+     - not counted by the flow then (sign-off: 1 capacitance pin)
+     - 0
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+
+Here the ECO met hold in both modes and traded no setup; setup got 0.17 ns better. It has not been
+signed off, and the database did not go through GDS, fill and sign-off in this trial.
