@@ -232,3 +232,18 @@ machine. From ``build/flow/reports/6_eco_timing_func.txt`` and ``6_eco_timing_sc
 
 Here the ECO met hold in both modes and traded no setup; setup got 0.17 ns better. It has not been
 signed off, and the database did not go through GDS, fill and sign-off in this trial.
+
+The global-route stage of ab44aee was run whole on a copy of outline_pass's 4_3_repair.odb. It
+buffered every SRAM pin whose net reaches far, and with the placer started each insert_buffer
+legalized the whole placement, about 4 minutes each at 119,865 cells; it was stopped after 12
+inserts in 45 minutes. The stage now buffers only the SRAM pins that repair_design leaves over a
+limit. Run again (13 minutes at 4 threads), from ``5_grt.txt``::
+
+  repaired                 setup WNS   -0.942  TNS    -156.486  hold slow   0.195  fast   0.052  typ   0.110
+  global route             pins over max slew 17, over max capacitance 2
+  after repair_design      pins over max slew 0, over max capacitance 0
+  repaired, legalized      pins over max slew 11, over max capacitance 0
+  SRAM pins given a buffer: 1
+  new buffers pulled back to their nets: 17
+
+outline_pass's own global route, without these steps, repaired to -0.911 ns.
