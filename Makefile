@@ -244,8 +244,11 @@ signoff: route gds netlist views reports
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	exit $$status
 
+# The sign-off process holds about 14 GB and each DRC deck up to 8 GB, so on a 47 GB machine the
+# run takes 3 cores: at 8 and 6 cores the kernel's out-of-memory killer stopped it twice.
+SIGNOFF_CORES ?= 3
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 
 own-checks:
 	tests/own/run_own_checks.sh $(OWN_OUT) $(OWN_CHECKS)
