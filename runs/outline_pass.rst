@@ -129,3 +129,36 @@ second_pass. Its overflow had come from the nets with pins in both bands, drawn 
 rows B and C on the upright layers, which the SRAMs block, and moved a few at a time into the
 corridors; they are routed at 2.26 times their bounding box against 1.15 for other nets
 (second_pass). The reworked rows cut those nets from 1,487 to 592.
+
+Sign-off
+--------
+
+The full sign-off run was started twice on this database, at 8 and at 6 cores, and the kernel's
+out-of-memory killer stopped it both times while its DRC decks ran (the sign-off process held about
+14 GB, each DRC deck up to 8 GB, and a routed ECO trial held 13 GB beside it). Neither run gave a
+verdict or wrote runs/signoff.csv, and the Makefile now runs sign-off on 3 cores. The groups that
+ended, from the first run's log (the second repeated them up to ``corners`` with the same results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - design, size, structure, placement, antenna, equiv, crossings, coverage, parasitics, corners, grid, constrained, exceptions, sdc
+     - pass
+   * - bench, gatesim
+     - pass, 17 of 17 and 24 of 24 (MBIST on the final netlist included); beat rate 100%, verdict latency 6
+   * - power
+     - pass
+   * - slack
+     - setup -0.253 ns at slow in ``func`` and ``mbist`` (7 endpoints, -1.03 ns in all); hold -0.013 ns at fast in ``func`` and ``mbist`` (2 endpoints); hold in ``scan_shift`` -0.314 / -0.195 / -0.163 ns at slow / typ / fast (42 to 49 endpoints, ``ahb_hwdata`` into ``u_ahb_crossing.xfer_wdata``); output setup and hold pass
+   * - electrical
+     - 1 pin over capacitance (``u_straddle_store.event_span[2]`` at 304.3 fF against 300), and 15 scan ports that meet logic with no port buffer
+   * - clocks
+     - port skew and clock pin slew pass
+   * - rtl, mutants, macros, routing, ir, drc, lvs, levels, goals
+     - no verdict (run stopped); of the DRC decks, the three that ended reported no error
+
+The electrical group's port-buffer item comes from the scan stitch, which connects the scan ports
+after the port buffers are put in; the flow now buffers them at legal placement (tried on this
+run's placement: 7 scan inputs and 10 scan outputs buffered, the chains still walk end to end).
