@@ -8,7 +8,7 @@ The picture is the routed database of run `outline_pass`: the frozen RTL in the 
 
 ## Targets and results
 
-Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `outline_pass` took the frozen RTL through placement (097cc47), the tree and routing (b79ecb0) and the finish stage, GDS and views (203c016), and its full sign-off run is recorded in runs/signoff.csv and runs/outline_pass.rst. It has had no repair after detailed routing, since the routed ECO joined the chain later (ab44aee). `make signoff` of one clean checkout has not yet been run on the current flow.
+Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `outline_pass` took the frozen RTL through placement (097cc47), the tree and routing (b79ecb0) and the finish stage, GDS and views (203c016), and the sign-off groups that ended before its runs were stopped are in runs/outline_pass.rst; runs/signoff.csv still holds second_pass's full run. It has had no repair after detailed routing, since the routed ECO joined the chain later (ab44aee). `make signoff` of one clean checkout has not yet been run on the current flow.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
