@@ -15,7 +15,7 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | outline_pass sign-off, 203c016 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | outline_pass sign-off, 203c016 |
 | testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items, 24 of 24 gate-level items | outline_pass sign-off, 203c016 |
-| mutants (all, control) | 85% and 70% | 29 of 30, 19 of 20 (96.7%, 95%) | CI, ecdb9a5 |
+| mutants (all, control) | 85% and 70% | 96.7%, 95% (the same two survivors) | CI, c805f55 |
 | line and branch coverage | 90% | pass | outline_pass sign-off, 203c016 |
 | cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | outline_pass, 097cc47 |
 | outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | outline_pass, 097cc47 |
@@ -36,7 +36,9 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | outline_pass own checks |
 | DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | no verdict: both sign-off runs were stopped by the out-of-memory killer before DRC and LVS ended; the three DRC decks that ended reported no error | outline_pass, 203c016 |
 | static IR drop at the workload | 1.6% per rail | not reported, as above | outline_pass, 203c016 |
-| CI run time | about 20 minutes | 25.5 minutes with coverage, on a loaded machine | CI, ecdb9a5 |
+| CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
+
+Closed on outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, decap, spares and the scan flush. Open: setup, hold, one capacitance pin and the scan port buffers, and DRC, LVS and IR drop, which have no verdict on this database.
 
 The first full sign-off run of outline_pass passed the design, size, bench, structure, placement, antenna, equivalence, crossings, coverage, parasitics, corners, grid, power, gate-level, constraint and SDC groups, and missed setup, hold and two electrical items, each listed in signoff/pending. It was stopped by the kernel's out-of-memory killer after 82 minutes, while its DRC decks ran beside a routed ECO trial and CI, and a second run at 6 cores was stopped the same way, so neither gave a verdict or a record; the Makefile now runs sign-off on 3 cores.
 
