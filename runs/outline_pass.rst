@@ -156,8 +156,10 @@ ended, from the first run's log (the second repeated them up to ``corners`` with
      - 1 pin over capacitance (``u_straddle_store.event_span[2]`` at 304.3 fF against 300), and 15 scan ports that meet logic with no port buffer
    * - clocks
      - port skew and clock pin slew pass
-   * - rtl, mutants, macros, routing, ir, drc, lvs, levels, goals
-     - no verdict (run stopped); of the DRC decks, the three that ended reported no error
+   * - lvs (a later run of the lvs, ir and routing groups alone, at 3 cores)
+     - pass, 12 of 12, the SRAMs as the kit's black boxes
+   * - rtl, mutants, macros, routing, ir, drc, levels, goals
+     - no verdict (runs stopped; the IR and routing groups had not ended when this record was written); of the DRC decks, the three that ended reported no error
 
 The electrical group's port-buffer item comes from the scan stitch, which connects the scan ports
 after the port buffers are put in; the flow now buffers them at legal placement (tried on this
