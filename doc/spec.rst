@@ -18,7 +18,7 @@ clock          period       setup uncertainty (3%)  drives
 
 Hold uncertainty is 50 ps for every clock, and timing uses the kit's corners with 5% OCV. Setup is closed at slow (1.08 V, 125 C). Hold is closed at both slow and fast (1.32 V) in every mode, because the SRAM input hold binds at slow (see Timing budgets). Power is estimated at typical.
 
-Sign-off times three modes. Each is fixed by case analysis on the three test pins.
+Sign-off times three modes. Each is fixed by case analysis on the three test pins, and ``scan_shift`` also holds both resets at 1, since the tester keeps them released while it shifts.
 
 .. list-table::
    :header-rows: 1
@@ -79,46 +79,148 @@ The longest chain is the last two rows together, 68.3 ns, so 100 ns leaves about
 Pipeline
 --------
 
-A segment's first beat is transferred at edge A0. The table gives what is registered at each edge for a segment of n beats.
+The pipeline takes one beat per cycle and never stalls after the input register. Back-pressure is applied only at the registered ``seg_ready``. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free places than the pipeline can still fill (see Verdict queue). Edges are counted from the edge that transfers a segment's first beat, A0. A segment has n beats, and we write m for max(n, 2), because a one-beat segment ends a cycle late (see Segment end).
 
-============ ==========================================================================================
-edge         registered
-============ ==========================================================================================
-A0           beat 0 and its descriptor in the input register, and the bucket address in the four connection SRAMs
-A1           connection read data, next to the macros
-A2           way compare done. The session index goes to the session, OOO and straddle SRAMs, the initiator index to the LUN SRAM, and the straddle slot is found in the directory
-A3           session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro, and the slot's directory fields. Beat 0 reaches the tracker stage (input register plus three delay stages)
-A3+k         beat k in the tracker's position stage (sequence, markers, ranges), one beat per cycle
-A4+k         beat k in the header assembler (alignment, CRC32C, fields, checks)
-A(5+j)       verdict of a header that completes in beat j, in the tracking core's verdict buffer, and on the port
-A(6+j)       the verdict is transferred, with ``vrd_ready`` high
-A(6+n)       session write-back on port B, range and straddle write-backs
-============ ==========================================================================================
+Stage timing
+~~~~~~~~~~~~
 
-The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, each later step would move one edge and a verdict would leave at A(7+j), over the latency bound. As built, a verdict leaves six cycles after the beat that completes its header, on the bound with nothing spare. For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1 and its verdict at A7. The plan had one tracker stage and five cycles. Beat 0 and its session state arrive together at A3, so the parse was split into a position stage and an assembler stage to fit the cycle, which cost one edge. A header that resumes from a straddle slot and completes in beat 0 also leaves at A6, because its slot word is read at A2 with the session state.
+The table gives what is registered at each edge. A stage works on its beat in the cycle after the edge that registers it.
 
-The two tracker stages handle one beat per cycle each. The position stage makes the sequence checks, removes markers and finds the range jumps. The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdict. Back-pressure is applied only at the registered ``seg_ready``, and the pipeline after the input register never stalls. The verdict queue (a holding register and 12 entries, bypassed when empty) absorbs a stalled ``vrd_ready``, and ``seg_ready`` falls when the queue has fewer free entries than the pipeline can still fill (see Verdict queue).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-The position stage fits its cycle by keeping the late signals away from wide arithmetic. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores, and the choice between the two results is made only at the registers. That choice (the carry, whether the segment follows its own session with no table write since) is registered a cycle ahead, from the session on its way into the lookup register and from a table write that lands with it, so its 250 or so selects wait for no session compare. Four kept copies share the load. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of expected and of the next marker without a carry chain. Whether the first beat reaches the marker, whether the segment starts at or before expected and whether it starts inside the window take the sign of each difference from its borrow alone and test its upper bits in the same way. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end, so the packing is a shift. At the first beat each range is also set against the segment start, together with the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full. The stored state and ranges reach the stage late, over the wires from the stores, so their sums with the segment start (the range ends, the window and the gap sum) are made as one carry-save row and a parallel-prefix carry rather than a ripple. The gap sum's constant part, minus twice the start less 8, is registered beside the start. These values move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump therefore compare registers only with the last beat's byte count, and only in the few low bits that the count can reach. A one-beat segment ends a cycle after its beat, with its count held in a register, so the compares that decide the jump are made with both counts and picked after. The next marker after the end is formed both for a jump that passes a marker and for one that does not, and the jump picks between them last.
+   * - edge
+     - registered
+   * - A0
+     - beat 0 and its descriptor in the input register, and the bucket address, hashed from the pins, in the four connection SRAMs
+   * - A1
+     - connection read data, in registers next to the macros
+   * - A2
+     - way compare done. The session index is at the session, OOO and straddle SRAMs, the initiator index at the LUN SRAM, and the straddle slot is found in the directory
+   * - A3
+     - session state, OOO ranges, LUN mask row and the straddle slot word, each next to its macro, and the slot's directory fields. Beat 0 reaches the tracker stage, after the input register and three delay stages
+   * - A3+k
+     - beat k at the position stage (sequence, markers, ranges), one beat per cycle
+   * - A4+k
+     - beat k at the header assembler (alignment, CRC32C, fields, checks)
+   * - A5+j
+     - verdict of a header that completes in beat j, in the tracking core's verdict buffer and offered on the port
+   * - A6+j
+     - that verdict transferred, with ``vrd_ready`` high
+   * - A(m+3)
+     - the position stage has ended the segment. Its range write-back is in the range write queue, which writes the macros on the next edge that no lookup read takes
+   * - A(m+4)
+     - the header assembler has ended the segment (the write-back edge). The segment-end verdicts are in the verdict buffer, the session write-back is in the session store's queue stage, and the straddle slot change is picked
+   * - A(m+5)
+     - the session write in the port B registers. The straddle directory takes the slot change, and the slot word enters its write queue
+   * - A(m+6)
+     - the session write lands on port B. The slot word is written on this edge or, behind a lookup read, on the next
 
-The assembler's cycle is set by a header that ends in a beat and the next one that starts behind it. The position stage therefore registers two other forms of each beat's byte count beside the packed bytes. The gap below the window (8 less the count) lets the assembler shift the beat so that it ends at lane 7, and every CRC window, the running one and the three from which a new header can start, works on that aligned beat. A window that starts at lane f picks its sum, with the start value's constant for its length already folded in, by the gap plus f. A new header starts below the beat's count, so the gap plus f is at most 8, which an assertion checks. An inverted copy of the gap, which synthesis keeps apart, serves these picks. The fill flags say for each n from 1 to 8 whether the beat holds at least n bytes. Whether the open header ends in the beat, whether a new one fits and whether another starts behind the end are then read from the flags at the low bits of the other operand, with no subtract of the count before them. After a regain the marker's value can only fit in the beat when its upper 21 bits are zero, and the position stage registers that flag beside the value, so no wide compare stands in front of the fields. An assertion checks the flag against the value. Header offsets add the start lane to the beat's sequence number in the low three bits, and the carry picks the upper part or the upper part plus one, which the position stage registers beside the sequence number. A resumed header's offset takes its distance off in the low eleven bits in the same way.
+For example, in a two-beat segment whose header ends in beat 1, beat 1 is transferred at A1, its verdict is formed at A6 and transferred at A7, and the session is written back at A8.
 
-A new header still needs 48 bytes (52 with a header digest) and four for each unit of its TotalAHSLength, less the bytes it has in the beat. For a start in lane 0 to 3 that is 40 plus the gap (and the digest), plus the TotalAHSLength byte and the lane side by side in one word, so each lane's need is one add of registers. The data length is formed on the edge after the one that takes header byte 7, from the registered DataSegmentLength. A header ends at least 40 bytes after its byte 7, which is five beats or more, so the length is never read before it is formed, and an assertion checks this. Remaining counts less the beat's bytes take their upper part by the borrow of the low four bits. At a jump a count less the stretch and less the bytes taken is one three-operand subtract, which synthesis builds as a carry-save row and one adder.
+Latency. A verdict leaves six cycles after the beat that completes its header, which is the bound with nothing spare. The key hash is computed from the input pins, before any register, so the connection table captures its address at A0 itself. If the 4-tuple were registered first, every later step would move one edge and a verdict would leave at A(7+j), over the bound.
 
-After a jump the remaining count is picked without waiting for the lost-header decision, because a lost header leaves the session out of sync, where the count is never read. An assertion checks that the session stays out of sync for as long as such a count stands. The digest check forms each lane's share of the residue from the data alone, so the header's end lane only clears whole shares near the compare. Whether a jump loses the header compares the length or the remaining count with the stretch plus the bytes the beat takes. The compare is made from its own borrow, a carry-free test of bits 24 to 4 and a four-bit difference, so the beat's count and end lane meet it only at the end. A header that opens in the beat is lost at the jump whatever the count, so the compare is picked without waiting for the window start, and an assertion checks that the pick agrees whenever no header opens. The slot register takes the directory's pick at every write-back that can save, because one that closes the header clears the slot's valid bit, so its enable waits for neither the digest nor the jump. An assertion checks that a write-back that takes the pick without saving leaves the valid bit low, since the slot value it then holds is never read. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
+The plan had one tracker stage and five cycles. Beat 0 and its session state arrive together at A3, so the parse was split into a position stage and an assembler stage to fit the cycle, which cost one edge. Each of the two stages handles one beat per cycle.
+
+A header that resumes from a straddle slot and completes in beat 0 also leaves at A6, because its slot word is read at A2 with the session state.
+
+A segment end gives its verdicts at A(m+4). For n of 2 or more that is the edge of the last beat's own verdict. A one-beat segment with a framing error or without a connection ends at A5 instead, together with its beat.
+
+Position stage
+~~~~~~~~~~~~~~
+
+The position stage makes the sequence checks, removes markers and finds the range jumps. It fits its cycle by keeping the late signals away from wide arithmetic, in the following ways.
+
+Two sources. A first beat is measured against both sources of its session state, the stage's own result for the segment before and the stores. The choice between the two results is made only at the registers.
+
+Carry. The choice is the carry, which is 1 when the segment follows its own session with no table write since. It is registered a cycle ahead, from the session on its way into the lookup register and from a table write that lands with it, so its 250 or so selects wait for no session compare. Four kept copies share the load, and an assertion checks the carry against its definition.
+
+Taken and near. Whether the first beat is taken at all, and whether a marker lies near it, come from the upper bits of ``expected`` and of the next marker without a carry chain.
+
+Signs. Whether the first beat reaches the marker, whether the segment starts at or before ``expected`` and whether it starts inside the window take the sign of each difference from its borrow alone, and test its upper bits without a carry chain as well.
+
+Packing. The bytes kept in a beat always form one run of lanes, because a marker covers the beat either from its start or up to its end. The packing is therefore a shift.
+
+Ranges at the first beat. At the first beat each range is set against the segment start. The stage also forms the sum of the distances of a range after the start and a range before it, which decides the nearer of the two when the table is full.
+
+Late sums. The stored state and ranges reach the stage late, over the wires from the stores. Their sums with the segment start (the range ends, the window and the gap sum) are therefore made as one carry-save row and a parallel-prefix carry rather than a ripple. The gap sum's constant part, minus twice the start less 8, is registered beside the start, and an assertion checks it.
+
+Moving values. The range ends, the window and the gap sum move down by 8 with every beat. At the segment end the merge, the widening of the nearest range and the jump then compare registers only with the last beat's byte count, and only in the few low bits that the count can reach.
+
+One-beat end. A one-beat segment ends a cycle after its beat, in the gap that ``seg_ready`` leaves behind it, with its byte count held in a register. The compares that decide the jump are made with both counts, the beat's and the held one, and picked after.
+
+Next marker. The next marker after the end is formed both for a jump that passes a marker and for one that does not, and the jump picks between them last.
+
+Header assembler
+~~~~~~~~~~~~~~~~
+
+The assembler aligns bytes, takes the 64-bit CRC32C step, extracts fields and forms the verdicts. Its cycle is set by a header that ends in a beat and the next one that starts behind it. The position stage therefore registers two other forms of each beat's byte count beside the packed bytes, the gap and the fill flags.
+
+Gap. The gap below the window is 8 less the count. The assembler shifts the beat by the gap so that the beat ends at lane 7, and every CRC window works on that aligned beat, the running one and the three from which a new header can start. An inverted copy of the gap, which synthesis keeps apart, serves the picks below.
+
+Window sums. A window that starts at lane f picks its sum, with the start value's constant for its length already folded in, by the gap plus f. A new header starts below the beat's count, so the gap plus f is at most 8, which an assertion checks. For example, a beat of 5 bytes has a gap of 3, and a header that starts in its lane 4 picks its sum at 7.
+
+Fill flags. For each n from 1 to 8 a flag says whether the beat holds at least n bytes. Whether the open header ends in the beat, whether a new one fits and whether another starts behind the end are read from the flags at the low bits of the other operand, with no subtract of the count before them.
+
+Marker value. After a regain the marker's value can only fit in the beat when its upper 21 bits are zero. The position stage registers that flag beside the value, so no wide compare stands in front of the fields, and an assertion checks the flag against the value.
+
+Offsets. A header's offset adds the start lane to the beat's sequence number in the low three bits. The carry picks the upper part or the upper part plus one, which the position stage registers beside the sequence number, and an assertion checks that pair. A resumed header's offset takes its distance off in the low eleven bits in the same way.
+
+Header need. A new header needs 48 bytes (52 with a header digest) and four for each unit of its TotalAHSLength, less the bytes it has in the beat. For a start in lane 0 to 3 that is 40 plus the gap (and the digest), plus the TotalAHSLength byte and the lane side by side in one word, so each lane's need is one add of registers. For example, a header with a TotalAHSLength of 1 and no digest that starts in lane 2 of a full beat needs 40 + 0 + (4 x 1 + 2) = 46 more bytes.
+
+Data length. The data length is formed on the edge after the one that takes header byte 7, from the registered DataSegmentLength. A header ends at least 40 bytes after its byte 7, which is five beats or more, so the length is never read before it is formed, and an assertion checks this.
+
+Remaining counts. A remaining count less the beat's bytes takes its upper part by the borrow of the low four bits. At a jump a count less the stretch and less the bytes taken is one three-operand subtract, which synthesis builds as a carry-save row and one adder.
+
+Segment end
+~~~~~~~~~~~
+
+The assembler applies the range jump, forms the segment-end verdicts and writes the session back. Its late decisions are kept off the wide selects in the following ways.
+
+Count after a jump. After a jump the remaining count is picked without waiting for the lost-header decision, because a lost header leaves the session out of sync, where the count is never read. An assertion checks that the session stays out of sync for as long as such a count stands.
+
+Digest. The digest check forms each lane's share of the residue from the data alone, so the header's end lane only clears whole shares near the compare.
+
+Jump loss. Whether a jump loses the header compares the length or the remaining count with the stretch plus the bytes the beat takes. The compare is made from its own borrow, a carry-free test of bits 24 to 4 and a four-bit difference, so the beat's count and end lane meet it only at the end.
+
+Header opened in the beat. A header that opens in the beat is lost at the jump whatever the count. The compare is therefore picked without waiting for the window start, and an assertion checks that the pick agrees whenever no header is open at the end.
+
+Slot register. The slot register takes the directory's pick at every write-back that can save, because one that closes the header clears the slot's valid bit. Its enable waits for neither the digest nor the jump. An assertion checks that a write-back that takes the pick without saving leaves the valid bit low, since the slot value it then holds is never read.
+
+Parse fields. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
 
 Verdict queue
 ~~~~~~~~~~~~~
 
-The header assembler forms at most two verdicts in a cycle. A beat gives one for a header that ends or is lost in it, and the segment end adds a lost header at a range jump, a framing or no-connection verdict, or both. A beat that detects a framing error carries no bytes, so no cycle forms three. The tracking core registers both verdicts in its verdict buffer, and the queue takes them on the next edge. The first is offered on the port in that cycle when nothing older waits. A verdict that the buffer manager does not take goes to the holding register and any later one to the 12 entries, so verdicts leave in the order they were formed.
+The header assembler forms at most two verdicts in a cycle. A beat gives one for a header that ends or is lost in it, and the segment end adds a lost header at a range jump, a framing or no-connection verdict, or both. A beat that detects a framing error carries no bytes, so no cycle forms three.
 
-The buffer used to be three entries deep and fed the queue one verdict per cycle. That cannot keep up with two-beat segments of three verdicts, where the first beat completes the session's open header and the second is a framing error that reaches an out-of-order range holding the next header's start. The port also takes only one verdict per cycle, so no queue takes a stream of them at one beat per cycle. Two of them back to back overflowed the buffer (review row B9). Now the extra verdicts wait in the queue like those of a stalled ``vrd_ready``, and the room count below holds ``seg_ready`` low for as long as they need. The interface specification gives what a sender sees.
+Order. The tracking core registers both verdicts in its verdict buffer, which fills its first place first, and the queue takes them on the next edge. The first is offered on the port in that cycle when nothing older waits. A verdict that the buffer manager does not take goes to the holding register and any later one to the 12 entries, so verdicts leave in the order they were formed.
 
-Each queue entry takes its word from the first or the second verdict by the write pointer alone, so ``vrd_ready`` reaches the entry clock gates but no entry data. When the second verdict is queued without the first (the first left on the port or went to the holding register), the queue is empty, so we write it one entry on and move the read pointer past the unused entry.
+Two verdicts a cycle. The buffer used to be three entries deep and fed the queue one verdict per cycle. That cannot keep up with two-beat segments of three verdicts, where the first beat completes the session's open header and the second is a framing error that reaches an out-of-order range holding the next header's start. The port takes only one verdict per cycle, so no queue takes a stream of them at one beat per cycle, and two of them back to back overflowed the buffer (review row B9). Now the extra verdicts wait in the queue like those of a stalled ``vrd_ready``, and the room count below holds ``seg_ready`` low for as long as they need. The interface specification gives what a sender sees.
 
-Room. ``seg_ready`` is registered, so the count must also cover a beat in the next cycle. A beat can still give one verdict, or two when it ends its segment. At each edge the queue adds the verdicts formed and not transferred, this reserve for every beat from its transfer up to the edge that forms its verdicts, and two for the next beat, and ``seg_ready`` is 1 in the next cycle only while the sum is at most 13. The beat delay line counts the reserves of the beats in flight. The compares against the registered part are made ahead, and only the weight of the beat on the pins and this edge's drain select among them.
+Entry writes. Each queue entry takes its word from the first or the second verdict by the write pointer alone, so ``vrd_ready`` reaches the entry clock gates but no entry data. When the second verdict is queued without the first, because the first left on the port or went to the holding register, the queue is empty. We then write it one entry on and move the read pointer past the unused entry.
 
-Depth. With ``vrd_ready`` high, a stream of two-beat segments holds a reserve for six beats, 9 verdicts for three segment ends and three other beats. Two more for the next beat make 11, the least that takes the stream at one beat per cycle. The holding register and 12 entries give 13, which leaves two places for verdicts that wait behind another formed in the same cycle. The plan's 8 entries cut the rate of two-beat segments once the verdict stage moved a cycle later. Under a long stall the queue fills until its verdicts and the two places for the next beat reach 13, so it takes 12 one-beat segments of one verdict each and not a 13th (review row B7). A 13th could be taken only if the block knew that the next segment gives one verdict, and a one-beat segment can give two.
+Room. ``seg_ready`` is registered, so the count must also cover a beat in the next cycle. At each edge the queue adds up the terms below, and ``seg_ready`` is 1 in the next cycle only while the sum is at most 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - term
+     - counts
+   * - verdicts waiting
+     - every verdict formed and not transferred (verdict buffer, holding register and entries)
+   * - beats in flight
+     - a reserve for every beat from its transfer up to the edge that forms its verdicts, that is, for each beat transferred on this edge or on one of the five edges before it, and on the sixth for a one-beat segment. The reserve is none for a discarded beat, two for a beat that has ``seg_last`` or detects a framing error, and one for any other beat
+   * - next beat
+     - two
+
+The beat delay line counts the reserves of the beats in flight. The compares against the registered part are made ahead, and only the weight of the beat on the pins and this edge's drain select among them.
+
+Depth. With ``vrd_ready`` high, a stream of two-beat segments holds a reserve for six beats, 9 verdicts for three segment ends and three other beats. Two more for the next beat make 11, the least that takes the stream at one beat per cycle. The holding register and 12 entries give 13, which leaves two places for verdicts that wait behind another formed in the same cycle. The plan's 8 entries cut the rate of two-beat segments once the verdict stage moved a cycle later.
+
+Long stall. Under a long stall the queue fills until its verdicts and the two places for the next beat reach 13. It therefore takes 12 one-beat segments of one verdict each and not a 13th (review row B7). A 13th could be taken only if the block knew that the next segment gives one verdict, and a one-beat segment can give two.
 
 Units
 -----
@@ -215,30 +317,156 @@ age rank                      6      directory flops, for eviction of the earlie
 
 The fields of a slot take 98 bits and the word holds 64, so the LUN, TotalAHSLength and distance stay in flops. A second word per slot would need a second access per segment, which the macro does not have (review row S2).
 
-Every lookup reads the word of the slot it finds, at A2, and every save writes the whole word through a two-entry write queue that drains on edges without a lookup read. A segment therefore makes at most one slot read and one slot write. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2. A cut takes any free slot and evicts the header opened earliest only when all 64 are open.
+Access. Every lookup reads the word of the slot it finds, at A2. Every save writes the whole word through a two-entry write queue that drains on edges without a lookup read. A segment therefore makes at most one slot read and one slot write.
 
-Directory timing. A segment end picks its slot on the edge of its write-back. The pick reads only the directory flops and the segment's slot and session, and takes the slot that the tracker still holds for the segment, else the first free slot, else the slot of rank 0. It therefore runs beside the header assembler's last beat, and only the register enables wait for the save itself. The first free slot is found from a prefix tree over the owned bits rather than a chain through the 64 slots, and an assertion checks that it is the lowest free one. The flops, the ranks and the write queue take the change one edge later from a register that holds it, the pending change. The lookup, the read side and the next pick each look at the pending change as well, so to them the change lands on the write-back edge. The header assembler ends a segment on edge A(max(n, 2) + 4), and the next segment starts at least max(n, 2) edges after it. Only a one-beat segment with a framing error ends an edge earlier, and it never saves. Saves are therefore at least two edges apart, so no change is pending when a save is picked, which an assertion checks.
+Owner match. Owners are matched against both ways' session fields during the way compare, so the slot is known at A2.
 
-Age. Each open slot has a rank, the number of open slots whose header was opened earlier, and a cut into a full directory evicts the slot of rank 0. A slot leaves its rank when it is freed, cleared, evicted, or given a header that the saving segment opened, and every younger rank drops by one. A slot given a new header takes the highest rank. So a segment that completes its session's open header and cuts the next one moves its slot to the youngest rank, and eviction follows the time each header was opened. Because the cleared slot's rank is only known on the clear's own edge, the ranks drop for a clear one edge later. A directory with that drop still pending has a free slot, so no eviction reads a rank before it drops. The rank of the pending change's slot is registered with the change, and the drops it causes compare every rank with that register instead of picking the rank through the 64 slot flags. Only a slot that the segment already holds can leave with younger slots behind it, because an evicted slot has rank 0, so the registered rank is read from the segment's slot register, a register itself, with the drops landing on the same edge applied. An assertion checks it against the slot flags whenever a slot leaves.
+Allocation. A cut takes any free slot, in practice the lowest (see Directory timing), and evicts the header opened earliest only when all 64 are open.
 
-Read side. In the cycle after A2 the slot found at A2, or the one that the pending change gives the session, selects the slot's fields from the directory, and they are registered at A3 with the newest queued word for the slot. In the tracker's first cycle only a change picked at A3 is left, and it can only take the slot away, by an eviction or a free. An eviction picked at A4 is flagged to the header assembler with the load.
+The slot side of a segment runs on these edges, with m = max(n, 2) as in Stage timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - slot and directory
+   * - A2
+     - the slot word is read, and the owner match gives the slot. A slot that the pending change gives the session is taken from the change
+   * - A3
+     - the slot's directory fields and the newest queued word for the slot are registered beside the read word
+   * - A4
+     - an eviction of the loaded slot, picked on this edge, is flagged to the header assembler with the load
+   * - A(m+4)
+     - the write-back edge. The segment end picks its slot, and the change is held in the pending change register
+   * - A(m+5)
+     - the directory flops, the ranks and the write queue take the pending change
+   * - A(m+6)
+     - the slot word is written, or on the next edge behind a lookup read
+
+Directory timing
+^^^^^^^^^^^^^^^^
+
+Pick. A segment end picks its slot on its write-back edge. The pick takes the slot that the tracker still holds for the segment, else the first free slot, else the slot of rank 0. It reads only the directory flops and the segment's slot and session, so it runs beside the header assembler's last beat, and only the register enables wait for the save itself.
+
+First free slot. The first free slot is found from a prefix tree over the owned bits rather than a chain through the 64 slots. An assertion checks that it is the lowest free one.
+
+Pending change. The flops, the ranks and the write queue take the change one edge later, from the pending change register. The lookup, the read side and the next pick each look at the pending change as well, so to them the change lands on the write-back edge.
+
+Save spacing. The header assembler ends a segment on edge A(m + 4), and the next segment starts at least m edges after it. Only a one-beat segment with a framing error or without a connection ends an edge earlier, and neither saves. Saves are therefore at least two edges apart, so no change is pending when a save is picked, which an assertion checks.
+
+Age
+^^^
+
+Rank. Each open slot has a rank, the number of open slots whose header was opened earlier. A cut into a full directory evicts the slot of rank 0.
+
+Leaving. A slot leaves its rank when it is freed, cleared, evicted, or given a header that the saving segment opened, and every younger rank drops by one.
+
+Renewal. A slot given a new header takes the highest rank. So a segment that completes its session's open header and cuts the next one moves its slot to the youngest rank, and eviction follows the time each header was opened (review row B8).
+
+Clear. The cleared slot's rank is only known on the clear's own edge, so the ranks drop for a clear one edge later. A directory with that drop still pending has a free slot, so no eviction reads a rank before it drops.
+
+Registered rank. The rank of the pending change's slot is registered with the change, and the drops it causes compare every rank with that register instead of picking the rank through the 64 slot flags. Only a slot that the segment already holds can leave with younger slots behind it, because an evicted slot has rank 0. The registered rank is therefore read from the segment's slot register, a register itself, with the drops landing on the same edge applied. An assertion checks it against the slot flags whenever a slot leaves.
+
+For example, with slots 5, 9 and 12 open at ranks 0, 1 and 2, a segment that completes the header of slot 9 and opens a new one there gives slot 9 rank 2, and slot 12 drops to rank 1. Slot 5 keeps rank 0 and is still the first to be evicted.
+
+Read side
+^^^^^^^^^
+
+Fields. In the cycle after A2 the slot found at A2, or the one that the pending change gives the session, selects the slot's fields from the directory. They are registered at A3 with the newest queued word for the slot.
+
+First tracker cycle. In the tracker's first cycle only a change picked at A3 is left, and it can only take the slot away, by an eviction or a free.
+
+Late eviction. An eviction picked at A4 is flagged to the header assembler with the load.
 
 Hazards and forwarding
 ----------------------
 
-The rules seen at the ports are in the interface specification, section Races. This section lists what the pipeline does to meet them.
+The rules seen at the ports are in the interface specification, section Races. This section lists what the pipeline does to meet them. The table gives each hazard and its remedy, and the paragraphs after it give the rules in detail.
 
-Session state. A segment reads its session at A2, and the segments before it write back at A(6+n) of their own timing, so several writes can be in flight across the read edge, and one can land on it. The two-port macro returns undefined data when port A reads the word that port B writes on the same edge. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store therefore compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest. The select is registered one-hot beside the read data, in eight kept copies that each drive 16 bits, and the and-or pick sits after the read register, in the tracker's cycle. The match with the write on the read edge is registered for the sessions of both ways and picked on A2 by the registered way, so the way compare reaches no select. The select is formed on A2 and registered on A3, which needs lookups at least two edges apart. They are, because a first beat never follows a one-beat segment's beat directly, and an assertion checks it. The tracker's copy of the select is registered in the same way. The range store reads its clear flag for both ways and picks by the way compare last.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-Open header between back-to-back segments. The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match. Any earlier segment of the session has written back by A2 of a segment that does not follow it, and the read side takes that change from the pending change. An assertion checks that no change of the session's own is picked at A3 for a segment that loads its slot.
+   * - hazard
+     - case
+     - remedy
+   * - session state
+     - writes of earlier segments and of software land on or after a segment's read edge A2, and the two-port macro returns undefined data for a word read and written on the same edge
+     - the session store forwards the newest write that lands on or after the read's address edge, and the next segment of the same session takes the state from the tracker
+   * - open header between back-to-back segments
+     - the next segment of a session looks up the straddle directory at A2, before the segment ahead has updated it
+     - the tracker forwards the open header of the segment it has just finished
+   * - out-of-order ranges
+     - the single-port range macros are read by every lookup at A2, and write-backs come at any edge
+     - write-backs wait in a two-entry queue that yields to the lookup read, and a lookup forwards from the queue
+   * - AHB session write
+     - software rewrites a session while segments of it are in flight
+     - the write is ordered where it lands, forwarded like a write-back, and cancels the updates of segments that did not receive it
+   * - eviction
+     - a cut evicts an open header whose session has segments in flight
+     - the eviction is forwarded by slot, and the segments report the header lost once
+   * - SRAM pins at reset
+     - an asynchronous clear changes an SRAM input inside its hold window and corrupts the word being written
+     - every register that drives an SRAM pin is reset on a clock edge
 
-Out-of-order ranges. The OOO macros have one port each, and the lookup read at A2 always takes it. Every range write-back goes into a two-entry write queue, and the head of the queue writes both macros on each edge that no lookup read takes. Lookups are at least two edges apart, so the head waits at most one edge. Two write-backs land on consecutive edges only when a segment of two or more beats is followed directly by a one-beat segment, and the second entry is there for that case, which overran a single holding register in the pipeline model (review row B2). A lookup takes the newer queued entry of its session, else the older, else a head that was written on the edge after its read, else the read data. That choice is registered one-hot a cycle ahead from the queue's next state, so the write-back, which comes late from the tracker, reaches no select. The straddle word goes through its own two-entry write queue, and a read takes the newest queued word for its slot.
+Session state
+~~~~~~~~~~~~~
 
-AHB session writes. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back. It cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update. The write also clears the session's ranges without touching the macros. It drops the session's entries from the range write queue and sets the session's stale flag, and a stale session reads its ranges as zero until its next range write-back clears the flag one edge later. The 512 stale flags stay in band N beside the way compare (see Floorplan). Finally the write frees the session's straddle slot, so an old header is never resumed.
+Writes in flight. A segment reads its session at A2, and the segments before it write back at A(m+6) of their own timing. Several writes can therefore be in flight across the read edge, and one can land on it.
 
-Eviction. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot. A segment of the evicted session that started before the evicting one has written back already, and one that started after it meets the eviction at its lookup, its read side or, at the latest, its load at A4. A session write cancels the write-back of its session's segments in flight. A slot that the tracker still holds at a write-back therefore names the segment's session, so a late write-back of the evicted session cannot free the new owner's slot. The pick takes the tracker's slot without reading the owner bits, and an assertion checks it against them. A session write clears only the slot that names its own session.
+Forwarding. The next segment of the same session takes the state straight from the tracker, without waiting for the write-back. The session store compares the session index with every write that lands on or after the read's address edge, write-backs and AHB writes alike, and selects the newest.
 
-SRAM pins. Every register that drives an SRAM pin (address, data, mask, enables and the BIST pattern) is reset synchronously from the synchronized core reset. An asynchronous clear would change an SRAM input at an arbitrary time, possibly inside its hold window after an SRAM clock edge, and corrupt the word being written. No logic stands between an SRAM output and its register.
+Select timing. The select is registered one-hot beside the read data, in eight kept copies that each drive 16 bits, and the and-or pick sits after the read register, in the tracker's cycle. The match with the write on the read edge is registered for the sessions of both ways and picked on A2 by the registered way, so the way compare reaches no select. The tracker's copy of the select is registered in the same way, and an assertion checks every copy.
+
+Lookup spacing. The select is formed on A2 and registered on A3, which needs lookups at least two edges apart. They are, because a first beat never follows a one-beat segment's beat directly, and an assertion checks it.
+
+Range clear flag. The range store reads its clear flag for both ways and picks by the way compare last.
+
+Open header between back-to-back segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next segment of the same session looks up the straddle directory at A2, before the segment ahead of it has updated the directory or written its slot word. The tracker therefore forwards the open header of the segment it has just finished (slot, bytes still needed, LUN and fields) to the next segment when the sessions match.
+
+Any earlier segment of the session has written back by A2 of a segment that does not follow it, and the read side takes that change from the pending change. An assertion checks that no change of the session's own is picked at A3 for a segment that loads its slot.
+
+Out-of-order ranges
+~~~~~~~~~~~~~~~~~~~
+
+Port. The OOO macros have one port each, and the lookup read at A2 always takes it.
+
+Write queue. Every range write-back goes into a two-entry write queue, and the head of the queue writes both macros on each edge that no lookup read takes. Lookups are at least two edges apart, so the head waits at most one edge. The second entry was added for the case of review row B2, a segment of two or more beats followed directly by a one-beat segment, which overran a single holding register in the pipeline model. As built, a one-beat segment ends a cycle late, so range write-backs enter the queue at least two edges apart and the head has always drained when the next one arrives.
+
+Forwarding. A lookup takes the newer queued entry of its session, else the older, else a head that was written on the edge after its read, else the read data. That choice is registered one-hot a cycle ahead from the queue's next state, so the write-back, which comes late from the tracker, reaches no select.
+
+Straddle word. The straddle word goes through its own two-entry write queue, and a read takes the newest queued word for its slot.
+
+AHB session writes
+~~~~~~~~~~~~~~~~~~
+
+Landing. A session write from software takes the next free port-B cycle, at most 4 core cycles away, and is ordered at the edge where it lands. It is forwarded like a write-back.
+
+Cancel. The write cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update.
+
+Ranges. The write also clears the session's ranges without touching the macros. It drops the session's entries from the range write queue and sets the session's stale flag. A stale session reads its ranges as zero until its next range write-back clears the flag one edge later. The 512 stale flags stay in band N beside the way compare (see Floorplan).
+
+Slot. Finally the write frees the session's straddle slot, so an old header is never resumed.
+
+For example, take a session write that lands on edge W. A segment of that session whose A4 lies before W and whose write-back has not landed gives its verdicts as usual, but its session, range and slot updates are dropped. A segment whose A2, A3 or A4 is W receives the write by forwarding, and one whose A2 comes after W reads it from the macros. Both keep their updates.
+
+Eviction
+~~~~~~~~
+
+Forwarding. When a cut evicts an open header, the eviction is forwarded by slot to every segment of the evicted session already in flight. Such a segment reports that header lost once and does not resume from the slot.
+
+Reach. A segment of the evicted session that started before the evicting one has written back already. One that started after it meets the eviction at its lookup, its read side or, at the latest, its load at A4.
+
+Ownership. A session write cancels the write-back of its session's segments in flight. A slot that the tracker still holds at a write-back therefore names the segment's session, so a late write-back of the evicted session cannot free the new owner's slot. The pick takes the tracker's slot without reading the owner bits, and an assertion checks it against them. A session write clears only the slot that names its own session.
+
+SRAM pins
+~~~~~~~~~
+
+Every register that drives an SRAM pin (address, data, mask, enables and the BIST pattern) is reset synchronously from the synchronized core reset. An asynchronous clear would change an SRAM input at an arbitrary time, possibly inside its hold window after an SRAM clock edge, and corrupt the word being written. No logic stands between an SRAM output and its register.
 
 Timing budgets
 --------------
@@ -292,6 +520,8 @@ Crossings that have a cycle to spare are registered at both ends. They are the L
 
 Clock trees. The core clock enters at the top of the east corridor, and its trunk runs down that corridor to rows B and C. There it branches into one tree for band N and one for band S, so that no branch crosses a macro row, where the SRAMs block the upright layers and a route would detour to a corridor. The clock gates and the SRAMs hang on these trees through buffers of their own. A gate taps its band's tree early enough for its registers to arrive at the mean of the others. The verdict queue's gates need a tap about 1.1 ns ahead of that mean, because their entries spread over 500 um behind a gate of drive strength 1, so they are fed from the end of the trunk, with a buffer of delay where that is too early. The fabric tree has 96 registers behind its own mux. In ``scan_shift`` a buffer chain ahead of the fabric mux's test input brings the fabric registers to the core registers' mean ``test_clk`` arrival, and no other balancing buffers are used.
 
+On run outline_pass the tree (2,776 clock buffers in the final database) put the core registers at a mean latency of 3.36 ns at slow and 1.62 ns at fast, with a spread of 0.45 ns at slow, and the fabric registers at 0.97 ns at slow. The test clock's chain ahead of the fabric mux has 20 buffers. These figures are from the clock tree stage on placement parasitics.
+
 Port registers. The port budgets count from each clock's mean arrival at its registers, so sign-off holds every register on a port path within 0.5 ns of that mean at every corner. The tree keeps them within 0.15 ns at slow on the placement estimate, which leaves the rest for routing. A port register outside that band moves to a buffer of its own, on the tree net that brings it to the mean.
 
 Placement repair. Placement and its repair take their wire resistance and capacitance from the routed extraction of each layer as the router uses it, not from the platform's averages, so that the worst paths agree between placement, global route and the routed database. On the platform's figures the frozen RTL read -0.88 ns after the hold stage and -4.09 ns at global route before repair (run freeze_route).
@@ -323,7 +553,7 @@ I/O budgets. The budgets outside the block are the interface's. What is left ins
      - ``core_clk``
      - 3.75 ns
      - 4.33 ns
-     - about 1,300 um of buffered route between the edge and the register
+     - buffered route between the edge and the register, about 1,600 um each in the plan
    * - AHB-Lite, in and out
      - ``fabric_clk``
      - 5.0 ns
@@ -357,7 +587,7 @@ die, with margins of 24 um in x and 22.68 um in y            3,216.00 x 2,158.38
 die area                                                     6,941,350 um2
 ============================================================ ==========================
 
-The site is 0.48 um wide and a row 3.78 um high. The 3,168 um width is a whole number of sites, and 2,112 um rounds to 559 rows, or 2,113.02 um. The 24 um margin is 50 sites in x and rounds to six rows in y, so the core's corner stays on both grids. The die of 3,216.00 x 2,158.38 um lies within the locked limits of 3,216 x 2,160 um and 6,946,560 um2, and the macros and logic cells fill 51.97% of the core. Note that second_pass routed the RTL of 387b1ec, whose synthesized area of 1,139,965 um2 is 3.5% below that of the frozen RTL. If the frozen RTL grows by the same share when it is routed, the core holds 52.9% instead, and the bands take the difference in density.
+The site is 0.48 um wide and a row 3.78 um high. The 3,168 um width is a whole number of sites, and 2,112 um rounds to 559 rows, or 2,113.02 um. The 24 um margin is 50 sites in x and rounds to six rows in y, so the core's corner stays on both grids. The die of 3,216.00 x 2,158.38 um lies within the locked limits of 3,216 x 2,160 um and 6,946,560 um2, and the macros and logic cells fill 51.97% of the core. The logic cell figure came from second_pass, which routed the RTL of 387b1ec at a synthesized area 3.5% below that of the frozen RTL. Routed in the frozen outline (run outline_pass), the frozen RTL has 1,753,614 um2 of logic cells, so the macros and logic cells fill 52.29% of the core, and the bands take the difference in density.
 
 Macro rows
 ~~~~~~~~~~
@@ -395,7 +625,7 @@ Bands
 
 Band N lies between rows A and B, and band S between rows C and D. The macro rows take 191.34 + 191.34 + 3.78 + 219.77 + 219.77 = 826.0 um of the core height, which leaves 1,287 um for the two bands.
 
-Band S holds most of the logic. Its height is set by the density it needs, not by its share of the area, so that rows C and D stay close. At the placement density of 0.62, the 80 to 85% of the 1.73 mm2 of logic cells that it holds need 2.24 to 2.37 mm2, or 706 to 750 um across the 3,168 um core. We take about 750 um. Band N takes the rest, about 537 um. Its floor is set by its west pins. The 244 pins at the 0.96 um minimum pin spacing take 234 um of the edge, or 274 um with the 20 um halos, so band N clears it easily. Heights in proportion to the area would push rows C and D apart and leave band N too low for its pins (review row F5).
+Band S holds most of the logic. Its height is set by the density it needs, not by its share of the area, so that rows C and D stay close. At the placement density of 0.62, the 80 to 85% of the 1.73 mm2 of logic cells that it holds need 2.24 to 2.37 mm2, or 706 to 750 um across the 3,168 um core. We take about 750 um, and on the row grid band S is 751.2 um high. Band N takes the rest, 534.4 um. Its floor is set by its west pins. At the 0.96 um minimum pin spacing the 244 pins need 234 um of the edge, or 274 um with the 20 um halos. The pin placer puts them on every third Metal3 track, 1.26 um apart, where they take 306 um (run outline_pass), so band N still clears them with room to spare. Heights in proportion to the area would push rows C and D apart and leave band N too low for its pins (review row F5).
 
 .. list-table::
    :header-rows: 1
@@ -405,10 +635,10 @@ Band S holds most of the logic. Its height is set by the density it needs, not b
      - height
      - logic
    * - N
-     - about 537 um
+     - 534.4 um
      - ingress, hash, way compare, LUN row read, pass-through, AHB slave, MBIST control, the range store's stale flags
    * - S
-     - about 750 um
+     - 751.2 um
      - delay line, tracker, range store, session store, straddle store, header assembler, LUN masking, verdict queue
 
 In each band the data flows west to east. The heights are measured between the macro edges, and the 20 um halos lie inside them.
@@ -485,21 +715,21 @@ The gaps between the macros of rows A, B and C line up as corridors from the nor
      - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
      - 40
 
-The 4-tuple enters in band N because the hash is taken from the pins and feeds rows A and B. Data, sequence and length enter in band S, where the delay line and tracker are. The north edge is covered by row A, so its pins sit at the top of the two corridors. The 96 AHB, fabric clock and reset pins take about 40 um of the 80 um opening at the 0.42 um Metal2 pitch.
+The 4-tuple enters in band N because the hash is taken from the pins and feeds rows A and B. Data, sequence and length enter in band S, where the delay line and tracker are. The north edge is covered by row A, so its pins sit at the top of the two corridors. The 96 AHB, fabric clock and reset pins do not fit the 76 um between the corridor's pin insets on one layer at the 0.96 um minimum spacing, so 79 of them are on Metal2 and 17 on Metal4, and they take 75 um (run outline_pass).
 
-Pass-through. The 146-bit bus crosses in band N, and its register is placed near the middle of the core, about 1,600 um from either edge. The SRAM rows block Metal1 to Metal4, and band N also carries the lookup, so each half gets a route of about 1,600 um inside the 4.33 ns that its 3.75 ns budget leaves. At the 0.6 ns per mm of the lookup budget that route takes about 1 ns.
+Pass-through. The 146-bit bus crosses in band N. The SRAM rows block Metal1 to Metal4, and band N also carries the lookup. The plan put the register near the middle of the core, about 1,600 um from either edge, so that each half gets a route of about 1,600 um inside the 4.33 ns that its 3.75 ns budget leaves, about 1 ns at the 0.6 ns per mm of the lookup budget. On run outline_pass the placer put the register near the east edge instead (x from 2,484 to 3,168 um). The input half then carries about 3 mm of route, about 1.8 ns at that rate, which still fits, and neither half is among the run's failing paths.
 
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid has four layers:
+Signals route on Metal2 to Metal5, and Metal1 carries the cells' own pins. The grid has four layers:
 
 * Metal1 followpins on the standard-cell rows,
-* TopMetal1 vertical stripes over the whole core,
-* TopMetal2 horizontal straps,
-* Metal5 horizontal stripes over each macro row, crossing the SRAMs' upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+* TopMetal1 vertical stripes over the whole core, 10 um wide at a 60 um pitch,
+* TopMetal2 horizontal straps, 10 um wide at a 60 um pitch,
+* Metal5 horizontal stripes over each macro row, 4 um wide at a 20 um pitch, crossing the SRAMs' upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 
-The supply arrives at five taps per rail on TopMetal2, which are the block's only supply pins. They are spread evenly and alternate along each edge.
+The supply arrives at five taps per rail on TopMetal2, each 40 x 10 um, which are the block's only supply pins. They are spread evenly and alternate along each edge.
 
 ====== ============ ============
 rail   north edge   south edge
@@ -513,11 +743,11 @@ Static IR drop must stay within 2% per rail at 1.25 times the peak workload. Dro
 Decap and spare cells
 ---------------------
 
-Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. In the frozen outline the core outside the macros is 6.694 - 1.746 = 4.95 mm2, the macro halos take about 0.3 mm2, and logic and spares take about 1.75 mm2. That leaves about 2.9 mm2 free, so at least about 2.0 mm2 of decap.
+Decap fills at least 70% of the row area left free by logic and spare cells, and it is inserted before detailed routing. In the frozen outline the core outside the macros is 6.694 - 1.746 = 4.95 mm2, the macro halos take about 0.3 mm2, and logic and spares take about 1.75 mm2. That leaves about 2.9 mm2 free, so at least about 2.0 mm2 of decap. On run outline_pass the rows hold 4.62 mm2, the cells other than decap 1.77 mm2, and 256,909 decap cells take 2.75 mm2, or 96.9% of the free row area.
 
-Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop, four tied-off gates and the two tie cells, about 125 um2 in all. The groups used to be fitted to the cells of the placement, before the clock tree and the repairs, and cells that those stages added fell outside their reach, up to 244 um from a group on second_pass. The groups therefore stand on a fixed lattice over the core rows, wherever the cells are.
+Spare groups total 1% of the logic cell area, and no cell may be more than 150 um from one. They are for metal-only fixes after tapeout, and each holds a scan flop, four tied-off gates (NAND2, NOR2, inverter and buffer) and the two tie cells, about 125 um2 in all. The groups used to be fitted to the cells of the placement, before the clock tree and the repairs, and cells that those stages added fell outside their reach, up to 244 um from a group on second_pass. The groups therefore stand on a fixed lattice over the core rows, wherever the cells are.
 
-The lattice is staggered. Its rows of sites are 202.5 um apart, the sites 233.8 um apart along a row, and each row is offset by half a pitch from the one below. No point is then farther than 233.8 / 1.732 = 135 um from a site, which keeps 15 um of the limit for legalization. A square lattice with the same reach needs a pitch of 190 um and about 204 sites on this core, against about 159. A site that falls on a macro or its halo moves to the nearest place with three free rows, a site that is the nearest one to no row point is dropped, and any row point left out of reach gets a group of its own. Groups are then added until they hold 1% of the logic cell area grown by 10%, since the tree and the repairs add about 6 to 8% after placement. Every row point on a 10 um grid and every cell is checked, after the last ECO.
+The lattice is staggered. Its rows of sites are 202.5 um apart, the sites 233.8 um apart along a row, and each row is offset by half a pitch from the one below. No point is then farther than 233.8 / 1.732 = 135 um from a site, which keeps 15 um of the limit for legalization. A square lattice with the same reach needs a pitch of 190 um and about 204 sites on this core, against about 159. A site that falls on a macro or its halo moves to the nearest place with three free rows, a site that is the nearest one to no row point is dropped, and any row point left out of reach gets a group of its own. Groups are then added until they hold 1% of the logic cell area grown by 10%, since the tree and the repairs add about 6 to 8% after placement. Every row point on a 10 um grid and every cell is checked, after the last ECO. On run outline_pass there are 147 groups (137 on the lattice, 4 added for reach and 6 for the area share), 1.05% of the final logic cell area, and the farthest cell and row point are 135.8 um and 135.9 um from a group.
 
 Metal fill
 ----------
@@ -529,7 +759,7 @@ On run second_pass the fill added 4.4% to the total net capacitance, 1.2% in the
 Test
 ----
 
-The block has full scan with 16 chains, 15 in the core domain (0 to 14) and one in the fabric domain (15), so no chain crosses between the two clock trees. In ``test_mode`` a clock mux per domain puts ``test_clk`` on every flop. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable, so they are forced on during shift. No chain ends on the first stage of a synchronizer, and the pass-through flops are on the chains. The SRAMs are disabled while ``test_mode`` is high, so shift does not write them. With about 5,000 scan flops the core chains are about 330 flops long, and one load takes about 13 us at 25 MHz.
+The block has full scan with 16 chains, 15 in the core domain (0 to 14) and one in the fabric domain (15), so no chain crosses between the two clock trees. In ``test_mode`` a clock mux per domain puts ``test_clk`` on every flop. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable, so they are forced on during shift. No chain ends on the first stage of a synchronizer, and the pass-through flops are on the chains. The SRAMs are disabled while ``test_mode`` is high, so shift does not write them. On run outline_pass the chains hold 10,614 flops. The core chains are 702 flops long (chain 7 has 690) and the fabric chain 96, so one load takes 702 shifts, or 28.1 us at 25 MHz. The 147 spare flops stay off the chains.
 
 MBIST runs a March test on all twelve macros through their BIST ports at 120 MHz, with solid and checkerboard backgrounds and a bit-mask pass. The BIST data and mask come from a two-bit pattern buffered at each macro, and each macro compares its read register with the expected pattern. Only the address, the controls and one fail bit per macro run across the die. The results appear at the ports and registers as the interface specification, section Memory BIST, describes.
 
@@ -563,7 +793,7 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``workload``
      - a sustained stream of two-beat segments over many sessions, with headers straddling segments, all macros active and ``vrd_ready`` high. It is the power workload and the IR peak
    * - ``random``
-     - random sessions, lengths, order, duplicates, gaps and back-pressure, then long ``vrd_ready`` stalls that fill the verdict queue from every level with segments of one, two and three verdicts each, sent back to back
+     - run with seeds 1 and 2. Random sessions, lengths, order, duplicates, gaps and back-pressure, then long ``vrd_ready`` stalls that fill the verdict queue from every level with segments of one, two and three verdicts each, sent back to back
    * - ``straddle``
      - headers cut at every segment end, interleaved sessions that share low index bits, more than 64 open headers, and evictions with the evicted session's next segment 2, 4 and 6 cycles later
    * - ``pipeline``
@@ -585,7 +815,7 @@ A reference model and a self-checking top-level testbench are written from the i
 
 A run that needs a session when all 512 are taken fails at once with ``no free session: all 512 taken`` and ends through the normal summary, rather than hanging. ``make bench-sessions-bad`` shows this with the workload given one stream more than there are sessions (``+streams=513``, 48 by default). That run is not among the twelve above.
 
-Every run also checks the port rules cycle by cycle. Among them, ``seg_ready`` must stay high once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment and no two-beat segment of three verdicts taken in that time, because the interface specification takes a stream of other segments at one beat per cycle. The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
+Every run also checks the port rules cycle by cycle. Among them, once ``vrd_ready`` has been high for 24 cycles, with the block enabled and no one-beat segment taken in that time, ``seg_ready`` must follow the room rule of the interface specification exactly. It must be high whenever the room sum is at most 13 and low whenever it is more. The bench takes a verdict as formed five edges after its beat (six for a one-beat segment). The 24 cycles cover a full queue draining and a one-beat segment leaving the pipeline. Segments of the connection-write race each start at their own sequence number, so a no-connection verdict always names the segment that caused it and its latency is counted from the right beat.
 
 The workload run prints two figures, which sign-off reads against the goals in the locked limits.
 
