@@ -138,7 +138,7 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B3
      - Clearing a session's ranges through the single-port range macros, or serving AHB accesses to them, starves under a stream of one-beat segments, which leave the macros no free cycle.
      - medium
-     - A ``ranges`` bit in the session entry marks the ranges in use, so a session write clears them without touching the macros, and the range table is not mapped over AHB.
+     - A stale flag for each of the 512 sessions, kept beside the range store, marks the session's ranges as cleared, so a session write clears them without touching the macros (specification, Hazards and forwarding). The range table is not mapped over AHB.
      - ``+test=races`` (session rewrite) and ``+test=ahb`` (the old range window answers ERROR)
    * - B4
      - The tracking core registers each verdict once more before the queue, so verdicts left 7 cycles after their completing beat against a limit of 6.
