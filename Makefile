@@ -231,9 +231,9 @@ include mk/rc.mk
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
-  utilization=check-utilization decap=check-decap spares=check-spares
+  utilization=check-utilization decap=check-decap spares=check-spares views=views-check
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
-  check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad
+  check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 
@@ -272,3 +272,4 @@ model:
 clean:
 	rm -rf $(BUILD_DIR)
 include mk/finish.mk
+include mk/views.mk

@@ -5,10 +5,9 @@ read_corner $corner
 read_final
 read_sdc [require $constraints/func.sdc]
 
-# The typical corner reads the slow file, which holds the same nominal extraction.
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
 if {$parasitics eq "spef"} {
-  read_spef [require $out/6_final_slow.spef]
+  read_spef [require $out/6_final_typ.spef]
 } elseif {$parasitics eq "placement"} {
   source $::wire_rc
   estimate_parasitics -placement

@@ -8,10 +8,9 @@ read_corner $corner
 read_final
 read_sdc [require $views/$design.sdc]
 
-# The typical corner reads the slow file, which holds the same nominal extraction.
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
 if {$parasitics eq "spef"} {
-  read_spef [require $out/6_final_[expr {$corner eq "typ" ? "slow" : $corner}].spef]
+  read_spef [require $out/6_final_$corner.spef]
 } elseif {$parasitics eq "placement"} {
   source $::wire_rc
   estimate_parasitics -placement

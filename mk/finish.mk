@@ -19,12 +19,12 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 STREAM_GDS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(SRAM_MASTERS:%=$(KIT_DIR)/libs.ref/sg13g2_sram/gds/%.gds)
 
-PARASITIC_FILES = $(if $(filter spef,$(PARASITICS)),$(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef)
+PARASITIC_FILES = $(if $(filter spef,$(PARASITICS)),$(foreach corner,slow fast typ,$(BUILD_DIR)/6_final_$(corner).spef))
 VIEW_MODES = func scan_shift mbist
 VIEW_SDC = $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_scan_shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_mbist.sdc
 VIEW_LIBERTY = $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v \
-  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_logic.v \
+  $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 .PHONY: gds netlist spef views reports fill-effect finish-bad fill-effect-bad
 
@@ -96,7 +96,7 @@ $(REPORTS)/scan_chains.txt: $(BUILD_DIR)/6_final.odb flow/scan_report.tcl $(FINI
 $(BUILD_DIR)/6_final_slow.spef: $(BUILD_DIR)/6_final.odb flow/spef.tcl $(FINISH_SESSION)
 	$(call run,$(OPENROAD) flow/spef.tcl,6_spef)
 
-$(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final_slow.spef ;
+$(BUILD_DIR)/6_final_fast.spef $(BUILD_DIR)/6_final_typ.spef: $(BUILD_DIR)/6_final_slow.spef ;
 
 # hand-off views
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/6_final.odb flow/abstract.tcl $(FINISH_SESSION)
@@ -116,6 +116,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
 	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/6_final.v
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_logic.v: $(BUILD_DIR)/6_final_logic.v
 	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/6_final_%.spef
