@@ -328,13 +328,13 @@ The cells are named ``spare_<group>_<role>``, for example ``spare_40_nand``. To 
 Views
 -----
 
-``make views`` writes the hand-off views from the final filled database into ``build/views``. Each Liberty model is written in a session of its own with only its corner loaded, so that no corner takes another's delays. The SPEF is extracted once with the platform's single nominal model, so the slow and fast files hold the same parasitics, and the typical model reads the slow file. Sign-off and the flow's routed timing scale that capacitance by corner (1.12 at slow, 0.88 at fast), but the Liberty models are written from the nominal parasitics without the scaling, so the chip applies its own corner scaling when it times flat from the SPEF.
+``make views`` writes the hand-off views from the final filled database into ``build/views``, and ``make views-check`` checks them. Each Liberty model is written in a session of its own with only its corner loaded, so that no corner takes another's delays. The SPEF is extracted once with the platform's nominal model and written for each corner with the capacitance scaled as sign-off scales it (1.12 at slow, 1.0 at typical, 0.88 at fast). The metal fill is not in it. The SDC views carry no driving cell, load or derate, so the chip supplies its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 20 28 14
+   :widths: 16 22 18 26 18
 
-   * - view (outline_pass, 203c016)
+   * - view
      - file
      - corner
      - contents
@@ -343,62 +343,49 @@ Views
      - ``congaree_ice.gds``
      - all
      - the final layout with the SRAM layouts merged and metal fill
-     -
+     - the kit's density deck (``make gds``) and sign-off's DRC and LVS
    * - LEF
      - ``congaree_ice.lef``
      - all
-     - abstract with the outline, 765 signal pins, five taps per rail on TopMetal2 and the obstructions above
-     -
+     - abstract with the outline, the signal pins, five taps per rail on TopMetal2 as the only supply pins, and the whole die obstructed from Metal1 to TopMetal2
+     - ``make views-check``: size against the die, every pin's shapes, layer, direction and use against the database's terminals, every signal pin on a die edge, supply pins on TopMetal2 alone, obstructions on every layer
    * - Liberty
      - ``congaree_ice_slow.lib``
      - slow, 1.08 V, 125 C
      - timing model from the slow SPEF and the ``func`` SDC view
-     -
+     - ``make views-check`` (corner and source), ``make views-arcs`` (arcs against the block's own timing, see below)
    * - Liberty
      - ``congaree_ice_typ.lib``
      - typical, 1.20 V, 25 C
-     - timing model from the slow SPEF, which holds the nominal extraction, and the ``func`` SDC view
-     -
+     - timing model from the typical SPEF and the ``func`` SDC view
+     - as the slow model
    * - Liberty
      - ``congaree_ice_fast.lib``
      - fast, 1.32 V, -40 C (SRAMs -55 C)
      - timing model from the fast SPEF and the ``func`` SDC view
-     -
+     - as the slow model
    * - netlist with physical-only cells
      - ``congaree_ice.v``
      - all
      - every instance, fill, decap and antenna cells included, with the scan chains stitched
-     -
+     - sign-off's LVS and equivalence read the same database
    * - netlist without physical-only cells
-     - ``build/flow/6_final_logic.v``
+     - ``congaree_ice_logic.v``
      - all
-     - the same without fill, decap and antenna cells, for gate-level simulation. It stays in the flow's folder and is not copied into the views
-     -
+     - the same without fill, decap and antenna cells, spare cells kept, for gate-level simulation
+     - ``make views-check`` (no physical-only cell left), sign-off's gate-level runs with MBIST, and the scan flush
    * - SPEF
-     - ``congaree_ice_slow.spef``
-     - slow (nominal extraction)
+     - ``congaree_ice_slow.spef``, ``congaree_ice_typ.spef``, ``congaree_ice_fast.spef``
+     - one file a corner
      - parasitics of the final layout
-     -
-   * - SPEF
-     - ``congaree_ice_fast.spef``
-     - fast (nominal extraction)
-     - the same parasitics as the slow file
-     -
+     - ``make views-check`` (each file's capacitance scaling)
    * - SDC
-     - ``congaree_ice.sdc``
-     - all
-     - mode ``func``
-     -
-   * - SDC
-     - ``congaree_ice_scan_shift.sdc``
-     - all
-     - mode ``scan_shift``
-     -
-   * - SDC
-     - ``congaree_ice_mbist.sdc``
-     - all
-     - mode ``mbist``
-     -
+     - ``congaree_ice.sdc``, ``congaree_ice_scan_shift.sdc``, ``congaree_ice_mbist.sdc``
+     - one file a mode
+     - modes ``func``, ``scan_shift`` and ``mbist``, every figure written out and the mode's case values included
+     - ``make views-check``: each file read alone in OpenSTA with the logic netlist, no computed figure or sourced file, the case values of the mode, no unconstrained endpoint
+
+Port arcs against the block. ``make views-arcs`` times every port at slow and fast once in a session with the full database and its SPEF and once in a session with the LEF and Liberty views, both from the ``func`` SDC view. On outline_pass after the routed ECO trial, input setup and hold and the longest clock-to-output agree within 0.2 ps at both corners on all 432 inputs and 324 outputs. The shortest clock-to-output does not. The model writes one table per output arc, taken from its slowest path, so the 125 ``vrd_*`` outputs, which also have much shorter paths, are given a minimum clock-to-output up to 1.65 ns late at slow and 0.66 ns late at fast (``vrd_itt[18]``). Hold at the chip's registers behind ``vrd_*`` must therefore be timed flat, from ``congaree_ice_logic.v`` and the SPEF, or against a minimum clock-to-output of 3.03 ns at slow and 1.29 ns at fast (``vrd_lun[0]``, outline_pass).
 
 ``make reports`` adds the IR, fill, spare-cell and scan-chain reports.
 
