@@ -225,21 +225,23 @@ include mk/route.mk
 include mk/checks.mk
 include mk/rc.mk
 
-# Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, then the
-# project's own checks, each held to signoff/pending, and the proof that each own check still fails
-# on its bad input. Both parts run even when the first fails.
+# Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, the IR
+# report from its results, then the project's own checks, each held to signoff/pending, and the
+# proof that each own check still fails on its bad input. Every part runs even when one fails.
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
   utilization=check-utilization decap=check-decap spares=check-spares views=views-check
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
-  check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad
+  check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
+  ir-report-bad decap-report-bad spares-report-bad fill-report-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 
-signoff: route gds netlist views reports
+signoff: route gds netlist views layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory ir-report || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	exit $$status

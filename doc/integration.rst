@@ -256,21 +256,26 @@ VDD    549, 1,629, 2,709                     1,089, 2,169
 VSS    1,059, 2,139                          519, 1,599, 2,679
 ====== ===================================== ========================
 
+The drop inside the block is sign-off's static analysis of the workload, fed at the ten taps. ``make signoff`` places its figures in ``build/flow/reports/ir.txt``, with each worst pin, the drop at 1.25 times the workload and the share of the limit.
+
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 30 14 28 28
 
-   * - IR drop inside the block, from the taps
+   * - IR drop from the taps, static, at the workload
      - limit
-     - measured
-   * - static, at the workload, sign-off
+     - VDD
+     - VSS
+   * - second_pass (older RTL, 123.9 mW)
      - 1.6% per rail
-     - **GAP: figure to be taken from sign-off's IR report**
-   * - static, vectorless estimate at typ (outline_pass, the flow's IR report)
-     - none
-     - VDD 9.9 mV (0.83%), VSS 10.7 mV (0.89%)
+     - 8.81 mV (0.73%), 11.0 mV at 1.25 times
+     - 12.64 mV (1.05%), 15.8 mV at 1.25 times, 21 um north of row B
+   * - outline_pass (121 mW)
+     - 1.6% per rail
+     - not reported, the run was stopped
+     - 7.57 mV (0.63%), 9.5 mV at 1.25 times, 21 um north of row B
 
-The block's limit is 2% per rail at 1.25 times the peak workload, which sign-off holds as 1.6% at the workload itself. The chip's own drop from its supply to the taps adds to the block's, so the chip budgets its grid for its total allowance less the sign-off figure above (**GAP: chip-side share to be filled with that figure**). The flow's estimate assumes 0.1 toggles per cycle at every input and gives 169 mW at typ, which is not the sign-off figure.
+The block's limit is 2% per rail at 1.25 times the peak workload, which sign-off holds as 1.6% (19.2 mV) at the workload itself. The drop in the chip's grid from its supply to the taps adds to the block's, so the chip keeps its own share to its total allowance less the block's figure, which on the runs above is at most 1.05% of 1.2 V (12.6 mV) at the workload.
 
 Spare cells
 -----------

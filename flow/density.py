@@ -1,8 +1,10 @@
 # Density of each layer over the die and over the kit's 800 um windows, with the kit's density
 # deck's markers, into the fill report
 #
-# Run as: klayout -zz -r flow/density.py -rd input=GDS -rd top=CELL -rd threads=N -rd rules=JSON -rd markers=LYRDB -rd out=REPORT
+# Run as: klayout -zz -r flow/density.py -rd input=GDS -rd top=CELL -rd threads=N -rd rules=JSON -rd markers=LYRDB
+#   -rd settings=flow/settings.tcl -rd out=REPORT
 import json
+import re
 import sys
 import xml.etree.ElementTree as tree
 
@@ -22,6 +24,27 @@ top_cell = layout.cell(top)
 if top_cell is None:
     fail(f"no cell {top} in {input}")
 rule = json.load(open(rules))["drc_rules"]
+
+# Capacitance factors that the routed stages time with, from the flow's settings
+if "settings" not in globals():
+    fail("no settings file given (-rd settings=...)")
+settings_text = open(settings).read()
+factors = {}
+for name in ("corner_capacitance", "fill_capacitance"):
+    found = re.search(rf"^set {name} {{([^}}]*)}}", settings_text, re.MULTILINE)
+    if not found:
+        fail(f"no {name} in {settings}")
+    words = found.group(1).split()
+    try:
+        factors[name] = {corner: float(value) for corner, value in zip(words[0::2], words[1::2])}
+    except ValueError:
+        fail(f"unparsed {name} in {settings}: {found.group(1)}")
+fill_factors = factors["fill_capacitance"]
+if not fill_factors:
+    fail(f"fill_capacitance in {settings} names no corner")
+for corner_name in fill_factors:
+    if corner_name not in factors["corner_capacitance"]:
+        fail(f"fill_capacitance names {corner_name}, which corner_capacitance lacks")
 
 # The deck takes the die from prBoundary (189/0) and then the seal ring (39/4), and from the
 # layout's extent without either. The block has neither, so the die is the extent.
@@ -118,11 +141,16 @@ checks = [
 ]
 
 
+def span(box):
+    return f"x {box.left * dbu:.0f}-{box.right * dbu:.0f}, y {box.bottom * dbu:.0f}-{box.top * dbu:.0f}"
+
+
 def percent(key):
     return "" if key is None else f"{100 * rule[key]:.0f}"
 
 
 lines = []
+places = []
 misses = []
 for name, layers, slit, global_min, global_max, window_min, window_max in checks:
     inputs = {}
@@ -142,6 +170,10 @@ for name, layers, slit, global_min, global_max, window_min, window_max in checks
     overall = sum(value for tile, value in fields[0]) / die.area()
     ratios = [window_area(fields, box) / box.area() for box in windows]
     low, high = min(ratios), max(ratios)
+    if window_min:
+        lowest = windows[ratios.index(low)]
+        highest = windows[ratios.index(high)]
+        places.append(f"{name:<10} {100 * low:6.1f}  {span(lowest):<26} {100 * high:6.1f}  {span(highest)}")
     verdict = "ok"
     if rule[global_min] > overall or (global_max and overall > rule[global_max]):
         verdict = "MISS"
@@ -168,6 +200,18 @@ with open(out, "w") as file:
     file.write(f"Die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, {len(windows)} windows of {window * dbu:.0f} um at a {step * dbu:.0f} um step\n\n")
     file.write("layer      global  limit %  window min    max  limit %  result\n")
     file.write("\n".join(lines) + "\n\n")
+    file.write("Lowest and highest window of each layer with window limits (um)\n")
+    file.write("layer      lowest  window                     highest window\n")
+    file.write("\n".join(places) + "\n\n")
+    file.write("Fill effect on the parasitics\n")
+    file.write("The fill is drawn in the GDS alone, so neither the flow's extraction nor sign-off's sees it. The routed\n")
+    file.write("stages therefore scale the net capacitance of these corners by the fill factor on top of the corner\n")
+    file.write("factor, and their slack holds the fill's share. The factor is measured by make fill-effect.\n")
+    file.write("corner   corner factor   fill factor   routed stages   fill margin\n")
+    for corner_name, fill in sorted(fill_factors.items()):
+        base = factors["corner_capacitance"][corner_name]
+        file.write(f"{corner_name:<8} {base:13.3f} {fill:13.3f} {base * fill:15.3f} {100 * (fill - 1):12.1f}%\n")
+    file.write("\n")
     file.write("Kit density deck (run_drc.py --density_only)\n")
     if counts:
         for category, count in sorted(counts.items()):

@@ -121,6 +121,7 @@ foreach inst [$block getInsts] {
   incr spare_cells
 }
 if {$logic_area == 0.0} { error "the database holds no logic cells" }
+if {![dict size $groups]} { error "the database holds no spare cell (no instance named spare_*)" }
 
 # Group centres and contents
 set centres {}
@@ -187,15 +188,41 @@ set unrouted {}
 set net_layers [dict create]
 set reached_pins [dict create]
 set moved_pins 0
+set tie_offs [dict create]
+set flop_clocks [dict create]
+set outputs 0
+set used_outputs {}
 dict for {group members} $groups {
+  set held {}
   foreach member $members {
     set inst [lindex $member 0]
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      set port [clock_port $inst]
+      dict incr flop_clocks [expr {$port eq "" ? "no clock port" : $port}]
+    }
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]])} {
+          lappend used_outputs [string map {\\ ""} [$inst getName]]
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
       incr tie_nets
       set pins [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+      set held_pins [lsort [lmap pin $pins {
+        set name [string map {\\ ""} [[$pin getInst] getName]]
+        regsub "^spare_${group}_" $name "" role
+        expr {"$role.[[$pin getMTerm] getName]"}
+      }]]
+      regsub "^spare_${group}_" [string map {\\ ""} [$net getName]] "spare_<group>_" net_name
+      lappend held [list $net_name [[$inst getMaster] getName] [[$iterm getMTerm] getName] $held_pins]
       incr moved_pins [llength $pins]
       lassign [wire_layers $net $pins] layers at_pins
       if {![llength $layers]} {
@@ -206,7 +233,9 @@ dict for {group members} $groups {
       dict for {pin reached} $at_pins { dict incr reached_pins [lsort [dict keys $reached]] }
     }
   }
+  dict incr tie_offs [lsort -index 0 $held]
 }
+if {!$tie_nets} { error "no spare group has a tie net" }
 
 # Layers that a change can use: the signal routing layers and the cuts from Metal1 up to them
 set top_level [[$tech findLayer $route_layer_top] getRoutingLevel]
@@ -228,41 +257,47 @@ puts $channel [format "spare groups          %12d" [dict size $groups]]
 puts $channel [format "spare cells           %12d" $spare_cells]
 puts $channel [format "spare cell area       %12.1f um2" $spare_area]
 puts $channel [format "share of logic area   %11.2f%%" [expr {100 * $spare_area / $logic_area}]]
-if {![dict size $groups]} {
-  puts $channel "\nNo spare cells: the database holds no instance named spare_*."
-} else {
-  puts $channel "\ngroup contents (role and master), with the number of groups holding them"
-  foreach roles [lsort [dict keys $contents]] {
-    puts $channel [format "  %4d  %s" [dict get $contents $roles] [join [lmap role $roles { join $role " " }] ", "]]
-  }
-  puts $channel "\ncells by master"
-  foreach master [lsort [dict keys $masters]] { puts $channel [format "  %-20s %6d" $master [dict get $masters $master]] }
-
-  puts $channel [format "\nreach to the nearest group centre (limit %.0f um)" $reach_limit]
-  lassign $cell_worst distance name group x y
-  puts $channel [format "  farthest logic cell  %7.1f um  %s at (%.1f, %.1f), group %s" $distance $name $x $y $group]
-  lassign $point_worst distance group x y
-  puts $channel [format "  farthest row point   %7.1f um  (%.1f, %.1f), group %s" $distance $x $y $group]
-  puts $channel [format "  logic cells beyond the limit  %d of %d" $cells_beyond [expr {[llength $cell_points] / 3}]]
-  puts $channel [format "  row points beyond the limit   %d of %d (row edges every %.0f um and the row ends)" $points_beyond $points $grid]
-
-  puts $channel "\nmetal-only changes"
-  puts $channel "  Each group has two tie nets. spare_<group>_high is driven by the tiehi cell (L_HI) and holds"
-  puts $channel "  the gate inputs and the flop's RESET_B high. spare_<group>_low is driven by the tielo cell"
-  puts $channel "  (L_LO) and holds the flop's D, SCD and SCE low. The flop's CLK is on the core clock tree and"
-  puts $channel "  every output is open. To use a cell, its inputs are cut from the tie net where the tie wire"
-  puts $channel "  meets the pin, the new nets are routed to the pins and its output is routed to the loads."
-  puts $channel "  The pins are on Metal1, so a change needs only the metal and via layers listed below, and the"
-  puts $channel "  layers under Metal1 stay as they are."
-  puts $channel [format "  layers a change can use      %s" [join $change_layers " "]]
-  puts $channel [format "  tie nets                     %d, %d input pins, %d not routed%s" $tie_nets $moved_pins [llength $unrouted] \
-    [expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 2] {, }])" : ""}]]
-  puts $channel "  tie nets by layer used"
-  foreach layer [lsort [dict keys $net_layers]] { puts $channel [format "    %-10s %6d" $layer [dict get $net_layers $layer]] }
-  puts $channel "  input pins by the layers that meet them, which a cut must change"
-  foreach layers [lsort [dict keys $reached_pins]] { puts $channel [format "    %-18s %6d" [join $layers +] [dict get $reached_pins $layers]] }
-  set found [tcl::mathop::+ 0 {*}[dict values $reached_pins]]
-  if {$found < $moved_pins} { puts $channel [format "    %-18s %6d" "no tie wire found" [expr {$moved_pins - $found}]] }
+puts $channel "\ngroup contents (role and master), with the number of groups holding them"
+foreach roles [lsort [dict keys $contents]] {
+  puts $channel [format "  %4d  %s" [dict get $contents $roles] [join [lmap role $roles { join $role " " }] ", "]]
 }
+puts $channel "\ncells by master"
+foreach master [lsort [dict keys $masters]] { puts $channel [format "  %-20s %6d" $master [dict get $masters $master]] }
+
+puts $channel [format "\nreach to the nearest group centre (limit %.0f um)" $reach_limit]
+lassign $cell_worst distance name group x y
+puts $channel [format "  farthest logic cell  %7.1f um  %s at (%.1f, %.1f), group %s" $distance $name $x $y $group]
+lassign $point_worst distance group x y
+puts $channel [format "  farthest row point   %7.1f um  (%.1f, %.1f), group %s" $distance $x $y $group]
+puts $channel [format "  logic cells beyond the limit  %d of %d" $cells_beyond [expr {[llength $cell_points] / 3}]]
+puts $channel [format "  row points beyond the limit   %d of %d (row edges every %.0f um and the row ends)" $points_beyond $points $grid]
+
+puts $channel "\nmetal-only changes"
+puts $channel "  tie-offs (net, driver and the role.pin inputs it holds), with the number of groups wired so"
+dict for {held count} $tie_offs {
+  set prefix [format "  %4d" $count]
+  foreach tie $held {
+    lassign $tie net_name master pin held_pins
+    puts $channel "$prefix  $net_name ($master $pin): [join $held_pins {, }]"
+    set prefix "      "
+  }
+}
+puts $channel "  spare flops by the clock port that reaches CLK"
+dict for {port count} $flop_clocks { puts $channel [format "    %-18s %6d" $port $count] }
+puts $channel [format "  outputs with a load           %d of %d%s" [llength $used_outputs] $outputs \
+  [expr {[llength $used_outputs] ? " ([join [lrange $used_outputs 0 2] {, }])" : ""}]]
+puts $channel "  To use a cell, its inputs are cut from the tie net where the tie wire meets the pin, the new"
+puts $channel "  nets are routed to the pins and its output is routed to the loads. The pins are on Metal1, so a"
+puts $channel "  change needs only the metal and via layers listed below, and the layers under Metal1 stay as"
+puts $channel "  they are."
+puts $channel [format "  layers a change can use      %s" [join $change_layers " "]]
+puts $channel [format "  tie nets                     %d, %d input pins, %d not routed%s" $tie_nets $moved_pins [llength $unrouted] \
+  [expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 2] {, }])" : ""}]]
+puts $channel "  tie nets by layer used"
+foreach layer [lsort [dict keys $net_layers]] { puts $channel [format "    %-10s %6d" $layer [dict get $net_layers $layer]] }
+puts $channel "  input pins by the layers that meet them, which a cut must change"
+foreach layers [lsort [dict keys $reached_pins]] { puts $channel [format "    %-18s %6d" [join $layers +] [dict get $reached_pins $layers]] }
+set found [tcl::mathop::+ 0 {*}[dict values $reached_pins]]
+if {$found < $moved_pins} { puts $channel [format "    %-18s %6d" "no tie wire found" [expr {$moved_pins - $found}]] }
 close $channel
 puts [read [open $reports/spares.txt]]

@@ -3,7 +3,7 @@
 DESIGN_NAME ?= congaree_ice
 VIEWS_DIR ?= build/views
 FINISH_THREADS ?= 4
-# spef, or placement to try the views and IR drop on an unrouted database
+# spef, or placement to try the views on an unrouted database
 PARASITICS ?= spef
 export VIEWS_DIR FINISH_THREADS PARASITICS
 
@@ -26,13 +26,18 @@ VIEW_LIBERTY = $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corn
 VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_logic.v \
   $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-.PHONY: gds netlist spef views reports fill-effect finish-bad fill-effect-bad
+.PHONY: gds netlist spef views reports layout-reports ir-report fill-effect finish-bad fill-effect-bad ir-report-bad decap-report-bad \
+  spares-report-bad fill-report-bad
 
 gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
 netlist: $(BUILD_DIR)/6_final.v
 spef: $(BUILD_DIR)/6_final_slow.spef
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES)
-reports: $(REPORTS)/ir.txt $(REPORTS)/fill.txt $(REPORTS)/spares.txt $(REPORTS)/scan_chains.txt
+# The IR report places sign-off's figures, so it is made after the sign-off run and the others before it.
+LAYOUT_REPORTS = $(REPORTS)/fill.txt $(REPORTS)/spares.txt $(REPORTS)/decap.txt $(REPORTS)/scan_chains.txt
+reports: $(LAYOUT_REPORTS) $(REPORTS)/ir.txt
+layout-reports: $(LAYOUT_REPORTS)
+ir-report: $(REPORTS)/ir.txt
 fill-effect: $(REPORTS)/fill_effect.txt
 
 # GDS stream with the kit's layouts merged, then fill
@@ -49,7 +54,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_1_merged.gds flow/fill.py
 
 # The kit's density deck gives the verdict, and the report adds each layer's figures. A failing
 # report is kept as fill_failed.txt, so that the target is made again.
-$(REPORTS)/fill.txt: $(BUILD_DIR)/6_final.gds flow/density.py
+$(REPORTS)/fill.txt: $(BUILD_DIR)/6_final.gds flow/density.py flow/settings.tcl
 	@rm -rf $(BUILD_DIR)/density $@
 	@mkdir -p $(BUILD_DIR)/density $(LOGS) $(REPORTS)
 	@echo "6_density_deck: run_drc.py --density_only"
@@ -60,7 +65,7 @@ $(REPORTS)/fill.txt: $(BUILD_DIR)/6_final.gds flow/density.py
 	@echo "6_density: flow/density.py"
 	@klayout -zz -r flow/density.py -rd input=$< -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) \
 	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
-	  -rd markers=$(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb -rd out=$@ > $(LOGS)/6_density.log 2>&1 || \
+	  -rd markers=$(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb -rd settings=flow/settings.tcl -rd out=$@ > $(LOGS)/6_density.log 2>&1 || \
 	  { tail -30 $(LOGS)/6_density.log; mv -f $@ $(REPORTS)/fill_failed.txt 2> /dev/null; exit 1; }
 
 # Fill is drawn in the GDS alone, so the extraction never sees it. Its effect is measured by
@@ -125,8 +130,12 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(BUILD_DIR)/6_final_%.spef
 	cp $< $@
 
 # reports
-$(REPORTS)/ir.txt: $(BUILD_DIR)/6_final.odb $(PARASITIC_FILES) flow/ir.tcl $(FINISH_SESSION) constraints/func.sdc
-	$(call run,$(OPENROAD) flow/ir.tcl,6_ir)
+# A missing sign-off report is left to the script, which says so.
+$(REPORTS)/ir.txt: $(BUILD_DIR)/6_final.odb $(wildcard $(SIGNOFF_OUT)/report.json) flow/ir.tcl $(FINISH_SESSION)
+	$(call run,SIGNOFF_OUT=$(SIGNOFF_OUT) $(OPENROAD) flow/ir.tcl,6_ir)
+
+$(REPORTS)/decap.txt: $(BUILD_DIR)/6_final.odb flow/decap_report.tcl $(FINISH_SESSION)
+	$(call run,$(OPENROAD) flow/decap_report.tcl,6_decap)
 
 $(REPORTS)/spares.txt: $(BUILD_DIR)/6_final.odb flow/spares_report.tcl $(FINISH_SESSION)
 	$(call run,$(OPENROAD) flow/spares_report.tcl,6_spares)
@@ -147,7 +156,7 @@ finish-bad: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_1_merged.gds
 	  --run_dir=$(BUILD_DIR)/bad/finish/density --density_only --density_thr=$(FINISH_THREADS) > $(BUILD_DIR)/bad/finish/density_deck.txt 2>&1
 	! klayout -zz -r flow/density.py -rd input=$(BUILD_DIR)/6_1_merged.gds -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) \
 	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
-	  -rd markers=$(BUILD_DIR)/bad/finish/density/6_1_merged_$(DESIGN_NAME)_density.lyrdb \
+	  -rd markers=$(BUILD_DIR)/bad/finish/density/6_1_merged_$(DESIGN_NAME)_density.lyrdb -rd settings=flow/settings.tcl \
 	  -rd out=$(BUILD_DIR)/bad/finish/fill.txt > $(BUILD_DIR)/bad/finish/density.txt 2>&1
 	grep -E "^Metal[1-5] .* MISS$$" $(BUILD_DIR)/bad/finish/fill.txt
 	grep -E "^  M[1-5]\.j: [0-9]+ markers$$" $(BUILD_DIR)/bad/finish/fill.txt
@@ -163,3 +172,64 @@ fill-effect-bad: $(BUILD_DIR)/6_1_merged.gds
 	grep "^ERROR: no Metal1 fill (datatype 22) in the top cell" $(BUILD_DIR)/bad/fill_effect/fill_shapes.log
 	test ! -e $(BUILD_DIR)/bad/fill_effect/fill_shapes.txt
 	@echo "fill-effect-bad: the layout without fill was refused"
+
+# The IR report must refuse a missing sign-off report, one of another database and one without a rail.
+IR_BAD = $(BUILD_DIR)/bad/ir
+IR_BAD_REPORT = {"inputs": {"build/flow/6_final.odb": "%s"}, "figures": {"power_mw": 121.0}, "checks": {"ir": {"status": "pass", \
+  "items": [{"name": "drop/VSS", "status": "pass", "text": "0.6308 %% (at most 1.6), 7.57 mV at place55045 (1603.64, 1429.14)"}], \
+  "notes": ["static, with ideal supplies: VSS over its 5 pin shapes on TopMetal2"]}}}
+
+ir-report-bad: $(BUILD_DIR)/6_final.odb
+	@rm -rf $(IR_BAD)
+	@mkdir -p $(IR_BAD)/missing $(IR_BAD)/stale $(IR_BAD)/one_rail
+	! SIGNOFF_OUT=$(IR_BAD)/missing IR_REPORT=$(IR_BAD)/missing/ir.txt $(OPENROAD) flow/ir.tcl > $(IR_BAD)/missing.log 2>&1
+	grep "no sign-off report at $(IR_BAD)/missing/report.json" $(IR_BAD)/missing.log
+	hash=$$(sha256sum $< | cut -c1-64); \
+	  printf '$(IR_BAD_REPORT)\n' $$hash > $(IR_BAD)/one_rail/report.json; \
+	  printf '$(IR_BAD_REPORT)\n' $$(echo $$hash | tr 0-9a-f 1-9a-f0) > $(IR_BAD)/stale/report.json
+	! SIGNOFF_OUT=$(IR_BAD)/stale IR_REPORT=$(IR_BAD)/stale/ir.txt $(OPENROAD) flow/ir.tcl > $(IR_BAD)/stale.log 2>&1
+	grep "report.json is not of $<" $(IR_BAD)/stale.log
+	! SIGNOFF_OUT=$(IR_BAD)/one_rail IR_REPORT=$(IR_BAD)/one_rail/ir.txt $(OPENROAD) flow/ir.tcl > $(IR_BAD)/one_rail.log 2>&1
+	grep "report.json gives no drop of VDD" $(IR_BAD)/one_rail.log
+	test ! -e $(IR_BAD)/missing/ir.txt -a ! -e $(IR_BAD)/stale/ir.txt -a ! -e $(IR_BAD)/one_rail/ir.txt
+	@echo "ir-report-bad: the missing, stale and one-rail sign-off reports were refused"
+
+# The decap report must refuse a missing database and one without decap.
+DECAP_BAD = $(BUILD_DIR)/bad/decap
+decap-report-bad: $(BUILD_DIR)/6_final.odb
+	@rm -rf $(DECAP_BAD)
+	@mkdir -p $(DECAP_BAD)/missing $(DECAP_BAD)/no_decap
+	! BUILD_DIR=$(DECAP_BAD)/missing $(OPENROAD) flow/decap_report.tcl > $(DECAP_BAD)/missing.log 2>&1
+	grep "missing or empty input $(DECAP_BAD)/missing/6_final.odb" $(DECAP_BAD)/missing.log
+	GOOD_DB=$< BAD_DB=$(DECAP_BAD)/no_decap/6_final.odb $(OPENROAD) tests/layout/remove_decap.tcl > $(DECAP_BAD)/remove_decap.log 2>&1 || \
+	  { tail -20 $(DECAP_BAD)/remove_decap.log; exit 1; }
+	! BUILD_DIR=$(DECAP_BAD)/no_decap $(OPENROAD) flow/decap_report.tcl > $(DECAP_BAD)/no_decap.log 2>&1
+	grep "the database holds no decap cell" $(DECAP_BAD)/no_decap.log
+	test ! -e $(DECAP_BAD)/missing/reports/decap.txt -a ! -e $(DECAP_BAD)/no_decap/reports/decap.txt
+	@echo "decap-report-bad: the missing database and the database without decap were refused"
+
+# The spare report must refuse a missing database and one without spares.
+SPARES_BAD = $(BUILD_DIR)/bad/spares_report
+spares-report-bad: $(BUILD_DIR)/6_final.odb
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)/missing $(SPARES_BAD)/no_spares
+	! BUILD_DIR=$(SPARES_BAD)/missing $(OPENROAD) flow/spares_report.tcl > $(SPARES_BAD)/missing.log 2>&1
+	grep "missing or empty input $(SPARES_BAD)/missing/6_final.odb" $(SPARES_BAD)/missing.log
+	GOOD_DB=$< BAD_DB=$(SPARES_BAD)/no_spares/6_final.odb $(OPENROAD) tests/reports/remove_spares.tcl > $(SPARES_BAD)/remove_spares.log 2>&1 || \
+	  { tail -20 $(SPARES_BAD)/remove_spares.log; exit 1; }
+	! BUILD_DIR=$(SPARES_BAD)/no_spares $(OPENROAD) flow/spares_report.tcl > $(SPARES_BAD)/no_spares.log 2>&1
+	grep "the database holds no spare cell" $(SPARES_BAD)/no_spares.log
+	test ! -e $(SPARES_BAD)/missing/reports/spares.txt -a ! -e $(SPARES_BAD)/no_spares/reports/spares.txt
+	@echo "spares-report-bad: the missing database and the database without spares were refused"
+
+# The fill report must refuse settings without the fill factor that it reports.
+fill-report-bad: $(BUILD_DIR)/6_final.gds
+	@rm -rf $(BUILD_DIR)/bad/fill_report
+	@mkdir -p $(BUILD_DIR)/bad/fill_report
+	sed '/^set fill_capacitance /d' flow/settings.tcl > $(BUILD_DIR)/bad/fill_report/settings.tcl
+	! klayout -zz -r flow/density.py -rd input=$< -rd top=$(DESIGN_NAME) -rd threads=$(FINISH_THREADS) \
+	  -rd rules=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json -rd markers=$(BUILD_DIR)/density/6_final_$(DESIGN_NAME)_density.lyrdb \
+	  -rd settings=$(BUILD_DIR)/bad/fill_report/settings.tcl -rd out=$(BUILD_DIR)/bad/fill_report/fill.txt > $(BUILD_DIR)/bad/fill_report/density.log 2>&1
+	grep "^ERROR: no fill_capacitance in $(BUILD_DIR)/bad/fill_report/settings.tcl" $(BUILD_DIR)/bad/fill_report/density.log
+	test ! -e $(BUILD_DIR)/bad/fill_report/fill.txt
+	@echo "fill-report-bad: the settings without a fill factor were refused"

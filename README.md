@@ -50,7 +50,7 @@ The first full sign-off run of outline_pass passed the design, size, bench, stru
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The metal fill is drawn in the GDS alone. Its effect is measured (`make fill-effect`, 4.4% more net capacitance on second_pass, -0.36 ns of setup) and held as a margin in the flow's routed timing, but sign-off's own timing does not see it.
-- The flow's own IR estimate (vectorless, typ) read 102 mV of VSS drop just north of row B on second_pass, where sign-off read 12.6 mV from the workload; the difference is not explained.
+- The flow's own vectorless IR estimate is dropped. Its 102 mV against sign-off's 12.6 mV on second_pass came from the platform's layer resistances, which the flow then wrote over the kit's (Metal1 at 10 times, vias at a tenth of the kit's values); on outline_pass, with the kit's values, it read 1.25 to 1.85 times sign-off at every pin, as its 169 mW vectorless power against 121 mW at the workload. The IR report now places sign-off's own figures.
 - Placement repair: every `repair_timing` pass ends on RSZ-0062, and `remove_buffers` removed three or four more buffers than it was given, which is not explained. ABC's buffering builds chains of up to 25 single-load buffers, which the flow keeps.
 - A placement region for the tracking core placed worse and is not used (fence_placement); the placer counts macro halo blockages as fixed area inside a region (GPL-0302).
 - Mutant survivors (the same two as before): the AHB request synchronizer's second stage without reset and the AHB crossing's dropped flag stuck at 0. Neither can be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws in the same way as the session picker did and could loop without advancing time once all 1,024 bucket slots are taken; no test gets there.
