@@ -53,7 +53,7 @@ The first full sign-off run of outline_pass passed the design, size, bench, stru
 - The flow's own vectorless IR estimate is dropped. Its 102 mV against sign-off's 12.6 mV on second_pass came from the platform's layer resistances, which the flow then wrote over the kit's (Metal1 at 10 times, vias at a tenth of the kit's values); on outline_pass, with the kit's values, it read 1.25 to 1.85 times sign-off at every pin, as its 169 mW vectorless power against 121 mW at the workload. The IR report now places sign-off's own figures.
 - Placement repair: every `repair_timing` pass ends on RSZ-0062, and `remove_buffers` removed three or four more buffers than it was given, which is not explained. ABC's buffering builds chains of up to 25 single-load buffers, which the flow keeps.
 - A placement region for the tracking core placed worse and is not used (fence_placement); the placer counts macro halo blockages as fixed area inside a region (GPL-0302).
-- Mutant survivors (the same two as before): the AHB request synchronizer's second stage without reset and the AHB crossing's dropped flag stuck at 0. Neither can be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws in the same way as the session picker did and could loop without advancing time once all 1,024 bucket slots are taken; no test gets there.
+- Mutant survivors (the same two as before): the AHB request synchronizer's second stage without reset and the AHB crossing's dropped flag stuck at 0. Neither can be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws a tuple again until its bucket has a free way, but it cannot spin: every stream holds one of the 512 sessions, whose picker ends the run at the 513th, so at most 512 of the 1,024 bucket slots are ever taken and a free way always remains.
 - A stream of two-beat segments that each give three verdicts is slowed by `seg_ready` (two beats in three cycles once verdicts back up), as the interface specification states. The room rule leaves the formation edge unstated (B10).
 - A jump over an out-of-order stretch holding two or more markers loses the marker lattice (the interface specification, section Segments against the stream).
 - Flat timing across levels does not apply: the block is one flat level.
