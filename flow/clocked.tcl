@@ -139,3 +139,45 @@ proc cell_counts {} {
   }
   return $counts
 }
+
+# Buffers and rebuffer chains, for the repairs at placement and after the tree
+proc is_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_rebuffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [is_buffer $inst]}]
+}
+
+# The single load of a net, or "" where it has several or reaches a port
+proc only_load {net} {
+  if {[llength [$net getBTerms]]} { return "" }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# Names of the rebuffer cells in runs of at least min_length, each driving only the next
+proc rebuffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [driver_of $input]
+    if {$driver ne "" && [is_rebuffer [$driver getInst]] && [only_load $input] ne ""} continue
+    set chain [list [$inst getName]]
+    set load [only_load [[$inst findITerm X] getNet]]
+    while {$load ne "" && [is_rebuffer [$load getInst]]} {
+      lappend chain [[$load getInst] getName]
+      set load [only_load [[[$load getInst] findITerm X] getNet]]
+    }
+    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+  }
+  return $names
+}

@@ -195,6 +195,27 @@ proc cell_places {} {
   return $places
 }
 
+# A buffer's loads go back to its input net, and the buffer and its output net are destroyed.
+proc take_out_buffer {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm isInputSignal]} { lappend input $iterm }
+  }
+  if {[llength $input] != 1 || $output eq ""} { error "[$inst getName] is not a buffer" }
+  set source [[lindex $input 0] getNet]
+  set sink [$output getNet]
+  if {$source eq "NULL" || $sink eq "NULL" || [llength [$sink getBTerms]]} { error "buffer [$inst getName] can't be taken out" }
+  foreach iterm [$sink getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $sink
+}
+
 # Takes out what a repair added or resized since the snapshot of cell_places: new buffers are
 # removed and resized cells get their masters back. Returns the count removed.
 proc undo_repair {places} {
@@ -207,8 +228,10 @@ proc undo_repair {places} {
       $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $places $name] 0]]
     }
   }
-  # An empty list would strip every buffer of the design.
-  if {[llength $added]} { remove_buffers {*}$added }
+  # The buffers are taken out in the database itself. With the incremental global route started,
+  # remove_buffers merges each pair of nets in the router, and stopped on a routed net that the
+  # router had not loaded (GRT-0013).
+  foreach name $added { take_out_buffer [[ord::get_db_block] findInst $name] }
   set left 0
   foreach name $added {
     if {[[ord::get_db_block] findInst $name] ne "NULL"} { incr left }

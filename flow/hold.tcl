@@ -32,14 +32,31 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
 report_checks -path_delay min -corner typ -group_path_count 5 -digits 3
 sta::redirect_file_end
 
-# Setup repair is bounded, since the worst paths miss by far more than sizing can give back.
-repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_tns 0 -skip_last_gasp
+# Setup repair to a margin
+# Every endpoint is repaired to the margin, not only the worst, since routing still takes up to
+# 0.57 ns from paths that this estimate passes.
+repair_timing -setup -setup_margin $tree_setup_margin -max_passes $tree_setup_passes -repair_tns 100
 lappend figures [summary "after setup repair"]
 
-# Hold is repaired against every corner at once. Paths whose setup already fails get delay too
-# when the first pass leaves any corner short of the margin, because hold is met in every mode
-# and setup is an RTL matter.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Rebuffer chains
+# The repair strings rebuffer cells along side paths here too. A run of 17 on the vrd_ready path
+# lost 0.7 ns when it was legalized, so the runs are taken out and sizing alone repairs again.
+set chained [rebuffer_chains $rebuffer_chain_min]
+# An empty list would strip every buffer of the design.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $tree_setup_margin -max_passes $tree_setup_passes -repair_tns 100 -skip_buffering
+}
+lappend figures [summary "[llength $chained] chain buffers out"]
+
+# Hold is repaired against every corner at once. The first pass keeps most of the setup margin,
+# since without it a delay cell on the seg_len inputs took 0.7 ns from seg_ready. Paths whose
+# setup already fails get delay too when the first pass leaves any corner short of the margin,
+# because hold is met in every mode and setup is an RTL matter.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 if {[hold_short $hold_margin]} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 }

@@ -193,7 +193,12 @@ set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 # stages time the slow corner with that much more, and their slack holds the fill's margin.
 set fill_capacitance {slow 1.081}
 set setup_repair_passes 20
+# The tree takes 0.25 to 0.45 ns from the placed paths at slow (derated launch and capture clocks),
+# and on outline_pass routing took up to 0.57 ns more from paths that passed here.
+set tree_setup_margin 0.5
+set tree_setup_passes 100
 set hold_margin 0.1
+set hold_setup_margin 0.3
 set hold_buffer_percent 30
 
 # routing

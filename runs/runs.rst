@@ -171,3 +171,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0 (6 extra iterations)
      - 0 router violations, 0 antenna nets
      - 1.754 routed + 1.746, 52.29% of the core
+   * - `tree_setup <tree_setup.rst>`_
+     - hold stage and global route again on outline_pass's tree, setup repaired to a margin
+     - +0.048 (hold stage), -0.372 (global route)
+     - 0, -17.5
+     - +0.109 / +0.100 (hold stage), +0.208 / +0.049 (global route)
+     - 0
+     - not routed
+     - 3.522 after the hold stage, macros included

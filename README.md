@@ -44,8 +44,8 @@ The first full sign-off run of outline_pass passed the design, size, bench, stru
 
 ## Open
 
-- Setup at slow misses by 0.25 ns on sign-off's parasitics and by 0.53 ns with the fill margin. The worst paths run from the header assembler's end-lane register through 27 to 39 cells to the straddle store's eviction events and spend under 0.4 ns in wire, so they are logic depth, not routing. The input path from `seg_len` to `seg_ready` spends 4.2 ns in 17 cells behind its 3.3 ns budget.
-- Hold after routing: `scan_shift` hold fails by 0.31 ns on the AHB write data into the table staging registers, and `func` by 13 ps on two range and straddle data inputs. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. The routed ECO that repairs these is now the stage that writes 6_final.odb. Tried on a copy of outline_pass's routed database it met hold in `func` (+0.041 ns at fast) and `scan_shift` (+0.049 ns), left no slew or capacitance miss and took setup with the fill margin from -0.527 to -0.359 ns, with routing and antennas clean after three rounds; that database has not been signed off. On second_pass's database its first version had lost 2.1 ns of setup (runs/routed_eco.rst), and its bad-input target `make eco-bad` does not pass.
+- Setup at slow misses by 0.25 ns on sign-off's parasitics and by 0.53 ns with the fill margin on outline_pass. The worst paths spend under 0.4 ns in wire. The time goes to size-1 gates, to fanout buffers that placement strings in chains, and to the derated clock once the tree is built, and the hold stage had repaired only its worst endpoint. The hold stage now repairs every endpoint to a 0.5 ns margin and takes out the rebuffer chains that this leaves. Rebuilt on outline_pass's tree, it reads +0.048 ns with 8 endpoints under +0.3 ns (from -0.209 ns and 473), and global route -0.372 ns after its repair (from -0.911), for 0.13% more cell area (runs/tree_setup.rst). That database has not been routed in detail. The worst endpoint is the `vrd_ready` input into the verdict queue's count.
+- Hold after routing: `scan_shift` hold fails by 0.31 ns on the AHB write data into the table staging registers, and `func` by 13 ps on two range and straddle data inputs. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. The routed ECO that repairs these is now the stage that writes 6_final.odb. Tried on a copy of outline_pass's routed database it met hold in `func` (+0.041 ns at fast) and `scan_shift` (+0.049 ns), left no slew or capacitance miss and took setup with the fill margin from -0.527 to -0.359 ns, with routing and antennas clean after three rounds; that database has not been signed off. On second_pass's database its first version had lost 2.1 ns of setup (runs/routed_eco.rst). Its bad-input target `make eco-bad` now passes on the copy of outline_pass's routed database, because a refused round's buffers are taken out in the database itself. `remove_buffers` had stopped in the incremental global route on a net that the router had not loaded (GRT-0013).
 - Electrical: 15 `scan_in` ports meet logic with no buffer, since the chains are stitched after the port buffers are put in; one straddle store register drives 304 fF against 300.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
