@@ -247,3 +247,30 @@ limit. Run again (13 minutes at 4 threads), from ``5_grt.txt``::
   new buffers pulled back to their nets: 17
 
 outline_pass's own global route, without these steps, repaired to -0.911 ns.
+
+Hand-off views of the outline_pass trial
+----------------------------------------
+
+``make views``, ``make views-check`` and ``make views-arcs`` ran at 3dffba9 on a copy of the ECO
+trial's database (2 threads). The view set is complete and every check passes (LEF 767 pins for
+767 block terminals, SDC per mode read alone with no unconstrained endpoint). ``make views-arcs``
+times every port at slow and fast on the full database with its SPEF and on the LEF and Liberty
+views, both from the ``func`` SDC view. The worst port of each interface, from
+``build/reports/views_arcs.txt`` (difference is the model's arc less the block's)::
+
+  corner check                port               block    model  diff ps
+  slow   setup                seg_len[8]         2.099    2.099     -0.0
+  slow   hold                 seg_src_port[7]    1.897    1.897     -0.0
+  slow   output-max           vrd_length[10]     5.069    5.069     -0.0
+  slow   output-min           seg_ready          3.214    3.220      6.5
+  slow   output-min           vrd_lun[0]         3.027    4.481   1453.8
+  slow   output-min           ahb_hrdata[15]     1.262    1.271      9.0
+  fast   setup                seg_len[2]         0.696    0.696      0.0
+  fast   output-max           vrd_itt[17]        2.030    2.030     -0.0
+  fast   output-min           vrd_lun[0]         1.286    1.866    580.6
+
+Over all 432 inputs and 324 outputs, input setup and hold and the longest clock-to-output agree
+within 0.2 ps. The shortest clock-to-output of the 125 ``vrd_*`` outputs is late in the models by
+up to 1.65 ns at slow and 0.66 ns at fast (``vrd_itt[18]``), because write_timing_model gives each
+output arc one table, from its slowest path. The integration notes ask the chip to time hold
+behind ``vrd_*`` flat or against the block's own minimum.
