@@ -179,3 +179,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - not routed
      - 3.522 after the hold stage, macros included
+   * - `chain_pass <chain_pass.rst>`_
+     - one make signoff of 9a88c9b from a clean checkout, routed ECO in the chain
+     - -0.344 (after the ECO, flow's extraction with the fill margin)
+     - -9.97
+     - +0.062 / -0.038 (``func``), -0.424 slow (``scan_shift``), flow's extraction
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 3.52 after the ECO, macros included

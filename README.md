@@ -2,13 +2,13 @@
 
 Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-array front end. It follows the TCP byte streams of up to 512 iSCSI sessions, finds every PDU header in them, and gives the buffer manager one verdict per header: session, stream offset, opcode, LUN, task tag, data length, and pass or drop with its reason. It takes one 64-bit beat per cycle at 120 MHz, carries the buffer manager's 146-bit write bus through one register stage, and is set up over a 32-bit AHB-Lite slave. The block is one flat level, `congaree_ice`, on IHP SG13G2 with 12 SRAM macros.
 
-![routed layout](runs/outline_pass.png)
+![routed layout](runs/chain_pass.png)
 
-The picture is the routed database of run `outline_pass`: the frozen RTL in the frozen outline of 3,216.00 x 2,158.38 um, with the reworked macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros.
+The picture is the final database of run `chain_pass` (one `make signoff` of 9a88c9b from a clean checkout): the frozen RTL in the frozen outline of 3,216.00 x 2,158.38 um, with the reworked macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros.
 
 ## Targets and results
 
-Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `outline_pass` took the frozen RTL through placement (097cc47), the tree and routing (b79ecb0) and the finish stage, GDS and views (203c016), and the sign-off groups that ended before its runs were stopped are in runs/outline_pass.rst; runs/signoff.csv still holds second_pass's full run. It has had no repair after detailed routing, since the routed ECO joined the chain later (ab44aee). `make signoff` of one clean checkout has not yet been run on the current flow.
+Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `chain_pass` is the first `make signoff` of a clean checkout (9a88c9b, build folder empty) on the current chain, routed ECO included: placement, tree, routing and ECO ran in 4 h 33 min, and its sign-off figures are in runs/chain_pass.rst. Its ECO refused its own hold round for a 1.5% setup TNS change, so it ends with the hold misses that the round had mended, and its hold stage predates the setup repair of `tree_setup`; neither fix is in it. Rows below name outline_pass where chain_pass has no figure yet, and runs/signoff.csv still holds second_pass's full run.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
