@@ -186,4 +186,4 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - +0.062 / -0.038 (``func``), -0.424 slow (``scan_shift``), flow's extraction
      - 0
      - 0 router violations, 0 antenna nets
-     - 3.52 after the ECO, macros included
+     - 1.779 routed + 1.746 (before the ECO)
