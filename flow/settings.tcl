@@ -224,8 +224,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share_min 0.70
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
-# Detailed route takes its own thread count, pinned, since its result follows the count.
-set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+# Detailed route takes its own thread count, pinned, since its result follows the count. It is the
+# longest stage of a clean run (144 minutes on 8 threads in chain_pass), and nothing else of the
+# chain runs beside it, so it takes 12 of the machine's 15 cores.
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 set timing_modes {func scan_shift mbist}
 
 # ECO on the routed database
