@@ -239,12 +239,12 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - Placement did not see the wires that routing builds. On freeze_route the setup estimate read -0.88 ns after the hold stage and -4.09 ns at global route before repair, and on second_pass -3.61 and -22.25 ns.
      - high
      - Placement and its repair take their wire resistance and capacitance from the routed extraction of each layer as the router uses it, and the worst paths are compared between placement, global route and the routed database.
-     - the correlation of the worst paths at the three stages in the record of the first routed run in the frozen outline (not yet made)
+     - ``make correlate`` on outline_pass: placement minus routed 0.03 ns on the mean of the 100 worst routed endpoints, global route 0.70 ns pessimistic (runs/outline_pass.rst)
    * - D3
      - Run records gave totals only, so a miss could not be followed to its paths or compared between stages and runs.
      - medium
      - Every run record lists the 10 worst setup and the 10 worst hold paths with their slack, logic levels, start and end.
-     - the run records from the first routed run in the frozen outline on (not yet made)
+     - the worst-path lists of outline_pass, tree_setup and chain_pass, and of every record after them
    * - D4
      - Electrical misses after routing on second_pass: 712 pins over the slew limit (worst a session macro's ``B_ADDR[5]`` at 3.705 ns against 0.595 ns) and 181 over the capacitance limit (worst 1,073 fF against 600 fF).
      - high
@@ -259,7 +259,7 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - Clock misses on second_pass: port register skew of 1.46 ns on ``core_clk`` and 2.08 ns on ``test_clk`` against 0.5 and 1.2 ns, and a clock pin slew of 1,225 ps at typical against 150 ps. On the reworked tree the verdict queue's gates hang on a wire of 0.85 to 1.2 mm, and their registers arrive 0.33 ns late at global route (tree_rework).
      - high
      - The band trees and measured taps of 52b1f1e, which took the worst port register offset to 0.11 ns on the placement estimate. The verdict queue's gates get a repeater near them, and clock pin slew is repaired on the routed tree.
-     - sign-off's clocks group (port skew and clock slew) on the first routed run in the frozen outline (not yet made)
+     - sign-off's clocks group (port skew and clock slew) passed on outline_pass
    * - D7
      - The metal fill stands 0.42 um from the signal wires on Metal2 and Metal3 but is not in the extracted parasitics, so sign-off's timing misses its capacitance.
      - medium
