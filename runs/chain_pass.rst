@@ -112,6 +112,32 @@ had ended when this record was first written, from the run's log::
   PASS  grid         7 of 7 items passed, 783 s
   PASS  power        4 of 4 items passed, 790 s
 
+Then, at 1,493 s::
+
+  PASS  parasitics   3 of 3 items passed, 1493 s
+  FAIL  electrical   28 of 29 items passed, 1493 s
+        fail pending/*: nothing fails under the pending row congaree_ice:electrical:*: remove the row
+  OPEN  slack        48 of 57 items passed, 1495 s
+        fail setup/func/slow_1p08V_125C: -0.1694 ns (at least 0), seg_len[2] to u_ingress.beats_to_last[12]$_DFFE_PN0P_/D; 6 of 23570 endpoints miss, by 0.3618 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.037803 ns (at least 0), u_track_core.u_range_store.queue_ranges[46]$_DFF_P_/Q to u_track_core.u_range_store.u_ooo_0.u_macro/A_DIN[46]; 3 of 23565 endpoints miss, by 0.06132 ns in all
+        fail hold/scan_shift/slow_1p08V_125C: -0.43398 ns (at least 0), ahb_hwdata[13] to u_ahb_crossing.xfer_wdata[13]$_DFFE_PP_/D; 50 of 21237 endpoints miss, by 15.08 ns in all
+  PASS  corners      15 of 15 items passed, 1496 s
+
+Every electrical item passes: slew, capacitance, fanout and a buffer at every port, the scan ports
+included, so the electrical class is closed and its pending row is removed (the FAIL is the
+pending row with nothing under it). Setup at slow misses at 6 endpoints by 0.36 ns in all, against
+7 endpoints and 1.03 ns on outline_pass::
+
+  -0.169  seg_len[2] -> u_ingress.beats_to_last[12]
+  -0.067  u_track_core.pt_data[41] -> u_track_core.evict_loaded
+  -0.049  u_pdu_tracker.marker_distance[3] -> u_track_core.final_next_marker[28]
+  -0.033  u_track_core.third_ahead[0] -> u_track_core.pt_data[12]
+  -0.030  u_track_core.third_ahead[0] -> u_track_core.pt_data[26]
+
+The worst is an input path that carries two hold delay cells (0.72 and 0.64 ns) put in by the hold
+stage's first pass, which had no setup margin at this commit. That pass now keeps 0.3 ns of setup
+(tree_setup). Hold misses are those that the ECO's refused round had mended.
+
 A routed trial of tree_setup's global route (detailed route on 6 threads beside this run) reached
 0 router violations and was in its antenna rounds when it was stopped at 17:52, with 10 GB of
 memory left, so that the sign-off run's DRC decks would not meet the out-of-memory killer again.
