@@ -14,20 +14,20 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 |---|---|---|---|
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | outline_pass sign-off, 203c016 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | outline_pass sign-off, 203c016 |
-| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items, 24 of 24 gate-level items | outline_pass sign-off, 203c016 |
+| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (gate-level runs with MBIST of every macro through its BIST port: 24 of 24 on outline_pass) | chain_pass sign-off, 9a88c9b; outline_pass sign-off, 203c016 |
 | mutants (all, control) | 85% and 70% | 96.7%, 95% (the same two survivors) | CI, c805f55 |
 | line and branch coverage | 90% | pass | outline_pass sign-off, 203c016 |
 | cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | outline_pass, 097cc47 |
 | outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | outline_pass, 097cc47 |
 | macros and routed logic cells in the core | 52% | 52.29% | outline_pass own checks |
 | placed setup slack, slow, `func` | | +0.034 ns, TNS 0 (first plan's rows: -0.133 ns) | row_comparison, 097cc47 |
-| setup, slow, routed, `func` and `mbist` | met | -0.253 ns, 7 endpoints, sign-off | outline_pass, b79ecb0 |
-| setup with the fill margin (flow's extraction, slow capacitance x 1.081) | met | -0.527 ns, 62 endpoints | outline_pass, 203c016 |
-| hold, routed, `func` and `mbist` | met | -0.013 ns at fast, 2 endpoints, sign-off | outline_pass, b79ecb0 |
-| hold, routed, `scan_shift` | met | -0.314 ns at slow, 42 endpoints (AHB write data into the staging registers), sign-off | outline_pass, b79ecb0 |
+| setup, slow, routed, `func` and `mbist` | met | -0.169 ns, 6 endpoints, sign-off (outline_pass: -0.253 ns, 7) | chain_pass, 9a88c9b |
+| setup with the fill margin (flow's extraction, slow capacitance x 1.081) | met | -0.344 ns, 111 endpoints | chain_pass, 9a88c9b |
+| hold, routed, `func` and `mbist` | met | -0.038 ns at fast, 3 endpoints, sign-off | chain_pass, 9a88c9b |
+| hold, routed, `scan_shift` | met | -0.434 ns at slow, 50 endpoints (AHB write data into the staging registers), sign-off; the ECO's hold round that met it was taken out | chain_pass, 9a88c9b |
 | output setup and hold, every mode | met | met | outline_pass, b79ecb0 |
 | port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | met | outline_pass, b79ecb0 |
-| slew, capacitance, fanout, port buffers | met | 1 pin at 304 fF (limit 300), 15 `scan_in` ports without a buffer | outline_pass, b79ecb0 |
+| slew, capacitance, fanout, port buffers | met | met, scan ports included | chain_pass, 9a88c9b |
 | global route overflow, router violations, antenna nets | 0 | 0 (6 extra iterations), 0, 0 | outline_pass, b79ecb0 |
 | decap share of free row area | 70% | 96.85% | outline_pass own checks |
 | spare groups, share of logic area | 1% | 147 groups, 1.05% | outline_pass own checks |
