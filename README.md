@@ -38,15 +38,14 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | static IR drop at the workload | 1.6% per rail | not reported, as above | outline_pass, 203c016 |
 | CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
 
-Closed on outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, decap, spares and the scan flush. LVS is clean. Open: setup, hold, one capacitance pin and the scan port buffers, and DRC and IR drop, which have no verdict on this database.
+Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers, chain_pass), decap, spares and the scan flush. LVS is clean on outline_pass. Open: setup and hold, and DRC and IR drop until chain_pass's sign-off run ends.
 
 The first full sign-off run of outline_pass passed the design, size, bench, structure, placement, antenna, equivalence, crossings, coverage, parasitics, corners, grid, power, gate-level, constraint and SDC groups, and missed setup, hold and two electrical items, each listed in signoff/pending. It was stopped by the kernel's out-of-memory killer after 82 minutes, while its DRC decks ran beside a routed ECO trial and CI, and a second run at 6 cores was stopped the same way, so neither gave a verdict or a record; the Makefile now runs sign-off on 3 cores.
 
 ## Open
 
-- Setup at slow misses by 0.25 ns on sign-off's parasitics and by 0.53 ns with the fill margin on outline_pass. The worst paths spend under 0.4 ns in wire. The time goes to size-1 gates, to fanout buffers that placement strings in chains, and to the derated clock once the tree is built, and the hold stage had repaired only its worst endpoint. The hold stage now repairs every endpoint to a 0.5 ns margin and takes out the rebuffer chains that this leaves. Rebuilt on outline_pass's tree, it reads +0.048 ns with 8 endpoints under +0.3 ns (from -0.209 ns and 473), and global route -0.372 ns after its repair (from -0.911), for 0.13% more cell area (runs/tree_setup.rst). That database has not been routed in detail. The worst endpoint is the `vrd_ready` input into the verdict queue's count.
-- Hold after routing: `scan_shift` hold fails by 0.31 ns on the AHB write data into the table staging registers, and `func` by 13 ps on two range and straddle data inputs. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. The routed ECO that repairs these is now the stage that writes 6_final.odb. Tried on a copy of outline_pass's routed database it met hold in `func` (+0.041 ns at fast) and `scan_shift` (+0.049 ns), left no slew or capacitance miss and took setup with the fill margin from -0.527 to -0.359 ns, with routing and antennas clean after three rounds; that database has not been signed off. On second_pass's database its first version had lost 2.1 ns of setup (runs/routed_eco.rst). Its bad-input target `make eco-bad` now passes on the copy of outline_pass's routed database, because a refused round's buffers are taken out in the database itself. `remove_buffers` had stopped in the incremental global route on a net that the router had not loaded (GRT-0013).
-- Electrical: 15 `scan_in` ports meet logic with no buffer, since the chains are stitched after the port buffers are put in; one straddle store register drives 304 fF against 300.
+- Setup at slow misses on chain_pass by 0.169 ns on sign-off's parasitics (6 endpoints, -0.36 ns in all) and by 0.344 ns with the fill margin. The worst is `seg_len[2]` into the ingress beat count, an input path that carries two hold delay cells (0.72 and 0.64 ns); the others run 25 to 32 cells deep with under 0.35 ns of wire. The time goes to size-1 gates, to fanout buffers that placement strings in chains, and to the derated clock once the tree is built, and the hold stage had repaired only its worst endpoint with no setup margin in its first hold pass. The hold stage now repairs every endpoint to a 0.5 ns margin, takes out the rebuffer chains that this leaves, and keeps 0.3 ns of setup in its first hold pass. Rebuilt on outline_pass's tree, it reads +0.048 ns with 8 endpoints under +0.3 ns (from -0.209 ns and 473), and global route -0.372 ns after its repair (from -0.911), for 0.13% more cell area (runs/tree_setup.rst). No run has yet routed it in detail.
+- Hold after routing on chain_pass: `scan_shift` fails by 0.434 ns at slow on the AHB write data into the table staging registers (50 endpoints), and `func` by 38 ps at fast on three range SRAM data inputs about 1 mm from their registers. The routed ECO's hold round met hold at every corner of every mode, but cost 1.5% of setup TNS with the worst slack unchanged, and the stage's tolerance of 0.5% made it take the round out again. The tolerance is now 3% of TNS with the worst slack held to 10 ps. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. `make eco-bad` now passes, since a refused round's buffers are taken out in the database itself (`remove_buffers` had stopped in the incremental global route on a net that the router had not loaded, GRT-0013).
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The metal fill is drawn in the GDS alone. Its effect is measured (`make fill-effect`, 4.4% more net capacitance on second_pass, -0.36 ns of setup) and held as a margin in the flow's routed timing, but sign-off's own timing does not see it.
