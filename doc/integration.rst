@@ -411,4 +411,4 @@ The block leaves the following out or limits it. Each is stated as a port rule i
 Status
 ------
 
-The views above come from a database that is not signed off. On outline_pass, sign-off's timing missed setup by 0.253 ns at slow in ``func`` and ``mbist`` (7 endpoints), hold by 13 ps at fast in ``func`` and ``mbist`` (2 endpoints) and hold by 0.314 ns at slow in ``scan_shift`` (42 endpoints, ``ahb_hwdata`` into the AHB transfer registers). One pin drives 304 fF against 300 fF, and 15 ``scan_in`` ports meet logic with no port buffer. LVS is clean, and DRC and IR drop have no verdict on that run. The flow has since gained the routed ECO and the scan port buffers, which no signed-off run has yet taken.
+No database is signed off yet. The latest run of the whole chain from a clean checkout, chain_pass (9a88c9b), passes sign-off's electrical group in full, scan ports included, and misses setup by 0.169 ns at slow in ``func`` and ``mbist`` (6 endpoints), hold by 38 ps at fast in ``func`` and ``mbist`` (3 range SRAM data inputs) and hold by 0.434 ns at slow in ``scan_shift`` (50 endpoints, ``ahb_hwdata`` into the AHB transfer registers). The views described above were built and checked on a copy of outline_pass's routed ECO trial, since chain_pass's checkout predates the view checks. The flow has since gained the setup repair after the tree and a routed ECO that keeps its hold round, which no signed-off run has yet taken.
