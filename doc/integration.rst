@@ -274,6 +274,10 @@ The drop inside the block is sign-off's static analysis of the workload, fed at 
      - 1.6% per rail
      - not reported, the run was stopped
      - 7.57 mV (0.63%), 9.5 mV at 1.25 times, 21 um north of row B
+   * - chain_pass
+     - 1.6% per rail
+     - 6.59 mV (0.55%), 8.2 mV at 1.25 times
+     - 7.08 mV (0.59%), 8.9 mV at 1.25 times
 
 The block's limit is 2% per rail at 1.25 times the peak workload, which sign-off holds as 1.6% (19.2 mV) at the workload itself. The drop in the chip's grid from its supply to the taps adds to the block's, so the chip keeps its own share to its total allowance less the block's figure, which on the runs above is at most 1.05% of 1.2 V (12.6 mV) at the workload.
 

@@ -34,8 +34,8 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | spare groups within 150 um of every cell and row point | all | farthest cell 135.8 um, farthest row point 135.9 um | outline_pass own checks |
 | scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | outline_pass own checks |
 | registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | outline_pass own checks |
-| DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | LVS clean (12 of 12, a run of the lvs, ir and routing groups alone); DRC without a verdict, since both full runs were stopped by the out-of-memory killer, and the three DRC decks that ended reported no error | outline_pass, 203c016 |
-| static IR drop at the workload | 1.6% per rail | not reported, as above | outline_pass, 203c016 |
+| DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | LVS clean (12 of 12); DRC running when this row was written | chain_pass, 9a88c9b |
+| static IR drop at the workload | 1.6% per rail | VDD 6.59 mV (0.55%), VSS 7.08 mV (0.59%), sign-off | chain_pass, 9a88c9b |
 | CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
 
 Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers, chain_pass), decap, spares and the scan flush. LVS is clean on outline_pass. Open: setup and hold, and DRC and IR drop until chain_pass's sign-off run ends.
