@@ -138,6 +138,20 @@ The worst is an input path that carries two hold delay cells (0.72 and 0.64 ns) 
 stage's first pass, which had no setup margin at this commit. That pass now keeps 0.3 ns of setup
 (tree_setup). Hold misses are those that the ECO's refused round had mended.
 
+Later groups::
+
+  PASS  lvs          12 of 12 items passed, 3295 s
+  PASS  ir           2 of 2 items passed, 3529 s
+  PASS  clocks       21 of 21 items passed, 4492 s
+  PASS  constrained  26 of 26 items passed, 4492 s
+  PASS  exceptions   3 of 3 items passed, 4492 s
+  PASS  sdc          31 of 31 items passed, 4492 s
+
+From sign-off's IR logs (``ir/VDD.log``, ``ir/VSS.log``), static at the workload::
+
+  VDD  Worstcase IR drop: 6.59e-03 V   Percentage drop  : 0.55 %
+  VSS  Worstcase IR drop: 7.08e-03 V   Percentage drop  : 0.59 %
+
 A routed trial of tree_setup's global route (detailed route on 6 threads beside this run) reached
 0 router violations and was in its antenna rounds when it was stopped at 17:52, with 10 GB of
 memory left, so that the sign-off run's DRC decks would not meet the out-of-memory killer again.
