@@ -191,3 +191,7 @@ The stage was not routed in detail, so the routed and sign-off slack are only pr
 global route. The placement stage is unchanged, so the fanout chains that it builds are still
 there. The routed ECO was not rerun, so the new undo has run only in the bad-input test and in that
 session.
+
+A detailed route of this run's global route was started at 6 threads beside chain_pass. It reached
+0 router violations and was in its antenna rounds when it was stopped, so that chain_pass's
+sign-off run kept enough memory for its DRC decks, and it wrote no routed database.
