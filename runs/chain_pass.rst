@@ -146,6 +146,8 @@ Later groups::
   PASS  constrained  26 of 26 items passed, 4492 s
   PASS  exceptions   3 of 3 items passed, 4492 s
   PASS  sdc          31 of 31 items passed, 4492 s
+  PASS  drc          3 of 3 items passed, 6011 s
+  PASS  macros       15 of 15 items passed, 6206 s
 
 From sign-off's IR logs (``ir/VDD.log``, ``ir/VSS.log``), static at the workload::
 

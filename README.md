@@ -34,11 +34,11 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | spare groups within 150 um of every cell and row point | all | farthest cell 135.8 um, farthest row point 135.9 um | outline_pass own checks |
 | scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | outline_pass own checks |
 | registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | outline_pass own checks |
-| DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | LVS clean (12 of 12); DRC running when this row was written | chain_pass, 9a88c9b |
+| DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | DRC clean (3 of 3 decks), LVS clean (12 of 12), sign-off | chain_pass, 9a88c9b |
 | static IR drop at the workload | 1.6% per rail | VDD 6.59 mV (0.55%), VSS 7.08 mV (0.59%), sign-off | chain_pass, 9a88c9b |
 | CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
 
-Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers, chain_pass), decap, spares and the scan flush. LVS is clean on outline_pass. Open: setup and hold, and DRC and IR drop until chain_pass's sign-off run ends.
+Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers), DRC and LVS, IR drop, decap, spares and the scan flush. Open: setup and hold.
 
 The first full sign-off run of outline_pass passed the design, size, bench, structure, placement, antenna, equivalence, crossings, coverage, parasitics, corners, grid, power, gate-level, constraint and SDC groups, and missed setup, hold and two electrical items, each listed in signoff/pending. It was stopped by the kernel's out-of-memory killer after 82 minutes, while its DRC decks ran beside a routed ECO trial and CI, and a second run at 6 cores was stopped the same way, so neither gave a verdict or a record; the Makefile now runs sign-off on 3 cores.
 
