@@ -154,6 +154,29 @@ From sign-off's IR logs (``ir/VDD.log``, ``ir/VSS.log``), static at the workload
   VDD  Worstcase IR drop: 6.59e-03 V   Percentage drop  : 0.55 %
   VSS  Worstcase IR drop: 7.08e-03 V   Percentage drop  : 0.59 %
 
+The last groups and the verdict::
+
+  PASS  routing      6 of 6 items passed, 6525 s
+  PASS  gatesim      24 of 24 items passed, 6628 s
+  FAIL  rtl          5 of 6 items passed, 6702 s
+        fail registers: 2689 of 10723 registers' next states differ from the RTL: u_track_core.load_slot, u_track_core.stored_pick, u_track_core.u_range_store.pick_queue, u_track_core.u_range_store.pick_queue_n, u_track_core.u_session_store.pick_forward and 2684 more
+        note: 176 registers of the RTL have no partner: u_track_core.third_seq[0], u_track_core.third_back[3], ...
+        note: 43 registers of the final netlist have no partner: scan_out[7], u_track_core.load_slot[0], ...
+  PASS  mutants      2 of 2 items passed, 6816 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF FAIL congaree_ice (not signed off): 25 passed; failed: rtl, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The sign-off run took 1 h 54 min on 3 cores. DRC, LVS, IR drop, routing, the gate-level runs with
+MBIST and the outline goals pass, the first full verdicts on the frozen RTL. ``electrical`` fails
+only on its pending row, which had nothing left under it. ``rtl`` compared the final netlist with
+the RTL for the first time on the frozen RTL (second_pass stopped on a naming fault, outline_pass
+was stopped before it ended). Of its 2,957 unproved points, 8 registers differ, 2,681 are
+unmatched and 49 undecided; the equivalence of the final netlist with the synthesized one passes.
+The registers that only the netlist has carry the names of nets that connect submodule ports, which
+points to the names that synthesis gives the flops after flattening. That is not yet confirmed,
+and the item is pending with this reason.
+
 A routed trial of tree_setup's global route (detailed route on 6 threads beside this run) reached
 0 router violations and was in its antenna rounds when it was stopped at 17:52, with 10 GB of
 memory left, so that the sign-off run's DRC decks would not meet the out-of-memory killer again.

@@ -15,6 +15,7 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | outline_pass sign-off, 203c016 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | outline_pass sign-off, 203c016 |
 | testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (gate-level runs with MBIST of every macro through its BIST port: 24 of 24 on outline_pass) | chain_pass sign-off, 9a88c9b; outline_pass sign-off, 203c016 |
+| final netlist against the RTL (sign-off `rtl`) | proved | 2,689 of 10,723 registers unmatched or differing (the netlist against synthesis passes) | chain_pass, 9a88c9b |
 | mutants (all, control) | 85% and 70% | 96.7%, 95% (the same two survivors) | CI, c805f55 |
 | line and branch coverage | 90% | pass | outline_pass sign-off, 203c016 |
 | cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | outline_pass, 097cc47 |
@@ -38,7 +39,7 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | static IR drop at the workload | 1.6% per rail | VDD 6.59 mV (0.55%), VSS 7.08 mV (0.59%), sign-off | chain_pass, 9a88c9b |
 | CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
 
-Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers), DRC and LVS, IR drop, decap, spares and the scan flush. Open: setup and hold.
+Closed on chain_pass and outline_pass: the frozen outline, the bench and gate-level runs with MBIST, equivalence, crossings, output budgets, port skew and clock slew, routing and antennas, the electrical items (slew, capacitance, fanout and port buffers), DRC and LVS, IR drop, decap, spares and the scan flush. Open: setup, hold and the comparison of the final netlist with the RTL. chain_pass's sign-off verdict: `SIGNOFF FAIL congaree_ice (not signed off): 25 passed; failed: rtl, electrical; open: slack` (electrical failed only on a pending row with nothing left under it, since removed).
 
 The first full sign-off run of outline_pass passed the design, size, bench, structure, placement, antenna, equivalence, crossings, coverage, parasitics, corners, grid, power, gate-level, constraint and SDC groups, and missed setup, hold and two electrical items, each listed in signoff/pending. It was stopped by the kernel's out-of-memory killer after 82 minutes, while its DRC decks ran beside a routed ECO trial and CI, and a second run at 6 cores was stopped the same way, so neither gave a verdict or a record; the Makefile now runs sign-off on 3 cores.
 
@@ -46,6 +47,7 @@ The first full sign-off run of outline_pass passed the design, size, bench, stru
 
 - Setup at slow misses on chain_pass by 0.169 ns on sign-off's parasitics (6 endpoints, -0.36 ns in all) and by 0.344 ns with the fill margin. The worst is `seg_len[2]` into the ingress beat count, an input path that carries two hold delay cells (0.72 and 0.64 ns); the others run 25 to 32 cells deep with under 0.35 ns of wire. The time goes to size-1 gates, to fanout buffers that placement strings in chains, and to the derated clock once the tree is built, and the hold stage had repaired only its worst endpoint with no setup margin in its first hold pass. The hold stage now repairs every endpoint to a 0.5 ns margin, takes out the rebuffer chains that this leaves, and keeps 0.3 ns of setup in its first hold pass. Rebuilt on outline_pass's tree, it reads +0.048 ns with 8 endpoints under +0.3 ns (from -0.209 ns and 473), and global route -0.372 ns after its repair (from -0.911), for 0.13% more cell area (runs/tree_setup.rst). No run has yet routed it in detail.
 - Hold after routing on chain_pass: `scan_shift` fails by 0.434 ns at slow on the AHB write data into the table staging registers (50 endpoints), and `func` by 38 ps at fast on three range SRAM data inputs about 1 mm from their registers. The routed ECO's hold round met hold at every corner of every mode, but cost 1.5% of setup TNS with the worst slack unchanged, and the stage's tolerance of 0.5% made it take the round out again. The tolerance is now 3% of TNS with the worst slack held to 10 ps. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. `make eco-bad` now passes, since a refused round's buffers are taken out in the database itself (`remove_buffers` had stopped in the incremental global route on a net that the router had not loaded, GRT-0013).
+- The final netlist against the RTL (sign-off `rtl`, first full run on the frozen RTL): 8 registers differ and 2,681 are unmatched, while the final netlist matches the synthesized one. The netlist-only flops carry the names of nets that connect submodule ports (`load_slot`, `stored_pick`, `pick_queue`), and 176 RTL registers (kept copies such as `third_seq`) have no partner, which points to the flop names that synthesis gives after flattening and to merged kept copies; not yet confirmed.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The metal fill is drawn in the GDS alone. Its effect is measured (`make fill-effect`, 4.4% more net capacitance on second_pass, -0.36 ns of setup) and held as a margin in the flow's routed timing, but sign-off's own timing does not see it.
