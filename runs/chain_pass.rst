@@ -174,8 +174,11 @@ the RTL for the first time on the frozen RTL (second_pass stopped on a naming fa
 was stopped before it ended). Of its 2,957 unproved points, 8 registers differ, 2,681 are
 unmatched and 49 undecided; the equivalence of the final netlist with the synthesized one passes.
 The registers that only the netlist has carry the names of nets that connect submodule ports, which
-points to the names that synthesis gives the flops after flattening. That is not yet confirmed,
-and the item is pending with this reason.
+points to the names that synthesis gives the flops after flattening. One case read in the sources
+supports it: ``load_slot`` is the tracker's combinational copy of its register ``stored_slot``,
+and the netlist's flop is ``u_track_core.load_slot[0]$_DFF_P_``, named after the parent's net,
+because flow/synth.tcl names each flop after its output net once the design is flat. The other
+misses have not been traced, and the item is pending with this reason.
 
 A routed trial of tree_setup's global route (detailed route on 6 threads beside this run) reached
 0 router violations and was in its antenna rounds when it was stopped at 17:52, with 10 GB of
