@@ -8,7 +8,7 @@ The picture is the final database of run `chain_pass` (one `make signoff` of 9a8
 
 ## Targets and results
 
-Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `chain_pass` is the first `make signoff` of a clean checkout (9a88c9b, build folder empty) on the current chain, routed ECO included: placement, tree, routing and ECO ran in 4 h 33 min, and its sign-off figures are in runs/chain_pass.rst. Its ECO refused its own hold round for a 1.5% setup TNS change, so it ends with the hold misses that the round had mended, and its hold stage predates the setup repair of `tree_setup`; neither fix is in it. Rows below name outline_pass where chain_pass has no figure yet, and runs/signoff.csv still holds second_pass's full run.
+Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `chain_pass` is the first `make signoff` of a clean checkout (9a88c9b, build folder empty) on the current chain, routed ECO included: placement, tree, routing and ECO ran in 4 h 33 min, and its sign-off figures are in runs/chain_pass.rst. Its ECO refused its own hold round for a 1.5% setup TNS change, so it ends with the hold misses that the round had mended, and its hold stage predates the setup repair of `tree_setup`; neither fix is in it. Rows below name outline_pass where chain_pass has no figure, and runs/signoff.csv holds chain_pass's figures. Its sign-off run took 1 h 54 min on 3 cores and ended `SIGNOFF FAIL` on setup, hold and the comparison with the RTL.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
