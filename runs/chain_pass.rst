@@ -180,6 +180,18 @@ and the netlist's flop is ``u_track_core.load_slot[0]$_DFF_P_``, named after the
 because flow/synth.tcl names each flop after its output net once the design is flat. The other
 misses have not been traced, and the item is pending with this reason.
 
+The own checks then ran on the same database (``build/own/summary.txt`` and their logs), and all
+six pass::
+
+  PASS scan shift: 16 chains, 2872 shifts
+  PASS utilization: frozen outline, 52.38% as built against 52.00% (reported only)
+  PASS decap: 96.84% of the free row area, 2,748,747 um2 of decap
+  PASS spares: 147 groups, 1.05% of the logic area, farthest cell 135.8 um, farthest row point 135.9 um
+
+with the four-state reset check and the SRAM-pin reset check passing as well. The spare reach is
+measured after the routed ECO. The bad-input proofs of the own checks were still running when this
+record was written.
+
 A routed trial of tree_setup's global route (detailed route on 6 threads beside this run) reached
 0 router violations and was in its antenna rounds when it was stopped at 17:52, with 10 GB of
 memory left, so that the sign-off run's DRC decks would not meet the out-of-memory killer again.

@@ -20,7 +20,7 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | line and branch coverage | 90% | pass | outline_pass sign-off, 203c016 |
 | cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | outline_pass, 097cc47 |
 | outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | outline_pass, 097cc47 |
-| macros and routed logic cells in the core | 52% | 52.29% | outline_pass own checks |
+| macros and routed logic cells in the core | 52% | 52.38% | chain_pass own checks, 9a88c9b |
 | placed setup slack, slow, `func` | | +0.034 ns, TNS 0 (first plan's rows: -0.133 ns) | row_comparison, 097cc47 |
 | setup, slow, routed, `func` and `mbist` | met | -0.169 ns, 6 endpoints, sign-off (outline_pass: -0.253 ns, 7) | chain_pass, 9a88c9b |
 | setup with the fill margin (flow's extraction, slow capacitance x 1.081) | met | -0.344 ns, 111 endpoints | chain_pass, 9a88c9b |
@@ -30,11 +30,11 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | met | outline_pass, b79ecb0 |
 | slew, capacitance, fanout, port buffers | met | met, scan ports included | chain_pass, 9a88c9b |
 | global route overflow, router violations, antenna nets | 0 | 0 (6 extra iterations), 0, 0 | outline_pass, b79ecb0 |
-| decap share of free row area | 70% | 96.85% | outline_pass own checks |
-| spare groups, share of logic area | 1% | 147 groups, 1.05% | outline_pass own checks |
-| spare groups within 150 um of every cell and row point | all | farthest cell 135.8 um, farthest row point 135.9 um | outline_pass own checks |
-| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | outline_pass own checks |
-| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | outline_pass own checks |
+| decap share of free row area | 70% | 96.84% | chain_pass own checks, 9a88c9b |
+| spare groups, share of logic area | 1% | 147 groups, 1.05% | chain_pass own checks, 9a88c9b |
+| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.8 um, farthest row point 135.9 um | chain_pass own checks, 9a88c9b |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | chain_pass own checks, 9a88c9b |
+| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | chain_pass own checks, 9a88c9b |
 | DRC and LVS on the filled GDS with the SRAM layouts merged | clean, no waiver | DRC clean (3 of 3 decks), LVS clean (12 of 12), sign-off | chain_pass, 9a88c9b |
 | static IR drop at the workload | 1.6% per rail | VDD 6.59 mV (0.55%), VSS 7.08 mV (0.59%), sign-off | chain_pass, 9a88c9b |
 | CI run time | about 20 minutes | 32 minutes with coverage, beside a sign-off run and a routed ECO | CI, c805f55 |
