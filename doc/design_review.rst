@@ -234,7 +234,7 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - The die followed synthesis. Every run sized it again from its own cell area (3,012 x 2,003 um on slot_placement, 3,041 x 2,026 um on freeze_placement), so the rows, bands and pins moved with each RTL change and no two runs shared an outline.
      - high
      - The die is fixed at RTL freeze at 3,216.00 x 2,158.38 um (specification, Floorplan), and the locked limits hold it to 3,216 x 2,160 um and 6,946,560 um2.
-     - sign-off's outline goals (``die_width_um``, ``die_height_um``, ``die_area_um2``) on the first routed run in the frozen outline (not yet made)
+     - sign-off's outline goals (``die_width_um``, ``die_height_um``, ``die_area_um2``), passed on chain_pass
    * - D2
      - Placement did not see the wires that routing builds. On freeze_route the setup estimate read -0.88 ns after the hold stage and -4.09 ns at global route before repair, and on second_pass -3.61 and -22.25 ns.
      - high
@@ -249,12 +249,12 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - Electrical misses after routing on second_pass: 712 pins over the slew limit (worst a session macro's ``B_ADDR[5]`` at 3.705 ns against 0.595 ns) and 181 over the capacitance limit (worst 1,073 fF against 600 fF).
      - high
      - Slew and capacitance are repaired after global route and again in the ECO on the routed database.
-     - sign-off's electrical group on the first routed run in the frozen outline (not yet made)
+     - sign-off's electrical group, passed in full on chain_pass
    * - D5
      - Hold after routing was not in the chain of stages. second_pass ended with hold at -0.318 ns at fast in ``func`` and -1.084 ns at slow in ``scan_shift``, and -1.407 ns of output hold in ``scan_shift``.
      - high
      - The ECO on the routed database is a stage of the flow, with its hold margin for the ``scan_shift`` port budgets.
-     - sign-off's slack group in all three modes on the first routed run in the frozen outline (not yet made)
+     - sign-off's slack group in all three modes; on chain_pass the ECO took its hold round out again for 1.5% of setup TNS, and hold still fails (-0.038 ns fast in ``func``, -0.434 ns slow in ``scan_shift``)
    * - D6
      - Clock misses on second_pass: port register skew of 1.46 ns on ``core_clk`` and 2.08 ns on ``test_clk`` against 0.5 and 1.2 ns, and a clock pin slew of 1,225 ps at typical against 150 ps. On the reworked tree the verdict queue's gates hang on a wire of 0.85 to 1.2 mm, and their registers arrive 0.33 ns late at global route (tree_rework).
      - high
@@ -269,7 +269,7 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - The spare groups were placed before the clock tree and the repairs, fitted to the cells of the placement, and cells added later fell outside their reach. On second_pass a global-route repair buffer in the north-east corner stood 244 um from its group, against 150 um.
      - medium
      - The groups stand on a staggered lattice (rows 202.5 um apart, sites 233.8 um apart) that reaches every point of the core rows within 135 um, the corners and the rows beside the macros included (specification, Decap and spare cells), and the reach is checked after the last ECO.
-     - the spare distance check after the routed ECO on the first routed run in the frozen outline (not yet made)
+     - the spare distance check after the routed ECO, passed on chain_pass (farthest cell 135.8 um, farthest row point 135.9 um)
    * - D9
      - The testbench's session picker draws sessions until it finds a free one, in a loop that does not advance simulation time. Once all 512 sessions are taken it never returns, and only sign-off's time-out would end the run.
      - low
