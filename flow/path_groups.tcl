@@ -31,10 +31,16 @@ proc registers {pattern} {
 
 # The tracker's first-beat compares to the segment end, the session read registers into the
 # tracker stage, and the connection read registers through the way compare (A1 to A2).
+# Flops carry their RTL register's name: the session and connection read registers sit in the
+# SRAM wrappers, and the segment-end registers in the tracker.
+set segment_end {}
+foreach register {expected next_marker interval lattice mark_copy} {
+  lappend segment_end u_track_core.u_pdu_tracker.${register}*
+}
 set groups [dict create \
-  first_beat_to_segment_end [list -from [registers u_track_core.third_*] -to [registers u_track_core.final_*]] \
-  session_read_to_tracker [list -from [registers u_track_core.session_rdata*]] \
-  a1_to_a2 [list -from [registers {a1_way0* a1_way1*}]]]
+  first_beat_to_segment_end [list -from [registers u_track_core.third_*] -to [registers $segment_end]] \
+  session_read_to_tracker [list -from [registers u_track_core.u_session_store.u_sess_*.read_data*]] \
+  a1_to_a2 [list -from [registers u_conn_table.u_conn_w*.read_data*]]]
 
 set report [open $reports/${stage}_path_groups.txt w]
 puts $report "Path groups of $stage, func, slow, $parasitics parasitics (ns)\n"

@@ -22,12 +22,23 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design -G OOO_RANGES=$ooo_ran
 setattr -unset init
 hierarchy -check -top $design
 
+# Each flop takes the name of the register bit it holds, so that later stages and the
+# equivalence proofs can match them by name. The wires that registers drive are marked before
+# synthesis, while each is still the register's own net; afterwards a flattened register's net
+# also goes by the names of the ports it leaves by, and rename -wire would take whichever of
+# them clean-up kept (a parent's net or an output port). flow/flop_names.py picks the marked
+# name; flops without one (memories, recoded state machines) keep rename -wire's name.
+select -set register_nets {t:$*dff*} {t:$*dlatch*} %u %x:+\[Q\] w:* %i
+setattr -set rtl_register 1 @register_nets
+select -clear
+
 # generic synthesis
 synth -top $design -flatten -noabc
+write_json $out/flops.json
+exec python3 [file dirname [info script]]/flop_names.py $out/flops.json $out/flop_names.ys >@ stdout
+script $out/flop_names.ys
+file delete $out/flops.json
 opt -purge
-
-# Each flop takes the name of the register bit it holds, so that later stages and the
-# equivalence proofs can match them by name.
 splitnets
 yosys rename -wire t:*DFF*
 

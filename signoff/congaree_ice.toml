@@ -44,12 +44,10 @@ reason = "outside reset pins, released through a two-flop synchronizer in each d
 
 # AHB to core handshake (u_ahb_slave in the fabric domain, u_ahb_crossing in the core domain).
 # The request and acknowledge are levels that cross through sync_2ff, and the transfer fields and
-# read data are held while they do. Synthesis keeps one name for each flattened net and renames
-# each flop after its net, so the request flop in u_ahb_slave is named after the synchronizer's
-# input (u_ahb_crossing.u_sync_req.d), while the acknowledge and the core-reset copy keep theirs.
+# read data are held while they do. Synthesis names each flop after the RTL register it holds.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_sync_req.d", "*xfer_ack*", "*core_in_reset*"]
+from = ["*u_ahb_slave.xfer_req*", "*xfer_ack*", "*core_in_reset*"]
 modes = ["func", "mbist"]
 reason = "request, acknowledge and core-reset levels of the AHB handshake, each into a sync_2ff"
 
