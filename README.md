@@ -47,7 +47,7 @@ The first full sign-off run of outline_pass passed the design, size, bench, stru
 
 - Setup at slow misses on chain_pass by 0.169 ns on sign-off's parasitics (6 endpoints, -0.36 ns in all) and by 0.344 ns with the fill margin. The worst is `seg_len[2]` into the ingress beat count, an input path that carries two hold delay cells (0.72 and 0.64 ns); the others run 25 to 32 cells deep with under 0.35 ns of wire. The time goes to size-1 gates, to fanout buffers that placement strings in chains, and to the derated clock once the tree is built, and the hold stage had repaired only its worst endpoint with no setup margin in its first hold pass. The hold stage now repairs every endpoint to a 0.5 ns margin, takes out the rebuffer chains that this leaves, and keeps 0.3 ns of setup in its first hold pass. Rebuilt on outline_pass's tree, it reads +0.048 ns with 8 endpoints under +0.3 ns (from -0.209 ns and 473), and global route -0.372 ns after its repair (from -0.911), for 0.13% more cell area (runs/tree_setup.rst). No run has yet routed it in detail.
 - Hold after routing on chain_pass: `scan_shift` fails by 0.434 ns at slow on the AHB write data into the table staging registers (50 endpoints), and `func` by 38 ps at fast on three range SRAM data inputs about 1 mm from their registers. The routed ECO's hold round met hold at every corner of every mode, but cost 1.5% of setup TNS with the worst slack unchanged, and the stage's tolerance of 0.5% made it take the round out again. The tolerance is now 3% of TNS with the worst slack held to 10 ps. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. `make eco-bad` now passes, since a refused round's buffers are taken out in the database itself (`remove_buffers` had stopped in the incremental global route on a net that the router had not loaded, GRT-0013).
-- The final netlist against the RTL (sign-off `rtl`, first full run on the frozen RTL): 8 registers differ and 2,681 are unmatched, while the final netlist matches the synthesized one. The netlist-only flops carry the names of nets that connect submodule ports (`load_slot`, `stored_pick`, `pick_queue`), and 176 RTL registers (kept copies such as `third_seq`) have no partner, which points to the flop names that synthesis gives after flattening and to merged kept copies; not yet confirmed.
+- The final netlist against the RTL (sign-off `rtl`) failed on chain_pass with 2,689 of 10,723 registers unmatched, because synthesis named flattened flops after a parent's net or an output port. Synthesis now names each flop after its RTL register (runs/flop_names.rst), and the group passes on the synthesized netlist in 236 s; no routed run has confirmed it yet.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The metal fill is drawn in the GDS alone. Its effect is measured (`make fill-effect`, 4.4% more net capacitance on second_pass, -0.36 ns of setup) and held as a margin in the flow's routed timing, but sign-off's own timing does not see it.
