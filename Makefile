@@ -231,10 +231,10 @@ include mk/rc.mk
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
-  utilization=check-utilization decap=check-decap spares=check-spares views=views-check
+  utilization=check-utilization decap=check-decap spares=check-spares views=views-check fill_timing=check-fill-timing
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
   check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
-  ir-report-bad decap-report-bad spares-report-bad fill-report-bad
+  ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 

@@ -27,7 +27,7 @@ VIEW_COPIES = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v $(VI
   $(foreach corner,slow fast typ,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 .PHONY: gds netlist spef views reports layout-reports ir-report fill-effect finish-bad fill-effect-bad ir-report-bad decap-report-bad \
-  spares-report-bad fill-report-bad
+  spares-report-bad fill-report-bad check-fill-timing check-fill-timing-bad
 
 gds: $(BUILD_DIR)/6_final.gds $(REPORTS)/fill.txt
 netlist: $(BUILD_DIR)/6_final.v
@@ -162,6 +162,26 @@ finish-bad: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_1_merged.gds
 	grep -E "^  M[1-5]\.j: [0-9]+ markers$$" $(BUILD_DIR)/bad/finish/fill.txt
 	grep -q "^FAIL density" $(BUILD_DIR)/bad/finish/fill.txt
 	@echo "finish-bad: the datatype 16 pins and the unfilled layout were caught"
+
+# Setup and hold on the final database with the fill extracted
+check-fill-timing: $(REPORTS)/fill_effect.txt
+	$(PYTHON) tests/fill/check_fill_timing.py $<
+
+# The timing check must fail on a hold miss with the fill, on a report without its timing section
+# and on a missing report.
+FILL_TIMING_BAD = $(BUILD_DIR)/bad/fill_timing
+check-fill-timing-bad: $(REPORTS)/fill_effect.txt
+	@rm -rf $(FILL_TIMING_BAD)
+	@mkdir -p $(FILL_TIMING_BAD)
+	awk '/^hold fast / { $$6 = "-0.100"; $$8 = "3" } { print }' $< > $(FILL_TIMING_BAD)/hold_miss.txt
+	! $(PYTHON) tests/fill/check_fill_timing.py $(FILL_TIMING_BAD)/hold_miss.txt > $(FILL_TIMING_BAD)/hold_miss.log
+	grep "^FAIL hold fast: -0.100 ns with the fill (3 endpoints failing)" $(FILL_TIMING_BAD)/hold_miss.log
+	grep -v "^Mode func" $< > $(FILL_TIMING_BAD)/no_section.txt
+	! $(PYTHON) tests/fill/check_fill_timing.py $(FILL_TIMING_BAD)/no_section.txt > $(FILL_TIMING_BAD)/no_section.log
+	grep -q "^FAIL fill timing: no section" $(FILL_TIMING_BAD)/no_section.log
+	! $(PYTHON) tests/fill/check_fill_timing.py $(FILL_TIMING_BAD)/missing.txt > $(FILL_TIMING_BAD)/missing.log
+	grep -q "^FAIL fill timing: the check could not run" $(FILL_TIMING_BAD)/missing.log
+	@echo "check-fill-timing-bad: the hold miss, the report without timing and the missing report were caught"
 
 # The fill shapes must be refused from the layout before fill.
 fill-effect-bad: $(BUILD_DIR)/6_1_merged.gds
