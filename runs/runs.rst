@@ -187,3 +187,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets
      - 1.779 routed + 1.746 (before the ECO)
+   * - `rel2 <rel2.rst>`_
+     - one make signoff of b59f1b9 from a clean checkout, flops named after their registers, full sign-off
+     - +0.174 (sign-off), -0.121 (after the ECO, flow's extraction with the fill margin), -0.023 (fill extracted)
+     - 0 (sign-off), -0.50 (fill margin)
+     - +0.028 fast (``func``), +0.040 fast (``scan_shift``), sign-off
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1.767 routed + 1.746 (before the ECO)

@@ -1,0 +1,118 @@
+Frozen RTL to sign-off with register names, setup repair and the ECO's hold round
+==================================================================================
+
+This run is one ``make signoff`` of commit b59f1b9 from a clean checkout with an empty build
+folder, started at 20:03 with nothing else large on the machine: flow stages on 6 threads, detailed
+route on 12. It is the first run with the flops named after their RTL registers
+(`flop_names <flop_names.rst>`_), the hold stage's setup repair (`tree_setup <tree_setup.rst>`_)
+and the routed ECO's 3% tolerance on setup TNS.
+
+.. image:: rel2.png
+
+Stage by stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (minutes)
+     - setup WNS / TNS, slow, ``func`` (ns)
+     - hold slow / fast (ns)
+     - notes
+   * - synthesis to detailed placement (18)
+     -
+     -
+     - 10,395 of 10,614 flops named after their RTL register
+   * - spares and clock tree (9)
+     - -0.217 / -3.77
+     - -0.336 / -0.148
+     - core latency 3.47 ns mean, 0.45 ns spread at slow; 2,210 tree buffers
+   * - hold stage with setup repair (6)
+     - +0.283 / 0
+     - +0.137 / +0.095
+     - setup repaired to +0.305, 131 rebuffer chain cells taken out
+   * - global route (6)
+     - -0.475 / -8.4 before repair, -0.239 / -5.1 after
+     - +0.182 / +0.052 after repair
+     - no overflow; 20 slew pins left after legalization, 1 SRAM pin buffered
+   * - detailed route (108)
+     -
+     -
+     - 0 violations, 0 antenna nets after 3 repair rounds
+   * - routed, flow's extraction with the fill margin (5)
+     - +0.010 / 0
+     - +0.004 / -0.011 (4 endpoints)
+     - ``scan_shift`` hold -0.266 ns slow (36 endpoints)
+   * - routed ECO (97)
+     - -0.121 / -0.50 (10 endpoints)
+     - +0.050 / +0.028
+     - hold round kept (145 cells added or resized, 283 nets routed again, 2 antenna rounds); ``scan_shift`` hold +0.158 / +0.050
+   * - GDS with fill, netlists, views, reports (28)
+     -
+     -
+     - density deck clean
+
+The chain from the checkout to sign-off took 4 h 38 min, against 5 h 9 min on chain_pass.
+
+From ``build/flow/reports/6_eco.txt``::
+
+  routed, extracted              setup WNS    0.010  TNS       0.000  hold  slow  -0.266 (36)  fast  -0.136 (51)  typ  -0.170 (37)
+  after repair_design            setup WNS    0.010  TNS       0.000  hold  slow  -0.266 (36)  fast  -0.136 (51)  typ  -0.170 (37)
+  hold round 1                   setup WNS    0.010  TNS       0.000  hold  slow   0.085 (0)  fast   0.050 (0)  typ   0.087 (0)
+  cells added or resized: 145
+  nets routed again: 283
+  decap cells taken out 256975, put in 256770, 97.0% of the free row area
+  router violations: 0
+  nets breaking an antenna rule: 0
+  run time to the routed database: 90 min 13 s
+
+The hold round met hold in every mode and corner on the estimates and left setup where it was, so
+the stage kept it. Extracted after the reroute, setup at slow with the fill margin fell from +0.010
+to -0.121 ns at 10 endpoints, from the detours of the rerouted nets.
+
+Worst routed paths
+------------------
+
+From ``build/flow/reports/6_eco_timing_func.txt`` (flow's extraction, slow capacitance with the
+fill margin)::
+
+   slack corner levels    cell    wire distance  start -> end
+  -0.121 slow      25   7.062   0.251   1602.2  u_straddle_store.evict_loaded -> u_header_assembler.dsl[13]
+  -0.077 slow      21   7.114   0.167   1123.4  u_session_store.write_session[0] -> u_range_store.queue_ranges[119]
+  -0.071 slow      25   7.038   0.247   1610.8  u_straddle_store.evict_loaded -> u_header_assembler.dsl[12]
+  -0.070 slow      21   7.106   0.168   1116.6  u_session_store.write_session[0] -> u_range_store.queue_ranges[118]
+  -0.050 slow      25   7.045   0.251   1671.4  u_straddle_store.evict_loaded -> u_header_assembler.dsl[15]
+  -0.047 slow      21   7.084   0.167   1117.6  u_session_store.write_session[0] -> u_range_store.queue_ranges[117]
+  -0.030 slow      21   7.082   0.168   1130.8  u_session_store.write_session[0] -> u_range_store.queue_ranges[116]
+  -0.014 slow      21   7.065   0.168   1122.7  u_session_store.write_session[0] -> u_range_store.queue_ranges[113]
+  -0.009 slow      23   6.941   0.252   1848.2  u_straddle_store.evict_loaded -> u_straddle_store.event_word[40]
+  -0.008 slow      24   7.020   0.249   1757.6  u_straddle_store.evict_loaded -> u_straddle_store.event_word[44]
+
+   0.028 fast       2   0.336   0.059    869.7  u_ahb_crossing.write_data[21] -> u_conn_w1_hi A_DIN[53]
+   0.031 fast       1   0.346   0.020    738.0  u_session_store.write_data[94] -> u_sess_2 B_DIN[30]
+   0.045 fast       1   0.337   0.018    786.7  u_ahb_crossing.staging[3] -> u_conn_w0_lo A_DIN[3]
+   0.050 fast       0   0.171   0.003    109.1  u_range_store.queue_valid[0] -> queue_valid[1] scan input
+   0.050 fast       1   0.317   0.017    631.2  u_ahb_crossing.staging[30] -> u_conn_w0_lo A_DIN[30]
+
+Both setup classes stay inside the tracking core: the straddle store's eviction flag into the
+header assembler's data-segment length (25 cells, 1.6 mm) and the session store's write-back
+session into the range store's write queue (21 cells, 1.1 mm). Each path has under 0.26 ns of
+wire, so the time is in the cells. The worst hold paths are the AHB staging and write-data
+registers into the connection table's write data, about 0.8 mm away.
+
+Sign-off
+--------
+
+``signoff run --only slack`` on the final database, run beside the GDS and view steps, passed
+every item and failed only on the two pending rows with nothing left under them::
+
+  FAIL  slack        57 of 59 items passed, 483 s
+        fail pending/setup/*: nothing fails under the pending row congaree_ice:slack:setup/*: remove the row
+        fail pending/hold/*: nothing fails under the pending row congaree_ice:slack:hold/*: remove the row
+  figures: period_ns=8.333 setup_slack_ns=0.17439 hold_slack_ns=0.027659
+
+Setup at slow is +0.174 ns in ``func`` and ``mbist`` (evict_loaded to dsl[13]), hold +0.028 ns at
+fast (AHB write data into the connection table), ``scan_shift`` hold +0.040 ns at fast. The
+pending list was emptied (d04c357). The full sign-off run, which ``make signoff`` had started at
+00:41 with the old list, was stopped, and ``make signoff`` was started again at d04c357 at 00:47.
+Every stage's input hash was unchanged, so only the sign-off run and the own checks ran again.
