@@ -116,3 +116,56 @@ fast (AHB write data into the connection table), ``scan_shift`` hold +0.040 ns a
 pending list was emptied (d04c357). The full sign-off run, which ``make signoff`` had started at
 00:41 with the old list, was stopped, and ``make signoff`` was started again at d04c357 at 00:47.
 Every stage's input hash was unchanged, so only the sign-off run and the own checks ran again.
+
+The full sign-off run on 3 cores took 1 h 58 min (7,095 s), from its log::
+
+  PASS  equiv        6 of 6 items passed, 200 s
+  PASS  crossings    8 of 8 items passed, 408 s
+  PASS  bench        17 of 17 items passed, 547 s
+  PASS  electrical   28 of 28 items passed, 976 s
+  PASS  slack        57 of 57 items passed, 980 s
+  PASS  lvs          12 of 12 items passed, 3253 s
+  PASS  clocks       21 of 21 items passed, 3468 s
+  PASS  drc          3 of 3 items passed, 6754 s
+  PASS  gatesim      24 of 24 items passed, 6864 s
+  FAIL  rtl          5 of 6 items passed, 6922 s
+        fail registers: 2439 of 10725 registers' next states differ from the RTL: u_track_core.u_range_store.pick_queue,
+             u_track_core.u_range_store.pick_queue_n, u_track_core.stored_pick, u_track_core.u_session_store.pick_forward, ...
+        note: 174 registers of the RTL have no partner: u_track_core.third_seq[0], u_track_core.third_back[3], ...
+        note: 41 registers of the final netlist have no partner: scan_out[7], u_track_core.u_range_store.pick_queue[0], ...
+  PASS  ir           2 of 2 items passed, 6940 s
+  PASS  mutants      2 of 2 items passed, 7095 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every group but ``rtl`` passes: DRC (3 of 3 decks) and LVS (410,784 instances) on the filled GDS
+with the SRAMs merged, the gate-level runs of the synthesized and final netlists with MBIST of
+every macro, IR drop (VDD 7.26 mV or 0.60%, VSS 7.05 mV or 0.59%), power 120.75 mW at the
+workload, port skew (0.331 ns ``core_clk``, 0.416 ns ``test_clk``) and clock slew (77 ps). The lock
+check is not applicable in a worktree outside the project's root; CI compares it.
+
+``rtl`` fails with the same 8 differing registers as on chain_pass, although the flops now carry
+their register names and the synthesized netlist of this commit passes all 7 items of the group
+(`flop_names <flop_names.rst>`_). The flop named ``third_slot`` in the final netlist has its
+register's name on both its instance and its output net, so the failure is not the name alone; it
+lies in what the layout stages change between synthesis and the final netlist (scan flops, tie
+cells, buffers), and it is not yet found. The group on the scan-inserted database (2_2_scan) was
+started to split the stages and had not ended when this record was written. The row is back in
+signoff/pending.
+
+The own check ``fill_timing`` came after this commit. ``make fill-effect`` on the final database,
+run beside the sign-off, gives setup -0.023 ns at slow at one endpoint with the fill extracted as
+grounded wires, against +0.174 ns without it::
+
+  check         WNS bare         TNS   fail    WNS fill         TNS   fail
+  setup slow       0.174       0.000      0      -0.023      -0.023      1
+  hold fast        0.028       0.000      0       0.039       0.000      0
+
+The worst path, ``evict_loaded`` into ``dsl[13]``, read more than +0.2 ns before the routed ECO in
+the flow's extraction with the fill margin. The ECO's ``repair_design`` found 19 fanout violations
+that sign-off does not count: each of those nets has eight loads and an antenna diode, and
+``repair_design`` counts the diode as a load. One of its 32 buffers (``fanout71056``, a
+``buf_2``) went on this path's net and adds 0.67 ns to it. A trial of the ECO that takes the
+diodes off their nets for its electrical repair, on a copy of this run's ``6_1_fill.odb``, found no
+fanout violation and put in 6 buffers instead of 32 in its first repair; it was still routing when
+this record was written.

@@ -8,14 +8,14 @@ The picture is the final database of run `rel2` (one `make signoff` of b59f1b9 f
 
 ## Targets and results
 
-Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `rel2` is one `make signoff` of a clean checkout (b59f1b9, build folder empty) with the flops named after their RTL registers, the hold stage's setup repair and the routed ECO's hold tolerance: it reached sign-off in 4 h 38 min. Its first sign-off run was stopped after six minutes because signoff/pending still listed the setup and hold misses of chain_pass, which `signoff run --only slack` had found closed; `make signoff` was started again at d04c357, which changes only that list, so every stage kept its database and only the sign-off run and the own checks ran again. On rel2 sign-off's timing passes every item (setup +0.174 ns at slow, hold +0.028 ns at fast), and `rtl` passes on the synthesized netlist. The metal fill, which sign-off does not see, takes the worst setup path to -0.023 ns when it is extracted as grounded wires (`make fill-effect`), so the own check `fill_timing` fails on rel2 and is listed in signoff/pending; release 1.0 waits for a run that meets it. runs/rel2.rst has the run's figures.
+Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `rel2` is one `make signoff` of a clean checkout (b59f1b9, build folder empty) with the flops named after their RTL registers, the hold stage's setup repair and the routed ECO's hold tolerance: it reached sign-off in 4 h 38 min. Its first sign-off run was stopped after six minutes because signoff/pending still listed the setup and hold misses of chain_pass, which `signoff run --only slack` had found closed; `make signoff` was started again at d04c357, which changes only that list, so every stage kept its database and only the sign-off run and the own checks ran again. The verdict: `SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl`. Every group but `rtl` passes, timing included (setup +0.174 ns at slow, hold +0.028 ns at fast), and DRC, LVS, IR drop and the gate-level runs with MBIST on the final netlist. `rtl` fails on the final netlist with the same 8 registers as on chain_pass although the synthesized netlist passes. The metal fill, which sign-off does not see, takes the worst setup path to -0.023 ns when it is extracted as grounded wires (`make fill-effect`), so the own check `fill_timing` fails on rel2. Both are listed in signoff/pending, and release 1.0 waits for a run that closes them. runs/rel2.rst has the run's figures.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | outline_pass sign-off, 203c016 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | outline_pass sign-off, 203c016 |
-| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (gate-level runs with MBIST of every macro through its BIST port: 24 of 24 on chain_pass) | rel2 sign-off, b59f1b9; chain_pass sign-off, 9a88c9b |
-| final netlist against the RTL (sign-off `rtl`) | proved | 7 of 7 items on the synthesized netlist (chain_pass's final netlist: 2,689 of 10,723 registers unmatched) | synthesis of b59f1b9 |
+| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items, gate-level runs 24 of 24 with MBIST of every macro through its BIST port | rel2 sign-off, b59f1b9 |
+| final netlist against the RTL (sign-off `rtl`) | proved | 2,439 of 10,725 registers unmatched or differing on the final netlist; 7 of 7 items on the synthesized netlist | rel2 sign-off, b59f1b9 |
 | equivalence of the final netlist with synthesis | proved | 6 of 6 items | rel2 sign-off, b59f1b9 |
 | mutants (all, control) | 85% and 70% | 96.7%, 95% (the same two survivors) | CI, c805f55 |
 | line and branch coverage | 90% | pass | rel2 sign-off, b59f1b9 |
@@ -27,12 +27,12 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | hold, routed, `func` and `mbist` | met | +0.028 ns at fast, sign-off | rel2, b59f1b9 |
 | hold, routed, `scan_shift` | met | +0.040 ns at fast, +0.158 ns at slow, sign-off | rel2, b59f1b9 |
 | output setup and hold, every mode | met | +1.402 ns and +0.137 ns, sign-off | rel2, b59f1b9 |
-| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | met, sign-off `clocks` 21 of 21 | rel2, b59f1b9 |
+| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | 0.331 ns `core_clk`, 0.416 ns `test_clk`, 77 ps, sign-off | rel2, b59f1b9 |
 | slew, capacitance, fanout, port buffers | met | met, sign-off `electrical` 28 of 28 | rel2, b59f1b9 |
 | global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | rel2, b59f1b9 |
 | LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel2, b59f1b9 |
-| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | chain_pass, 9a88c9b |
-| static IR drop at the workload | 1.6% per rail | VDD 6.59 mV (0.55%), VSS 7.08 mV (0.59%), sign-off | chain_pass, 9a88c9b |
+| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel2, b59f1b9 |
+| static IR drop at the workload | 1.6% per rail | VDD 7.26 mV (0.60%), VSS 7.05 mV (0.59%), sign-off | rel2, b59f1b9 |
 | macros and routed logic cells in the core | 52% | 52.38% | chain_pass own checks, 9a88c9b |
 | decap share of free row area | 70% | 96.84% | chain_pass own checks, 9a88c9b |
 | spare groups, share of logic area | 1% | 147 groups, 1.05% | chain_pass own checks, 9a88c9b |
@@ -41,10 +41,11 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | chain_pass own checks, 9a88c9b |
 | CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
 
-Closed on rel2: setup and hold in every mode on sign-off's parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, LVS, equivalence, crossings, the bench and coverage. Open: timing with the metal fill (`fill_timing`). Rows that name chain_pass are waiting for the rest of rel2's sign-off run and own checks.
+Closed on rel2: setup and hold in every mode on sign-off's parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS, IR drop, equivalence with synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST. Open: the final netlist against the RTL (`rtl`) and timing with the metal fill (`fill_timing`). Rows that name chain_pass are waiting for rel2's own checks.
 
 ## Open
 
+- The final netlist against the RTL (sign-off `rtl`, listed). On rel2 it fails with 2,439 of 10,725 registers unmatched or differing, led by the same 8 registers as on chain_pass (`pick_queue`, `pick_queue_n`, `stored_pick`, `pick_forward`, `pick_write`, `pending_rank`, `second_slot`, `load_slot`), while the synthesized netlist of the same commit passes all 7 items, now that synthesis names each flop after its register (runs/flop_names.rst). The cause lies in what the layout stages change after synthesis and is not yet found.
 - Timing with the metal fill (`fill_timing`, listed). On rel2, sign-off's parasitics give +0.174 ns of setup at slow, and with the fill extracted as grounded wires the worst path, the straddle store's `evict_loaded` into the header assembler's `dsl[13]` (25 cells, 1.6 mm), reads -0.023 ns. Before the routed ECO that path read more than +0.2 ns in the flow's extraction with the fill margin. The ECO's `repair_design` counts an antenna diode as a fanout load, which sign-off does not: all 19 nets that it buffered for fanout had eight loads and a diode, and the buffer it put on this path's net cost about 0.3 ns once routed. The flow's slack with the 8.1% fill margin, -0.121 ns at 10 endpoints, shows the same loss. The fix, taking the diodes off their nets for the ECO's electrical repair, is under trial on a copy of rel2's routed database and is not in the chain yet.
 - Hold after routing needed the routed ECO on rel2 (`scan_shift` -0.266 ns at slow before it, +0.158 ns after). The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
