@@ -149,8 +149,9 @@ their register names and the synthesized netlist of this commit passes all 7 ite
 (`flop_names <flop_names.rst>`_). The flop named ``third_slot`` in the final netlist has its
 register's name on both its instance and its output net, so the failure is not the name alone; it
 lies in what the layout stages change between synthesis and the final netlist (scan flops, tie
-cells, buffers), and it is not yet found. The group on the scan-inserted database (2_2_scan) was
-started to split the stages and had not ended when this record was written. The row is back in
+cells, buffers), and it is not yet found. The group run on the scan-inserted database before stitching
+(2_2_scan) to split the stages failed on 10,494 of 10,653 registers, which does not separate the
+stages, since its scan enables are not yet connected. The row is back in
 signoff/pending.
 
 The own check ``fill_timing`` came after this commit. ``make fill-effect`` on the final database,
@@ -169,3 +170,16 @@ that sign-off does not count: each of those nets has eight loads and an antenna 
 diodes off their nets for its electrical repair, on a copy of this run's ``6_1_fill.odb``, found no
 fanout violation and put in 6 buffers instead of 32 in its first repair; it was still routing when
 this record was written.
+
+Own checks
+----------
+
+The own checks of this commit ran on the final database after the sign-off run
+(``build/own/summary.txt``), and all seven pass::
+
+  PASS scan shift: 16 chains, 2872 shifts
+  PASS utilization: frozen outline, 52.23% as built against 52.00% (reported only)
+  PASS decap: 96.87% of the free row area, 2,759,615 um2 of decap
+  PASS spares: 146 groups, 1.04% of the logic area, farthest cell 135.7 um, farthest row point 136.3 um
+
+with the four-state reset check, the SRAM-pin reset check and the view checks passing as well.

@@ -33,15 +33,15 @@ Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outl
 | LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel2, b59f1b9 |
 | DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel2, b59f1b9 |
 | static IR drop at the workload | 1.6% per rail | VDD 7.26 mV (0.60%), VSS 7.05 mV (0.59%), sign-off | rel2, b59f1b9 |
-| macros and routed logic cells in the core | 52% | 52.38% | chain_pass own checks, 9a88c9b |
-| decap share of free row area | 70% | 96.84% | chain_pass own checks, 9a88c9b |
-| spare groups, share of logic area | 1% | 147 groups, 1.05% | chain_pass own checks, 9a88c9b |
-| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.8 um, farthest row point 135.9 um | chain_pass own checks, 9a88c9b |
-| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | chain_pass own checks, 9a88c9b |
-| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | chain_pass own checks, 9a88c9b |
+| macros and routed logic cells in the core | 52% | 52.23% | rel2 own checks, b59f1b9 |
+| decap share of free row area | 70% | 96.87% | rel2 own checks, b59f1b9 |
+| spare groups, share of logic area | 1% | 146 groups, 1.04% | rel2 own checks, b59f1b9 |
+| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.7 um, farthest row point 136.3 um | rel2 own checks, b59f1b9 |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | rel2 own checks, b59f1b9 |
+| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | rel2 own checks, b59f1b9 |
 | CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
 
-Closed on rel2: setup and hold in every mode on sign-off's parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS, IR drop, equivalence with synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST. Open: the final netlist against the RTL (`rtl`) and timing with the metal fill (`fill_timing`). Rows that name chain_pass are waiting for rel2's own checks.
+Closed on rel2: setup and hold in every mode on sign-off's parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS, IR drop, equivalence with synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST. Open: the final netlist against the RTL (`rtl`) and timing with the metal fill (`fill_timing`).
 
 ## Open
 
