@@ -1,9 +1,20 @@
 # Repair on the routed database: slew, capacitance, hold and setup, then the touched nets routed again
+
+# Each step's wall time goes to the log.
+set phase_mark [clock milliseconds]
+proc phase {label} {
+  global phase_mark
+  set now [clock milliseconds]
+  puts [format "phase %-32s %8.1f s" $label [expr {($now - $phase_mark) / 1000.0}]]
+  set phase_mark $now
+}
+
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocked.tcl
 source [file dirname [info script]]/routed.tcl
 source [file dirname [info script]]/decap.tcl
 source [file dirname [info script]]/electrical.tcl
+phase libraries
 set started [clock seconds]
 
 # A database left by a failed run would look up to date to make, so the final database is written
@@ -27,6 +38,7 @@ read_corner_parasitics 6_1_fill
 set ::clock_tree_built 1
 read_sdc $constraints/eco.sdc
 read_corner_parasitics 6_1_fill
+phase "database and parasitics"
 
 proc summary {label} {
   global corner_capacitance
@@ -44,6 +56,7 @@ proc electrical {label} {
 }
 set figures [list [summary "routed, extracted"]]
 set checks [list [electrical "routed, extracted"]]
+phase "first figures"
 
 # filler out
 set fillers 0
@@ -53,6 +66,7 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
+phase "filler out"
 
 # Each signal net's pins and each instance's master and place, to find what the repair changed
 proc net_pins {net} {
@@ -69,14 +83,37 @@ proc signal_nets {} {
 set pins_before {}
 foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
 set cells_before [cell_places]
+phase "pins and places before"
 
 start_placer
 global_route -start_incremental
 est::set_parasitics_src placement
+phase "placer and router started"
 
-# Slew, capacitance and fanout. SRAM pins still over a limit after the first pass get a buffer of
-# their own, other nets still over one a repeater, and the second pass repairs the nets that those
-# buffers and the pulled-in ones changed.
+# Slew and capacitance. SRAM pins still over a limit after the first pass get a buffer of their own,
+# other nets still over one a repeater, and the second pass repairs the nets that those buffers and
+# the pulled-in ones changed.
+# repair_design counts an antenna diode as a fanout load, sign-off does not. On rel2 the 19 nets
+# that it buffered for fanout each had eight loads and a diode, and one of those buffers cost the
+# worst setup path 0.3 ns. The diodes are therefore taken off their nets for the electrical repair
+# and put back on the same nets after it.
+proc diodes_off {} {
+  global antenna_diode
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend pins $iterm $net
+    $iterm disconnect
+  }
+  return $pins
+}
+proc diodes_on {pins} {
+  foreach {iterm net} $pins { $iterm connect $net }
+}
+set diode_pins [diodes_off]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
 lappend checks [electrical "after repair_design"]
@@ -84,17 +121,21 @@ set macro_buffers [buffer_macro_pins 0.0 0.0 $macro_pin_buffer [electrical_viola
 set repeaters [repeat_far_loads [electrical_violators] $repeater_buffer]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
+diodes_on $diode_pins
 lappend checks [electrical "buffered, repaired again"]
 lappend figures [summary "after repair_design"]
+phase "electrical repair"
 
 # Hold rounds, each taken out again when it costs setup
 foreach line [hold_rounds $eco_hold_rounds $eco_hold_margin $eco_setup_margin $eco_setup_tolerance $eco_tns_tolerance \
   $hold_buffer_percent summary] {
   if {[string match "hold round * refused:*" $line]} { lappend checks $line } else { lappend figures $line }
 }
+phase "hold rounds"
 
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -repair_tns 0 -skip_last_gasp
 lappend figures [summary "after setup repair"]
+phase "setup repair"
 
 # New and resized cells are placed among fixed neighbours, in room made by taking out every
 # decap cell. The decap goes back into the gaps afterwards, and a gap that the ECO left alone gets
@@ -132,16 +173,20 @@ foreach inst [$block getInsts] {
 }
 set changed [changed_cells]
 place_changed $changed
+phase "decap out, legalized"
 
 # Legalizing can carry a new buffer far from its net (190 um in one run, where a buf_1 was left
 # driving 0.73 pF), so the slew and capacitance limits are repaired once more where the cells stand.
 lappend checks [electrical "legalized"]
+set diode_pins [diodes_off]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
+diodes_on $diode_pins
 set changed [changed_cells]
 place_changed $changed
 lappend checks [electrical "repaired again, legalized"]
 lappend figures [summary "legalized"]
+phase "repaired again, legalized"
 
 set decap_added [insert_decap decap_]
 global_connect
@@ -149,6 +194,7 @@ check_placement -verbose
 lassign [decap_areas] row_area cell_area decap_area
 set decap_share [expr {$decap_area / ($row_area - $cell_area)}]
 if {$decap_share < $decap_share_min} { error [format "decap fills %.1f%% of the free row area" [expr {100.0 * $decap_share}]] }
+phase "decap in"
 
 # The wires of every net whose pins changed or moved are taken out and routed again.
 set moved {}
@@ -173,7 +219,9 @@ foreach inst $moved {
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+phase "changed nets found"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+phase "global route"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
 # touch. The wires of the nets that its message names are taken out and the route is run once more.
@@ -199,8 +247,13 @@ proc route {} {
   }
   eval $command
 }
+# The router takes the route threads, as in detailed route, because nothing else of the chain runs
+# beside this stage. Its result follows the count.
+set_thread_count $route_threads
 route
+phase "detailed route"
 save_stage 6_eco.odb
+phase "saved"
 
 # Rerouted long nets can break an antenna ratio again, and each round of diodes is routed again.
 set round 0
@@ -209,7 +262,9 @@ while {[check_antennas -report_file $reports/6_eco_antennas_$round.txt] && $roun
   check_placement -verbose
   route
   incr round
+  phase "antenna round $round"
 }
+set_thread_count $threads
 set violations [exec sh -c "grep -c '^violation type' $reports/6_eco_drc.rpt || true"]
 set antennas [check_antennas -report_file $reports/6_eco_antennas.txt]
 set unrouted 0
@@ -217,6 +272,7 @@ foreach net [signal_nets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
+phase "route checks"
 
 filler_placement -prefix fill_ $fill_cells
 check_placement -verbose
@@ -226,9 +282,12 @@ foreach name {VDD VSS} {
 }
 save_stage 6_eco.odb
 set elapsed [expr {[clock seconds] - $started}]
+phase "filler in, saved"
 
 extract_corners 6_eco
+phase extraction
 set tables [time_modes 6_eco]
+phase "routed timing"
 
 set report [open $reports/6_eco.txt w]
 puts $report "Repair on the routed database (ns)\n"

@@ -195,3 +195,19 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets
      - 1.767 routed + 1.746 (before the ECO)
+   * - `eco_time <eco_time.rst>`_
+     - routed ECO of b59f1b9 on chain_pass's 6_1_fill, 4 threads, to its first detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 after the first detailed route, 14 antenna nets
+     - 120,799 cells, 137 added
+   * - `eco_diodes <eco_diodes.rst>`_
+     - routed ECO with the antenna diodes off their nets for the electrical repair, on rel2's 6_1_fill
+     - +0.015 (flow's extraction with the fill margin)
+     - 0
+     - +0.045 / +0.012 (``func``), +0.156 / +0.026 (``scan_shift``), flow's extraction
+     - 0
+     - 0 router violations, 0 antenna nets
+     - not read
