@@ -26,7 +26,7 @@ does, and each step writes its wall time to the log.
 Result
 ------
 
-The stage was run on a copy of rel2's ``6_1_fill.odb`` and its parasitics (commit bccad7e with
+The stage was run on a copy of rel2's ``6_1_fill.odb`` and its parasitics (commit 5598d7a with
 this change, flow stages on 6 threads, router on 12, beside rel2's sign-off run):
 
 ==========================================  ======================  ======================
