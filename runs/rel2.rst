@@ -146,12 +146,11 @@ check is not applicable in a worktree outside the project's root; CI compares it
 
 ``rtl`` fails with the same 8 differing registers as on chain_pass, although the flops now carry
 their register names and the synthesized netlist of this commit passes all 7 items of the group
-(`flop_names <flop_names.rst>`_). The flop named ``third_slot`` in the final netlist has its
-register's name on both its instance and its output net, so the failure is not the name alone; it
-lies in what the layout stages change between synthesis and the final netlist (scan flops, tie
-cells, buffers), and it is not yet found. The group run on the scan-inserted database before stitching
-(2_2_scan) to split the stages failed on 10,494 of 10,653 registers, which does not separate the
-stages, since its scan enables are not yet connected. The row is back in
+(`flop_names <flop_names.rst>`_). Run alone on the stage databases, the group passes on
+``6_1_fill.odb`` (routed, before the ECO: 7 of 7 items, 243 s), so the routed ECO breaks it. The
+scan-inserted database before stitching (2_2_scan) fails on 10,494 registers and the stitched one
+(3_2_stitch) on 6 registers and 531 macro inputs, before any repair, which does not bear on the
+final netlist. The ECO of `eco_diodes <eco_diodes.rst>`_ passes the group. The row is back in
 signoff/pending.
 
 The own check ``fill_timing`` came after this commit. ``make fill-effect`` on the final database,
@@ -168,8 +167,7 @@ that sign-off does not count: each of those nets has eight loads and an antenna 
 ``repair_design`` counts the diode as a load. One of its 32 buffers (``fanout71056``, a
 ``buf_2``) went on this path's net and adds 0.67 ns to it. A trial of the ECO that takes the
 diodes off their nets for its electrical repair, on a copy of this run's ``6_1_fill.odb``, found no
-fanout violation and put in 6 buffers instead of 32 in its first repair; it was still routing when
-this record was written.
+fanout violation and ended at +0.015 ns with the fill margin (`eco_diodes <eco_diodes.rst>`_).
 
 Own checks
 ----------

@@ -45,8 +45,8 @@ Closed on rel2: setup and hold in every mode on sign-off's parasitics, output bu
 
 ## Open
 
-- The final netlist against the RTL (sign-off `rtl`, listed). On rel2 it fails with 2,439 of 10,725 registers unmatched or differing, led by the same 8 registers as on chain_pass (`pick_queue`, `pick_queue_n`, `stored_pick`, `pick_forward`, `pick_write`, `pending_rank`, `second_slot`, `load_slot`), while the synthesized netlist of the same commit passes all 7 items, now that synthesis names each flop after its register (runs/flop_names.rst). The cause lies in what the layout stages change after synthesis and is not yet found.
-- Timing with the metal fill (`fill_timing`, listed). On rel2, sign-off's parasitics give +0.174 ns of setup at slow, and with the fill extracted as grounded wires the worst path, the straddle store's `evict_loaded` into the header assembler's `dsl[13]` (25 cells, 1.6 mm), reads -0.023 ns. Before the routed ECO that path read more than +0.2 ns in the flow's extraction with the fill margin. The ECO's `repair_design` counts an antenna diode as a fanout load, which sign-off does not: all 19 nets that it buffered for fanout had eight loads and a diode, and the buffer it put on this path's net cost about 0.3 ns once routed. The flow's slack with the 8.1% fill margin, -0.121 ns at 10 endpoints, shows the same loss. The fix, taking the diodes off their nets for the ECO's electrical repair, is under trial on a copy of rel2's routed database and is not in the chain yet.
+- The final netlist against the RTL (sign-off `rtl`, listed). On rel2 it fails with 2,439 of 10,725 registers unmatched or differing, led by the same 8 registers as on chain_pass, while the synthesized netlist and the routed database before the ECO (6_1_fill) pass all 7 items. The routed ECO breaks it: a copy of rel2's ECO with the antenna diodes taken off their nets for its electrical repair passes the group (runs/eco_diodes.rst). That change is landed and waits for the next clean run.
+- Timing with the metal fill (`fill_timing`, listed). On rel2, sign-off's parasitics give +0.174 ns of setup at slow, and with the fill extracted as grounded wires the worst path, the straddle store's `evict_loaded` into the header assembler's `dsl[13]` (25 cells, 1.6 mm), reads -0.023 ns. Before the routed ECO that path read more than +0.2 ns in the flow's extraction with the fill margin. The ECO's `repair_design` counts an antenna diode as a fanout load, which sign-off does not: all 19 nets that it buffered for fanout had eight loads and a diode, and the buffer it put on this path's net cost about 0.3 ns once routed. The flow's slack with the 8.1% fill margin, -0.121 ns at 10 endpoints, shows the same loss. The ECO now takes the diodes off their nets for its electrical repair: on a copy of rel2's routed database it buffered no net for fanout and ended at +0.015 ns with the fill margin (runs/eco_diodes.rst). The fill itself was not extracted on that copy, and the next clean run carries the change.
 - Hold after routing needed the routed ECO on rel2 (`scan_shift` -0.266 ns at slow before it, +0.158 ns after). The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
