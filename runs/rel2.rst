@@ -181,3 +181,5 @@ The own checks of this commit ran on the final database after the sign-off run
   PASS spares: 146 groups, 1.04% of the logic area, farthest cell 135.7 um, farthest row point 136.3 um
 
 with the four-state reset check, the SRAM-pin reset check and the view checks passing as well.
+Every bad-input proof of ``make own-checks-bad`` caught its bad input. ``make signoff`` ended
+with exit status 2, from the sign-off run's failure alone, 2 h 12 min after its restart.
