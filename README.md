@@ -8,7 +8,7 @@ The picture is the final database of run `rel2` (one `make signoff` of b59f1b9 f
 
 ## Targets and results
 
-Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `rel2` is one `make signoff` of a clean checkout (b59f1b9, build folder empty) with the flops named after their RTL registers, the hold stage's setup repair and the routed ECO's hold tolerance: it reached sign-off in 4 h 38 min. Its first sign-off run was stopped after six minutes because signoff/pending still listed the setup and hold misses of chain_pass, which `signoff run --only slack` had found closed; `make signoff` was started again at d04c357, which changes only that list, so every stage kept its database and only the sign-off run and the own checks ran again. The verdict: `SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl`. Every group but `rtl` passes, timing included (setup +0.174 ns at slow, hold +0.028 ns at fast), and DRC, LVS, IR drop and the gate-level runs with MBIST on the final netlist. `rtl` fails on the final netlist with the same 8 registers as on chain_pass although the synthesized netlist passes. The metal fill, which sign-off does not see, takes the worst setup path to -0.023 ns when it is extracted as grounded wires (`make fill-effect`), so the own check `fill_timing` fails on rel2. Both are listed in signoff/pending, and release 1.0 waits for a run that closes them. runs/rel2.rst has the run's figures.
+Nothing is signed off yet. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. Run `rel2` is one `make signoff` of a clean checkout (b59f1b9, build folder empty) with the flops named after their RTL registers, the hold stage's setup repair and the routed ECO's hold tolerance: it reached sign-off in 4 h 38 min. Its first sign-off run was stopped after six minutes because signoff/pending still listed the setup and hold misses of chain_pass, which `signoff run --only slack` had found closed; `make signoff` was started again at d04c357, which changes only that list, so every stage kept its database and only the sign-off run and the own checks ran again. The verdict: `SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl`. Every group but `rtl` passes, timing included (setup +0.174 ns at slow, hold +0.028 ns at fast), and DRC, LVS, IR drop and the gate-level runs with MBIST on the final netlist. `rtl` fails on the final netlist with the same 8 registers as on chain_pass, although the synthesized netlist and the routed database before the ECO pass; the ECO's fanout buffering on nets with antenna diodes breaks it, and the ECO that takes the diodes off their nets passes it on a copy (runs/eco_diodes.rst). The metal fill, which sign-off does not see, takes the worst setup path to -0.023 ns when it is extracted as grounded wires (`make fill-effect`), so the own check `fill_timing` fails on rel2. Both are listed in signoff/pending, and release 1.0 waits for a run that closes them. runs/rel2.rst has the run's figures.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Closed on rel2: setup and hold in every mode on sign-off's parasitics, output bu
 ## Open
 
 - The final netlist against the RTL (sign-off `rtl`, listed). On rel2 it fails with 2,439 of 10,725 registers unmatched or differing, led by the same 8 registers as on chain_pass, while the synthesized netlist and the routed database before the ECO (6_1_fill) pass all 7 items. The routed ECO breaks it: a copy of rel2's ECO with the antenna diodes taken off their nets for its electrical repair passes the group (runs/eco_diodes.rst). That change is landed and waits for the next clean run.
-- Timing with the metal fill (`fill_timing`, listed). On rel2, sign-off's parasitics give +0.174 ns of setup at slow, and with the fill extracted as grounded wires the worst path, the straddle store's `evict_loaded` into the header assembler's `dsl[13]` (25 cells, 1.6 mm), reads -0.023 ns. Before the routed ECO that path read more than +0.2 ns in the flow's extraction with the fill margin. The ECO's `repair_design` counts an antenna diode as a fanout load, which sign-off does not: all 19 nets that it buffered for fanout had eight loads and a diode, and the buffer it put on this path's net cost about 0.3 ns once routed. The flow's slack with the 8.1% fill margin, -0.121 ns at 10 endpoints, shows the same loss. The ECO now takes the diodes off their nets for its electrical repair: on a copy of rel2's routed database it buffered no net for fanout and ended at +0.015 ns with the fill margin (runs/eco_diodes.rst). The fill itself was not extracted on that copy, and the next clean run carries the change.
+- Timing with the metal fill (`fill_timing`, listed). On rel2, sign-off's parasitics give +0.174 ns of setup at slow, and with the fill extracted as grounded wires the worst path, the straddle store's `evict_loaded` into the header assembler's `dsl[13]` (25 cells, 1.6 mm), reads -0.023 ns. Before the routed ECO that path read more than +0.2 ns in the flow's extraction with the fill margin. The ECO's `repair_design` counts an antenna diode as a fanout load, which sign-off does not: all 19 nets that it buffered for fanout had eight loads and a diode, and the buffer it put on this path's net (0.67 ns of delay) cost the path about 0.3 ns of slack once routed. The flow's slack with the 8.1% fill margin, -0.121 ns at 10 endpoints, shows the same loss. The ECO now takes the diodes off their nets for its electrical repair: on a copy of rel2's routed database it buffered no net for fanout and ended at +0.015 ns with the fill margin (runs/eco_diodes.rst). The fill itself was not extracted on that copy, and the next clean run carries the change.
 - Hold after routing needed the routed ECO on rel2 (`scan_shift` -0.266 ns at slow before it, +0.158 ns after). The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
