@@ -48,3 +48,27 @@ Timing is the flow's extraction (slow capacitance with the fill margin). The ``r
 alone on the database (``signoff run --only rtl``), which is not a sign-off run. Sign-off's other
 groups, the GDS, the fill effect and the own checks were not run on this database; the next clean
 run carries the change.
+
+Later checks on the same copy
+-----------------------------
+
+Before the next clean run reached its ECO, the copy's ``6_final.odb`` was taken through the GDS
+stage and ``make fill-effect`` (commit 7578ef4), and sign-off's ``slack``, ``electrical`` and
+``clocks`` groups were run on it alone (``signoff run --only slack,electrical,clocks``, 2 cores,
+which is not a sign-off run):
+
+==========================================  ======================
+setup, slow, ``func``, sign-off             +0.286 ns
+hold, fast, ``func``, sign-off              +0.012 ns
+hold, fast, ``scan_shift``, sign-off        +0.036 ns
+``slack``, ``electrical``, ``clocks``       57 of 57, 28 of 28, 21 of 21 items
+port skew, clock pin slew                   0.425 ns, 77 ps
+setup, slow, fill extracted as wires        +0.143 ns (check-fill-timing passes)
+hold, fast, fill extracted as wires         +0.023 ns
+==========================================  ======================
+
+From ``check_fill_timing.py`` on the copy's ``reports/fill_effect.txt``::
+
+  PASS setup slow: +0.143 ns with the fill (0 endpoints failing), +0.286 ns without
+  PASS hold fast: +0.023 ns with the fill (0 endpoints failing), +0.012 ns without
+  PASS fill timing
