@@ -1,0 +1,144 @@
+Frozen RTL to sign-off with the routed ECO that takes the antenna diodes off their nets
+=======================================================================================
+
+This run is one ``make signoff`` of commit 7578ef4 from a clean checkout with an empty build
+folder, started at 03:57 in the session's first minute with nothing else large on the machine:
+flow stages on 6 threads, detailed route and the ECO's router on 12. It is the first clean run with
+the routed ECO that takes every antenna diode off its net around ``repair_design``
+(`eco_diodes <eco_diodes.rst>`_). Beside it ran only the GDS stage, ``make fill-effect`` and
+``signoff run --only slack,electrical,clocks`` on the copy of that record, at low priority.
+
+.. image:: rel3.png
+
+Stage by stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (minutes)
+     - setup WNS / TNS, slow, ``func`` (ns)
+     - hold slow / fast (ns)
+     - notes
+   * - synthesis to detailed placement (21)
+     -
+     -
+     - 10,395 of 10,614 flops named after their RTL register
+   * - spares and clock tree (10)
+     - -0.217 / -3.77
+     - -0.336 / -0.148
+     - 2,815 clock buffers after the hold stage
+   * - hold stage with setup repair (8)
+     - +0.283 / 0
+     - +0.137 / +0.095
+     - setup repaired to +0.305, 131 rebuffer chain cells taken out
+   * - global route (8)
+     - -0.239 / -5.1 after repair
+     - +0.182 / +0.052 after repair
+     - no overflow
+   * - detailed route (114)
+     -
+     -
+     - 0 violations, 0 antenna nets after 3 repair rounds
+   * - routed, flow's extraction with the fill margin (6)
+     - +0.010 / 0
+     - +0.004 / -0.011 (4 endpoints)
+     - ``scan_shift`` hold -0.266 ns slow (36 endpoints)
+   * - routed ECO (65, 58 to the routed database)
+     - +0.015 / 0
+     - +0.045 / +0.012
+     - 115 cells added or resized, 230 nets routed again, 2 antenna rounds; ``scan_shift`` hold +0.156 / +0.026
+   * - GDS with fill, netlists, views, reports (31)
+     -
+     -
+     - density deck clean
+
+The chain from the checkout to sign-off took 4 h 24 min, against 4 h 38 min on rel2. Every stage
+report up to the routed database before the ECO is byte for byte equal to rel2's, and so is
+``6_1_fill.odb``: the run repeats at pinned thread counts. The ECO's ``6_final.odb`` is byte for
+byte equal to the one that the trial of `eco_diodes <eco_diodes.rst>`_ wrote from a copy of rel2's
+``6_1_fill.odb``, and its reports differ only in the run time line (58 min 0 s against 57 min 5 s).
+
+From ``build/flow/reports/6_eco.txt``::
+
+  routed, extracted              setup WNS    0.010  TNS       0.000  hold  slow  -0.266 (36)  fast  -0.136 (51)  typ  -0.170 (37)
+  after repair_design            setup WNS    0.011  TNS       0.000  hold  slow  -0.266 (35)  fast  -0.136 (50)  typ  -0.170 (36)
+  hold round 1                   setup WNS    0.011  TNS       0.000  hold  slow   0.093 (0)  fast   0.050 (0)  typ   0.091 (0)
+  cells added or resized: 115
+  nets routed again: 230
+  router violations: 0
+  nets breaking an antenna rule: 0
+  antenna repair rounds: 2
+  run time to the routed database: 58 min 0 s
+
+Worst routed paths
+------------------
+
+From ``build/flow/reports/6_eco_timing_func.txt`` (flow's extraction, slow capacitance with the
+fill margin)::
+
+   slack corner levels    cell    wire distance  start -> end
+   0.015 slow      26   7.315   0.115   1029.7  u_session_store.u_sess_0.read_data[2] -> u_header_assembler.offset[20]
+   0.058 slow      33   6.974   0.226    753.8  u_straddle_store.evict_loaded -> u_header_assembler.remaining[1]
+   0.068 slow      33   6.977   0.226    771.3  u_straddle_store.evict_loaded -> u_header_assembler.remaining[2]
+   0.105 slow      29   7.241   0.107    596.4  u_session_store.write_data[29] -> u_pdu_tracker.expected[31]
+   0.117 slow      40   6.974   0.229    660.4  u_straddle_store.evict_loaded -> u_header_assembler.need[9]
+   0.127 slow      33   6.929   0.224    769.6  u_straddle_store.evict_loaded -> u_header_assembler.remaining[0]
+   0.137 slow      25   7.198   0.115   1016.8  u_session_store.u_sess_0.read_data[2] -> u_header_assembler.offset[19]
+   0.146 slow      36   7.159   0.137    440.2  u_pdu_tracker.pt_count[0] -> u_header_assembler.crc[5]
+   0.162 slow      13   3.869   0.034    603.2  ahb_haddr[6] -> u_ahb_slave.xfer_index[6]
+   0.168 slow      43   6.915   0.224    653.1  u_straddle_store.evict_loaded -> u_header_assembler.need[7]
+
+   0.012 fast       2   0.324   0.050    807.1  u_ahb_crossing.write_data[18] -> u_conn_w1_hi A_DIN[50]
+   0.022 fast       2   0.345   0.025    786.6  u_session_store.write_data[75] -> u_sess_2 B_DIN[11]
+   0.027 fast       2   0.335   0.058    869.7  u_ahb_crossing.write_data[21] -> u_conn_w1_hi A_DIN[53]
+   0.029 fast       1   0.345   0.020    738.0  u_session_store.write_data[94] -> u_sess_2 B_DIN[30]
+   0.039 fast       1   0.071   0.072   1198.4  scan_in[12] -> u_straddle_store.owned[49] scan input
+   0.043 fast       1   0.336   0.018    786.7  u_ahb_crossing.staging[3] -> u_conn_w0_lo A_DIN[3]
+   0.045 fast       2   0.363   0.025    832.0  u_session_store.write_data[73] -> u_sess_2 B_DIN[9]
+   0.048 fast       1   0.282   0.008    347.9  u_ahb_crossing.staging[4] -> u_conn_w1_lo A_DIN[4]
+   0.048 fast       1   0.317   0.017    631.2  u_ahb_crossing.staging[30] -> u_conn_w0_lo A_DIN[30]
+   0.049 fast       1   0.333   0.022    860.7  u_ahb_crossing.staging[18] -> u_conn_w0_lo A_DIN[18]
+
+The setup class is the tracking core's header assembly: the session store's read word and the
+straddle store's eviction flag into the assembler's offset, remaining and need registers (25 to 43
+cells, under 0.23 ns of wire). The ECO no longer buffers the evict_loaded net for fanout, so the
+path that led rel2 (into ``dsl[13]``) is gone from the list. The worst hold paths are the AHB
+staging and write-data registers and the session store's write word into SRAM data pins, 0.35 to
+0.87 mm away, met by 12 ps or more at fast.
+
+Sign-off
+--------
+
+``make signoff`` reached the sign-off run at 08:21, at commit ceb8d63, which was checked out in the
+run's worktree while the GDS stage ran. That commit changes only signoff/pending and a run record,
+neither of them a stage input, so no stage's hash moved. It empties the pending list: rel3's ECO
+database was byte for byte the trial's, on which both rows of rel2 had passed, and a row with
+nothing under it fails the sign-off.
+
+At the time of this record the sign-off run on 3 cores was still going. Its log so far, at
+5,400 s::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  crossings    8 of 8 items passed, 136 s
+  PASS  antenna      1 of 1 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 171 s
+  PASS  placement    3 of 3 items passed, 193 s
+  PASS  bench        17 of 17 items passed, 780 s
+  PASS  grid         7 of 7 items passed, 1034 s
+  PASS  parasitics   3 of 3 items passed, 2399 s
+  PASS  electrical   28 of 28 items passed, 2400 s
+  PASS  slack        57 of 57 items passed, 2402 s
+  PASS  corners      15 of 15 items passed, 2402 s
+  PASS  coverage     3 of 3 items passed, 3929 s
+  PASS  lvs          12 of 12 items passed, 4336 s
+  PASS  clocks       21 of 21 items passed, 4818 s
+  PASS  constrained  26 of 26 items passed, 4819 s
+  PASS  exceptions   3 of 3 items passed, 4819 s
+  PASS  sdc          31 of 31 items passed, 4820 s
+
+The lock check compares here, since the worktree reaches the locked limits. Still running: rtl,
+drc, gatesim, ir, mutants, macros, routing and power; the own checks follow.
