@@ -116,10 +116,12 @@ neither of them a stage input, so no stage's hash moved. It empties the pending 
 database was byte for byte the trial's, on which both rows of rel2 had passed, and a row with
 nothing under it fails the sign-off.
 
-At the time of this record the sign-off run on 3 cores was still going. Its log so far, at
-5,400 s::
+The sign-off run on 3 cores took 2 h 16 min (8,123 s). From its log, in the order the groups
+ended, with the notes that bear on a result::
 
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 28 s
   PASS  structure    7 of 7 items passed, 40 s
@@ -139,6 +141,44 @@ At the time of this record the sign-off run on 3 cores was still going. Its log 
   PASS  constrained  26 of 26 items passed, 4819 s
   PASS  exceptions   3 of 3 items passed, 4819 s
   PASS  sdc          31 of 31 items passed, 4820 s
+  PASS  drc          3 of 3 items passed, 6434 s
+  PASS  routing      6 of 6 items passed, 7440 s
+  PASS  macros       15 of 15 items passed, 7500 s
+  PASS  power        4 of 4 items passed, 7514 s
+  PASS  gatesim      24 of 24 items passed, 7571 s
+  PASS  rtl          7 of 7 items passed, 7747 s
+          note: not a full proof: 14 of 35763 compare points rest on 20000 random cycles (u_track_core.u_header_assembler.lost_pending, u_track_core.u_h...
+  PASS  mutants      2 of 2 items passed, 7878 s
+          note: survivor 21 (all): rtl/sync_2ff.sv:12: u_ahb_crossing.u_sync_req.stage2 is never reset
+          note: survivor 90 (control): rtl/ahb_crossing.sv:81: u_ahb_crossing.dropped stuck at 0
+  PASS  ir           2 of 2 items passed, 8123 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS congaree_ice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The lock check compares here, since the worktree reaches the locked limits. Still running: rtl,
-drc, gatesim, ir, mutants, macros, routing and power; the own checks follow.
+Every group passes, and the lock check compares the locked limits, since the run's worktree reaches
+them. Setup at slow is +0.286 ns in ``func`` and ``mbist`` and hold at fast +0.012 ns (AHB write
+data into the connection table's data pins); ``scan_shift`` hold is +0.036 ns at fast and +0.155 ns
+at slow. Output setup is +1.400 ns (``vrd_offset[30]``) and output hold +0.137 ns at fast. Port skew
+is 0.330 ns on ``core_clk`` (at most 0.5) and 0.425 ns on ``test_clk`` (at most 1.2), clock pin slew
+77 ps. IR drop is 7.26 mV (0.60%) on VDD and 7.05 mV (0.59%) on VSS, power 120.73 mW at the
+workload. DRC passes all 3 decks and LVS all 12 items on the filled GDS with the SRAM layouts
+merged. The gate-level runs pass 24 of 24 on the synthesized and final netlists, MBIST of every
+macro among them.
+
+``rtl`` passes 7 of 7 items, against 2,439 failing registers on rel2's final netlist. Its note says
+that the group is not a full proof here: 14 of 35,763 compare points, in the header assembler,
+rest on 20,000 random cycles (``lost_pending``, ``open``, ``slot_valid`` and 11 more). The ``mutants`` group has the same two survivors as every run since
+chain_pass, both in the AHB crossing, which no test at the ports can reach under the interface's
+reset rules.
+
+runs/signoff.csv was written by this run (``--record``).
+
+Own checks
+----------
+
+At the time of this record, seven of the eight own checks had passed on the final database
+(scan shift, four-state reset, SRAM pins, utilization, decap, spares, views); ``fill_timing`` and
+the bad-input proofs were still running.

@@ -211,3 +211,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets
      - not read
+   * - `rel3 <rel3.rst>`_
+     - one make signoff of 7578ef4 from a clean checkout, routed ECO with the diodes off their nets, full sign-off: SIGNOFF PASS
+     - +0.286 (sign-off), +0.015 (after the ECO, flow's extraction with the fill margin), +0.143 (fill extracted)
+     - 0
+     - +0.012 fast (``func``), +0.036 fast (``scan_shift``), sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean
+     - 1.770 (sign-off's cell area) + 1.746
