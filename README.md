@@ -35,15 +35,15 @@ The block is signed off: run `rel3`, one `make signoff` of a clean checkout with
 | DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
 | static IR drop at the workload | 1.6% per rail | VDD 7.26 mV (0.60%), VSS 7.05 mV (0.59%), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
 | power at the workload | reported | 120.73 mW (clock 35.57 mW, macros 19.26 mW, leakage 0.20 mW), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| macros and routed logic cells in the core | 52% | 52.23% | rel2 own checks, b59f1b9 |
-| decap share of free row area | 70% | 96.87% | rel2 own checks, b59f1b9 |
-| spare groups, share of logic area | 1% | 146 groups, 1.04% | rel2 own checks, b59f1b9 |
-| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.7 um, farthest row point 136.3 um | rel2 own checks, b59f1b9 |
-| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | rel2 own checks, b59f1b9 |
-| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | rel2 own checks, b59f1b9 |
+| macros and routed logic cells in the core | 52% | 52.22% | rel3 own checks, 7578ef4 |
+| decap share of free row area | 70% | 96.87% | rel3 own checks, 7578ef4 |
+| spare groups, share of logic area | 1% | 146 groups, 1.04% | rel3 own checks, 7578ef4 |
+| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.7 um, farthest row point 136.3 um | rel3 own checks, 7578ef4 |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | rel3 own checks, 7578ef4 |
+| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | rel3 own checks, 7578ef4 |
 | CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
 
-Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock. Open: release 1.0, whose `signoff run --release` on rel3's build has not been run; the own checks of rel3 are given in the rows above as they finished (runs/rel3.rst).
+Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). Open: release 1.0, whose `signoff run --release` on rel3's build has not been run.
 
 ## Open
 
@@ -82,3 +82,12 @@ Other targets: `make place` (synthesis to detailed placement and the placed timi
 - `doc/models.rst`: the Murphi models and what they found
 - `doc/integration.rst`: notes for the chip team
 - `runs/runs.rst`: the table of runs, with a record of each
+
+## Rebuilding
+
+From a clean checkout, with `build/` empty (a link to an empty folder serves), on a machine with 47 GB of memory and 15 cores:
+
+    make signoff
+    signoff run signoff/congaree_ice.toml --release --out build/release -j 10
+
+`make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 3 cores, the IR report, the own checks and their bad-input proofs. On rel3 the stages took 4 h 24 min and the sign-off 2 h 16 min. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`. The sign-off's lock check compares the locked limits only where the checkout reaches them; elsewhere it is not applicable.
