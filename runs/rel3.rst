@@ -179,6 +179,22 @@ runs/signoff.csv was written by this run (``--record``).
 Own checks
 ----------
 
-At the time of this record, seven of the eight own checks had passed on the final database
-(scan shift, four-state reset, SRAM pins, utilization, decap, spares, views); ``fill_timing`` and
-the bad-input proofs were still running.
+The own checks ran on the final database after the sign-off run (``build/own/summary.txt``), and
+all eight pass::
+
+  PASS scan shift: 16 chains, 2872 shifts
+  PASS reset: control outputs known for 400 core and 330 fabric cycles after release
+  PASS sram pins
+  PASS utilization: frozen outline, 52.22% as built against 52.00% (reported only)
+  PASS decap: 96.87% of the free row area, 2,759,936 um2 of decap
+  PASS spares: 146 groups, 1.04% of the logic area, farthest cell 135.7 um, farthest row point 136.3 um
+  PASS views: every view present and of its corner
+  PASS setup slow: +0.143 ns with the fill (0 endpoints failing), +0.286 ns without
+  PASS hold fast: +0.023 ns with the fill (0 endpoints failing), +0.012 ns without
+  PASS fill timing
+
+Every bad-input proof of ``make own-checks-bad`` caught its bad input (scan with a skipped flop,
+reset without a register's reset, SRAM pins with an asynchronous reset, the grown core, missing
+decap, an uncovered spare quarter, the floorplan rules, net names, the bench out of sessions, bad
+views, the IR, decap, spares and fill reports, and the fill timing report with a hold miss).
+``make signoff`` ended with exit status 0 at 11:05, 7 h 8 min after its start (``real 427m33s``).
