@@ -219,3 +219,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean
      - 1.770 (sign-off's cell area) + 1.746
+   * - `release_1_0 <release_1_0.rst>`_
+     - signoff run --release on rel3's build at 2021ed9: SIGNOFF PASS, 30 groups, record 18 of 18
+     - +0.286 (sign-off)
+     - 0
+     - +0.012 fast (``func``), sign-off
+     - 0
+     - DRC main and density decks clean (extra rules left out at a release, clean in rel3's sign-off)
+     - as rel3

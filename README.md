@@ -8,11 +8,12 @@ The picture is the final database of run `rel3` (one `make signoff` of 7578ef4 f
 
 ## Targets and results
 
-The block is signed off: run `rel3`, one `make signoff` of a clean checkout with the build folder empty, ends `SIGNOFF PASS congaree_ice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared and nothing listed in signoff/pending. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. The stages were built from 7578ef4 and reached sign-off in 4 h 24 min; the sign-off run (3 cores, 2 h 16 min) read commit ceb8d63, which was checked out in the run's worktree during the GDS stage and changes only signoff/pending (both rows of rel2 out) and a run record, neither a stage input. The routed ECO now takes the antenna diodes off their nets for its electrical repair, which closed rel2's two misses: the final netlist against the RTL (`rtl`, 7 of 7 items) and timing with the metal fill extracted as grounded wires (+0.143 ns setup, own check `fill_timing`). Release 1.0 is not made yet: the `signoff run --release` on rel3's build, which that release needs, has not been run. runs/rel3.rst has the run's figures.
+This is release 1.0 (runs/release_1_0.rst). The block is signed off: run `rel3`, one `make signoff` of a clean checkout with the build folder empty, ends `SIGNOFF PASS congaree_ice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared and nothing listed in signoff/pending. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. The stages were built from 7578ef4 and reached sign-off in 4 h 24 min; the sign-off run (3 cores, 2 h 16 min) read commit ceb8d63, which was checked out in the run's worktree during the GDS stage and changes only signoff/pending (both rows of rel2 out) and a run record, neither a stage input. The routed ECO now takes the antenna diodes off their nets for its electrical repair, which closed rel2's two misses: the final netlist against the RTL (`rtl`, 7 of 7 items) and timing with the metal fill extracted as grounded wires (+0.143 ns setup, own check `fill_timing`). `signoff run signoff/congaree_ice.toml --release` on rel3's build, at 2021ed9 (records and README only beyond ceb8d63), ends `SIGNOFF PASS congaree_ice: 30 passed; not applicable: frozen, rebuilt, levels, faults`, its `record` group finding all 18 figures of runs/signoff.csv again. runs/rel3.rst has the run's figures.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, lock compared, nothing pending | rel3, 7578ef4 (sign-off at ceb8d63) |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed, record 18 of 18 | rel3 build, 2021ed9 |
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel3, 7578ef4 (sign-off at ceb8d63) |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel3, 7578ef4 (sign-off at ceb8d63) |
 | testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items, gate-level runs 24 of 24 with MBIST of every macro through its BIST port | rel3, 7578ef4 (sign-off at ceb8d63) |
@@ -43,7 +44,7 @@ The block is signed off: run `rel3`, one `make signoff` of a clean checkout with
 | registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | rel3 own checks, 7578ef4 |
 | CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
 
-Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). Open: release 1.0, whose `signoff run --release` on rel3's build has not been run.
+Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). The release run passes too. Nothing is open in signoff/pending; the section below lists the design's known weaknesses and limits.
 
 ## Open
 
