@@ -264,7 +264,7 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - The metal fill stands 0.42 um from the signal wires on Metal2 and Metal3 but is not in the extracted parasitics, so sign-off's timing misses its capacitance.
      - medium
      - The fill's effect is measured by extracting the final database with the fill as grounded wires, and the routed stages time the slow corner with the capacitance it adds in the sparsest window (8.1% on second_pass), so their slack holds the margin (specification, Metal fill).
-     - ``make fill-effect`` on second_pass (-0.36 ns worst setup at slow, 4.4% more net capacitance) and on rel2's final database (setup -0.023 ns at one endpoint with the fill, +0.174 ns without, 6.7% more net capacitance); own check ``fill_timing``, failing on rel2
+     - ``make fill-effect`` on second_pass (-0.36 ns worst setup at slow, 4.4% more net capacitance) and on rel2's final database (setup -0.023 ns at one endpoint with the fill, +0.174 ns without, 6.7% more net capacitance); own check ``fill_timing``, failing on rel2 and passing on rel3 (setup +0.143 ns, hold +0.023 ns with the fill)
    * - D8
      - The spare groups were placed before the clock tree and the repairs, fitted to the cells of the placement, and cells added later fell outside their reach. On second_pass a global-route repair buffer in the north-east corner stood 244 um from its group, against 150 um.
      - medium

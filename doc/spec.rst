@@ -756,7 +756,9 @@ The metal fill is drawn in the GDS alone, after the final database, so neither t
 
 On run second_pass the fill added 4.4% to the total net capacitance, 1.2% in the most densely routed 200 um window and 8.1% in the most sparsely routed one, and it took 0.36 ns from the worst setup slack at slow. Hold lost 7 to 19 ps, inside the hold margin. The routed stages of the flow therefore time the slow corner with 8.1% more capacitance than sign-off does, so that a path that the flow closes keeps the fill's share in sign-off's slack. With that factor the bare parasitics covered 2,375 of the 2,381 failing endpoints that the fill made worse, and the largest shortfall was 82 ps.
 
-On run rel2 the fill added 6.7% to the total net capacitance, 3.0% in the densest window and 12.5% in the sparsest, and setup at slow went from +0.174 ns to -0.023 ns at one endpoint (the straddle store's eviction flag into the header assembler's data-segment length). Hold at fast went from +0.028 ns to +0.039 ns. The routed ECO's slack with the margin was -0.121 ns at 10 endpoints, so that run did not hold the margin, and sign-off, which times the bare parasitics, passed. The own check ``fill_timing`` (``make check-fill-timing``) holds the final database to setup at slow and hold at fast with the fill extracted, and it stays listed until a run meets both.
+On run rel2 the fill added 6.7% to the total net capacitance, 3.0% in the densest window and 12.5% in the sparsest, and setup at slow went from +0.174 ns to -0.023 ns at one endpoint (the straddle store's eviction flag into the header assembler's data-segment length). Hold at fast went from +0.028 ns to +0.039 ns. The routed ECO's slack with the margin was -0.121 ns at 10 endpoints, so that run did not hold the margin, and sign-off, which times the bare parasitics, passed. The cause was the routed ECO, whose ``repair_design`` counted antenna diodes as fanout loads and buffered that path's net. The own check ``fill_timing`` (``make check-fill-timing``) holds the final database to setup at slow and hold at fast with the fill extracted.
+
+On run rel3, whose routed ECO takes the diodes off their nets for its electrical repair, the fill again added 6.7% to the total net capacitance (3.0% in the densest window, 12.5% in the sparsest). Setup at slow went from +0.286 ns to +0.143 ns and hold at fast from +0.012 ns to +0.023 ns, and the routed ECO's slack with the margin was +0.015 ns. ``fill_timing`` passes, and the final database meets setup and hold with the fill as well as without it.
 
 Test
 ----
