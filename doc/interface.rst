@@ -291,7 +291,11 @@ Out-of-order ranges. Each session has ``OOO_RANGES`` ranges ``[start, end)``. An
 
 When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts inside that stretch, or a header is open and the stretch holds iSCSI bytes, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
 
-The jump counts the marker bytes of the stretch exactly when the stretch holds at most one marker (a marker cut at either end counts with the bytes inside). A stretch that holds two or more markers sets ``lattice`` to 0 and leaves sync, with one lost-header verdict as above, because the marker count needs a division that the tracker does not make. Such a session stays out of sync until software writes it.
+Marker count at a jump. With ``markers`` and ``lattice`` set, a jump counts the marker bytes of the stretch exactly, however many markers it holds. The stretch runs from the new ``expected`` to the range's end, at most 2^20 bytes, and a marker cut at either end counts with its bytes inside the stretch. After the jump ``next_marker`` is the marker that contains the range's end, or else the first one after it, and ``lattice`` stays 1. Lost-header verdicts follow the rule above with the counted stretch.
+
+The count takes a fixed time from the segment's lookup, so it applies to an in-order segment of 57 bytes or more (eight beats or more) whose beat count agrees with ``seg_len``. A shorter segment, or one with a framing error, counts exactly only a stretch that holds at most one marker, as release 1.0 did. Its jump over a stretch with two or more markers clears ``lattice``, gives one lost-header verdict as above when the session is in sync, and leaves sync, and the session stays out of sync until software writes it. A retransmitted full-size segment (1,460 bytes) always gets the exact count.
+
+The count assumes the marker lattice that the session holds, so software writes ``next_marker`` as the marker that contains ``expected`` or the first one after it, never more than one period away.
 
 Verdicts
 --------

@@ -190,6 +190,54 @@ Slot register. The slot register takes the directory's pick at every write-back 
 
 Parse fields. The digest check comes last and changes only the parse fields of the write-back. The session store picks those fields (the open header's CRC and byte count, the remaining count, or the marker search) from registered pieces in its queue stage, on the way to the port B registers, so the check never reaches a wide mux.
 
+Marker count
+~~~~~~~~~~~~
+
+Release 1.1 counts the markers of a jump's stretch by a division in the position stage, which runs beside the segment's beats. We count from a lattice point B one period before the next marker, so both operands are positive. For the range end R and the segment's declared end E = ``seg_seq`` + ``seg_len``, with P = 4 x interval + 8:
+
+.. code-block:: text
+
+   B             = next_marker - P          (next_marker after beat 0)
+   q_R, r_R      = (R - B) div P, (R - B) mod P
+   q_E, r_E      = (E - B) div P, (E - B) mod P
+   marker bytes  = 8 (q_R - q_E) + min(r_R, 8) - min(r_E, 8)
+   stretch       = (R - E) - marker bytes   (iSCSI bytes, as in release 1.0)
+   next marker   = R - r_R                  when r_R < 8
+                   R - r_R + P              otherwise
+
+Out-of-order data lies within 2^20 bytes of ``expected``, and the next marker lies less than 8 bytes before ``expected`` and at most one period after it, so R - B is below 2^20 + P + 8 and fits in 21 bits. E - B is below 65,535 + P + 8. At the smallest period of 72 the quotient q_R is at most 14,565, so 14 bits hold it. Every difference is taken modulo 2^32 first, which gives the same result across the sequence wrap. The lattice phase of R does not depend on which lattice point serves as B, so a next marker that moved by whole periods during the segment changes nothing.
+
+Because P is 4 x (interval + 2), the two low bits of each dividend are set aside and the stage divides by interval + 2, at most 17 bits. The two divisions run side by side at four quotient bits a cycle (radix 16): each cycle compares the partial remainder with the fifteen multiples of the divisor at once and takes the largest that fits. The odd multiples are formed once, in the operand cycle, and registered.
+
+Timing. Beat k is at the position stage in the cycle after A3+k, and the state registers hold the segment's own state (its ranges, the next marker after beat 0, the interval) from A4 on. The count therefore works as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - registered
+   * - A2, A3
+     - ``seg_len`` beside the sequence number, and the declared end E at A3
+   * - A4
+     - E with the segment's first-beat registers
+   * - A5
+     - the range whose start is at or before E and whose end is after it, if a live one does, R - B and E - B, R - E, and the divisor's multiples
+   * - A6 to A9
+     - one quotient digit of each division per edge
+   * - A10
+     - the stretch, the next marker, and the count's valid flag
+
+The segment end reads the count only as registers, in its last beat's cycle. A segment whose last beat k = n - 1 reaches the position stage at A3+7 or later, that is n of 8 or more beats, gets the count: 57 bytes or more of payload. The end then takes the count's stretch and next marker in place of the one-marker forms, and keeps ``lattice``. The count applies when the segment is a hit, in order, has ``markers`` and ``lattice`` at its first beat, has no framing error, and a live range holds its declared end. Such a segment always jumps over exactly that range, since no range starts at or before ``expected``. In every other case the end uses release 1.0's forms, which are exact for a stretch with at most one marker and otherwise clear ``lattice`` with one lost-header verdict.
+
+One cycle for the operands, four digits and one cycle for the result is the shortest chain at 120 MHz that keeps each step to one wide compare and one pick. The operands cannot be formed at A3, since the stored state and ranges reach the stage late over the wires from the stores, and the result sums (a three-operand add and a 32-bit add after the last digit) do not fit behind the digit's pick.
+
+Nothing waits for the count. No beat is held at ``seg_ready``, because the jump is first known from the A3 registers and the beats behind it are already in the pipeline, and no verdict waits, because a segment that reads the count has it by its own end. Throughput stays one beat a cycle and every verdict keeps the 6-cycle bound.
+
+Forwarding. The count's next marker and ``lattice`` enter the position stage's end state, the same registers that feed the session write-back and the carry to the next segment of the session. A next segment of the same session that follows directly takes them through the carry like any other end state, and one that reads the stores later gets them from the write-back and its forwarding. The count adds no bypass to the session pipeline, so the pipeline model is unchanged.
+
+A new segment's first beat restarts the count, so a count always belongs to the segment in the position stage, and a segment shorter than eight beats never reads a count that another started. A session write that lands while a count is in progress cancels the segment's write-back, as it does for every segment in flight, and breaks the carry, so the count's result is dropped with the rest of the segment's state. The session write's range clear is part of the same write. A core reset clears the count's valid flag with the rest of the position stage. A fabric reset alone does not reach the count.
+
 Verdict queue
 ~~~~~~~~~~~~~
 
@@ -777,7 +825,7 @@ Limitations
 
 The block leaves the following out or limits it. The rules seen at the ports are in the interface specification, sections Segments against the stream and Headers across segments.
 
-* A jump over an out-of-order stretch counts its marker bytes exactly only when the stretch holds at most one marker. With two or more, the session loses the marker lattice and sync, and waits for software to write it. Counting the markers would need a division by the programmable interval inside the one-cycle state update. This limitation is open.
+* A jump made by an in-order segment shorter than 57 bytes, or by one with a framing error, counts the marker bytes exactly only when the stretch holds at most one marker. With two or more, the session loses the marker lattice and sync, and waits for software to write it (section Marker count). Covering these segments too would need a later correction of the session entry in a free write cycle, with its own forwarding, which release 1.1 does not make.
 * Out-of-order data is recorded as ranges and not parsed, so a header inside a range that the tracker jumps is reported lost.
 * At most 64 headers can be open across segment ends. A 65th evicts the oldest.
 * Only IPv4 is decoded, data segments are not inspected, and the data digest is skipped without a check.
