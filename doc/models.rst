@@ -12,19 +12,19 @@ The tracker's ordering and replay rules are checked with two Murphi models befor
      - run time
    * - ``segments.m``
      - 176,493
-     - 4,795,335
-     - 20 s
+     - 9,560,646
+     - 44 s
    * - ``pipeline.m``
      - 7,060,825
      - 31,153,762
-     - 82 s
+     - 89 s
 
 The times are from the 15-core build machine with 4 threads. We also took each rule below out of a copy of its model once, and the failures that followed are the counterexamples listed at the end.
 
 Message model
 -------------
 
-The model abstracts bytes into units. A header is two units, so a segment end can cut it, a marker is one unit, and a PDU carries 0 to 2 units of data. The stream is 10 units long with markers at units 3 and 7, and the start state picks every combination of data lengths for the first four PDUs (81 streams). A segment is any piece of 1 to 3 units, delivered at any time, so in-order, out-of-order, duplicate and retransmitted segments are all the same rule. Another session's cut can evict the session's open header whenever it holds a slot. The session has two ranges (``OOO_RANGES`` of 2).
+The model abstracts bytes into units. A header is two units, so a segment end can cut it, a marker is one unit, and a PDU carries 0 to 2 units of data. The stream is 10 units long with markers at units 3 and 7, and the start state picks every combination of data lengths for the first four PDUs (81 streams). A segment is any piece of 1 to 3 units, delivered at any time, so in-order, out-of-order, duplicate and retransmitted segments are all the same rule. Each segment also picks whether it is long enough for the marker count of release 1.1 (specification, section Marker count). A counted jump keeps ``lattice`` over any number of markers, and an uncounted one clears it over two or more, as release 1.0 did, so the model covers both releases. Another session's cut can evict the session's open header whenever it holds a slot. The session has two ranges (``OOO_RANGES`` of 2).
 
 The tracker state follows the interface specification, section The iSCSI stream: ``expected``, ``remaining`` in iSCSI units, ``sync``, ``open`` with the header units taken, ``lattice`` and the range table. Fields that have no meaning in the current state (``remaining`` while a header is open or out of sync, a free range) are undefined, so they do not split states.
 

@@ -180,7 +180,9 @@ end;
 
 -- Range consumption
 -- The stretch from expected to stop was passed out of order and is skipped.
-procedure jump(stop: position);
+-- A segment long enough for the marker count counts any number of markers;
+-- a shorter one loses the lattice over two or more.
+procedure jump(stop: position; counted: boolean);
 var markers: 0..FAR;
 var units: 0..FAR;
 begin
@@ -188,7 +190,7 @@ begin
   units := iscsi_in(expected, stop);
 
   if in_sync then
-    if markers >= 2 then
+    if markers >= 2 & !counted then
       lost();
       leave_sync();
     elsif open then
@@ -203,7 +205,7 @@ begin
       remaining := remaining - units;
     end;
   end;
-  if markers >= 2 then
+  if markers >= 2 & !counted then
     lattice := false;
   end;
 
@@ -213,7 +215,7 @@ begin
   expected := stop;
 end;
 
-procedure consume_ranges();
+procedure consume_ranges(counted: boolean);
 var pick: range_index;
 var any: boolean;
 begin
@@ -232,7 +234,7 @@ begin
     end;
     if any then
       if ranges[pick].stop > expected then
-        jump(ranges[pick].stop);
+        jump(ranges[pick].stop, counted);
       end;
       ranges[pick].valid := false;
       undefine ranges[pick].first;
@@ -360,7 +362,7 @@ end;
 -- Segments
 -- The network can deliver any piece of the stream at any time, so one rule
 -- covers in-order, out-of-order, duplicate and retransmitted segments.
-ruleset first: 0..STREAM-1; length: 1..MAX_SEGMENT do
+ruleset first: 0..STREAM-1; length: 1..MAX_SEGMENT; counted: boolean do
   rule "segment"
     first + length <= STREAM
   ==>
@@ -381,7 +383,7 @@ ruleset first: 0..STREAM-1; length: 1..MAX_SEGMENT do
         end;
       end;
       expected := stop;
-      consume_ranges();
+      consume_ranges(counted);
     else
       record_range(first, stop);
     end;
