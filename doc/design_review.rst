@@ -98,7 +98,7 @@ The fixed plan was reviewed again in the same way.
    * - S4
      - A jump over an out-of-order range lost count of the markers inside it, so ``next_marker`` was wrong after the jump.
      - medium
-     - Partial. The count is exact for a stretch holding at most one marker. A stretch with two or more markers leaves sync and the marker lattice, and the session waits for software, because counting them needs a division by the programmable interval in the one-cycle state update. Still open.
+     - Partial. The count is exact for a stretch holding at most one marker. A stretch with two or more markers left sync and the marker lattice in release 1.0, and the session waited for software. Release 1.1 counts any number of markers for in-order segments of 57 bytes or more (Marker-count ECO below).
      - ``+test=markers`` with stretches holding zero, one and two markers
    * - S5
      - Re-initializing a session left its old straddle slot valid, so the next segment could resume an old header in the new stream.
@@ -275,3 +275,64 @@ The frozen design was reviewed in the same way against its run records (runs/). 
      - low
      - The picker ends the run with a failure that names the cause when no session is free.
      - ``make bench-sessions-bad`` (a workload asking for 513 streams stops at 494 us with "no free session: all 512 taken")
+
+Marker-count ECO
+----------------
+
+The change of release 1.1 was reviewed twice before its RTL was written. The first read took the plan's version, which held ``seg_ready`` low while the count was made (M1 to M4). The second read took the specification as changed (sections Marker count and Segments against the stream) with the requirements only, and worked cases through the arithmetic, the stage timing, the carry, session writes and resets (N1 to N5). It found nothing wrong in the arithmetic, the widths, the edge at which the count is ready, the carry to the next segment, throughput or latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Period 72, a range of 14,640 bytes with 203 markers, a 16-byte retransmission X at A0 and A1 and the session's next segment Y at A2 and A3. The jump is first seen from the A3 registers, so a registered ``seg_ready`` refuses nothing before A5. Y is already taken, runs without the new ``next_marker``, and puts 8 marker bytes into the iSCSI stream.
+     - high
+     - No hold. The count starts from the position stage's registers at A4 and is ready at A10, so a segment of 8 beats or more (57 bytes) reads it at its own end, and a shorter one keeps release 1.0's rule. Y takes the count's result through the carry.
+     - ``+test=markers``: the next segment of the same session 0 to 3 cycles after a counted jump, and segments of 56, 57, 64 and 65 bytes
+   * - M2
+     - A count ready at A(3+D) forms X's verdict at A(4+D), so a two-beat segment of another session whose header completes behind X leaves at A9 for D = 3, beyond the 6-cycle bound. With ``remaining`` of 13,010 one marker decides whether the next header is lost.
+     - high
+     - No verdict waits for a count: only a segment that has the count by its own end reads it, and its end verdicts keep their edge.
+     - ``FIGURE verdict_latency_cycles`` of ``+test=workload``, the sustained multi-marker stream of ``+test=markers``, and its lost-header case decided by one marker
+   * - M3
+     - One ``seg_ready`` serves all 512 sessions, so a 14-cycle hold after a 6-beat segment refuses every session's beats for 8 cycles, against one beat per cycle with no exception.
+     - medium
+     - Removed with M1, no hold.
+     - ``FIGURE beat_rate_pct`` and the sustained multi-marker stream of ``+test=markers``
+   * - M4
+     - The first figure of up to 21 markers took the lost segment as the stretch. The stretch is the data received out of order beyond the gap, at least three 1,460-byte segments after a fast retransmit (about 60 markers at period 72) and up to 14,563 at the 2^20 window.
+     - low
+     - Figure corrected, and the quotient is 14 bits wide.
+     - none needed
+   * - N1
+     - A session write lands at A2, A3 or A4 of a 30-beat segment whose declared end lies in a range. The section on AHB session writes says the segment receives the write, with its ranges cleared, while the first Marker count text said the write cancels the count. The Races entry of the interface named the wrong edges as well.
+     - medium
+     - Both documents now give one window. A write that lands at A2 to A4 is received and reaches the count's operands, which are taken from the position stage's registers at A4, and its range clear leaves nothing to jump. A write from A5 on cancels the write-back and the count with it.
+     - ``+test=markers``: a session write landing at several offsets during a count
+   * - N2
+     - Period 72, a header opened in beat 9 of a 78-byte segment, and a 4-byte range inside the marker that cuts the segment end. The stretch holds no iSCSI bytes. The interface kept such a header open, but the header assembler loses every header that is open at a jump, in release 1.0 as well.
+     - low
+     - The interface and the message model now state what the block does: a header open at a jump is lost. It is a conservative loss in a rare case (an out-of-order segment lying wholly inside a marker), and release 1.1 changes nothing else at the ports.
+     - ``+test=markers`` with a range inside the marker at the segment end and a header open, and ``make model``
+   * - N3
+     - A lost-header jump keeps ``lattice`` and ends at offset 5 of a marker, so the next segment sees only its last three bytes. The interface did not say whether such a marker can restore sync.
+     - low
+     - The interface states that a marker is read only when all eight bytes are taken in order, and that a marker cut by a jump is skipped, as the position stage does (a jump clears its marker search).
+     - ``+test=markers`` with the range end at each offset inside a marker after a lost-header jump
+   * - N4
+     - An interval of 14 gives a period of 64, and the quotient can reach 16,385, beyond 14 bits.
+     - low
+     - The interface states that an interval below 16 has no defined result. The bench never writes one.
+     - none needed
+   * - N5
+     - The first sentence of the new interface paragraph stated the count without the 57-byte condition.
+     - low
+     - Reworded.
+     - none needed
+

@@ -231,7 +231,7 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 95:64
      - ``next_marker``: sequence number of the first byte of the next marker (the marker that contains ``expected``, if any)
    * - 111:96
-     - ``interval``: marker interval in 4-byte words, 16 to 65535
+     - ``interval``: marker interval in 4-byte words, 16 to 65535. A session with ``markers`` set and a smaller interval has no defined result
    * - 122:112
      - ``header_bytes``: bytes of the open header taken so far (0 when ``open`` is 0)
    * - 123
@@ -265,7 +265,7 @@ Markers. With ``markers`` set, an 8-byte marker starts every ``4 * interval + 8`
 
 In-order processing. When a segment covers ``expected``, its bytes from ``expected`` on are processed in order. While ``sync`` is 1 and ``remaining`` is 0 a header starts at the next iSCSI byte. Once the header has ended, the tracker sets ``remaining`` to the PDU's data length and decrements it by every later iSCSI byte. Headers are found and reported in stream order.
 
-Loss of sync. A session leaves sync on a header digest error, on a framing error and on a lost header. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. Without markers, only a session write restores sync.
+Loss of sync. A session leaves sync on a header digest error, on a framing error and on a lost header. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. A marker is read only when all eight of its bytes are taken in order, in one segment or across in-order segments. A marker that a jump cuts is not read, and the search goes on at the next one. Without markers, only a session write restores sync.
 
 Segments against the stream
 ---------------------------
@@ -289,11 +289,11 @@ Each segment of a session with a connection is one of the following, decided by 
 
 Out-of-order ranges. Each session has ``OOO_RANGES`` ranges ``[start, end)``. An out-of-order segment that overlaps or touches a range is merged into it, and two ranges that it joins become one. Otherwise it takes a free range. When none is free, the range nearest to the segment is widened over the gap between them, as if the gap had been received out of order too. The nearest range is the one with the fewest sequence numbers between it and the segment, and the one with the lower start on a tie. A widened range that now touches another is merged with it. The gap's bytes are then jumped over in order like any other range bytes, and a retransmission of them later is a duplicate. No verdict is given when the range is widened, so every lost header is reported in stream order at the jump.
 
-When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts inside that stretch, or a header is open and the stretch holds iSCSI bytes, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
+When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts inside that stretch, or a header is open at the jump, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
 
-Marker count at a jump. With ``markers`` and ``lattice`` set, a jump counts the marker bytes of the stretch exactly, however many markers it holds. The stretch runs from the new ``expected`` to the range's end, at most 2^20 bytes, and a marker cut at either end counts with its bytes inside the stretch. After the jump ``next_marker`` is the marker that contains the range's end, or else the first one after it, and ``lattice`` stays 1. Lost-header verdicts follow the rule above with the counted stretch.
+Marker count at a jump. With ``markers`` and ``lattice`` set, a jump made by an in-order segment of 57 bytes or more without a framing error counts the marker bytes of the stretch exactly, however many markers it holds. The stretch runs from the new ``expected`` to the range's end, at most 2^20 bytes, and a marker cut at either end counts with its bytes inside the stretch. After the jump ``next_marker`` is the marker that contains the range's end, or else the first one after it, and ``lattice`` stays 1. Lost-header verdicts follow the rule above with the counted stretch.
 
-The count takes a fixed time from the segment's lookup, so it applies to an in-order segment of 57 bytes or more (eight beats or more) whose beat count agrees with ``seg_len``. A shorter segment, or one with a framing error, counts exactly only a stretch that holds at most one marker, as release 1.0 did. Its jump over a stretch with two or more markers clears ``lattice``, gives one lost-header verdict as above when the session is in sync, and leaves sync, and the session stays out of sync until software writes it. A retransmitted full-size segment (1,460 bytes) always gets the exact count.
+The count takes a fixed time from the segment's lookup, which eight beats cover. A shorter segment, or one with a framing error, counts exactly only a stretch that holds at most one marker, as release 1.0 did. Its jump over a stretch with two or more markers clears ``lattice``, gives one lost-header verdict as above when the session is in sync, and leaves sync, and the session stays out of sync until software writes it. A retransmitted full-size segment (1,460 bytes) always gets the exact count.
 
 The count assumes the marker lattice that the session holds, so software writes ``next_marker`` as the marker that contains ``expected`` or the first one after it, never more than one period away.
 
@@ -365,7 +365,7 @@ Requests that meet on one resource resolve as follows.
    * - connection table write and a lookup of the same bucket
      - the lookup sees the whole old entry or the whole new entry, never a mix; which one depends on the edge at which the write lands and is free
    * - session write and a segment of that session in flight
-     - the session write is ordered at the edge where it lands. A segment that read the session before that edge and did not receive the written state has no effect on the session's state, ranges or straddle slot; its verdicts are still given. A segment that received the written state (read at or after that edge) proceeds from it and keeps its own update
+     - the session write is ordered at the edge where it lands. A segment of that session whose first beat was transferred four or fewer core edges before that edge, or later, receives the written state (with the ranges cleared), proceeds from it and keeps its own update. An earlier segment whose write-back had not landed has no effect on the session's state, ranges or straddle slot; its verdicts are still given
    * - session write and the session's open header
      - the straddle slot is freed, so the old header is never resumed
    * - out-of-order range write-back and the next segment's range read

@@ -79,7 +79,7 @@ Rules decided in the models
 These rules were needed to make the models pass, and the interface specification has taken them over.
 
 * A full range table widens the range nearest the new segment over the gap between them, with no verdict at that point. The session stays in sync and the normal jump rule later gives at most one lost verdict, in stream order. The first draft of the interface specification freed all ranges and gave a lost verdict at ``seg_seq`` instead (see counterexample 1). Note that wider ranges hold two markers more often, which clears ``lattice``.
-* A jump over a stretch that holds no iSCSI bytes (a marker alone) leaves an open header open.
+* A jump loses a header that is open at the jump, also over a stretch that holds no iSCSI bytes (part of one marker), as the header assembler does. The first version kept such a header open, which the RTL never did.
 * A lost-header verdict stands for the open header, or else for the header that ``remaining`` points at, so one loss of sync gives one lost verdict.
 * A write-back to a one-port macro (ranges and straddle word) writes the macro on its own edge when no lookup read takes that edge. Only then does it wait in the holding register, and it drains on the next edge, which has no read. Sending every write-back through the holding register overruns it (counterexample 3).
 * A session write clears the session's ranges through a flag and does not write the range macro. The design keeps the flag per session in flops beside the way compare, not beside the range macros. The tracker ignores the ranges while the flag is set and clears it with its next range write-back. Writing the macro as well overruns the holding register (counterexample 4), and waiting for a free range port starves the session write (counterexample 5).

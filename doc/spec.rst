@@ -236,7 +236,7 @@ Nothing waits for the count. No beat is held at ``seg_ready``, because the jump 
 
 Forwarding. The count's next marker and ``lattice`` enter the position stage's end state, the same registers that feed the session write-back and the carry to the next segment of the session. A next segment of the same session that follows directly takes them through the carry like any other end state, and one that reads the stores later gets them from the write-back and its forwarding. The count adds no bypass to the session pipeline, so the pipeline model is unchanged.
 
-A new segment's first beat restarts the count, so a count always belongs to the segment in the position stage, and a segment shorter than eight beats never reads a count that another started. A session write that lands while a count is in progress cancels the segment's write-back, as it does for every segment in flight, and breaks the carry, so the count's result is dropped with the rest of the segment's state. The session write's range clear is part of the same write. A core reset clears the count's valid flag with the rest of the position stage. A fabric reset alone does not reach the count.
+A new segment's first beat restarts the count, so a count always belongs to the segment in the position stage, and a segment shorter than eight beats never reads a count that another started. A session write that the segment receives (one that lands at its A2, A3 or A4, see AHB session writes) is in the position stage's registers by A4, so the count's operands come from the written state. Its range clear leaves no live range, so that segment makes no jump and the count is not read. A session write that lands at A5 or later cancels the segment's write-back, as it does for every segment in flight, and breaks the carry, so the count's result is dropped with the rest of the segment's state. A core reset clears the count's valid flag with the rest of the position stage. A fabric reset alone does not reach the count.
 
 Verdict queue
 ~~~~~~~~~~~~~

@@ -194,10 +194,8 @@ begin
       lost();
       leave_sync();
     elsif open then
-      if units > 0 then
-        lost();
-        leave_sync();
-      end;
+      lost();
+      leave_sync();
     elsif remaining < units then
       lost();
       leave_sync();
