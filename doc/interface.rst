@@ -342,7 +342,7 @@ LUN checks apply to opcodes 0x01, 0x02 and 0x05. Header bytes 8 to 15 hold the L
 
 ``vrd_offset`` is the sequence number of the header's first byte for reasons 0 to 3 and 7. For no connection and framing it is ``seg_seq``. For a lost header it is the sequence number given in the rule that caused it.
 
-Latency. A verdict for a header that ends in beat j of a segment is offered at most 6 cycles after the edge that transferred beat j, with ``vrd_ready`` at 1 and an empty queue. Framing and no-connection verdicts follow the segment's last beat with the same bound. The verdict queue holds 13 verdicts (a holding register and 12 entries) and is bypassed when empty, so a verdict is offered on the port in the cycle it is formed.
+Latency. A verdict for a header that ends in beat j of a segment is offered at most 6 cycles after the edge that transferred beat j, with ``vrd_ready`` at 1 and an empty queue. Framing, no-connection and lost-header verdicts at a jump follow the segment's last beat with the same bound. The verdict queue holds 13 verdicts (a holding register and 12 entries) and is bypassed when empty, so a verdict is offered on the port in the cycle it is formed.
 
 Headers across segments
 -----------------------

@@ -859,7 +859,7 @@ A reference model and a self-checking top-level testbench are written from the i
    * - ``passthrough``
      - isolated beats and gaps, checked cycle by cycle
    * - ``markers``
-     - marker removal, resync at a marker, and jumps over stretches holding zero, one and two markers
+     - marker removal, resync at a marker, and jumps over stretches holding zero, one, two, three and many markers (up to 14,563 at the 2^20 window edge), markers cut at either end, intervals 16 and 65535, the sequence wrap, segments of 56, 57, 64 and 65 bytes, framing errors, the next segment 0 to 3 cycles after a counted jump, a session write and each reset during a count, and a sustained stream of counted jumps at one beat per cycle with every verdict within 6 cycles
    * - ``races``
      - each case of the interface specification, section Races, and the cases of the second plan review
    * - ``errors``
