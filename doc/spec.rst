@@ -207,7 +207,7 @@ Release 1.1 counts the markers of a jump's stretch by a division in the position
 
 Out-of-order data lies within 2^20 bytes of ``expected``, and the next marker lies less than 8 bytes before ``expected`` and at most one period after it, so R - B is below 2^20 + P + 8 and fits in 21 bits. E - B is below 65,535 + P + 8. At the smallest period of 72 the quotient q_R is at most 14,564, so 14 bits hold it. Every difference is taken modulo 2^32 first, which gives the same result across the sequence wrap. The lattice phase of R does not depend on which lattice point serves as B, so a next marker that moved by whole periods during the segment changes nothing.
 
-Because P is 4 x (interval + 2), the two low bits of each dividend are set aside and the stage divides by interval + 2, at most 17 bits. The two divisions run side by side at four quotient bits a cycle (radix 16): each cycle compares the partial remainder with the fifteen multiples of the divisor at once and takes the largest that fits. The odd multiples are formed once, in the operand cycle, and registered.
+Because P is 4 x (interval + 2), the two low bits of each dividend are set aside and the stage divides by interval + 2, at most 17 bits. R - B is divided at four quotient bits a cycle (radix 16), and E - B at three (radix 8, 12 bits, since q_E is at most 911). Each cycle compares the partial remainder with the fifteen, or seven, multiples of the divisor at once and takes the largest that fits. The odd multiples are formed from the interval and registered at every edge, because the interval changes only with a first beat, which restarts the count. The operands come from the registers that the first beat loads (the range ends and the next marker against the segment start), so R - B and E - B are 21-bit sums. Sign-off holds the synthesized netlist to 93,000 cells, buffers and ties aside, and the count takes it from 83,973 to 90,462, which is why the smaller division is radix 8.
 
 Timing. Beat k is at the position stage in the cycle after A3+k, and the state registers hold the segment's own state (its ranges, the next marker after beat 0, the interval) from A4 on. The count therefore works as follows.
 
@@ -218,17 +218,17 @@ Timing. Beat k is at the position stage in the cycle after A3+k, and the state r
    * - edge
      - registered
    * - A2, A3
-     - ``seg_len`` beside the sequence number, and the declared end E at A3
+     - ``seg_len`` beside the sequence number
    * - A4
-     - E with the segment's first-beat registers
+     - ``seg_len`` less 8 (the declared end against ``seg_seq`` + 8) with the segment's first-beat registers
    * - A5
      - the range whose start is at or before E and whose end is after it, if a live one does, R - B and E - B, R - E, and the divisor's multiples
    * - A6 to A9
-     - one quotient digit of each division per edge, with its remainder and whether the offset reaches past a marker
+     - one quotient digit of each division per edge
    * - A10
      - the stretch, the next marker, and the count's valid flag
 
-The segment end reads the count only as registers, in its last beat's cycle. A segment whose last beat k = n - 1 reaches the position stage at A3+7 or later, that is n of 8 or more beats, gets the count: 57 bytes or more of payload. The end then takes the count's stretch and next marker in place of the one-marker forms, and keeps ``lattice``. The count applies when the segment is a hit, in order with its declared end after ``expected``, has ``markers`` and ``lattice`` at its first beat, has no framing error, and a live range holds its declared end. A count whose dividends fall outside the widths above, or whose interval is below 16, which only a session written outside the interface's rules can give, is not used, and the end keeps release 1.0's forms. Such a segment always jumps over exactly that range, since no range starts at or before ``expected``. In every other case the end uses release 1.0's forms, which are exact for a stretch with at most one marker and otherwise clear ``lattice`` with one lost-header verdict.
+The segment end reads the count only as registers, in its last beat's cycle. A segment whose last beat k = n - 1 reaches the position stage at A3+7 or later, that is n of 8 or more beats, gets the count: 57 bytes or more of payload. The end then takes the count's stretch and next marker in place of the one-marker forms, and keeps ``lattice``. The count applies when the segment is a hit, in order with its declared end after ``expected``, has ``markers`` and ``lattice`` at its first beat, has no framing error, and a live range holds its declared end. A count whose next marker lies 2^19 or more from the segment's second beat, whose E - B is 2^19 or more or has (E - B)/2^14 not below interval + 2, whose R - E is 3 x 2^19 or more, or whose interval is below 16, which only a session written outside the interface's rules can give, is not used, and the end keeps release 1.0's forms. Such a segment always jumps over exactly that range, since no range starts at or before ``expected``. In every other case the end uses release 1.0's forms, which are exact for a stretch with at most one marker and otherwise clear ``lattice`` with one lost-header verdict.
 
 One cycle for the operands, four digits and one cycle for the result is the shortest chain at 120 MHz that keeps each step to one wide compare and one pick. The operands cannot be formed at A3, since the stored state and ranges reach the stage late over the wires from the stores, and the result sums (a three-operand add and a 32-bit add after the last digit) do not fit behind the digit's pick.
 
