@@ -335,4 +335,9 @@ The change of release 1.1 was reviewed twice before its RTL was written. The fir
      - low
      - Reworded.
      - none needed
+   * - N6
+     - Found while building the patch. With both divisions at radix 16 the synthesized netlist had 93,374 cells, buffers and ties aside, over sign-off's ceiling of 93,000 (1.5 times the planned 62,000).
+     - high
+     - The declared-end division, whose quotient is at most 911, is radix 8, and the operands are 21-bit sums of the registers that the first beat loads. The netlist has 90,462 cells, and the schedule and the 57-byte rule stay.
+     - sign-off's size check on the patched netlist
 
