@@ -338,6 +338,11 @@ The change of release 1.1 was reviewed twice before its RTL was written. The fir
    * - N6
      - Found while building the patch. With both divisions at radix 16 the synthesized netlist had 93,374 cells, buffers and ties aside, over sign-off's ceiling of 93,000 (1.5 times the planned 62,000).
      - high
-     - The declared-end division, whose quotient is at most 911, is radix 8, and the operands are 21-bit sums of the registers that the first beat loads. The netlist has 90,462 cells, and the schedule and the 57-byte rule stay.
+     - The declared-end division, whose quotient is at most 911, is radix 8, and the operands are 21-bit sums of the registers that the first beat loads. The netlist has 90,658 cells, and the schedule and the 57-byte rule stay.
      - sign-off's size check on the patched netlist
+   * - N7
+     - Found by the ECO's register-name check. The odd multiples of the divisor were registered at every edge, and bit 0 of each is the interval's bit 0, as is the session store's queued interval bit. Synthesis merged those flops into one under a new name, so ``queued_data[96]`` of release 1.0 had no register left in the patched netlist and the cone copy stopped.
+     - high
+     - Bit 0 of every odd multiple is taken from the interval register, not registered again. Every release 1.0 register name is then in the patched netlist.
+     - the register-name check of the cone copy, which stops on a missing name (``make eco-markers-names-bad``)
 

@@ -207,7 +207,7 @@ Release 1.1 counts the markers of a jump's stretch by a division in the position
 
 Out-of-order data lies within 2^20 bytes of ``expected``, and the next marker lies less than 8 bytes before ``expected`` and at most one period after it, so R - B is below 2^20 + P + 8 and fits in 21 bits. E - B is below 65,535 + P + 8. At the smallest period of 72 the quotient q_R is at most 14,564, so 14 bits hold it. Every difference is taken modulo 2^32 first, which gives the same result across the sequence wrap. The lattice phase of R does not depend on which lattice point serves as B, so a next marker that moved by whole periods during the segment changes nothing.
 
-Because P is 4 x (interval + 2), the two low bits of each dividend are set aside and the stage divides by interval + 2, at most 17 bits. R - B is divided at four quotient bits a cycle (radix 16), and E - B at three (radix 8, 12 bits, since q_E is at most 911). Each cycle compares the partial remainder with the fifteen, or seven, multiples of the divisor at once and takes the largest that fits. The odd multiples are formed from the interval and registered at every edge, because the interval changes only with a first beat, which restarts the count. The operands come from the registers that the first beat loads (the range ends and the next marker against the segment start), so R - B and E - B are 21-bit sums. Sign-off holds the synthesized netlist to 93,000 cells, buffers and ties aside, and the count takes it from 83,973 to 90,462, which is why the smaller division is radix 8.
+Because P is 4 x (interval + 2), the two low bits of each dividend are set aside and the stage divides by interval + 2, at most 17 bits. R - B is divided at four quotient bits a cycle (radix 16), and E - B at three (radix 8, 12 bits, since q_E is at most 911). Each cycle compares the partial remainder with the fifteen, or seven, multiples of the divisor at once and takes the largest that fits. The odd multiples are formed from the interval and registered at every edge, because the interval changes only with a first beat, which restarts the count. The operands come from the registers that the first beat loads (the range ends and the next marker against the segment start), so R - B and E - B are 21-bit sums. Sign-off holds the synthesized netlist to 93,000 cells, buffers and ties aside, and the count takes it from 83,973 to 90,658, which is why the smaller division is radix 8.
 
 Timing. Beat k is at the position stage in the cycle after A3+k, and the state registers hold the segment's own state (its ranges, the next marker after beat 0, the interval) from A4 on. The count therefore works as follows.
 

@@ -1,8 +1,9 @@
 RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count in the position stage
 (pdu_tracker) and seg_len carried to it from A1 (track_core).
 
---- a/rtl/pdu_tracker.sv
-+++ b/rtl/pdu_tracker.sv
+diff -ru a/rtl/pdu_tracker.sv b/rtl/pdu_tracker.sv
+--- a/rtl/pdu_tracker.sv	2026-12-26 22:33:33.545955415 +0000
++++ b/rtl/pdu_tracker.sv	2026-12-26 22:33:33.554086915 +0000
 @@ -5,7 +5,9 @@
  // merge, consume and jump. The session's state comes from the segment before
  // when that was the same session, else from the stores. The range compares
@@ -37,7 +38,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
    logic                        seg_markers;
    logic                        seg_in_order;
    logic                        seg_window;
-@@ -324,6 +328,64 @@
+@@ -324,6 +328,65 @@
    logic [31:0]                 marker_near;
    logic [21:0]                 stretch_bytes;
  
@@ -69,6 +70,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
 +  logic [OOO_RANGES-1:0]       count_holder;
 +
 +  // marker count: R - B in radix 16 and E - B in radix 8, by interval + 2
++  logic [7:0][19:1]            odd_upper;
 +  logic [7:0][19:0]            odd_multiple;
 +  logic [15:0][19:0]           multiple;
 +  logic [16:0]                 range_remainder;
@@ -102,7 +104,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
    // out-of-order record
    logic                        ooo_candidate;
    logic                        ooo_ok;
-@@ -1137,6 +1199,7 @@
+@@ -1137,6 +1200,7 @@
      if (tb_valid && tb_first) begin
        seg_session <= lookup_session;
        seg_seq <= lookup_seq;
@@ -110,7 +112,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
        seg_markers <= lookup_markers;
        seg_window <= window_open_source[carry];
        deferred_bytes <= tb_bytes;
-@@ -1184,12 +1247,242 @@
+@@ -1184,12 +1248,249 @@
      end
    end
  
@@ -189,17 +191,24 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
 +  end
 +
 +  // The interval changes only with a first beat, which restarts the count,
-+  // so the multiples follow it without an enable.
++  // so the multiples follow it without an enable. An odd multiple's bit 0 is
++  // the interval's, so it is not registered again: a register of it would
++  // equal the session store's queued interval bit, and synthesis would merge
++  // the two, which the frozen register names cannot allow.
 +  always_ff @(posedge clk) begin
-+    odd_multiple[0] <= {3'd0, divisor};
-+    odd_multiple[1] <= divisor_three;
-+    odd_multiple[2] <= divisor_five;
-+    odd_multiple[3] <= {divisor, 3'b000} - {3'd0, divisor};
-+    odd_multiple[4] <= {divisor, 3'b000} + {3'd0, divisor};
-+    odd_multiple[5] <= {divisor, 3'b000} + divisor_three;
-+    odd_multiple[6] <= {divisor, 3'b000} + divisor_five;
-+    odd_multiple[7] <= {divisor[15:0], 4'b0000} - {3'd0, divisor};
++    odd_upper[0] <= divisor[16:1];
++    odd_upper[1] <= divisor_three[19:1];
++    odd_upper[2] <= divisor_five[19:1];
++    odd_upper[3] <= 19'(({divisor, 3'b000} - {3'd0, divisor}) >> 1);
++    odd_upper[4] <= 19'(({divisor, 3'b000} + {3'd0, divisor}) >> 1);
++    odd_upper[5] <= 19'(({divisor, 3'b000} + divisor_three) >> 1);
++    odd_upper[6] <= 19'(({divisor, 3'b000} + divisor_five) >> 1);
++    odd_upper[7] <= 19'(({divisor[15:0], 4'b0000} - {3'd0, divisor}) >> 1);
 +  end
++
++  always_comb
++    for (int index = 0; index < 8; index++)
++      odd_multiple[index] = {odd_upper[index], interval[0]};
 +
 +  always_ff @(posedge clk)
 +    if (count_stage[0]) begin
@@ -355,7 +364,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
        ranges <= ranges_after;
        if (jump)
          mark_whole <= 1'b0;
-@@ -1204,12 +1497,10 @@
+@@ -1204,12 +1505,10 @@
          expected <= add_count_up(beat_seq_now, beat_seq_now_up_count, tb_bytes);
        else if (tb_first && !carry)
          expected <= stored_state[31:0];
@@ -368,7 +377,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
        mark_copy <= beat_in_order ? copy_now : beat_mark_copy;
        mark_equal <= beat_in_order ? equal_now : beat_mark_equal;
        mark_whole <= beat_in_order ? whole_now : beat_mark_whole;
-@@ -1218,6 +1509,28 @@
+@@ -1218,6 +1517,28 @@
            ranges[range] <= stored_from_table ? '0 : stored_ranges[range];
      end
  
@@ -397,7 +406,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
    assign final_expected = expected;
    assign final_next_marker = next_marker;
    assign final_interval = interval;
-@@ -1256,6 +1569,10 @@
+@@ -1256,6 +1577,10 @@
      load_ahs = stored_ahs;
    end
  
@@ -408,7 +417,7 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
    // to the header assembler
    always_ff @(posedge clk)
      if (!rst_n) begin
-@@ -1290,8 +1607,8 @@
+@@ -1290,8 +1615,8 @@
      pt_mark_index <= marker_index;
      pt_processed <= processed;
      pt_jump <= jump;
@@ -419,8 +428,9 @@ RTL of release 1.1, made with diff -u against the frozen rtl/: the marker count 
      pt_stretch_seq <= end_expected;
      pt_end_expected <= jump ? jump_target[10:0] : end_expected[10:0];
      if (tb_valid && tb_first) begin
---- a/rtl/track_core.sv
-+++ b/rtl/track_core.sv
+diff -ru a/rtl/track_core.sv b/rtl/track_core.sv
+--- a/rtl/track_core.sv	2026-12-26 22:33:33.546942863 +0000
++++ b/rtl/track_core.sv	2026-12-26 22:33:33.552654013 +0000
 @@ -17,9 +17,7 @@
    input  logic [15:0]  a1_src_port,
    input  logic [15:0]  a1_dst_port,
