@@ -275,3 +275,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 include mk/finish.mk
 include mk/views.mk
+include mk/eco_logic.mk
