@@ -227,3 +227,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - DRC main and density decks clean (extra rules left out at a release, clean in rel3's sign-off)
      - as rel3
+   * - `eco_markers_cones <eco_markers_cones.rst>`_
+     - release 1.1 marker ECO, logic half only: patched synthesis (90,658 cells, ceiling 93,000) and the cone copy into release 1.0's clock-tree database, 6,663 gates and 355 flops added, 292 swept, all 36,772 compare points proven equal; not placed or routed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
