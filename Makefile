@@ -236,7 +236,7 @@ OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utiliz
   check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
   ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad
 
-.PHONY: signoff signoff-run own-checks own-checks-bad
+.PHONY: signoff signoff-1.1 signoff-run own-checks own-checks-bad
 
 signoff: route gds netlist views layout-reports
 	@status=0; \
@@ -257,6 +257,17 @@ own-checks:
 
 own-checks-bad: $(OWN_CHECKS_BAD)
 
+# Sign-off of release 1.1: release 1.0's routed database alone, then the marker ECO on it to the
+# filled GDS, views and reports, and the same parts as above on the ECO's database. It becomes
+# the signoff target once it has run through.
+signoff-1.1: route eco-markers
+	@status=0; \
+	$(MAKE) --no-print-directory eco-markers-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-markers-ir-report || status=1; \
+	$(MAKE) --no-print-directory eco-markers-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-markers-own-checks-bad || status=1; \
+	exit $$status
+
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
@@ -276,3 +287,4 @@ clean:
 include mk/finish.mk
 include mk/views.mk
 include mk/eco_logic.mk
+include mk/eco_markers.mk

@@ -54,7 +54,9 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 - the RTL patch `eco/markers/rtl.patch` and the test patch `eco/markers/tb.patch`, which make applies to a copy of the frozen sources; the twelve bench runs pass on the patched copy, and the new count cases fail on the frozen RTL;
 - the logic half of the ECO (`make eco-markers-src eco-markers-synth eco-markers-cones eco-markers-equiv`): the patched netlist has 90,658 cells against the ceiling of 93,000, and the cone copy into release 1.0's clock-tree database adds 6,663 gates and 355 flops, with all 36,772 compare points proven equal (runs/eco_markers_cones.rst, not yet on the routed database).
 
-Open for release 1.1: the physical stages of the ECO (room, placement, scan, routing, the routed repair with 30 ps of hold at fast, fill, GDS), its sign-off configuration `signoff/congaree_ice_markers.toml`, `make signoff` through the ECO, and the release run. Until then `make signoff` builds and signs off release 1.0.
+- the physical stages of the ECO as scripts (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `route.tcl`, `repair.tcl`): placement of the new cells in room taken from decap and filler with every release 1.0 cell held in place, new flops on the scan chains, electrical repair, incremental global and detailed routing with antenna rounds, the routed repair with a hold margin set from the loss measured between estimate and extraction, and the frozen finish rules on the ECO's folder; and the sign-off configuration `signoff/congaree_ice_markers.toml` with its `[frozen]` table and goals (`signoff validate` passes). `make signoff-1.1` runs the whole chain.
+
+Open for release 1.1: none of the physical stages has run on release 1.0's routed database yet (placement and one repair round were tried on earlier databases only), so the ECO's cell counts, timing and hold margin are not measured; the sign-off of the ECO, its own checks and the release run are not run; and the chain is estimated at 9.5 to 10.5 hours, more than one session allows, so it must be shortened before `make signoff` can take it. Until then `make signoff` builds and signs off release 1.0.
 
 ## Open
 
