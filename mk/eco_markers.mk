@@ -56,8 +56,15 @@ $(ECO_FLOW)/base_cells.txt: $(RELEASE_DIR)/6_final.odb eco/markers/base.tcl flow
 $(ECO_FLOW)/eco_1_place.odb: $(ECO_CONES) $(ECO_FLOW)/base_cells.txt eco/markers/place.tcl flow/electrical.tcl $(ECO_COMMON)
 	$(call eco_stage,ECO_CONES=$(ECO_CONES) $(OPENROAD) eco/markers/place.tcl,eco_1_place,sha256sum $(ECO_CONES); cat $(ECO_STAMPS)/eco_0_base.sum)
 
-$(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_place.odb eco/markers/route.tcl $(ECO_COMMON)
-	$(call eco_stage,$(OPENROAD) eco/markers/route.tcl,eco_2_route,cat $(ECO_STAMPS)/eco_1_place.sum)
+# Repair on release 1.0's extraction and placement estimates, so that one route serves
+$(RELEASE_DIR)/6_eco_rcx_slow.spef: $(RELEASE_DIR)/6_final.odb ;
+
+$(ECO_FLOW)/eco_1_timing.odb: $(ECO_FLOW)/eco_1_place.odb $(RELEASE_DIR)/6_eco_rcx_slow.spef eco/markers/estimated.tcl \
+  flow/electrical.tcl $(ECO_COMMON)
+	$(call eco_stage,ECO_BASE_SPEF=$(RELEASE_DIR)/6_eco_rcx $(OPENROAD) eco/markers/estimated.tcl,eco_1_timing,cat $(ECO_STAMPS)/eco_1_place.sum)
+
+$(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_timing.odb eco/markers/route.tcl $(ECO_COMMON)
+	$(call eco_stage,$(OPENROAD) eco/markers/route.tcl,eco_2_route,cat $(ECO_STAMPS)/eco_1_timing.sum)
 
 $(ECO_FLOW)/eco_3_repair.odb: $(ECO_FLOW)/eco_2_route.odb eco/markers/repair.tcl flow/electrical.tcl $(ECO_COMMON)
 	$(call eco_stage,$(OPENROAD) eco/markers/repair.tcl,eco_3_repair,cat $(ECO_STAMPS)/eco_2_route.sum)

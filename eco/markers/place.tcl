@@ -56,62 +56,40 @@ foreach name $added {
 phase "scan twins"
 
 # First places
-# A cell without a place starts at the mean of the pins that it shares with placed cells, over
-# nets of at most 40 pins, and the mean is taken again a few times as its neighbours settle. A cell
-# on large nets alone (a tie cell) takes the mean over those.
-set core [$block getCoreArea]
-set seeded [dict create]
-foreach inst $added_insts {
-  if {![$inst isPlaced]} { dict set seeded $inst {} }
-}
-set fixed_points [dict create]
-for {set pass 0} {$pass < 21 && [dict size $seeded]} {incr pass} {
-  set pin_limit [expr {$pass < 20 ? 40 : 1000000}]
-  dict for {inst place} $seeded {
-    if {$pass == 20 && [llength $place]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set others [concat [$net getITerms] [$net getBTerms]]
-      if {[llength $others] > $pin_limit} continue
-      foreach other $others {
-        if {[string match *dbBTerm* $other]} {
-          lassign [term_xy $other] x y
-        } elseif {[$other getInst] eq $inst} {
-          continue
-        } elseif {[dict exists $seeded [$other getInst]]} {
-          set point [dict get $seeded [$other getInst]]
-          if {![llength $point]} continue
-          lassign $point x y
-        } else {
-          if {![dict exists $fixed_points $other]} {
-            lassign [$other getAvgXY] found px py
-            dict set fixed_points $other [list $px $py]
-          }
-          lassign [dict get $fixed_points $other] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs]} {
-      dict set seeded $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
+# The global placer places the new cells among release 1.0's cells, which are held where they stand.
+# Decap and filler cells leave the rows meanwhile, since they fill every gap, and come back at their
+# own places before the new cells are legalized in room made around them.
+# Release 1.0 fills 52% of the rows. A target above that lets the new cells gather near the cells
+# that they share nets with, in the same way as a fresh placement at 0.62 gathers a unit.
+set eco_place_density 0.75
+set physical_cells {}
+set held_cells {}
+set new_names [dict create]
+foreach inst $added_insts { dict set new_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_physical [$master getName]]} {
+    lappend physical_cells [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  } elseif {![dict exists $new_names [$inst getName]] && [$inst isPlaced]} {
+    lappend held_cells [list $inst [$inst getPlacementStatus]]
   }
 }
-set unseeded 0
-dict for {inst place} $seeded {
-  if {![llength $place]} { incr unseeded; continue }
-  lassign $place x y
-  set master [$inst getMaster]
-  set x [expr {min(max(round($x - [$master getWidth] / 2.0), [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(round($y - [$master getHeight] / 2.0), [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+foreach entry $physical_cells { odb::dbInst_destroy [$block findInst [lindex $entry 0]] }
+foreach entry $held_cells { [lindex $entry 0] setPlacementStatus FIRM }
+foreach inst $added_insts { $inst setPlacementStatus UNPLACED }
+global_placement -density $eco_place_density -pad_left 1 -pad_right 1
+foreach entry $held_cells { lassign $entry inst status; $inst setPlacementStatus $status }
+foreach entry $physical_cells {
+  lassign $entry name master location orient status
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
 }
-if {$unseeded} { error "$unseeded new cells share no net with a placed cell" }
+set unplaced [llength [lmap inst $added_insts { if {[$inst isPlaced]} continue; set inst }]]
+if {$unplaced} { error "the global placer left $unplaced new cells without a place" }
+puts "first places: [llength $added_insts] new cells placed among [llength $held_cells] held cells,\
+  [llength $physical_cells] decap and filler cells out and back"
 phase "first places"
 
 # Clock and scan pins that the cones left open on flops of release 1.0 go back on their nets.

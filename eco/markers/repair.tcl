@@ -88,6 +88,61 @@ set checks [list [electrical "routed, extracted"]]
 set extracted_before [hold_worst]
 phase "first figures"
 
+# Loss from the estimates of the repair ahead of the route to the extracted wires, at each endpoint
+# that was short of its margin there
+set route_losses {}
+if {$round == 1} {
+  set file $out/eco_1_timing_endpoints.txt
+  if {![file isfile $file]} { error "no estimated endpoints $file" }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name before
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "endpoint $name of $file is not in the routed database" }
+    lappend route_losses [expr {$before - [endpoint_hold $pin]}]
+  }
+  close $channel
+}
+set route_loss_max [expr {[llength $route_losses] ? [tcl::mathfunc::max {*}$route_losses] : 0.0}]
+set route_loss_mean [expr {[llength $route_losses] ? [tcl::mathop::+ {*}$route_losses] / [llength $route_losses] : 0.0}]
+set route_loss_line [format "route loss max %.3f mean %.3f over %d endpoints from the estimates ahead of the route" \
+  $route_loss_max $route_loss_mean [llength $route_losses]]
+
+# A route that meets the hold target with no electrical miss and no setup miss needs no round, so
+# only the filler goes in and the route's extraction stands.
+if {$round == 1 && [tcl::mathfunc::min {*}$extracted_before] >= $hold_target && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0 && [lindex [setup_figures] 0] >= 0.0} {
+  filler_placement -prefix eco_fill_${round}_ $fill_cells
+  check_placement -verbose
+  global_connect
+  foreach name {VDD VSS} {
+    if {![check_power_grid -net $name]} { error "supply $name is not connected" }
+  }
+  save_stage $stage.odb
+  foreach corner [dict keys $corner_capacitance] {
+    file copy -force $out/${input}_rcx_$corner.spef $out/${stage}_rcx_$corner.spef
+  }
+  set channel [open $out/$stage.hold w]
+  puts $channel "hold met"
+  puts $channel [format "no round: the route met the target %.3f" $hold_target]
+  foreach corner [dict keys $corner_capacitance] after $extracted_before {
+    puts $channel [format "corner %s extracted %.3f" $corner $after]
+  }
+  puts $channel $route_loss_line
+  close $channel
+  set report [open $reports/$stage.txt w]
+  puts $report "Marker ECO repair round $round on the routed database (ns)\n"
+  puts $report "The route met the hold target of $hold_target ns at every corner with no electrical or setup miss, so no cell changed and only the filler went in."
+  puts $report [join $figures \n]
+  puts $report [join $checks \n]
+  puts $report "\nHold loss from the estimate to the extracted wires"
+  puts $report [exec cat $out/$stage.hold]
+  close $report
+  puts [exec cat $reports/$stage.txt]
+  exit
+}
+
 # The margin of a later round adds the largest loss that routing gave an endpoint in the last one.
 set margin $eco_hold_margin
 if {$round > 1} {
@@ -279,6 +334,7 @@ foreach corner [dict keys $corner_capacitance] before $extracted_before estimate
     $corner $before $estimate $after [expr {$estimate - $after}]]
 }
 puts $channel [format "endpoint loss max %.3f mean %.3f over %d endpoints short of the margin" $loss_max $loss_mean [llength $losses]]
+if {$round == 1} { puts $channel $route_loss_line }
 close $channel
 
 set report [open $reports/$stage.txt w]

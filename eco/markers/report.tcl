@@ -60,7 +60,7 @@ close $cones
 if {!$cone_registers} { error "no cone register found in $out/6_final.odb" }
 
 set rerouted [dict create]
-foreach file [glob -nocomplain $out/eco_1_place_nets.txt $out/eco_3_repair_*_nets.txt] {
+foreach file [glob -nocomplain $out/eco_1_timing_nets.txt $out/eco_3_repair_*_nets.txt] {
   set channel [open $file]
   foreach line [split [string trim [read $channel]] \n] { dict set rerouted [lindex $line 0] 1 }
   close $channel

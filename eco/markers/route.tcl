@@ -10,7 +10,7 @@ phase libraries
 set started [clock seconds]
 
 file delete $out/eco_2_route.odb $out/eco_2_route_unchecked.odb
-read_db $out/eco_1_place.odb
+read_db $out/eco_1_timing.odb
 set block [ord::get_db_block]
 # The spares are dont_touch and were connected when they were made.
 suppress_message ODB 383
@@ -19,17 +19,17 @@ set_routing_layers -signal $route_layer_bottom-$route_layer_top
 global_route -start_incremental
 phase "database, router started"
 
-# The placement ran in a session of its own, and the incremental router routes only what changes
+# The placement and its repair ran in sessions of their own, and the incremental router routes only what changes
 # after it starts: a net whose pins changed there is left unrouted (no guide), even when one of its
 # pins is taken off and put on again. Each changed net is therefore made again under its name, with
 # its pins, type and rule, and its old wires go with the old net.
-set channel [open $out/eco_1_place_nets.txt]
+set channel [open $out/eco_1_timing_nets.txt]
 set names [lmap line [split [string trim [read $channel]] \n] { lindex $line 0 }]
 close $channel
 set rerouted 0
 foreach name $names {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "net $name of the placement stage is missing" }
+  if {$net eq "NULL"} { error "net $name of the repair ahead of the route is missing" }
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
   set type [$net getSigType]
