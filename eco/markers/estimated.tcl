@@ -10,10 +10,11 @@ source $here/physical.tcl
 phase libraries
 
 # Hold is repaired here to the routed target plus an allowance for what routing takes from the
-# estimates, so that one route of the changed nets can serve. The routed repair measures that loss
-# and repairs on the extracted wires where the allowance fell short.
+# estimates, so that one route of the changed nets can serve. Release 1.0's routed ECO repaired
+# hold at fast to 0.050 ns on estimates, and its routed, extracted database read 0.012 ns. The
+# routed repair measures the loss again and repairs on the extracted wires where it fell short.
 set hold_target 0.035
-set routing_loss 0.015
+set routing_loss 0.040
 set margin [expr {$hold_target + $routing_loss}]
 
 file delete $out/eco_1_timing.odb
