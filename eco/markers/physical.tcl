@@ -207,6 +207,43 @@ proc place_only {insts} {
   check_placement -verbose
 }
 
+# Decap and filler cells under each cell's place, in the row nearest to it, with the pad (um) on
+# either side, come out. Returns the names taken out.
+proc room_under {insts pad} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || ![is_physical [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set pad [dbu $pad]
+  set removed {}
+  set gone [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set best [lindex $row_ys 0]
+    foreach row_y $row_ys {
+      if {abs($row_y - $y) < abs($best - $y)} { set best $row_y }
+      if {$row_y > $y} break
+    }
+    set from [expr {$x - $pad}]
+    set to [expr {$x + [[$inst getMaster] getWidth] + $pad}]
+    foreach cell [dict get $rows $best] {
+      lassign $cell low high other
+      if {$high <= $from || $low >= $to || [dict exists $gone $other]} continue
+      dict set gone $other 1
+      lappend removed [$other getName]
+      odb::dbInst_destroy $other
+    }
+  }
+  return $removed
+}
+
 # Legalizes the cells, taking out more decap and filler around them at each try.
 proc place_with_room {insts} {
   set removed {}

@@ -248,7 +248,13 @@ lassign [settle_release_cells $base_cells] reverted settled_removed
 set moving [concat $added_insts $leaf_buffers]
 set first_places [dict create]
 foreach inst $moving { dict set first_places [$inst getName] [$inst getLocation] }
-set room_removed [concat $settled_removed [place_with_room $moving]]
+# The global placer kept the new cells off release 1.0's cells, so the room is first taken right
+# under their places, and the search around them serves only where that does not legalize.
+set room_removed [concat $settled_removed [room_under $moving 1.0]]
+if {[catch {place_only $moving} message]} {
+  puts "legalization in the room under the new cells failed: $message"
+  lappend room_removed {*}[place_with_room $moving]
+}
 set displacements [lmap inst $moving {
   lassign [dict get $first_places [$inst getName]] x y
   lassign [$inst getLocation] lx ly
