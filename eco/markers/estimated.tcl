@@ -30,9 +30,30 @@ set ::clock_tree_built 1
 read_sdc $constraints/eco.sdc
 phase "database and base"
 
+# repair_design counts an antenna diode as a load, so release 1.0's diodes are off their nets for
+# the whole stage. Taken off after the estimator has started, they stop it (EST-0104).
+proc diodes_off {} {
+  global antenna_diode
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend pins $iterm $net
+    $iterm disconnect
+  }
+  return $pins
+}
+proc diodes_on {pins} {
+  foreach {iterm net} $pins { $iterm connect $net }
+}
+set diode_pins [diodes_off]
+
 # Parasitics
 # Every net that keeps release 1.0's pins keeps its extracted wires, so it takes release 1.0's
 # extraction. The others are estimated from placement. The estimator needs one full pass first.
+est::set_parasitics_src placement
 estimate_parasitics -placement
 # The extraction names nets that the cones took out, and pins that they moved, which are estimated
 # below.
@@ -78,37 +99,16 @@ set figures [list [summary "estimated"]]
 set checks [list [electrical "estimated"]]
 phase "first figures"
 
-proc diodes_off {} {
-  global antenna_diode
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $antenna_diode} continue
-    set iterm [$inst findITerm A]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend pins $iterm $net
-    $iterm disconnect
-  }
-  return $pins
-}
-proc diodes_on {pins} {
-  foreach {iterm net} $pins { $iterm connect $net }
-}
-
 set cells_before [cell_places]
 start_placer
 
 # Electrical repair
-# repair_design counts an antenna diode as a load, so release 1.0's diodes are off their nets
-# meanwhile.
-set diode_pins [diodes_off]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
 set macro_buffers [buffer_macro_pins 0.0 0.0 $macro_pin_buffer [electrical_violators]]
 set repeaters [repeat_far_loads [electrical_violators] $repeater_buffer]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
-diodes_on $diode_pins
 lappend checks [electrical "electrical repair"]
 lappend figures [summary "electrical repair"]
 phase "electrical repair"
@@ -182,10 +182,8 @@ for {set pass 1} {$pass <= $legal_passes} {incr pass} {
   hold_size $reverted_now
   lappend reverted {*}$reverted_now
   lappend room_removed {*}$removed_now
-  set diode_pins [diodes_off]
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
-  diodes_on $diode_pins
   lassign [legalize] reverted_now removed_now
   hold_size $reverted_now
   lappend reverted {*}$reverted_now
@@ -217,6 +215,7 @@ foreach pin $short_pins {
 }
 close $channel
 
+diodes_on $diode_pins
 set decap_added [insert_decap eco_timing_decap_]
 global_connect
 check_placement -verbose
