@@ -54,9 +54,11 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 - the RTL patch `eco/markers/rtl.patch` and the test patch `eco/markers/tb.patch`, which make applies to a copy of the frozen sources; the twelve bench runs pass on the patched copy, and the new count cases fail on the frozen RTL;
 - the logic half of the ECO (`make eco-markers-src eco-markers-synth eco-markers-cones eco-markers-equiv`): the patched netlist has 90,658 cells against the ceiling of 93,000, and the cone copy into release 1.0's clock-tree database adds 6,663 gates and 355 flops, with all 36,772 compare points proven equal (runs/eco_markers_cones.rst, not yet on the routed database).
 
-- the physical stages of the ECO as scripts (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `route.tcl`, `repair.tcl`): placement of the new cells in room taken from decap and filler with every release 1.0 cell held in place, new flops on the scan chains, electrical repair, incremental global and detailed routing with antenna rounds, the routed repair with a hold margin set from the loss measured between estimate and extraction, and the frozen finish rules on the ECO's folder; and the sign-off configuration `signoff/congaree_ice_markers.toml` with its `[frozen]` table and goals (`signoff validate` passes). `make signoff-1.1` runs the whole chain.
+- the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff-1.1` runs the whole chain.
 
-Open for release 1.1: none of the physical stages has run on release 1.0's routed database yet (placement and one repair round were tried on earlier databases only), so the ECO's cell counts, timing and hold margin are not measured; the sign-off of the ECO, its own checks and the release run are not run; and the chain is estimated at 9.5 to 10.5 hours, more than one session allows, so it must be shortened before `make signoff` can take it. Until then `make signoff` builds and signs off release 1.0.
+First run on release 1.0's routed database (runs/eco_markers.rst): release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did; the cone copy, placement (legalization moves 4.8 um on average) and the repair ahead of the route ran, taking the new logic's setup from -4.66 ns to -0.14 ns with the flow's fill margin and hold at fast to 0.075 ns on estimates. Sign-off's `frozen` placement item names exactly the 292 swept gates, and its `equiv` leaves 52 registers undecided: release 1.0's logic in the header assembler, session store, straddle store and verdict buffer, which the ECO does not touch, against the patched synthesis (`make eco-markers-equiv` proves every flop input with ABC's `&cec`).
+
+Open for release 1.1: the route and routed repair of that run, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item cannot pass as things stand. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. Until release 1.1 is signed off, `make signoff` builds and signs off release 1.0.
 
 ## Open
 
