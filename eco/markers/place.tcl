@@ -242,6 +242,30 @@ foreach group [load_groups $waiting $clock_max_fanout] {
 }
 phase "clock"
 
+# One tie cell for each load of a new tie net, beside the load, as release 1.0's ties are. The cone
+# copy gives all new flops' resets one tie-high net, which would run over the whole new logic.
+set tie_splits 0
+foreach inst $added_insts {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set output [[$iterm getMTerm] getName]
+    foreach load [lrange [lmap other [$net getITerms] { expr {[$other getInst] eq $inst ? [continue] : $other} }] 1 end] {
+      set tie [odb::dbInst_create $block $master eco_markers_tie_$tie_splits]
+      set tie_net [odb::dbNet_create $block eco_markers_tie_net_$tie_splits]
+      [$tie findITerm $output] connect $tie_net
+      $load disconnect
+      $load connect $tie_net
+      $tie setLocation {*}[[$load getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      lappend added_insts $tie
+      incr tie_splits
+    }
+  }
+}
+
 # Room and legal places
 # Only the new cells and the new leaf buffers move. A resized cell of release 1.0 keeps its place.
 lassign [settle_release_cells $base_cells] reverted settled_removed
@@ -412,6 +436,7 @@ puts $report "cells resized by the cones: [llength $resized], [llength $reverted
 puts $report "new flops: [llength $new_flops], [llength $unclocked] given a clock here: $on_leaves on existing leaves, [expr {[llength $unclocked] - $on_leaves}] on [llength $leaf_buffers] new leaf buffers"
 puts $report "clock and scan pins of release 1.0's flops connected again: $restored"
 puts $report "new flops stitched into the scan chains: $stitched, tie cells left without a load and taken out: $ties_removed"
+puts $report "tie cells added so that each load of a new tie net has its own: $tie_splits"
 puts $report [format "cells legalized: %d, moved from their first place by %.1f um on average and %.1f um at most" [llength $moving] \
   [expr {[tcl::mathop::+ 0.0 {*}$displacements] / max(1, [llength $displacements])}] [tcl::mathfunc::max 0.0 {*}$displacements]]
 puts $report "electrical repair on placement estimates: before $electrical_before, after $electrical_after"
