@@ -112,8 +112,32 @@ nothing when its time-out came. The same command on the stand-in's miter, run by
 written nothing after 50 min either, so ``patience`` would not settle it. Copying those cones as well would
 add about 8,000 cells, against the 9,400 of the configuration's goal.
 
+Route
+-----
+
+The route stage recreated the 9,692 changed nets, and the incremental global route took 5 s. The
+detailed route came down from 21,532 violations after its first iteration to 513 after the fourth,
+and then stopped on its connectivity check (DRT-0206) after 41 min::
+
+  Error: _081387_ 1 pin not visited #guides = 3
+  ...
+  INSTTERM: (INST/CELL/TERM/NET) _171579_ sg13g2_nor2_1 Y _095157_
+  [ERROR DRT-0206] checkConnectivity error.
+
+The eight nets are release 1.0's, with the same pins as before, and lie on cells that the repair
+ahead of the route had resized (``_170455_`` is a ``sg13g2_nand2_1`` in release 1.0 and a
+``sg13g2_nand2_2`` now). Their old wires no longer reach the new pin shapes, and only nets whose pin
+names differ had been listed for the route. The repair stage now lists every net of a release 1.0
+cell whose size or place differs as well.
+
+The route also carried one tie-high net of 356 pins, ``eco_markers_high``, which the cone copy
+gave every new flop's reset. The placement now gives each load of a new tie net its own tie cell
+beside it, as release 1.0's ties are: on the routed database it added 711 ties and took out the 355
+that the scan stitch left without a load.
+
 Not done in this run
 --------------------
 
-The route, the routed repair, the finish, the ECO's change list and except list, the full sign-off,
-the own checks and the release run.
+The route to its end, the routed repair, the finish, the ECO's change list and except list, the
+full sign-off, the own checks and the release run. The next run starts again at the placement
+stage, which the tie change alters.

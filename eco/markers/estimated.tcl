@@ -224,8 +224,24 @@ set decap_share [expr {$decap_area / ($row_area - $cell_area)}]
 if {$decap_share < $decap_share_min} { error [format "decap fills %.1f%% of the free row area" [expr {100.0 * $decap_share}]] }
 phase "decap in"
 
-# Nets to route: every net whose pins differ from release 1.0
-set rerouted [lmap net [changed_nets] { $net getName }]
+# Nets to route: every net whose pins differ from release 1.0, and every net of a cell of release
+# 1.0 that now has another size, whose pin shapes the old wires no longer reach (DRT-0206)
+set rerouted [dict create]
+foreach net [changed_nets] { dict set rerouted [$net getName] 1 }
+set resized_base 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} continue
+  lassign [dict get $base_cells $name] master x y
+  if {[is_physical $master] || ([[$inst getMaster] getName] eq $master && [list $x $y] eq [$inst getLocation])} continue
+  incr resized_base
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set rerouted [$net getName] 1
+  }
+}
+set rerouted [dict keys $rerouted]
 set channel [open $out/eco_1_timing_nets.txt w]
 foreach name $rerouted { puts $channel [list $name] }
 close $channel
@@ -245,7 +261,8 @@ puts $report "cells of release 1.0 given their old master back, since the new on
 puts $report "endpoints short of the margin before the hold rounds: [llength $short_pins]"
 puts $report "decap and filler cells taken out for room: [llength $room_removed]; decap put in: $decap_added"
 puts $report [format "decap share of the free row area: %.2f%%" [expr {100.0 * $decap_share}]]
-puts $report "nets whose pins differ from release 1.0: [llength $rerouted]"
+puts $report "cells of release 1.0 with another size: $resized_base"
+puts $report "nets to route: [llength $rerouted], those whose pins differ from release 1.0 and those of the resized cells"
 close $report
 puts [exec cat $reports/eco_1_timing.txt]
 
