@@ -135,6 +135,13 @@ gave every new flop's reset. The placement now gives each load of a new tie net 
 beside it, as release 1.0's ties are: on the routed database it added 711 ties and took out the 355
 that the scan stitch left without a load.
 
+Both changes were run by hand on the routed database, in a scratch folder: the placement with the
+split ties, then the repair ahead of the route, which now ends at -0.047 ns (TNS -0.080 ns) with the
+fill margin and 0.075 ns of hold at fast on estimates, with 49 cells of release 1.0 at another
+size and 10,225 nets to route. A second route of the first run's repaired database, with the nets
+of its 47 resized cells added by hand (9,791 nets), was started at the end of the session to see
+whether the connectivity error goes. It had 17,893 violations after its first iteration.
+
 Not done in this run
 --------------------
 
