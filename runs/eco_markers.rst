@@ -140,7 +140,9 @@ split ties, then the repair ahead of the route, which now ends at -0.047 ns (TNS
 fill margin and 0.075 ns of hold at fast on estimates, with 49 cells of release 1.0 at another
 size and 10,225 nets to route. A second route of the first run's repaired database, with the nets
 of its 47 resized cells added by hand (9,791 nets), was started at the end of the session to see
-whether the connectivity error goes. It had 17,893 violations after its first iteration.
+whether the connectivity error goes. It went: the router passed the fourth iteration without it,
+and its violations after each iteration were 17,893, 10,851, 11,120, 463, 76, 59, 49, 47, 47, 24,
+17 and 17, at 10:16 when the session ended it. Its antenna rounds were not reached.
 
 Not done in this run
 --------------------

@@ -58,7 +58,7 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 
 First run on release 1.0's routed database (runs/eco_markers.rst): release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did; the cone copy, placement (legalization moves 4.8 um on average) and the repair ahead of the route ran, taking the new logic's setup from -4.66 ns to -0.14 ns with the flow's fill margin and hold at fast to 0.075 ns on estimates. Sign-off's `frozen` placement item names exactly the 292 swept gates, and its `equiv` leaves 52 registers undecided: release 1.0's logic in the header assembler, session store, straddle store and verdict buffer, which the ECO does not touch, against the patched synthesis (`make eco-markers-equiv` proves every flop input with ABC's `&cec`).
 
-Its detailed route stopped on release 1.0 nets whose cells the repair had resized (DRT-0206), since only nets with new pin names were listed for the route; the scripts now list those too, and give each load of a new tie net its own tie, but the stages have not run again. Open for release 1.1: the route and routed repair, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item stands in signoff/pending as a `tool:` row with `make eco-markers-equiv` in its place, and a release run cannot pass while it is open. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. Until release 1.1 is signed off, `make signoff` builds and signs off release 1.0.
+Its detailed route stopped on release 1.0 nets whose cells the repair had resized (DRT-0206), since only nets with new pin names were listed for the route; the scripts now list those too (a second route with those nets passed that check and was down to 17 violations after 12 iterations when the session ended), and give each load of a new tie net its own tie, but the chain has not run again through make. Open for release 1.1: the route and routed repair, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item stands in signoff/pending as a `tool:` row with `make eco-markers-equiv` in its place, and a release run cannot pass while it is open. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. Until release 1.1 is signed off, `make signoff` builds and signs off release 1.0.
 
 ## Open
 
