@@ -225,9 +225,10 @@ include mk/route.mk
 include mk/checks.mk
 include mk/rc.mk
 
-# Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in full, the IR
-# report from its results, then the project's own checks, each held to signoff/pending, and the
-# proof that each own check still fails on its bad input. Every part runs even when one fails.
+# Sign-off of release 1.0: every result rebuilt from the checkout to GDS, the sign-off command in
+# full, the IR report from its results, then the project's own checks, each held to signoff/pending,
+# and the proof that each own check still fails on its bad input. Every part runs even when one
+# fails. `make signoff` signs off release 1.1 (mk/eco_markers.mk) on top of this database.
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
@@ -236,9 +237,9 @@ OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utiliz
   check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
   ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad
 
-.PHONY: signoff signoff-1.1 signoff-run own-checks own-checks-bad
+.PHONY: signoff signoff-1.0 signoff-run own-checks own-checks-bad
 
-signoff: route gds netlist views layout-reports
+signoff-1.0: route gds netlist views layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory ir-report || status=1; \
@@ -247,7 +248,8 @@ signoff: route gds netlist views layout-reports
 	exit $$status
 
 # The sign-off process holds about 14 GB and each DRC deck up to 8 GB, so on a 47 GB machine the
-# run takes 3 cores: at 8 and 6 cores the kernel's out-of-memory killer stopped it twice.
+# run of release 1.0 takes 3 cores: at 8 and 6 cores the kernel's out-of-memory killer stopped it
+# twice. Release 1.1's run sets its own count (mk/eco_markers.mk).
 SIGNOFF_CORES ?= 3
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
@@ -256,17 +258,6 @@ own-checks:
 	tests/own/run_own_checks.sh $(OWN_OUT) $(OWN_CHECKS)
 
 own-checks-bad: $(OWN_CHECKS_BAD)
-
-# Sign-off of release 1.1: release 1.0's routed database alone, then the marker ECO on it to the
-# filled GDS, views and reports, and the same parts as above on the ECO's database. It becomes
-# the signoff target once it has run through.
-signoff-1.1: route eco-markers
-	@status=0; \
-	$(MAKE) --no-print-directory eco-markers-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-markers-ir-report || status=1; \
-	$(MAKE) --no-print-directory eco-markers-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-markers-own-checks-bad || status=1; \
-	exit $$status
 
 # CI: function sign-off, the flow through global placement, early sign-off and the own checks
 CI_OUT ?= build/ci

@@ -37,7 +37,7 @@ define eco_stage
 endef
 
 .PHONY: eco-markers eco-markers-db eco-markers-finish eco-markers-report eco-markers-signoff-run eco-markers-ir-report \
-  eco-markers-own-checks eco-markers-own-checks-bad eco-markers-except eco-markers-place-bad eco-markers-scripts-bad
+  eco-markers-own-checks eco-markers-own-checks-bad eco-markers-bad-final eco-markers-equiv-final eco-markers-except eco-markers-place-bad eco-markers-scripts-bad
 
 eco-markers-db: $(ECO_FLOW)/6_final.odb
 eco-markers-report: $(ECO_FLOW)/reports/eco.txt
@@ -93,6 +93,7 @@ $(ECO_FLOW)/reports/eco.txt: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final_slow.sp
 endif
 
 # Sign-off of the ECO and the own checks on its database
+ECO_OWN_CHECKS = $(OWN_CHECKS) equiv_registers=eco-markers-equiv-final
 eco-markers-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 
@@ -106,17 +107,30 @@ eco-markers-ir-report:
 	$(ECO_MAKE) SIGNOFF_OUT=$(ECO_IR_INPUT) ir-report
 
 eco-markers-own-checks:
-	MAKE="$(ECO_MAKE) $(ECO_CHECKS)" OWN_PENDING=signoff/pending tests/own/run_own_checks.sh $(ECO_DIR)/own $(OWN_CHECKS)
+	MAKE="$(ECO_MAKE) $(ECO_CHECKS)" OWN_PENDING=signoff/pending tests/own/run_own_checks.sh $(ECO_DIR)/own $(ECO_OWN_CHECKS)
 
 # Proofs on the final database run on the ECO's, and those on earlier stages or on the RTL on the release's.
 ECO_BAD_FINAL = check-utilization-bad check-decap-bad check-spares-bad views-check-bad ir-report-bad decap-report-bad \
   spares-report-bad fill-report-bad check-fill-timing-bad
+ECO_BAD_RELEASE = $(filter-out $(ECO_BAD_FINAL),$(OWN_CHECKS_BAD)) eco-markers-names-bad
 eco-markers-own-checks-bad:
 	@status=0; \
-	$(ECO_MAKE) $(ECO_CHECKS) $(ECO_BAD_FINAL) || status=1; \
-	$(MAKE) --no-print-directory $(filter-out $(ECO_BAD_FINAL),$(OWN_CHECKS_BAD)) || status=1; \
-	$(MAKE) --no-print-directory eco-markers-place-bad eco-markers-scripts-bad || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_BAD_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory eco-markers-bad-final || status=1; \
 	exit $$status
+
+eco-markers-bad-final:
+	@status=0; \
+	$(ECO_MAKE) -k $(ECO_CHECKS) $(ECO_BAD_FINAL) || status=1; \
+	$(MAKE) --no-print-directory -k eco-markers-place-bad eco-markers-scripts-bad eco-markers-equiv-bad || status=1; \
+	exit $$status
+
+# Sign-off's equiv item of the 52 registers is a tool row in signoff/pending, and this check stands
+# in: the ECO's final netlist against the patched synthesis at every flop, clock gate, macro pin
+# and port (eco/markers/equiv.py, ABC's &cec).
+eco-markers-equiv-final: $(ECO_FLOW)/6_final_logic.v $(ECO_MARKERS_EQUIV_SCRIPTS)
+	nice $(PYTHON) eco/markers/equiv.py $(ECO_MARKERS_SYNTH)/1_synth.json $(ECO_FLOW)/6_final_logic.v \
+	  $(ECO_MARKERS_DIR)/cones/flop_map.txt $(ECO_MARKERS_LIBERTY) $(ECO_DIR)/equiv_final
 
 # The placement must refuse a cone database in which a cell of release 1.0 moved.
 ECO_BAD = $(ECO_DIR)/bad
@@ -154,3 +168,32 @@ eco-markers-scripts-bad:
 # The [frozen] exceptions of the ECO's sign-off, written from the ECO's change list
 eco-markers-except: $(ECO_FLOW)/reports/eco.txt
 	$(PYTHON) eco/markers/except.py $(ECO_FLOW)/reports/eco_changes.txt $(ECO_SIGNOFF_CONFIG)
+
+# Sign-off of release 1.1, the block's sign-off: release 1.0's routed database alone, the marker
+# ECO on it to the filled GDS, the full sign-off of the ECO's configuration, the IR report from it,
+# and the own checks on the ECO's database with their bad-input proofs. Every part runs even when
+# one fails. What needs no result of the part before it runs beside that part, so that a clean run
+# fits a session: the patched synthesis and the bad-input proofs on release 1.0's earlier stages
+# and RTL beside release 1.0's stages (which keep their pinned thread counts, so their databases do
+# not change), and the ECO's netlists, parasitics, views, reports, own checks and proofs beside the
+# sign-off run, which needs only the database, the GDS and the patched synthesis.
+.PHONY: eco-markers-gds eco-markers-beside
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 route $(ECO_MARKERS_SYNTH)/1_synth.json $(ECO_BAD_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory eco-markers-gds || exit 1; \
+	$(MAKE) --no-print-directory -j2 eco-markers-signoff-run eco-markers-beside || status=1; \
+	$(MAKE) --no-print-directory eco-markers-ir-report || status=1; \
+	exit $$status
+
+eco-markers-gds: $(ECO_FLOW)/6_final.odb
+	$(ECO_MAKE) gds
+
+eco-markers-beside:
+	@status=0; \
+	$(ECO_MAKE) -j2 netlist spef views layout-reports || status=1; \
+	$(MAKE) --no-print-directory eco-markers-report || status=1; \
+	$(MAKE) --no-print-directory eco-markers-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-markers-bad-final || status=1; \
+	exit $$status

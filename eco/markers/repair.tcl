@@ -170,6 +170,24 @@ proc diodes_on {pins} {
   foreach {iterm net} $pins { $iterm connect $net }
 }
 
+# Filler in every gap left. The detailed placer reads the database only when a session first
+# calls it, so decap that insert_decap created after an earlier legalization is unknown to it
+# and the filler would go on top (DPL-0033 on the first routed repair round). A legalization with
+# every cell held makes it read the database again first.
+proc fill_gaps {prefix} {
+  global fill_cells
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  if {$failed} { error $message }
+  filler_placement -prefix $prefix $fill_cells
+}
+
 set pins_before [dict create]
 foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
 set cells_before [cell_places]
@@ -212,12 +230,22 @@ foreach line [hold_rounds $eco_hold_rounds $margin $eco_setup_margin $eco_setup_
 }
 phase "hold rounds"
 
-# Buffer removal is left out, since a buffer of release 1.0 taken out is a change of its placement.
+# Setup on the extracted wires. On release 1.0's database the first route of the ECO read -0.99 ns
+# where the repair ahead of it had -0.05 ns on estimates: the changed nets detour round release
+# 1.0's wires (single-fanout nets of the new logic carried 0.2 pF over 250 um between their pins),
+# so five passes of the flow's routed repair reached only -0.77 ns. The new logic is sized and
+# buffered here as ahead of the route, on every failing endpoint with a margin for the nets that
+# this round adds, and then legalized and sized again in turns. Buffer removal is left out, since
+# a buffer of release 1.0 taken out is a change of its placement.
+set routed_setup_margin 0.1
+set routed_setup_passes 100
+set legal_passes 3
 if {$round == 1} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -repair_tns 0 -skip_last_gasp \
-    -skip_buffer_removal
+  repair_timing -setup -setup_margin $routed_setup_margin -max_passes $routed_setup_passes -repair_tns 100 -skip_buffer_removal
   lappend figures [summary "after setup repair"]
   phase "setup repair"
+} else {
+  set legal_passes 1
 }
 set estimated [hold_worst]
 set estimated_pins [endpoint_hold $short_pins]
@@ -245,17 +273,42 @@ proc legalize {} {
   lappend removed {*}[place_with_room [eco_cells [changed_cells]]]
   return [list $reverted $removed]
 }
-lassign [legalize] reverted room_removed
-lappend checks [electrical "legalized"]
-set diode_pins [diodes_off]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
-diodes_on $diode_pins
-lassign [legalize] reverted_again removed_again
-lappend reverted {*}$reverted_again
-lappend room_removed {*}$removed_again
-lappend checks [electrical "repaired again, legalized"]
-lappend figures [summary "legalized"]
+# A cell of release 1.0 that gets its old master back costs setup again, so it is held at that size
+# while the sizing and legalizing alternate.
+set reverted {}
+set room_removed {}
+set held_sizes {}
+proc hold_size {names} {
+  global held_sizes
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_sizes $inst
+  }
+}
+for {set pass 1} {$pass <= $legal_passes} {incr pass} {
+  lassign [legalize] reverted_now removed_now
+  hold_size $reverted_now
+  lappend reverted {*}$reverted_now
+  lappend room_removed {*}$removed_now
+  lappend checks [electrical "legalized $pass"]
+  set diode_pins [diodes_off]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
+  diodes_on $diode_pins
+  lassign [legalize] reverted_now removed_now
+  hold_size $reverted_now
+  lappend reverted {*}$reverted_now
+  lappend room_removed {*}$removed_now
+  lappend checks [electrical "repaired again, legalized $pass"]
+  lappend figures [summary "legalized $pass"]
+  if {$pass == $legal_passes || [lindex [setup_figures] 0] >= 0.0} break
+  repair_timing -setup -setup_margin $routed_setup_margin -max_passes $routed_setup_passes -repair_tns 100 -skip_buffer_removal
+  lappend figures [summary "sized again $pass"]
+}
+foreach inst $held_sizes { $inst setDoNotTouch 0 }
+set reverted [lsort -unique $reverted]
 set changed [changed_cells]
 set lost {}
 dict for {name entry} $cells_before {
@@ -304,7 +357,7 @@ phase "global route"
 set antenna_room {}
 lassign [route_changed $stage] antenna_rounds violations antennas unrouted
 
-filler_placement -prefix eco_fill_${round}_ $fill_cells
+fill_gaps eco_fill_${round}_
 check_placement -verbose
 global_connect
 foreach name {VDD VSS} {

@@ -54,11 +54,11 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 - the RTL patch `eco/markers/rtl.patch` and the test patch `eco/markers/tb.patch`, which make applies to a copy of the frozen sources; the twelve bench runs pass on the patched copy, and the new count cases fail on the frozen RTL;
 - the logic half of the ECO (`make eco-markers-src eco-markers-synth eco-markers-cones eco-markers-equiv`): the patched netlist has 90,658 cells against the ceiling of 93,000, and the cone copy into release 1.0's clock-tree database adds 6,663 gates and 355 flops, with all 36,772 compare points proven equal (runs/eco_markers_cones.rst, not yet on the routed database).
 
-- the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff-1.1` runs the whole chain.
+- the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff` runs the whole chain.
 
 First run on release 1.0's routed database (runs/eco_markers.rst): release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did; the cone copy, placement (legalization moves 4.8 um on average) and the repair ahead of the route ran, taking the new logic's setup from -4.66 ns to -0.14 ns with the flow's fill margin and hold at fast to 0.075 ns on estimates. Sign-off's `frozen` placement item names exactly the 292 swept gates, and its `equiv` leaves 52 registers undecided: release 1.0's logic in the header assembler, session store, straddle store and verdict buffer, which the ECO does not touch, against the patched synthesis (`make eco-markers-equiv` proves every flop input with ABC's `&cec`).
 
-Its detailed route stopped on release 1.0 nets whose cells the repair had resized (DRT-0206), since only nets with new pin names were listed for the route; the scripts now list those too (a second route with those nets passed that check and was down to 17 violations after 12 iterations when the session ended), and give each load of a new tie net its own tie, but the chain has not run again through make. Open for release 1.1: the route and routed repair, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item stands in signoff/pending as a `tool:` row with `make eco-markers-equiv` in its place, and a release run cannot pass while it is open. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. Until release 1.1 is signed off, `make signoff` builds and signs off release 1.0.
+Its detailed route stopped on release 1.0 nets whose cells the repair had resized (DRT-0206), since only nets with new pin names were listed for the route; the scripts now list those too (a second route with those nets passed that check and was down to 17 violations after 12 iterations when the session ended), and give each load of a new tie net its own tie, but the chain has not run again through make. Open for release 1.1: the route and routed repair, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item stands in signoff/pending as a `tool:` row with `make eco-markers-equiv` in its place, and a release run cannot pass while it is open. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
 
 ## Open
 
@@ -89,7 +89,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff-1.0` (release 1.0: everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make signoff` (release 1.1: the same on the marker ECO's database, built on release 1.0's), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
@@ -104,7 +104,9 @@ Other targets: `make place` (synthesis to detailed placement and the placed timi
 
 From a clean checkout, with `build/` empty (a link to an empty folder serves), on a machine with 47 GB of memory and 15 cores:
 
-    make signoff
+    make signoff-1.0
     signoff run signoff/congaree_ice.toml --release --out build/release -j 10
 
-`make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 3 cores, the IR report, the own checks and their bad-input proofs. On rel3 the stages took 4 h 24 min and the sign-off 2 h 16 min. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`. The sign-off's lock check compares the locked limits only where the checkout reaches them; elsewhere it is not applicable.
+`make signoff-1.0` rebuilds and signs off release 1.0. It builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 3 cores, the IR report, the own checks and their bad-input proofs. On rel3 the stages took 4 h 24 min and the sign-off 2 h 16 min. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
+
+`make signoff` is release 1.1's chain, which has not yet run through from a clean checkout: release 1.0's database as above, the marker ECO on it to the filled GDS (`mk/eco_markers.mk`), the full sign-off of `signoff/congaree_ice_markers.toml`, the IR report, the own checks on the ECO's database (with `make eco-markers-equiv-final` standing in for the equiv tool row) and their bad-input proofs. The patched synthesis and the bad-input proofs on release 1.0's earlier stages run beside release 1.0's stages, and the ECO's netlists, views, reports and own checks beside its sign-off run. Its views are in `build/eco/markers/views/` and its verdict in `build/signoff/congaree_ice_markers/report.json`. The sign-off's lock check compares the locked limits only where the checkout reaches them; elsewhere it is not applicable.
