@@ -46,8 +46,9 @@ eco-markers-report: $(ECO_FLOW)/reports/eco.txt
 eco-markers: eco-markers-finish
 	$(MAKE) --no-print-directory eco-markers-report
 
-# The rules below would name the same files as the release's rules in a make run on the ECO folder.
-ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_FLOW)))
+# The rules below would name the same files as the release's rules in a make run on the ECO folder or on
+# the folder of release 1.0's extraction, where the extraction rule below would call itself.
+ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_FLOW)) $(abspath $(ECO_BASE))),)
 
 # Release 1.0's cells and nets, for the stages to compare against
 $(ECO_FLOW)/base_cells.txt: $(RELEASE_DIR)/6_final.odb eco/markers/base.tcl flow/session.tcl

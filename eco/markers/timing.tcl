@@ -51,7 +51,7 @@ proc touches_cones {end} {
   global cone_cells
   foreach pin [[$end path] pins] {
     if {[get_property $pin is_port]} continue
-    if {[dict exists $cone_cells [[sta::sta_to_db_pin $pin] getInst] getName]]} { return 1 }
+    if {[dict exists $cone_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} { return 1 }
   }
   return 0
 }
