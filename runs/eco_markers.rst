@@ -1,152 +1,192 @@
-Marker ECO on release 1.0's routed database, first run
-========================================================
+Marker ECO on release 1.0's routed database
+===========================================
 
-This is the first run of the marker ECO's physical stages on release 1.0's own ``6_final.odb``,
-rebuilt from an empty build folder by ``make route`` at commit e3cb1bb and then taken through
-``make eco-markers-db`` at commits f2bc28f to 1eb1c32. It is a working run, not the release run:
-the stages changed while it ran, as the sections below say, and the record ends where the session
-did.
+Two working runs of the marker ECO's physical stages on release 1.0's own ``6_final.odb``, which
+``make route`` rebuilt from an empty build folder at commit e3cb1bb (02:48 to 07:59 on 2026-12-27,
+with other jobs beside it). Neither is the release run: the stages changed between and within them,
+as the sections below say. The first run ended in its route; the second reached a routed, repaired,
+filled database and its sign-off, which misses setup in the new logic by 0.675 ns.
+
+.. image:: eco_markers.png
+
+The picture is the second run's final database (``eco/markers/cells_png.py`` on its DEF and change
+list): the twelve macros in grey, the cells that the ECO added in red (decap, filler, diodes and ties
+left out) and the cells of release 1.0 that it resized in blue. The new logic sits in the west of
+band S, between the session and range macros of rows C and D and the LUN and connection rows at the
+bottom, with a tail along the band to the east and repair buffers spread over the die.
 
 Release 1.0 rebuilt
 -------------------
 
-``make route`` started at 02:48 and wrote ``6_final.odb`` at 07:59, with the patched synthesis, a
-trial placement on the clock-tree database and a sign-off check beside it. Detailed route took
-2 h 33 min and the routed ECO 78 min 55 s (1 h 54 min and 58 min on rel3, with nothing beside
-them). The database reads as rel3's did: +0.015 ns setup at slow and +0.012 ns hold at fast with
-the flow's extraction, and the routed ECO's hold round reached +0.050 ns at fast on estimates.
+Detailed route took 2 h 33 min and the routed ECO 78 min 55 s (1 h 54 min and 58 min on rel3, with
+nothing beside them). The database reads as rel3's did: +0.015 ns setup at slow and +0.012 ns hold
+at fast with the flow's extraction.
 
-Cone copy and placement
------------------------
+First run
+---------
 
-The cone copy on the routed database gives the same edit as on the clock-tree database of
-eco_markers_cones (6,663 gates, 355 flops and 2 ties added, 292 gates swept, 726 old nets reused
-after ABC proofs, 23 legacy cuts). The placement stage changed twice in this run.
+The cone copy gives the same edit as on the clock-tree database of eco_markers_cones: 6,663 gates,
+355 flops and 2 ties added, 292 gates swept, 726 old nets reused after ABC proofs, 23 legacy cuts.
+Three faults were found and fixed in this run:
 
-The first placement seeded each new cell at the mean of its neighbours' pins. On a clock-tree
-trial its new logic read -10.9 ns of setup before repair, on a path of 36 size-1 gates from
-``interval[0]`` to ``declared_remainder[1]`` whose nets ran up to 0.09 pF. The patched netlist
-itself has +0.9 ns on that path at slow with ideal wires, so the cells were too far apart. The
-global placer now places the new cells among release 1.0's cells, which are held, with decap and
-filler out of the rows meanwhile and back at their own places afterwards.
+- The first placement seeded each new cell at the mean of its neighbours' pins, and the new logic
+  read -10.9 ns before repair on a clock-tree trial. The global placer now places the new cells among
+  release 1.0's held cells, decap and filler out of the rows meanwhile and back at their places.
+  Room is then taken right under each placed cell (legalization moves 4.8 um on average, against
+  71 um with a search round groups of cells).
+- A repair stage ahead of the route (``eco_1_timing``) times release 1.0's nets on its extraction
+  and the changed nets on placement estimates, sizes the new logic, repairs hold to 0.075 ns (the
+  0.035 ns target and 0.040 ns for routing) and alternates sizing and legalizing.
+- The detailed route stopped on its connectivity check (DRT-0206) on eight release 1.0 nets whose
+  cells the repair had resized, since only nets with new pin names were listed for routing. The
+  nets of every resized release 1.0 cell are listed now. The cone copy's single tie-high net of
+  356 pins became one tie per load.
 
-On the routed database the decap and filler fill every gap, and taking room by a search around each
-group of new cells moved them 71 um on average from the placer's places. Room is now taken right
-under each placed cell first (``room_under``), and the search serves only where that fails.
+Sign-off's ``frozen`` placement item named exactly the 292 swept gates on the placement stage's
+database, and ``equiv`` left 52 registers of release 1.0's untouched logic undecided against the
+patched synthesis (the tool row in signoff/pending).
+
+Second run: the chain through make
+----------------------------------
+
+``make eco-markers-db`` at 2b5e105 from the placement stage, the routed repair again at 053d072 after
+its first try stopped, then the finish rules on the ECO folder, the report at 0b67fb0 and a sign-off
+run at 0b67fb0 on 6 cores. Stage by stage:
 
 .. list-table::
    :header-rows: 1
 
-   * - placement on release 1.0's routed database
-     - room around groups
-     - room under each cell
-   * - legalization moves, mean and largest (um)
-     - 71.0, 370.9
-     - 4.8, 206.8
-   * - slew and capacitance misses before electrical repair
-     - 1,044 and 60
-     - 732 and 35
-   * - cells added or resized by that repair
-     - 819
-     - 769
-   * - decap and filler cells taken out (decap)
-     - 21,099 (17,467)
-     - 14,060 (12,814)
-   * - nets whose pins differ from release 1.0
-     - 9,364
-     - 9,330
+   * - stage
+     - wall time
+     - result
+   * - placement (``eco_1_place``)
+     - 5 min 32 s
+     - 7,020 cells placed, 5.3 um mean move; 355 flops on 82 existing and 35 new clock leaves and in
+       the scan chains; 711 ties added, 355 taken out; 769 cells added or resized by the electrical
+       repair; 13,984 decap and filler cells out for room
+   * - repair ahead of the route (``eco_1_timing``)
+     - 13 min 36 s
+     - setup -4.729 to -0.047 ns (flow's fill margin), hold at fast 0.075 ns on estimates; 49 cells of
+       release 1.0 resized; 10,225 nets to route
+   * - route (``eco_2_route``)
+     - 65 min 18 s
+     - detailed route 41 min 41 s on 12 threads, then one antenna round (38 nets, 22 min 48 s);
+       0 violations, 0 antenna nets, 0 unrouted nets, no cell of release 1.0 moved
+   * - routed repair, first try
+     - about 60 min
+     - stopped after its route and antenna round: the filler went on top of the decap that the
+       antenna round had put in (DPL-0033)
+   * - routed repair (``eco_3_repair``, one round)
+     - 72 min 45 s
+     - 606 cells added or resized, 1,263 nets routed again, one antenna round; setup -0.850 ns
+       and hold at fast 0.037 ns extracted
+   * - finish (GDS with fill, netlists, parasitics, views, layout reports)
+     - 20 min 30 s
+     - density deck and fill report clean
 
-The 355 new flops went onto 82 existing clock leaves and 35 new leaf buffers, and all of them into
-the scan chains. The decap share of the free row area is 99.45% after placement.
+The first try of the routed repair lost its hour to the detailed placer, which reads the database
+only at its first call in a session. The decap that ``insert_decap`` created after the antenna round
+was unknown to it, so ``filler_placement`` put filler on top. The repair now has the placer read the
+database again (a legalization with every cell held) before the filler; a scratch test on the route
+stage's database gave DPL-0033 without it and a clean placement with it.
 
-Repair ahead of the route
--------------------------
+Setup: estimates against the routed wires
+-----------------------------------------
 
-The new stage ``eco_1_timing`` times release 1.0's nets with its extraction and the 9,586 changed
-nets with placement estimates, sizes the new logic on every failing endpoint, repairs hold to
-0.075 ns (the 0.035 ns target and the 0.040 ns that release 1.0's routed ECO lost from estimate to
-extraction), and then alternates sizing and legalizing. From its report (ns, slow setup with the
-flow's fill margin)::
+The route read far worse than the repair ahead of it had estimated. From the routed repair's report
+(ns, slow, flow's fill margin)::
 
-  estimated                      setup WNS   -4.656  TNS    -545.637  hold  slow   0.048 (0)  fast  -0.002 (2)  typ   0.019 (0)
-  new logic sized                setup WNS    0.000  TNS       0.000  hold  slow   0.048 (0)  fast  -0.002 (2)  typ   0.019 (0)
-  hold round 1                   setup WNS    0.000  TNS       0.000  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
-  legalized 1                    setup WNS   -0.698  TNS     -43.605  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
-  sized again 1                  setup WNS    0.000  TNS       0.000  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
-  legalized 2                    setup WNS   -0.090  TNS      -0.479  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
-  sized again 2                  setup WNS   -0.014  TNS      -0.030  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
-  legalized 3                    setup WNS   -0.142  TNS      -1.026  hold  slow   0.236 (0)  fast   0.075 (0)  typ   0.127 (0)
+  routed, extracted              setup WNS   -2.359  TNS    -100.417  hold  slow   0.236  fast   0.037  typ   0.113
+  after repair_design            setup WNS   -0.993  TNS     -68.444  hold  slow   0.236  fast   0.060  typ   0.127
+  after setup repair             setup WNS    0.056  TNS       0.000  hold  slow   0.236  fast   0.060  typ   0.127
+  legalized 1                    setup WNS   -0.250  TNS      -4.828
+  sized again 1                  setup WNS   -0.059  TNS      -0.082
+  legalized 3                    setup WNS   -0.063  TNS      -0.089
+  routed again, extracted        setup WNS   -0.850  TNS     -21.773  hold  slow   0.237  fast   0.037  typ   0.111
 
-Each legalization gives some cells of release 1.0 their old master back where the larger one does
-not fit (59 in all), and those are then held at their size. The setup left after the last pass is
-for the routed repair. The first try of this stage stopped in ``repair_design`` with EST-0104,
-because the antenna diodes were taken off their nets after the estimator had started; they now
-come off before it and go back after the repair.
+The repair ahead of the route had left -0.047 ns on ``u_pdu_tracker.count_armed``, which read
+-2.359 ns extracted. On that path a ``nor4_2`` of the new logic drives one pin 246 um away (257 um
+between the pins) over a net of 0.205 pF extracted, a 2.67 ns slew, and a ``nand4_1`` drives
+0.078 pF. Over 512 sampled nets of the route's list, the extracted wire capacitance is 1.15 times the
+placement estimate at the median, and 1.09 to 1.19 times in sum for every length class (under 20 um,
+20 to 100, 100 to 300, over 300 um), so the estimates are close on most nets, and a few nets
+far off decide the paths. Timed in a scratch session with global routes of the changed nets (their
+parasitics written as SPEF by ``estimate_parasitics -global_routing`` and read over release 1.0's
+extraction), the same placement read -2.121 ns on that path and 0.217 pF on that net, with 86
+endpoints failing against the route's 303: the global route of that net is long as well. The routed length of the net was not measured.
+Global routes are therefore the estimate that the repairs need.
 
-Sign-off checks run so far
---------------------------
+Two ways of repairing on them were tried in scratch runs of ``eco_1_timing`` and not kept:
 
-``signoff run signoff/congaree_ice_markers.toml --only equiv,frozen,placement,size,structure`` on
-the placement stage's database (a stand-in for the final one, in a worktree whose
-``build/eco/markers/flow/6_final.odb`` named it)::
+- Global-route SPEF of the changed nets read over the extraction before each sizing pass: the
+  sizing still saw placement estimates, since the resizer estimates again every net that was made
+  or changed in the session, and the pass ended at -0.851 ns on global routes. The new clock leaves,
+  timed on global routes, also gave hold misses at about 800 endpoints (-0.197 ns at fast) that the
+  routed database does not have.
+- The resizer on global routes: it stopped with RSZ-0074 on a release 1.0 net (``_045733_``) that
+  the incremental global route had not routed.
 
-  PASS  size         2 of 2 items passed, 30 s
-  PASS  placement    3 of 3 items passed, 58 s
-  PASS  structure    7 of 7 items passed, 58 s
-  FAIL  frozen       4 of 5 items passed, 177 s
-        fail placement: 292 changes: _170277_ (removed), _170279_ (removed), _170286_ (removed), _171847_ (removed), _171848_ (removed) and 287 more
-  ERROR equiv        5 of 6 items passed, 718 s
-        error registers: 52 of 10969 registers' next states are undecided: u_track_core.u_header_assembler.lost_pending, u_track_core.u_header_assembler.open, u_track_core.u_header_assembler.slot_valid, u_track_core.u_header_assembler.sync, u_track_core.u_session_store.queued_data[124] and 47 more
+The committed stages are the ones that ran. The next step is a full global route of the ECO's
+placement in the repair stages, so that the resizer can size on global routes for every net, with
+the clock nets kept on their estimates.
 
-The ``frozen`` placement item names exactly the 292 swept gates, which the generated except list
-will hold once the run has its change list. The 14,060 decap and filler cells taken out for room
-are not counted, as the configuration's comment says.
+Timing of the final database
+----------------------------
 
-The ``equiv`` error is the one seen before on a stand-in. The 52 registers (the header assembler's
-``sync``, ``open``, ``slot_valid`` and ``lost_pending``, four bits of the session store's queued
-word, five straddle-store events and 39 bits of the verdict buffer) keep release 1.0's logic, which
-the ECO did not copy, and sign-off compares it with the patched synthesis, whose structure for the
-same logic differs. Each of their cones holds 1,400 to 2,100 gates of the patched netlist, 8,236
-together. Sign-off's prover (ABC ``&fraig -x -C 50000`` and ``&sat -a -z -C 50000``) had written
-nothing when its time-out came. The same command on the stand-in's miter, run by hand, had
-written nothing after 50 min either, so ``patience`` would not settle it. Copying those cones as well would
-add about 8,000 cells, against the 9,400 of the configuration's goal.
+From ``make eco-markers-report`` (flow's extraction of the final database and of release 1.0's,
+``func``), the ten worst setup paths at slow through the changed cones::
 
-Route
------
+  -0.675 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.range_remainder[4]
+  -0.617 slow  u_pdu_tracker.range_remainder[2] -> u_pdu_tracker.count_stretch[3]
+  -0.517 slow  u_pdu_tracker.range_digits[14] -> u_pdu_tracker.range_remainder[4]
+  -0.439 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.range_remainder[5]
+  -0.362 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.next_marker[26]
+  -0.338 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.next_marker[25]
+  -0.321 slow  u_pdu_tracker.range_digits[14] -> u_pdu_tracker.range_remainder[5]
+  -0.301 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.lattice
+  -0.296 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.next_marker[10]
+  -0.290 slow  u_pdu_tracker.interval[0] -> u_pdu_tracker.next_marker[14]
 
-The route stage recreated the 9,692 changed nets, and the incremental global route took 5 s. The
-detailed route came down from 21,532 violations after its first iteration to 513 after the fourth,
-and then stopped on its connectivity check (DRT-0206) after 41 min::
+(all under ``u_track_core``). Corner by corner, ECO against release 1.0::
 
-  Error: _081387_ 1 pin not visited #guides = 3
-  ...
-  INSTTERM: (INST/CELL/TERM/NET) _171579_ sg13g2_nor2_1 Y _095157_
-  [ERROR DRT-0206] checkConnectivity error.
+  ECO          slow setup -0.675 (37 endpoints)  hold 0.222   fast setup 2.576  hold 0.045   typ hold 0.111
+  release 1.0  slow setup  0.286                 hold 0.024   fast setup 2.582  hold 0.012   typ hold 0.029
 
-The eight nets are release 1.0's, with the same pins as before, and lie on cells that the repair
-ahead of the route had resized (``_170455_`` is a ``sg13g2_nand2_1`` in release 1.0 and a
-``sg13g2_nand2_2`` now). Their old wires no longer reach the new pin shapes, and only nets whose pin
-names differ had been listed for the route. The repair stage now lists every net of a release 1.0
-cell whose size or place differs as well.
+Hold at fast rose from 0.012 ns to 0.045 ns: the ECO's hold rounds repaired to their margin over the
+whole design, release 1.0's thinnest path (AHB write data into the connection table) included, and
+the route and routed repair lost 0.024 ns of the 0.060 ns estimated at fast. The worst setup path
+outside the changed cones is +0.030 ns (``u_track_core.third_seq[9]`` to
+``u_pdu_tracker.distance_plus[13]``), against release 1.0's +0.286 ns (``ahb_haddr[6]``): the net of
+``third_seq[9]`` gained loads of the new logic and was routed again, so release 1.0's paths through
+it slowed. The report's other modes were not written in this run: the report was stopped while the
+sign-off's DRC decks needed the memory.
 
-The route also carried one tie-high net of 356 pins, ``eco_markers_high``, which the cone copy
-gave every new flop's reset. The placement now gives each load of a new tie net its own tie cell
-beside it, as release 1.0's ties are: on the routed database it added 711 ties and took out the 355
-that the scan stitch left without a load.
+Sign-off of the second run's database
+-------------------------------------
 
-Both changes were run by hand on the routed database, in a scratch folder: the placement with the
-split ties, then the repair ahead of the route, which now ends at -0.047 ns (TNS -0.080 ns) with the
-fill margin and 0.075 ns of hold at fast on estimates, with 49 cells of release 1.0 at another
-size and 10,225 nets to route. A second route of the first run's repaired database, with the nets
-of its 47 resized cells added by hand (9,791 nets), was started at the end of the session to see
-whether the connectivity error goes. It went: the router passed the fourth iteration without it,
-and its violations after each iteration were 17,893, 10,851, 11,120, 463, 76, 59, 49, 47, 47, 24,
-17 and 17, at 10:16 when the session ended it. Its antenna rounds were not reached.
+``signoff run signoff/congaree_ice_markers.toml -j 6`` at 0b67fb0, with the except list generated
+from this run's change list (292 swept gates) and without ``--record``:
+
+Groups ended so far, in the order of the log (the run was still going when this was written)::
+
+  PASS  lock, design, size, bench, structure, antenna, crossings, placement
+  PASS  frozen       6 of 6 items passed, 432 s
+  PASS  coverage, parasitics, electrical
+  FAIL  slack        55 of 57 items passed, 544 s
+        fail setup/func/slow_1p08V_125C: -0.67473 ns (at least 0), u_track_core.u_pdu_tracker.interval[0]$_DFFE_PP_/Q
+             to u_track_core.u_pdu_tracker.range_remainder[4]$_SDFFE_PP0P_/D; 37 of 24278 endpoints miss, by 7.252 ns in all
+        fail setup/mbist/slow_1p08V_125C: the same path
+  PASS  corners, grid, power, constrained, clocks, exceptions, sdc
+  PASS  lvs          12 of 12 items passed, 1876 s
+
+``frozen`` passes with the generated except list: ports, pins, pin order, outline and placement of
+release 1.0 are kept. Hold passes in every mode and corner, and setup misses only in the new logic,
+as the flow's timing says. Memory reached 45.8 GB of the machine's 47 GB on 6 cores, with three of
+the kit's extra DRC decks running at once beside the sign-off process (16.5 GB); nothing else of
+the project's ran beside it after 16:24.
 
 Not done in this run
 --------------------
 
-The route to its end, the routed repair, the finish, the ECO's change list and except list, the
-full sign-off, the own checks and the release run. The next run starts again at the placement
-stage, which the tie change alters.
+The own checks and their bad-input proofs on the ECO's database, the release run and a clean
+``make signoff``.
