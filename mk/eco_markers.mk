@@ -171,30 +171,21 @@ eco-markers-except: $(ECO_FLOW)/reports/eco.txt
 	$(PYTHON) eco/markers/except.py $(ECO_FLOW)/reports/eco_changes.txt $(ECO_SIGNOFF_CONFIG)
 
 # Sign-off of release 1.1, the block's sign-off: release 1.0's routed database alone, the marker
-# ECO on it to the filled GDS, the full sign-off of the ECO's configuration, the IR report from it,
-# and the own checks on the ECO's database with their bad-input proofs. Every part runs even when
-# one fails. What needs no result of the part before it runs beside that part, so that a clean run
-# fits a session: the patched synthesis and the bad-input proofs on release 1.0's earlier stages
-# and RTL beside release 1.0's stages (which keep their pinned thread counts, so their databases do
-# not change), and the ECO's netlists, parasitics, views, reports, own checks and proofs beside the
-# sign-off run, which needs only the database, the GDS and the patched synthesis.
-.PHONY: eco-markers-gds eco-markers-beside
+# ECO on it to the filled GDS with its views and report, the full sign-off of the ECO's
+# configuration, the IR report from it, and the own checks on the ECO's database with their
+# bad-input proofs. Every part runs even when one fails. The patched synthesis and the bad-input
+# proofs on release 1.0's earlier stages and RTL run beside release 1.0's stages, which keep their
+# pinned thread counts, so their databases do not change. Nothing runs beside the sign-off: on
+# 6 cores it reached 45.8 GB of the machine's 47 GB with three of the kit's extra DRC decks at once
+# (runs/eco_markers.rst), so it takes 5 here.
+ECO_SIGNOFF_CORES ?= 5
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j3 route $(ECO_MARKERS_SYNTH)/1_synth.json $(ECO_BAD_RELEASE) || status=1; \
-	$(MAKE) --no-print-directory eco-markers-gds || exit 1; \
-	$(MAKE) --no-print-directory -j2 eco-markers-signoff-run eco-markers-beside || status=1; \
+	$(MAKE) --no-print-directory eco-markers || exit 1; \
+	$(MAKE) --no-print-directory eco-markers-signoff-run SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco-markers-ir-report || status=1; \
-	exit $$status
-
-eco-markers-gds: $(ECO_FLOW)/6_final.odb
-	$(ECO_MAKE) gds
-
-eco-markers-beside:
-	@status=0; \
-	$(ECO_MAKE) -j2 netlist spef views layout-reports || status=1; \
-	$(MAKE) --no-print-directory eco-markers-report || status=1; \
 	$(MAKE) --no-print-directory eco-markers-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-markers-bad-final || status=1; \
 	exit $$status

@@ -56,13 +56,13 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 
 - the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff` runs the whole chain.
 
-First run on release 1.0's routed database (runs/eco_markers.rst): release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did; the cone copy, placement (legalization moves 4.8 um on average) and the repair ahead of the route ran, taking the new logic's setup from -4.66 ns to -0.14 ns with the flow's fill margin and hold at fast to 0.075 ns on estimates. Sign-off's `frozen` placement item names exactly the 292 swept gates, and its `equiv` leaves 52 registers undecided: release 1.0's logic in the header assembler, session store, straddle store and verdict buffer, which the ECO does not touch, against the patched synthesis (`make eco-markers-equiv` proves every flop input with ABC's `&cec`).
+Runs on release 1.0's routed database (runs/eco_markers.rst). Release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did. The first run found and fixed three faults (a seed placement too far apart, room taken too far from the placed cells, resized cells' nets missing from the route list). The second run went through make to a routed, repaired and filled database: placement 6 min, the repair ahead of the route 14 min, the route 65 min (one antenna round), one round of the routed repair 73 min and the finish 21 min. Its sign-off on 6 cores, without `--record`, passes `frozen` with the generated except list (292 swept gates), hold in every mode and corner (+0.045 ns at fast in the flow's timing, against release 1.0's +0.012 ns), the electrical items, LVS and the macros, and misses setup by 0.675 ns at slow on 37 endpoints of the new logic (`u_pdu_tracker.interval[0]` to `range_remainder[4]`). The cause: the placement estimates of a few changed nets miss their detours (one path read -0.047 ns estimated and -2.359 ns routed), while global routes of the same placement read -2.121 ns; repairing on global routes is the next step, and two ways of doing it failed in scratch runs (recorded there). The worst setup path outside the changed cones fell from release 1.0's +0.286 ns to +0.030 ns, through a release 1.0 net that gained loads of the new logic.
 
-Its detailed route stopped on release 1.0 nets whose cells the repair had resized (DRT-0206), since only nets with new pin names were listed for the route; the scripts now list those too (a second route with those nets passed that check and was down to 17 violations after 12 iterations when the session ended), and give each load of a new tie net its own tie, but the chain has not run again through make. Open for release 1.1: the route and routed repair, the finish, the except list, the full sign-off of the ECO, its own checks and the release run. Sign-off's `equiv` cannot decide the 52 registers within its time-out, so the item stands in signoff/pending as a `tool:` row with `make eco-markers-equiv` in its place, and a release run cannot pass while it is open. The chain from a clean checkout took 5 h 11 min to release 1.0's database in this session (with other jobs beside it; 3 h 52 min on rel3) and about an hour to the ECO's route, so with the sign-off on 3 cores it does not yet fit one session. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
+Open for release 1.1: setup in the new logic, the rest of the ECO's sign-off (below), its own checks, the release run and a clean `make signoff` in one session. With a round of the routed repair the ECO takes about 3 h 10 min after release 1.0's 3 h 52 min, and the sign-off cannot share the machine (45.8 GB of 47 GB on 6 cores), so the chain does not fit a session yet; a route that needs no repair round would save 73 min. Sign-off's `equiv` leaves 52 registers of release 1.0's untouched logic undecided against the patched synthesis, again with signoff 1.6d, so the item stands in signoff/pending as a `tool:` row with the own check `equiv_registers` (`make eco-markers-equiv-final`) in its place, and no release run of the markers configuration can pass while it is open. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
 
 ## Open
 
-Nothing is listed in signoff/pending. What follows are weaknesses and limits of the design as built, none of them a sign-off miss.
+For release 1.0's configuration nothing is listed in signoff/pending; its one row is release 1.1's `equiv` tool row, above. What follows are weaknesses and limits of the design as built, none of them a sign-off miss of release 1.0.
 
 - Hold after routing needs the routed ECO (rel3: `scan_shift` -0.266 ns at slow before it, +0.155 ns after in sign-off). Hold at fast is met by 12 ps in `func` (AHB write data into the connection table's data pins), the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - Sign-off's `rtl` group passes, but is not a full proof: 14 of its 35,763 compare points, in the header assembler (`lost_pending`, `open`, `slot_valid` and 11 more), rest on 20,000 random cycles rather than a proof (its note on rel3).
