@@ -415,4 +415,4 @@ The block leaves the following out or limits it. Each is stated as a port rule i
 Status
 ------
 
-No database is signed off yet. The latest run of the whole chain from a clean checkout, chain_pass (9a88c9b), passes sign-off's electrical group in full, scan ports included, and misses setup by 0.169 ns at slow in ``func`` and ``mbist`` (6 endpoints), hold by 38 ps at fast in ``func`` and ``mbist`` (3 range SRAM data inputs) and hold by 0.434 ns at slow in ``scan_shift`` (50 endpoints, ``ahb_hwdata`` into the AHB transfer registers). The views described above were built and checked on a copy of outline_pass's routed ECO trial, since chain_pass's checkout predates the view checks. The flow has since gained the setup repair after the tree and a routed ECO that keeps its hold round, which no signed-off run has yet taken.
+Release 1.0 is signed off: run rel3, one ``make signoff`` of commit 7578ef4 from a clean checkout (now ``make signoff-1.0``), passes every group of the sign-off and every own check, and the release run passes on its build (runs/release_1_0.rst). The views described above are rel3's. Release 1.1, the marker-count ECO on release 1.0's routed database, is not signed off: its latest database misses setup by 0.675 ns at slow in the new logic (runs/eco_markers.rst), so the first limitation below still holds for the views of release 1.0.

@@ -167,26 +167,102 @@ Sign-off of the second run's database
 ``signoff run signoff/congaree_ice_markers.toml -j 6`` at 0b67fb0, with the except list generated
 from this run's change list (292 swept gates) and without ``--record``:
 
-Groups ended so far, in the order of the log (the run was still going when this was written)::
+It took 1 h 23 min 37 s. From its log, in the order the groups ended::
 
-  PASS  lock, design, size, bench, structure, antenna, crossings, placement
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  bench        17 of 17 items passed, 58 s
+  PASS  structure    7 of 7 items passed, 63 s
+  PASS  antenna      1 of 1 items passed, 150 s
+  PASS  crossings    8 of 8 items passed, 218 s
+  PASS  placement    3 of 3 items passed, 234 s
   PASS  frozen       6 of 6 items passed, 432 s
-  PASS  coverage, parasitics, electrical
+  PASS  coverage     3 of 3 items passed, 438 s
+  PASS  parasitics   3 of 3 items passed, 538 s
+  PASS  electrical   28 of 28 items passed, 539 s
   FAIL  slack        55 of 57 items passed, 544 s
         fail setup/func/slow_1p08V_125C: -0.67473 ns (at least 0), u_track_core.u_pdu_tracker.interval[0]$_DFFE_PP_/Q
              to u_track_core.u_pdu_tracker.range_remainder[4]$_SDFFE_PP0P_/D; 37 of 24278 endpoints miss, by 7.252 ns in all
         fail setup/mbist/slow_1p08V_125C: the same path
-  PASS  corners, grid, power, constrained, clocks, exceptions, sdc
+  PASS  corners      15 of 15 items passed, 545 s
+  PASS  grid         7 of 7 items passed, 774 s
+  OPEN  equiv        5 of 6 items passed, 884 s
+        error registers: 52 of 10969 registers' next states are undecided: u_track_core.u_header_assembler.lost_pending, ...
+  PASS  power        4 of 4 items passed, 1049 s
+  PASS  constrained  26 of 26 items passed, 1272 s
+  PASS  clocks       21 of 21 items passed, 1272 s
+  PASS  exceptions   3 of 3 items passed, 1272 s
+  PASS  sdc          31 of 31 items passed, 1273 s
   PASS  lvs          12 of 12 items passed, 1876 s
+  PASS  macros       15 of 15 items passed, 2352 s
+  PASS  gatesim      24 of 24 items passed, 2585 s
+  PASS  ir           2 of 2 items passed, 2587 s
+  PASS  routing      6 of 6 items passed, 3623 s
+  PASS  rtl          7 of 7 items passed, 3766 s
+        note: not a full proof: 22 of 36861 compare points rest on 20000 random cycles (u_track_core.u_header_assembler.lost_pending, ...)
+  PASS  mutants      2 of 2 items passed, 3788 s
+  PASS  drc          3 of 3 items passed, 5004 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for congaree_ice_markers: run once with --record, and commit it
+  SIGNOFF FAIL congaree_ice_markers (not signed off): 28 passed; failed: slack, record; open: equiv
 
 ``frozen`` passes with the generated except list: ports, pins, pin order, outline and placement of
-release 1.0 are kept. Hold passes in every mode and corner, and setup misses only in the new logic,
-as the flow's timing says. Memory reached 45.8 GB of the machine's 47 GB on 6 cores, with three of
-the kit's extra DRC decks running at once beside the sign-off process (16.5 GB); nothing else of
-the project's ran beside it after 16:24.
+release 1.0 are kept. The goals pass: 8,840 cells added (at most 9,400), 292 removed, 121 resized,
+0 moved, 13,525 nets routed again, hold 0.037 ns at fast in ``scan_shift`` and 0.050 ns in ``func``
+and ``mbist`` (at least 0.030), beat rate 100% and verdict latency 6 cycles. Setup misses only in the
+new logic, as the flow's timing says. ``equiv`` is the tool row of signoff/pending. ``record``
+fails because this run was made without ``--record``, which ``make signoff`` passes. ``rtl`` rests
+22 compare points on random cycles, against 14 on rel3, in the same header-assembler registers.
+Power at the workload is 124.67 mW, against release 1.0's 120.73 mW.
+
+The extra DRC decks are the long pole: ``drc`` ended after 83 min, when every other group had
+ended by 63 min. Memory reached 45.8 GB of the machine's 47 GB, with three extra decks at once beside
+the sign-off process (16.5 GB); nothing else of the project's ran beside it after 16:24, when the
+report was stopped to leave room. The sign-off of ``make signoff`` now runs alone, on 5 cores.
+
+Own checks on the second run's database
+---------------------------------------
+
+``make eco-markers-own-checks`` after the sign-off (``build/eco/markers/own/summary.txt``, the lines
+that each check ends with)::
+
+  PASS scan shift: 16 chains, 3420 shifts
+  PASS reset: control outputs known for 400 core and 330 fabric cycles after release
+  PASS sram pins
+  PASS utilization: frozen outline, 53.77% as built against 52.00% (reported only)
+  PASS decap: 96.39% of the free row area, 2,646,250 um2 of decap
+  FAIL spares: 0.99% of the logic area (at least 1.00%), farthest cell 135.7 um, farthest row point 136.3 um
+  PASS views: every view present and of its corner
+  FAIL setup slow: -0.719 ns with the fill (54 endpoints failing), -0.675 ns without
+  PASS hold fast: +0.063 ns with the fill (0 endpoints failing), +0.045 ns without
+  PASS equivalence: all 36772 compare points of the new netlist are proven equal in the database netlist
+
+Seven of nine pass. ``fill_timing`` fails with the setup miss above.
+
+The spares fall short of their area: the ECO added logic area and no spare cells, so the 1,022
+spares of release 1.0 (18,278 um2) are now 0.99% of the logic area, against at least 1.00%. About
+250 um2 of spares, a group or two, would restore it; the ECO's placement does not add them yet.
+
+The own check ``equiv_registers`` (``make eco-markers-equiv-final``), which stands in for the tool
+row, proves all 36,772 compare points of the patched synthesis equal in the final netlist in about
+a minute (ABC ``&cec``; the 438 points without a counterpart are the inputs of the 146 spare flops).
+
+A third way of repairing on global routes was tried after the sign-off, in a scratch run of the
+repair ahead of the route with a full global route of the ECO's placement: it read -0.572 ns where
+the route gave -2.359 ns, so it estimates the detours worse than the incremental route of the
+changed nets alone; clock nets found by their type and pins were kept on estimates (93), and hold at
+fast still read -0.222 ns at about 1,000 endpoints; and the resizer on global routes stopped on the
+same net ``_045733_`` (RSZ-0074), whose global route reaches one of its three pins.
 
 Not done in this run
 --------------------
 
-The own checks and their bad-input proofs on the ECO's database, the release run and a clean
-``make signoff``.
+Setup closure of the new logic, the spares' area, the bad-input proofs of the own checks on the
+ECO's database, a sign-off with ``--record``, the release run and a clean ``make signoff``. With a
+round of the routed repair, the ECO's stages took 3 h 10 min after release 1.0's database (3 h 52 min
+on rel3) and the sign-off 1 h 24 min, which does not fit a session.

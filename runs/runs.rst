@@ -235,3 +235,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - not routed
      - not run
      - not placed
+   * - `eco_markers <eco_markers.rst>`_
+     - release 1.1 marker ECO on release 1.0's routed database, second run through make: route, one routed repair round, finish; sign-off on 6 cores: SIGNOFF FAIL (slack; record, run without ``--record``; equiv open as a tool row), 28 groups passed, frozen and goals among them (8,840 cells added, 0 moved)
+     - -0.675 (sign-off, 37 endpoints in the new logic); +0.030 outside the changed cones
+     - -7.252
+     - +0.050 fast (``func``), +0.037 fast (``scan_shift``), sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
+     - 1.874 (sign-off's cell area) + 1.746

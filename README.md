@@ -56,9 +56,9 @@ Release 1.1 counts the markers of a jump over an out-of-order stretch of any len
 
 - the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff` runs the whole chain.
 
-Runs on release 1.0's routed database (runs/eco_markers.rst). Release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did. The first run found and fixed three faults (a seed placement too far apart, room taken too far from the placed cells, resized cells' nets missing from the route list). The second run went through make to a routed, repaired and filled database: placement 6 min, the repair ahead of the route 14 min, the route 65 min (one antenna round), one round of the routed repair 73 min and the finish 21 min. Its sign-off on 6 cores, without `--record`, passes `frozen` with the generated except list (292 swept gates), hold in every mode and corner (+0.045 ns at fast in the flow's timing, against release 1.0's +0.012 ns), the electrical items, LVS and the macros, and misses setup by 0.675 ns at slow on 37 endpoints of the new logic (`u_pdu_tracker.interval[0]` to `range_remainder[4]`). The cause: the placement estimates of a few changed nets miss their detours (one path read -0.047 ns estimated and -2.359 ns routed), while global routes of the same placement read -2.121 ns; repairing on global routes is the next step, and two ways of doing it failed in scratch runs (recorded there). The worst setup path outside the changed cones fell from release 1.0's +0.286 ns to +0.030 ns, through a release 1.0 net that gained loads of the new logic.
+Runs on release 1.0's routed database (runs/eco_markers.rst). Release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did. The first run found and fixed three faults (a seed placement too far apart, room taken too far from the placed cells, resized cells' nets missing from the route list). The second run went through make to a routed, repaired and filled database: placement 6 min, the repair ahead of the route 14 min, the route 65 min (one antenna round), one round of the routed repair 73 min and the finish 21 min. Its sign-off on 6 cores (1 h 24 min, without `--record`) passes 28 groups: `frozen` with the generated except list (292 swept gates), the goals (8,840 cells added against at most 9,400, none of release 1.0 moved, hold 0.037 ns at fast against at least 0.030), hold in every mode and corner, the electrical items, DRC with the extra decks, LVS, the gate-level runs with MBIST, `rtl`, the bench, coverage and mutants. It fails `slack`, with setup 0.675 ns short at slow on 37 endpoints of the new logic (`u_pdu_tracker.interval[0]` to `range_remainder[4]`), and `record`, since the run was made without `--record`; `equiv` is open as the tool row. Of the own checks on the ECO's database seven of nine pass, `equiv_registers` among them; `spares` fails (0.99% of the logic area against at least 1.00%, since the ECO added logic and no spares) and `fill_timing` fails with the setup miss. The cause: the placement estimates of a few changed nets miss their detours (one path read -0.047 ns estimated and -2.359 ns routed), while global routes of the same placement read -2.121 ns; repairing on global routes is the next step, and two ways of doing it failed in scratch runs (recorded there). The worst setup path outside the changed cones fell from release 1.0's +0.286 ns to +0.030 ns, through a release 1.0 net that gained loads of the new logic.
 
-Open for release 1.1: setup in the new logic, the rest of the ECO's sign-off (below), its own checks, the release run and a clean `make signoff` in one session. With a round of the routed repair the ECO takes about 3 h 10 min after release 1.0's 3 h 52 min, and the sign-off cannot share the machine (45.8 GB of 47 GB on 6 cores), so the chain does not fit a session yet; a route that needs no repair round would save 73 min. Sign-off's `equiv` leaves 52 registers of release 1.0's untouched logic undecided against the patched synthesis, again with signoff 1.6d, so the item stands in signoff/pending as a `tool:` row with the own check `equiv_registers` (`make eco-markers-equiv-final`) in its place, and no release run of the markers configuration can pass while it is open. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
+Open for release 1.1: setup in the new logic, the spares' area, the bad-input proofs of the own checks on the ECO's database, a sign-off with `--record`, the release run and a clean `make signoff` in one session. With a round of the routed repair the ECO takes about 3 h 10 min after release 1.0's 3 h 52 min, and the sign-off takes 1 h 24 min (its extra DRC decks) and cannot share the machine (45.8 GB of 47 GB on 6 cores), so the chain does not fit a session yet; a route that needs no repair round would save 73 min. Sign-off's `equiv` leaves 52 registers of release 1.0's untouched logic undecided against the patched synthesis, again with signoff 1.6d, so the item stands in signoff/pending as a `tool:` row with the own check `equiv_registers` (`make eco-markers-equiv-final`) in its place, and no release run of the markers configuration can pass while it is open. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
 
 ## Open
 
