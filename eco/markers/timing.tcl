@@ -77,12 +77,17 @@ if {[llength $cone_registers]} {
     }
   }
   foreach {side corner label} {max slow setup min fast hold} {
-    set ends [concat \
-      [find_timing_paths -path_delay $side -corner $corner -to $inputs -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] \
-      [find_timing_paths -path_delay $side -corner $corner -from $clocks -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]]
+    # A search frees the path ends of the one before, so each is read before the next search.
+    set found {}
+    foreach through [list [list -to $inputs] [list -from $clocks]] {
+      foreach end [find_timing_paths -path_delay $side -corner $corner {*}$through -group_path_count 10 \
+          -endpoint_path_count 1 -sort_by_slack] {
+        lappend found [list [$end slack] [path_line $end $corner]]
+      }
+    }
     set listed [dict create]
-    foreach end [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends] {
-      dict set listed [path_line $end $corner] 1
+    foreach entry [lsort -real -index 0 $found] {
+      dict set listed [lindex $entry 1] 1
       if {[dict size $listed] == 10} break
     }
     foreach line [dict keys $listed] { lappend lines "cone $label $line" }
