@@ -225,10 +225,10 @@ include mk/route.mk
 include mk/checks.mk
 include mk/rc.mk
 
-# Sign-off of release 1.0: every result rebuilt from the checkout to GDS, the sign-off command in
+# Sign-off: every result rebuilt from the checkout to GDS, the sign-off command in
 # full, the IR report from its results, then the project's own checks, each held to signoff/pending,
 # and the proof that each own check still fails on its bad input. Every part runs even when one
-# fails. `make signoff` signs off release 1.1 (mk/eco_markers.mk) on top of this database.
+# fails.
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
@@ -237,9 +237,9 @@ OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utiliz
   check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
   ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad
 
-.PHONY: signoff signoff-1.0 signoff-run own-checks own-checks-bad
+.PHONY: signoff signoff-run own-checks own-checks-bad
 
-signoff-1.0: route gds netlist views layout-reports
+signoff: route gds netlist views layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory ir-report || status=1; \
@@ -247,10 +247,10 @@ signoff-1.0: route gds netlist views layout-reports
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	exit $$status
 
-# The sign-off process holds about 14 GB and each DRC deck up to 8 GB, so on a 47 GB machine the
-# run of release 1.0 takes 3 cores: at 8 and 6 cores the kernel's out-of-memory killer stopped it
-# twice. Release 1.1's run sets its own count (mk/eco_markers.mk).
-SIGNOFF_CORES ?= 3
+# The sign-off process holds about 14 GB and each DRC deck up to 8 GB. On the 47 GB machine a run
+# on 6 cores peaked at 45.8 GB and one on 8 was stopped by the out-of-memory killer, so the run
+# takes 5 cores with nothing else beside it.
+SIGNOFF_CORES ?= 5
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 
@@ -277,5 +277,3 @@ clean:
 	rm -rf $(BUILD_DIR)
 include mk/finish.mk
 include mk/views.mk
-include mk/eco_logic.mk
-include mk/eco_markers.mk

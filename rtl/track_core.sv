@@ -17,9 +17,7 @@ module track_core #(
   input  logic [15:0]  a1_src_port,
   input  logic [15:0]  a1_dst_port,
   input  logic [31:0]  a1_seq,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  a1_len,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [127:0] a1_way0,
   input  logic [127:0] a1_way1,
 
@@ -87,10 +85,12 @@ module track_core #(
   logic         second_hit;
   logic [8:0]   second_session;
   logic [31:0]  second_seq;
+  logic [15:0]  second_len;
   logic [2:0]   second_flags;
   logic         third_hit;
   logic [8:0]   third_session;
   logic [31:0]  third_seq;
+  logic [15:0]  third_len;
   logic [31:3]  third_seq_up;
   logic [31:5]  third_seq_up_count;
   logic [31:0]  third_back;
@@ -237,18 +237,20 @@ module track_core #(
     .markers       (lookup_markers)
   );
 
-  // The segment length is not needed: the tracker counts the bytes of the
-  // beats, which also gives the shorter length of a framing error. The
-  // start's negated forms are registered beside it, so the tracker adds
+  // The tracker counts the bytes of the beats, which also gives the shorter
+  // length of a framing error, and seg_len serves only the marker count.
+  // The start's negated forms are registered beside it, so the tracker adds
   // them to the stored state without a subtract of its own.
   always_ff @(posedge clk) begin
     second_hit <= lookup_hit;
     second_session <= lookup_session;
     second_seq <= a1_seq;
+    second_len <= a1_len;
     second_flags <= {lookup_markers, lookup_data_digest, lookup_header_digest};
     third_hit <= second_hit;
     third_session <= second_session;
     third_seq <= second_seq;
+    third_len <= second_len;
     third_seq_up <= second_seq[31:3] + 29'd1;
     third_seq_up_count <= second_seq[31:5] + 27'd1;
     third_back <= 32'd0 - second_seq - 32'd8;
@@ -430,6 +432,7 @@ module track_core #(
     .lookup_hit           (third_hit),
     .lookup_session       (third_session),
     .lookup_seq           (third_seq),
+    .lookup_length        (third_len),
     .lookup_seq_up        (third_seq_up),
     .lookup_seq_up_count  (third_seq_up_count),
     .lookup_back          (third_back),

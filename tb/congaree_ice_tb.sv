@@ -243,6 +243,10 @@ module congaree_ice_tb;
   bit            driver_abort;
   bit            race_window;
   bit            lun_race_window = 0;
+  // Every beat offered is taken, and every verdict, lost headers too, leaves 6 cycles after its beat
+  bit            full_rate = 0;
+  // A segment sent from a forked process is still being driven
+  bit            segment_pending = 0;
   string         driver_state = "idle";
   string         ahb_state = "idle";
   bit            traffic_running = 0;
@@ -290,6 +294,7 @@ module congaree_ice_tb;
   bit     control_enabled = 0;
   longint verdicts_seen = 0;
   longint max_latency = 0;
+  longint lost_measured = 0;
   bit     measure_beats = 0;
   longint measured_beats = 0;
   longint first_measured = -1;
@@ -372,16 +377,17 @@ module congaree_ice_tb;
                      cycle, wanted.segment, wanted.beat, verdict_text(wanted.verdict), verdict_text(seen)));
 
     key = beat_key(wanted.segment, wanted.beat);
-    if (beat_time.exists(key) && wanted.verdict.reason != REASON_LOST_HEADER) begin
+    if (beat_time.exists(key) && (wanted.verdict.reason != REASON_LOST_HEADER || full_rate)) begin
       if (beat_time[key] >= 0) begin
         latency = cycle - beat_time[key];
         if (last_ready_low < beat_time[key]) begin
           bound = beat_time[key] + 6;
-          if (last_verdict_cycle + 1 > bound) bound = last_verdict_cycle + 1;
+          if (last_verdict_cycle + 1 > bound && !full_rate) bound = last_verdict_cycle + 1;
           if (cycle > bound)
             fail($sformatf("verdict latency %0d cycles (segment %0d beat %0d, bound at cycle %0d): %s",
                            latency, wanted.segment, wanted.beat, bound, verdict_text(seen)));
           if (latency > max_latency) max_latency = latency;
+          if (full_rate && wanted.verdict.reason == REASON_LOST_HEADER) lost_measured++;
         end
       end else begin
         fail($sformatf("verdict before its beat (segment %0d beat %0d): %s", wanted.segment, wanted.beat,
@@ -422,6 +428,7 @@ module congaree_ice_tb;
     // Segment beats
     beat_taken = core_started && seg_valid && seg_ready;
     if (previous_one_beat && seg_ready) fail("seg_ready high in the cycle after a one-beat segment");
+    if (full_rate && core_started && seg_valid && !seg_ready) fail("beat offered and not taken at full rate");
     previous_one_beat = 0;
     room_weight[cycle % 8] = 0;
     room_single[cycle % 8] = 0;
@@ -553,6 +560,9 @@ module congaree_ice_tb;
   realtime aligned_time = -1.0;
   bit      ahb_busy = 0;
   int      ahb_last_waits = 0;
+  // Core edges counted up to the last access's address phase and up to its response
+  longint  ahb_address_cycle = 0;
+  longint  ahb_response_cycle = 0;
   bit      ahb_last_aborted = 0;
 
   int      ooo_percent;
@@ -776,7 +786,7 @@ module congaree_ice_tb;
       for (int i = queued; i < model.expected.size(); i++) begin
         longint key;
         key = beat_key(model.expected[i].segment, model.expected[i].beat);
-        if (model.expected[i].verdict.reason != REASON_LOST_HEADER) beat_time[key] = -1;
+        if (model.expected[i].verdict.reason != REASON_LOST_HEADER || full_rate) beat_time[key] = -1;
         // An optional verdict equal to one still waiting could be matched to the wrong segment and
         // its latency counted from the wrong beat, so the stimulus must keep them apart.
         if (optional)
@@ -848,6 +858,7 @@ module congaree_ice_tb;
       ahb_hwrite = write;
       ahb_hsize = size;
       do @(posedge fabric_clk); while (!ahb_hready && fabric_rst_n);
+      ahb_address_cycle = cycle;
       @(negedge fabric_clk);
       ahb_hsel = background_rng.chance(50);
       ahb_htrans = 2'b00;
@@ -861,6 +872,7 @@ module congaree_ice_tb;
       forever begin
         @(posedge fabric_clk);
         if (!fabric_rst_n) ahb_last_aborted = 1;
+        ahb_response_cycle = cycle;
         if (ahb_hreadyout) break;
         if (ahb_hresp) first_error = 1;
         else if (first_error && !ahb_last_aborted) fail("ERROR response without its second cycle");
@@ -2213,6 +2225,977 @@ module congaree_ice_tb;
       position = stop;
     endtask
 
+    // Marker count at a jump
+
+    // Marker bytes of the stream in [first, stop)
+    function automatic int marker_bytes(session_stream stream, int first, int stop);
+      int count;
+      int marker;
+      count = 0;
+      if (!stream.connection.markers) return 0;
+      marker = stream.phase;
+      if (first - 8 > marker) marker += (first - 8 - marker) / stream.period * stream.period;
+      while (marker < stop) begin
+        int low;
+        int high;
+        low = marker > first ? marker : first;
+        high = marker + 8 < stop ? marker + 8 : stop;
+        if (high > low) count += high - low;
+        marker += stream.period;
+      end
+      return count;
+    endfunction
+
+    // iSCSI bytes from TCP offset first to stop, negative when stop comes first
+    function automatic int iscsi_distance(session_stream stream, int first, int stop);
+      if (stop >= first) return stop - first - marker_bytes(stream, first, stop);
+      return marker_bytes(stream, stop, first) - (first - stop);
+    endfunction
+
+    function automatic int marker_from(session_stream stream, int offset);
+      if (offset <= stream.phase) return stream.phase;
+      return stream.phase + (offset - stream.phase + stream.period - 1) / stream.period * stream.period;
+    endfunction
+
+    // The first marker m at or after offset with no header byte in [m - below, m + above) and the next
+    // header at most 150 bytes after that
+    function automatic int quiet_marker(session_stream stream, int offset, int below, int above);
+      int marker;
+      marker = marker_from(stream, offset);
+      while (marker + above + 400 < stream.tcp.size()) begin
+        if (!stream.header_touching(marker - below, marker + above) &&
+            stream.header_at_or_after(marker + above) < marker + above + 150)
+          return marker;
+        marker += stream.period;
+      end
+      return -1;
+    endfunction
+
+    // An end for a stretch from first that touches exactly held markers, up to slack bytes past the
+    // shortest one
+    function automatic int stretch_end(session_stream stream, int first, int held, int slack);
+      int stop;
+      int limit;
+      stop = first + 1;
+      while (stream.markers_touching(first, stop) < held) stop++;
+      limit = stop;
+      while (limit < stop + slack && stream.markers_touching(first, limit + 1) == held) limit++;
+      return rng.between(stop, limit);
+    endfunction
+
+    // Session state that stands at TCP offset at, inside the data of a PDU
+    function automatic session_t data_state(session_stream stream, int at);
+      session_t state;
+      state = stream.resume_state(at);
+      state.remaining = iscsi_distance(stream, at, stream.header_at_or_after(at));
+      return state;
+    endfunction
+
+    task automatic marker_stream(int interval, int first_data, int data_min, int data_max, int length,
+                                 output session_stream stream);
+      stream_options options;
+      options = new();
+      options.first_data = first_data;
+      options.data_min = data_min;
+      options.data_max = data_max;
+      options.zero_data_percent = 0;
+      options.ahs_percent = 20;
+      stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), 1, interval);
+      stream.build(rng, options, length);
+      streams.push_back(stream);
+      load_stream(stream);
+      write_lun_mask(stream.connection.initiator, {rng.next(), rng.next()} | 64'hFFFF_0000_FFFF_0000);
+    endtask
+
+    // Software moves the session to 40 bytes before offset at, in a PDU's data, so that the cases need
+    // not send all of the stream between them
+    task automatic skip_to(session_stream stream, ref int position, input int at);
+      if (at - position < 300 || stream.header_touching(at - 40, at + 1)) return;
+      position = at - 40;
+      write_session(stream.session, data_state(stream, position));
+    endtask
+
+    // In order up to lead, the range [range_first, range_end) out of order unless it is recorded
+    // already (range_first -1), then the segment [first, stop) that reaches into the range and jumps
+    // to its end
+    task automatic count_jump(session_stream stream, ref int position, input int lead, input int first, input int stop,
+                              input int range_first, input int range_end, input string what);
+      skip_to(stream, position, lead);
+      if (lead > position) send_run(stream, position, lead, 9, 40);
+      if (range_first >= 0) begin
+        if (!seq_before(model.session[stream.session].expected, stream.seq0 + range_first))
+          fail($sformatf("%s: range at %0d is not out of order", what, range_first));
+        send_bytes(stream, range_first, range_end);
+      end
+      send_bytes(stream, first, stop);
+      position = int'(model.session[stream.session].expected - stream.seq0);
+      if (position != range_end) fail($sformatf("%s: segment to %0d does not jump to %0d", what, stop, range_end));
+      idle_core(12);
+      check_session(stream.session, what);
+    endtask
+
+    // On past the next header, after software restarts a session that lost the lattice
+    task automatic follow_stream(session_stream stream, ref int position, input int extra);
+      int header;
+      if (lost_for_good(stream)) begin
+        position = stream.header_at_or_after(position);
+        write_session(stream.session, stream.resume_state(position));
+      end
+      header = stream.header_at_or_after(position);
+      if (header < 0) begin
+        fail("stream too short for the count cases");
+        return;
+      end
+      send_run(stream, position, header + extra, 9, 40);
+      position = header + extra;
+    endtask
+
+    localparam int STRETCHES = 12;
+    // Stretch from m + start to m + periods x period + stop for a marker at m, the markers it touches,
+    // and the length of the segment that ends where it starts
+    int stretches [STRETCHES][5] = '{'{12, 0, 40, 0, 57}, '{-6, 0, 18, 1, 64}, '{-20, 1, 30, 2, 65},
+                                     '{-3, 2, 20, 3, 120}, '{3, 1, 12, 2, 57}, '{0, 2, 8, 3, 80},
+                                     '{-10, 1, 5, 2, 64}, '{7, 2, 1, 3, 200}, '{-5, 2, 0, 2, 57},
+                                     '{8, 3, 4, 3, 96}, '{1, 0, 7, 1, 57}, '{-30, 5, 50, 6, 64}};
+
+    task automatic count_stretches(session_stream stream, ref int position);
+      int marker;
+      int stop;
+      int range_end;
+      int first;
+      string what;
+
+      foreach (stretches[i]) begin
+        int span;
+        span = stretches[i][1] * stream.period + stretches[i][2];
+        marker = quiet_marker(stream, position + stretches[i][4] + 60, 40, span + 40);
+        if (marker < 0) begin
+          fail("stream too short for the stretch cases");
+          return;
+        end
+        stop = marker + stretches[i][0];
+        range_end = marker + span;
+        if (stream.markers_touching(stop, range_end) != stretches[i][3])
+          fail($sformatf("stretch case %0d touches %0d markers, planned %0d", i, stream.markers_touching(stop, range_end),
+                         stretches[i][3]));
+        first = stop - stretches[i][4];
+        what = $sformatf("stretch of %0d markers from %0d", stretches[i][3], stretches[i][0]);
+        count_jump(stream, position, first, first, stop, stop - (i % 3) * 8, range_end, what);
+        follow_stream(stream, position, 60);
+      end
+
+      // From inside one marker to inside another, with two full markers between
+      marker = quiet_marker(stream, position + 200, 120, 3 * stream.period + 40);
+      first = marker - stream.period + 4;
+      stop = marker + 5;
+      range_end = marker + 2 * stream.period + 3;
+      count_jump(stream, position, first, first, stop, stop - 2, range_end, "stretch from inside a marker");
+      follow_stream(stream, position, 60);
+
+      // One segment consumes both ranges, the first without a jump
+      marker = quiet_marker(stream, position + 200, 140, 3 * stream.period + 40);
+      stop = marker - 12;
+      first = stop - 100;
+      skip_to(stream, position, first);
+      send_run(stream, position, first, 9, 40);
+      send_bytes(stream, first + 20, first + 36);
+      range_end = marker + 2 * stream.period + 20;
+      count_jump(stream, position, first, first, stop, stop - 4, range_end, "both ranges");
+      follow_stream(stream, position, 60);
+
+      // A 4,000-byte segment, whose end lies far past the marker at its first beat
+      marker = quiet_marker(stream, position + 4100, 40, 3 * stream.period + 40);
+      stop = marker - 10;
+      first = stop - 4000;
+      range_end = marker + 2 * stream.period + 30;
+      count_jump(stream, position, first, first, stop, stop - 6, range_end, "4,000-byte segment");
+      follow_stream(stream, position, 60);
+    endtask
+
+    // Stretches that end around a header start, where one marker more or less changes the lost-header
+    // decision, a header that starts inside a stretch of several markers, and one that is open at the jump
+    task automatic count_header_cases(session_stream stream, ref int position);
+      int shifts[4] = '{8, 0, -1, -8};
+      for (int trial = 0; trial < 6; trial++) begin
+        int header;
+        int range_end;
+        int stop;
+        int first;
+        int lead;
+        int range_first;
+        string what;
+        header = -1;
+        for (int h = 1; h < stream.header_first.size() && header < 0; h++)
+          if (stream.header_first[h] >= position + 400 && stream.header_first[h] - stream.header_stop[h - 1] >= 400)
+            header = stream.header_first[h];
+        if (header < 0) begin
+          fail("stream too short for the lost-header cases");
+          return;
+        end
+        if (trial < 4) begin
+          range_end = header - 40;
+          while (range_end < header + 40 &&
+                 (iscsi_distance(stream, range_end, header) != shifts[trial] || stream.inside_marker(range_end)))
+            range_end++;
+          stop = range_end - rng.between(150, 210);
+          if (iscsi_distance(stream, range_end, header) != shifts[trial])
+            fail($sformatf("no range end %0d iSCSI bytes before a header", shifts[trial]));
+        end else if (trial == 4) begin
+          stop = header - rng.between(80, 120);
+          range_end = header + rng.between(70, 140);
+        end else begin
+          stop = header + rng.between(9, 40);
+          range_end = stop + rng.between(150, 250);
+        end
+        if (stream.markers_touching(stop, range_end) < 2) fail("lost-header case with fewer than two markers");
+        first = stop - rng.between(57, 100);
+        lead = first;
+        range_first = stop - rng.between(0, 8);
+        what = "header inside the stretch";
+        if (trial < 4) what = $sformatf("header %0d iSCSI bytes after the stretch", shifts[trial]);
+
+        // The header open at the jump is opened by the segment before, which this one overlaps
+        if (trial == 5) begin
+          lead = header + rng.between(1, 8);
+          range_first = stop;
+          what = "header open at the jump";
+        end
+        count_jump(stream, position, lead, first, stop, range_first, range_end, what);
+        follow_stream(stream, position, 200);
+        idle_core(12);
+        check_session(stream.session, "after a lost-header case");
+      end
+    endtask
+
+    // Segments of 56, 57, 64 and 65 bytes over stretches of one and two markers, and a 64-byte
+    // segment of which 24 bytes were taken before
+    task automatic count_lengths(session_stream stream, ref int position);
+      int lengths[5] = '{56, 57, 64, 65, 64};
+      for (int trial = 0; trial < 10; trial++) begin
+        int length;
+        int held;
+        int marker;
+        int stop;
+        int first;
+        int lead;
+        int range_first;
+        int range_end;
+        string what;
+        length = lengths[trial / 2];
+        held = trial % 2 + 1;
+        marker = quiet_marker(stream, position + 140, 100, 2 * stream.period + 60);
+        stop = marker - rng.between(4, 20);
+        first = stop - length;
+        lead = first;
+        if (trial / 2 == 4) lead = first + 24;
+        range_first = stop - rng.between(0, 8);
+        range_end = stretch_end(stream, stop, held, 40);
+        what = $sformatf("%0d-byte segment over %0d markers", length, held);
+        count_jump(stream, position, lead, first, stop, range_first, range_end, what);
+        follow_stream(stream, position, 60);
+      end
+    endtask
+
+    // Framing errors on segments of 100 bytes that would count a stretch of two markers, seg_last
+    // early and missing, and one over a single marker
+    task automatic count_framing(session_stream stream, ref int position);
+      for (int trial = 0; trial < 3; trial++) begin
+        segment_item item;
+        int beats;
+        int consumed;
+        int marker;
+        int first;
+        int stop;
+        int range_end;
+        beats = trial == 1 ? 15 : 11;
+        consumed = 8 * ((beats < 13 ? beats : 13) - 1);
+        marker = quiet_marker(stream, position + 200, 140, 2 * stream.period + 60);
+        stop = marker - rng.between(4, 20);
+        first = stop - consumed;
+        range_end = stretch_end(stream, stop, trial == 2 ? 1 : 2, 30);
+        skip_to(stream, position, first);
+        send_run(stream, position, first, 9, 40);
+        send_bytes(stream, stop - 3, range_end);
+        item = stream.make(rng, first, first + 100);
+        item.beats = beats;
+        if (beats > 13) begin
+          byte unsigned payload[];
+          payload = item.payload;
+          item.payload = new[8 * beats];
+          foreach (item.payload[i]) item.payload[i] = i < payload.size() ? payload[i] : rng.octet();
+        end
+        send(item);
+        position = int'(model.session[stream.session].expected - stream.seq0);
+        if (position != range_end) fail($sformatf("framing case %0d does not jump to %0d", trial, range_end));
+        idle_core(12);
+        check_session(stream.session, "framing error at a jump");
+        follow_stream(stream, position, 200);
+      end
+    endtask
+
+    // The next segment of the session 0 to 3 idle cycles after a counted jump of an eight-beat segment,
+    // long and counting a jump of its own, short over one or two markers, or short with no range
+    task automatic count_then_next(session_stream stream, ref int position);
+      for (int trial = 0; trial < 16; trial++) begin
+        int gap;
+        int kind;
+        int marker;
+        int stop;
+        int first;
+        int range_end;
+        int next_first;
+        int next_stop;
+        int next_end;
+        int range_first;
+        int next_range_first;
+        string what;
+        gap = trial % 4;
+        kind = trial / 4;
+        marker = quiet_marker(stream, position + 140, 100, 8 * stream.period);
+        stop = marker - rng.between(4, 20);
+        first = stop - rng.between(57, 64);
+        range_end = marker + stream.period + (trial % 2 == 0 ? rng.between(1, 7) : stream.period - rng.between(1, 10));
+        next_first = range_end - (trial % 3 == 0 ? 8 : 0);
+        next_stop = range_end + (kind == 0 ? rng.between(57, 80) : rng.between(9, 40));
+        next_end = next_stop;
+        if (kind != 3) next_end = stretch_end(stream, next_stop, kind == 1 ? 1 : kind == 2 ? 2 : 3, 30);
+        range_first = stop - rng.between(0, 8);
+        next_range_first = next_stop - rng.between(0, 4);
+
+        skip_to(stream, position, first);
+        send_run(stream, position, first, 9, 40);
+        send_bytes(stream, range_first, range_end);
+        if (kind != 3) send_bytes(stream, next_range_first, next_end);
+        send_bytes(stream, first, stop);
+        idle_core(gap);
+        send_bytes(stream, next_first, next_stop);
+        position = int'(model.session[stream.session].expected - stream.seq0);
+        if (position != next_end) fail($sformatf("segment after a count, trial %0d, stands at %0d", trial, position));
+        idle_core(12);
+        what = $sformatf("segment %0d cycles after a count (kind %0d)", gap, kind);
+        check_session(stream.session, what);
+        follow_stream(stream, position, 60);
+      end
+    endtask
+
+    // Software writes the session's own state, which clears its ranges, against a segment that
+    // counts. The session ends as written, or as the segment leaves it from the written state, never
+    // with the jump.
+    task automatic count_session_write(session_stream stream, ref int position);
+      int kept;
+      int taken;
+      int kept_by_edge;
+      int taken_by_edge;
+      kept = 0;
+      taken = 0;
+      kept_by_edge = 0;
+      taken_by_edge = 0;
+      for (int trial = 0; trial < 10; trial++) begin
+        int s;
+        int marker;
+        int stop;
+        int first;
+        int range_end;
+        int lag;
+        int number;
+        longint first_beat;
+        longint write_address;
+        longint write_response;
+        session_t written;
+        session_t received;
+        logic [31:0] word;
+        segment_item item;
+        string what;
+        s = stream.session;
+        marker = quiet_marker(stream, position + 240, 200, 3 * stream.period);
+        stop = marker - rng.between(4, 20);
+        first = stop - rng.between(96, 160);
+        range_end = marker + 2 * stream.period + rng.between(10, 60);
+        skip_to(stream, position, first);
+        send_run(stream, position, first, 9, 40);
+        send_bytes(stream, stop - 8, range_end);
+        idle_core(12);
+
+        written = model.session[s];
+        written.ranges = 0;
+        received = written;
+        received.expected = stream.seq0 + stop;
+        received.remaining = written.remaining - iscsi_distance(stream, first, stop);
+        received.next_marker = stream.seq0 + marker_from(stream, stop - 7);
+        item = stream.make(rng, first, stop);
+
+        for (int k = 0; k < 3; k++) ahb_write(session_address(s, k), written[32 * k +: 32]);
+        lag = 14 - 3 * trial;
+        number = seen_segments;
+        fork
+          begin
+            if (lag < 0) wait_core(-lag);
+            ahb_write(session_address(s, 3), written[127:96], 20);
+            write_address = ahb_address_cycle;
+            write_response = ahb_response_cycle;
+          end
+          begin
+            if (lag > 0) wait_core(lag);
+            send(item);
+          end
+          begin
+            while (seen_segments <= number) @(negedge core_clk);
+            first_beat = cycle;
+          end
+        join
+        idle_core(12);
+        ahb_read(session_address(s, 0), word);
+
+        // The write lands after its address phase, and a session write holds the bus until the table
+        // takes it, so it has landed by its response. A first beat five or more edges before the
+        // earliest landing edge is not received, and one four or fewer before the latest is.
+        if (first_beat + 4 <= write_address) begin
+          kept_by_edge++;
+          if (word != stream.seq0 + first)
+            fail($sformatf("session write against a count (lag %0d): first beat %0d, write after %0d, segment received",
+                           lag, first_beat, write_address));
+        end else if (first_beat + 3 >= write_response) begin
+          taken_by_edge++;
+          if (word != stream.seq0 + stop)
+            fail($sformatf("session write against a count (lag %0d): first beat %0d, write by %0d, segment not received",
+                           lag, first_beat, write_response + 1));
+        end
+        if (word == stream.seq0 + first) begin
+          kept++;
+          model.write_session(s, written);
+        end else if (word == stream.seq0 + stop) begin
+          taken++;
+          model.write_session(s, received);
+        end else begin
+          fail($sformatf("session write against a count (lag %0d): expected %08h, neither %08h nor %08h", lag, word,
+                         stream.seq0 + first, stream.seq0 + stop));
+          model.write_session(s, written);
+        end
+        what = $sformatf("session write against a count (lag %0d)", lag);
+        check_session(s, what);
+        position = int'(model.session[s].expected - stream.seq0);
+        follow_stream(stream, position, 60);
+      end
+      $display("session write against a count: %0d as written, %0d taken by the segment (%0d and %0d decided by the edges)",
+               kept, taken, kept_by_edge, taken_by_edge);
+      if (kept == 0 || taken == 0) fail("session write against a count: only one outcome seen");
+      if (kept_by_edge == 0 || taken_by_edge == 0) fail("session write against a count: an outcome never decided by the edges");
+    endtask
+
+    // Each reset alone while a segment of 12 to 20 beats counts its jump, 4 to 10 cycles after its
+    // first beat. After a core reset the session holds its old state or the segment's.
+    task automatic count_resets(session_stream stream, ref int position);
+      int kept;
+      kept = 0;
+      for (int trial = 0; trial < 8; trial++) begin
+        int s;
+        int marker;
+        int stop;
+        int first;
+        int range_end;
+        int number;
+        int offset;
+        bit core;
+        realtime started;
+        session_t old_state;
+        logic [31:0] word;
+        segment_item item;
+        string what;
+        s = stream.session;
+        core = trial < 4;
+        offset = 4 + 2 * (trial % 4);
+        marker = quiet_marker(stream, position + 240, 200, 3 * stream.period);
+        stop = marker - rng.between(4, 20);
+        first = stop - rng.between(96, 160);
+        range_end = marker + 2 * stream.period + rng.between(10, 60);
+        skip_to(stream, position, first);
+        send_run(stream, position, first, 9, 40);
+        send_bytes(stream, stop - 8, range_end);
+        idle_core(12);
+        old_state = model.session[s];
+        item = stream.make(rng, first, stop);
+        number = seen_segments;
+        segment_pending = 1;
+        fork
+          begin
+            send(item);
+            segment_pending = 0;
+          end
+        join_none
+        while (seen_segments <= number) @(negedge core_clk);
+        wait_core(offset);
+        // Before the rising edge, never on it, where the monitor and the block would see the reset
+        // on different sides of the edge
+        #(core_period * real'(rng.between(5, 45)) / 100.0);
+        if (core) begin
+          driver_abort = 1;
+          core_rst_n = 0;
+        end else begin
+          fabric_rst_n = 0;
+        end
+        started = $realtime;
+        hold_reset(started);
+        while (segment_pending) @(negedge core_clk);
+        if (core) begin
+          after_core_reset();
+          driver_abort = 0;
+          core_rst_n = 1;
+        end else begin
+          fabric_rst_n = 1;
+        end
+        wait_fabric(10);
+        idle_core(12);
+        if (core) begin
+          ahb_read(session_address(s, 0), word);
+          if (word == stream.seq0 + first) begin
+            kept++;
+            model.session[s] = old_state;
+          end else if (word != stream.seq0 + range_end)
+            fail($sformatf("core reset %0d cycles into a count: expected %08h, neither %08h nor %08h", offset, word,
+                           stream.seq0 + first, stream.seq0 + range_end));
+        end
+        what = $sformatf("fabric reset %0d cycles into a count", offset);
+        if (core) what = $sformatf("core reset %0d cycles into a count", offset);
+        check_session(s, what);
+        if (core) begin
+          // The range write-back may have landed without the session's, so software writes the session
+          old_state = model.session[s];
+          old_state.ranges = 0;
+          write_session(s, old_state);
+          enable_block(1);
+          idle_core(4);
+          position = int'(model.session[s].expected - stream.seq0);
+
+          // A short segment over two markers right after the reset keeps release 1.0's rule
+          marker = quiet_marker(stream, position + 140, 100, 2 * stream.period + 60);
+          stop = marker - rng.between(4, 20);
+          first = stop - rng.between(17, 56);
+          range_end = stretch_end(stream, stop, 2, 30);
+          count_jump(stream, position, first, first, stop, stop - 2, range_end, "short segment after a core reset");
+        end else begin
+          position = int'(model.session[s].expected - stream.seq0);
+        end
+        follow_stream(stream, position, 60);
+      end
+      drain();
+      $display("core reset into a count: %0d sessions kept their old state, %0d took the segment's", kept, 4 - kept);
+    endtask
+
+    // Software places the session at TCP offset at, inside a PDU's data. Two ranges go near it and a
+    // segment that ends at range_end widens the second one, then a 57-byte segment, 16 bytes of it
+    // taken before, consumes the first range and jumps the second.
+    task automatic widened_jump(session_stream stream, ref int position, input int at, input int range_end,
+                                input string what);
+      write_session(stream.session, data_state(stream, at));
+      position = at;
+      send_bytes(stream, at + 1, at + 17);
+      send_bytes(stream, at + 40, at + 56);
+      send_bytes(stream, range_end - 16, range_end);
+      if (!model_has_range(stream, at + 40, range_end)) fail($sformatf("%s: range not widened", what));
+      what = $sformatf("%s, %0d markers", what, stream.markers_touching(at + 41, range_end));
+      count_jump(stream, position, at, at - 16, at + 41, -1, range_end, what);
+    endtask
+
+    // Interval 16 in a PDU of over 2^20 bytes: a 14,640-byte range, then a stretch to the window edge
+    task automatic count_long_stretches();
+      session_stream stream;
+      int position;
+      int at;
+      string what;
+      marker_stream(16, 1050000, 300, 600, 1051000, stream);
+      at = stream.header_stop[0] + 300;
+      while (stream.inside_marker(at)) at++;
+      write_session(stream.session, data_state(stream, at));
+      position = at;
+      what = $sformatf("14,640-byte range, %0d markers", stream.markers_touching(at + 80, at + 80 + 14640));
+      count_jump(stream, position, at, at, at + 80, at + 80, at + 80 + 14640, what);
+      send_run(stream, position, position + 300, 9, 40);
+      position += 300;
+
+      at = stream.header_first[1] - int'(WINDOW) - rng.between(40, 120);
+      while (stream.inside_marker(at) || stream.inside_marker(at + 41)) at--;
+      widened_jump(stream, position, at, at + int'(WINDOW), "stretch to the window edge");
+      follow_stream(stream, position, 200);
+    endtask
+
+    // Interval 65535: stretches of one marker cut at the start and of none, three markers with the
+    // last cut at the end, and a stretch to the window edge across the sequence wrap
+    task automatic count_wide_interval();
+      session_stream stream;
+      int position;
+      int marker;
+      int at;
+      marker_stream(65535, 1050000, 300, 600, 1051000, stream);
+      marker = marker_from(stream, 2 * stream.period + 2000);
+
+      at = marker - 100;
+      write_session(stream.session, data_state(stream, at));
+      position = at;
+      count_jump(stream, position, at, at, marker + 4, marker + 2, marker + 150, "interval 65535, marker cut at the start");
+      at = position + 40;
+      count_jump(stream, position, at, at, at + 64, at + 20, at + 360, "interval 65535, no marker");
+
+      at = marker - 2 * stream.period - 500;
+      widened_jump(stream, position, at, marker + 3, "interval 65535, last marker cut");
+      send_run(stream, position, position + 200, 9, 40);
+      position += 200;
+      idle_core(12);
+      check_session(stream.session, "after the cut marker at interval 65535");
+
+      at = stream.header_first[1] - int'(WINDOW) - rng.between(40, 120);
+      while (stream.inside_marker(at) || stream.inside_marker(at + 41)) at--;
+      stream.seq0 = 32'(0) - 32'(at + int'(WINDOW) / 2);
+      widened_jump(stream, position, at, at + int'(WINDOW), "stretch to the window edge across the sequence wrap");
+      follow_stream(stream, position, 200);
+    endtask
+
+    // Multi-marker stretches across the sequence wrap, one with the wrap inside a marker
+    task automatic count_wrap();
+      session_stream stream;
+      int position;
+      marker_stream(16, 0, 400, 900, 8000, stream);
+      position = 0;
+      follow_stream(stream, position, 60);
+      for (int trial = 0; trial < 2; trial++) begin
+        int marker;
+        int stop;
+        int first;
+        int range_end;
+        string what;
+        marker = quiet_marker(stream, position + 140, 100, 4 * stream.period);
+        stop = marker - rng.between(4, 20);
+        first = stop - rng.between(57, 90);
+        range_end = marker + 3 * stream.period + 30;
+        what = "stretch across the sequence wrap";
+        stream.seq0 = 32'(0) - 32'(stop + 100);
+        if (trial == 1) begin
+          what = "sequence wrap inside a marker";
+          stream.seq0 = 32'(0) - 32'(marker + stream.period + 3);
+        end
+        write_session(stream.session, data_state(stream, position));
+        count_jump(stream, position, first, first, stop, stop, range_end, what);
+        follow_stream(stream, position, 60);
+      end
+    endtask
+
+    task automatic marker_stream_with(int interval, stream_options options, int length, output session_stream stream);
+      stream = new_stream(pick_session(), rng.chance(50), rng.chance(50), 1, interval);
+      // Header starts lie on 4-byte steps of the iSCSI stream, so a phase on the same step lets a
+      // header start right after a marker
+      stream.phase = stream.phase / 4 * 4;
+      stream.build(rng, options, length);
+      streams.push_back(stream);
+      load_stream(stream);
+      write_lun_mask(stream.connection.initiator, {rng.next(), rng.next()} | 64'hFFFF_0000_FFFF_0000);
+    endtask
+
+    // A range wholly inside the marker that cuts the segment end, so the stretch holds marker bytes
+    // alone. A header open at the jump is lost all the same, whether the segment opened it in its
+    // last beat or an earlier segment did. Counted segments and short ones alternate.
+    task automatic count_inside_marker();
+      stream_options options;
+      session_stream stream;
+      int position;
+      options = new();
+      options.data_min = 20;
+      options.data_max = 100;
+      options.zero_data_percent = 0;
+      options.ahs_percent = 60;
+      options.ahs_max = 40;
+      marker_stream_with(16, options, 16000, stream);
+      position = 0;
+      for (int trial = 0; trial < 6; trial++) begin
+        int kind;
+        int header;
+        int marker;
+        int cut;
+        int stop;
+        int first;
+        int range_end;
+        bit counted;
+        longint lost;
+        string what;
+        kind = trial / 2;
+        counted = trial % 2 == 0;
+        header = -1;
+        marker = -1;
+
+        // Header start 1 to 7 bytes before a marker, AHS header with a marker in its middle, or data
+        if (kind == 2) begin
+          marker = marker_from(stream, position + 300);
+          while (stream.header_touching(marker - 1, marker) || stream.header_touching(marker + 8, marker + 9))
+            marker += stream.period;
+          if (marker + 400 > stream.tcp.size()) marker = -1;
+        end else begin
+          foreach (stream.header_first[h]) begin
+            int start;
+            start = stream.header_first[h];
+            if (start < position + 300 || marker >= 0) continue;
+            if (kind == 0 && marker_from(stream, start) - start < 8) begin
+              header = start;
+              marker = marker_from(stream, start);
+            end
+            if (kind == 1 && stream.header_stop[h] - start >= 130 &&
+                marker_from(stream, start + 70) + 16 <= stream.header_stop[h]) begin
+              header = start;
+              marker = marker_from(stream, start + 70);
+            end
+          end
+        end
+        if (marker < 0) begin
+          fail($sformatf("stream too short for the ranges inside a marker, case %0d", trial));
+          return;
+        end
+
+        // An opened header must start in the segment's last beat
+        cut = kind == 0 ? rng.between(1, 8 - (marker - header)) : rng.between(1, 7);
+        stop = marker + cut;
+        first = stop - (counted ? 64 : 16);
+        if (kind == 1) first = counted ? header + rng.between(1, 8) : stop - rng.between(16, 40);
+        range_end = rng.between(stop + 1, marker + 8);
+        what = kind == 0 ? "header opened in the last beat" : kind == 1 ? "header opened by an earlier segment" :
+               "no header open";
+        what = $sformatf("range inside a marker, %s, %0d-byte segment", what, stop - first);
+        skip_to(stream, position, (kind == 1 ? header : first) - 20);
+        lost = model.reason_count[REASON_LOST_HEADER];
+        count_jump(stream, position, first, first, stop, stop - rng.between(0, cut), range_end, what);
+        lost = model.reason_count[REASON_LOST_HEADER] - lost;
+        if (lost != (kind < 2) || model.session[stream.session].sync != (kind == 2) || !model.session[stream.session].lattice)
+          fail($sformatf("%s: model gives %0d lost headers, sync %0d lattice %0d", what, lost,
+                         model.session[stream.session].sync, model.session[stream.session].lattice));
+        follow_stream(stream, position, 60);
+        idle_core(12);
+        check_session(stream.session, $sformatf("after a %s", what));
+      end
+    endtask
+
+    // Interval 16 and PDUs of at most 64 bytes, so a header starts between any two markers. A jump
+    // of a segment of 57 bytes or more loses a header and ends 1 to 7 bytes into a marker, over that
+    // marker alone and over two. The cut marker is not read, so the session stays out of sync up to
+    // the next one and reports no header in between. Then a jump to inside the marker right before a
+    // header, with no header open, loses nothing.
+    task automatic count_cut_resync();
+      stream_options options;
+      session_stream stream;
+      session_t state;
+      int position;
+      longint lost;
+      options = new();
+      options.data_min = 1;
+      options.data_max = 8;
+      options.zero_data_percent = 30;
+      options.ahs_percent = 0;
+      marker_stream_with(16, options, 12000, stream);
+      position = 0;
+      for (int trial = 0; trial < 14; trial++) begin
+        int cut;
+        int held;
+        int marker;
+        int stop;
+        int first;
+        string what;
+        cut = trial / 2 + 1;
+        held = 2 - trial % 2;
+        marker = marker_from(stream, position + 300);
+        stop = marker - stream.period - rng.between(10, 30);
+        // Over the cut marker alone the jump is exact under either rule, from a header start or
+        // just before one
+        if (held == 1) begin
+          int header;
+          header = marker - stream.period + 8;
+          foreach (stream.header_first[h]) if (stream.header_first[h] < marker) header = stream.header_first[h];
+          stop = header - rng.between(0, 8);
+          if (stop < marker - stream.period + 8) stop = marker - stream.period + 8;
+        end
+        first = stop - rng.between(57, 80);
+        what = $sformatf("lost header, jump over %0d markers, %0d bytes into the last", held, cut);
+        lost = model.reason_count[REASON_LOST_HEADER];
+        count_jump(stream, position, first, first, stop, stop - rng.between(0, 8), marker + cut, what);
+        state = model.session[stream.session];
+        if (model.reason_count[REASON_LOST_HEADER] != lost + 1 || state.sync || !state.lattice ||
+            state.next_marker != stream.seq0 + marker)
+          fail($sformatf("%s: model gives %0d lost headers, sync %0d lattice %0d next marker %08h", what,
+                         model.reason_count[REASON_LOST_HEADER] - lost, state.sync, state.lattice, state.next_marker));
+
+        send_run(stream, position, marker + stream.period, 9, 40);
+        position = marker + stream.period;
+        idle_core(12);
+        check_session(stream.session, $sformatf("%s, up to the next marker", what));
+        if (model.session[stream.session].sync) fail($sformatf("%s: model reads the cut marker", what));
+        follow_stream(stream, position, 60);
+        idle_core(12);
+        check_session(stream.session, $sformatf("%s, past the next marker", what));
+        if (!model.session[stream.session].sync) fail($sformatf("%s: model does not resync", what));
+      end
+
+      for (int trial = 0; trial < 4; trial++) begin
+        int header;
+        int marker;
+        int stop;
+        int first;
+        int range_end;
+        string what;
+        header = -1;
+        foreach (stream.header_first[h])
+          if (header < 0 && stream.header_first[h] >= position + 200 && stream.marker_at(stream.header_first[h] - 8) &&
+              !stream.marker_at(stream.header_first[h] - 9))
+            header = stream.header_first[h];
+        if (header < 0) begin
+          fail("no header right after a marker");
+          return;
+        end
+        marker = header - 8;
+        stop = marker + rng.between(1, 7);
+        first = stop - (trial % 2 == 0 ? 64 : 24);
+        range_end = trial < 2 ? marker + 8 : rng.between(stop + 1, marker + 7);
+        what = $sformatf("range inside the marker before a header, %0d-byte segment", stop - first);
+        lost = model.reason_count[REASON_LOST_HEADER];
+        count_jump(stream, position, first, first, stop, stop, range_end, what);
+        state = model.session[stream.session];
+        if (model.reason_count[REASON_LOST_HEADER] != lost || !state.sync || state.open || state.remaining != 0)
+          fail($sformatf("%s: model sync %0d open %0d remaining %0d", what, state.sync, state.open, state.remaining));
+        follow_stream(stream, position, 60);
+      end
+    endtask
+
+    // Back-to-back segments of many sessions, each jumping ranges of several markers. Every third
+    // jump covers a header start and loses it, and the session regains sync at a marker before its
+    // next jump. No cycle forms two verdicts, so every beat must be taken at once and every verdict
+    // must leave 6 cycles after its beat, a lost header 6 cycles after the segment's last beat.
+    task automatic count_stream(int count, int rounds);
+      session_stream group[$];
+      int position[$];
+      int stage[$];
+      int fill_first[$];
+      int fill_stop[$];
+      int range_end[$];
+      bit losing[$];
+      int left;
+      int lost;
+      int stall_percent;
+      int gap_percent;
+      for (int i = 0; i < count; i++) begin
+        session_stream stream;
+        marker_stream(rng.between(16, 20), 0, 300, 700, 600 * rounds + 1200, stream);
+        group.push_back(stream);
+        position.push_back(0);
+        stage.push_back(0);
+        fill_first.push_back(0);
+        fill_stop.push_back(0);
+        range_end.push_back(0);
+        losing.push_back(0);
+      end
+      lost = 0;
+      lost_measured = 0;
+      stall_percent = vrd_stall_percent;
+      gap_percent = beat_gap_percent;
+      vrd_stall_percent = 0;
+      beat_gap_percent = 0;
+      idle_core(READY_SETTLE);
+      measured_beats = 0;
+      max_latency = 0;
+      first_measured = -1;
+      last_measured = -1;
+      measure_beats = 1;
+      full_rate = 1;
+
+      left = count * rounds;
+      while (left > 0) begin
+        int i;
+        session_stream stream;
+        do i = rng.below(count); while (stage[i] >= 3 * rounds);
+        stream = group[i];
+        case (stage[i] % 3)
+          0: begin
+            // A range of 200 to 280 bytes in a PDU's data, or one of 190 to 290 bytes over a header
+            // start, and the segment that will reach into it
+            int gap;
+            int range_first;
+            losing[i] = (i + stage[i] / 3) % 3 == 1;
+            gap = data_gap(stream, position[i] + 150, losing[i] ? 320 : 340);
+            if (gap < 0) begin
+              fail("stream too short for the sustained count");
+              left -= rounds - stage[i] / 3;
+              stage[i] = 3 * rounds;
+              continue;
+            end
+            range_first = gap + rng.between(20, 40);
+            range_end[i] = range_first + rng.between(200, 280);
+            if (losing[i]) begin
+              int header;
+              header = stream.header_at_or_after(gap);
+              range_first = header - rng.between(150, 190);
+              range_end[i] = header + rng.between(40, 100);
+            end
+            fill_stop[i] = range_first + rng.between(0, 12);
+            fill_first[i] = fill_stop[i] - rng.between(57, 120);
+            if (stream.markers_touching(fill_stop[i], range_end[i]) < 2) fail("sustained count: stretch of one marker");
+            send_bytes(stream, range_first, range_end[i]);
+            stage[i]++;
+          end
+          1: begin
+            // In order up to the segment, in pieces of 9 bytes or more
+            int size;
+            size = rng.between(9, 64);
+            if (fill_first[i] - position[i] < size + 9) size = fill_first[i] - position[i];
+            send_bytes(stream, position[i], position[i] + size);
+            position[i] += size;
+            if (position[i] == fill_first[i]) stage[i]++;
+          end
+          default: begin
+            session_t state;
+            if (!model.session[stream.session].sync) fail("sustained count: session out of sync before its jump");
+            send_bytes(stream, fill_first[i], fill_stop[i]);
+            position[i] = range_end[i];
+            state = model.session[stream.session];
+            if (state.expected != stream.seq0 + range_end[i] || state.sync == losing[i] || !state.lattice)
+              fail($sformatf("sustained count: jump of session %0d, lost header planned %0d, model sync %0d lattice %0d",
+                             stream.session, losing[i], state.sync, state.lattice));
+            lost += losing[i];
+            stage[i]++;
+            left = left - 1;
+          end
+        endcase
+        if (segment_verdicts > 1) fail("sustained count: a segment with more than one verdict");
+      end
+
+      measure_beats = 0;
+      drain();
+      full_rate = 0;
+      $display("sustained count: %0d beats in %0d cycles, largest verdict latency %0d, %0d lost headers (%0d timed)",
+               measured_beats, last_measured - first_measured + 1, max_latency, lost, lost_measured);
+      if (measured_beats != last_measured - first_measured + 1) fail("sustained count: beat rate below 100%");
+      if (lost == 0 || lost_measured != lost) fail("sustained count: lost headers not all timed");
+      vrd_stall_percent = stall_percent;
+      beat_gap_percent = gap_percent;
+      foreach (group[i]) check_session(group[i].session, "sustained count");
+    endtask
+
+    task automatic marker_count();
+      session_stream stream;
+      int position;
+      marker_stream(16, 0, 400, 900, 160000, stream);
+      position = 0;
+      count_stretches(stream, position);
+      count_header_cases(stream, position);
+      count_lengths(stream, position);
+      count_framing(stream, position);
+      count_then_next(stream, position);
+      drain();
+      count_session_write(stream, position);
+      count_resets(stream, position);
+      drain();
+      count_long_stretches();
+      count_wide_interval();
+      count_wrap();
+      count_inside_marker();
+      count_cut_resync();
+      drain();
+      check_counters("marker count");
+      count_stream(12, 4);
+      check_counters("sustained count");
+    endtask
+
     task automatic test_markers();
       stream_options options;
       session_stream stream;
@@ -2301,12 +3284,14 @@ module congaree_ice_tb;
       for (int i = 14; i < 18; i++) send_index(stream, i);
       drain();
       check_session(stream.session, "after the seven-marker jump");
-      if (model.session[stream.session].lattice) fail("model keeps the lattice after the seven-marker jump");
+      if (!model.session[stream.session].lattice) fail("model loses the lattice at the seven-marker jump");
       restart = stream.header_at_or_after(stream.cut[18]);
       write_session(stream.session, stream.resume_state(restart));
       send_run(stream, restart, restart + 6000, 200, 1460);
       drain();
       check_counters("markers");
+
+      marker_count();
     endtask
 
     // Back-to-back two-beat segments of one session where the first changes the open header

@@ -430,8 +430,9 @@ package reference_model_pkg;
       end
     endfunction
 
-    // Jump over a consumed range that ends past expected
-    function void jump(int s, connection_t entry, logic [31:0] target, int segment_number, int beat);
+    // Jump over a consumed range that ends past expected. Without an exact count, a stretch over two
+    // or more markers loses the lattice.
+    function void jump(int s, connection_t entry, logic [31:0] target, bit exact, int segment_number, int beat);
       logic [31:0] origin;
       logic [31:0] stretch;
       logic [31:0] marker;
@@ -456,12 +457,12 @@ package reference_model_pkg;
           marker_count++;
           marker_bytes += last - first;
           marker = marker + period;
-          if (marker_count > 2) break;
+          if (marker_count > 2 && !exact) break;
         end
       end
 
       marker_seen[s] = 0;
-      if (marker_count >= 2) begin
+      if (marker_count >= 2 && !exact) begin
         session[s].lattice = 0;
         if (session[s].sync) add_verdict(s, origin, REASON_LOST_HEADER, segment_number, beat);
         leave_sync(s);
@@ -469,9 +470,10 @@ package reference_model_pkg;
         return;
       end
 
+      // A header open at the jump is lost, also over a stretch of marker bytes alone
       iscsi_bytes = stretch - marker_bytes;
       if (session[s].sync) begin
-        if (session[s].open ? iscsi_bytes != 0 : session[s].remaining < iscsi_bytes) begin
+        if (session[s].open || session[s].remaining < iscsi_bytes) begin
           add_verdict(s, origin, REASON_LOST_HEADER, segment_number, beat);
           leave_sync(s);
         end else begin
@@ -484,7 +486,7 @@ package reference_model_pkg;
           session[s].next_marker = session[s].next_marker + period;
     endfunction
 
-    function void consume_ranges(int s, connection_t entry, int segment_number, int beat);
+    function void consume_ranges(int s, connection_t entry, bit exact, int segment_number, int beat);
       forever begin
         int pick;
         logic [31:0] behind;
@@ -500,7 +502,7 @@ package reference_model_pkg;
         end
         if (pick < 0) return;
         if (seq_before(session[s].expected, range_end[pick][s]))
-          jump(s, entry, range_end[pick][s], segment_number, beat);
+          jump(s, entry, range_end[pick][s], exact, segment_number, beat);
         range_start[pick][s] = 0;
         range_end[pick][s] = 0;
       end
@@ -619,6 +621,7 @@ package reference_model_pkg;
       logic [31:0] stop;
       int seen;
       int end_beat;
+      bit exact;
 
       seq = item.seq;
       stop = item.seq + length;
@@ -650,6 +653,8 @@ package reference_model_pkg;
 
       seen = session[s].expected - seq;
       opened_now[s] = 0;
+      // Segments of 57 bytes or more whose beats agree with seg_len count every marker of a jump
+      exact = entry.markers && session[s].lattice && item.len >= 57 && item.beats == item.beats_needed();
       if (evicted[s]) begin
         add_verdict(s, seq, REASON_LOST_HEADER, segment_number, seen / 8);
         leave_sync(s);
@@ -657,7 +662,7 @@ package reference_model_pkg;
       for (int k = seen; k < length; k++)
         process_byte(s, entry, seq + k, item.payload[k], segment_number, k / 8);
       session[s].expected = stop;
-      consume_ranges(s, entry, segment_number, end_beat);
+      consume_ranges(s, entry, exact, segment_number, end_beat);
       settle_slot(s);
     endfunction
 

@@ -58,6 +58,7 @@ package stream_gen_pkg;
   endclass
 
   class stream_options;
+    int first_data;
     int data_min;
     int data_max;
     int zero_data_percent;
@@ -71,6 +72,7 @@ package stream_gen_pkg;
     int bad_marker_percent;
 
     function new();
+      first_data = 0;
       data_min = 1;
       data_max = 64;
       zero_data_percent = 20;
@@ -238,6 +240,8 @@ package stream_gen_pkg;
       ahs_words = rng.chance(opt.ahs_percent) ? rng.between(1, opt.ahs_max) : 0;
       if (rng.chance(opt.zero_data_percent)) data_segment_length = 0;
       else data_segment_length = rng.between(opt.data_min, opt.data_max);
+      // One long first PDU, for stretches of up to 2^20 bytes without a header
+      if (opt.first_data > 0 && header_bad_digest.size() == 0) data_segment_length = opt.first_data;
 
       for (int i = 0; i < 48; i++) pdu.push_back(rng.octet());
       pdu[0] = opcode;
