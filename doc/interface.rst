@@ -25,7 +25,7 @@ Every port is synchronous to ``core_clk`` unless the table says otherwise. Input
    * - ``fabric_clk``
      - in
      - 1
-     - AHB clock, 100 MHz, asynchronous to ``core_clk``
+     - AHB clock, 50 to 100 MHz, asynchronous to ``core_clk``
    * - ``test_clk``
      - in
      - 1
@@ -158,19 +158,21 @@ Segment stream
 
 A beat is transferred on a rising edge of ``core_clk`` where ``seg_valid`` and ``seg_ready`` are both 1. The first beat of a segment carries its descriptor (``seg_src_ip`` to ``seg_len``), which is ignored on later beats. Payload byte k of the segment is in beat k / 8, byte lane k mod 8, so a segment of ``seg_len`` bytes has ``ceil(seg_len / 8)`` beats and ``seg_last`` on the last of them. Lanes past the payload in the last beat are ignored. ``seg_valid`` may fall between beats of a segment.
 
-``seg_ready`` is 0 while the core domain is in reset and for the two cycles after, while the enable bit in ``CONTROL`` is 0, while ``mbist_en`` is 1, for exactly one cycle after the transfer of a one-beat segment, and while the verdict queue lacks room. A segment's first beat is never taken in the cycle right after a one-beat segment's beat.
+``seg_ready`` is 0 from the assertion of a core reset until the third rising ``core_clk`` edge after its release, while the enable bit in ``CONTROL`` is 0, while ``mbist_en`` is 1, for exactly one cycle after the transfer of a one-beat segment, and while the verdict queue lacks room. A segment's first beat is never taken in the cycle right after a one-beat segment's beat.
 
 Queue room. The block keeps a place in the 13-verdict queue (see Verdicts) for every verdict that the beats already taken can still give. Because ``seg_ready`` is registered, it also keeps two places for a beat in the next cycle. At every edge it adds up
 
 * the verdicts formed before that edge and not transferred at or before it,
-* a reserve for each beat transferred at that edge or at one of the five edges before it, and for a one-beat segment also at the sixth. The reserve is none for a discarded beat, two for any other beat that has ``seg_last`` or detects a framing error, and one for the rest,
+* a reserve for each beat transferred at that edge or at one of the five edges before it, and for a segment's first beat that has ``seg_last`` or detects a framing error also at the sixth. The reserve is none for the beats after a framing segment's detection beat, two for any other beat that has ``seg_last`` or detects a framing error (the detection beat itself among them), and one for the rest,
 * two for the next beat,
 
 and ``seg_ready`` is 1 in the next cycle only while the sum is at most 13. Under a ``vrd_ready`` stall the block therefore takes one-beat segments of one verdict each until 12 verdicts wait, and not a 13th, because a one-beat segment can give two.
 
+A verdict counts as formed on the fifth edge after the transfer of the beat that causes it: the beat in which its header ends or is lost, a framing segment's detection beat for its segment-end verdicts, and otherwise the segment's last beat. A one-beat segment's lost-header verdict at a jump is formed on the sixth.
+
 With ``vrd_ready`` held at 1 and no verdict waiting, a stream of two-beat segments adds up to at most 11, so a stream of segments of two beats or more is taken at one beat per cycle. Verdicts wait only after a cycle that forms two of them, and only one kind of segment of two beats or more gives more verdicts than it has beats. It is a two-beat segment whose first beat completes its session's open header and whose second beat has a framing error and reaches an out-of-order range that holds the next header's start. It gives three verdicts (the completed header, the lost header and the framing error), and each such segment in a stream leaves one more verdict waiting. Six of them in a row are taken at one beat per cycle. From the sixth on, ``seg_ready`` is 0 in the cycle after the last beat of each, so a longer run of them is taken at two beats in three cycles, and ``seg_ready`` stays 1 again once the waiting verdicts have drained. No verdict is lost at any rate.
 
-Framing. A segment whose ``seg_len`` is 0, or whose ``seg_last`` comes on another beat than beat ``ceil(seg_len / 8) - 1``, has a framing error. It is found at the detection beat: the beat with ``seg_last`` when that comes early, or beat ``ceil(seg_len / 8) - 1`` when ``seg_last`` is missing there (``seg_len`` of 0 is found on the first beat). The bytes of beats before the detection beat are processed as usual. The detection beat and all later beats up to and including ``seg_last`` are taken from the port and discarded. The segment is then handled as a segment of the bytes of its earlier beats (up to ``seg_len``), so it can still be a duplicate, in order or out of order. It gets one verdict with reason framing, after any verdicts of its earlier beats, and its session (when the lookup hit) leaves sync.
+Framing. A segment whose ``seg_len`` is 0, or whose ``seg_last`` comes on another beat than beat ``ceil(seg_len / 8) - 1``, has a framing error. It is found at the detection beat: the beat with ``seg_last`` when that comes early, or beat ``ceil(seg_len / 8) - 1`` when ``seg_last`` is missing there (``seg_len`` of 0 is found on the first beat). The bytes of beats before the detection beat are processed as usual. The detection beat and all later beats up to and including ``seg_last`` are taken from the port and discarded. The segment is then handled as a segment of the bytes of its earlier beats (up to ``seg_len``), so it can still be a duplicate, in order or out of order. It gets one verdict with reason framing, after any verdicts of its earlier beats, and its session (when the lookup hit) leaves sync. A framing segment that hits a connection and keeps no bytes is otherwise ignored and counted in ``CNT_IGNORED``. A header open at the detection beat gets no verdict of its own.
 
 Connection lookup
 -----------------
@@ -227,7 +229,7 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 31:0
      - ``expected``: sequence number of the next in-order byte
    * - 63:32
-     - ``remaining``: iSCSI bytes from ``expected`` to the next header (bits 56:32; bits 63:57 are 0) while ``open`` is 0; the running CRC32C of the open header while ``open`` is 1
+     - ``remaining``: iSCSI bytes from ``expected`` to the next header (bits 56:32; bits 63:57 are 0) while ``open`` is 0. While ``open`` is 1, the CRC32C register of the open header before the final XOR, over every header byte taken so far, digest bytes included
    * - 95:64
      - ``next_marker``: sequence number of the first byte of the next marker (the marker that contains ``expected``, if any)
    * - 111:96
@@ -235,7 +237,7 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 122:112
      - ``header_bytes``: bytes of the open header taken so far (0 when ``open`` is 0)
    * - 123
-     - reserved, 0
+     - reserved, written 0
    * - 124
      - ``sync``: the position of the next header is known
    * - 125
@@ -243,11 +245,11 @@ Each of the 512 sessions has a 128-bit state entry, written by software to start
    * - 126
      - ``lattice``: ``next_marker`` is valid
    * - 127
-     - reserved, reads 0
+     - reserved, written 0
 
 To start a session, software writes ``expected`` as the sequence number of the first byte of the first PDU, ``remaining`` 0, ``sync`` 1, ``open`` 0, ``header_bytes`` 0 and, for a stream with markers, ``interval``, ``next_marker`` and ``lattice`` 1. A session write also clears the session's out-of-order ranges and frees its straddle slot (see Races). The ranges are cleared by a flag per session beside the range macros, so the write never waits for them.
 
-While ``sync`` is 0, ``remaining`` and ``header_bytes`` hold the tracker's marker search (a partly read marker and its flags) and read back with no defined value. No header is open while ``sync`` is 0. A session written with ``sync`` 0 and ``open`` 1 has ``open`` cleared by its next segment, and a marker that restores sync finds the next header from its own value alone.
+While ``sync`` is 0, ``remaining`` and ``header_bytes`` hold the tracker's marker search (a partly read marker and its flags) and read back with no defined value. No header is open while ``sync`` is 0. A session written with ``sync`` 0 and ``open`` 1 has ``open`` cleared by its next segment, and a marker that restores sync finds the next header from its own value alone. A session written with ``sync`` 1 and ``open`` 1 has its header lost like an evicted one (see Headers across segments).
 
 The iSCSI stream
 ----------------
@@ -265,7 +267,7 @@ Markers. With ``markers`` set, an 8-byte marker starts every ``4 * interval + 8`
 
 In-order processing. When a segment covers ``expected``, its bytes from ``expected`` on are processed in order. While ``sync`` is 1 and ``remaining`` is 0 a header starts at the next iSCSI byte. Once the header has ended, the tracker sets ``remaining`` to the PDU's data length and decrements it by every later iSCSI byte. Headers are found and reported in stream order.
 
-Loss of sync. A session leaves sync on a header digest error, on a framing error and on a lost header. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. A marker is read only when all eight of its bytes are taken in order, in one segment or across in-order segments. A marker that a jump cuts is not read, and the search goes on at the next one. Without markers, only a session write restores sync.
+Loss of sync. A session leaves sync on a header digest error, on a framing error and on a lost header. A lost-header verdict is given only by a session in sync, so a session already out of sync gives none and loses nothing more. Out of sync, nothing is parsed, but ``expected``, ``next_marker`` and the ranges follow the stream as usual. With ``markers`` and ``lattice`` set, the first marker whose two copies are equal sets ``remaining`` to its value and ``sync`` to 1. A marker is read only when all eight of its bytes are taken in order, in one segment or across in-order segments. A marker that a jump cuts is not read, and the search goes on at the next one. A marker that the session was taking when it lost sync may be read or not; which is free. Without markers, only a session write restores sync.
 
 Segments against the stream
 ---------------------------
@@ -291,9 +293,9 @@ Out-of-order ranges. Each session has ``OOO_RANGES`` ranges ``[start, end)``. An
 
 When in-order processing of a segment leaves ``expected`` at or after the start of a range, the range is consumed. If the range ends after the new ``expected``, the tracker jumps: ``expected`` becomes the range's end, and the iSCSI bytes between the two (range bytes less marker bytes) are taken from ``remaining``. If the next header starts inside that stretch, or a header is open at the jump, the header could not be inspected: one lost-header verdict is given with ``vrd_offset`` equal to the sequence number where the stretch begins, and the session leaves sync. A range that ends at or before the new ``expected`` is freed with no jump. Ranges are consumed in order of their start, so a segment can consume more than one. A range never outlives the stream position that passes it.
 
-Marker count at a jump. With ``markers`` and ``lattice`` set, a jump made by an in-order segment of 57 bytes or more without a framing error counts the marker bytes of the stretch exactly, however many markers it holds. The stretch runs from the new ``expected`` to the range's end, at most 2^20 bytes, and a marker cut at either end counts with its bytes inside the stretch. After the jump ``next_marker`` is the marker that contains the range's end, or else the first one after it, and ``lattice`` stays 1. Lost-header verdicts follow the rule above with the counted stretch.
+Marker count at a jump. With ``markers`` and ``lattice`` set, a jump made by an in-order segment without a framing error whose last beat is transferred seven or more edges after its first (every segment of 57 bytes or more) counts the marker bytes of the stretch exactly, however many markers it holds. The stretch runs from the new ``expected`` to the range's end, at most 2^20 bytes, and a marker cut at either end counts with its bytes inside the stretch. After the jump ``next_marker`` is the marker that contains the range's end, or else the first one after it, and ``lattice`` stays 1. Lost-header verdicts follow the rule above with the counted stretch.
 
-The count takes a fixed time from the segment's lookup, which eight beats cover. A shorter segment, or one with a framing error, counts exactly only a stretch that holds at most one marker, as release 1.0 did. Its jump over a stretch with two or more markers clears ``lattice``, gives one lost-header verdict as above when the session is in sync, and leaves sync, and the session stays out of sync until software writes it. A retransmitted full-size segment (1,460 bytes) always gets the exact count.
+The count takes a fixed time from the segment's first beat. A segment whose last beat comes earlier, or one with a framing error, counts exactly only a stretch that holds at most one marker, as release 1.0 did. Its jump over a stretch with two or more markers clears ``lattice``, gives one lost-header verdict as above when the session is in sync, and leaves sync, and the session stays out of sync until software writes it. A retransmitted full-size segment (1,460 bytes) always gets the exact count.
 
 The count assumes the marker lattice that the session holds, so software writes ``next_marker`` as the marker that contains ``expected`` or the first one after it, never more than one period away.
 
@@ -336,13 +338,13 @@ A verdict is transferred on a rising edge where ``vrd_valid`` and ``vrd_ready`` 
 
 Every reason but pass has ``vrd_drop`` 1. For a found header the checks are made in this order and the first that fails gives the reason: digest, opcode, LUN format, LUN masked. ``vrd_opcode``, ``vrd_lun``, ``vrd_itt`` and ``vrd_length`` carry the header's fields for reasons 0, 1, 2, 3 and 7, and are 0 for reasons 4, 5 and 6.
 
-Opcodes that an initiator sends: 0x00 (NOP-Out), 0x01 (SCSI Command), 0x02 (Task Management), 0x03 (Login), 0x04 (Text), 0x05 (Data-Out), 0x06 (Logout) and 0x10 (SNACK). Bit 6 of byte 0 (immediate) is not part of the opcode.
+Opcodes that an initiator sends: 0x00 (NOP-Out), 0x01 (SCSI Command), 0x02 (Task Management), 0x03 (Login), 0x04 (Text), 0x05 (Data-Out), 0x06 (Logout) and 0x10 (SNACK). The vendor-specific 0x1c to 0x1e are not among them (reason 7). Bit 6 of byte 0 (immediate) is not part of the opcode.
 
 LUN checks apply to opcodes 0x01, 0x02 and 0x05. Header bytes 8 to 15 hold the LUN. Bits 7:6 of byte 8 give the addressing method: with 00 the LUN is byte 9 and bits 5:0 of byte 8 must be 0, with 01 the LUN is bits 5:0 of byte 8 and byte 9. Any other method, a nonzero byte in 10 to 15, a nonzero bus field under method 00, or a LUN of 64 or above is a LUN format error. A well-formed LUN n is masked when bit n of the initiator's 64-bit mask row is 0.
 
 ``vrd_offset`` is the sequence number of the header's first byte for reasons 0 to 3 and 7. For no connection and framing it is ``seg_seq``. For a lost header it is the sequence number given in the rule that caused it.
 
-Latency. A verdict for a header that ends in beat j of a segment is offered at most 6 cycles after the edge that transferred beat j, with ``vrd_ready`` at 1 and an empty queue. Framing, no-connection and lost-header verdicts at a jump follow the segment's last beat with the same bound. The verdict queue holds 13 verdicts (a holding register and 12 entries) and is bypassed when empty, so a verdict is offered on the port in the cycle it is formed.
+Latency. A verdict for a header that ends in beat j of a segment is offered at most 6 cycles after the edge that transferred beat j, with ``vrd_ready`` at 1 and an empty queue. Framing, no-connection and lost-header verdicts at a jump follow the segment's last beat with the same bound. A one-beat segment's lost-header verdict at a jump is offered at most 7 cycles after its beat. The verdict queue holds 13 verdicts (a holding register and 12 entries) and is bypassed when empty, so a verdict is offered on the port in the cycle it is formed.
 
 Headers across segments
 -----------------------
@@ -376,11 +378,15 @@ Requests that meet on one resource resolve as follows.
      - the segment sees the old or the new entry; which one is free
    * - counter read and a counted event on the same edge
      - the read returns the value before or after the event; which one is free
+   * - ``CONTROL`` clear and a counted event on the same edge
+     - the event is counted before or after the clear; which one is free
+   * - connection write that changes ``header_digest`` or ``data_digest`` while a header of its session is open
+     - that header's length, digest check and data length each follow the old or the new flags; which is free
 
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit transfers (``ahb_hsize`` 2) with ``ahb_haddr`` word-aligned. Every access crosses into the core domain, so ``ahb_hreadyout`` is 0 for a few cycles per access (at most 16 ``fabric_clk`` cycles while no session write is waiting, see below). An access is answered with the two-cycle ERROR response when its size is not 32 bits, its address is not word-aligned or lies in no region below, it writes a read-only location, or the core domain is in reset. An ERROR write changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every transfer is decoded from its own address, so SEQ and NONSEQ are served alike and ``ahb_htrans[0]`` is not used.
+The slave takes 32-bit transfers (``ahb_hsize`` 2) with ``ahb_haddr`` word-aligned. Every access crosses into the core domain, so ``ahb_hreadyout`` is 0 for a few cycles per access (at most 16 ``fabric_clk`` cycles while no session write is waiting, see below). An access is answered with the two-cycle ERROR response when its size is not 32 bits, its address is not word-aligned or lies in no region below, it writes a read-only location, or the core domain is in reset. An ERROR write changes nothing, apart from a write that a core reset cuts (see Resets). IDLE and BUSY transfers get a zero-wait OKAY. Every transfer is decoded from its own address, so SEQ and NONSEQ are served alike and ``ahb_htrans[0]`` is not used.
 
 Register and table map (byte addresses):
 
@@ -399,7 +405,7 @@ Register and table map (byte addresses):
    * - 0x00004
      - ``CONTROL``
      - RW
-     - bit 0 ``enable`` (reset 0): segments are taken only while 1. Bit 1 ``clear`` (write 1): clears every counter, reads 0
+     - bit 0 ``enable`` (reset 0): segments are taken only while 1. A write of it reaches ``seg_ready`` between its address phase and the second ``core_clk`` edge after its response. Bit 1 ``clear`` (write 1): clears every counter, reads 0
    * - 0x00008
      - ``STATUS``
      - RO
@@ -443,7 +449,7 @@ Register and table map (byte addresses):
 
 The out-of-order ranges are not mapped: the range macros have no free cycle under a stream of one-beat segments, so software could not be given a bounded wait. A session write clears them. Counters are 32 bits and wrap. They count in the core domain and are reset by the core reset.
 
-Wide entries. A write to any word of a table entry but its last goes to a 96-bit staging register, at the position of that word, whatever the entry. A write to the last word (word 3, or word 1 in the LUN mask table) writes the whole entry at once from the staging register and the last word, so the table never holds half an entry. Software writes an entry's words in ascending order. A read returns the word from the table as it is at the read; a read of several words is not atomic against the block's own updates.
+Wide entries. A write to any word of a table entry but its last goes to a 96-bit staging register, at the position of that word, whatever the entry. A write to the last word (word 3, or word 1 in the LUN mask table) writes the whole entry at once from the staging register and the last word, so the table never holds half an entry. Software writes an entry's words in ascending order. Neither reset clears the staging register. A read returns the word from the table as it is at the read; a read of several words is not atomic against the block's own updates.
 
 Session writes wait for the next cycle in which the session table's write port is free, which comes within 4 core cycles. The write is forwarded to segments in flight as in Races.
 
@@ -459,7 +465,7 @@ Resets
    * - reset
      - effect
    * - core
-     - clears the pipeline, verdict queue, pass-through valid, counters, ``CONTROL``, the straddle directory and MBIST. While in reset and for two cycles after, ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0. The AHB slave sees the core reset through a synchronizer: an access whose address phase lies between the assertion and 8 ``fabric_clk`` cycles after the release is answered with ERROR, except that an access the core had already taken before the assertion may end with OKAY. Later accesses are served as usual. SRAM contents are kept: the registers that drive SRAM pins are cleared on a clock edge, not at the assertion itself, so a reset never cuts an SRAM access. A write the slave had sent into the core before the reset is either done in full or not at all
+     - clears the pipeline, verdict queue, pass-through valid, counters, ``CONTROL``, the straddle directory and MBIST. ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0 from the assertion until the third rising ``core_clk`` edge after the release. The AHB slave sees the core reset through a synchronizer: an access whose address phase lies between the assertion and the release is answered with ERROR (except that an access the core had already taken before the assertion may end with OKAY), and one within 8 ``fabric_clk`` cycles after the release is answered with ERROR or served. Later accesses are served as usual. SRAM contents are kept: the registers that drive SRAM pins are cleared on a clock edge, not at the assertion itself, so a reset never cuts an SRAM access. A write the slave had sent into the core before the reset is either done in full or not at all, whatever its response. A header left open in a session entry when the reset clears the straddle directory is lost like an evicted one (see Headers across segments)
    * - fabric
      - clears the AHB slave. While in reset and for two ``fabric_clk`` cycles after, ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0, and transfers are ignored. An access the core had already taken is finished there and its response dropped. The core domain runs on undisturbed
    * - both
@@ -468,7 +474,7 @@ Resets
 Pass-through
 ------------
 
-``pt_out_valid`` is ``pt_in_valid`` one ``core_clk`` cycle later, and is 0 during core reset. ``pt_out_data``, ``pt_out_check`` and ``pt_out_last`` take the input values on every edge where ``pt_in_valid`` is 1 and hold them otherwise.
+``pt_out_valid`` is ``pt_in_valid`` one ``core_clk`` cycle later, and is 0 from the assertion of a core reset until the third rising edge after its release. ``pt_out_data``, ``pt_out_check`` and ``pt_out_last`` take the input values on every edge where ``pt_in_valid`` is 1 and hold them otherwise.
 
 Memory BIST
 -----------
