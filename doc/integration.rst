@@ -139,7 +139,7 @@ The spread across the core registers is 0.45 ns at slow. In ``scan_shift`` a cha
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low. They may be asserted asynchronously, alone or together and at any time, and each must be held low for at least 100 ns (12 ``core_clk`` or 10 ``fabric_clk`` cycles). The block releases each through a two-flop synchronizer in its own domain. While the core domain is in reset and for two cycles after, ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0. While the fabric domain is in reset and for two ``fabric_clk`` cycles after, the slave answers OKAY with zero read data and ignores transfers. The full rules are in the interface specification, section Resets.
+``core_rst_n`` and ``fabric_rst_n`` are active low. They may be asserted asynchronously, alone or together and at any time, and each must be held low for at least 100 ns (12 ``core_clk`` cycles, and 5 to 10 ``fabric_clk`` cycles at 50 to 100 MHz). The block releases each through a two-flop synchronizer in its own domain. ``seg_ready``, ``vrd_valid`` and ``pt_out_valid`` are 0 from the assertion of a core reset until the third rising ``core_clk`` edge after the release. While the fabric domain is in reset and for two ``fabric_clk`` cycles after, the slave answers OKAY with zero read data and ignores transfers. The full rules are in the interface specification, section Resets.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and the reset pins act directly. The tester holds both resets high while it shifts, and ``scan_shift`` is timed that way.
 

@@ -52,7 +52,7 @@ Resets
 
 The reset rules, including the 100 ns minimum length, are in the interface specification, section Resets. In outline, ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through a two-flop synchronizer in their own domain, which ``test_mode`` bypasses. Most flops clear at the assertion. Registers that drive SRAM pins clear on the next core edge instead (see Hazards and forwarding).
 
-The 100 ns minimum is 12 core cycles and 10 fabric cycles. It must cover the longest chain of events that has to finish before the reset is released, so that no stale request or acknowledge is seen afterwards.
+The 100 ns minimum is 12 core cycles, and 10 fabric cycles at 100 MHz or 5 at the slowest fabric clock of 50 MHz. It must cover the longest chain of events that has to finish before the reset is released, so that no stale request or acknowledge is seen afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The 100 ns minimum is 12 core cycles and 10 fabric cycles. It must cover the lon
      - 1 fabric
      - 10.0 ns
 
-The longest chain is the last two rows together, 68.3 ns, so 100 ns leaves about 30 ns. The release synchronizers add two more cycles in each domain after the pin rises, which only adds margin.
+The longest chain is the last two rows together, 68.3 ns, so 100 ns leaves about 30 ns. At 50 MHz the two fabric rows take 60 ns and 20 ns, the longest chain is 78.3 ns, and about 20 ns are left. The release synchronizers add two more cycles in each domain after the pin rises, which only adds margin.
 
 Pipeline
 --------
@@ -228,15 +228,15 @@ Timing. Beat k is at the position stage in the cycle after A3+k, and the state r
    * - A10
      - the stretch, the next marker, and the count's valid flag
 
-The segment end reads the count only as registers, in its last beat's cycle. A segment whose last beat k = n - 1 reaches the position stage at A3+7 or later, that is n of 8 or more beats, gets the count: 57 bytes or more of payload. The end then takes the count's stretch and next marker in place of the one-marker forms, and keeps ``lattice``. The count applies when the segment is a hit, in order with its declared end after ``expected``, has ``markers`` and ``lattice`` at its first beat, has no framing error, and a live range holds its declared end. A count whose next marker lies 2^19 or more from the segment's second beat, whose E - B is 2^19 or more or has (E - B)/2^14 not below interval + 2, whose R - E is 3 x 2^19 or more, or whose interval is below 16, which only a session written outside the interface's rules can give, is not used, and the end keeps release 1.0's forms. Such a segment always jumps over exactly that range, since no range starts at or before ``expected``. In every other case the end uses release 1.0's forms, which are exact for a stretch with at most one marker and otherwise clear ``lattice`` with one lost-header verdict.
+The segment end reads the count only as registers, in its last beat's cycle. A segment whose last beat reaches the position stage at A3+7 or later, that is one whose last beat is transferred seven or more edges after its first, gets the count. Every segment of 8 or more beats (57 bytes or more) does, and a shorter one does when ``seg_valid`` gaps spread its beats. The end then takes the count's stretch and next marker in place of the one-marker forms, and keeps ``lattice``. The count applies when the segment is a hit, in order with its declared end after ``expected``, has ``markers`` and ``lattice`` at its first beat, has no framing error, and a live range holds its declared end. A count whose next marker lies 2^19 or more from the segment's second beat, whose E - B is 2^19 or more or has (E - B)/2^14 not below interval + 2, whose R - E is 3 x 2^19 or more, or whose interval is below 16, which only a session written outside the interface's rules can give, is not used, and the end keeps release 1.0's forms. Such a segment always jumps over exactly that range, since no range starts at or before ``expected``. In every other case the end uses release 1.0's forms, which are exact for a stretch with at most one marker and otherwise clear ``lattice`` with one lost-header verdict.
 
 One cycle for the operands, four digits and one cycle for the result is the shortest chain at 120 MHz that keeps each step to one wide compare and one pick. The operands cannot be formed at A3, since the stored state and ranges reach the stage late over the wires from the stores, and the result sums (a three-operand add and a 32-bit add after the last digit) do not fit behind the digit's pick.
 
-Nothing waits for the count. No beat is held at ``seg_ready``, because the jump is first known from the A3 registers and the beats behind it are already in the pipeline, and no verdict waits, because a segment that reads the count has it by its own end. Throughput stays one beat a cycle and every verdict keeps the 6-cycle bound.
+Nothing waits for the count. No beat is held at ``seg_ready``, because the jump is first known from the A3 registers and the beats behind it are already in the pipeline, and no verdict waits, because a segment that reads the count has it by its own end. Throughput stays one beat a cycle and every verdict keeps its latency bound.
 
 Forwarding. The count's next marker and ``lattice`` enter the position stage's end state, the same registers that feed the session write-back and the carry to the next segment of the session. A next segment of the same session that follows directly takes them through the carry like any other end state, and one that reads the stores later gets them from the write-back and its forwarding. The count adds no bypass to the session pipeline, so the pipeline model is unchanged.
 
-A new segment's first beat restarts the count, so a count always belongs to the segment in the position stage, and a segment shorter than eight beats never reads a count that another started. A session write that the segment receives (one that lands at its A2, A3 or A4, see AHB session writes) is in the position stage's registers by A4, so the count's operands come from the written state. Its range clear leaves no live range, so that segment makes no jump and the count is not read. A session write that lands at A5 or later cancels the segment's write-back, as it does for every segment in flight, and breaks the carry, so the count's result is dropped with the rest of the segment's state. A core reset clears the count's valid flag with the rest of the position stage. A fabric reset alone does not reach the count.
+A new segment's first beat restarts the count, so a count always belongs to the segment in the position stage, and no segment reads a count that another started. A session write that the segment receives (one that lands at its A2, A3 or A4, see AHB session writes) is in the position stage's registers by A4, so the count's operands come from the written state. Its range clear leaves no live range, so that segment makes no jump and the count is not read. A session write that lands at A5 or later cancels the segment's write-back, as it does for every segment in flight, and breaks the carry, so the count's result is dropped with the rest of the segment's state. A core reset clears the count's valid flag with the rest of the position stage. A fabric reset alone does not reach the count.
 
 Verdict queue
 ~~~~~~~~~~~~~
@@ -260,7 +260,7 @@ Room. ``seg_ready`` is registered, so the count must also cover a beat in the ne
    * - verdicts waiting
      - every verdict formed and not transferred (verdict buffer, holding register and entries)
    * - beats in flight
-     - a reserve for every beat from its transfer up to the edge that forms its verdicts, that is, for each beat transferred on this edge or on one of the five edges before it, and on the sixth for a one-beat segment. The reserve is none for a discarded beat, two for a beat that has ``seg_last`` or detects a framing error, and one for any other beat
+     - a reserve for every beat from its transfer up to the edge that forms its verdicts, that is, for each beat transferred on this edge or on one of the five edges before it, and on the sixth for a segment's first beat that has ``seg_last`` or detects a framing error. The reserve is none for the beats after a framing segment's detection beat, two for any other beat that has ``seg_last`` or detects a framing error (the detection beat itself among them), and one for the rest
    * - next beat
      - two
 
@@ -825,7 +825,7 @@ Limitations
 
 The block leaves the following out or limits it. The rules seen at the ports are in the interface specification, sections Segments against the stream and Headers across segments.
 
-* A jump made by an in-order segment shorter than 57 bytes, or by one with a framing error, counts the marker bytes exactly only when the stretch holds at most one marker. With two or more, the session loses the marker lattice and sync, and waits for software to write it (section Marker count). Covering these segments too would need a later correction of the session entry in a free write cycle, with its own forwarding, which release 1.1 does not make.
+* A jump made by an in-order segment whose last beat is transferred less than seven edges after its first, or by one with a framing error, counts the marker bytes exactly only when the stretch holds at most one marker. With two or more, the session loses the marker lattice and sync, and waits for software to write it (section Marker count). Covering these segments too would need a later correction of the session entry in a free write cycle, with its own forwarding, which release 1.1 does not make.
 * Out-of-order data is recorded as ranges and not parsed, so a header inside a range that the tracker jumps is reported lost.
 * At most 64 headers can be open across segment ends. A 65th evicts the oldest.
 * Only IPv4 is decoded, data segments are not inspected, and the data digest is skipped without a check.
