@@ -98,7 +98,7 @@ The fixed plan was reviewed again in the same way.
    * - S4
      - A jump over an out-of-order range lost count of the markers inside it, so ``next_marker`` was wrong after the jump.
      - medium
-     - Partial. The count is exact for a stretch holding at most one marker. A stretch with two or more markers left sync and the marker lattice in release 1.0, and the session waited for software. Release 1.1 counts any number of markers for in-order segments of 57 bytes or more (Marker-count ECO below).
+     - Partial. The count is exact for a stretch holding at most one marker. A stretch with two or more markers left sync and the marker lattice in release 1.0, and the session waited for software. Release 1.1 counts any number of markers for in-order segments whose last beat is transferred seven or more edges after their first, every segment of 57 bytes or more among them (Marker-count ECO below).
      - ``+test=markers`` with stretches holding zero, one and two markers
    * - S5
      - Re-initializing a session left its old straddle slot valid, so the next segment could resume an old header in the new stream.
@@ -173,7 +173,7 @@ These came out of the Murphi models, the testbench and the first placed run.
    * - B10
      - The interface specification's room rule for ``seg_ready`` counts verdicts from the edge where they are formed, which it does not state, and it gives no reserve to a discarded beat while its Framing paragraph calls the detection beat itself discarded. The bench takes a verdict as formed five edges after its beat (six for a one-beat segment) and treats only the beats after the detection beat as discarded, which is what the RTL does.
      - low
-     - Open. The interface specification must state the formation edge and say which beats of a framing segment are discarded. The bench also charges the framing verdict of a segment with a late ``seg_last`` to its last beat rather than the detection beat, which near the room limit could make its count inexact; no run came near it.
+     - Closed. The interface specification (Segment stream, Queue room) states the rule that the RTL follows. A verdict counts as formed on the fifth edge after the transfer of the beat that causes it: the beat in which its header ends or is lost, a framing segment's detection beat for its segment-end verdicts, and otherwise the segment's last beat. A one-beat segment's lost-header verdict at a jump is formed on the sixth. The detection beat reserves two and only the beats after it none, and a segment's first beat that has ``seg_last`` or detects a framing error keeps its reserve to the sixth edge. The bench reads the rule more loosely in two places that could make its count inexact near the room limit. It charges the framing verdict of a segment with a late ``seg_last`` to its last beat rather than the detection beat, and it keeps a first beat's reserve to the sixth edge only when that beat has ``seg_last``.
      - ``+test=random`` (port monitor), within the rule as the bench reads it
 
 Macro rows after freeze
@@ -293,7 +293,7 @@ The change of release 1.1 was reviewed twice before its RTL was written. The fir
    * - M1
      - Period 72, a range of 14,640 bytes with 203 markers, a 16-byte retransmission X at A0 and A1 and the session's next segment Y at A2 and A3. The jump is first seen from the A3 registers, so a registered ``seg_ready`` refuses nothing before A5. Y is already taken, runs without the new ``next_marker``, and puts 8 marker bytes into the iSCSI stream.
      - high
-     - No hold. The count starts from the position stage's registers at A4 and is ready at A10, so a segment of 8 beats or more (57 bytes) reads it at its own end, and a shorter one keeps release 1.0's rule. Y takes the count's result through the carry.
+     - No hold. The count starts from the position stage's registers at A4 and is ready at A10, so a segment whose last beat is transferred seven or more edges after its first (every segment of 57 bytes or more) reads it at its own end, and one whose last beat comes earlier keeps release 1.0's rule. Y takes the count's result through the carry.
      - ``+test=markers``: the next segment of the same session 0 to 3 cycles after a counted jump, and segments of 56, 57, 64 and 65 bytes
    * - M2
      - A count ready at A(3+D) forms X's verdict at A(4+D), so a two-beat segment of another session whose header completes behind X leaves at A9 for D = 3, beyond the 6-cycle bound. With ``remaining`` of 13,010 one marker decides whether the next header is lost.
@@ -338,7 +338,7 @@ The change of release 1.1 was reviewed twice before its RTL was written. The fir
    * - N6
      - Found while building the patch. With both divisions at radix 16 the synthesized netlist had 93,374 cells, buffers and ties aside, over sign-off's ceiling of 93,000 (1.5 times the planned 62,000).
      - high
-     - The declared-end division, whose quotient is at most 911, is radix 8, and the operands are 21-bit sums of the registers that the first beat loads. The netlist has 90,658 cells, and the schedule and the 57-byte rule stay.
+     - The declared-end division, whose quotient is at most 911, is radix 8, and the operands are 21-bit sums of the registers that the first beat loads. The netlist has 90,658 cells, and the schedule stays, so the same segments get the count.
      - sign-off's size check on the patched netlist
    * - N7
      - Found by the ECO's register-name check. The odd multiples of the divisor were registered at every edge, and bit 0 of each is the interval's bit 0, as is the session store's queued interval bit. Synthesis merged those flops into one under a new name, so ``queued_data[96]`` of release 1.0 had no register left in the patched netlist and the cone copy stopped.

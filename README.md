@@ -50,7 +50,7 @@ Closed on rel3, and signed off: every group of the sign-off (timing in every mod
 
 Release 1.1 counts the markers of a jump over an out-of-order stretch of any length, as a functional ECO on release 1.0's routed database (specification, section Marker count). It is not built to GDS and not signed off. What has landed:
 
-- the change in the specification and the interface specification (in-order segments of 57 bytes or more get the exact count, shorter ones keep release 1.0's rule), its review (design review, section Marker-count ECO) and the message model, which `make model` passes with counted and uncounted jumps;
+- the change in the specification and the interface specification (in-order segments whose last beat is transferred seven or more edges after their first, every segment of 57 bytes or more among them, get the exact count, and those whose last beat comes earlier keep release 1.0's rule), its review (design review, section Marker-count ECO) and the message model, which `make model` passes with counted and uncounted jumps;
 - the RTL patch `eco/markers/rtl.patch` and the test patch `eco/markers/tb.patch`, which make applies to a copy of the frozen sources; the twelve bench runs pass on the patched copy, and the new count cases fail on the frozen RTL;
 - the logic half of the ECO (`make eco-markers-src eco-markers-synth eco-markers-cones eco-markers-equiv`): the patched netlist has 90,658 cells against the ceiling of 93,000, and the cone copy into release 1.0's clock-tree database adds 6,663 gates and 355 flops, with all 36,772 compare points proven equal (runs/eco_markers_cones.rst, not yet on the routed database).
 
@@ -72,9 +72,9 @@ For release 1.0's configuration nothing is listed in signoff/pending; its one ro
 - Placement repair: every `repair_timing` pass ends on RSZ-0062, and `remove_buffers` removed three or four more buffers than it was given, which is not explained. ABC's buffering builds chains of up to 25 single-load buffers, which the flow keeps.
 - A placement region for the tracking core placed worse and is not used (fence_placement); the placer counts macro halo blockages as fixed area inside a region (GPL-0302).
 - Mutant survivors (the same two as before): the AHB request synchronizer's second stage without reset and the AHB crossing's dropped flag stuck at 0. Neither can be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws a tuple again until its bucket has a free way, but it cannot spin: every stream holds one of the 512 sessions, whose picker ends the run at the 513th, so at most 512 of the 1,024 bucket slots are ever taken and a free way always remains.
-- A stream of two-beat segments that each give three verdicts is slowed by `seg_ready` (two beats in three cycles once verdicts back up), as the interface specification states. The room rule leaves the formation edge unstated (B10).
+- A stream of two-beat segments that each give three verdicts is slowed by `seg_ready` (two beats in three cycles once verdicts back up), as the interface specification states.
 - The range store's two-entry write-back queue has no overflow assertion and would drop a third entry without a sign. By the write-back timing two range write-backs arrive at least two edges apart, and a timing probe on the pipeline, straddle, random, races and errors runs never filled the second entry (1,189 range writes), but no check in the RTL or the bench guards it.
-- A jump over an out-of-order stretch holding two or more markers loses the marker lattice in release 1.0 (the interface specification, section Segments against the stream). Release 1.1 keeps that rule only for in-order segments shorter than 57 bytes and for framing errors.
+- A jump over an out-of-order stretch holding two or more markers loses the marker lattice in release 1.0 (the interface specification, section Segments against the stream). Release 1.1 keeps that rule only for in-order segments whose last beat is transferred less than seven edges after their first and for framing errors.
 - A header that is open at a jump is lost, also when the stretch holds only marker bytes (design review N2). The interface specification now says so; its earlier text kept such a header open, which the block never did.
 - The testbench's core reset in mid-traffic (release 1.0's task) draws its assertion time so that it can fall exactly on a rising clock edge, where the monitor and the block may see it on different sides of the edge; seed 1 does not hit it. The session-write cases of the marker count bound the write's landing edge only from the AHB transfer, so the boundary between a received write (A4) and a cancelling one (A5) is not checked edge by edge.
 - Flat timing across levels does not apply: the block is one flat level.
