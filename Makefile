@@ -168,17 +168,25 @@ else
 	tests/reset/run_reset.sh $(CHECKS_DIR)/reset $(RESET_NETLIST)
 endif
 
-# The check must fail on a copy of the RTL whose verdict holding register has no reset.
+# The check must fail on a copy of the RTL whose verdict queue count has no reset, which holds
+# seg_ready unknown once the block is enabled, and on one whose holding register valid has none.
+# $(call reset_bad,patch,output that turns unknown)
+define reset_bad
+	mkdir -p $(CHECKS_DIR)/reset_bad/$(1)
+	cp --parents $(RTL_FILES) $(CHECKS_DIR)/reset_bad/$(1)/
+	patch -s -d $(CHECKS_DIR)/reset_bad/$(1) -p1 < tests/reset/$(1).patch
+	RESET_SOURCES="$(addprefix $(CHECKS_DIR)/reset_bad/$(1)/,$(RTL_FILES))" RESET_ELABORATED=$(CHECKS_DIR)/reset_bad/$(1)/congaree_ice_elab.v yosys -c tests/reset/elaborate.tcl > $(CHECKS_DIR)/reset_bad/$(1)/elaborate.log 2>&1
+	! tests/reset/run_reset.sh $(CHECKS_DIR)/reset_bad/$(1)/sim $(CHECKS_DIR)/reset_bad/$(1)/congaree_ice_elab.v $(YOSYS_SIMLIB) > $(CHECKS_DIR)/reset_bad/$(1)/result.txt
+	cat $(CHECKS_DIR)/reset_bad/$(1)/result.txt
+	grep -q "^$(2): .* unknown samples" $(CHECKS_DIR)/reset_bad/$(1)/result.txt
+	grep -q "^FAIL reset" $(CHECKS_DIR)/reset_bad/$(1)/result.txt
+endef
+
 check-reset-bad:
 	rm -rf $(CHECKS_DIR)/reset_bad
-	mkdir -p $(CHECKS_DIR)/reset_bad
-	cp --parents $(RTL_FILES) $(CHECKS_DIR)/reset_bad/
-	patch -s -d $(CHECKS_DIR)/reset_bad -p1 < tests/reset/held_valid_no_reset.patch
-	RESET_SOURCES="$(addprefix $(CHECKS_DIR)/reset_bad/,$(RTL_FILES))" RESET_ELABORATED=$(CHECKS_DIR)/reset_bad/congaree_ice_elab.v yosys -c tests/reset/elaborate.tcl > $(CHECKS_DIR)/reset_bad/elaborate.log 2>&1
-	! tests/reset/run_reset.sh $(CHECKS_DIR)/reset_bad/sim $(CHECKS_DIR)/reset_bad/congaree_ice_elab.v $(YOSYS_SIMLIB) > $(CHECKS_DIR)/reset_bad/result.txt
-	cat $(CHECKS_DIR)/reset_bad/result.txt
-	grep -q "^vrd_valid: .* unknown samples" $(CHECKS_DIR)/reset_bad/result.txt
-	grep -q "^FAIL reset" $(CHECKS_DIR)/reset_bad/result.txt
+	$(call reset_bad,queue_count_no_reset,seg_ready)
+	$(call reset_bad,held_valid_no_reset,vrd_valid)
+	@echo "check-reset-bad: both bad inputs were caught"
 
 # SRAM pin registers
 SRAM_PINS_DIR ?= build/sram_pins
