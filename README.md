@@ -41,7 +41,8 @@ This is release 1.0 (runs/release_1_0.rst). The block is signed off: run `rel3`,
 | spare groups, share of logic area | 1% | 146 groups, 1.04% | rel3 own checks, 7578ef4 |
 | spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.7 um, farthest row point 136.3 um | rel3 own checks, 7578ef4 |
 | scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | rel3 own checks, 7578ef4 |
-| registers driving SRAM pins without asynchronous reset, control outputs known after reset | all | all | rel3 own checks, 7578ef4 |
+| registers driving SRAM pins without asynchronous reset | all | all | rel3 own checks, 7578ef4 |
+| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | `make check-reset` at 710c4cb, also on 7578ef4's RTL |
 | CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
 
 Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). The release run passes too. Nothing is open in signoff/pending; the section below lists the design's known weaknesses and limits.
