@@ -205,10 +205,10 @@ module ahb_slave (
       endcase
     end
 
-  // The held fields are not reset, so a fabric reset never changes an access
-  // that the core domain may be capturing at that moment.
+  // The held fields are not reset and are not loaded during a fabric reset, so
+  // they never change under an access that the core domain may be capturing.
   always_ff @(posedge clk)
-    if (state == S_IDLE && accept && !bad_transfer) begin
+    if (rst_n && state == S_IDLE && accept && !bad_transfer) begin
       xfer_write <= hwrite;
       xfer_kind  <= map_kind;
       xfer_table <= map_table_id;
