@@ -56,6 +56,7 @@ module ahb_crossing (
   logic [1:0]  kind;
   logic [31:0] write_data;
   logic [95:0] staging;
+  logic [1:0]  sampled;
 
   sync_2ff u_sync_req (
     .clk   (clk),
@@ -63,6 +64,14 @@ module ahb_crossing (
     .d     (xfer_req),
     .q     (req_sync)
   );
+
+  // The request synchronizer reads 0 after a core reset whatever the fabric
+  // side is doing, so S_WAIT_LOW waits for two real samples of the request.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sampled <= 2'b00;
+    else
+      sampled <= {sampled[0], 1'b1};
 
   // core reset seen from the fabric
   always_ff @(posedge clk or negedge rst_n)
@@ -86,7 +95,7 @@ module ahb_crossing (
     end else begin
       unique case (state)
         S_WAIT_LOW: begin
-          if (!req_sync)
+          if (sampled[1] && !req_sync)
             state <= S_IDLE;
         end
 

@@ -59,6 +59,7 @@ module ahb_slave (
 
   logic        pending_write;
   logic        launch_ready;
+  logic [1:0]  sampled;
 
   // handshake synchronizers
   sync_2ff u_sync_ack (
@@ -74,6 +75,14 @@ module ahb_slave (
     .d     (core_in_reset),
     .q     (core_down)
   );
+
+  // The synchronizers read 0 after a fabric reset whatever the core is doing,
+  // so no request is launched until they have sampled it twice.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sampled <= 2'b00;
+    else
+      sampled <= {sampled[0], 1'b1};
 
   // address map
   always_comb begin
@@ -135,7 +144,7 @@ module ahb_slave (
   end
 
   assign accept       = hsel && hready && (htrans == 2'b10 || htrans == 2'b11);
-  assign launch_ready = !xfer_req && !ack_sync;
+  assign launch_ready = !xfer_req && !ack_sync && sampled[1];
 
   // transfer state
   always_ff @(posedge clk or negedge rst_n)
