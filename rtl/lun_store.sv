@@ -1,4 +1,8 @@
-// LUN mask rows in one single-port 256x64 macro, read at A2 by initiator
+// LUN mask rows in one single-port 256x64 macro. The lookup registers the
+// initiator at A2 and reads the row at A3, so the row is in the read register
+// when the header assembler takes it in the cycle after A4. Table accesses
+// take the port in any other cycle and read their row from the same register
+// two cycles after the grant.
 module lun_store (
   input  logic        clk,
   input  logic        test_mode,
@@ -25,14 +29,26 @@ module lun_store (
   output logic        bist_fail
 );
 
-  assign table_grant = table_request && !lookup_read;
+  logic       row_read;
+  logic [7:0] row_initiator;
+
+  // A row read at A2 would be replaced by a table read granted at A3 before
+  // the assembler takes it, so the lookup reads a cycle later. The read flag
+  // needs no reset because it follows lookup_read, which a core reset clears
+  // on its first edge.
+  always_ff @(posedge clk) begin
+    row_read <= lookup_read;
+    row_initiator <= lookup_initiator;
+  end
+
+  assign table_grant = table_request && !row_read;
 
   sram_1p_256x64 u_lun (
     .clk          (clk),
     .test_mode    (test_mode),
-    .enable       (lookup_read || table_request),
-    .write        (!lookup_read && table_write),
-    .address      (lookup_read ? lookup_initiator : table_initiator),
+    .enable       (row_read || table_request),
+    .write        (!row_read && table_write),
+    .address      (row_read ? row_initiator : table_initiator),
     .write_data   (table_wdata),
     .write_mask   ('1),
     .read_data    (read_data),

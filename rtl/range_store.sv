@@ -4,9 +4,9 @@
 // A session write from the table bus marks the session stale instead of
 // writing the macros, so the commit never waits for the port. The forwarding
 // choice is registered a cycle ahead, and a write-back clears its stale flag
-// a cycle late with the reads looking past the pending clear, so the late
-// write-back from the tracker reaches neither the output select nor the 512
-// flags.
+// on the edge after it is written to the macros, with the reads looking past
+// the pending clear, so the late write-back from the tracker reaches neither
+// the output select nor the 512 flags.
 module range_store #(
   parameter int OOO_RANGES = 2
 ) (
@@ -218,28 +218,27 @@ module range_store #(
     queue_ranges <= next_ranges;
   end
 
-  // Stale flags. A write-back's clear lands one edge late, ahead of that
-  // edge's own changes, which is the order they had.
-  always_ff @(posedge clk)
-    if (!rst_n)
-      clean_valid <= 1'b0;
-    else
-      clean_valid <= write_valid;
+  // Stale flags. A write-back's clear lands on the edge after its macro
+  // write, ahead of that edge's own changes, and a session write on the
+  // macro write's edge cancels it, since that write is the newer.
+  always_ff @(posedge clk) begin
+    clean_valid <= queue_drain && !(clear_valid && clear_session == queue_session[0]);
+    clean_session <= queue_session[0];
+  end
 
-  always_ff @(posedge clk)
-    clean_session <= write_session;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      stale <= '0;
-    else begin
-      if (clean_valid)
-        stale[clean_session] <= 1'b0;
-      if (clear_valid)
-        stale[clear_session] <= 1'b1;
-      if (table_go && table_write)
-        stale[table_session] <= 1'b0;
-    end
+  // The flags and the clear behind them have no reset, because a core reset
+  // keeps the macros and only the flags tell which of their entries a session
+  // write has cleared. At power-up they are as undefined as the macros, and
+  // the session write that starts a session sets its flag. The clear is known
+  // from the second edge of a core reset, once the queue is empty.
+  always_ff @(posedge clk) begin
+    if (clean_valid)
+      stale[clean_session] <= 1'b0;
+    if (clear_valid)
+      stale[clear_session] <= 1'b1;
+    if (table_go && table_write)
+      stale[table_session] <= 1'b0;
+  end
 
   // table read data, two cycles after the grant
   always_ff @(posedge clk)
