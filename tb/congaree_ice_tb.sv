@@ -264,9 +264,15 @@ module congaree_ice_tb;
   bit            run_stopped = 0;
   string         first_failure;
 
+  // Failures of one part of a test, reported at its end because a flood of them can use up the printed ones
+  int            part_errors = 0;
+  string         part_failure;
+
   function automatic void fail(string message);
     errors++;
     if (errors == 1) first_failure = message;
+    if (part_errors == 0) part_failure = message;
+    part_errors++;
     if (error_prints < 40) begin
       $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
       error_prints++;
@@ -3549,6 +3555,102 @@ module congaree_ice_tb;
       end
     endtask
 
+    // Table reads issued just ahead of segments, so that the table bus meets each segment's lookup.
+    // Every header of initiator 10 is checked against row 10, whatever row 20 holds.
+    task automatic table_read_race();
+      stream_options options;
+      session_stream stream;
+      session_stream other;
+      int index;
+
+      options = header_only(0);
+      options.lun_opcode_percent = 100;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.connection.initiator = 8'd10;
+      stream.build(rng, options, 48 * 180);
+      foreach (stream.header_first[h]) begin
+        int first;
+        first = stream.header_first[h];
+        stream.tcp[first] = 8'h01;
+        stream.tcp[first + 8] = 8'h00;
+        stream.tcp[first + 9] = 8'h05;
+        for (int i = 10; i < 16; i++) stream.tcp[first + i] = 8'h00;
+      end
+      load_stream(stream);
+
+      // Entries that the reads fetch: row 20, and another session's connection and state
+      other = new_stream(pick_session(), 0, 0, 0, 16);
+      other.connection.initiator = 8'd20;
+      load_stream(other);
+      streams.push_back(stream);
+      streams.push_back(other);
+
+      index = 0;
+      for (int swap = 0; swap < 2; swap++) begin
+        write_lun_mask(10, swap ? 64'h0 : '1);
+        write_lun_mask(20, swap ? '1 : 64'h0);
+        for (int trial = 0; trial < 84; trial++) begin
+          int lead;
+          int word;
+          logic [19:0] address;
+          logic [31:0] wanted;
+          logic [31:0] mask;
+          segment_item item;
+
+          lead = trial % 14;
+          word = lead % 4;
+          mask = '1;
+          case (trial / 14)
+            4: begin
+              address = connection_address(other.way, other.bucket, word);
+              wanted = model.connection[other.way][other.bucket][32 * word +: 32];
+            end
+            5: begin
+              address = session_address(other.session, word);
+              wanted = model.session[other.session][32 * word +: 32];
+              mask = model.session_word_mask(other.session, word);
+            end
+            default: begin
+              word = trial / 14 % 2;
+              address = lun_address(20, word);
+              wanted = model.lun_mask[20][32 * word +: 32];
+            end
+          endcase
+          item = stream.make(rng, stream.header_first[index], stream.header_stop[index]);
+          index++;
+
+          // The segment's first beat is offered lead fabric cycles after the read's address phase
+          fork
+            begin
+              logic [31:0] value;
+              ahb_read(address, value);
+              if ((value & mask) !== (wanted & mask))
+                fail($sformatf("read of %05h beside a segment gives %08h, expected %08h", address, value, wanted));
+            end
+            begin
+              @(posedge fabric_clk iff (ahb_hsel && ahb_htrans == 2'b10 && ahb_hready && ahb_haddr == address));
+              repeat (lead) @(posedge fabric_clk);
+              #(real'(rng.below(1000)) * core_period / 1000.0);
+              send(item);
+            end
+          join
+        end
+        drain();
+      end
+      check_session(stream.session, "after table reads beside segments");
+    endtask
+
+    task automatic start_part();
+      part_errors = 0;
+      part_failure = "";
+    endtask
+
+    task automatic end_part(string what);
+      if (part_errors == 0) $display("%s: no failure", what);
+      else $display("%s: %0d failures, the first: %s", what, part_errors, part_failure);
+    endtask
+
     task automatic test_races();
       enable_block(1);
       back_to_back_headers();
@@ -3556,6 +3658,9 @@ module congaree_ice_tb;
       connection_write_race();
       lun_write_race();
       reinit_with_open_header();
+      start_part();
+      table_read_race();
+      end_part("table reads beside segments");
       check_counters("races");
     endtask
 
@@ -4054,6 +4159,305 @@ module congaree_ice_tb;
       model.write_lun_mask(initiator, seen_mask);
     endtask
 
+    // Two ranges recorded, then cleared by a session write with the same start. A core reset must not
+    // bring them back: in-order data over their positions is parsed and every header reported.
+    task automatic ranges_across_core_reset(bit in_order_first);
+      stream_options options;
+      session_stream stream;
+      int lead;
+      int first [2];
+      int stop [2];
+      int jumps;
+
+      options = new();
+      options.data_min = 4;
+      options.data_max = 40;
+      options.zero_data_percent = 40;
+      options.ahs_percent = 0;
+      options.lun_opcode_percent = 60;
+      streams.delete();
+      stream = new_stream(pick_session(), 0, 0, 0, 16);
+      stream.connection.initiator = 8'd240;
+      stream.build(rng, options, 2500);
+      streams.push_back(stream);
+      load_stream(stream);
+      write_lun_mask(240, {rng.next(), rng.next()});
+
+      // Ranges over whole headers, with a gap before each
+      lead = in_order_first ? stream.header_first[3] : 0;
+      first[0] = stream.header_first[6] + rng.between(1, 20);
+      stop[0] = stream.header_stop[9] + rng.between(1, 20);
+      first[1] = stream.header_first[13] + rng.between(1, 20);
+      stop[1] = stream.header_stop[17] + rng.between(1, 20);
+      for (int r = 0; r < 2; r++) send_bytes(stream, first[r], stop[r]);
+      idle_core(10);
+      if (model.used_ranges(stream.session) != 2) fail("ranges before the session write: not two");
+
+      write_session(stream.session, stream.start_state());
+      if (in_order_first) send_run(stream, 0, lead, 9, 40);
+      drain();
+
+      core_rst_n = 0;
+      #100.0;
+      after_core_reset();
+      core_rst_n = 1;
+      wait_fabric(12);
+      enable_block(1);
+      idle_core(4);
+
+      jumps = model.jumps;
+      send_run(stream, lead, stream.header_stop[20], 9, 60);
+      drain();
+      if (model.jumps != jumps) fail("model jumped over cleared ranges");
+      check_session(stream.session, "in-order data over ranges cleared before a core reset");
+    endtask
+
+    // A table write in its data phase when the fabric reset falls, with the master's next transfer on the bus
+    // in the address phase (early) or only during the reset. Returns whether the reset caught the write.
+    task automatic cut_write(logic [19:0] address, logic [31:0] data, logic [19:0] next_address,
+                             logic [31:0] next_data, bit early, real delay, output bit cut);
+      bit finished;
+
+      while (ahb_busy) @(negedge fabric_clk);
+      ahb_busy = 1;
+      ahb_state = $sformatf("write of %05h cut by a fabric reset", address);
+      @(negedge fabric_clk);
+      ahb_hsel = 1;
+      ahb_haddr = address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1;
+      ahb_hsize = 3'd2;
+      do @(posedge fabric_clk); while (!ahb_hready);
+
+      // The delay runs from the edge that ends the address phase
+      finished = 0;
+      cut = 0;
+      fork
+        begin
+          #(delay);
+          if (!finished) begin
+            fabric_rst_n = 0;
+            cut = 1;
+            ahb_hsel = 1;
+            ahb_haddr = next_address;
+            ahb_htrans = 2'b10;
+          end
+        end
+        begin
+          @(negedge fabric_clk);
+          ahb_hwdata = data;
+          if (!cut) begin
+            ahb_hsel = early;
+            ahb_haddr = next_address;
+            ahb_htrans = early ? 2'b10 : 2'b00;
+          end
+          while (!finished && !cut) begin
+            @(posedge fabric_clk);
+            if (fabric_rst_n && ahb_hreadyout) finished = 1;
+          end
+        end
+      join
+
+      if (!cut) begin
+        // Data phase over before the reset: an early next transfer was taken and runs as usual
+        if (early) begin
+          @(negedge fabric_clk);
+          ahb_hwdata = next_data;
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          do @(posedge fabric_clk); while (!ahb_hreadyout);
+        end
+      end else begin
+        ahb_hwdata = next_data;
+        #(100.0 + real'(rng.below(10)));
+        @(negedge fabric_clk);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        #1.0;
+        fabric_rst_n = 1;
+      end
+      @(negedge fabric_clk);
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_busy = 0;
+      ahb_state = "idle";
+      wait_fabric(12);
+    endtask
+
+    // Cut writes to a LUN row and a connection entry: each lands at its own address or not at all
+    task automatic fabric_reset_cuts_write();
+      logic [63:0] row;
+      logic [63:0] neighbour;
+      connection_t entry;
+      int way;
+      int bucket;
+      int cut_count;
+      int trials;
+      int spoiled [6];
+      bit bad;
+
+      row = 64'hF52C4A59_7CC7461B;
+      neighbour = {rng.next(), 32'h7CC7461B};
+      way = 1;
+      do bucket = rng.below(BUCKETS); while (connection_used[way][bucket]);
+      connection_used[way][bucket] = 1;
+      entry = {rng.next(), rng.next(), rng.next(), rng.next()};
+      entry.reserved = 0;
+      entry.valid = 1;
+      cut_count = 0;
+      trials = 0;
+      spoiled = '{default: 0};
+      bad = 0;
+
+      for (int step = 0; step < 24; step++) begin
+        for (int variant = 0; variant < 6; variant++) begin
+          real delay;
+          bit early;
+          bit cut;
+          logic [31:0] value;
+          string what;
+          string presented;
+
+          // Entries as software left them, also after a failed trial
+          if (trials == 0 || bad) begin
+            write_lun_mask(250, row);
+            write_lun_mask(251, neighbour);
+            write_connection(way, bucket, entry);
+          end
+
+          delay = 1.0 + 1.8 * real'(step) + real'(rng.below(100)) / 100.0;
+          early = variant % 2;
+          case (variant / 2)
+            0: begin
+              what = "LUN row 250 word 0, then word 1";
+              cut_write(lun_address(250, 0), row[31:0], lun_address(250, 1), row[63:32], early, delay, cut);
+            end
+            1: begin
+              what = "LUN row 250 word 0, then row 251 word 1";
+              cut_write(lun_address(250, 0), row[31:0], lun_address(251, 1), neighbour[63:32], early, delay, cut);
+            end
+            default: begin
+              what = "connection word 2, then word 3";
+              ahb_write(connection_address(way, bucket, 0), entry[31:0]);
+              ahb_write(connection_address(way, bucket, 1), entry[63:32]);
+              cut_write(connection_address(way, bucket, 2), entry[95:64], connection_address(way, bucket, 3),
+                        entry[127:96], early, delay, cut);
+            end
+          endcase
+          trials++;
+          cut_count += cut;
+          if (early) presented = "in the address phase";
+          else presented = "in the reset";
+          what = $sformatf("fabric reset %0.1f ns into a write of %s presented %s", delay, what, presented);
+
+          bad = 0;
+          for (int k = 0; k < 2; k++) begin
+            ahb_read(lun_address(250, k), value);
+            if (value !== row[32 * k +: 32]) begin
+              fail($sformatf("%s: row 250 word %0d reads %08h, expected %08h", what, k, value, row[32 * k +: 32]));
+              bad = 1;
+            end
+            ahb_read(lun_address(251, k), value);
+            if (value !== neighbour[32 * k +: 32]) begin
+              fail($sformatf("%s: row 251 word %0d reads %08h, expected %08h", what, k, value,
+                             neighbour[32 * k +: 32]));
+              bad = 1;
+            end
+          end
+          for (int k = 0; k < 4; k++) begin
+            ahb_read(connection_address(way, bucket, k), value);
+            if (value !== entry[32 * k +: 32]) begin
+              fail($sformatf("%s: connection word %0d reads %08h, expected %08h", what, k, value,
+                             entry[32 * k +: 32]));
+              bad = 1;
+            end
+          end
+          spoiled[variant] += bad;
+        end
+      end
+      $display("fabric reset in a write's data phase: %0d of %0d writes cut, spoiled entries by case %0d %0d %0d %0d %0d %0d",
+               cut_count, trials, spoiled[0], spoiled[1], spoiled[2], spoiled[3], spoiled[4], spoiled[5]);
+      if (cut_count == 0) fail("no write was cut by the fabric reset");
+    endtask
+
+    // Both resets released together, then a CONTROL write in the first fabric cycle that the slave serves.
+    // The release phase is swept over 50 ns, a whole period of both clocks, also with the two releases apart.
+    task automatic enable_after_both_resets();
+      int errors_seen;
+      int okay_seen;
+      errors_seen = 0;
+      okay_seen = 0;
+      drain();
+      for (int trial = 0; trial < 600; trial++) begin
+        real offset;
+        real skew;
+        logic [31:0] value;
+        bit error;
+        bit ready_seen;
+
+        if (trial < 200) begin
+          offset = 0.125 + 0.25 * real'(trial);
+          skew = 0.0;
+        end else begin
+          offset = 0.125 + 0.5 * real'((trial - 200) % 100);
+          case ((trial - 200) / 100)
+            0: skew = -2.0;
+            1: skew = -1.0;
+            2: skew = 1.0;
+            default: skew = 2.0;
+          endcase
+        end
+
+        // Assert at a fabric edge and release 100 ns plus the offset later, so the offset is the release
+        // time within the 50 ns pattern of both clocks. A positive skew releases the core reset after the
+        // fabric reset.
+        while (ahb_busy) @(negedge fabric_clk);
+        ahb_busy = 1;
+        @(posedge fabric_clk);
+        #0.01;
+        core_rst_n = 0;
+        fabric_rst_n = 0;
+        fork
+          begin
+            #(100.0 + offset - (skew < 0.0 ? -skew : 0.0));
+            if (skew < 0.0) begin
+              core_rst_n = 1;
+              #(-skew);
+              fabric_rst_n = 1;
+            end else begin
+              fabric_rst_n = 1;
+              if (skew > 0.0) #(skew);
+              core_rst_n = 1;
+            end
+          end
+          // Address phase at the third fabric edge after the fabric release
+          begin
+            @(posedge fabric_rst_n);
+            repeat (2) @(posedge fabric_clk);
+          end
+        join
+        after_core_reset();
+        ahb_busy = 0;
+        @(negedge fabric_clk);
+        ahb_transfer(1, ADDR_CONTROL, 32'h1, 3'd2, value, error, 1);
+        ready_seen = 0;
+        repeat (30) begin
+          @(negedge core_clk);
+          if (seg_ready) ready_seen = 1;
+        end
+        ahb_read(ADDR_CONTROL, value);
+        if (error) errors_seen++;
+        else okay_seen++;
+        if (error && (value[0] || ready_seen))
+          fail($sformatf("both resets released at %0.3f ns of the clock pattern (core %0.1f ns later): CONTROL write answered ERROR, then CONTROL %08h, seg_ready %0d",
+                         offset, skew, value, ready_seen));
+        if (!error && (!value[0] || !ready_seen))
+          fail($sformatf("both resets released at %0.3f ns of the clock pattern (core %0.1f ns later): CONTROL write answered OKAY, then CONTROL %08h, seg_ready %0d",
+                         offset, skew, value, ready_seen));
+      end
+      $display("CONTROL write after both resets: %0d answered ERROR, %0d OKAY", errors_seen, okay_seen);
+    endtask
+
     task automatic test_resets();
       stream_options options;
       options = new();
@@ -4086,6 +4490,21 @@ module congaree_ice_tb;
       drain();
       check_counters("resets");
       check_stream_states("resets");
+
+      vrd_stall_percent = 0;
+      segment_gap_max = 0;
+      start_part();
+      ranges_across_core_reset(0);
+      end_part("ranges cleared before a core reset");
+      start_part();
+      ranges_across_core_reset(1);
+      end_part("ranges cleared before a core reset, in-order segment first");
+      start_part();
+      fabric_reset_cuts_write();
+      end_part("fabric reset in a write's data phase");
+      start_part();
+      enable_after_both_resets();
+      end_part("CONTROL write after both resets");
     endtask
 
   endclass

@@ -192,14 +192,13 @@ package reference_model_pkg;
       connection[way][bucket] = value;
     endfunction
 
-    // With the ranges bit at 0 the old ranges are ignored, which clears them
+    // Every session write clears the session's ranges, whatever bit 127 holds
     function void write_session(int s, session_t value);
       session[s] = value;
-      if (!value.ranges) begin
-        for (int r = 0; r < RANGES; r++) begin
-          range_start[r][s] = 0;
-          range_end[r][s] = 0;
-        end
+      session[s].ranges = 0;
+      for (int r = 0; r < RANGES; r++) begin
+        range_start[r][s] = 0;
+        range_end[r][s] = 0;
       end
       release_slot(s);
       evicted[s] = 0;
