@@ -145,7 +145,7 @@ module congaree_ice_tb;
   always begin scan_in_pin <= #0.001 scan_in; @(scan_in); end
   always begin mbist_en_pin <= #0.001 mbist_en; @(mbist_en); end
 
-  congaree_ice dut (
+  congaree_ice #(.OOO_RANGES(RANGES)) dut (
     .core_clk      (core_clk_dut),
     .fabric_clk    (fabric_clk_dut),
     .test_clk      (test_clk),
@@ -4159,8 +4159,9 @@ module congaree_ice_tb;
       model.write_lun_mask(initiator, seen_mask);
     endtask
 
-    // Two ranges recorded, then cleared by a session write with the same start. A core reset must not
-    // bring them back: in-order data over their positions is parsed and every header reported.
+    // Two out-of-order segments recorded (one widened range with a single range per session), then cleared
+    // by a session write with the same start. A core reset must not bring them back: in-order data over
+    // their positions is parsed and every header reported.
     task automatic ranges_across_core_reset(bit in_order_first);
       stream_options options;
       session_stream stream;
@@ -4191,7 +4192,8 @@ module congaree_ice_tb;
       stop[1] = stream.header_stop[17] + rng.between(1, 20);
       for (int r = 0; r < 2; r++) send_bytes(stream, first[r], stop[r]);
       idle_core(10);
-      if (model.used_ranges(stream.session) != 2) fail("ranges before the session write: not two");
+      if (model.used_ranges(stream.session) != (RANGES < 2 ? RANGES : 2))
+        fail($sformatf("%0d ranges before the session write", model.used_ranges(stream.session)));
 
       write_session(stream.session, stream.start_state());
       if (in_order_first) send_run(stream, 0, lead, 9, 40);
