@@ -531,6 +531,14 @@ module congaree_ice_tb;
     if (!core_rst_n) pt_held = 0;
   end
 
+  // Last two core edges, so that a reset can be moved off an edge
+  realtime core_rise = 0.0;
+  realtime core_rise_before = 0.0;
+  always @(posedge core_clk) begin
+    core_rise_before = core_rise;
+    core_rise = $realtime;
+  end
+
   // Fabric reset: slave idles with OKAY and zero read data in reset and two cycles after
   // Checks start when the first reset is released, for the same reason as on the core side
   int fabric_reset_age = 0;
@@ -4328,6 +4336,10 @@ module congaree_ice_tb;
           end
 
           delay = 1.0 + 1.8 * real'(step) + real'(rng.below(100)) / 100.0;
+          // A reset on the clock edge itself would race the monitor's check of the idle outputs
+          if (delay - fabric_period * $floor(delay / fabric_period + 0.5) < 0.05 &&
+              fabric_period * $floor(delay / fabric_period + 0.5) - delay < 0.05)
+            delay += 0.1;
           early = variant % 2;
           case (variant / 2)
             0: begin
@@ -4382,6 +4394,13 @@ module congaree_ice_tb;
       if (cut_count == 0) fail("no write was cut by the fabric reset");
     endtask
 
+    // A core reset that changes on a core edge races the monitor's checks of the outputs held low
+    function automatic bit near_core_edge();
+      realtime since;
+      since = $realtime - core_rise;
+      return since < 0.005 || core_rise - core_rise_before - since < 0.005;
+    endfunction
+
     // Both resets released together, then a CONTROL write in the first fabric cycle that the slave serves.
     // The release phase is swept over 50 ns, a whole period of both clocks, also with the two releases apart.
     task automatic enable_after_both_resets();
@@ -4417,18 +4436,21 @@ module congaree_ice_tb;
         ahb_busy = 1;
         @(posedge fabric_clk);
         #0.01;
+        if (near_core_edge()) #0.01;
         core_rst_n = 0;
         fabric_rst_n = 0;
         fork
           begin
             #(100.0 + offset - (skew < 0.0 ? -skew : 0.0));
             if (skew < 0.0) begin
+              if (near_core_edge()) #0.01;
               core_rst_n = 1;
               #(-skew);
               fabric_rst_n = 1;
             end else begin
               fabric_rst_n = 1;
               if (skew > 0.0) #(skew);
+              if (near_core_edge()) #0.01;
               core_rst_n = 1;
             end
           end
