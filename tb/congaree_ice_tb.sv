@@ -4177,6 +4177,7 @@ module congaree_ice_tb;
       int first [2];
       int stop [2];
       int jumps;
+      int found;
 
       options = new();
       options.data_min = 4;
@@ -4198,6 +4199,7 @@ module congaree_ice_tb;
       stop[0] = stream.header_stop[9] + rng.between(1, 20);
       first[1] = stream.header_first[13] + rng.between(1, 20);
       stop[1] = stream.header_stop[17] + rng.between(1, 20);
+      found = model.headers_found;
       for (int r = 0; r < 2; r++) send_bytes(stream, first[r], stop[r]);
       idle_core(10);
       if (model.used_ranges(stream.session) != (RANGES < 2 ? RANGES : 2))
@@ -4219,6 +4221,8 @@ module congaree_ice_tb;
       send_run(stream, lead, stream.header_stop[20], 9, 60);
       drain();
       if (model.jumps != jumps) fail("model jumped over cleared ranges");
+      if (model.headers_found - found != 21)
+        fail($sformatf("model found %0d headers over cleared ranges, the stream holds 21", model.headers_found - found));
       check_session(stream.session, "in-order data over ranges cleared before a core reset");
     endtask
 
