@@ -2095,6 +2095,109 @@ module congaree_ice_tb;
       foreach (sessions[i]) session_taken[sessions[i]] = 0;
     endtask
 
+    // Session A's 52-byte header is open with 48 bytes taken when it loses its slot: to the cuts of 64
+    // other sessions' 48-byte headers, to a core reset, or to a session write that leaves it open while
+    // every slot holds a 48-byte header. A segment of A that does not reach expected must give no
+    // verdict, although the other headers end at A's byte count, and the next segment of A that
+    // reaches the header reports it lost at its own seg_seq.
+    task automatic header_without_slot();
+      session_stream holder;
+      session_stream group[$];
+      int cut[$];
+      string causes[3] = '{"evicted", "cleared by a core reset", "written open"};
+      string kinds[3] = '{"a duplicate", "an out-of-order segment", "a segment out of the window"};
+
+      holder = new_stream(pick_session(), 0, 0, 0, 16);
+      holder.build(rng, header_only(100), 400);
+      load_stream(holder);
+      for (int i = 0; i < 64; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), 0, 0, 0, 16);
+        stream.build(rng, header_only(0), 200);
+        load_stream(stream);
+        group.push_back(stream);
+        cut.push_back(0);
+      end
+      streams = group;
+      streams.push_back(holder);
+      load_stream_masks(85);
+
+      for (int cause = 0; cause < 3; cause++)
+        for (int kind = 0; kind < 3; kind++) begin
+          session_t state;
+          segment_item item;
+          longint lost;
+          string what;
+          what = $sformatf("open header %s, then %s", causes[cause], kinds[kind]);
+          if (cause + kind > 0) foreach (streams[i]) write_session(streams[i].session, streams[i].start_state());
+          if (model.open_slots() != 0) fail($sformatf("%s: %0d slots open at the start", what, model.open_slots()));
+
+          // A's header first, then the other headers. Before a core reset eight other headers come
+          // first, so that A's is not the only one in the directory.
+          if (cause == 1)
+            for (int i = 0; i < 8; i++) begin
+              cut[i] = rng.between(1, 47);
+              send_bytes(group[i], 0, cut[i]);
+            end
+          if (cause != 2) send_bytes(holder, 0, 48);
+          if (cause != 1)
+            foreach (group[i]) begin
+              cut[i] = rng.between(1, 47);
+              send_bytes(group[i], 0, cut[i]);
+            end
+
+          if (cause == 1) begin
+            idle_core(12);
+            core_rst_n = 0;
+            #(100.0 + real'(rng.below(20)));
+            after_core_reset();
+            core_rst_n = 1;
+            wait_fabric(10);
+            enable_block(1);
+          end
+          if (cause == 2) begin
+            state = holder.start_state();
+            state.expected = holder.seq0 + 48;
+            state.open = 1;
+            state.header_bytes = 48;
+            write_session(holder.session, state);
+          end
+          if (!model.evicted[holder.session] || model.holds_slot(holder.session))
+            fail($sformatf("%s: model keeps the slot of session A", what));
+
+          // The segment that does not reach expected, clear of the eviction
+          idle_core(rng.between(12, 20));
+          case (kind)
+            0: begin
+              int stop;
+              stop = rng.between(1, 48);
+              send_bytes(holder, rng.below(stop), stop);
+            end
+            1: send_bytes(holder, rng.between(49, 60), rng.between(64, 80));
+            default: begin
+              item = holder.make(rng, 0, rng.between(8, 40));
+              item.seq = model.session[holder.session].expected + WINDOW + rng.between(1, 5000);
+              send(item);
+            end
+          endcase
+          idle_core(rng.below(8));
+
+          lost = model.reason_count[REASON_LOST_HEADER];
+          send_bytes(holder, 48, 104);
+          if (model.reason_count[REASON_LOST_HEADER] != lost + 1 || model.session[holder.session].sync)
+            fail($sformatf("%s: model gives %0d lost headers, sync %0d", what,
+                           model.reason_count[REASON_LOST_HEADER] - lost, model.session[holder.session].sync));
+          drain(100);
+          check_session(holder.session, what);
+          for (int i = 0; i < (cause == 1 ? 8 : 64); i++) send_bytes(group[i], cut[i], 48);
+          drain(100);
+        end
+
+      close_streams();
+      check_counters("headers without a slot");
+      foreach (streams[i]) session_taken[streams[i].session] = 0;
+    endtask
+
     task automatic test_straddle();
       int sessions[$];
       int evictions;
@@ -2177,6 +2280,7 @@ module congaree_ice_tb;
 
       renewed_age();
       cleared_age();
+      header_without_slot();
       churn_slots(6);
     endtask
 

@@ -178,12 +178,13 @@ package reference_model_pkg;
       for (int r = 0; r < 8; r++) reason_count[r] = 0;
     endfunction
 
-    // Core reset: counters, queue and straddle directory go, SRAM contents stay
+    // Core reset: counters, queue and straddle directory go, SRAM contents stay. A header left open
+    // has no slot after it, so it is lost like an evicted one.
     function void core_reset();
       clear_counters();
       slot_order.delete();
       expected.delete();
-      for (int s = 0; s < SESSIONS; s++) evicted[s] = 0;
+      for (int s = 0; s < SESSIONS; s++) evicted[s] = session[s].sync && session[s].open;
     endfunction
 
     // Table writes from software
@@ -202,7 +203,8 @@ package reference_model_pkg;
         end
       end
       release_slot(s);
-      evicted[s] = 0;
+      // a header written open gets no slot
+      evicted[s] = value.sync && value.open;
       marker_seen[s] = 0;
     endfunction
 
