@@ -3300,6 +3300,163 @@ module congaree_ice_tb;
       check_counters("sustained count");
     endtask
 
+    // A framing segment from first that keeps its first kept beats. Its next beat detects the error
+    // with an early seg_last or without the seg_last that seg_len asks for.
+    function automatic segment_item framing_from(session_stream stream, int first, int kept);
+      segment_item item;
+      byte unsigned payload[];
+      if (rng.chance(50)) begin
+        item = stream.make(rng, first, first + 8 * kept + rng.between(9, 24));
+        item.beats = kept + 1;
+      end else begin
+        item = stream.make(rng, first, first + 8 * kept + rng.between(1, 8));
+        item.beats = kept + 1 + rng.between(1, 2);
+        payload = item.payload;
+        item.payload = new[8 * item.beats];
+        foreach (item.payload[i]) item.payload[i] = i < payload.size() ? payload[i] : rng.octet();
+      end
+      return item;
+    endfunction
+
+    // Software puts the session out of sync 24 to 48 bytes before the marker at offset marker
+    task automatic search_from(session_stream stream, int marker, output int start);
+      session_t state;
+      start = marker - rng.between(24, 48);
+      state = stream.resume_state(start);
+      state.sync = 0;
+      write_session(stream.session, state);
+    endtask
+
+    // In order from first to past the header after offset, then the session is read back
+    task automatic past_header(session_stream stream, int first, int offset, output int stop, input string what);
+      int header;
+      header = stream.header_at_or_after(offset);
+      if (header < 0) begin
+        fail($sformatf("%s: stream too short", what));
+        stop = first;
+        return;
+      end
+      stop = header + 64;
+      send_run(stream, first, stop, 9, 40);
+      drain(100);
+      check_session(stream.session, what);
+    endtask
+
+    // A marker M taken j bytes in order by a session out of sync, then a duplicate or the kept beats of
+    // a framing segment up to M + part, then the rest in order up to the next marker. The marker is
+    // read, and with headers the stream goes on past the next header.
+    task automatic partial_marker(session_stream stream, ref int position, input bit headers);
+      for (int j = 2; j < 8; j++)
+        for (int part = 1; part < j; part++)
+          for (int kind = 0; kind < 2; kind++) begin
+            int marker;
+            int start;
+            int first;
+            string what;
+            marker = marker_from(stream, position + 120);
+            what = kind == 0 ? "a duplicate" : "a framing segment's kept bytes";
+            what = $sformatf("marker taken %0d bytes, %s to %0d bytes into it", j, what, part);
+            search_from(stream, marker, start);
+            send_bytes(stream, start, marker + j);
+            if (kind == 0) begin
+              send_bytes(stream, marker - 4, marker + part);
+            end else begin
+              int kept;
+              kept = rng.between(1, 2);
+              send(framing_from(stream, marker + part - 8 * kept, kept));
+            end
+
+            first = marker + stream.period - rng.between(1, 16);
+            send_run(stream, marker + j, first, 9, 40);
+            drain(100);
+            check_session(stream.session, $sformatf("%s, before the next marker", what));
+            if (!model.session[stream.session].sync) fail($sformatf("%s: model does not read the marker", what));
+            position = first;
+            if (headers) past_header(stream, first, first, position, $sformatf("%s, past the next header", what));
+          end
+    endtask
+
+    // Retransmissions around the marker M that a session out of sync searches for. One taken in part
+    // in order is read once the rest comes in order, whatever comes between that ends before expected.
+    // One cut by a jump k bytes into it is not read, whatever brings back its first bytes from before
+    // expected, and the session resyncs at the next marker. Markers of the first stream hold up to a
+    // few hundred bytes, so their third byte is not always 0, and those of the second stream inside
+    // one long PDU hold over 65,536, so their second byte is not 0 either.
+    task automatic marker_retransmissions();
+      stream_options options;
+      session_stream stream;
+      int position;
+      options = new();
+      options.data_min = 1;
+      options.data_max = 400;
+      options.zero_data_percent = 30;
+      options.ahs_percent = 10;
+      marker_stream_with(16, options, 60000, stream);
+      position = 0;
+      partial_marker(stream, position, 1);
+
+      // Marker cut by a jump k bytes into it, then its first bytes again
+      for (int k = 1; k < 8; k++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int marker;
+          int start;
+          int range_first;
+          int first;
+          string what;
+          marker = marker_from(stream, position + 120);
+          what = kind == 0 ? "a retransmission over the whole marker"
+               : kind == 1 ? "duplicates of its first bytes" : "a framing segment whose discarded beat starts at M + 1";
+          what = $sformatf("marker cut %0d bytes in by a jump, then %s", k, what);
+          search_from(stream, marker, start);
+          range_first = marker - rng.between(0, 16);
+          send_bytes(stream, range_first, marker + k);
+          send_bytes(stream, start, rng.between(range_first, marker));
+          if (model.session[stream.session].expected != stream.seq0 + marker + k)
+            fail($sformatf("%s: no jump to the range end", what));
+
+          first = marker + k;
+          case (kind)
+            0: begin
+              first = marker + 8 + rng.between(1, 24);
+              send_bytes(stream, marker - rng.between(1, 8), first);
+            end
+            1: begin
+              int piece;
+              piece = marker - rng.between(1, 6);
+              while (piece < marker + k) begin
+                int size;
+                size = rng.between(1, marker + k - piece);
+                send_bytes(stream, piece, piece + size);
+                piece += size;
+              end
+            end
+            default: begin
+              int kept;
+              kept = rng.between(1, 2);
+              send(framing_from(stream, marker + 1 - 8 * kept, kept));
+            end
+          endcase
+
+          // Out of sync up to the next marker, then in sync from it
+          send_run(stream, first, marker + stream.period - rng.between(1, 16), 9, 40);
+          first = int'(model.session[stream.session].expected - stream.seq0);
+          drain(100);
+          check_session(stream.session, $sformatf("%s, before the next marker", what));
+          if (model.session[stream.session].sync) fail($sformatf("%s: model reads the cut marker", what));
+          past_header(stream, first, marker + stream.period + 8, position, $sformatf("%s, past the next marker", what));
+          if (!model.session[stream.session].sync) fail($sformatf("%s: model does not resync", what));
+        end
+
+      options = new();
+      options.first_data = 120000;
+      marker_stream_with(16, options, 20000, stream);
+      position = 0;
+      partial_marker(stream, position, 0);
+
+      drain();
+      check_counters("marker retransmissions");
+    endtask
+
     task automatic test_markers();
       stream_options options;
       session_stream stream;
@@ -3395,6 +3552,7 @@ module congaree_ice_tb;
       drain();
       check_counters("markers");
 
+      marker_retransmissions();
       marker_count();
     endtask
 
