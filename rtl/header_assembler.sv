@@ -297,7 +297,9 @@ module header_assembler (
   // bits, so no subtract stands before them. Whether the marker's value
   // fits in a beat at all comes registered from the tracker (pt_mark_small),
   // since a wide compare here would stand in front of every field.
-  assign fill = {23'd0, pt_fill, 1'b1};
+  // The flag for no bytes is the beat's processed flag, so an open header
+  // never ends in a beat that takes none of its bytes.
+  assign fill = {23'd0, pt_fill, pt_processed_beat};
 
   always_comb begin
     logic fresh_fits;

@@ -261,6 +261,7 @@ module pdu_tracker #(
   logic [63:0]                 packed_data;
   logic [7:0][2:0]             packed_lane;
   logic                        any_taken;
+  logic [7:0]                  lane_taken;
   logic [15:0][7:0]            byte_seen;
   logic [3:0]                  pair_same;
   logic [1:0][3:0][3:0]        copy_same;
@@ -838,21 +839,24 @@ module pdu_tracker #(
   assign any_taken = beat_take && tb_valid && lane_top > {1'b0, beat_skip};
 
   // Marker read: bytes 0 to 3 are kept, bytes 4 to 7 compared with them.
-  // A marker whose first bytes were not seen is never taken as equal. The
-  // read does not wait for the skip of bytes before expected, because a
-  // retransmitted marker byte is the same byte. The compares are made for
-  // each start lane from -7 to 7 and for both kept copies, then picked by
-  // the marker offset, which comes late.
+  // A marker whose first bytes were not seen is never taken as equal. Only
+  // the lanes from the skip on are read, and the read state moves only in a
+  // beat that is taken, so bytes before expected (a duplicate, or the head
+  // of a retransmission) never restart or finish a marker. The compares are
+  // made for each start lane from -7 to 7 and for both kept copies, then
+  // picked by the marker offset, which comes late.
   // lane of a marker byte for a start lane given by its low four bits
   function automatic int lane_of(input int start, input int index);
     lane_of = (start < 8 ? start : start - 16) + index;
   endfunction
 
   always_comb begin
+    for (int lane = 0; lane < 8; lane++)
+      lane_taken[lane] = lane < int'(tb_bytes) && 3'(lane) >= beat_skip;
     for (int start = 0; start < 16; start++)
       for (int index = 0; index < 8; index++)
         byte_seen[start][index] = tb_valid && lane_of(start, index) >= 0 && lane_of(start, index) < 8
-                               && lane_of(start, index) < int'(tb_bytes);
+                               && lane_taken[lane_of(start, index) & 7];
     for (int lane = 0; lane < 4; lane++)
       pair_same[lane] = tb_data[8 * lane +: 8] == tb_data[8 * (lane + 4) +: 8];
     for (int lane = 0; lane < 4; lane++)
@@ -1494,7 +1498,7 @@ module pdu_tracker #(
       ranges <= ranges_after;
       if (jump)
         mark_whole <= 1'b0;
-      if (tb_valid && seg_in_order) begin
+      if (tb_valid && beat_take) begin
         mark_copy <= copy_now;
         mark_equal <= equal_now;
         if (!jump)
@@ -1509,9 +1513,9 @@ module pdu_tracker #(
         interval <= stored_state[111:96];
         period <= {1'b0, stored_state[111:96], 2'b00} + 19'd8;
       end
-      mark_copy <= beat_in_order ? copy_now : beat_mark_copy;
-      mark_equal <= beat_in_order ? equal_now : beat_mark_equal;
-      mark_whole <= beat_in_order ? whole_now : beat_mark_whole;
+      mark_copy <= beat_take ? copy_now : beat_mark_copy;
+      mark_equal <= beat_take ? equal_now : beat_mark_equal;
+      mark_whole <= beat_take ? whole_now : beat_mark_whole;
       if (tb_first && !carry)
         for (int range = 0; range < OOO_RANGES; range++)
           ranges[range] <= stored_from_table ? '0 : stored_ranges[range];
@@ -1564,10 +1568,13 @@ module pdu_tracker #(
     load_remaining = stored_state[56:32];
     load_crc = stored_state[63:32];
     load_header_bytes = stored_state[122:112];
-    load_need = stored_state[122:112] >= 11'd5 ? header_length - stored_state[122:112] : 11'h7FF;
-    load_data_length = padded_dsl + (lookup_data_digest && stored_dsl != 24'd0 ? 25'd4 : 25'd0);
-    load_offset = subtract_span(stored_state[31:0], stored_span);
     load_slot_valid = stored_slot_valid && !stored_from_table;
+    // The directory entry that the lookup picked belongs to another session
+    // when ours holds no slot, so an open header then takes neither its
+    // need nor its distance and can only be lost.
+    load_need = load_slot_valid && stored_state[122:112] >= 11'd5 ? header_length - stored_state[122:112] : 11'h7FF;
+    load_data_length = padded_dsl + (lookup_data_digest && stored_dsl != 24'd0 ? 25'd4 : 25'd0);
+    load_offset = subtract_span(stored_state[31:0], load_slot_valid ? stored_span : 11'd0);
     load_slot = stored_slot;
     load_itt = stored_word[31:0];
     load_dsl = stored_dsl;
@@ -1608,7 +1615,7 @@ module pdu_tracker #(
     pt_beat_seq <= beat_seq_now;
     pt_beat_seq_up <= beat_seq_now_up;
     pt_processed_beat <= any_taken;
-    pt_mark_done <= marker_done && beat_in_order;
+    pt_mark_done <= marker_done && beat_take;
     pt_mark_equal <= equal_now && whole_now && copy_now[31:25] == 7'd0;
     pt_mark_value <= copy_now[24:0];
     pt_mark_small <= copy_now[24:4] == 21'd0;
