@@ -2109,6 +2109,109 @@ module congaree_ice_tb;
       foreach (sessions[i]) session_taken[sessions[i]] = 0;
     endtask
 
+    // Session A's 52-byte header is open with 48 bytes taken when it loses its slot: to the cuts of 64
+    // other sessions' 48-byte headers, to a core reset, or to a session write that leaves it open while
+    // every slot holds a 48-byte header. A segment of A that does not reach expected must give no
+    // verdict, although the other headers end at A's byte count, and the next segment of A that
+    // reaches the header reports it lost at its own seg_seq.
+    task automatic header_without_slot();
+      session_stream holder;
+      session_stream group[$];
+      int cut[$];
+      string causes[3] = '{"evicted", "cleared by a core reset", "written open"};
+      string kinds[3] = '{"a duplicate", "an out-of-order segment", "a segment out of the window"};
+
+      holder = new_stream(pick_session(), 0, 0, 0, 16);
+      holder.build(rng, header_only(100), 400);
+      load_stream(holder);
+      for (int i = 0; i < 64; i++) begin
+        session_stream stream;
+        stream = new_stream(pick_session(), 0, 0, 0, 16);
+        stream.build(rng, header_only(0), 200);
+        load_stream(stream);
+        group.push_back(stream);
+        cut.push_back(0);
+      end
+      streams = group;
+      streams.push_back(holder);
+      load_stream_masks(85);
+
+      for (int cause = 0; cause < 3; cause++)
+        for (int kind = 0; kind < 3; kind++) begin
+          session_t state;
+          segment_item item;
+          longint lost;
+          string what;
+          what = $sformatf("open header %s, then %s", causes[cause], kinds[kind]);
+          if (cause + kind > 0) foreach (streams[i]) write_session(streams[i].session, streams[i].start_state());
+          if (model.open_slots() != 0) fail($sformatf("%s: %0d slots open at the start", what, model.open_slots()));
+
+          // A's header first, then the other headers. Before a core reset eight other headers come
+          // first, so that A's is not the only one in the directory.
+          if (cause == 1)
+            for (int i = 0; i < 8; i++) begin
+              cut[i] = rng.between(1, 47);
+              send_bytes(group[i], 0, cut[i]);
+            end
+          if (cause != 2) send_bytes(holder, 0, 48);
+          if (cause != 1)
+            foreach (group[i]) begin
+              cut[i] = rng.between(1, 47);
+              send_bytes(group[i], 0, cut[i]);
+            end
+
+          if (cause == 1) begin
+            idle_core(12);
+            core_rst_n = 0;
+            #(100.0 + real'(rng.below(20)));
+            after_core_reset();
+            core_rst_n = 1;
+            wait_fabric(10);
+            enable_block(1);
+          end
+          if (cause == 2) begin
+            state = holder.start_state();
+            state.expected = holder.seq0 + 48;
+            state.open = 1;
+            state.header_bytes = 48;
+            write_session(holder.session, state);
+          end
+          if (!model.evicted[holder.session] || model.holds_slot(holder.session))
+            fail($sformatf("%s: model keeps the slot of session A", what));
+
+          // The segment that does not reach expected, clear of the eviction
+          idle_core(rng.between(12, 20));
+          case (kind)
+            0: begin
+              int stop;
+              stop = rng.between(1, 48);
+              send_bytes(holder, rng.below(stop), stop);
+            end
+            1: send_bytes(holder, rng.between(49, 60), rng.between(64, 80));
+            default: begin
+              item = holder.make(rng, 0, rng.between(8, 40));
+              item.seq = model.session[holder.session].expected + WINDOW + rng.between(1, 5000);
+              send(item);
+            end
+          endcase
+          idle_core(rng.below(8));
+
+          lost = model.reason_count[REASON_LOST_HEADER];
+          send_bytes(holder, 48, 104);
+          if (model.reason_count[REASON_LOST_HEADER] != lost + 1 || model.session[holder.session].sync)
+            fail($sformatf("%s: model gives %0d lost headers, sync %0d", what,
+                           model.reason_count[REASON_LOST_HEADER] - lost, model.session[holder.session].sync));
+          drain(100);
+          check_session(holder.session, what);
+          for (int i = 0; i < (cause == 1 ? 8 : 64); i++) send_bytes(group[i], cut[i], 48);
+          drain(100);
+        end
+
+      close_streams();
+      check_counters("headers without a slot");
+      foreach (streams[i]) session_taken[streams[i].session] = 0;
+    endtask
+
     task automatic test_straddle();
       int sessions[$];
       int evictions;
@@ -2191,6 +2294,7 @@ module congaree_ice_tb;
 
       renewed_age();
       cleared_age();
+      header_without_slot();
       churn_slots(6);
     endtask
 
@@ -3210,6 +3314,163 @@ module congaree_ice_tb;
       check_counters("sustained count");
     endtask
 
+    // A framing segment from first that keeps its first kept beats. Its next beat detects the error
+    // with an early seg_last or without the seg_last that seg_len asks for.
+    function automatic segment_item framing_from(session_stream stream, int first, int kept);
+      segment_item item;
+      byte unsigned payload[];
+      if (rng.chance(50)) begin
+        item = stream.make(rng, first, first + 8 * kept + rng.between(9, 24));
+        item.beats = kept + 1;
+      end else begin
+        item = stream.make(rng, first, first + 8 * kept + rng.between(1, 8));
+        item.beats = kept + 1 + rng.between(1, 2);
+        payload = item.payload;
+        item.payload = new[8 * item.beats];
+        foreach (item.payload[i]) item.payload[i] = i < payload.size() ? payload[i] : rng.octet();
+      end
+      return item;
+    endfunction
+
+    // Software puts the session out of sync 24 to 48 bytes before the marker at offset marker
+    task automatic search_from(session_stream stream, int marker, output int start);
+      session_t state;
+      start = marker - rng.between(24, 48);
+      state = stream.resume_state(start);
+      state.sync = 0;
+      write_session(stream.session, state);
+    endtask
+
+    // In order from first to past the header after offset, then the session is read back
+    task automatic past_header(session_stream stream, int first, int offset, output int stop, input string what);
+      int header;
+      header = stream.header_at_or_after(offset);
+      if (header < 0) begin
+        fail($sformatf("%s: stream too short", what));
+        stop = first;
+        return;
+      end
+      stop = header + 64;
+      send_run(stream, first, stop, 9, 40);
+      drain(100);
+      check_session(stream.session, what);
+    endtask
+
+    // A marker M taken j bytes in order by a session out of sync, then a duplicate or the kept beats of
+    // a framing segment up to M + part, then the rest in order up to the next marker. The marker is
+    // read, and with headers the stream goes on past the next header.
+    task automatic partial_marker(session_stream stream, ref int position, input bit headers);
+      for (int j = 2; j < 8; j++)
+        for (int part = 1; part < j; part++)
+          for (int kind = 0; kind < 2; kind++) begin
+            int marker;
+            int start;
+            int first;
+            string what;
+            marker = marker_from(stream, position + 120);
+            what = kind == 0 ? "a duplicate" : "a framing segment's kept bytes";
+            what = $sformatf("marker taken %0d bytes, %s to %0d bytes into it", j, what, part);
+            search_from(stream, marker, start);
+            send_bytes(stream, start, marker + j);
+            if (kind == 0) begin
+              send_bytes(stream, marker - 4, marker + part);
+            end else begin
+              int kept;
+              kept = rng.between(1, 2);
+              send(framing_from(stream, marker + part - 8 * kept, kept));
+            end
+
+            first = marker + stream.period - rng.between(1, 16);
+            send_run(stream, marker + j, first, 9, 40);
+            drain(100);
+            check_session(stream.session, $sformatf("%s, before the next marker", what));
+            if (!model.session[stream.session].sync) fail($sformatf("%s: model does not read the marker", what));
+            position = first;
+            if (headers) past_header(stream, first, first, position, $sformatf("%s, past the next header", what));
+          end
+    endtask
+
+    // Retransmissions around the marker M that a session out of sync searches for. One taken in part
+    // in order is read once the rest comes in order, whatever comes between that ends before expected.
+    // One cut by a jump k bytes into it is not read, whatever brings back its first bytes from before
+    // expected, and the session resyncs at the next marker. Markers of the first stream hold up to a
+    // few hundred bytes, so their third byte is not always 0, and those of the second stream inside
+    // one long PDU hold over 65,536, so their second byte is not 0 either.
+    task automatic marker_retransmissions();
+      stream_options options;
+      session_stream stream;
+      int position;
+      options = new();
+      options.data_min = 1;
+      options.data_max = 400;
+      options.zero_data_percent = 30;
+      options.ahs_percent = 10;
+      marker_stream_with(16, options, 60000, stream);
+      position = 0;
+      partial_marker(stream, position, 1);
+
+      // Marker cut by a jump k bytes into it, then its first bytes again
+      for (int k = 1; k < 8; k++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int marker;
+          int start;
+          int range_first;
+          int first;
+          string what;
+          marker = marker_from(stream, position + 120);
+          what = kind == 0 ? "a retransmission over the whole marker"
+               : kind == 1 ? "duplicates of its first bytes" : "a framing segment whose discarded beat starts at M + 1";
+          what = $sformatf("marker cut %0d bytes in by a jump, then %s", k, what);
+          search_from(stream, marker, start);
+          range_first = marker - rng.between(0, 16);
+          send_bytes(stream, range_first, marker + k);
+          send_bytes(stream, start, rng.between(range_first, marker));
+          if (model.session[stream.session].expected != stream.seq0 + marker + k)
+            fail($sformatf("%s: no jump to the range end", what));
+
+          first = marker + k;
+          case (kind)
+            0: begin
+              first = marker + 8 + rng.between(1, 24);
+              send_bytes(stream, marker - rng.between(1, 8), first);
+            end
+            1: begin
+              int piece;
+              piece = marker - rng.between(1, 6);
+              while (piece < marker + k) begin
+                int size;
+                size = rng.between(1, marker + k - piece);
+                send_bytes(stream, piece, piece + size);
+                piece += size;
+              end
+            end
+            default: begin
+              int kept;
+              kept = rng.between(1, 2);
+              send(framing_from(stream, marker + 1 - 8 * kept, kept));
+            end
+          endcase
+
+          // Out of sync up to the next marker, then in sync from it
+          send_run(stream, first, marker + stream.period - rng.between(1, 16), 9, 40);
+          first = int'(model.session[stream.session].expected - stream.seq0);
+          drain(100);
+          check_session(stream.session, $sformatf("%s, before the next marker", what));
+          if (model.session[stream.session].sync) fail($sformatf("%s: model reads the cut marker", what));
+          past_header(stream, first, marker + stream.period + 8, position, $sformatf("%s, past the next marker", what));
+          if (!model.session[stream.session].sync) fail($sformatf("%s: model does not resync", what));
+        end
+
+      options = new();
+      options.first_data = 120000;
+      marker_stream_with(16, options, 20000, stream);
+      position = 0;
+      partial_marker(stream, position, 0);
+
+      drain();
+      check_counters("marker retransmissions");
+    endtask
+
     task automatic test_markers();
       stream_options options;
       session_stream stream;
@@ -3305,6 +3566,7 @@ module congaree_ice_tb;
       drain();
       check_counters("markers");
 
+      marker_retransmissions();
       marker_count();
     endtask
 
