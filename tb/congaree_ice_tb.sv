@@ -3380,8 +3380,8 @@ module congaree_ice_tb;
     // in order is read once the rest comes in order, whatever comes between that ends before expected.
     // One cut by a jump k bytes into it is not read, whatever brings back its first bytes from before
     // expected, and the session resyncs at the next marker. Markers of the first stream hold up to a
-    // few hundred bytes, so their third byte is not always 0, and those of the second stream inside
-    // one long PDU hold over 65,536, so their second byte is not 0 either.
+    // few hundred bytes, so their third byte is not always 0, and those of the second stream in the
+    // first 8 KB of an 80,000-byte PDU hold over 65,536, so their second byte is not 0 either.
     task automatic marker_retransmissions();
       stream_options options;
       session_stream stream;
@@ -3447,9 +3447,10 @@ module congaree_ice_tb;
           if (!model.session[stream.session].sync) fail($sformatf("%s: model does not resync", what));
         end
 
+      // The stream must reach the second header, which every marker's value points to
       options = new();
-      options.first_data = 120000;
-      marker_stream_with(16, options, 20000, stream);
+      options.first_data = 80000;
+      marker_stream_with(16, options, 81000, stream);
       position = 0;
       partial_marker(stream, position, 0);
 
