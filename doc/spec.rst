@@ -45,7 +45,7 @@ Sign-off times three modes. Each is fixed by case analysis on the three test pin
      - 0
      - 1
 
-The only paths between the core and fabric domains are the AHB request and acknowledge handshake, with its held address and data, and the copy of the core reset that the slave uses. The request, the acknowledge and the reset copy each enter the other domain through a two-flop synchronizer, and the held fields are sampled only after the request (or, for read data, the acknowledge) has been synchronized. A field may be loaded on the same edge that raises that level. Every path between the domains is bounded to one core period, so the field has settled well before the far side takes it, which is at least two of the far side's clock periods later.
+The only paths between the core and fabric domains are the AHB request and acknowledge handshake, with its held address and data, and the copy of the core reset that the slave uses. The request, the acknowledge and the reset copy each enter the other domain through a two-flop synchronizer, and the held fields are sampled only after the request (or, for read data, the acknowledge) has been synchronized. A field may be loaded on the same edge that raises that level, and never while the slave is in reset, so a fabric reset cannot change a write that the core is still taking. A synchronizer reads 0 for two edges after its own domain's reset whatever the far side is doing, so the slave launches no request until its copies of the acknowledge and the core reset have each sampled twice, and the crossing waits for two samples of the request before it leaves its wait for the request to fall. Every path between the domains is bounded to one core period, so the field has settled well before the far side takes it, which is at least two of the far side's clock periods later.
 
 Resets
 ------
@@ -496,7 +496,7 @@ Landing. A session write from software takes the next free port-B cycle, at most
 
 Cancel. The write cancels the write-back of every segment of that session that read the session before that edge and did not receive the write by forwarding, together with that segment's range writes, slot allocation and slot field writes. A segment that did receive the write keeps its own update.
 
-Ranges. The write also clears the session's ranges without touching the macros. It drops the session's entries from the range write queue and sets the session's stale flag. A stale session reads its ranges as zero until its next range write-back clears the flag one edge later. The 512 stale flags stay in band N beside the way compare (see Floorplan).
+Ranges. The write also clears the session's ranges without touching the macros. It drops the session's entries from the range write queue and sets the session's stale flag. A stale session reads its ranges as zero until its next range write-back reaches the macros, which clears the flag on the following edge. A session write on that edge keeps the flag set, since it is the newer. The flags have no reset: a core reset keeps them with the macros' contents, so a range that a session write cleared stays cleared, and at power-up they are as undefined as the macros until the session's first write. The 512 stale flags stay in band N beside the way compare (see Floorplan).
 
 Slot. Finally the write frees the session's straddle slot, so an old header is never resumed.
 
@@ -691,7 +691,7 @@ Band S holds most of the logic. Its height is set by the density it needs, not b
 
 In each band the data flows west to east. The heights are measured between the macro edges, and the 20 um halos lie inside them.
 
-Two units reach across the bands, and in both only registers cross. The LUN row is addressed by the way compare at A2 and read into a register beside its macro at A3. The 64-bit row then crosses to band S, where the header assembler keeps it with the segment, because the header's LUN is known only there. The range store's 512 per-session stale flags stay in band N beside the way compare. The lookup reads the flags of both ways' sessions and the way compare picks one, so only that one registered flag crosses to the range macros.
+Two units reach across the bands, and in both only registers cross. The initiator from the way compare is registered at A2, and the LUN row is read at A3 into a register beside its macro, where it stays until the header assembler takes it, since no table access is granted in the read cycle. The 64-bit row then crosses to band S, where the header assembler keeps it with the segment, because the header's LUN is known only there. The range store's 512 per-session stale flags stay in band N beside the way compare. The lookup reads the flags of both ways' sessions and the way compare picks one, so only that one registered flag crosses to the range macros.
 
 Choice of rows
 ~~~~~~~~~~~~~~
