@@ -145,7 +145,7 @@ module congaree_ice_tb;
   always begin scan_in_pin <= #0.001 scan_in; @(scan_in); end
   always begin mbist_en_pin <= #0.001 mbist_en; @(mbist_en); end
 
-  congaree_ice #(.OOO_RANGES(RANGES)) dut (
+  congaree_ice dut (
     .core_clk      (core_clk_dut),
     .fabric_clk    (fabric_clk_dut),
     .test_clk      (test_clk),
