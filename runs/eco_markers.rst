@@ -266,3 +266,13 @@ Setup closure of the new logic, the spares' area, the bad-input proofs of the ow
 ECO's database, a sign-off with ``--record``, the release run and a clean ``make signoff``. With a
 round of the routed repair, the ECO's stages took 3 h 10 min after release 1.0's database (3 h 52 min
 on rel3) and the sign-off 1 h 24 min, which does not fit a session.
+
+After these runs
+----------------
+
+The marker count was then merged into the sources (rtl/ and tb/, commit 4122c04) together with six
+repairs at the ports, and the whole design is laid out anew by the regular flow (run rel4), so the
+ECO is not continued. Its scripts, patches, make rules (``eco/markers/logic.mk`` and
+``eco/markers/markers.mk``, included from mk/ at the time) and sign-off configuration
+(``eco/markers/congaree_ice_markers.toml``) stay in eco/markers/, outside the build and CI; they run
+as recorded above at commit 4c524b3, where ``make signoff`` is the ECO's chain.
