@@ -1,0 +1,82 @@
+Release 1.1 laid out anew: the marker count and six repairs at the ports
+========================================================================
+
+This run is one ``make signoff`` of commit 82f1d1e from an empty build folder, started at 05:05:
+flow stages on 6 threads, detailed route and the routed ECO's router on 12, sign-off on 5 cores. Its
+sources are release 1.0's with the marker count merged in (once the patch of the marker ECO,
+`eco_markers <eco_markers.rst>`_) and six repairs of faults seen at the ports. The ECO on release
+1.0's database is not continued: every repair changes logic that the new layout takes whole.
+
+Repairs and their tests
+-----------------------
+
+Each fault breaks a rule of the interface specification with input that it allows. Each test was
+run on the delivered RTL (commit 4122c04's rtl/ with the new testbench) and on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 22 14
+
+   * - fault and cause
+     - mend
+     - test (bench run)
+     - delivered / mended
+   * - A segment that does not reach an open header whose straddle slot is gone gave a pass verdict
+       with the fields of the slot's new owner, and its write-back closed the header. The tracker took
+       the need and span from whatever directory entry the lookup picked, and the assembler's end
+       test fired on beats whose bytes are not processed.
+     - Without its slot a header takes neither need nor span, and the zero-byte fill flag is the
+       beat's processed flag (``pdu_tracker``, ``header_assembler``).
+     - ``header_without_slot`` in straddle: eviction, core reset, session written open, each met
+       by a duplicate, an out-of-order and an out-of-window segment
+     - 30 errors / pass
+   * - Marker bytes were read from lanes before ``expected`` and from duplicates, so a
+       retransmission between a marker's halves spoiled a marker being taken, or completed one
+       that a jump had cut.
+     - Marker bytes are read only from lanes at or after the beat's skip, and the marker state moves
+       only on taken beats (``pdu_tracker``).
+     - ``marker_retransmissions`` in markers: j = 2 to 7 and k = 1 to 7, with duplicates,
+       retransmissions and framing segments
+     - 134 errors / pass
+   * - An AHB read of the LUN table granted on the edge after the lookup's row read replaced the
+       row before the header assembler took it.
+     - The initiator is registered at A2 and the row read at A3, when no table access is granted
+       (``lun_store``). The other macros' read registers were checked: their consumers take the
+       data before a later table read can land.
+     - ``table_read_race`` in races: reads 0 to 13 fabric cycles ahead, rows swapped
+     - 17 errors / pass
+   * - A core reset cleared the range store's stale flags, so ranges that a session write had
+       cleared came back.
+     - The flags have no reset and a write-back's clear lands once the write reaches the macros
+       (``range_store``).
+     - ``ranges_across_core_reset`` in resets, with and without an in-order segment first
+     - fails (8,373 errors with the room checks behind it) / pass
+   * - During a fabric reset the slave reloaded the held transfer fields from the bus while the
+       core could still be taking a cut write.
+     - The fields load only out of reset (``ahb_slave``).
+     - ``fabric_reset_cuts_write`` in resets: 144 cut writes
+     - 61 failures / pass
+   * - After both resets, a write answered ERROR could still take effect, since both
+       synchronizers read 0 for two edges after their own reset.
+     - The slave launches no request until its copies have sampled twice, and the crossing waits
+       for two samples of the request (``ahb_slave``, ``ahb_crossing``).
+     - ``enable_after_both_resets`` in resets: 600 release phases
+     - 90 of 90 ERROR writes took effect / pass
+
+The reference model was corrected in two places to the interface specification: a core reset or a
+session written with ``sync`` 1 and ``open`` 1 loses the open header, and every session write
+clears the session's ranges. The four-state reset check now enables the block, carries three
+segments and an AHB read, and catches the verdict queue count without reset.
+
+Function checks of commit cc876e0 (``signoff run --only lock,design,bench,mutants,coverage``, 8 min
+31 s on 4 cores)::
+
+  PASS  bench        17 of 17 items passed, 163 s
+  PASS  coverage     3 of 3 items passed, 171 s      99.68% lines, 99.24% branches
+  PASS  mutants      2 of 2 items passed, 510 s      all 100% (30 of 30), control 95% (19 of 20)
+          note: survivor 90 (control): rtl/ahb_crossing.sv:90: u_ahb_crossing.dropped stuck at 0
+  figures: bench_beat_rate_pct=100 bench_verdict_latency_cycles=6
+
+``make model`` passes (segments 176,493 states, pipeline 7,060,825 states). Synthesis of the merged
+sources before the repairs gave 90,660 cells without buffers and ties, and after the tracker's
+repair 90,949, against the ceiling of 93,000.
