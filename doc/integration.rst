@@ -403,7 +403,7 @@ Limitations of the function
 
 The block leaves the following out or limits it. Each is stated as a port rule in the interface specification.
 
-* A jump over an out-of-order stretch counts the marker bytes exactly only when the stretch holds at most one marker. With two or more, the session gives one lost-header verdict, clears ``lattice`` and leaves sync, and it stays out of sync until software writes the session again (section Segments against the stream).
+* A jump over an out-of-order stretch counts the marker bytes of any stretch exactly when it is made by an in-order segment without a framing error whose last beat is transferred seven or more edges after its first (every segment of 57 bytes or more). A segment whose last beat comes earlier, or one with a framing error, counts exactly only a stretch with at most one marker. With two or more, the session gives one lost-header verdict, clears ``lattice`` and leaves sync, and it stays out of sync until software writes the session again (section Segments against the stream).
 * Out-of-order data is recorded as ranges and not parsed, so a header inside a range that the tracker jumps over is reported lost.
 * At most 64 headers can be open across segment ends. A 65th evicts the one opened earliest, whose session reports it lost at its next segment (section Headers across segments).
 * Only IPv4 is decoded. Data segments are not inspected, and the data digest is skipped without a check.
