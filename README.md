@@ -47,35 +47,23 @@ This is release 1.0 (runs/release_1_0.rst). The block is signed off: run `rel3`,
 
 Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). The release run passes too. Nothing is open in signoff/pending; the section below lists the design's known weaknesses and limits.
 
-## Release 1.1 in progress
-
-Release 1.1 counts the markers of a jump over an out-of-order stretch of any length, as a functional ECO on release 1.0's routed database (specification, section Marker count). It is not built to GDS and not signed off. What has landed:
-
-- the change in the specification and the interface specification (in-order segments whose last beat is transferred seven or more edges after their first, every segment of 57 bytes or more among them, get the exact count, and those whose last beat comes earlier keep release 1.0's rule), its review (design review, section Marker-count ECO) and the message model, which `make model` passes with counted and uncounted jumps;
-- the RTL patch `eco/markers/rtl.patch` and the test patch `eco/markers/tb.patch`, which make applies to a copy of the frozen sources; the twelve bench runs pass on the patched copy, and the new count cases fail on the frozen RTL;
-- the logic half of the ECO (`make eco-markers-src eco-markers-synth eco-markers-cones eco-markers-equiv`): the patched netlist has 90,658 cells against the ceiling of 93,000, and the cone copy into release 1.0's clock-tree database adds 6,663 gates and 355 flops, with all 36,772 compare points proven equal (runs/eco_markers_cones.rst, not yet on the routed database).
-
-- the physical stages of the ECO (`mk/eco_markers.mk`, `eco/markers/place.tcl`, `estimated.tcl`, `route.tcl`, `repair.tcl`): the global placer places the new cells among release 1.0's held cells, with room taken under each one from decap and filler; new flops go on clock leaves and scan chains; a repair ahead of the route sizes the new logic and repairs hold on release 1.0's extraction with estimates for the changed nets, so that one incremental route with antenna rounds can serve; the routed repair measures the hold loss and needs no round when the route meets its target; the frozen finish rules then run on the ECO's folder. The sign-off configuration `signoff/congaree_ice_markers.toml` has its `[frozen]` table and goals. `make signoff` runs the whole chain.
-
-Runs on release 1.0's routed database (runs/eco_markers.rst). Release 1.0's `6_final.odb`, rebuilt from an empty build folder, reads as rel3's did. The first run found and fixed three faults (a seed placement too far apart, room taken too far from the placed cells, resized cells' nets missing from the route list). The second run went through make to a routed, repaired and filled database: placement 6 min, the repair ahead of the route 14 min, the route 65 min (one antenna round), one round of the routed repair 73 min and the finish 21 min. Its sign-off on 6 cores (1 h 24 min, without `--record`) passes 28 groups: `frozen` with the generated except list (292 swept gates), the goals (8,840 cells added against at most 9,400, none of release 1.0 moved, hold 0.037 ns at fast against at least 0.030), hold in every mode and corner, the electrical items, DRC with the extra decks, LVS, the gate-level runs with MBIST, `rtl`, the bench, coverage and mutants. It fails `slack`, with setup 0.675 ns short at slow on 37 endpoints of the new logic (`u_pdu_tracker.interval[0]` to `range_remainder[4]`), and `record`, since the run was made without `--record`; `equiv` is open as the tool row. Of the own checks on the ECO's database seven of nine pass, `equiv_registers` among them; `spares` fails (0.99% of the logic area against at least 1.00%, since the ECO added logic and no spares) and `fill_timing` fails with the setup miss. The cause: the placement estimates of a few changed nets miss their detours (one path read -0.047 ns estimated and -2.359 ns routed), while global routes of the same placement read -2.121 ns; repairing on global routes is the next step, and two ways of doing it failed in scratch runs (recorded there). The worst setup path outside the changed cones fell from release 1.0's +0.286 ns to +0.030 ns, through a release 1.0 net that gained loads of the new logic.
-
-Open for release 1.1: setup in the new logic, the spares' area, the bad-input proofs of the own checks on the ECO's database, a sign-off with `--record`, the release run and a clean `make signoff` in one session. With a round of the routed repair the ECO takes about 3 h 10 min after release 1.0's 3 h 52 min, and the sign-off takes 1 h 24 min (its extra DRC decks) and cannot share the machine (45.8 GB of 47 GB on 6 cores), so the chain does not fit a session yet; a route that needs no repair round would save 73 min. Sign-off's `equiv` leaves 52 registers of release 1.0's untouched logic undecided against the patched synthesis, again with signoff 1.6d, so the item stands in signoff/pending as a `tool:` row with the own check `equiv_registers` (`make eco-markers-equiv-final`) in its place, and no release run of the markers configuration can pass while it is open. `make signoff` now runs release 1.1's chain, and `make signoff-1.0` rebuilds and signs off release 1.0.
-
 ## Open
 
-For release 1.0's configuration nothing is listed in signoff/pending; its one row is release 1.1's `equiv` tool row, above. What follows are weaknesses and limits of the design as built, none of them a sign-off miss of release 1.0.
+Nothing is listed in signoff/pending. What follows are weaknesses and limits of the design as built.
 
-- Hold after routing needs the routed ECO (rel3: `scan_shift` -0.266 ns at slow before it, +0.155 ns after in sign-off). Hold at fast is met by 12 ps in `func` (AHB write data into the connection table's data pins), the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
-- Sign-off's `rtl` group passes, but is not a full proof: 14 of its 35,763 compare points, in the header assembler (`lost_pending`, `open`, `slot_valid` and 11 more), rest on 20,000 random cycles rather than a proof (its note on rel3).
+- Hold after routing needs the routed ECO (rel3: `scan_shift` -0.266 ns at slow before it, +0.155 ns after in sign-off). On rel3 hold at fast was met by 12 ps in `func` (AHB write data into the connection table's data pins), the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
+- Sign-off's `rtl` group passed on rel3, but not as a full proof: 14 of its 35,763 compare points, in the header assembler (`lost_pending`, `open`, `slot_valid` and 11 more), rested on 20,000 random cycles rather than a proof (its note on rel3).
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The flow's own vectorless IR estimate is dropped. Its 102 mV against sign-off's 12.6 mV on second_pass came from the platform's layer resistances, which the flow then wrote over the kit's (Metal1 at 10 times, vias at a tenth of the kit's values); on outline_pass, with the kit's values, it read 1.25 to 1.85 times sign-off at every pin, as its 169 mW vectorless power against 121 mW at the workload. The IR report now places sign-off's own figures.
 - Placement repair: every `repair_timing` pass ends on RSZ-0062, and `remove_buffers` removed three or four more buffers than it was given, which is not explained. ABC's buffering builds chains of up to 25 single-load buffers, which the flow keeps.
 - A placement region for the tracking core placed worse and is not used (fence_placement); the placer counts macro halo blockages as fixed area inside a region (GPL-0302).
-- Mutant survivors (the same two as before): the AHB request synchronizer's second stage without reset and the AHB crossing's dropped flag stuck at 0. Neither can be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws a tuple again until its bucket has a free way, but it cannot spin: every stream holds one of the 512 sessions, whose picker ends the run at the 513th, so at most 512 of the 1,024 bucket slots are ever taken and a free way always remains.
+- Mutant survivor: the AHB crossing's dropped flag stuck at 0 (control mutants 19 of 20 caught, all mutants 30 of 30 on the merged sources). It cannot be seen at the ports under the interface's reset rules. The bench's connection-slot picker draws a tuple again until its bucket has a free way, but it cannot spin: every stream holds one of the 512 sessions, whose picker ends the run at the 513th, so at most 512 of the 1,024 bucket slots are ever taken and a free way always remains.
 - A stream of two-beat segments that each give three verdicts is slowed by `seg_ready` (two beats in three cycles once verdicts back up), as the interface specification states.
 - The range store's two-entry write-back queue has no overflow assertion and would drop a third entry without a sign. By the write-back timing two range write-backs arrive at least two edges apart, and a timing probe on the pipeline, straddle, random, races and errors runs never filled the second entry (1,189 range writes), but no check in the RTL or the bench guards it.
-- A jump over an out-of-order stretch holding two or more markers loses the marker lattice in release 1.0 (the interface specification, section Segments against the stream). Release 1.1 keeps that rule only for in-order segments whose last beat is transferred less than seven edges after their first and for framing errors.
+- A jump over an out-of-order stretch holding two or more markers loses the marker lattice when an in-order segment whose last beat is transferred less than seven edges after its first, or a framing segment, makes it (the interface specification, section Segments against the stream).
+- A marker whose two copies are equal but whose value is 2^25 or more does not restore sync in the block (`remaining` has 25 bits), while the reference model takes it. The interface specification (Loss of sync) does not state the case, and no test sends one.
+- A write that a core reset cuts after the core has done it is answered ERROR (the interface specification, Resets).
 - A header that is open at a jump is lost, also when the stretch holds only marker bytes (design review N2). The interface specification now says so; its earlier text kept such a header open, which the block never did.
 - The testbench's core reset in mid-traffic (release 1.0's task) draws its assertion time so that it can fall exactly on a rising clock edge, where the monitor and the block may see it on different sides of the edge; seed 1 does not hit it. The session-write cases of the marker count bound the write's landing edge only from the AHB transfer, so the boundary between a received write (A4) and a cancelling one (A5) is not checked edge by edge.
 - Flat timing across levels does not apply: the block is one flat level.
@@ -90,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff-1.0` (release 1.0: everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make signoff` (release 1.1: the same on the marker ECO's database, built on release 1.0's), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
@@ -105,9 +93,9 @@ Other targets: `make place` (synthesis to detailed placement and the placed timi
 
 From a clean checkout, with `build/` empty (a link to an empty folder serves), on a machine with 47 GB of memory and 15 cores:
 
-    make signoff-1.0
+    make signoff
     signoff run signoff/congaree_ice.toml --release --out build/release -j 10
 
-`make signoff-1.0` rebuilds and signs off release 1.0. It builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 3 cores, the IR report, the own checks and their bad-input proofs. On rel3 the stages took 4 h 24 min and the sign-off 2 h 16 min. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
+`make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 5 cores with nothing beside it, the IR report, the own checks and their bad-input proofs. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
 
-`make signoff` is release 1.1's chain, which has not yet run through from a clean checkout: release 1.0's database as above, the marker ECO on it to the filled GDS (`mk/eco_markers.mk`), the full sign-off of `signoff/congaree_ice_markers.toml`, the IR report, the own checks on the ECO's database (with `make eco-markers-equiv-final` standing in for the equiv tool row) and their bad-input proofs. The patched synthesis and the bad-input proofs on release 1.0's earlier stages run beside release 1.0's stages, and the ECO's netlists, views, reports and own checks beside its sign-off run. Its views are in `build/eco/markers/views/` and its verdict in `build/signoff/congaree_ice_markers/report.json`. The sign-off's lock check compares the locked limits only where the checkout reaches them; elsewhere it is not applicable.
+Release 1.0 (run rel3) is rebuilt by `make signoff` at commit 862061e. The marker ECO on release 1.0's routed database, which release 1.1 no longer uses, keeps its scripts, patches, make rules and sign-off configuration in `eco/markers/`, outside the build and CI; they run at commit 4c524b3, where `make signoff` is the ECO's chain (runs/eco_markers.rst).
