@@ -415,4 +415,4 @@ The block leaves the following out or limits it. Each is stated as a port rule i
 Status
 ------
 
-Release 1.0 is signed off: run rel3, one ``make signoff`` of commit 7578ef4 from a clean checkout (now ``make signoff-1.0``), passes every group of the sign-off and every own check, and the release run passes on its build (runs/release_1_0.rst). The views described above are rel3's. Release 1.1, the marker-count ECO on release 1.0's routed database, is not signed off: its latest database misses setup by 0.675 ns at slow in the new logic (runs/eco_markers.rst), so the first limitation below still holds for the views of release 1.0.
+Release 1.0 is signed off: run rel3, one ``make signoff`` of commit 7578ef4 from a clean checkout, passes every group of the sign-off and every own check, and the release run passes on its build (runs/release_1_0.rst). The views described above are rel3's. Release 1.1 (the marker count and six repairs at the ports, laid out anew from the same outline and scripts in run rel4) is not signed off yet, and its views replace release 1.0's only once it is. The limitations above are release 1.1's; in release 1.0 every jump over a stretch with two or more markers loses the lattice.

@@ -4,48 +4,39 @@ Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-
 
 ![routed layout](runs/rel3.png)
 
-The picture is the final database of run `rel3` (one `make signoff` of 7578ef4 from a clean checkout): the frozen RTL in the frozen outline of 3,216.00 x 2,158.38 um, with the reworked macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros.
+The picture is release 1.0's final database (run `rel3`, one `make signoff` of 7578ef4 from a clean checkout): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps the outline, the floorplan and every flow script.
 
 ## Targets and results
 
-This is release 1.0 (runs/release_1_0.rst). The block is signed off: run `rel3`, one `make signoff` of a clean checkout with the build folder empty, ends `SIGNOFF PASS congaree_ice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared and nothing listed in signoff/pending. RTL freeze is declared at commit 566b169 and the outline is frozen at 3,216.00 x 2,158.38 um. The stages were built from 7578ef4 and reached sign-off in 4 h 24 min; the sign-off run (3 cores, 2 h 16 min) read commit ceb8d63, which was checked out in the run's worktree during the GDS stage and changes only signoff/pending (both rows of rel2 out) and a run record, neither a stage input. The routed ECO now takes the antenna diodes off their nets for its electrical repair, which closed rel2's two misses: the final netlist against the RTL (`rtl`, 7 of 7 items) and timing with the metal fill extracted as grounded wires (+0.143 ns setup, own check `fill_timing`). `signoff run signoff/congaree_ice.toml --release` on rel3's build, at 2021ed9 (records and README only beyond ceb8d63), ends `SIGNOFF PASS congaree_ice: 30 passed; not applicable: frozen, rebuilt, levels, faults`, its `record` group finding all 18 figures of runs/signoff.csv again. runs/rel3.rst has the run's figures.
+The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow in run `rel4`, one `make signoff` of 82f1d1e from an empty build folder. Release 1.1 is not signed off yet: rel4 has reached the routed database and its routed ECO, and its sign-off run follows the GDS. Release 1.0 (run rel3, README at 862061e) is signed off and is the release that the views of the integration notes describe. The table gives rel4's figures where it has them and otherwise what was measured on the sources alone.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed, lock compared, nothing pending | rel3, 7578ef4 (sign-off at ceb8d63) |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed, record 18 of 18 | rel3 build, 2021ed9 |
-| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel3, 7578ef4 (sign-off at ceb8d63) |
-| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel3, 7578ef4 (sign-off at ceb8d63) |
-| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items, gate-level runs 24 of 24 with MBIST of every macro through its BIST port | rel3, 7578ef4 (sign-off at ceb8d63) |
-| final netlist against the RTL (sign-off `rtl`) | proved | 7 of 7 items; 14 of 35,763 compare points rest on 20,000 random cycles, not a full proof (sign-off note) | rel3, 7578ef4 (sign-off at ceb8d63) |
-| equivalence of the final netlist with synthesis | proved | 6 of 6 items | rel3, 7578ef4 (sign-off at ceb8d63) |
-| mutants (all, control) | 85% and 70% | 96.7%, 95% (the same two survivors) | rel3, 7578ef4 (sign-off at ceb8d63) |
-| line and branch coverage | 90% | 99.50% lines, 98.95% branches | rel3, 7578ef4 (sign-off at ceb8d63) |
-| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 83,417 without ABC buffers | outline_pass, 097cc47 |
-| outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | outline_pass, 097cc47 |
-| setup, slow, routed, every mode | met | +0.286 ns, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| setup and hold with the metal fill extracted as grounded wires, `func` | met | setup +0.143 ns at slow, hold +0.023 ns at fast (`make check-fill-timing`) | rel3, 7578ef4 (sign-off at ceb8d63) |
-| setup with the fill margin (flow's extraction, slow capacitance x 1.081) | met | +0.015 ns | rel3, 7578ef4 (sign-off at ceb8d63) |
-| hold, routed, `func` and `mbist` | met | +0.012 ns at fast, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| hold, routed, `scan_shift` | met | +0.036 ns at fast, +0.155 ns at slow, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| output setup and hold, every mode | met | +1.400 ns and +0.137 ns, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | 0.330 ns `core_clk`, 0.425 ns `test_clk`, 77 ps, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| slew, capacitance, fanout, port buffers | met | met, sign-off `electrical` 28 of 28 | rel3, 7578ef4 (sign-off at ceb8d63) |
-| global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | rel3, 7578ef4 (sign-off at ceb8d63) |
-| LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| static IR drop at the workload | 1.6% per rail | VDD 7.26 mV (0.60%), VSS 7.05 mV (0.59%), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| power at the workload | reported | 120.73 mW (clock 35.57 mW, macros 19.26 mW, leakage 0.20 mW), sign-off | rel3, 7578ef4 (sign-off at ceb8d63) |
-| macros and routed logic cells in the core | 52% | 52.22% | rel3 own checks, 7578ef4 |
-| decap share of free row area | 70% | 96.87% | rel3 own checks, 7578ef4 |
-| spare groups, share of logic area | 1% | 146 groups, 1.04% | rel3 own checks, 7578ef4 |
-| spare groups within 150 um of every cell and row point, after the routed ECO | all | farthest cell 135.7 um, farthest row point 136.3 um | rel3 own checks, 7578ef4 |
-| scan shift through all 16 chains of the routed netlist | flush | all 16 flush (2,872 shifts) | rel3 own checks, 7578ef4 |
-| registers driving SRAM pins without asynchronous reset | all | all | rel3 own checks, 7578ef4 |
-| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | `make check-reset` at 710c4cb, also on 7578ef4's RTL |
-| CI run time | about 20 minutes | 26 minutes | CI, b59f1b9 |
+| full sign-off (`signoff run`) | SIGNOFF PASS | not yet run on release 1.1 (release 1.0: SIGNOFF PASS, rel3) | rel4, 82f1d1e |
+| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | `signoff run --only lock,design,bench,mutants,coverage`, cc876e0 |
+| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | same run, cc876e0 |
+| testbench runs on the RTL | pass | 17 of 17 bench items, each repair's test among them | same run, cc876e0 |
+| mutants (all, control) | 85% and 70% | 100% (30 of 30), 95% (19 of 20) | same run, cc876e0 |
+| line and branch coverage | 90% | 99.68% lines, 99.24% branches | same run, cc876e0 |
+| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 90,287 without ABC buffers | rel4, 82f1d1e |
+| outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | rel4, 82f1d1e |
+| setup, slow, routed, `func` | met | +0.089 ns before the routed ECO (flow's extraction) | rel4, 82f1d1e |
+| hold, routed | met | before the routed ECO: `func` -0.017 ns at fast (3 endpoints), `scan_shift` -0.218 ns at slow (39); the routed ECO repairs them | rel4, 82f1d1e |
+| router violations, antenna nets | 0 | 0, 0 (two antenna rounds) | rel4, 82f1d1e |
+| global route overflow | 0 | 0 | rel4, 82f1d1e |
+| decap share of free row area | 70% | 96.5% before the routed ECO | rel4, 82f1d1e |
+| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | `make check-reset`, cc876e0 |
+| Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
+| CI run time | about 20 minutes | 54 minutes beside the layout run | CI, d00bc67 |
 
-Closed on rel3, and signed off: every group of the sign-off (timing in every mode and corner on its parasitics, output budgets, port skew and clock slew, the electrical items, routing and antennas, DRC and LVS on the filled GDS, IR drop, power, the final netlist against the RTL and against synthesis, crossings, the bench, coverage, mutants and the gate-level runs with MBIST) and the lock, and all eight own checks (scan flush, four-state reset, SRAM pins, utilization, decap, spares, views and timing with the fill). The release run passes too. Nothing is open in signoff/pending; the section below lists the design's known weaknesses and limits.
+Closed for release 1.1: the function checks above, the models, the four-state reset check, and the layout through detailed routing without violations. Open: the routed ECO's result, the GDS, the sign-off run and the own checks on rel4's database, and the release run.
+
+## Changes since release 1.0
+
+- The marker count: a jump made by an in-order segment without a framing error whose last beat is transferred seven or more edges after its first (every segment of 57 bytes or more) counts the marker bytes of any stretch exactly and keeps `lattice` (interface specification, Segments against the stream; specification, Marker count). It was first built as an ECO on release 1.0's database (runs/eco_markers.rst), which missed setup in the new logic, and is now part of the sources.
+- Six repairs at the ports, each with a bench test that fails on the delivered RTL and passes on the mended one (runs/rel4.rst): a segment that does not reach an open header whose straddle slot is gone no longer gives a verdict with another session's fields; marker bytes are read only from taken lanes at or after `expected`; an AHB read of the LUN table can no longer replace the row that a segment is checked against; a core reset no longer brings back out-of-order ranges that a session write had cleared; a fabric reset no longer lets the slave reload the held transfer fields of a cut write; and after both resets a write answered ERROR no longer takes effect.
+- The four-state reset check enables the block, carries three segments and an AHB read, and its bad input is the verdict queue count without reset again (with the holding register's valid as a second one).
+- The interface specification states what the design does where it was wrong or silent: the latency of a one-beat segment's lost-header verdict, the AHB window after a core reset, queue room and the formation edge (design review B10, closed), reserved bits, the marker count's length rule by time, outputs after a core reset, the fabric clock's range, open headers at a reset or a session write, word 1 while a header is open, a marker cut by a loss of sync, framing segments without bytes, vendor-specific opcodes, the staging register, when `enable` takes effect, and two races.
 
 ## Open
 
