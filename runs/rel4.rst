@@ -80,3 +80,45 @@ Function checks of commit cc876e0 (``signoff run --only lock,design,bench,mutant
 ``make model`` passes (segments 176,493 states, pipeline 7,060,825 states). Synthesis of the merged
 sources before the repairs gave 90,660 cells without buffers and ties, and after the tracker's
 repair 90,949, against the ceiling of 93,000.
+
+Stage by stage
+--------------
+
+The first hour ran beside the helpers' bench runs, CI and the function checks, so stage times up
+to the clock tree are longer than rel3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (ended, minutes)
+     - setup WNS / TNS, slow, ``func`` (ns)
+     - hold slow / fast (ns)
+     - notes
+   * - synthesis to detailed placement (05:45, 40)
+     - +0.00 / 0 placed
+     -
+     - 90,287 cells without ABC buffers, 10,991 flops
+   * - spares and clock tree (06:03, 18)
+     - -0.250 / -4.91
+     - -0.317 / -0.133
+     - 2,963 clock buffers
+   * - hold stage with setup repair (06:15, 12)
+     - -0.020 / -0.028 legalized
+     - +0.103 / +0.100
+     - 27 rebuffer chain cells taken out
+   * - global route (06:26, 11)
+     - -0.270 / -5.5 after repair
+     - +0.203 / +0.066
+     - no overflow
+   * - detailed route (09:05, 159)
+     -
+     -
+     - 0 violations, 0 antenna nets after 2 repair rounds
+   * - routed, flow's extraction (09:23, 18)
+     - +0.089 / 0
+     - +0.046 / -0.017 (3 endpoints)
+     - ``scan_shift`` hold -0.218 ns slow (39 endpoints); decap 96.5% of the free row area
+
+Routed setup before the ECO is +0.089 ns at slow, against +0.010 on rel3: the marker count's logic
+placed with the rest costs nothing at the slow corner, where the ECO on release 1.0's database
+missed by 0.675 ns in the same logic.
