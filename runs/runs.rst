@@ -243,3 +243,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
      - 1.874 (sign-off's cell area) + 1.746
+   * - `rel4 <rel4.rst>`_
+     - release 1.1 (marker count merged, six repairs) from an empty build folder: routed, routed ECO running
+     - +0.089 (routed, flow's extraction, before the routed ECO)
+     - 0
+     - +0.046 / -0.017 (``func``), before the routed ECO
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off not run yet
+     - not measured yet
