@@ -251,7 +251,8 @@ proc hold_rounds {rounds margin setup_margin tolerance tns_tolerance buffer_perc
     set places [cell_places]
     repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
     lassign [setup_figures] worst_after total_after
-    if {$worst_after < $worst_before - $tolerance || $total_after < $total_before - abs($total_before) * $tns_tolerance} {
+    # A round that costs setup is kept while setup stays above its margin.
+    if {($worst_after < $worst_before - $tolerance && $worst_after < $setup_margin) || $total_after < $total_before - abs($total_before) * $tns_tolerance} {
       lappend lines [$summary "hold round $round, before undo"]
       set removed [undo_repair $places]
       lappend lines [$summary "hold round $round, taken out"]

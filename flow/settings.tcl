@@ -237,7 +237,7 @@ set eco_hold_margin 0.05
 set eco_hold_rounds 2
 set eco_setup_margin 0.0
 # A hold round is taken out again when it costs more setup than this (ns on the worst slack, share
-# of the total). At 0.5% of the total the round that met hold in every mode on chain_pass was taken
+# of the total) and leaves the worst slack below eco_setup_margin. At 0.5% of the total the round that met hold in every mode on chain_pass was taken
 # out for a TNS change from -10.74 to -10.90 ns with the worst slack unchanged, which left 48
 # endpoints of scan_shift hold failing.
 set eco_setup_tolerance 0.01

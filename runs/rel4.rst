@@ -122,3 +122,63 @@ to the clock tree are longer than rel3's.
 Routed setup before the ECO is +0.089 ns at slow, against +0.010 on rel3: the marker count's logic
 placed with the rest costs nothing at the slow corner, where the ECO on release 1.0's database
 missed by 0.675 ns in the same logic.
+   * - routed ECO (10:29, 66)
+     - +0.091 / 0
+     - +0.043 / -0.018 (4 endpoints)
+     - hold round refused (below), 5 cells added or resized, 10 nets routed again, 1 antenna round
+
+From ``build/flow/reports/6_eco.txt``::
+
+  routed, extracted              setup WNS    0.089  TNS       0.000  hold  slow  -0.218 (39)  fast  -0.134 (54)  typ  -0.155 (43)
+  hold round 1, before undo      setup WNS    0.019  TNS       0.000  hold  slow   0.131 (0)  fast   0.050 (0)  typ   0.075 (0)
+  hold round 1, taken out        setup WNS    0.089  TNS       0.000  hold  slow  -0.302 (89)  fast  -0.157 (109)  typ  -0.195 (102)
+  legalized                      setup WNS    0.089  TNS       0.000  hold  slow  -0.185 (37)  fast  -0.120 (45)  typ  -0.132 (40)
+  hold round 1 refused: setup WNS 0.089 to 0.019 ns, TNS 0.000 to 0.000 ns, 84 cells removed
+
+The hold round met hold in every mode and cost 70 ps of setup that was not needed. The rule that
+takes a round out again was set on rel2, where setup stood at +0.010 ns and any loss failed it; it
+refused a round whenever the worst slack fell by more than 10 ps. It now keeps a round while the
+worst setup slack stays at or above the ECO's setup margin (flow/electrical.tcl, flow/settings.tcl,
+after this run, not yet run).
+
+Sign-off
+--------
+
+The GDS stage ended at 10:46; the sign-off (``make signoff-run``, 5 cores, with ``--record``) then
+ran from 01f1cad, which differs from 82f1d1e only in the bench's instantiation, documents and run
+records, beside the netlist, views and layout reports at low priority. It took 1 h 57 min::
+
+  PASS  equiv        6 of 6 items passed, 191 s
+  PASS  crossings    8 of 8 items passed, 192 s
+  PASS  electrical   28 of 28 items passed, 674 s
+  FAIL  slack        52 of 57 items passed, 679 s
+  PASS  lvs          12 of 12 items passed, 3875 s
+  PASS  power        4 of 4 items passed, 4229 s        125.17 mW
+  PASS  ir           2 of 2 items passed, 5651 s        7.42 mV (0.62%)
+  PASS  routing      6 of 6 items passed, 6250 s
+  PASS  gatesim      24 of 24 items passed, 6355 s
+  PASS  mutants      2 of 2 items passed, 6453 s
+  FAIL  rtl          5 of 6 items passed, 6494 s
+  PASS  drc          3 of 3 items passed, 7013 s
+  SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.342 ns at slow in every mode. The slack misses are the hold misses that the refused
+round left: ``scan_shift`` -0.247 ns at slow (41 endpoints, AHB write data into the slave's held
+data), and ``func`` and ``mbist`` -0.018 ns at fast (4 endpoints, straddle store write data into its
+macro). ``rtl`` finds 2,127 of 11,105 registers whose next states differ from the RTL, with 168 RTL
+registers and 35 netlist registers left without a partner (the header assembler's ``crc`` among
+them). The same netlist passes ``equiv`` against its synthesis and all 24 gate-level runs, so the
+mismatch lies between the RTL and synthesis as the check pairs them; its cause is not yet found.
+Both stand in signoff/pending with their figures. ``equiv`` passes on the full run, where the marker
+ECO's configuration left 52 registers undecided.
+
+Own checks (``make own-checks``) on the database: all eight pass. Utilization 53.81%, decap 96.47%
+of the free row area, spares 155 groups at 1.05% of the logic area with the farthest cell 135.9 um
+away, setup +0.227 ns and hold +0.031 ns with the fill extracted, every chain flushed, the reset
+and SRAM-pin checks and the views. Every bad-input proof failed as it must (``make own-checks-bad``,
+exit status 0).
+
+.. image:: rel4.png
+
+Not done in this run: the routed ECO again with the corrected rule, the cause of the ``rtl``
+mismatch, and the release run.
