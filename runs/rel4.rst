@@ -118,14 +118,15 @@ to the clock tree are longer than rel3's.
      - +0.089 / 0
      - +0.046 / -0.017 (3 endpoints)
      - ``scan_shift`` hold -0.218 ns slow (39 endpoints); decap 96.5% of the free row area
-
-Routed setup before the ECO is +0.089 ns at slow, against +0.010 on rel3: the marker count's logic
-placed with the rest costs nothing at the slow corner, where the ECO on release 1.0's database
-missed by 0.675 ns in the same logic.
    * - routed ECO (10:29, 66)
      - +0.091 / 0
      - +0.043 / -0.018 (4 endpoints)
      - hold round refused (below), 5 cells added or resized, 10 nets routed again, 1 antenna round
+
+Routed setup before the ECO is +0.089 ns at slow, against +0.010 on rel3: the marker count's logic
+placed with the rest costs nothing at the slow corner, where the ECO on release 1.0's database
+missed by 0.675 ns in the same logic.
+
 
 From ``build/flow/reports/6_eco.txt``::
 
