@@ -244,10 +244,10 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
      - 1.874 (sign-off's cell area) + 1.746
    * - `rel4 <rel4.rst>`_
-     - release 1.1 (marker count merged, six repairs) from an empty build folder: routed, routed ECO running
-     - +0.089 (routed, flow's extraction, before the routed ECO)
+     - release 1.1 (marker count merged, six repairs) from an empty build folder to sign-off: SIGNOFF FAIL (slack: hold after a refused ECO hold round; rtl: register mismatch), 27 groups passed; own checks 8 of 8
+     - +0.342 (sign-off)
      - 0
-     - +0.046 / -0.017 (``func``), before the routed ECO
+     - -0.247 slow (``scan_shift``), -0.018 fast (``func``), sign-off
      - 0
-     - 0 router violations, 0 antenna nets; sign-off not run yet
-     - not measured yet
+     - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
+     - 1.878 (sign-off's cell area) + 1.746

@@ -2,34 +2,47 @@
 
 Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-array front end. It follows the TCP byte streams of up to 512 iSCSI sessions, finds every PDU header in them, and gives the buffer manager one verdict per header: session, stream offset, opcode, LUN, task tag, data length, and pass or drop with its reason. It takes one 64-bit beat per cycle at 120 MHz, carries the buffer manager's 146-bit write bus through one register stage, and is set up over a 32-bit AHB-Lite slave. The block is one flat level, `congaree_ice`, on IHP SG13G2 with 12 SRAM macros.
 
-![routed layout](runs/rel3.png)
+![routed layout](runs/rel4.png)
 
-The picture is release 1.0's final database (run `rel3`, one `make signoff` of 7578ef4 from a clean checkout): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps the outline, the floorplan and every flow script.
+The picture is release 1.1's final database (run `rel4`, one `make signoff` of 82f1d1e from an empty build folder): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps release 1.0's outline, floorplan and flow scripts.
 
 ## Targets and results
 
-The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow in run `rel4`, one `make signoff` of 82f1d1e from an empty build folder. Release 1.1 is not signed off yet: rel4 has reached the routed database and its routed ECO, and its sign-off run follows the GDS. Release 1.0 (run rel3, README at 862061e) is signed off and is the release that the views of the integration notes describe. The table gives rel4's figures where it has them and otherwise what was measured on the sources alone.
+The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow in run `rel4`, one `make signoff` of 82f1d1e from an empty build folder, whose sign-off ran from 01f1cad (the bench's instantiation, documents and run records differ, no stage input). Release 1.1 is not signed off: the sign-off ends `SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl, slack`. Both misses stand in signoff/pending. Release 1.0 (run rel3, README at 862061e) is signed off and is the release that the views of the integration notes describe.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| full sign-off (`signoff run`) | SIGNOFF PASS | not yet run on release 1.1 (release 1.0: SIGNOFF PASS, rel3) | rel4, 82f1d1e |
-| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | `signoff run --only lock,design,bench,mutants,coverage`, cc876e0 |
-| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | same run, cc876e0 |
-| testbench runs on the RTL | pass | 17 of 17 bench items, each repair's test among them | same run, cc876e0 |
-| mutants (all, control) | 85% and 70% | 100% (30 of 30), 95% (19 of 20) | same run, cc876e0 |
-| line and branch coverage | 90% | 99.68% lines, 99.24% branches | same run, cc876e0 |
-| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 90,287 without ABC buffers | rel4, 82f1d1e |
+| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass, `slack` (hold) and `rtl` fail | rel4, 82f1d1e (sign-off at 01f1cad) |
+| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel4 sign-off, 01f1cad |
+| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel4 sign-off, 01f1cad |
+| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (each repair's test among them), gate-level runs 24 of 24 | rel4 sign-off, 01f1cad |
+| final netlist against the RTL (sign-off `rtl`) | proved | FAIL: 2,127 of 11,105 registers' next states differ, 168 RTL registers without a partner; cause open | rel4 sign-off, 01f1cad |
+| equivalence of the final netlist with synthesis | proved | 6 of 6 items | rel4 sign-off, 01f1cad |
+| mutants (all, control) | 85% and 70% | 100% (30 of 30), 95% (19 of 20) | rel4 sign-off, 01f1cad |
+| line and branch coverage | 90% | 99.68% lines, 99.24% branches | rel4 sign-off, 01f1cad |
+| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 90,273 logic cells (sign-off `size`) | rel4, 82f1d1e |
 | outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | rel4, 82f1d1e |
-| setup, slow, routed, `func` | met | +0.089 ns before the routed ECO (flow's extraction) | rel4, 82f1d1e |
-| hold, routed | met | before the routed ECO: `func` -0.017 ns at fast (3 endpoints), `scan_shift` -0.218 ns at slow (39); the routed ECO repairs them | rel4, 82f1d1e |
-| router violations, antenna nets | 0 | 0, 0 (two antenna rounds) | rel4, 82f1d1e |
-| global route overflow | 0 | 0 | rel4, 82f1d1e |
-| decap share of free row area | 70% | 96.5% before the routed ECO | rel4, 82f1d1e |
-| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | `make check-reset`, cc876e0 |
+| setup, slow, routed, every mode | met | +0.342 ns, sign-off | rel4 sign-off, 01f1cad |
+| hold, routed, `func` and `mbist` | met | -0.018 ns at fast (4 endpoints), sign-off: the routed ECO refused its hold round | rel4 sign-off, 01f1cad |
+| hold, routed, `scan_shift` | met | -0.247 ns at slow (41 endpoints), -0.136 ns at fast, sign-off: the same cause | rel4 sign-off, 01f1cad |
+| setup and hold with the metal fill extracted as grounded wires, `func` | met | setup +0.227 ns at slow, hold +0.031 ns at fast (`make check-fill-timing`) | rel4 own checks, 82f1d1e |
+| slew, capacitance, fanout, port buffers | met | met, sign-off `electrical` 28 of 28 | rel4 sign-off, 01f1cad |
+| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | 0.420 ns, 94 ps, sign-off | rel4 sign-off, 01f1cad |
+| global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | rel4, 82f1d1e |
+| LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel4 sign-off, 01f1cad |
+| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel4 sign-off, 01f1cad |
+| static IR drop at the workload | 1.6% per rail | 7.42 mV (0.62%), sign-off | rel4 sign-off, 01f1cad |
+| power at the workload | reported | 125.17 mW (clock 37.06 mW, macros 19.26 mW, leakage 0.19 mW), sign-off | rel4 sign-off, 01f1cad |
+| macros and routed logic cells in the core | 52% | 53.81% | rel4 own checks, 82f1d1e |
+| decap share of free row area | 70% | 96.47% | rel4 own checks, 82f1d1e |
+| spare groups, share of logic area, reach | 1%, 150 um | 155 groups, 1.05%, farthest cell 135.9 um | rel4 own checks, 82f1d1e |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush | rel4 own checks, 82f1d1e |
+| registers driving SRAM pins without asynchronous reset | all | all | rel4 own checks, 82f1d1e |
+| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4 own checks, 82f1d1e |
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
 | CI run time | about 20 minutes | 54 minutes beside the layout run | CI, d00bc67 |
 
-Closed for release 1.1: the function checks above, the models, the four-state reset check, and the layout through detailed routing without violations. Open: the routed ECO's result, the GDS, the sign-off run and the own checks on rel4's database, and the release run.
+Closed for release 1.1: 27 groups of the sign-off (setup in every mode and corner, electrical, DRC, LVS, IR, power, equiv, crossings, the bench, gate-level runs, coverage and mutants among them) and all eight own checks. Open: hold in every mode (the routed ECO took out a hold round that met hold, because its rule refused any round that cost more than 10 ps of setup; the rule now keeps a round while setup stays met, and the ECO stage has to run again), the `rtl` group's register mismatch, and the release run.
 
 ## Changes since release 1.0
 
@@ -40,7 +53,7 @@ Closed for release 1.1: the function checks above, the models, the four-state re
 
 ## Open
 
-Nothing is listed in signoff/pending. What follows are weaknesses and limits of the design as built.
+signoff/pending lists rel4's hold misses and the `rtl` mismatch. What follows are weaknesses and limits of the design as built.
 
 - Hold after routing needs the routed ECO (rel3: `scan_shift` -0.266 ns at slow before it, +0.155 ns after in sign-off). On rel3 hold at fast was met by 12 ps in `func` (AHB write data into the connection table's data pins), the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - Sign-off's `rtl` group passed on rel3, but not as a full proof: 14 of its 35,763 compare points, in the header assembler (`lost_pending`, `open`, `slot_valid` and 11 more), rested on 20,000 random cycles rather than a proof (its note on rel3).
