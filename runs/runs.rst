@@ -251,3 +251,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
      - 1.878 (sign-off's cell area) + 1.746
+   * - `rel4_hold <rel4_hold.rst>`_
+     - release 1.1: rel4's routed database with the routed ECO run again, its hold round kept (89 cells added or resized, 177 nets routed again); sign-off on 5 cores: SIGNOFF PASS, 29 groups
+     - +0.117 (sign-off)
+     - 0
+     - +0.102 slow / +0.039 fast (``func``), +0.044 fast (``scan_shift``), sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
+     - 1.879 (sign-off's cell area) + 1.746
