@@ -2,47 +2,47 @@
 
 Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-array front end. It follows the TCP byte streams of up to 512 iSCSI sessions, finds every PDU header in them, and gives the buffer manager one verdict per header: session, stream offset, opcode, LUN, task tag, data length, and pass or drop with its reason. It takes one 64-bit beat per cycle at 120 MHz, carries the buffer manager's 146-bit write bus through one register stage, and is set up over a 32-bit AHB-Lite slave. The block is one flat level, `congaree_ice`, on IHP SG13G2 with 12 SRAM macros.
 
-![routed layout](runs/rel4.png)
+![routed layout](runs/rel4_hold.png)
 
-The picture is release 1.1's final database (run `rel4`, one `make signoff` of 82f1d1e from an empty build folder): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps release 1.0's outline, floorplan and flow scripts.
+The picture is release 1.1's final database (run `rel4_hold`: run `rel4`'s database, one `make signoff` of 82f1d1e from an empty build folder, with the routed ECO run again at fc45403): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps release 1.0's outline, floorplan and flow scripts.
 
 ## Targets and results
 
-The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow in run `rel4`, one `make signoff` of 82f1d1e from an empty build folder, whose sign-off ran from 01f1cad (the bench's instantiation, documents and run records differ, no stage input). Release 1.1 is not signed off: the sign-off ends `SIGNOFF FAIL congaree_ice (not signed off): 27 passed; failed: rtl, slack`. Both misses stand in signoff/pending. Release 1.0 (run rel3, README at 862061e) is signed off and is the release that the views of the integration notes describe.
+The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (fc45403; no stage input up to the routed database differs from 82f1d1e's, runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build has not ended as this README is written: every group it has finished passes, and its routing group is still running.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass, `slack` (hold) and `rtl` fail | rel4, 82f1d1e (sign-off at 01f1cad) |
-| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel4 sign-off, 01f1cad |
-| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel4 sign-off, 01f1cad |
-| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (each repair's test among them), gate-level runs 24 of 24 | rel4 sign-off, 01f1cad |
-| final netlist against the RTL (sign-off `rtl`) | proved | FAIL: 2,127 of 11,105 registers' next states differ, 168 RTL registers without a partner; cause open | rel4 sign-off, 01f1cad |
-| equivalence of the final netlist with synthesis | proved | 6 of 6 items | rel4 sign-off, 01f1cad |
-| mutants (all, control) | 85% and 70% | 100% (30 of 30), 95% (19 of 20) | rel4 sign-off, 01f1cad |
-| line and branch coverage | 90% | 99.68% lines, 99.24% branches | rel4 sign-off, 01f1cad |
-| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 90,273 logic cells (sign-off `size`) | rel4, 82f1d1e |
-| outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | rel4, 82f1d1e |
-| setup, slow, routed, every mode | met | +0.342 ns, sign-off | rel4 sign-off, 01f1cad |
-| hold, routed, `func` and `mbist` | met | -0.018 ns at fast (4 endpoints), sign-off: the routed ECO refused its hold round | rel4 sign-off, 01f1cad |
-| hold, routed, `scan_shift` | met | -0.247 ns at slow (41 endpoints), -0.136 ns at fast, sign-off: the same cause | rel4 sign-off, 01f1cad |
-| setup and hold with the metal fill extracted as grounded wires, `func` | met | setup +0.227 ns at slow, hold +0.031 ns at fast (`make check-fill-timing`) | rel4 own checks, 82f1d1e |
-| slew, capacitance, fanout, port buffers | met | met, sign-off `electrical` 28 of 28 | rel4 sign-off, 01f1cad |
-| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | 0.420 ns, 94 ps, sign-off | rel4 sign-off, 01f1cad |
-| global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | rel4, 82f1d1e |
-| LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel4 sign-off, 01f1cad |
-| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel4 sign-off, 01f1cad |
-| static IR drop at the workload | 1.6% per rail | 7.42 mV (0.62%), sign-off | rel4 sign-off, 01f1cad |
-| power at the workload | reported | 125.17 mW (clock 37.06 mW, macros 19.26 mW, leakage 0.19 mW), sign-off | rel4 sign-off, 01f1cad |
-| macros and routed logic cells in the core | 52% | 53.81% | rel4 own checks, 82f1d1e |
-| decap share of free row area | 70% | 96.47% | rel4 own checks, 82f1d1e |
-| spare groups, share of logic area, reach | 1%, 150 um | 155 groups, 1.05%, farthest cell 135.9 um | rel4 own checks, 82f1d1e |
-| scan shift through all 16 chains of the routed netlist | flush | all 16 flush | rel4 own checks, 82f1d1e |
-| registers driving SRAM pins without asynchronous reset | all | all | rel4 own checks, 82f1d1e |
-| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4 own checks, 82f1d1e |
+| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups | rel4_hold, fc45403 |
+| beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel4_hold sign-off, fc45403 |
+| verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel4_hold sign-off, fc45403 |
+| testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (each repair's test among them), gate-level runs 24 of 24 | rel4_hold sign-off, fc45403 |
+| final netlist against the RTL (sign-off `rtl`) | proved | 7 of 7 items; 2 of 36,927 compare points rest on random cycles | rel4_hold sign-off, fc45403 |
+| equivalence of the final netlist with synthesis | proved | 6 of 6 items | rel4_hold sign-off, fc45403 |
+| mutants (all, control) | 85% and 70% | 100% (30 of 30), 95% (19 of 20) | rel4_hold sign-off, fc45403 |
+| line and branch coverage | 90% | 99.68% lines, 99.24% branches | rel4_hold sign-off, fc45403 |
+| cells at synthesis (planned 31,000; ceiling 93,000) | 93,000 | 90,273 logic cells (sign-off `size`) | rel4_hold sign-off, fc45403 |
+| outline (locked) | at most 3,216 x 2,160 um, 6,946,560 um2 | 3,216.00 x 2,158.38 um, 6,941,350 um2 | rel4_hold sign-off, fc45403 |
+| setup, slow, routed, every mode | met | +0.117 ns, sign-off | rel4_hold sign-off, fc45403 |
+| hold, routed, `func` and `mbist` | met | +0.039 ns at fast, +0.102 ns at slow, sign-off | rel4_hold sign-off, fc45403 |
+| hold, routed, `scan_shift` | met | +0.044 ns at fast, +0.168 ns at slow, sign-off | rel4_hold sign-off, fc45403 |
+| setup and hold with the metal fill extracted as grounded wires, `func` | met | setup +0.049 ns at slow, hold +0.057 ns at fast (`make check-fill-timing`) | rel4_hold own checks, fc45403 |
+| slew, capacitance, fanout, port buffers | met | met, sign-off `electrical` 28 of 28 | rel4_hold sign-off, fc45403 |
+| port skew and clock pin slew | 0.5 ns (1.2 ns `test_clk`), 150 ps | 0.424 ns, 94 ps, sign-off | rel4_hold sign-off, fc45403 |
+| global route overflow, router violations, antenna nets | 0 | 0, 0, 0 | rel4 (global route), rel4_hold (routed ECO), fc45403 |
+| LVS on the filled GDS with the SRAM layouts merged | clean | 12 of 12 items, sign-off | rel4_hold sign-off, fc45403 |
+| DRC on the filled GDS with the SRAM layouts merged | clean, no waiver | clean (3 of 3 decks), sign-off | rel4_hold sign-off, fc45403 |
+| static IR drop at the workload | 1.6% per rail | 7.42 mV (0.62%), sign-off | rel4_hold sign-off, fc45403 |
+| power at the workload | reported | 125.18 mW (clock 37.06 mW, macros 19.26 mW, leakage 0.19 mW), sign-off | rel4_hold sign-off, fc45403 |
+| macros and routed logic cells in the core | 52% | 53.83% | rel4_hold own checks, fc45403 |
+| decap share of free row area | 70% | 96.47% | rel4_hold own checks, fc45403 |
+| spare groups, share of logic area, reach | 1%, 150 um | 155 groups, 1.04%, farthest cell 135.9 um | rel4_hold own checks, fc45403 |
+| scan shift through all 16 chains of the routed netlist | flush | all 16 flush | rel4_hold own checks, fc45403 |
+| registers driving SRAM pins without asynchronous reset | all | all | rel4_hold own checks, fc45403 |
+| control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4_hold own checks, fc45403 |
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
-| CI run time | about 20 minutes | 54 minutes beside the layout run | CI, d00bc67 |
+| CI run time | about 20 minutes | 38 minutes (2,284 s), after the session had stopped | CI, 373779e |
 
-Closed for release 1.1: 27 groups of the sign-off (setup in every mode and corner, electrical, DRC, LVS, IR, power, equiv, crossings, the bench, gate-level runs, coverage and mutants among them) and all eight own checks. Open: hold in every mode (the routed ECO took out a hold round that met hold, because its rule refused any round that cost more than 10 ps of setup; the rule now keeps a round while setup stays met, and the ECO stage has to run again), the `rtl` group's register mismatch, and the release run.
+Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records) and all eight own checks with their bad-input proofs. Open: the weaknesses and limits listed under Open below; none of them is a sign-off item.
 
 ## Changes since release 1.0
 
@@ -53,10 +53,10 @@ Closed for release 1.1: 27 groups of the sign-off (setup in every mode and corne
 
 ## Open
 
-signoff/pending lists rel4's hold misses and the `rtl` mismatch. What follows are weaknesses and limits of the design as built.
+signoff/pending is empty. What follows are weaknesses and limits of the design as built.
 
-- Hold after routing needs the routed ECO (rel3: `scan_shift` -0.266 ns at slow before it, +0.155 ns after in sign-off). On rel3 hold at fast was met by 12 ps in `func` (AHB write data into the connection table's data pins), the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
-- Sign-off's `rtl` group passed on rel3, but not as a full proof: 14 of its 35,763 compare points, in the header assembler (`lost_pending`, `open`, `slot_valid` and 11 more), rested on 20,000 random cycles rather than a proof (its note on rel3).
+- Hold after routing needs the routed ECO's hold round (rel4_hold: `scan_shift` -0.218 ns at slow in the flow's routed timing before it, +0.168 ns in sign-off after it), and the round costs setup: the worst slack went from +0.342 to +0.117 ns in sign-off. Hold at fast is met by 39 ps in `func` and 44 ps in `scan_shift`, the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
+- Sign-off's `rtl` group is not a full proof on rel4_hold: 2 of its 36,927 compare points (the straddle store's `queue_word[127]` and `queue_word[63]`) rest on 20,000 random cycles. On rel4 the same group failed inside the full sign-off run (2,127 registers' next states differing), while the same databases pass it alone (runs/rel4_hold.rst); the cause of that one result is not known.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
 - The flow's own vectorless IR estimate is dropped. Its 102 mV against sign-off's 12.6 mV on second_pass came from the platform's layer resistances, which the flow then wrote over the kit's (Metal1 at 10 times, vias at a tenth of the kit's values); on outline_pass, with the kit's values, it read 1.25 to 1.85 times sign-off at every pin, as its 169 mW vectorless power against 121 mW at the workload. The IR report now places sign-off's own figures.
@@ -102,4 +102,4 @@ From a clean checkout, with `build/` empty (a link to an empty folder serves), o
 
 `make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 5 cores with nothing beside it, the IR report, the own checks and their bad-input proofs. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
 
-Release 1.0 (run rel3) is rebuilt by `make signoff` at commit 862061e. The marker ECO on release 1.0's routed database, which release 1.1 no longer uses, keeps its scripts, patches, make rules and sign-off configuration in `eco/markers/`, outside the build and CI; they run at commit 4c524b3, where `make signoff` is the ECO's chain (runs/eco_markers.rst).
+Release 1.1 (run rel4_hold) is rebuilt by `make signoff` at the commit of its release record (runs/release_1_1.rst); every database up to the routed one is then rel4's, since no change after 82f1d1e reaches those stages, and the routed ECO is rel4_hold's. Release 1.0 (run rel3) is rebuilt by `make signoff` at commit 862061e. The marker ECO on release 1.0's routed database, which release 1.1 no longer uses, keeps its scripts, patches, make rules and sign-off configuration in `eco/markers/`, outside the build and CI; they run at commit 4c524b3, where `make signoff` is the ECO's chain (runs/eco_markers.rst).
