@@ -4,11 +4,11 @@ Congaree-ICE is the iSCSI PDU classification engine of a four-port 1GbE storage-
 
 ![routed layout](runs/rel4_hold.png)
 
-The picture is release 1.1's final database (run `rel4_hold`: run `rel4`'s database, one `make signoff` of 82f1d1e from an empty build folder, with the routed ECO run again at fc45403): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps release 1.0's outline, floorplan and flow scripts.
+The picture is release 1.1's final database (run `rel4_hold`: run `rel4`'s database, one `make signoff` of 82f1d1e from an empty build folder, with the routed ECO run again from 373779e's sources, sign-off at fc45403): the frozen outline of 3,216.00 x 2,158.38 um, with the macro rows (connection table and LUN in rows A and B facing band N, session, range and straddle macros in rows C and D facing band S) and the signal wiring of the two logic bands and the corridors between the macros. Release 1.1 keeps release 1.0's outline, floorplan and flow scripts.
 
 ## Targets and results
 
-The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (fc45403; no stage input up to the routed database differs from 82f1d1e's, runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build has not ended as this README is written: every group it has finished passes, and its routing group is still running.
+The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (sources of 373779e, whose stage inputs up to the routed database differ from 82f1d1e's only in a comment and in a procedure that those stages do not call; sign-off at fc45403, which adds only signoff/pending and run records; runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build has not ended as this README is written: every group it has finished passes, and its routing group is still running.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
