@@ -415,4 +415,4 @@ The block leaves the following out or limits it. Each is stated as a port rule i
 Status
 ------
 
-Release 1.1 (the marker count and six repairs at the ports, laid out anew from release 1.0's outline and scripts) is signed off: run rel4_hold, run rel4's database (one ``make signoff`` of commit 82f1d1e from an empty build folder) with the routed ECO run again, passes every group of the sign-off and every own check (runs/rel4_hold.rst). The release run on its build has not ended as this is written. The views described above are release 1.1's, from rel4_hold. Release 1.0 (run rel3, runs/release_1_0.rst) is signed off as well; in it every jump over a stretch with two or more markers loses the lattice.
+Release 1.1 (the marker count and six repairs at the ports, laid out anew from release 1.0's outline and scripts) is signed off: run rel4_hold, run rel4's database (one ``make signoff`` of commit 82f1d1e from an empty build folder) with the routed ECO run again, passes every group of the sign-off and every own check (runs/rel4_hold.rst). The release run passes on its build (runs/release_1_1.rst). The views described above are release 1.1's, from rel4_hold. Release 1.0 (run rel3, runs/release_1_0.rst) is signed off as well; in it every jump over a stretch with two or more markers loses the lattice.

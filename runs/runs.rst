@@ -259,3 +259,11 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - 0
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
      - 1.879 (sign-off's cell area) + 1.746
+   * - `release_1_1 <release_1_1.rst>`_
+     - signoff run --release on rel4_hold's build at fc45403: SIGNOFF PASS, 30 groups, record 18 of 18
+     - +0.117 (sign-off)
+     - 0
+     - +0.039 fast (``func``), sign-off
+     - 0
+     - DRC main and density decks clean (extra rules left out at a release, clean in rel4_hold's sign-off)
+     - as rel4_hold

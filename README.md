@@ -8,11 +8,11 @@ The picture is release 1.1's final database (run `rel4_hold`: run `rel4`'s datab
 
 ## Targets and results
 
-The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (sources of 373779e, whose stage inputs up to the routed database differ from 82f1d1e's only in a comment and in a procedure that those stages do not call; sign-off at fc45403, which adds only signoff/pending and run records; runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build has not ended as this README is written: every group it has finished passes, and its routing group is still running.
+The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (sources of 373779e, whose stage inputs up to the routed database differ from 82f1d1e's only in a comment and in a procedure that those stages do not call; sign-off at fc45403, which adds only signoff/pending and run records; runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build ends `SIGNOFF PASS congaree_ice: 30 passed`, its record group finding every recorded figure again (runs/release_1_1.rst). This commit is release 1.1.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups | rel4_hold, fc45403 |
+| full sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups; release run (`--release`) SIGNOFF PASS, 30 groups | rel4_hold, fc45403 |
 | beat rate, `+test=workload` | 100% | 100% (`FIGURE beat_rate_pct`) | rel4_hold sign-off, fc45403 |
 | verdict latency, `+test=workload` | at most 6 cycles | 6 (`FIGURE verdict_latency_cycles`) | rel4_hold sign-off, fc45403 |
 | testbench runs on the RTL, gate-level runs and MBIST on the final netlist | pass | 17 of 17 bench items (each repair's test among them), gate-level runs 24 of 24 | rel4_hold sign-off, fc45403 |
@@ -42,7 +42,7 @@ The sources are release 1.1: release 1.0's design with the marker count over any
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
 | CI run time | about 20 minutes | 38 minutes (2,284 s), after the session had stopped | CI, 373779e |
 
-Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records) and all eight own checks with their bad-input proofs. Open: the weaknesses and limits listed under Open below; none of them is a sign-off item.
+Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records) all eight own checks with their bad-input proofs, and the release run. Open: the weaknesses and limits listed under Open below; none of them is a sign-off item.
 
 ## Changes since release 1.0
 
@@ -91,6 +91,7 @@ Other targets: `make place` (synthesis to detailed placement and the placed timi
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/models.rst`: the Murphi models and what they found
 - `doc/integration.rst`: notes for the chip team
+- `runs/release_1_1.rst`: the release record of release 1.1
 - `runs/runs.rst`: the table of runs, with a record of each
 
 ## Rebuilding
