@@ -240,10 +240,11 @@ include mk/rc.mk
 SIGNOFF_OUT ?= build/signoff/congaree_ice
 OWN_OUT ?= build/own
 OWN_CHECKS = scan_shift=check-scan reset_four_state=check-reset sram_pins=check-sram-pins \
-  utilization=check-utilization decap=check-decap spares=check-spares views=views-check fill_timing=check-fill-timing
+  utilization=check-utilization decap=check-decap spares=check-spares views=views-check fill_timing=check-fill-timing \
+  antenna_strict=check-antenna
 OWN_CHECKS_BAD = check-scan-bad check-reset-bad check-sram-pins-bad check-utilization-bad \
   check-decap-bad check-spares-bad check-floorplan-bad names-bad bench-sessions-bad views-check-bad \
-  ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad
+  ir-report-bad decap-report-bad spares-report-bad fill-report-bad check-fill-timing-bad check-antenna-bad
 
 .PHONY: signoff signoff-run own-checks own-checks-bad
 
@@ -276,7 +277,8 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/function
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad check-sram-pins check-sram-pins-bad
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad check-sram-pins check-sram-pins-bad \
+  check-antenna-bad
 
 model:
 	$(MAKE) -C model

@@ -188,6 +188,13 @@ lappend checks [electrical "repaired again, legalized"]
 lappend figures [summary "legalized"]
 phase "repaired again, legalized"
 
+# Buffers that the repairs put at SRAM pins, or on nets that SRAMs drive, get their diodes too
+# (electrical.tcl), placed among the fixed cells.
+set sram_diodes [macro_diodes $antenna_diode $sram_diode_reach $gate_diode_reach eco_sram_diode_]
+set changed [changed_cells]
+place_changed $changed
+phase "SRAM pin diodes"
+
 set decap_added [insert_decap decap_]
 global_connect
 check_placement -verbose
@@ -299,6 +306,7 @@ puts $report "\nSRAM pins given a buffer: $macro_buffers"
 puts $report "repeaters on nets still over a limit: $repeaters"
 puts $report "new buffers pulled back to their nets: $pulled"
 puts $report "cells added or resized: [dict size $changed]"
+puts $report "antenna diodes put beside SRAM pins and the cell pins that SRAMs drive: $sram_diodes"
 puts $report "other cells moved: [expr {[llength $moved] - [dict size $changed]}]"
 puts $report "nets routed again: [dict size $rerouted]"
 puts $report "decap cells taken out $decap_removed, put in $decap_added, [format %.1f%% [expr {100.0 * $decap_share}]] of the free row area"

@@ -264,3 +264,95 @@ proc hold_rounds {rounds margin setup_margin tolerance tns_tolerance buffer_perc
   }
   return $lines
 }
+
+# The kit's antenna rule, measured on the GDS with the metal and gates inside the SRAMs, counts a
+# driver or diode only from the metal that joins it, and check_antennas, which reads the SRAM pins'
+# antenna values from their abstracts, does not. A net into an SRAM pin can therefore pass
+# check_antennas and break the rule in the GDS. Every SRAM input, and every cell input that an SRAM
+# output drives, gets an antenna diode of its own beside it. A diode of the same net within the
+# reach (um) of the pin that serves no other pin counts; otherwise a new one is put at the pin
+# (outside the macro's halo, where the rows start, for an SRAM pin) and the legalizer moves it to
+# the nearest free site. Supplies are joined by the caller. Returns the count of diodes added.
+set sram_diode_reach [expr {$macro_halo + 40.0}]
+set gate_diode_reach 30.0
+proc macro_diodes {cell macro_reach cell_reach prefix} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set halo [dbu $macro_halo]
+  set wanted {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lassign [term_xy $iterm] x y
+        set sides [lsort -integer -index 0 [list \
+          [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}]] \
+          [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}]] \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}]] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}]]]]
+        lassign [lindex $sides 0] distance new_x new_y
+        lappend wanted [list $iterm $macro_reach $new_x $new_y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+          set load_master [[$load getInst] getMaster]
+          if {[$load_master isBlock] || [$load_master getName] eq $cell} continue
+          lassign [[$load getInst] getLocation] left bottom
+          lappend wanted [list $load $cell_reach [expr {$left - $width}] $bottom]
+        }
+      }
+    }
+  }
+  # On each net the pins take the nearest free diodes within their reach, pairs in order of distance.
+  set by_net {}
+  foreach entry $wanted { dict lappend by_net [[lindex $entry 0] getNet] $entry }
+  set added 0
+  set index 0
+  dict for {net entries} $by_net {
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $cell} { lappend diodes [term_xy $other] }
+    }
+    set pairs {}
+    set pin 0
+    foreach entry $entries {
+      lassign [term_xy [lindex $entry 0]] x y
+      set diode 0
+      foreach place $diodes {
+        lassign $place other_x other_y
+        set distance [microns [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+        if {$distance <= [lindex $entry 1]} { lappend pairs [list $distance $pin $diode] }
+        incr diode
+      }
+      incr pin
+    }
+    set served {}
+    set taken {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance pin diode
+      if {[dict exists $served $pin] || [dict exists $taken $diode]} continue
+      dict set served $pin 1
+      dict set taken $diode 1
+    }
+    set pin 0
+    foreach entry $entries {
+      if {![dict exists $served $pin]} {
+        lassign $entry iterm reach new_x new_y
+        while {[$block findInst $prefix$index] ne "NULL"} { incr index }
+        set diode [odb::dbInst_create $block $master $prefix$index]
+        $diode setLocation $new_x $new_y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+      }
+      incr pin
+    }
+  }
+  return $added
+}

@@ -62,7 +62,11 @@ repair_timing -setup -setup_margin 0.0 -max_passes $setup_repair_passes -repair_
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 # Buffers are pulled in last, since a repair after a move waits on the old routes of every moved cell.
 set pulled [pull_in_buffers $before $buffer_box_tolerance]
+# A diode beside each SRAM input and each cell input that an SRAM drives, placed and routed with the
+# repaired cells (electrical.tcl).
+set sram_diodes [macro_diodes $antenna_diode $sram_diode_reach $gate_diode_reach sram_diode_]
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 lappend figures [summary "repaired"]
@@ -83,6 +87,7 @@ puts $report ""
 puts $report [join $checks \n]
 puts $report "SRAM pins given a buffer: $macro_buffers"
 puts $report "new buffers pulled back to their nets: $pulled"
+puts $report "antenna diodes put beside SRAM pins and the cell pins that SRAMs drive: $sram_diodes"
 puts $report "\nGlobal route ended without overflow, since it stops on any."
 puts $report "\nCells"
 dict for {kind count} [cell_counts] { puts $report [format "%-20s %7d" $kind $count] }

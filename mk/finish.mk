@@ -253,3 +253,57 @@ fill-report-bad: $(BUILD_DIR)/6_final.gds
 	grep "^ERROR: no fill_capacitance in $(BUILD_DIR)/bad/fill_report/settings.tcl" $(BUILD_DIR)/bad/fill_report/density.log
 	test ! -e $(BUILD_DIR)/bad/fill_report/fill.txt
 	@echo "fill-report-bad: the settings without a fill factor were refused"
+
+# Antenna ratios in the GDS, with the metal and gates inside the SRAMs, by the kit's antenna deck
+# made strict: a driver or diode counts only from the metal that joins it, and every gate is held
+# to the ratios without a diode. Sign-off's antenna items and the kit's own deck pass gates that
+# this finds. The deck is written at run time from the kit's, and the run stops if any of its
+# three edits did not take.
+.PHONY: check-antenna check-antenna-bad
+ANTENNA_DIR = $(BUILD_DIR)/antenna
+ANTENNA_DECKS = $(KIT_DRC)/rule_decks
+ANTENNA_THREADS ?= $(FINISH_THREADS)
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc mk/finish.mk
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.tmp
+	grep -q "put('has_diode', 0)" $@.tmp
+	grep -q '{ "d" => diode, var => eval' $@.tmp
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $@.tmp
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'" $@.tmp
+	mv $@.tmp $@
+
+$(REPORTS)/antenna_strict.lyrdb: $(BUILD_DIR)/6_final.gds $(ANTENNA_DIR)/strict.drc
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$< -rd topcell=$(DESIGN_NAME) -rd report=$@.tmp \
+	  -rd threads=$(ANTENNA_THREADS) > $(LOGS)/6_antenna_strict.log 2>&1 || { tail -20 $(LOGS)/6_antenna_strict.log; exit 1; }
+	mv $@.tmp $@
+
+check-antenna: $(REPORTS)/antenna_strict.lyrdb
+	@$(PYTHON) tests/antenna/antenna_report.py $< $(LOGS)/6_antenna_strict.log > $(REPORTS)/antenna_strict.txt; \
+	  status=$$?; cat $(REPORTS)/antenna_strict.txt; exit $$status
+
+# The check must fail on a gate with too much metal and no diode, and on one whose diode joins only
+# above the metal that breaks the ratio (which the kit's own deck passes), must pass one whose diode
+# joins on Metal1, and must fail on a missing report.
+ANTENNA_BAD = $(BUILD_DIR)/bad/antenna
+check-antenna-bad: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_BAD)
+	@mkdir -p $(ANTENNA_BAD)
+	klayout -zz -r tests/antenna/cases.py -rd out=$(ANTENNA_BAD)
+	for case in bare high_diode low_diode; do \
+	  klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_BAD)/$$case.gds -rd topcell=$$case \
+	    -rd report=$(ANTENNA_BAD)/$$case.lyrdb -rd threads=1 > $(ANTENNA_BAD)/$$case.log 2>&1 || exit 1; \
+	done
+	klayout -b -r $(ANTENNA_DECKS)/antenna.drc -rd input=$(ANTENNA_BAD)/high_diode.gds -rd topcell=high_diode \
+	  -rd report=$(ANTENNA_BAD)/high_diode_kit.lyrdb -rd threads=1 > $(ANTENNA_BAD)/high_diode_kit.log 2>&1
+	! grep -q "<item>" $(ANTENNA_BAD)/high_diode_kit.lyrdb
+	! $(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BAD)/bare.lyrdb $(ANTENNA_BAD)/bare.log > $(ANTENNA_BAD)/bare.txt
+	grep -q "^over    Ant.b_Metal1 gate at (0.23, 0.00) in bare: ratio 307.7 against 200" $(ANTENNA_BAD)/bare.txt
+	! $(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BAD)/high_diode.lyrdb $(ANTENNA_BAD)/high_diode.log > $(ANTENNA_BAD)/high_diode.txt
+	grep -q "^over    Ant.b_Metal2 gate at (0.23, 0.00) in high_diode: ratio 308.4 against 200" $(ANTENNA_BAD)/high_diode.txt
+	$(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BAD)/low_diode.lyrdb $(ANTENNA_BAD)/low_diode.log | grep -q "^PASS antenna strict"
+	! $(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BAD)/missing.lyrdb > $(ANTENNA_BAD)/missing.txt
+	grep -q "^FAIL antenna strict: cannot read the report" $(ANTENNA_BAD)/missing.txt
+	@echo "check-antenna-bad: the bare gate, the diode joined above the plate and the missing report were caught; the diode on Metal1 passed"
