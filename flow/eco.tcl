@@ -178,6 +178,9 @@ phase "decap out, legalized"
 # Legalizing can carry a new buffer far from its net (190 um in one run, where a buf_1 was left
 # driving 0.73 pF), so the slew and capacitance limits are repaired once more where the cells stand.
 lappend checks [electrical "legalized"]
+# The steps since the first repair leave the resizer on the global routes, whose guides miss pins
+# that moved (RSZ-0074 on run sram_diodes), so the placement estimate is set again.
+est::set_parasitics_src placement
 set diode_pins [diodes_off]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 incr pulled [pull_in_buffers $cells_before $buffer_box_tolerance]
