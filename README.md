@@ -39,10 +39,12 @@ The sources are release 1.1: release 1.0's design with the marker count over any
 | scan shift through all 16 chains of the routed netlist | flush | all 16 flush | rel4_hold own checks, fc45403 |
 | registers driving SRAM pins without asynchronous reset | all | all | rel4_hold own checks, fc45403 |
 | control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4_hold own checks, fc45403 |
+| antenna ratio in the GDS with the SRAMs' metal and gates, a driver or diode counted only from the metal that joins it (own check `antenna_strict`) | 200 (a ratio up to 220 stands) | 237 on Metal4 at `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`, from the finding on 2fbe2a7's GDS; the check was not run here on that GDS | rel4_hold, 2fbe2a7 |
+| the same, on the layout with a diode beside every SRAM pin, before its routed ECO (GDS without fill) | 200 (a ratio up to 220 stands) | no SRAM pin over 200; 4 gates of two cells at 200.1 and 201.1, standing; the final GDS not yet checked | sram_diodes, 918a0f1 |
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
 | CI run time | about 20 minutes | 38 minutes (2,284 s), after the session had stopped | CI, 373779e |
 
-Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records) all eight own checks with their bad-input proofs, and the release run. Open: the weaknesses and limits listed under Open below; none of them is a sign-off item.
+Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records), the eight own checks of its time with their bad-input proofs, and the release run. Open: release 1.1's GDS breaks the kit's antenna rule at an SRAM input once the rule is counted with the SRAMs' own metal and gates and a driver or diode only from the metal that joins it (first item under Open), which sign-off does not see; the layout with a diode beside every SRAM pin (run `sram_diodes`) is not yet signed off; and the weaknesses and limits listed under Open below.
 
 ## Changes since release 1.0
 
@@ -54,6 +56,8 @@ Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, l
 ## Open
 
 signoff/pending is empty. What follows are weaknesses and limits of the design as built.
+
+- Antennas through the SRAMs. A finding on release 1.1's GDS (2fbe2a7) measured the kit's antenna rule with the metal and gates inside the SRAMs and with a driver or diode counted only from the metal that joins it: the net into `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]` has a cumulative ratio of 237 on Metal4 against the technology's 200. Sign-off's antenna items, the flow's `check_antennas` and the kit's own antenna deck pass it, since they count a driver or diode that only a higher metal joins, so sign-off cannot serve this item: the own check `antenna_strict` (`make check-antenna`, the kit's deck with those counts made strict, written at run time; its bad-input proof `make check-antenna-bad` runs in CI) stands in for it. The flow now puts an antenna diode of its own beside every SRAM input and every cell input that an SRAM output drives, before global route and again after the routed ECO's repairs (`macro_diodes` in flow/electrical.tcl). Run `sram_diodes` (runs/sram_diodes.rst) laid the design out anew with it to the routed ECO and GDS (4,589 diodes; 0 router violations and antenna nets; setup +0.063 ns and hold at fast -0.000 ns at one endpoint in the flow's extraction); the strict check on its routed database before the ECO finds no SRAM pin over 200. Its final GDS's strict check, sign-off and own checks have not run.
 
 - Hold after routing needs the routed ECO's hold round (rel4_hold: `scan_shift` -0.218 ns at slow in the flow's routed timing before it, +0.168 ns in sign-off after it), and the round costs setup: the worst slack went from +0.342 to +0.117 ns in sign-off. Hold at fast is met by 39 ps in `func` and 44 ps in `scan_shift`, the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - Sign-off's `rtl` group is not a full proof on rel4_hold: 2 of its 36,927 compare points (the straddle store's `queue_word[127]` and `queue_word[63]`) rest on 20,000 random cycles. On rel4 the same group failed inside the full sign-off run (2,127 registers' next states differing), while the same databases pass it alone (runs/rel4_hold.rst); the cause of that one result is not known.
@@ -80,9 +84,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test).
+It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test), and the strict antenna check's bad-input test on three small layouts.
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-antenna` (the antenna rule on the final GDS counted strictly, over half an hour), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
