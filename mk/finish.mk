@@ -257,7 +257,7 @@ fill-report-bad: $(BUILD_DIR)/6_final.gds
 # Antenna ratios in the GDS, with the metal and gates inside the SRAMs, by the kit's antenna deck
 # made strict: a driver or diode counts only from the metal that joins it, and every gate is held
 # to the ratios without a diode. Sign-off's antenna items and the kit's own deck pass gates that
-# this finds. The deck is written at run time from the kit's, and the run stops if any of its
+# this finds. The deck writes its report relative to the layout's folder, so paths are absolute. The deck is written at run time from the kit's, and the run stops if any of its
 # three edits did not take.
 .PHONY: check-antenna check-antenna-bad
 ANTENNA_DIR = $(BUILD_DIR)/antenna
@@ -276,7 +276,7 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc mk/finish.mk
 $(REPORTS)/antenna_strict.lyrdb: $(BUILD_DIR)/6_final.gds $(ANTENNA_DIR)/strict.drc
 	@mkdir -p $(REPORTS) $(LOGS)
 	rm -f $@
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$< -rd topcell=$(DESIGN_NAME) -rd report=$@.tmp \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$< -rd topcell=$(DESIGN_NAME) -rd report=$(abspath $@).tmp \
 	  -rd threads=$(ANTENNA_THREADS) > $(LOGS)/6_antenna_strict.log 2>&1 || { tail -20 $(LOGS)/6_antenna_strict.log; exit 1; }
 	mv $@.tmp $@
 
@@ -294,10 +294,10 @@ check-antenna-bad: $(ANTENNA_DIR)/strict.drc
 	klayout -zz -r tests/antenna/cases.py -rd out=$(ANTENNA_BAD)
 	for case in bare high_diode low_diode; do \
 	  klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_BAD)/$$case.gds -rd topcell=$$case \
-	    -rd report=$(ANTENNA_BAD)/$$case.lyrdb -rd threads=1 > $(ANTENNA_BAD)/$$case.log 2>&1 || exit 1; \
+	    -rd report=$(abspath $(ANTENNA_BAD))/$$case.lyrdb -rd threads=1 > $(ANTENNA_BAD)/$$case.log 2>&1 || exit 1; \
 	done
 	klayout -b -r $(ANTENNA_DECKS)/antenna.drc -rd input=$(ANTENNA_BAD)/high_diode.gds -rd topcell=high_diode \
-	  -rd report=$(ANTENNA_BAD)/high_diode_kit.lyrdb -rd threads=1 > $(ANTENNA_BAD)/high_diode_kit.log 2>&1
+	  -rd report=$(abspath $(ANTENNA_BAD))/high_diode_kit.lyrdb -rd threads=1 > $(ANTENNA_BAD)/high_diode_kit.log 2>&1
 	! grep -q "<item>" $(ANTENNA_BAD)/high_diode_kit.lyrdb
 	! $(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BAD)/bare.lyrdb $(ANTENNA_BAD)/bare.log > $(ANTENNA_BAD)/bare.txt
 	grep -q "^over    Ant.b_Metal1 gate at (0.23, 0.00) in bare: ratio 307.7 against 200" $(ANTENNA_BAD)/bare.txt
