@@ -106,6 +106,24 @@ one endpoint; sign-off times its own extraction and has not run on this database
 
 .. image:: sram_diodes.png
 
-Not done yet in this run: the strict antenna check on the final GDS (started after the GDS
-stage), the netlists, views and layout reports, the sign-off and the own checks. This record names
-what has run; nothing here is signed off.
+Own checks on the final database
+--------------------------------
+
+Run one by one with ``make`` (not through ``make own-checks``), beside the strict antenna check::
+
+  PASS utilization: frozen outline, 53.83% as built against 52.00% (reported only)
+  PASS decap: 95.61% of the free row area, 2,620,211 um2 of decap
+  PASS spares: 155 groups, 1.05% of the logic area, farthest cell 135.9 um, farthest row point 136.5 um
+  PASS scan shift: 16 chains, 2972 shifts
+  PASS views: every view present and of its corner
+  PASS setup slow: +0.132 ns with the fill (0 endpoints failing), +0.186 ns without
+  PASS hold fast: +0.041 ns with the fill (0 endpoints failing), -0.000 ns without
+  PASS fill timing
+
+``check-sram-pins`` and ``check-reset`` (which read the synthesis netlist and the RTL) pass as well.
+The antenna diodes take 24,979 um2 (0.91% of the free row area) with the taps.
+
+The strict antenna check on the final GDS (with fill) was running when this record was written.
+
+Not run in this session: the sign-off and the own checks' bad-input proofs other than
+``check-antenna-bad``. This record names what has run; nothing here is signed off.
