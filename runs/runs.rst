@@ -268,7 +268,7 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - DRC main and density decks clean (extra rules left out at a release, clean in rel4_hold's sign-off)
      - as rel4_hold
    * - `sram_diodes <sram_diodes.rst>`_
-     - release 1.1 with a diode beside every SRAM pin, from an empty build folder to the routed ECO and GDS; strict antenna check on the routed database before the ECO: no SRAM pin over 200, 4 gates at 200.1 to 201.1 (under 220); not signed off
+     - release 1.1 with a diode beside every SRAM pin, from an empty build folder to the routed ECO and GDS; strict antenna check on the final GDS: no SRAM pin over 200, 4 gates at 200.1 to 201.1 (under 220); not signed off
      - +0.063 (flow's extraction)
      - 0
      - +0.095 slow / -0.000 fast (``func``, 1 endpoint), flow's extraction

@@ -123,7 +123,22 @@ Run one by one with ``make`` (not through ``make own-checks``), beside the stric
 ``check-sram-pins`` and ``check-reset`` (which read the synthesis netlist and the RTL) pass as well.
 The antenna diodes take 24,979 um2 (0.91% of the free row area) with the taps.
 
-The strict antenna check on the final GDS (with fill) was running when this record was written.
+Strict antenna check on the final GDS
+-------------------------------------
+
+``make check-antenna`` on ``6_final.gds`` (with the SRAM layouts and the metal fill; 50 minutes on
+12 threads) finds the same four gates as before the ECO and no SRAM pin over 200
+(``build/flow/reports/antenna_strict.txt``)::
+
+  stands  Ant.b_Metal4 gate at (1235.79, 531.26) in congaree_ice: ratio 201.1 against 200 (up to 220 stands)
+  stands  Ant.b_Metal4 gate at (1234.90, 529.79) in congaree_ice: ratio 201.1 against 200 (up to 220 stands)
+  stands  Ant.b_Metal3 gate at (104.30, 947.55) in congaree_ice: ratio 200.1 against 200 (up to 220 stands)
+  stands  Ant.b_Metal3 gate at (104.30, 945.59) in congaree_ice: ratio 200.1 against 200 (up to 220 stands)
+  gates over a limit: 4, standing: 4, worst cumulative metal ratio among them: 201.1
+  PASS antenna strict
+
+These four gates are over the technology's 200 by up to 0.6%, and pass only by the margin of 220
+that the finding allows; they are listed under Open in the README.
 
 Not run in this session: the sign-off and the own checks' bad-input proofs other than
 ``check-antenna-bad``. This record names what has run; nothing here is signed off.

@@ -40,7 +40,7 @@ The sources are release 1.1: release 1.0's design with the marker count over any
 | registers driving SRAM pins without asynchronous reset | all | all | rel4_hold own checks, fc45403 |
 | control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4_hold own checks, fc45403 |
 | antenna ratio in the GDS with the SRAMs' metal and gates, a driver or diode counted only from the metal that joins it (own check `antenna_strict`) | 200 (a ratio up to 220 stands) | 237 on Metal4 at `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`, from the finding on 2fbe2a7's GDS; the check was not run here on that GDS | rel4_hold, 2fbe2a7 |
-| the same, on the layout with a diode beside every SRAM pin, before its routed ECO (GDS without fill) | 200 (a ratio up to 220 stands) | no SRAM pin over 200; 4 gates of two cells at 200.1 and 201.1, standing; the final GDS not yet checked | sram_diodes, 918a0f1 |
+| the same, on the final GDS (with fill) of the layout with a diode beside every SRAM pin | 200 (a ratio up to 220 stands) | no SRAM pin over 200; 4 gates of two cells at 200.1 and 201.1, standing (`PASS antenna strict`) | sram_diodes, fc105e6 |
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
 | CI run time | about 20 minutes | 38 minutes (2,284 s), after the session had stopped | CI, 373779e |
 
@@ -57,7 +57,7 @@ Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, l
 
 signoff/pending is empty. What follows are weaknesses and limits of the design as built.
 
-- Antennas through the SRAMs. A finding on release 1.1's GDS (2fbe2a7) measured the kit's antenna rule with the metal and gates inside the SRAMs and with a driver or diode counted only from the metal that joins it: the net into `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]` has a cumulative ratio of 237 on Metal4 against the technology's 200. Sign-off's antenna items, the flow's `check_antennas` and the kit's own antenna deck pass it, since they count a driver or diode that only a higher metal joins, so sign-off cannot serve this item: the own check `antenna_strict` (`make check-antenna`, the kit's deck with those counts made strict, written at run time; its bad-input proof `make check-antenna-bad` runs in CI) stands in for it. The flow now puts an antenna diode of its own beside every SRAM input and every cell input that an SRAM output drives, before global route and again after the routed ECO's repairs (`macro_diodes` in flow/electrical.tcl). Run `sram_diodes` (runs/sram_diodes.rst) laid the design out anew with it to the routed ECO and GDS (4,589 diodes; 0 router violations and antenna nets; setup +0.063 ns and hold at fast -0.000 ns at one endpoint in the flow's extraction); the strict check on its routed database before the ECO finds no SRAM pin over 200. Its final GDS's strict check, sign-off and own checks have not run.
+- Antennas through the SRAMs. A finding on release 1.1's GDS (2fbe2a7) measured the kit's antenna rule with the metal and gates inside the SRAMs and with a driver or diode counted only from the metal that joins it: the net into `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]` has a cumulative ratio of 237 on Metal4 against the technology's 200. Sign-off's antenna items, the flow's `check_antennas` and the kit's own antenna deck pass it, since they count a driver or diode that only a higher metal joins, so sign-off cannot serve this item: the own check `antenna_strict` (`make check-antenna`, the kit's deck with those counts made strict, written at run time; its bad-input proof `make check-antenna-bad` runs in CI) stands in for it. The flow now puts an antenna diode of its own beside every SRAM input and every cell input that an SRAM output drives, before global route and again after the routed ECO's repairs (`macro_diodes` in flow/electrical.tcl). Run `sram_diodes` (runs/sram_diodes.rst) laid the design out anew with it to the routed ECO and GDS (4,589 diodes; 0 router violations and antenna nets; setup +0.063 ns and hold at fast -0.000 ns at one endpoint in the flow's extraction); the strict check on its final GDS finds no SRAM pin over 200, and four gates of two cells (a scan flop and a hold buffer on an input port) at ratios of 200.1 and 201.1, which stand under the 220 that the finding allows. The own checks run one by one on its final database pass; its sign-off has not run.
 
 - Hold after routing needs the routed ECO's hold round (rel4_hold: `scan_shift` -0.218 ns at slow in the flow's routed timing before it, +0.168 ns in sign-off after it), and the round costs setup: the worst slack went from +0.342 to +0.117 ns in sign-off. Hold at fast is met by 39 ps in `func` and 44 ps in `scan_shift`, the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
 - Sign-off's `rtl` group is not a full proof on rel4_hold: 2 of its 36,927 compare points (the straddle store's `queue_word[127]` and `queue_word[63]`) rest on 20,000 random cycles. On rel4 the same group failed inside the full sign-off run (2,127 registers' next states differing), while the same databases pass it alone (runs/rel4_hold.rst); the cause of that one result is not known.
