@@ -257,8 +257,9 @@ fill-report-bad: $(BUILD_DIR)/6_final.gds
 # Antenna ratios in the GDS, with the metal and gates inside the SRAMs, by the kit's antenna deck
 # made strict: a driver or diode counts only from the metal that joins it, and every gate is held
 # to the ratios without a diode. Sign-off's antenna items and the kit's own deck pass gates that
-# this finds. The deck writes its report relative to the layout's folder, so paths are absolute. The deck is written at run time from the kit's, and the run stops if any of its
-# three edits did not take.
+# this finds. The deck is written at run time from the kit's, and the run stops if any of its
+# three edits did not take. The deck resolves a relative report path from the layout's folder,
+# so report paths are given absolute.
 .PHONY: check-antenna check-antenna-bad
 ANTENNA_DIR = $(BUILD_DIR)/antenna
 ANTENNA_DECKS = $(KIT_DRC)/rule_decks
