@@ -27,10 +27,16 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/
 $(BUILD_DIR)/6_1_fill.odb: $(BUILD_DIR)/5_2_route.odb flow/finish_route.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
 	$(call guarded,$(OPENROAD) flow/finish_route.tcl,6_1_fill,5_2_route)
 
-# Repair on the extracted routed database. Its output is the one database that the GDS, netlists,
-# views, reports and sign-off take.
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_1_fill.odb flow/eco.tcl flow/electrical.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
-	$(call guarded,$(OPENROAD) flow/eco.tcl,6_final,6_1_fill)
+# Repair on the extracted routed database
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_1_fill.odb flow/eco.tcl flow/electrical.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
+	$(call guarded,$(OPENROAD) flow/eco.tcl,6_eco,6_1_fill)
+$(STAMPS)/6_eco.sum: $(BUILD_DIR)/6_eco.odb ;
+
+# The last repair, on the ECO's routed and extracted database. Its output is the one database that
+# the GDS, netlists, views, reports and sign-off take. The ECO also leaves a copy of its own
+# database as 6_final.odb, so this stage follows the ECO's stamp, which is written after that copy.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb $(STAMPS)/6_eco.sum flow/eco_last.tcl flow/electrical.tcl flow/decap.tcl flow/routed_timing.tcl $(ROUTED_COMMON)
+	$(call guarded,$(OPENROAD) flow/eco_last.tcl,6_final,6_eco)
 
 # The spare stage must fail on a lattice laid for a reach of 300 um.
 .PHONY: spares-bad
