@@ -93,11 +93,11 @@ foreach name $violators {
     lappend other_pins $name
   }
 }
-set hold_ends {}
+set hold_pins {}
 foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $last_hold_margin] {
-  lappend hold_ends [get_full_name [$end pin]]
+  dict set hold_pins [get_full_name [$end pin]] [$end pin]
 }
-set hold_ends [lsort -unique $hold_ends]
+set hold_ends [lsort [dict keys $hold_pins]]
 puts "SRAM inputs over a limit: [llength $sram_pins] $sram_pins"
 puts "other pins over a limit: [llength $other_pins] $other_pins"
 puts "hold endpoints under [format %.3f $last_hold_margin] ns: [llength $hold_ends] $hold_ends"
@@ -132,14 +132,13 @@ phase "pins buffered"
 set hold_lines {}
 set hold_count 0
 foreach name $hold_ends {
-  set pin [get_pins $name]
+  set pin [dict get $hold_pins $name]
   set before [pin_slack $pin min]
   if {$before >= $last_hold_margin} {
     lappend hold_lines [format "%-60s hold %7.3f, met after the pins before" $name $before]
     continue
   }
-  regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
   set xy [term_xy $iterm]
   set inst ""
   foreach cell $last_hold_cells {
