@@ -268,10 +268,10 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - DRC main and density decks clean (extra rules left out at a release, clean in rel4_hold's sign-off)
      - as rel4_hold
    * - `sram_diodes <sram_diodes.rst>`_
-     - release 1.1 with a diode beside every SRAM pin, from an empty build folder to the routed ECO and GDS; strict antenna check on the final GDS: no SRAM pin over 200, 4 gates at 200.1 to 201.1 (under 220); not signed off
-     - +0.063 (flow's extraction)
+     - release 1.1 with a diode beside every SRAM pin, from an empty build folder to the routed ECO (strict antenna check on its GDS: no SRAM pin over 200, 4 gates at 200.1 to 201.1, under 220; sign-off FAIL on slew at 4 SRAM pins and hold by 0.00006 ns), then the last repair at ca51fe8: SIGNOFF PASS, 29 groups, release run PASS, 30 groups; the strict check on that GDS gave no result before its build folder was lost
+     - +0.184 (sign-off, last repair)
      - 0
-     - +0.095 slow / -0.000 fast (``func``, 1 endpoint), flow's extraction
+     - +0.124 slow / +0.020 fast (``func``), +0.051 fast (``scan_shift``), sign-off
      - 0
-     - 0 router violations, 0 antenna nets; DRC not run
-     - not measured
+     - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
+     - not read

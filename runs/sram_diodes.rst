@@ -104,12 +104,11 @@ From ``build/flow/reports/6_eco.txt`` (the flow's extraction)::
 The flow's routed timing after the ECO leaves hold at fast in ``func`` and ``mbist`` at -0.000 ns at
 one endpoint; sign-off times its own extraction and has not run on this database.
 
-.. image:: sram_diodes.png
-
-Own checks on the final database
+Own checks on the ECO's database
 --------------------------------
 
-Run one by one with ``make`` (not through ``make own-checks``), beside the strict antenna check::
+Run one by one with ``make`` (not through ``make own-checks``) on the ECO's database, which was
+then the final one, beside the strict antenna check::
 
   PASS utilization: frozen outline, 53.83% as built against 52.00% (reported only)
   PASS decap: 95.61% of the free row area, 2,620,211 um2 of decap
@@ -123,10 +122,10 @@ Run one by one with ``make`` (not through ``make own-checks``), beside the stric
 ``check-sram-pins`` and ``check-reset`` (which read the synthesis netlist and the RTL) pass as well.
 The antenna diodes take 24,979 um2 (0.91% of the free row area) with the taps.
 
-Strict antenna check on the final GDS
+Strict antenna check on the ECO's GDS
 -------------------------------------
 
-``make check-antenna`` on ``6_final.gds`` (with the SRAM layouts and the metal fill; 50 minutes on
+``make check-antenna`` on the GDS of the ECO's database (with the SRAM layouts and the metal fill; 50 minutes on
 12 threads) finds the same four gates as before the ECO and no SRAM pin over 200
 (``build/flow/reports/antenna_strict.txt``)::
 
@@ -140,5 +139,105 @@ Strict antenna check on the final GDS
 These four gates are over the technology's 200 by up to 0.6%, and pass only by the margin of 220
 that the finding allows; they are listed under Open in the README.
 
-Not run in this session: the sign-off and the own checks' bad-input proofs other than
-``check-antenna-bad``. This record names what has run; nothing here is signed off.
+Sign-off of the ECO's database
+------------------------------
+
+``make signoff-run`` (5 cores) on the ECO's database and GDS, started at commit fd7c521, failed two groups
+before it was stopped::
+
+  FAIL  electrical   19 of 28 items passed, 778 s
+        fail slew/func/slow_1p08V_125C: 4 pins over; worst u_track_core.u_session_store.u_sess_1.u_macro/B_BIST_ADDR[2] 0.6484 ns (at most 0.5952), u_track_core.u_session_store.u_sess_1.u_macro/A_BIST_ADDR[2] 0.6465 ns (at most 0.5952)
+  FAIL  slack        55 of 57 items passed, 787 s
+        fail hold/func/fast_1p32V_m40C: -5.7e-05 ns (at least 0), u_track_core.u_range_store.queue_ranges[122]$_DFF_P_/Q to u_track_core.u_range_store.g_ooo_1.u_ooo_1.u_macro/A_DIN[58]; 1 of 24314 endpoints miss, by 5.7e-05 ns in all
+
+The same four SRAM pins failed slew in every mode and corner, and the same hold endpoint in
+``mbist``. lock, design, size, structure, bench, crossings, equiv, coverage, placement, antenna,
+parasitics, corners, grid, sdc, lvs, power and ir passed. The run was then stopped by the kernel's
+out-of-memory killer during DRC, when the last repair's detailed route (14 GB) had been started
+beside it; its DRC, gate-level, mutant and rtl groups did not end.
+
+The four pins sit on two nets that a ``sg13g2_buf_16`` drives about 480 um down to ``u_sess_1``:
+0.36 pF of wire, 2 fF of it the diodes. The flow's routed timing after the ECO had listed 11 SRAM
+pins over the slew limit at slow (these four and seven ``B_BIST_DIN`` pins of ``u_sess_0``) and
+the hold endpoint at -0.000 ns, without failing the stage.
+
+Last repair
+-----------
+
+A new stage, ``flow/eco_last.tcl`` (``6_final``), takes the ECO's routed database (now ``6_eco``)
+and its extraction, and mends what is still short there without ``repair_design`` or
+``repair_timing``: each SRAM input over its slew or capacitance limit gets a ``sg13g2_buf_4`` at
+the pin for its SRAM's pins on that net, and each hold endpoint under 0.05 ns gets the first of
+``buf_2`` and three delay cells that brings it to the margin while its setup stays met. New SRAM
+nets get their diodes, new cells are legalized among fixed neighbours, and only the changed nets
+are routed again. Run at commit ca51fe8 on the same build folder (32 minutes to the routed
+database, detailed route on 12 threads; from ``build/flow/reports/6_last.txt``)::
+
+  routed, extracted              setup WNS    0.063  TNS       0.000  hold  slow   0.095 (0)  fast  -0.000 (2)  typ   0.034 (0)
+  mended, estimated              setup WNS    0.063  TNS       0.000  hold  slow   0.160 (0)  fast   0.050 (0)  typ   0.091 (0)
+  routed, extracted              pins over max slew 11, over max capacitance 0
+  SRAM pins given a buffer: 11
+  hold endpoints under 0.050 ns: 23, given a cell: 21
+  antenna diodes put beside SRAM pins and the cell pins that SRAMs drive: 34
+  cells added or resized: 66
+  nets routed again: 60
+  router violations: 0
+  nets breaking an antenna rule: 0
+  antenna repair rounds: 0
+  unrouted nets: 0
+
+  mode func     slow setup 0.063, hold slow 0.145, fast 0.020
+  mode scan_shift  hold slow 0.163, fast 0.051
+  mode mbist    slow setup 0.063, hold slow 0.145, fast 0.020
+
+The 21 cells are ``sg13g2_buf_2``; two endpoints had reached the margin through an earlier cell.
+After the route, the flow's extraction still finds seven SRAM pins over the slew limit at slow:
+the even ``B_BIST_DIN`` pins of ``u_sess_0`` on one net from a ``sg13g2_buf_2``, at 0.606 to
+0.608 ns against 0.6, which were under the limit before the stage. Sign-off, below, passes them.
+
+Sign-off of the last repair's database
+--------------------------------------
+
+``make FINISH_THREADS=8 gds netlist views layout-reports`` on the last repair's database, then
+``make signoff-run`` (5 cores, nothing beside it) at commit ca51fe8::
+
+  SIGNOFF PASS congaree_ice: 29 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO's database
+     - last repair's database
+   * - setup, slow, ``func`` and ``mbist``
+     - not reported (stopped)
+     - +0.184 ns
+   * - hold ``func`` and ``mbist``, fast / slow / typical
+     - -0.000057 ns at fast (1 endpoint)
+     - +0.020 / +0.124 / +0.060 ns
+   * - hold ``scan_shift``, fast / slow
+     - not reported (stopped)
+     - +0.051 / +0.161 ns
+   * - electrical
+     - 19 of 28 (4 SRAM pins over slew)
+     - 28 of 28
+   * - port skew, clock pin slew
+     -
+     - 0.421 ns, 93.5 ps
+   * - IR drop, power at the workload
+     -
+     - 7.839 mV (0.65%), 125.26 mW
+   * - bench, gate level, ``rtl``, equiv, LVS, DRC
+     - not run (stopped)
+     - 17/17, 24/24, 7/7 (2 of 36,927 points on random cycles), 6/6, 12/12, 3/3
+
+The release run (``signoff run --release -j 4``) on the same build folder ended
+``SIGNOFF PASS congaree_ice: 30 passed``. The strict antenna check on this GDS was started beside
+it (4 threads). It was last seen at rule Ant.i, its result was not read before the session ended,
+and the build folder with this run's databases and reports was lost before the next session. Nothing of this run's final
+database is therefore judged against the strict count, and the head's layout is built again from
+an empty build folder in run ``last_repair``.
+
+.. image:: sram_diodes.png
+
+The picture is the last repair's final database.

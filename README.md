@@ -86,7 +86,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/congaree_ice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its constraint checks, `signoff run --early` on that database, the floorplan rule check (and its bad-input test), the four-state reset simulation and the SRAM-pin reset check (each with its bad-input test), and the strict antenna check's bad-input test on three small layouts.
 
-Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO and the routed timing of each mode and corner), `make eco` (the same up to the routed ECO, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-antenna` (the antenna rule on the final GDS counted strictly, over half an hour), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
+Other targets: `make place` (synthesis to detailed placement and the placed timing report), `make route` (spares, clock trees, global and detailed routing, the routed ECO, the last repair and the routed timing of each mode and corner), `make eco` (the same up to the last repair on the routed ECO's database, whose database 6_final.odb the GDS, netlists, views and sign-off take), `make gds netlist spef views reports` (filled GDS with the SRAM layouts, final netlists, parasitics, hand-off views, IR, fill and spare reports), `make check-layout` (utilization, decap and spares), `make check-antenna` (the antenna rule on the final GDS counted strictly, over half an hour), `make check-fill-timing` (setup and hold with the metal fill extracted, from `make fill-effect`), `make signoff` (everything from the checkout to GDS, the full sign-off run and the own checks, each held to signoff/pending), `make model` (the two Murphi models), `make check-scan` (scan shift through every chain of a netlist), `make views-check` (the abstract against the database, each mode's SDC read alone in OpenSTA, and each view of its corner). Analysis targets: `make path-groups` (slack of the floorplan's path groups, band crossings and band densities on a stage), `make correlate` (the 100 worst routed endpoints at placement, global route and routed), `make wire-rc` (the wire RC fit on a routed database, which writes flow/wire_rc.tcl), `make fill-effect` (net capacitance and timing with and without the GDS fill), `make views-arcs` (port arcs of the Liberty views against the block's own timing, build/reports/views_arcs.txt). Flow stages keep a hash of their inputs, so a new checkout of unchanged sources does not rebuild them.
 
 ## Documents
 
@@ -105,6 +105,6 @@ From a clean checkout, with `build/` empty (a link to an empty folder serves), o
     make signoff
     signoff run signoff/congaree_ice.toml --release --out build/release -j 10
 
-`make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the routed ECO's router on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 5 cores with nothing beside it, the IR report, the own checks and their bad-input proofs. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
+`make signoff` builds every stage from the committed sources (flow stages on 6 threads, detailed route and the router of the routed ECO and the last repair on 12; the counts are pinned in flow/settings.tcl, and at those counts every stage's database repeats byte for byte), then runs the full sign-off on 5 cores with nothing beside it, the IR report, the own checks and their bad-input proofs. The hand-off views are in `build/views/` (GDS with the SRAM layouts merged and the fill, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists with and without physical-only cells, one SDC for each mode), the reports (IR drop, fill, spares, decap, fill effect) in `build/flow/reports/`, and the verdict in `build/signoff/congaree_ice/report.json`.
 
 Release 1.1 (run rel4_hold) is rebuilt by `make signoff` at the commit of its release record (runs/release_1_1.rst); every database up to the routed one is then rel4's, since no change after 82f1d1e reaches those stages, and the routed ECO is rel4_hold's. Release 1.0 (run rel3) is rebuilt by `make signoff` at commit 862061e. The marker ECO on release 1.0's routed database, which release 1.1 no longer uses, keeps its scripts, patches, make rules and sign-off configuration in `eco/markers/`, outside the build and CI; they run at commit 4c524b3, where `make signoff` is the ECO's chain (runs/eco_markers.rst).
