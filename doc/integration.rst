@@ -417,4 +417,4 @@ Status
 
 Release 1.1 (the marker count and six repairs at the ports, laid out anew from release 1.0's outline and scripts) is signed off: run rel4_hold, run rel4's database (one ``make signoff`` of commit 82f1d1e from an empty build folder) with the routed ECO run again, passes every group of the sign-off and every own check (runs/rel4_hold.rst). The release run passes on its build (runs/release_1_1.rst). The views described above are release 1.1's, from rel4_hold. Release 1.0 (run rel3, runs/release_1_0.rst) is signed off as well; in it every jump over a stretch with two or more markers loses the lattice.
 
-Release 1.1's GDS breaks the kit's antenna rule at one SRAM input when the rule is measured with the metal and gates inside the SRAMs and a driver or diode counts only from the metal that joins it: the net into ``u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`` reaches a cumulative ratio of 237 on Metal4 against 200 (a finding on commit 2fbe2a7's GDS). Sign-off and the kit's own antenna deck do not see it. The flow now places an antenna diode beside every SRAM input and every cell input that an SRAM drives, and the own check ``antenna_strict`` runs the strict count on the final GDS. The layout made that way (run sram_diodes, runs/sram_diodes.rst) is not yet signed off, and its views are not yet the hand-off views.
+Release 1.1's GDS breaks the kit's antenna rule at one SRAM input when the rule is measured with the metal and gates inside the SRAMs and a driver or diode counts only from the metal that joins it: the net into ``u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`` reaches a cumulative ratio of 237 on Metal4 against 200 (a finding on commit 2fbe2a7's GDS). Sign-off and the kit's own antenna deck do not see it. The flow after release 1.1 places an antenna diode beside every SRAM input and every cell input that an SRAM drives and ends with a last repair after the routed ECO, and the own check ``antenna_strict`` runs the strict count on the final GDS. No layout of that flow is finished with the strict count read (runs/last_repair.rst), so the hand-off views are still release 1.1's.

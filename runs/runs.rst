@@ -274,4 +274,12 @@ repaired yet. Area counts standard cells without fill and decap, then the twelve
      - +0.124 slow / +0.020 fast (``func``), +0.051 fast (``scan_shift``), sign-off
      - 0
      - 0 router violations, 0 antenna nets; DRC 3 of 3 decks clean, LVS 12 of 12
-     - not read
+     - 1.902 (sign-off's cell area) + 1.746
+   * - `last_repair <last_repair.rst>`_
+     - the head's flow (diodes at the SRAM pins, last repair) at ca51fe8 from an empty build folder: routed and extracted, routed ECO running; no final database, GDS, strict antenna count or sign-off yet
+     - +0.103 (flow's extraction, before the ECO)
+     - 0
+     - +0.060 slow / -0.013 fast (``func``, 2 endpoints), flow's extraction, before the ECO
+     - 0
+     - 0 router violations, 0 antenna nets; DRC not run
+     - not measured

@@ -8,7 +8,9 @@ The picture is release 1.1's final database (run `rel4_hold`: run `rel4`'s datab
 
 ## Targets and results
 
-The sources are release 1.1: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (sources of 373779e, whose stage inputs up to the routed database differ from 82f1d1e's only in a comment and in a procedure that those stages do not call; sign-off at fc45403, which adds only signoff/pending and run records; runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, and signoff/pending is empty. The release run (`signoff run --release`) on the same build ends `SIGNOFF PASS congaree_ice: 30 passed`, its record group finding every recorded figure again (runs/release_1_1.rst). This commit is release 1.1.
+The table gives release 1.1 (commit 2fbe2a7), the last layout that is finished and signed off: release 1.0's design with the marker count over any out-of-order jump and six repairs at the ports (below), laid out anew by the regular flow. Run `rel4` is one `make signoff` of 82f1d1e from an empty build folder; run `rel4_hold` ran its routed ECO again on the same build folder with the rule that keeps a hold round while setup stays met (sources of 373779e, whose stage inputs up to the routed database differ from 82f1d1e's only in a comment and in a procedure that those stages do not call; sign-off at fc45403, which adds only signoff/pending and run records; runs/rel4_hold.rst). Its sign-off ends `SIGNOFF PASS congaree_ice: 29 passed`, with signoff/pending empty, and its release run (`signoff run --release`) ends `SIGNOFF PASS congaree_ice: 30 passed` (runs/release_1_1.rst). Release 1.1 misses one requirement, which sign-off does not see: its GDS breaks the antenna rule at an SRAM input (237 on Metal4 against 200, the antenna rows below).
+
+This commit is not release 1.1. Its flow adds an antenna diode beside every SRAM pin and a last repair after the routed ECO (Changes since release 1.1), and no layout of it is finished. Run `sram_diodes` built it at ca51fe8, on one build folder across three commits: sign-off of its final database ended `SIGNOFF PASS congaree_ice: 29 passed` (setup +0.184 ns, hold at fast +0.020 ns) and its release run `SIGNOFF PASS congaree_ice: 30 passed`, but the strict antenna count on its final GDS was never read, and its build folder is lost. Run `last_repair` (runs/last_repair.rst) builds the same sources again from an empty build folder. At this commit it has reached the routed database before the ECO, with every figure equal to sram_diodes's (0 router violations and antenna nets; setup +0.103 ns, hold at fast -0.013 ns at two endpoints in the flow's extraction), and its routed ECO had not ended when this commit was made. Its final database and GDS, the strict antenna count on that GDS, its sign-off and the own checks on it have not been produced.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -39,14 +41,20 @@ The sources are release 1.1: release 1.0's design with the marker count over any
 | scan shift through all 16 chains of the routed netlist | flush | all 16 flush | rel4_hold own checks, fc45403 |
 | registers driving SRAM pins without asynchronous reset | all | all | rel4_hold own checks, fc45403 |
 | control outputs known after reset, through the enable, three verdicts and an AHB read | all | all | rel4_hold own checks, fc45403 |
-| antenna ratio in the GDS with the SRAMs' metal and gates, a driver or diode counted only from the metal that joins it (own check `antenna_strict`) | 200 (a ratio up to 220 stands) | 237 on Metal4 at `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`, from the finding on 2fbe2a7's GDS; the check was not run here on that GDS | rel4_hold, 2fbe2a7 |
-| the same, on the final GDS (with fill) of the layout with a diode beside every SRAM pin | 200 (a ratio up to 220 stands) | no SRAM pin over 200; 4 gates of two cells at 200.1 and 201.1, standing (`PASS antenna strict`) | sram_diodes, fc105e6 |
+| antenna ratio in the GDS with the SRAMs' metal and gates, a driver or diode counted only from the metal that joins it (own check `antenna_strict`) | 200 (a ratio up to 220 stands) | miss: 237 on Metal4 at `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]`, from the finding on 2fbe2a7's GDS; the check was not run here on that GDS | rel4_hold, 2fbe2a7 |
+| the same, on the routed ECO's GDS (with fill) of the layout with a diode beside every SRAM pin, before the last repair | 200 (a ratio up to 220 stands) | no SRAM pin over 200; 4 gates of two cells at 200.1 and 201.1, standing (`PASS antenna strict`) | sram_diodes, fc105e6 |
 | Murphi models | no error | segments 176,493 states, pipeline 7,060,825 states | `make model`, cc876e0 |
 | CI run time | about 20 minutes | 38 minutes (2,284 s), after the session had stopped | CI, 373779e |
 
-Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records), the eight own checks of its time with their bad-input proofs, and the release run. Open: release 1.1's GDS breaks the kit's antenna rule at an SRAM input once the rule is counted with the SRAMs' own metal and gates and a driver or diode only from the metal that joins it (first item under Open), which sign-off does not see; the layout with a diode beside every SRAM pin (run `sram_diodes`) is not yet signed off; and the weaknesses and limits listed under Open below.
+Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, levels, faults and record have nothing to judge in a run that records), the eight own checks of its time with their bad-input proofs, and the release run. Open: release 1.1's antenna miss at an SRAM input; a finished layout of this commit's flow, with the strict antenna count on its final GDS, its sign-off and its own checks; and the weaknesses and limits listed under Open below.
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+- An antenna diode of the flow's own beside every SRAM input and every cell input that an SRAM output drives, at global route and again after the routed ECO's repairs (`macro_diodes` in flow/electrical.tcl).
+- The own check `antenna_strict` (`make check-antenna`): the kit's antenna deck with a driver or diode counted only from the metal that joins it, on the final GDS with the SRAM layouts and the fill, 200 against the technology's limit and a gate up to 220 standing. Its bad-input proof (`make check-antenna-bad`) runs in CI.
+- A last repair after the routed ECO (flow/eco_last.tcl), on the ECO's extraction: a buffer at each SRAM input over its slew or capacitance limit and a cell at each hold endpoint under 0.05 ns, with only the changed nets routed again. Its database is the final one.
+
+## Changes in release 1.1
 
 - The marker count: a jump made by an in-order segment without a framing error whose last beat is transferred seven or more edges after its first (every segment of 57 bytes or more) counts the marker bytes of any stretch exactly and keeps `lattice` (interface specification, Segments against the stream; specification, Marker count). It was first built as an ECO on release 1.0's database (runs/eco_markers.rst), which missed setup in the new logic, and is now part of the sources.
 - Six repairs at the ports, each with a bench test that fails on the delivered RTL and passes on the mended one (runs/rel4.rst): a segment that does not reach an open header whose straddle slot is gone no longer gives a verdict with another session's fields; marker bytes are read only from taken lanes at or after `expected`; an AHB read of the LUN table can no longer replace the row that a segment is checked against; a core reset no longer brings back out-of-order ranges that a session write had cleared; a fabric reset no longer lets the slave reload the held transfer fields of a cut write; and after both resets a write answered ERROR no longer takes effect.
@@ -57,9 +65,9 @@ Closed for release 1.1: every group of the sign-off (29 pass; frozen, rebuilt, l
 
 signoff/pending is empty. What follows are weaknesses and limits of the design as built.
 
-- Antennas through the SRAMs. A finding on release 1.1's GDS (2fbe2a7) measured the kit's antenna rule with the metal and gates inside the SRAMs and with a driver or diode counted only from the metal that joins it: the net into `u_conn_table.u_conn_w0_lo.u_macro/A_ADDR[5]` has a cumulative ratio of 237 on Metal4 against the technology's 200. Sign-off's antenna items, the flow's `check_antennas` and the kit's own antenna deck pass it, since they count a driver or diode that only a higher metal joins, so sign-off cannot serve this item: the own check `antenna_strict` (`make check-antenna`, the kit's deck with those counts made strict, written at run time; its bad-input proof `make check-antenna-bad` runs in CI) stands in for it. The flow now puts an antenna diode of its own beside every SRAM input and every cell input that an SRAM output drives, before global route and again after the routed ECO's repairs (`macro_diodes` in flow/electrical.tcl). Run `sram_diodes` (runs/sram_diodes.rst) laid the design out anew with it to the routed ECO and GDS (4,589 diodes; 0 router violations and antenna nets; setup +0.063 ns and hold at fast -0.000 ns at one endpoint in the flow's extraction); the strict check on its final GDS finds no SRAM pin over 200, and four gates of two cells (a scan flop and a hold buffer on an input port) at ratios of 200.1 and 201.1, which stand under the 220 that the finding allows. The own checks run one by one on its final database pass; its sign-off has not run.
+- Antennas through the SRAMs. Sign-off's antenna items, the flow's `check_antennas` and the kit's own antenna deck count a driver or diode that only a higher metal joins and do not see the metal and gates inside the SRAMs, so they pass release 1.1's net at 237 and sign-off cannot serve the requirement there. The own check `antenna_strict` stands in for it. It has no pending row, since no sign-off item fails. On the routed ECO's GDS of run `sram_diodes` it found no SRAM pin over 200 and four gates of two cells (a scan flop and a hold buffer on an input port) at 200.1 and 201.1, which stand only by the margin up to 220. No final GDS of this commit's flow has been counted yet.
 
-- Hold after routing needs the routed ECO's hold round (rel4_hold: `scan_shift` -0.218 ns at slow in the flow's routed timing before it, +0.168 ns in sign-off after it), and the round costs setup: the worst slack went from +0.342 to +0.117 ns in sign-off. Hold at fast is met by 39 ps in `func` and 44 ps in `scan_shift`, the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor.
+- Hold after routing needs the routed ECO's hold round (rel4_hold: `scan_shift` -0.218 ns at slow in the flow's routed timing before it, +0.168 ns in sign-off after it), and the round costs setup: the worst slack went from +0.342 to +0.117 ns in sign-off. Hold at fast is met by 39 ps in `func` and 44 ps in `scan_shift`, the least margin of any class. The fabric registers still arrive about 0.4 ns ahead of the test clock's mean at global route, because the test clock's wire into the core clock mux detours about 2 mm through the trunk corridor. On run `sram_diodes`'s last repair, sign-off read hold at fast +0.020 ns in `func` and `mbist`, thinner still.
 - Sign-off's `rtl` group is not a full proof on rel4_hold: 2 of its 36,927 compare points (the straddle store's `queue_word[127]` and `queue_word[63]`) rest on 20,000 random cycles. On rel4 the same group failed inside the full sign-off run (2,127 registers' next states differing), while the same databases pass it alone (runs/rel4_hold.rst); the cause of that one result is not known.
 - The placed estimate still reads far better than global route (+0.034 ns placed, -1.33 ns at global route before repair), although the wire RC now comes from the routed extraction: nets with pins in both bands are routed at 2.26 times their box, which the placement estimate cannot see.
 - Global placement of the reworked rows stopped on divergence (GPL-0323) at an overflow of 0.212 and left the rest to the detailed placer (row_comparison).
